@@ -1,0 +1,161 @@
+=====================================
+npdfe interface
+=====================================
+
+1 Ports
+=======
+
+The ports are grouped by interface in the table below, with the edge of the
+block on which each group is placed. Every input and output is registered
+inside the block except the clocks, resets and the scan path.
+
+==========  =====  ==========  ======  ===================================================
+Port        Dir    Width       Edge    Function
+==========  =====  ==========  ======  ===================================================
+clk         in     1           west    equalizer clock, 133 MHz
+rst_n       in     1           west    asynchronous reset of the ``clk`` domain, low active
+in_valid    in     1           west    sample valid
+in_ready    out    1           west    sample accepted when high with ``in_valid``
+in_data     in     12          west    ``[9:0]`` sample, ``[10]`` segment sync, ``[11]`` field sync
+out_valid   out    1           east    soft symbol valid
+out_ready   in     1           east    soft symbol taken when high with ``out_valid``
+out_data    out    16          east    ``[11:0]`` soft value, ``[14:12]`` decision, ``[15]`` field flag
+hclk        in     1           north   AHB-Lite clock, 100 MHz, asynchronous to ``clk``
+hresetn     in     1           north   asynchronous reset of the ``hclk`` domain, low active
+hsel        in     1           north   slave select
+haddr       in     12          north   byte address
+htrans      in     2           north   transfer type
+hwrite      in     1           north   write
+hsize       in     3           north   transfer size; only word (2) is accepted
+hwdata      in     32          north   write data
+hready      in     1           north   bus ready
+hreadyout   out    1           north   slave ready
+hresp       out    1           north   ERROR when high
+hrdata      out    32          north   read data
+test_mode   in     1           west    test mode: bypasses reset synchronizers, opens clock gates
+scan_en     in     1           west    scan shift enable
+scan_in     in     8           west    scan chain inputs
+scan_out    out    8           west    scan chain outputs
+==========  =====  ==========  ======  ===================================================
+
+2 Sample input
+==============
+
+A sample is transferred in a cycle of ``clk`` in which ``in_valid`` and
+``in_ready`` are both high. ``in_ready`` is high in at most one cycle of any
+12 consecutive cycles, and only while fewer than 24 accepted samples wait for
+their pass. It does not depend on ``in_valid`` in the same cycle. It is low
+while ``rst_n`` is asserted and for the 256-cycle zero fill after release.
+``in_data[11]`` marks the first symbol of a field-sync segment and
+``in_data[10]`` the first symbol of every segment.
+
+3 Soft symbol output
+====================
+
+A symbol is transferred in a cycle of ``clk`` in which ``out_valid`` and
+``out_ready`` are both high. Once raised, ``out_valid`` and ``out_data`` hold
+until taken. Output symbols come in order, one for each accepted sample,
+once the 12 samples of its block have arrived. ``out_valid`` is low while
+``rst_n`` is asserted, and symbols not yet taken at the assertion are lost.
+Across a sustained stream the block delivers one symbol every 12 cycles.
+
+4 AHB-Lite slave
+================
+
+The slave follows AMBA 3 AHB-Lite for 32-bit word transfers. A transfer is
+taken in its address phase when ``hsel``, ``hready`` and ``htrans[1]`` are
+high. ``hsize`` other than word, an unmapped address or a refused tap access
+ends with the two-cycle ERROR response (``hresp`` high, ``hreadyout`` low in
+the first cycle and high in the second). Register transfers complete with no
+wait state. Tap transfers insert wait states until the ``clk`` domain has
+answered. While ``hresetn`` is asserted ``hreadyout`` is high and
+``hresp`` low, and no transfer is taken.
+
+5 Address map
+=============
+
+The address space is split into a register page and three tap pages, listed
+below.
+
+===============  ==========================================
+Byte address     Contents
+===============  ==========================================
+0x000 - 0x01F    registers (section 6)
+0x400 - 0x63F    bank 0 taps 0 to 143, one per word
+0x800 - 0xA3F    bank 1 taps 144 to 287, one per word
+0xC00 - 0xC3F    predictor taps ``b[1]`` to ``b[16]``
+other            unmapped, ERROR
+===============  ==========================================
+
+A coefficient reads as its 24 bits sign-extended to 32, a predictor tap as
+its 16 bits sign-extended. A write takes ``hwdata[23:0]`` or
+``hwdata[15:0]`` respectively.
+
+6 Registers
+===========
+
+The registers live in the ``hclk`` domain. Writes to read-only registers are
+ignored and end with OKAY.
+
+=======  ========  ======  ==========  =========================================
+Address  Name      Access  Reset       Fields
+=======  ========  ======  ==========  =========================================
+0x000    ID        RO      0x4E504645  block identifier
+0x004    CTRL      RW      0x00000000  ``[1:0]`` MODE: 0 halt, 1 train, 2 decision-directed, 3 freeze
+0x008    STEP      RW      0x00000A02  ``[2:0]`` MU_F, ``[11:8]`` MU_P
+0x00C    LOCKCFG   RW      0x02001A00  ``[19:0]`` MSE_THRESH, ``[27:24]`` LOCK_COUNT
+0x010    WDOG      RW      0x00000640  ``[15:0]`` watchdog in units of 4096 ``clk`` cycles, 0 off
+0x014    STATUS    RO      0x00000000  ``[0]`` LOCK, ``[1]`` DD_ACTIVE, ``[2]`` HALTED, ``[3]`` CLK_READY, ``[11:8]`` PASS_COUNT
+0x018    MSE       RO      0x00000000  ``[19:0]`` ``sum >> 8`` of the last MSE test
+0x01C    FIELDS    RO      0x00000000  ``[15:0]`` MSE tests completed, wrapping
+=======  ========  ======  ==========  =========================================
+
+Writes to CTRL, STEP, LOCKCFG and WDOG are sent to the ``clk`` domain as one
+configuration. A configuration written while the previous one is still in
+transfer is sent after it, so the last write always arrives. STATUS, MSE and
+FIELDS are copies taken from the ``clk`` domain and lag it by a few cycles
+of each clock. They read as zero while the ``clk`` domain is not ready.
+DD_ACTIVE is high when adaptation uses decisions (mode decision-directed, or
+mode train after the switch). PASS_COUNT is the count of consecutive passed
+MSE tests, saturating at 15.
+
+7 Outcomes where requests meet
+==============================
+
+The cases below cover every point where two requests can meet on one
+address, resource or state. Wait-state bounds count ``hclk`` cycles with
+``hclk`` at 10 ns and ``clk`` at 7.5 ns.
+
+=================================================  =====================================================
+Case                                               Outcome
+=================================================  =====================================================
+Tap read, no pass running                          direct read, at most 24 wait states
+Tap read during a pass, word still ahead           value read by the pass, before its write-back
+Tap read during a pass, word already passed        direct read after the pass and the word's write-back,
+                                                   at most 150 wait states in all
+Tap read in the cycle before a pass start          direct read, the pass starts one cycle later
+Tap read with ``in_valid`` low or ``out_ready``    as with no pass running; it never waits for traffic
+low
+Predictor tap read                                 the taps in force, at most 24 wait states
+Tap write, mode in force halt and halted           written, at most 24 wait states
+Tap write after CTRL.MODE is written to halt       waits for the running pass and its write-backs,
+                                                   then written; at most 300 wait states
+Tap write in another mode                          ERROR, tap unchanged
+Tap write or read while ``clk`` domain not ready   ERROR
+Two writes to configuration registers in a row     both taken; the ``clk`` domain ends with the second
+Configuration written during a tap access          taken with no wait; sent after the access ends
+``rst_n`` during a tap access                      access ends with ERROR; a write may or may not land
+``hresetn`` during a tap access                    access abandoned; a write may or may not land
+``rst_n`` alone                                    see section 5 of the specification; configuration
+                                                   sent again, taps back to the reset values
+``hresetn`` alone                                  registers to reset values, mode in force becomes halt
+                                                   after the running pass
+First transfer after ``hresetn`` release           register access completes normally; a tap access ends
+                                                   with ERROR until STATUS.CLK_READY is 1
+First sample after ``rst_n`` release               accepted once the 256-cycle fill has ended
+``out_ready`` low for long                         output queue fills, then passes stop, then
+                                                   ``in_ready`` falls after 24 waiting samples;
+                                                   nothing is lost
+Input stops after a whole block                    every symbol of every whole block is delivered
+Input stops inside a block                         the partial block waits for its remaining samples
+=================================================  =====================================================

@@ -1,0 +1,435 @@
+=====================================================
+npdfe noise-predictive decision-feedback equalizer
+=====================================================
+
+1 Design
+========
+
+``npdfe`` is the equalizer of a single-channel 8-VSB terrestrial demodulator.
+It takes real baseband samples at the symbol rate from timing recovery,
+cancels echoes with a 288-tap T-spaced feedforward equalizer (FFE), whitens
+the residual noise with a 16-tap noise predictor, and hands soft symbols and
+8-level decisions to the trellis decoder. It is built flat in IHP SG13G2 with
+six of the kit's SRAM macros and runs at 133 MHz (7.5 ns) at the slow corner
+(1.08 V, 125 C).
+
+The block accepts at most one sample every 12 cycles of ``clk`` (11.1 MBd),
+against the line rate of 10.762 MBd. The FFE works on blocks of ``LANES``
+consecutive output symbols. Each of its two tap banks reads one coefficient
+per cycle and applies it to the whole block, so a pass over a block takes
+``12 * LANES`` cycles, exactly the time in which the block's samples can
+arrive. ``LANES`` is 12, which gives 24 multiply-accumulate lanes and
+288 taps (26.8 us).
+
+The numbers below are normative. The reference model (``model/npdfe_model.py``)
+follows them bit for bit, and the testbench compares every soft symbol and
+decision with it.
+
+2 Parameters
+============
+
+The design parameters are given in the table below.
+
+================  =======  ==========================================
+Name              Value    Meaning
+================  =======  ==========================================
+``LANES``         12       output symbols per block, lanes per bank
+``BANK_TAPS``     144      taps per bank (``12 * LANES``)
+``TAPS``          288      FFE span (``2 * BANK_TAPS``)
+``MAIN_TAP``      32       main-tap position D of the FFE
+``PRED_TAPS``     16       noise predictor taps
+``UPDATE_DELAY``  3        FFE update delay, in blocks
+``DLY_WORDS``     256      words per delay-line copy (two samples each)
+================  =======  ==========================================
+
+3 Number formats
+================
+
+All values are two's complement. ``sat_N(v)`` clamps ``v`` to the range of an
+N-bit signed number. ``rshr(v, s)`` is ``(v + 2**(s-1)) >> s`` with an
+arithmetic shift for ``s > 0``, and ``v`` for ``s = 0``.
+
+=====================  ======  =====================================================
+Quantity               Bits    Format
+=====================  ======  =====================================================
+sample ``x``           10      integer, 1 LSB; nominal levels 16 x {+-1, +-3, +-5, +-7}
+FFE coefficient ``c``  24      2 integer and 22 fraction bits; unity is 0x400000
+FFE multiplier input   14      ``c[23:10]`` (truncated)
+FFE product            24      ``x * c[23:10]``, exact
+accumulator            28      sum of 288 products, wrapping modulo 2**28
+FFE output ``y``       12      ``sat_12(rshr(acc, 10))``, 2 fraction bits
+soft symbol ``z``      12      2 fraction bits (quarter LSB)
+decision ``a``         --      levels 64 x {+-1, +-3, +-5, +-7} in quarter LSB
+residual ``w``         10      ``sat_10(y - a)``
+predictor error ``ep`` 10      ``sat_10(z - a)``
+predictor tap ``b``    16      2 integer and 14 fraction bits
+=====================  ======  =====================================================
+
+4 Function
+==========
+
+4.1 Samples and the delay line
+------------------------------
+
+Accepted samples are numbered ``m = 0, 1, 2, ...`` from the end of the
+``clk``-domain reset. Sample ``m`` is stored in word ``(m >> 1) mod 256`` of
+each of the four delay-line copies, in bits ``[9:0]`` for even ``m`` and
+``[25:16]`` for odd ``m``, with the other bits zero. A word is written when
+its odd sample arrives, to all four copies in the same cycle. Samples with a
+negative index read as zero, because every copy is zero-filled after reset.
+
+The writer accepts a sample when fewer than ``2 * LANES`` accepted samples
+belong to blocks whose pass has not started yet. ``in_ready`` is high in at
+most one cycle of every 12 and only while this holds, so the input stops
+when the output is held back or the block is halted.
+
+4.2 FFE
+-------
+
+Block ``p`` holds outputs ``n = p*LANES + j`` for ``j = 0 .. LANES-1``. Pass
+``p`` computes them from the coefficient vector ``C_p`` in force at its start:
+
+``acc[n] = sum over k = 0 .. 287 of x[n - k] * C_p[k][23:10]`` (modulo 2**28)
+
+``y[n] = sat_12(rshr(acc[n], 10))``
+
+Bank 0 holds taps 0 to 143 and bank 1 taps 144 to 287, each in the low 24
+bits of words 0 to 143 of its coefficient memory (tap ``144 + i`` in word
+``i`` of bank 1). Words 144 to 255 are not used and stay zero.
+
+A pass starts once all samples of its block are stored, the block output
+buffer has been taken by the predictor, and the mode is not halt. A pass
+that has started always runs to its end, and its block always reaches the
+output.
+
+4.3 FFE update
+--------------
+
+The FFE adapts by a block sign-error LMS, delayed by ``UPDATE_DELAY = 3``
+blocks. Each symbol of a block leaves an update sign ``s[n]``:
+
+* ``s[n] = 0`` when adaptation is off for symbol ``n`` (section 4.6),
+* ``s[n] = +1`` when ``y[n] - a[n] >= 0``,
+* ``s[n] = -1`` otherwise.
+
+Pass ``p`` reads each coefficient once, and writes it back as
+
+``C_{p+1}[k] = sat_24(C_p[k] - (g[k] << MU_F))``, with
+``g[k] = sum over j of s[q*LANES + j] * x[q*LANES + j - k]``, ``q = p - 3``,
+
+where ``MU_F`` is the register field of section 7 of the interface
+document. The update is applied only when passes ``p - 3`` to ``p`` all
+started within one run; otherwise ``C_{p+1} = C_p``. A run begins at the end
+of the ``clk``-domain reset and whenever the mode in force in the ``clk``
+domain changes by a register write. The change of adaptation state made by
+training control (section 4.6) does not begin a run.
+
+The write-back of word ``k`` in pass ``p`` lands before pass ``p + 1`` reads
+it, so no read and write of one word meet in a cycle.
+
+4.4 Noise predictor and slicer
+------------------------------
+
+The predictor takes the block's outputs in order, one per 12-cycle slot. For
+symbol ``n`` with taps ``b^(n)``:
+
+``p[n] = sat_12(rshr(sum over i = 1 .. 16 of b^(n)[i] * w[n - i], 14))``
+
+``z[n] = sat_12(y[n] - p[n])``
+
+``d[n] = clamp(2 * floor(z[n] / 128) + 1, -7, 7)`` (decision level), and
+``a[n] = 64 * r[n]`` where ``r[n]`` is the training reference for symbols
+that have one and ``d[n]`` for all others.
+
+``w[n] = sat_10(y[n] - a[n])``, ``ep[n] = sat_10(z[n] - a[n])``.
+
+The predictor update is delayed by one symbol. After symbol ``n``:
+
+``b^(n+1)[i] = sat_16(b^(n)[i] + rshr(ep[n-1] * w[n-1-i], MU_P))`` for
+``i = 1 .. 16``, if adaptation is on for symbol ``n - 1``, else
+``b^(n+1) = b^(n)``.
+
+The taps that predict symbol ``n + 1`` therefore include the updates with
+errors up to ``n - 1``. The residual history ``w`` and the taps are cleared
+only by the ``clk``-domain reset. At reset ``b`` is zero and so is every
+``w`` of a negative index.
+
+4.5 Predictor schedule
+----------------------
+
+The loop through the newest residual product, the prediction sum and the
+slicer takes three cycles. The 16 updates with the error of the previous
+symbol and the 15 older products of the next symbol share three 10 x 16-bit
+multipliers with it. The cycle table below is normative for the hardware.
+Slot cycle 0 is the cycle in which ``y[n]`` is taken from the block output
+buffer, and slots of consecutive symbols are at least 12 cycles apart. Every
+operand is read from a register, and no multiplier takes more than one
+product in a cycle.
+
+======  ====================================================  ==============================
+Cycle   Products (at most three)                              Other work
+======  ====================================================  ==============================
+0       ``b^(n)[1] * w[n-1]``, ``Delta(n-1)[1..2]``           ``y[n]`` taken
+1       ``Delta(n-1)[3..5]``                                  ``p[n]``, ``z[n]``
+2       ``Delta(n-1)[6..8]``                                  ``d[n]``, ``a[n]``, ``w[n]``, ``ep[n]``
+3       ``Delta(n-1)[9..11]``                                 output word queued
+4       ``Delta(n-1)[12..14]``                                --
+5       ``Delta(n-1)[15..16]``                                --
+6       --                                                    ``b^(n+1) = b^(n) + Delta(n-1)``
+7 - 11  ``b^(n+1)[i] * w[n+1-i]``, ``i = 2 .. 16``            partial sum for ``n + 1``
+======  ====================================================  ==============================
+
+``Delta(n-1)[i]`` is ``rshr(ep[n-1] * w[n-1-i], MU_P)``. The three
+multipliers thus do 32 products in the 36 cycles of a slot.
+
+4.6 Training control
+--------------------
+
+Timing recovery flags the first symbol of each segment (``in_data[10]``) and
+of each field-sync segment (``in_data[11]``, set together with bit 10). A
+field-sync flag on sample ``m`` marks output symbol ``f = m + MAIN_TAP``,
+because with the main tap at ``MAIN_TAP`` the FFE output ``y[n]`` carries the
+symbol of sample ``n - MAIN_TAP``. A new flag before ``f`` is reached
+replaces the pending one.
+
+Reference symbols follow ``f`` at these offsets:
+
+========  ============  =============================================
+Offset    Length        Reference
+========  ============  =============================================
+0 - 3     4             none (segment sync, treated as data)
+4 - 514   511           PN511
+515 - 577 63            first PN63
+578 - 640 63            none: the second PN63 is inverted on alternate
+                        fields, so it is treated as data
+641 - 703 63            third PN63
+========  ============  =============================================
+
+Bit ``1`` of a sequence is level ``+5`` and bit ``0`` is ``-5``. PN511 is
+the output of a 9-bit Fibonacci register ``s`` preloaded with ``010000000``
+(``s[8]`` first), which shifts left and feeds
+``s[8] ^ s[6] ^ s[5] ^ s[3] ^ s[2] ^ s[0]`` into ``s[0]``; the output is
+``s[8]``. PN63 uses a 6-bit register preloaded with ``100111`` and the
+feedback ``s[5] ^ s[0]``, output ``s[5]``. Both PN63 references restart from
+the preload.
+
+Adaptation for symbol ``n`` is on:
+
+* in mode train, for reference symbols while the adaptation state is
+  training, and for every symbol once it is decision-directed,
+* in mode decision-directed, for every symbol,
+* never in modes freeze and halt.
+
+Mean-square error. Over the 637 reference symbols of a field sync, ``ep[n]**2``
+is summed (28 bits, saturating). After offset 703 the test compares
+``sum >> 8`` with ``MSE_THRESH``. It passes when ``sum >> 8 < MSE_THRESH``.
+``MSE`` shows ``sum >> 8`` of the last test. A pass raises the count of
+consecutive passes, and when the count reaches ``LOCK_COUNT`` (0 counts as 1)
+lock is asserted and, in mode train, the adaptation state becomes
+decision-directed from offset 704 on. A failed test clears the count and
+lock. Any loss of lock returns the adaptation state to training.
+
+Watchdog. A counter of ``clk`` cycles restarts on every accepted field-sync
+flag. When it reaches ``WDOG * 4096`` (``WDOG`` not zero) lock is cleared,
+the count is cleared and the adaptation state returns to training. The
+watchdog runs in every mode but halt.
+
+The adaptation state is training after reset and after every change of mode.
+
+4.7 Output
+----------
+
+Each processed symbol is written to a two-entry output queue as
+``out_data[11:0] = z[n]``, ``out_data[14:12] = (d[n] + 7) / 2`` and
+``out_data[15] = 1`` for ``n = f`` of a field sync. ``out_valid`` stays high
+until ``out_ready`` takes the word. The predictor starts a symbol only while
+the queue has room for it, so ``out_ready`` low stops the predictor, then the
+passes, then the input.
+
+4.8 Halt and tap access
+-----------------------
+
+Mode halt takes effect when the running pass and its write-backs have ended.
+``HALTED`` then rises. Samples are still accepted up to the limit of section
+4.1, and no pass starts. The symbols of a finished pass still reach the
+output.
+
+A tap write is performed only while halted. A tap write that arrives while
+the mode in force is not halt ends with an ERROR response. One that arrives
+while halt is taking effect waits until it has. A tap read is performed in
+every mode. When no pass is running it reads the memory directly, and the
+next pass start waits for that cycle. During a pass it is answered from the
+pass's own read of the word if that read is still ahead, and otherwise by a
+direct read right after the pass. A direct read of a word that the ended
+pass is still writing back waits until the write has landed.
+
+4.9 Idle
+--------
+
+With no sample waiting, each root clock gate closes once its own unit has
+drained: the FFE pipeline tail, the update write-backs and the predictor's
+last symbol. Standard-cell power must then fall to 15% of full load or less.
+
+5 Clocks and resets
+===================
+
+The clocks are listed in the table below.
+
+========  ==========  ============================================
+Clock     Period      Logic
+========  ==========  ============================================
+``clk``   7.5 ns      all but the AHB-Lite slave
+``hclk``  10 ns       AHB-Lite slave and registers, asynchronous
+========  ==========  ============================================
+
+Both resets are asserted asynchronously and released through two-flop
+synchronizers, which ``test_mode`` bypasses.
+
+``rst_n`` alone. The ``clk`` domain returns to its reset state: delay lines
+and output queue empty, predictor taps and residuals zero, training state
+cleared, mode halt. ``in_ready`` and ``out_valid`` are low from the
+assertion. After release the writer zero-fills the four delay-line copies and
+writes both coefficient memories with zeros and ``0x400000`` at tap
+``MAIN_TAP`` (256 cycles), while ``in_ready`` stays low. Taps loaded through
+the AHB-Lite slave are lost and must be loaded again. The ``hclk`` domain
+keeps its registers and sends the whole configuration again when the
+``clk`` domain is ready. A tap access in flight at the assertion ends with
+an ERROR response; one that arrives while the ``clk`` domain is not ready
+ends with ERROR too.
+
+``hresetn`` alone. The ``hclk`` registers return to their reset values and
+a transfer in flight is abandoned. The crossings of both sides are reset as
+well, and when both sides are out of reset the ``hclk`` domain sends its
+(reset) configuration, so the mode in force becomes halt and the registers
+and the running mode always agree. The data path finishes its running pass
+and stops.
+
+Crossings. All crossings are in ``npdfe_cdc``: request and acknowledge
+toggles through two-flop synchronizers, with the data held until
+acknowledged. The handshake registers of both sides are reset while either
+domain is in reset, and the ``hclk`` side starts a transfer only after a
+synchronized ready flag from the ``clk`` domain. A tap access starts only
+after the last configuration transfer has been acknowledged, so a mode
+written before a tap access is in force when the access arrives.
+
+6 Modes of the chip
+===================
+
+``func`` has ``test_mode`` and ``scan_en`` at 0. ``shift`` has ``test_mode``
+at 1 and both clocks at 40 ns. Scan is full, in eight chains that each stay
+in one clock domain (chains 0 to 6 on ``clk``, chain 7 on ``hclk``). The
+scan ports are in the RTL, and ``scan_out`` is tied low until the chains are
+stitched after global placement. Every clock gate, instantiated or inferred,
+has its test enable on ``test_mode``.
+
+7 Units
+=======
+
+The design is one module per file under the top ``npdfe``. The table lists
+each unit with its function.
+
+=====================  ======================================================
+Module                 Function
+=====================  ======================================================
+``npdfe``              top: instances, reset synchronizers, root clock gates
+``npdfe_writer``       input handshake, zero fill and coefficient reset fill,
+                       packs two samples a word, writes the four copies
+``npdfe_sequencer``    pass start and cycle count, delay-line and coefficient
+                       addressing, tap access, root clock-gate enables,
+                       ``HALTED``
+``npdfe_ffe_bank``     sample window, coefficient broadcast, ``LANES``
+                       10 x 14-bit multipliers, product registers (2 copies)
+``npdfe_ffe_acc``      ``LANES`` shared accumulators, block output buffer
+``npdfe_tap_update``   update window, ternary gradient tree, 24-bit
+                       read-modify-write (2 copies)
+``npdfe_predictor``    16 taps in flops, three shared multipliers, slicer,
+                       residual and error, predictor LMS
+``npdfe_training``     reference generator, field-sync alignment, adaptation
+                       state, MSE test, lock and watchdog
+``npdfe_output``       two-entry output queue and handshake
+``npdfe_ahb``          AHB-Lite slave, registers and tap page decoding
+``npdfe_cdc``          configuration, status and tap-access crossings
+``npdfe_sram_sp``      wrapper of ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+``npdfe_sram_tp``      wrapper of ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+``npdfe_clock_gate``   wrapper of ``sg13g2_slgcp_1``
+``npdfe_sync``         two-flop synchronizer
+``npdfe_reset_sync``   reset synchronizer with ``test_mode`` bypass
+=====================  ======================================================
+
+7.1 Internal interfaces
+-----------------------
+
+The signals between the three groups of units are given below. All are in
+the ``clk`` domain, registered at their source, and active high.
+
+Data path to predictor (``npdfe_ffe_acc`` and ``npdfe_writer`` to
+``npdfe_predictor`` and ``npdfe_training``):
+
+==================  =====  ==============================================================
+Signal              Width  Meaning
+==================  =====  ==============================================================
+``sym_valid``       1      the block output buffer holds a symbol not yet taken
+``sym_y``           12     that symbol, ``y[n]``, oldest first
+``sym_take``        1      from the predictor: the symbol is taken at this edge
+``smp_accept``      1      a sample is accepted at this edge
+``smp_field``       1      its field-sync flag
+``pred_busy``       1      from the predictor: a symbol is in its slot
+``pred_clk``        1      gated clock of the predictor, from the top
+==================  =====  ==============================================================
+
+The predictor spaces its ``sym_take`` pulses at least 12 cycles apart and
+takes a symbol only while the output queue has room. The buffer is free
+once all ``LANES`` symbols are taken.
+
+Predictor to data path:
+
+==================  =====  ==============================================================
+Signal              Width  Meaning
+==================  =====  ==============================================================
+``err_valid``       1      one pulse per symbol, in symbol order
+``err_sign``        1      ``s[n] = -1`` (``y[n] - a[n] < 0``)
+``err_adapt``       1      adaptation is on for this symbol (``s[n] != 0``)
+``ptap_addr``       4      predictor tap ``b[ptap_addr + 1]`` for a tap access
+``ptap_we``         1      write ``ptap_wdata`` (only while halted)
+``ptap_wdata``      16     tap write data
+``ptap_rdata``      16     tap read data, combinational from the tap registers
+``pred_idle``       1      no symbol in the slot and none waiting in the buffer
+==================  =====  ==============================================================
+
+Crossing unit to data path and predictor (``npdfe_cdc``, ``clk`` side):
+
+==================  =====  ==============================================================
+Signal              Width  Meaning
+==================  =====  ==============================================================
+``cfg_mode``        2      mode in force: 0 halt, 1 train, 2 decision-directed, 3 freeze
+``cfg_mode_change`` 1      one-cycle pulse when ``cfg_mode`` changes (a run begins)
+``cfg_mu_f``        3      FFE step shift
+``cfg_mu_p``        4      predictor step shift
+``cfg_mse_thresh``  20     MSE threshold
+``cfg_lock_count``  4      passed tests for lock
+``cfg_wdog``        16     watchdog, units of 4096 cycles
+``tap_start``       1      one-cycle pulse: a tap access starts, fields below held
+``tap_write``       1      write, else read
+``tap_sel``         2      0 bank 0, 1 bank 1, 2 predictor
+``tap_addr``        8      word within the bank (0 to 143) or predictor tap (0 to 15)
+``tap_wdata``       24     write data
+``tap_done``        1      from the sequencer: one-cycle pulse, the access has ended
+``tap_error``       1      with ``tap_done``: refused (write while not halt)
+``tap_rdata``       24     with ``tap_done``: read data
+==================  =====  ==============================================================
+
+Status to the crossing unit: ``st_halted`` (sequencer), ``st_lock``,
+``st_dd_active``, ``st_pass_count[3:0]``, ``st_mse[19:0]`` and
+``st_fields[15:0]`` (training), and ``clk_ready`` (crossing unit, ``clk``
+side). ``st_halted`` is high when the mode in force is halt, no pass is
+running, every write-back has landed and ``pred_idle`` is high.
+
+7.2 Resets in the design
+------------------------
+
+The top holds four reset synchronizers. ``rst_clk_n`` and ``rst_h_n``
+release the ``clk`` and ``hclk`` domains. ``rst_xclk_n`` and ``rst_xh_n``
+release the handshake registers of each side of the crossings, and the tap
+access state of the sequencer, from ``rst_n & hresetn``. All four are
+asserted asynchronously and released on their own clock, and ``test_mode``
+bypasses them.
