@@ -91,7 +91,9 @@ Block ``p`` holds outputs ``n = p*LANES + j`` for ``j = 0 .. LANES-1``. Pass
 
 ``acc[n] = sum over k = 0 .. 287 of x[n - k] * C_p[k][23:10]`` (modulo 2**28)
 
-``y[n] = sat_12(rshr(acc[n], 10))``
+``y[n] = sat_12(rshr(acc[n], 10))``, where the rounding is computed on the
+wrapped 28-bit value without a further wrap (``acc = 2**27 - 1`` gives
+``y = 2047``).
 
 Bank 0 holds taps 0 to 143 and bank 1 taps 144 to 287, each in the low 24
 bits of words 0 to 143 of its coefficient memory (tap ``144 + i`` in word
@@ -206,12 +208,16 @@ Offset    Length        Reference
 ========  ============  =============================================
 
 Bit ``1`` of a sequence is level ``+5`` and bit ``0`` is ``-5``. PN511 is
-the output of a 9-bit Fibonacci register ``s`` preloaded with ``010000000``
-(``s[8]`` first), which shifts left and feeds
-``s[8] ^ s[6] ^ s[5] ^ s[3] ^ s[2] ^ s[0]`` into ``s[0]``; the output is
-``s[8]``. PN63 uses a 6-bit register preloaded with ``100111`` and the
-feedback ``s[5] ^ s[0]``, output ``s[5]``. Both PN63 references restart from
-the preload.
+the output of a 9-bit register ``s`` preloaded with ``s[8:0] = 010000000``.
+In every symbol the output is ``s[0]``, and the register shifts right with
+``s[0] ^ s[1] ^ s[3] ^ s[4] ^ s[6] ^ s[7]`` entering ``s[8]``
+(``x^9 + x^7 + x^6 + x^4 + x^3 + x + 1``). PN63 uses a 6-bit register
+preloaded with ``s[5:0] = 100111``, output ``s[0]`` and ``s[0] ^ s[1]``
+entering ``s[5]`` (``x^6 + x + 1``). Both PN63 references restart from the
+preload. Field-sync flags normally come 832 or more samples apart. Two flags
+less than 96 samples apart give an alignment that depends on timing, and a
+field sync whose symbol ``f`` is reached while the previous one is still
+open restarts the reference and drops the unfinished MSE sum.
 
 Adaptation for symbol ``n`` is on:
 
@@ -220,12 +226,17 @@ Adaptation for symbol ``n`` is on:
 * in mode decision-directed, for every symbol,
 * never in modes freeze and halt.
 
+References replace decisions, and the MSE test, lock and the watchdog run,
+in every mode but halt. A change of mode returns only the adaptation state
+to training. Lock, the count of passed tests and an open field sync are
+kept.
+
 Mean-square error. Over the 637 reference symbols of a field sync, ``ep[n]**2``
 is summed (28 bits, saturating). After offset 703 the test compares
 ``sum >> 8`` with ``MSE_THRESH``. It passes when ``sum >> 8 < MSE_THRESH``.
 ``MSE`` shows ``sum >> 8`` of the last test. A pass raises the count of
-consecutive passes, and when the count reaches ``LOCK_COUNT`` (0 counts as 1)
-lock is asserted and, in mode train, the adaptation state becomes
+consecutive passes, and every passing test with the count at
+``LOCK_COUNT`` or more (0 counts as 1) asserts lock and, in mode train, the adaptation state becomes
 decision-directed from offset 704 on. A failed test clears the count and
 lock. Any loss of lock returns the adaptation state to training.
 

@@ -1,0 +1,316 @@
+# =====================================================================
+# test_model.py
+# Self-checks of the reference model and test vectors
+# =====================================================================
+
+import filecmp
+import os
+import sys
+
+import numpy as np
+import pytest
+
+ROOT = os.path.normpath(os.path.join(os.path.dirname(__file__),
+                                     os.pardir, os.pardir))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.path.insert(0, os.path.join(ROOT, "tests"))
+
+import channel  # noqa: E402
+import gen_cases  # noqa: E402
+import npdfe_model as model  # noqa: E402
+
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+
+
+def flat_words(samples):
+    return [model.pack_input(int(x), 0, 0) for x in samples]
+
+
+def smallest_period(bits):
+    for period in range(1, len(bits)):
+        if all(bits[i] == bits[i + period]
+               for i in range(len(bits) - period)):
+            return period
+    return None
+
+
+@pytest.fixture(scope="module")
+def train_case():
+    files, summary, equalizer, sent = gen_cases.build_case("train")
+    return summary, equalizer, sent
+
+
+# ---------------------------------------------------------------------
+# Field-sync sequences
+# ---------------------------------------------------------------------
+def test_pn511_period():
+    bits = model.pn511_bits(3 * 511)
+    assert smallest_period(bits) == 511
+    assert sum(bits[:511]) == 256
+    assert bits[:16] == [0, 0, 0, 0, 0, 0, 0, 1, 0, 1, 1, 1, 1, 1, 1, 1]
+
+
+def test_pn63_period():
+    bits = model.pn63_bits(3 * 63)
+    assert smallest_period(bits) == 63
+    assert sum(bits[:63]) == 32
+    assert bits[:6] == [1, 1, 1, 0, 0, 1]
+
+
+def test_reference_offsets():
+    levels = model.REFERENCE
+    assert len(levels) == 704
+    present = [offset for offset, level in enumerate(levels)
+               if level is not None]
+    expected = (list(range(4, 515)) + list(range(515, 578))
+                + list(range(641, 704)))
+    assert present == expected
+    assert all(levels[offset] is None for offset in range(578, 641))
+
+
+# ---------------------------------------------------------------------
+# FFE arithmetic
+# ---------------------------------------------------------------------
+def test_reset_taps_give_delayed_input():
+    rng = np.random.Generator(np.random.PCG64(21))
+    samples = rng.integers(-512, 512, size=600)
+    equalizer, outputs = model.run_stream(flat_words(samples),
+                                          mode=model.MODE_FREEZE)
+    delayed = np.concatenate([np.zeros(32, dtype=np.int64), samples[:-32]])
+    assert equalizer.trace["y"] == list(4 * delayed)
+    soft = [model.unpack_output(word)[0] for word in outputs]
+    assert soft == list(4 * delayed)
+
+
+@pytest.mark.parametrize("coefficients, sample, expected", [
+    ([0x7FFFFF], 500, 2047),
+    ([0x7FFFFF] * 33, 500, -2048),
+    ([0x7FFFFF] * 66, 500, 1824),
+    ([-0x800000], -512, 2047),
+    ([0x7FFFFF] * 32 + [545 << 10], 511, 2047),
+])
+def test_accumulator_wrap_and_saturation(coefficients, sample, expected):
+    # 66 * 500 * 8191 = 270303000, less 2**28 leaves 1867544, so 1824.
+    # 33 * 500 * 8191 = 135151500 wraps to -133283956, so -2048.
+    # 32 * 511 * 8191 + 545 * 511 = 2**27 - 1, and the rounding add must
+    # not wrap again, so 2047.
+    coefficients = coefficients + [0] * (288 - len(coefficients))
+    equalizer, _ = model.run_stream(flat_words([sample] * 300),
+                                    mode=model.MODE_FREEZE,
+                                    coefficients=coefficients,
+                                    predictor_taps=[0] * 16)
+    assert equalizer.trace["y"][299] == expected
+
+
+def test_coefficient_truncation():
+    # -0x401 truncates to -2 in bits [23:10], 0x3FF to 0.
+    coefficients = [-0x401, 0x3FF] + [0] * 286
+    equalizer, _ = model.run_stream(flat_words([500] * 24),
+                                    mode=model.MODE_FREEZE,
+                                    coefficients=coefficients)
+    assert equalizer.trace["y"][23] == -1
+
+
+def test_pass_matches_scalar_sum():
+    rng = np.random.Generator(np.random.PCG64(22))
+    coefficients = [int(c) for c in rng.integers(-2**23, 2**23, size=288)]
+    samples = [int(x) for x in rng.integers(-512, 512, size=360)]
+    equalizer, _ = model.run_stream(flat_words(samples),
+                                    mode=model.MODE_FREEZE,
+                                    coefficients=coefficients)
+    for n in (0, 5, 100, 287, 300, 359):
+        total = sum(samples[n - k] * (coefficients[k] >> 10)
+                    for k in range(288) if n - k >= 0)
+        wrapped = (total + 2**27) % 2**28 - 2**27
+        y = max(-2048, min(2047, (wrapped + 512) >> 10))
+        assert equalizer.trace["y"][n] == y
+
+
+# ---------------------------------------------------------------------
+# Adaptation
+# ---------------------------------------------------------------------
+def test_sign_update_by_hand():
+    # Two lanes. Unity at tap 0 gives y = 4x at once, and MU_P = 15 keeps
+    # the predictor at zero. Block 0: y = 64 = a gives s = +1, y = -80
+    # against a = -64 gives s = -1, so g[0] = 16 + 20 and g[1] = -16.
+    coefficients = [0x400000] + [0] * 47
+    samples = [16, -20] + [0] * 8
+    equalizer = model.NpdfeModel(lanes=2, mode=model.MODE_DD, mu_f=3,
+                                 mu_p=15, coefficients=coefficients,
+                                 keep_history=True)
+    equalizer.push(flat_words(samples))
+    history = equalizer.coef_history
+
+    assert equalizer.trace["s"][:4] == [1, -1, -1, -1]
+    for after_pass in range(3):
+        assert history[after_pass] == coefficients
+    assert history[3][:4] == [0x400000 - 36 * 8, 16 * 8, 0, 0]
+    assert history[3][4:] == [0] * 44
+
+    # block 1: s = -1, -1 with x2 = x3 = 0, so g[1..3] = 20, 4, -16
+    assert history[4][:5] == [0x400000 - 288, 128 - 160, -32, 128, 0]
+    assert equalizer.predictor_taps == [0] * 16
+
+
+def test_no_update_in_first_passes_of_a_run():
+    rng = np.random.Generator(np.random.PCG64(23))
+    words = flat_words(rng.integers(-300, 300, size=240))
+    equalizer = model.NpdfeModel(mode=model.MODE_DD, keep_history=True)
+    equalizer.push(words[:120])
+    assert equalizer.update_applied == [False] * 3 + [True] * 7
+    reset = model.reset_coefficients()
+    assert all(history == reset for history in equalizer.coef_history[:3])
+    assert equalizer.coef_history[3] != reset
+
+    equalizer.set_mode(model.MODE_TRAIN)
+    equalizer.push(words[120:])
+    assert equalizer.update_applied[10:] == [False] * 3 + [True] * 7
+
+
+def test_freeze_and_halt_never_adapt():
+    rng = np.random.Generator(np.random.PCG64(24))
+    words = flat_words(rng.integers(-300, 300, size=240))
+    equalizer, outputs = model.run_stream(words, mode=model.MODE_FREEZE)
+    assert equalizer.coefficients == model.reset_coefficients()
+    assert set(equalizer.trace["s"]) == {0}
+
+    halted = model.NpdfeModel()
+    assert halted.push(words) == []
+
+
+def test_predictor_update_is_one_symbol_late():
+    # The update after symbol n uses ep[n-1] and w[n-2 .. n-17]. Replay it
+    # from the trace for every symbol of a decision-directed run.
+    sent = channel.Channel(seed=25, snr_db=18.0).transmit(600)
+    equalizer = model.NpdfeModel(mode=model.MODE_DD, mu_p=5)
+    equalizer.push(sent.words)
+    trace = equalizer.trace
+    taps = [0] * 16
+    for n in range(len(trace["y"])):
+        w = [trace["w"][n - i] if n - i >= 0 else 0 for i in range(1, 17)]
+        total = sum(b * v for b, v in zip(taps, w))
+        p = max(-2048, min(2047, (total + 8192) >> 14))
+        assert trace["z"][n] == max(-2048, min(2047, trace["y"][n] - p))
+        if n >= 1:
+            for i in range(1, 17):
+                older = trace["w"][n - 1 - i] if n - 1 - i >= 0 else 0
+                delta = (trace["ep"][n - 1] * older + 16) >> 5
+                taps[i - 1] = max(-32768, min(32767, taps[i - 1] + delta))
+    assert taps == equalizer.predictor_taps
+
+
+# ---------------------------------------------------------------------
+# Training control
+# ---------------------------------------------------------------------
+def test_training_case_converges(train_case):
+    summary, equalizer, sent = train_case
+    case = gen_cases.CASES["train"]
+    status = equalizer.status()
+    assert status["LOCK"] == 1 and status["DD_ACTIVE"] == 1
+    assert status["MSE"] < case["mse_thresh"]
+    assert equalizer.mse_tests[0][1] >= case["mse_thresh"]
+    assert equalizer.lock_symbol is not None
+    assert equalizer.dd_symbol == equalizer.lock_symbol + 1
+    assert equalizer.lock_symbol < case["settle"]
+
+    errors, count = channel.symbol_errors(equalizer.trace["d"], sent.symbols,
+                                          case["settle"])
+    assert count >= 3000
+    assert errors / count < 1e-3
+
+    # adaptation on reference symbols only, then on every symbol
+    switch = equalizer.dd_symbol
+    signs = equalizer.trace["s"]
+    references = equalizer.trace["ref"]
+    assert all((sign != 0) == (level is not None)
+               for sign, level in zip(signs[:switch], references[:switch]))
+    assert all(sign != 0 for sign in signs[switch:])
+
+
+def test_lost_lock_returns_to_training():
+    _, _, equalizer, _ = gen_cases.build_case("train")
+    start = len(equalizer.trace["y"])
+    noise = channel.Channel(seed=31, snr_db=-6.0).transmit(1800)
+    equalizer.push(noise.words)
+
+    failed = equalizer.mse_tests[-1]
+    assert failed[0] == start + 32 + 703
+    assert failed[1] >= gen_cases.CASES["train"]["mse_thresh"]
+    status = equalizer.status()
+    assert status["LOCK"] == 0 and status["DD_ACTIVE"] == 0
+    assert status["PASS_COUNT"] == 0
+    after = range(failed[0] + 1, len(equalizer.trace["y"]))
+    assert all((equalizer.trace["s"][n] != 0)
+               == (equalizer.trace["ref"][n] is not None) for n in after)
+
+
+def test_middle_pn63_is_not_a_reference(train_case):
+    summary, equalizer, sent = train_case
+    trace = equalizer.trace
+    starts = [n for n, flag in enumerate(trace["flag"]) if flag]
+    spans = list(range(4, 578)) + list(range(641, 704))
+    sums = []
+    for start in starts:
+        if start + 703 < len(trace["ep"]):
+            total = sum(trace["ep"][start + k] ** 2 for k in spans)
+            sums.append((start + 703, total >> 8))
+    assert sums == equalizer.mse_tests
+
+    # The middle sequence sent in odd fields is inverted, and the two tests
+    # that gave lock are from an odd and an even field.
+    field_length = 832 * 2
+    even = sent.symbols[578:641]
+    odd = sent.symbols[field_length + 578:field_length + 641]
+    assert list(odd) == [-level for level in even]
+    times = [n for n, _ in equalizer.mse_tests]
+    lock_index = times.index(equalizer.lock_symbol)
+    parities = {(times[i] - 735) // field_length % 2
+                for i in (lock_index - 1, lock_index)}
+    assert parities == {0, 1}
+
+
+def test_new_flag_replaces_pending():
+    # Flags on samples 0 and 20: the second one moves f from 32 to 52.
+    samples = [0] * 840
+    words = flat_words(samples)
+    words[0] |= 3 << 10
+    words[20] |= 3 << 10
+    equalizer, outputs = model.run_stream(words, mode=model.MODE_FREEZE)
+    flags = [n for n, word in enumerate(outputs) if word >> 15]
+    assert flags == [52]
+    assert equalizer.fields == 1
+    assert equalizer.mse_tests[0][0] == 52 + 703
+
+
+# ---------------------------------------------------------------------
+# Committed vectors
+# ---------------------------------------------------------------------
+def read_hex(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    assert lines[0] == gen_cases.HEADER
+    return [int(line, 16) for line in lines[1:]]
+
+
+def test_freeze_unity_vectors_are_delayed_input():
+    folder = os.path.join(CASES_DIR, "freeze_unity")
+    stim = read_hex(os.path.join(folder, "stim.hex"))
+    expect = read_hex(os.path.join(folder, "expect.hex"))
+    assert len(expect) == len(stim) // 12 * 12
+    for n, word in enumerate(expect):
+        sample = model.unpack_input(stim[n - 32])[0] if n >= 32 else 0
+        assert model.unpack_output(word)[0] == 4 * sample
+
+
+def test_vectors_match_generator(tmp_path):
+    assert os.path.isdir(CASES_DIR), "tests/cases is missing"
+    gen_cases.generate(str(tmp_path), quiet=True)
+    assert sorted(os.listdir(CASES_DIR)) == sorted(gen_cases.CASES)
+    for name in gen_cases.CASES:
+        committed = os.path.join(CASES_DIR, name)
+        fresh = os.path.join(str(tmp_path), name)
+        assert sorted(os.listdir(committed)) == sorted(os.listdir(fresh)), \
+            name
+        _, mismatch, errors = filecmp.cmpfiles(
+            committed, fresh, sorted(os.listdir(fresh)), shallow=False)
+        assert not mismatch and not errors, (name, mismatch, errors)
