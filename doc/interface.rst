@@ -43,7 +43,7 @@ scan_out    out    8           west    scan chain outputs
 
 A sample is transferred in a cycle of ``clk`` in which ``in_valid`` and
 ``in_ready`` are both high. ``in_ready`` is high in at most one cycle of any
-12 consecutive cycles, and only while fewer than 24 accepted samples wait for
+12 consecutive cycles, and only while fewer than 20 accepted samples wait for
 their pass. It does not depend on ``in_valid`` in the same cycle. It is low
 while ``rst_n`` is asserted and for the 256-cycle zero fill after release.
 ``in_data[11]`` marks the first symbol of a field-sync segment and
@@ -64,8 +64,8 @@ Across a sustained stream the block delivers one symbol every 12 cycles.
 
 The slave follows AMBA 3 AHB-Lite for 32-bit word transfers. A transfer is
 taken in its address phase when ``hsel``, ``hready`` and ``htrans[1]`` are
-high. ``hsize`` other than word, an unmapped address or a refused tap access
-ends with the two-cycle ERROR response (``hresp`` high, ``hreadyout`` low in
+high. ``hsize`` other than word, an address that is not word-aligned, an
+unmapped address or a refused tap access ends with the two-cycle ERROR response (``hresp`` high, ``hreadyout`` low in
 the first cycle and high in the second). Register transfers complete with no
 wait state. Tap transfers insert wait states until the ``clk`` domain has
 answered. While ``hresetn`` is asserted ``hreadyout`` is high and
@@ -81,8 +81,8 @@ below.
 Byte address     Contents
 ===============  ==========================================
 0x000 - 0x01F    registers (section 6)
-0x400 - 0x63F    bank 0 taps 0 to 143, one per word
-0x800 - 0xA3F    bank 1 taps 144 to 287, one per word
+0x400 - 0x5DF    bank 0 taps 0 to 119, one per word
+0x800 - 0x9DF    bank 1 taps 120 to 239, one per word
 0xC00 - 0xC3F    predictor taps ``b[1]`` to ``b[16]``
 other            unmapped, ERROR
 ===============  ==========================================
@@ -138,10 +138,13 @@ Tap read with ``in_valid`` low or ``out_ready``    as with no pass running; it n
 low
 Predictor tap read                                 the taps in force, at most 24 wait states
 Tap write, mode in force halt and halted           written, at most 24 wait states
+                                                   (predictor taps: once HALTED is set)
 Tap write after CTRL.MODE is written to halt       waits for the running pass and its write-backs,
                                                    then written; at most 300 wait states
 Tap write in another mode                          ERROR, tap unchanged
 Tap write or read while ``clk`` domain not ready   ERROR
+Tap access during the fill after ``rst_n``         waits for the fill, at most 300 wait states
+Predictor tap write after halt, ``out_ready`` low  waits until the last symbols are taken
 Two writes to configuration registers in a row     both taken; the ``clk`` domain ends with the second
 Configuration written during a tap access          taken with no wait; sent after the access ends
 ``rst_n`` during a tap access                      access ends with ERROR; a write may or may not land
@@ -154,7 +157,7 @@ First transfer after ``hresetn`` release           register access completes nor
                                                    with ERROR until STATUS.CLK_READY is 1
 First sample after ``rst_n`` release               accepted once the 256-cycle fill has ended
 ``out_ready`` low for long                         output queue fills, then passes stop, then
-                                                   ``in_ready`` falls after 24 waiting samples;
+                                                   ``in_ready`` falls after 20 waiting samples;
                                                    nothing is lost
 Input stops after a whole block                    every symbol of every whole block is delivered
 Input stops inside a block                         the partial block waits for its remaining samples

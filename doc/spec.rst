@@ -7,7 +7,7 @@ npdfe noise-predictive decision-feedback equalizer
 
 ``npdfe`` is the equalizer of a single-channel 8-VSB terrestrial demodulator.
 It takes real baseband samples at the symbol rate from timing recovery,
-cancels echoes with a 288-tap T-spaced feedforward equalizer (FFE), whitens
+cancels echoes with a 240-tap T-spaced feedforward equalizer (FFE), whitens
 the residual noise with a 16-tap noise predictor, and hands soft symbols and
 8-level decisions to the trellis decoder. It is built flat in IHP SG13G2 with
 six of the kit's SRAM macros and runs at 133 MHz (7.5 ns) at the slow corner
@@ -18,8 +18,12 @@ against the line rate of 10.762 MBd. The FFE works on blocks of ``LANES``
 consecutive output symbols. Each of its two tap banks reads one coefficient
 per cycle and applies it to the whole block, so a pass over a block takes
 ``12 * LANES`` cycles, exactly the time in which the block's samples can
-arrive. ``LANES`` is 12, which gives 24 multiply-accumulate lanes and
-288 taps (26.8 us).
+arrive. ``LANES`` is 10, which gives 20 multiply-accumulate lanes and
+240 taps (22.3 us). The plan allowed 8 to 16 lanes. The first full synthesis
+counted 37,345 cells at 12 lanes, 33,051 at 10 and 28,741 at 8, and 10 is the
+even value nearest the specified 31,000 cells. ``LANES`` must be even,
+because two samples share a delay-line word and a block must end on a
+whole word.
 
 The numbers below are normative. The reference model (``model/npdfe_model.py``)
 follows them bit for bit, and the testbench compares every soft symbol and
@@ -33,9 +37,9 @@ The design parameters are given in the table below.
 ================  =======  ==========================================
 Name              Value    Meaning
 ================  =======  ==========================================
-``LANES``         12       output symbols per block, lanes per bank
-``BANK_TAPS``     144      taps per bank (``12 * LANES``)
-``TAPS``          288      FFE span (``2 * BANK_TAPS``)
+``LANES``         10       output symbols per block, lanes per bank
+``BANK_TAPS``     120      taps per bank (``12 * LANES``)
+``TAPS``          240      FFE span (``2 * BANK_TAPS``)
 ``MAIN_TAP``      32       main-tap position D of the FFE
 ``PRED_TAPS``     16       noise predictor taps
 ``UPDATE_DELAY``  3        FFE update delay, in blocks
@@ -56,8 +60,8 @@ sample ``x``           10      integer, 1 LSB; nominal levels 16 x {+-1, +-3, +-
 FFE coefficient ``c``  24      2 integer and 22 fraction bits; unity is 0x400000
 FFE multiplier input   14      ``c[23:10]`` (truncated)
 FFE product            24      ``x * c[23:10]``, exact
-accumulator            28      sum of 288 products, wrapping modulo 2**28
-FFE output ``y``       12      ``sat_12(rshr(acc, 10))``, 2 fraction bits
+accumulator            28      512 plus the 240 products, modulo 2**28
+FFE output ``y``       12      ``sat_12(acc >> 10)``, 2 fraction bits
 soft symbol ``z``      12      2 fraction bits (quarter LSB)
 decision ``a``         --      levels 64 x {+-1, +-3, +-5, +-7} in quarter LSB
 residual ``w``         10      ``sat_10(y - a)``
@@ -89,20 +93,24 @@ when the output is held back or the block is halted.
 Block ``p`` holds outputs ``n = p*LANES + j`` for ``j = 0 .. LANES-1``. Pass
 ``p`` computes them from the coefficient vector ``C_p`` in force at its start:
 
-``acc[n] = sum over k = 0 .. 287 of x[n - k] * C_p[k][23:10]`` (modulo 2**28)
+``acc[n] = 512 + sum over k = 0 .. 239 of x[n - k] * C_p[k][23:10]``
+(modulo 2**28)
 
-``y[n] = sat_12(rshr(acc[n], 10))``, where the rounding is computed on the
-wrapped 28-bit value without a further wrap (``acc = 2**27 - 1`` gives
-``y = 2047``).
+``y[n] = sat_12(acc[n] >> 10)``
 
-Bank 0 holds taps 0 to 143 and bank 1 taps 144 to 287, each in the low 24
-bits of words 0 to 143 of its coefficient memory (tap ``144 + i`` in word
-``i`` of bank 1). Words 144 to 255 are not used and stay zero.
+The rounding half (512) is added inside the 28-bit wrap, so a sum just
+below ``2**27`` wraps to a negative value (``2**27 - 1`` gives ``-2048``).
 
-A pass starts once all samples of its block are stored, the block output
-buffer has been taken by the predictor, and the mode is not halt. A pass
-that has started always runs to its end, and its block always reaches the
-output.
+Bank 0 holds taps 0 to 119 and bank 1 taps 120 to 239, each in the low 24
+bits of words 0 to 119 of its coefficient memory (tap ``120 + i`` in word
+``i`` of bank 1). Words 120 to 255 are not used and stay zero.
+
+A pass starts once all samples of its block are stored, the accumulators
+hold no finished block that still waits for room in the block output
+buffer, and the mode is not halt. A pass that has started always runs to its
+end, and its block always reaches the output. A block keeps the mode in
+force when its pass started, and its symbols are processed in that mode
+even if the mode has changed since.
 
 4.3 FFE update
 --------------
@@ -219,20 +227,21 @@ less than 96 samples apart give an alignment that depends on timing, and a
 field sync whose symbol ``f`` is reached while the previous one is still
 open restarts the reference and drops the unfinished MSE sum.
 
-Adaptation for symbol ``n`` is on:
+Each symbol follows the mode of its block (section 4.2), so a symbol is never
+processed in halt. Adaptation for symbol ``n`` is on:
 
 * in mode train, for reference symbols while the adaptation state is
   training, and for every symbol once it is decision-directed,
 * in mode decision-directed, for every symbol,
-* never in modes freeze and halt.
+* never in mode freeze.
 
-References replace decisions, and the MSE test, lock and the watchdog run,
-in every mode but halt. A change of mode returns only the adaptation state
-to training. Lock, the count of passed tests and an open field sync are
-kept.
+References replace decisions, and the MSE test and lock run, in every mode.
+The first symbol of a block whose mode differs from the previous symbol's
+returns the adaptation state to training. Lock, the count of passed tests
+and an open field sync are kept.
 
 Mean-square error. Over the 637 reference symbols of a field sync, ``ep[n]**2``
-is summed (28 bits, saturating). After offset 703 the test compares
+is summed in 28 bits, which cannot overflow (637 x 2**18 < 2**28). After offset 703 the test compares
 ``sum >> 8`` with ``MSE_THRESH``. It passes when ``sum >> 8 < MSE_THRESH``.
 ``MSE`` shows ``sum >> 8`` of the last test. A pass raises the count of
 consecutive passes, and every passing test with the count at
@@ -245,7 +254,7 @@ flag. When it reaches ``WDOG * 4096`` (``WDOG`` not zero) lock is cleared,
 the count is cleared and the adaptation state returns to training. The
 watchdog runs in every mode but halt.
 
-The adaptation state is training after reset and after every change of mode.
+The adaptation state is training after reset.
 
 4.7 Output
 ----------
@@ -261,18 +270,21 @@ passes, then the input.
 -----------------------
 
 Mode halt takes effect when the running pass and its write-backs have ended.
-``HALTED`` then rises. Samples are still accepted up to the limit of section
-4.1, and no pass starts. The symbols of a finished pass still reach the
-output.
+No pass starts after that, and samples are still accepted up to the limit
+of section 4.1. The symbols of finished passes still reach the output, in
+the mode of their passes. ``HALTED`` rises once the predictor has finished
+them too.
 
-A tap write is performed only while halted. A tap write that arrives while
-the mode in force is not halt ends with an ERROR response. One that arrives
-while halt is taking effect waits until it has. A tap read is performed in
-every mode. When no pass is running it reads the memory directly, and the
-next pass start waits for that cycle. During a pass it is answered from the
-pass's own read of the word if that read is still ahead, and otherwise by a
-direct read right after the pass. A direct read of a word that the ended
-pass is still writing back waits until the write has landed.
+A coefficient write is performed once halt has taken effect, and a
+predictor tap write once ``HALTED`` is set, so it waits while ``out_ready``
+holds the last symbols back. A tap write that arrives while the mode in
+force is not halt ends with an ERROR response. One that arrives while halt
+is taking effect waits. A tap read is performed in every mode. When no pass
+is running it reads the memory directly, and the next pass start waits for
+that cycle. During a pass it is answered from the pass's own read of the
+word if that read is still ahead, and otherwise by a direct read right
+after the pass. A direct read of a word that the ended pass is still writing
+back waits until the write has landed.
 
 4.9 Idle
 --------
@@ -293,8 +305,10 @@ Clock     Period      Logic
 ``hclk``  10 ns       AHB-Lite slave and registers, asynchronous
 ========  ==========  ============================================
 
-Both resets are asserted asynchronously and released through two-flop
-synchronizers, which ``test_mode`` bypasses.
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer, which ``test_mode`` bypasses. AHB-Lite releases ``hresetn`` on
+an ``hclk`` edge, so the ``hclk`` domain takes it directly. A synchronizer
+there would lose a transfer in the first cycle after the release.
 
 ``rst_n`` alone. The ``clk`` domain returns to its reset state: delay lines
 and output queue empty, predictor taps and residuals zero, training state
@@ -306,7 +320,8 @@ the AHB-Lite slave are lost and must be loaded again. The ``hclk`` domain
 keeps its registers and sends the whole configuration again when the
 ``clk`` domain is ready. A tap access in flight at the assertion ends with
 an ERROR response; one that arrives while the ``clk`` domain is not ready
-ends with ERROR too.
+ends with ERROR too. A tap access that arrives during the 256-cycle fill
+waits until the fill has ended.
 
 ``hresetn`` alone. The ``hclk`` registers return to their reset values and
 a transfer in flight is abandoned. The crossings of both sides are reset as
@@ -381,6 +396,7 @@ Signal              Width  Meaning
 ==================  =====  ==============================================================
 ``sym_valid``       1      the block output buffer holds a symbol not yet taken
 ``sym_y``           12     that symbol, ``y[n]``, oldest first
+``sym_mode``        2      mode of the symbol's block, taken when its pass started
 ``sym_take``        1      from the predictor: the symbol is taken at this edge
 ``smp_accept``      1      a sample is accepted at this edge
 ``smp_field``       1      its field-sync flag
@@ -404,7 +420,6 @@ Signal              Width  Meaning
 ``ptap_we``         1      write ``ptap_wdata`` (only while halted)
 ``ptap_wdata``      16     tap write data
 ``ptap_rdata``      16     tap read data, combinational from the tap registers
-``pred_idle``       1      no symbol in the slot and none waiting in the buffer
 ==================  =====  ==============================================================
 
 Crossing unit to data path and predictor (``npdfe_cdc``, ``clk`` side):
@@ -422,7 +437,7 @@ Signal              Width  Meaning
 ``tap_start``       1      one-cycle pulse: a tap access starts, fields below held
 ``tap_write``       1      write, else read
 ``tap_sel``         2      0 bank 0, 1 bank 1, 2 predictor
-``tap_addr``        8      word within the bank (0 to 143) or predictor tap (0 to 15)
+``tap_addr``        8      word within the bank (0 to 119) or predictor tap (0 to 15)
 ``tap_wdata``       24     write data
 ``tap_done``        1      from the sequencer: one-cycle pulse, the access has ended
 ``tap_error``       1      with ``tap_done``: refused (write while not halt)
@@ -433,14 +448,15 @@ Status to the crossing unit: ``st_halted`` (sequencer), ``st_lock``,
 ``st_dd_active``, ``st_pass_count[3:0]``, ``st_mse[19:0]`` and
 ``st_fields[15:0]`` (training), and ``clk_ready`` (crossing unit, ``clk``
 side). ``st_halted`` is high when the mode in force is halt, no pass is
-running, every write-back has landed and ``pred_idle`` is high.
+running, every write-back has landed, the block output buffer is empty and
+``pred_busy`` is low.
 
 7.2 Resets in the design
 ------------------------
 
-The top holds four reset synchronizers. ``rst_clk_n`` and ``rst_h_n``
-release the ``clk`` and ``hclk`` domains. ``rst_xclk_n`` and ``rst_xh_n``
-release the handshake registers of each side of the crossings, and the tap
-access state of the sequencer, from ``rst_n & hresetn``. All four are
-asserted asynchronously and released on their own clock, and ``test_mode``
-bypasses them.
+The top holds three reset synchronizers. ``rst_clk_n`` releases the
+``clk`` domain, and ``rst_xclk_n`` and ``rst_xh_n`` release the handshake
+registers of each side of the crossings, and the tap access state of the
+sequencer, from ``rst_n & hresetn``. All three are asserted asynchronously
+and released on their own clock, and ``test_mode`` bypasses them. The
+``hclk`` domain's reset ``rst_h_n`` is ``hresetn`` itself.

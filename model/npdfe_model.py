@@ -19,9 +19,10 @@ import numpy as np
 # ---------------------------------------------------------------------
 # Parameters and modes
 # ---------------------------------------------------------------------
-LANES = 12
+LANES = 10
 MAIN_TAP = 32
 PRED_TAPS = 16
+TAPS = 24 * LANES
 UPDATE_DELAY = 3
 COEF_UNITY = 0x400000
 
@@ -280,9 +281,9 @@ class NpdfeModel:
 
         # FFE pass with the coefficients in force at its start
         window = self._window(block)
-        exact = window @ (self.coef >> 10)
+        exact = window @ (self.coef >> 10) + 512
         acc = ((exact + (1 << 27)) & ((1 << 28) - 1)) - (1 << 27)
-        shifted = (acc + 512) >> 10
+        shifted = acc >> 10
         y = np.clip(shifted, -2048, 2047)
         self.stats["acc_wrap"] += int(np.count_nonzero(acc != exact))
         self.stats["y_sat"] += int(np.count_nonzero(y != shifted))

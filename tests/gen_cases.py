@@ -35,7 +35,7 @@ CASES = {
     # third field sync.
     "train": dict(
         mode=model.MODE_TRAIN, mu_f=3, mu_p=6, mse_thresh=0x3000,
-        lock_count=2, samples=9996, settle=6000,
+        lock_count=2, samples=10000, settle=6000,
         channel=dict(seed=1, echoes=((-5, 0.1), (20, 0.3)), snr_db=24.0,
                      noise_pole=0.95)),
     # The largest steps show that freeze never adapts.
@@ -60,16 +60,16 @@ CASES = {
     # go on, so lock drops and adaptation returns to training.
     "channel_change": dict(
         mode=model.MODE_TRAIN, mu_f=3, mu_p=6, mse_thresh=0x3000,
-        lock_count=2, samples=6656, settle=6000,
+        lock_count=2, samples=6660, settle=6000,
         channel=dict(seed=1, echoes=((-5, 0.1), (20, 0.3)), snr_db=24.0,
                      noise_pole=0.95),
-        change=dict(samples=3328,
+        change=dict(samples=3330,
                     channel=dict(seed=3, echoes=((-5, 0.1), (8, 0.6),
                                                  (20, 0.3)),
                                  snr_db=24.0, noise_pole=0.95))),
     "flush": dict(
         mode=model.MODE_DD, mu_f=3, mu_p=6, mse_thresh=0x1A00, lock_count=2,
-        samples=288, settle=0,
+        samples=240, settle=0,
         channel=dict(seed=17, echoes=((-3, 0.06), (12, 0.18)),
                      snr_db=28.0, noise_pole=0.8, first_segment=1)),
 }
@@ -82,12 +82,13 @@ def preload_coefficients(seed):
     """Large positive taps first, then full-range and small taps, with the
     extreme and truncation values at fixed places."""
     rng = np.random.Generator(np.random.PCG64(seed))
-    values = list(rng.integers(0x500000, 0x800000, size=96))
-    values += list(rng.integers(-0x800000, 0x800000, size=96))
-    values += list(rng.integers(-0x3000, 0x3000, size=96))
+    third = model.TAPS // 3
+    values = list(rng.integers(0x500000, 0x800000, size=third))
+    values += list(rng.integers(-0x800000, 0x800000, size=third))
+    values += list(rng.integers(-0x3000, 0x3000, size=third))
     fixed = {0: 0x7FFFFF, 1: -0x800000, 2: 0x7FFC00, 3: -0x7FFC01,
-             100: -0x800000, 101: 0x7FFFFF, 200: 0x3FF, 201: -1,
-             202: -0x400, 203: -0x401, 204: 0x400, 205: 0}
+             100: -0x800000, 101: 0x7FFFFF, 190: 0x3FF, 191: -1,
+             192: -0x400, 193: -0x401, 194: 0x400, 195: 0}
     for tap, value in fixed.items():
         values[tap] = value
     return [int(v) for v in values]

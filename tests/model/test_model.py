@@ -87,14 +87,14 @@ def test_reset_taps_give_delayed_input():
     ([0x7FFFFF] * 33, 500, -2048),
     ([0x7FFFFF] * 66, 500, 1824),
     ([-0x800000], -512, 2047),
-    ([0x7FFFFF] * 32 + [545 << 10], 511, 2047),
+    ([0x7FFFFF] * 32 + [545 << 10], 511, -2048),
 ])
 def test_accumulator_wrap_and_saturation(coefficients, sample, expected):
     # 66 * 500 * 8191 = 270303000, less 2**28 leaves 1867544, so 1824.
     # 33 * 500 * 8191 = 135151500 wraps to -133283956, so -2048.
-    # 32 * 511 * 8191 + 545 * 511 = 2**27 - 1, and the rounding add must
-    # not wrap again, so 2047.
-    coefficients = coefficients + [0] * (288 - len(coefficients))
+    # 32 * 511 * 8191 + 545 * 511 = 2**27 - 1, and the rounding half is
+    # added inside the 28-bit wrap, so -2048.
+    coefficients = coefficients + [0] * (model.TAPS - len(coefficients))
     equalizer, _ = model.run_stream(flat_words([sample] * 300),
                                     mode=model.MODE_FREEZE,
                                     coefficients=coefficients,
@@ -104,25 +104,25 @@ def test_accumulator_wrap_and_saturation(coefficients, sample, expected):
 
 def test_coefficient_truncation():
     # -0x401 truncates to -2 in bits [23:10], 0x3FF to 0.
-    coefficients = [-0x401, 0x3FF] + [0] * 286
-    equalizer, _ = model.run_stream(flat_words([500] * 24),
+    coefficients = [-0x401, 0x3FF] + [0] * (model.TAPS - 2)
+    equalizer, _ = model.run_stream(flat_words([500] * 30),
                                     mode=model.MODE_FREEZE,
                                     coefficients=coefficients)
-    assert equalizer.trace["y"][23] == -1
+    assert equalizer.trace["y"][29] == -1
 
 
 def test_pass_matches_scalar_sum():
     rng = np.random.Generator(np.random.PCG64(22))
-    coefficients = [int(c) for c in rng.integers(-2**23, 2**23, size=288)]
+    coefficients = [int(c) for c in rng.integers(-2**23, 2**23, size=model.TAPS)]
     samples = [int(x) for x in rng.integers(-512, 512, size=360)]
     equalizer, _ = model.run_stream(flat_words(samples),
                                     mode=model.MODE_FREEZE,
                                     coefficients=coefficients)
     for n in (0, 5, 100, 287, 300, 359):
         total = sum(samples[n - k] * (coefficients[k] >> 10)
-                    for k in range(288) if n - k >= 0)
-        wrapped = (total + 2**27) % 2**28 - 2**27
-        y = max(-2048, min(2047, (wrapped + 512) >> 10))
+                    for k in range(model.TAPS) if n - k >= 0)
+        wrapped = (total + 512 + 2**27) % 2**28 - 2**27
+        y = max(-2048, min(2047, wrapped >> 10))
         assert equalizer.trace["y"][n] == y
 
 
@@ -157,14 +157,16 @@ def test_no_update_in_first_passes_of_a_run():
     words = flat_words(rng.integers(-300, 300, size=240))
     equalizer = model.NpdfeModel(mode=model.MODE_DD, keep_history=True)
     equalizer.push(words[:120])
-    assert equalizer.update_applied == [False] * 3 + [True] * 7
+    blocks = 120 // model.LANES
+    assert equalizer.update_applied == [False] * 3 + [True] * (blocks - 3)
     reset = model.reset_coefficients()
     assert all(history == reset for history in equalizer.coef_history[:3])
     assert equalizer.coef_history[3] != reset
 
     equalizer.set_mode(model.MODE_TRAIN)
     equalizer.push(words[120:])
-    assert equalizer.update_applied[10:] == [False] * 3 + [True] * 7
+    assert equalizer.update_applied[blocks:] == ([False] * 3
+                                                 + [True] * (blocks - 3))
 
 
 def test_freeze_and_halt_never_adapt():

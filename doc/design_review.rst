@@ -1,0 +1,150 @@
+==========================
+npdfe design review
+==========================
+
+1 Result
+========
+
+The plan was reviewed against the requirements before design work. Each
+finding below came with a failing case, and the plan was corrected for each.
+A second review of the plan added the findings R2-1 to R2-6. The table gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers
+it. Test names are runs of the top-level testbench (``+test=NAME``) unless
+another file is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The three-cycle loop leaves 27 multiplier slots in a symbol for 31
+       products, so a symbol takes 14 cycles and throughput falls.
+     - high
+     - Predictor update delayed by one symbol. Specification, sections 4.4
+       and 4.5, gives the cycle table (32 products in 36 slots).
+     - predictor unit test (cycle table, 12-cycle slots);
+       ``workload`` (bit-exact, cycles per symbol)
+   * - DR-2
+     - After reset a pass reads delay-line words that were never written,
+       and decision-directed updates write that into every tap.
+     - high
+     - Zero fill of the four copies after every ``rst_n``, adaptation from
+       the fourth pass of a run.
+     - ``rst_clk``; gate-level runs from random and all-ones starts
+   * - DR-3
+     - Root gates close at the pass end, so the last block never reaches
+       the output.
+     - medium
+     - Each root gate stays open until its own unit has drained. A partial
+       block waits, a whole block always reaches the output.
+     - ``drain``
+   * - DR-4
+     - ``in_ready`` paces the input, so a slow pass is invisible at the
+       input for a long time.
+     - medium
+     - Cycles per symbol are measured on the output handshakes over a
+       sustained stream.
+     - ``workload`` (``FIGURE cycles_per_symbol``)
+   * - DR-5
+     - A tap read waits for a pass that never comes (input stopped or
+       output held), and the bus hangs.
+     - high
+     - Direct read when no pass runs, else from the pass's own read or a
+       direct read right after the pass.
+     - ``taps`` (reads with input stopped, output held, before a pass start,
+       with wait-state bounds)
+   * - DR-6
+     - A tap write lands during a pass and the pass's write-back
+       overwrites it.
+     - medium
+     - Halt takes effect after the running pass and its write-backs. Tap
+       writes only while halted, ERROR in other modes.
+     - ``halt``
+   * - DR-7
+     - One domain's reset leaves the handshake toggles out of step, and
+       every later read returns the previous answer.
+     - high
+     - Handshake registers of both sides reset while either domain is in
+       reset, transfers start after a synchronized ready flag.
+     - ``rst_clk``, ``rst_h``; crossing unit test
+   * - DR-8
+     - An inferred clock gate without a test enable closes during shift
+       and breaks its chain.
+     - medium
+     - Every clock gate has its test enable on ``test_mode``, and the flow
+       rejects a gate with a tied test pin.
+     - flow check of clock-gate test pins; scan shift simulation
+   * - DR-9
+     - With no field syncs the MSE test never runs and lock stays on an
+       empty channel.
+     - medium
+     - Programmable watchdog drops lock and returns adaptation to training.
+     - ``watchdog``
+   * - DR-10
+     - The macro strips do not fit a smaller outline, and the fallback
+       blocks the accumulators' routing.
+     - medium
+     - Floorplan and global route tried at the chosen ``LANES`` before the
+       outline is frozen. Cell-area estimate raised by 15%.
+     - placement and trial global-route run records; floorplan check in CI
+   * - DR-11
+     - Clock insertion from the west pin to the east end reaches 2.85 ns.
+     - medium
+     - Trunk of strong buffers to the band's middle, root gates where their
+       subtrees start.
+     - trial clock-tree run record
+   * - DR-12
+     - SRAM read margin is 1.3 ns, not 1.6, and address hold needs a delay
+       cell on every driven SRAM input.
+     - medium
+     - Budgets corrected, read data registered at the macro, automotive
+       failures counted at the first full pass.
+     - first full pass run record
+   * - R2-1
+     - The middle PN63 is inverted on alternate fields. Used as a
+       reference it gives an MSE of about 9 on a perfect signal, so lock is
+       never reached.
+     - high
+     - The middle PN63 is not a reference, is not adapted on and is not in
+       the MSE (specification, section 4.6). The test channel alternates
+       its polarity.
+     - ``train`` (channel with alternating polarity); model test
+   * - R2-2
+     - ``hresetn`` alone returns CTRL to halt while the data path keeps
+       running, so the next tap write waits for a halt that never comes.
+     - high
+     - After an ``hclk``-domain reset the reset configuration is sent to
+       the ``clk`` domain, so register and running mode agree.
+     - ``rst_h``; crossing unit test
+   * - R2-3
+     - No main-tap delay was defined, so training reference and output
+       field flag are misaligned with a preloaded main tap.
+     - high
+     - ``MAIN_TAP`` is 32. The reference and field flag follow the flagged
+       sample by 32 symbols, and the reset taps put unity there.
+     - ``train``, ``freeze``; model test of the reset taps
+   * - R2-4
+     - ``rst_n`` asserted during a write-back can change an SRAM input
+       within its hold window, and nothing restores the coefficient.
+     - high
+     - Both coefficient memories are written with the reset taps in the
+       fill after every ``rst_n``. Preloaded taps must be loaded again.
+     - ``rst_clk`` (taps read back after the reset)
+   * - R2-5
+     - Lock lost by a failed MSE test while field syncs continue never
+       returns decision-directed adaptation to training.
+     - medium
+     - Any loss of lock returns the adaptation state to training.
+     - ``watchdog`` (channel change with field syncs continuing)
+   * - R2-6
+     - A direct tap read right after a pass meets that pass's write-back
+       of the same word on the other port.
+     - medium
+     - A direct read of a word with a write-back pending waits until the
+       write has landed.
+     - ``taps`` (every word read at the end of a pass)

@@ -1,0 +1,305 @@
+==========================
+npdfe verification
+==========================
+
+1 Testbench
+===========
+
+The top-level testbench ``npdfe_tb`` drives ``npdfe`` through its ports
+alone. It overrides no parameter and reads no signal inside the block. It
+was written from the specification and the interface document, and the
+reference model supplies the expected soft symbols, taps and status. One
+build serves every run, and a run is chosen by plusargs.
+
+``clk`` takes its period from ``+period_ns`` (7.5 ns) and ``hclk`` runs at
+10 ns unless a run sets ``+hclk_ns`` and a phase of its own. Both resets are
+asserted from time zero, and nothing is judged until they have been low for
+several cycles of both clocks. A netlist started from random or all-ones
+state is therefore judged only after reset has acted. All flags that steer
+the bench are set where they are declared, ahead of every process.
+
+The bench consists of the parts in the table below.
+
+=====================  ==========================================================
+Part                   Function
+=====================  ==========================================================
+Sample source          offers the case's samples on ``in_valid`` and
+                       ``in_data`` at full rate or with random gaps. It can
+                       stop after a given sample, mask the field-sync flag and
+                       replay the case a whole number of fields back.
+Symbol sink            drives ``out_ready`` high, at random or held low, and
+                       records the cycle of every handshake.
+Scoreboard             compares every ``out_data`` word with the case. It checks
+                       that no symbol leaves before all 12 samples of its block
+                       were accepted and that none comes beyond the case.
+AHB-Lite master        one process drives the bus. Callers post lists of
+                       transfers that run back to back with overlapping
+                       address and data phases, and it records the response,
+                       read data and wait states of each.
+Protocol checkers      ``npdfe_tb_checks`` on the ports (section 3).
+Watchdog               ends a run that exceeds its time limit. A data phase of
+                       2000 wait states counts as a hung bus.
+=====================  ==========================================================
+
+The vectors are read from ``tests/cases/CASE/`` relative to the project
+root. A case holds the samples, the expected output words, the four
+configuration registers, optionally 304 preloaded taps, the 304 final taps
+and the final ``LOCK``, ``DD_ACTIVE``, ``MSE`` and ``FIELDS``. A missing or
+malformed file fails the run.
+
+A run passes when its last line is ``BENCH PASS``. Each failed check prints
+``BENCH FAIL`` with the simulation time, what was expected and what was
+seen, and the run goes on so that later checks still report. ``tb/run.sh``
+builds the bench, runs every line of ``tb/runs.txt`` from the project root
+and prints one verdict per run and the totals.
+
+2 Runs
+======
+
+The twelve runs are given in the table below with the case each one
+streams and what it checks beyond the bit-exact comparison of every symbol.
+
+================  ================  ===========================================================
+Run               Case              Checks
+================  ================  ===========================================================
+``workload``      workload (DD,     Sustained full-rate stream. Cycles per symbol on the
+                  400 blocks)       output handshakes. Power windows of full load and of
+                                    5000 idle cycles. All taps read with the input stopped.
+                                    One tap read over and over across the last pass, each
+                                    answer the old or the new value and never old after new.
+                                    Final taps and status.
+``train``         train             Training to lock and the switch to decision-directed
+                                    adaptation, final taps and status.
+``regs``          none              Register reset values, read and write of every field,
+                                    read-only registers, unmapped and unaligned addresses
+                                    and ``hsize`` other than word (two-cycle ERROR),
+                                    back-to-back
+                                    transfers, a read right behind a write to its address,
+                                    ``hsel`` low, IDLE and BUSY, another slave's wait states,
+                                    tap writes with sign extension, tap writes refused in
+                                    train, decision-directed and freeze, two configurations
+                                    in a row, a configuration behind a tap read, ``hresetn``
+                                    with a transfer open, first access after each reset.
+``taps``          preload           Preload of all 304 taps and read-back. Reads of the last
+                                    24 words of each bank, the predictor and a stride of the
+                                    rest during traffic. Reads with the input stopped and with
+                                    the output held. Reads swept from 12 cycles before to 20
+                                    cycles after a lone pass start. Every word of both banks
+                                    read at the end of a pass, swept over the pass end.
+``halt``          preload           Halt written at six points of a pass with three tap
+                                    writes right behind it (one ahead of the pass, one
+                                    behind, one predictor tap). Read-back, untouched taps,
+                                    24 samples waiting once halted, restore, resume. A tap
+                                    write right after the resume and in decision-directed
+                                    mode ends with ERROR and changes nothing.
+``rst_clk``       workload          ``rst_n`` alone with a tap read open, with a tap write
+                                    waiting for halt, with the output queue full and inside
+                                    the zero fill of the previous reset. The stream restarts
+                                    at sample 0 and matches from symbol 0. Taps read back at
+                                    their reset values. A transfer and a sample wait in the
+                                    first cycle after each release.
+``rst_h``         freeze_unity      ``hresetn`` alone with a tap read open, with a tap write
+                                    waiting for halt and with a configuration in transfer
+                                    and the output held. Registers at reset values, halt in
+                                    force, 24 samples waiting, a tap write completes, the
+                                    case reprogrammed and continued with no symbol lost. A
+                                    transfer waits in the first cycle after each release.
+``backpressure``  workload          ``out_ready`` held low from the first symbol and six times
+                                    later at random points, random otherwise, with random
+                                    gaps in the input. Tap reads while the output is held.
+``drain``         flush, workload   Input stops after exactly 24 blocks, all 288 symbols
+                                    come out and nothing after. The workload from ``rst_n``
+                                    stops after 24 blocks, restarts, stops 5 samples into a
+                                    block and completes it.
+``watchdog``      channel_change,   Lock lost by failing MSE tests while field syncs go on.
+                  train             Then, locked, the field-sync flags are masked with a
+                                    short ``WDOG`` and the loss of lock is timed.
+``phase``         dd_sat            ``hclk`` at 10.03 ns with a random phase, random gaps on
+                                    both sides, register reads, tap reads and the
+                                    configuration written again with its own values.
+``freeze``        freeze_unity      ``hclk`` at 9.97 ns with a random phase, reset taps read
+                                    back, random gaps on both sides.
+================  ================  ===========================================================
+
+3 Pass criteria
+===============
+
+Every symbol must equal the case's word in all 16 bits, in order, with
+none missing or extra. Final taps, ``MSE`` and ``FIELDS`` must equal the
+case's files, and so must ``LOCK`` and ``DD_ACTIVE``, except in ``rst_h``
+when the case's ``LOCKCFG`` differs from the reset value, because the reset
+configuration is in force while the block drains.
+
+The limits that the bench applies are given in the table below. Wait
+states count ``hclk`` cycles with ``hreadyout`` low before the last cycle of
+a response, so the first cycle of an ERROR response is not one of them.
+
+=========================================================  ====================================
+Check                                                      Limit
+=========================================================  ====================================
+Register transfer                                          no wait state, OKAY
+Unmapped or unaligned address, size other than word        ERROR, two cycles, no wait state
+                                                           (tap pages: up to 24)
+Tap read or write, no pass running, halted                 at most 24 wait states
+Tap read during traffic                                    at most 150 wait states
+Tap write behind a halt                                    at most 300 wait states
+Refused tap write                                          ERROR within 150 wait states
+Tap access with the ``clk`` domain not ready               ERROR within 24 wait states
+Cycles per symbol, symbols 48 to 4787 of the workload      at most 12.0
+``in_ready``                                               at most once in 12 cycles, low in
+                                                           ``rst_n`` and for 256 cycles after
+                                                           its release, high within 320
+Input stalled, halted, output free                         accepted minus delivered is 24
+Input stalled, output held                                 a whole number of blocks accepted,
+                                                           24 waiting, between 3 and 26
+                                                           symbols inside the block
+Loss of lock after the last field sync                     not before ``WDOG`` x 4096 cycles,
+                                                           within 300 cycles after
+=========================================================  ====================================
+
+The checker module holds these rules on the ports at every cycle of every
+run:
+
+* ``in_ready`` high at most once in any 12 cycles, low while ``rst_n`` is
+  asserted and during the zero fill,
+* ``in_ready`` and ``out_valid`` low from the assertion of ``rst_n``,
+* ``out_valid`` and ``out_data`` unchanged until taken,
+* ``hreadyout`` high and ``hresp`` low from the assertion of ``hresetn``,
+* an OKAY response with no wait state when no transfer is in its data
+  phase,
+* an ERROR response of exactly two cycles, ``hreadyout`` low in the first.
+
+The window of the throughput figure opens at block 4. The first blocks may
+settle the output into the phase of the input at the cost of a few cycles
+once. An earlier version of the design lost 6 cycles there, which gave
+12.0013 cycles per symbol counted from the first symbol, and the present
+one loses none. A pass one cycle too long adds a cycle to every block,
+12.08 cycles per symbol, and that was seen to fail.
+
+4 Coverage of the review and the interface
+==========================================
+
+The findings of the design review that a top-level run covers are listed
+below with their runs.
+
+========  ======================================================================
+Finding   Runs
+========  ======================================================================
+DR-1      every run (bit-exact soft symbols), ``workload`` (cycles per symbol)
+DR-2      ``rst_clk`` (decision-directed, reset mid-traffic, taps read back)
+DR-3      ``drain``
+DR-4      ``workload``
+DR-5      ``taps``, ``workload``, ``backpressure`` (reads with input stopped,
+          output held, around a pass start, each bounded)
+DR-6      ``halt``, ``regs``
+DR-7      ``rst_clk``, ``rst_h``, ``regs``
+DR-9      ``watchdog``
+R2-1      ``train``, ``watchdog``
+R2-2      ``rst_h``
+R2-3      ``train``, ``freeze``
+R2-4      ``rst_clk``
+R2-5      ``watchdog``
+R2-6      ``taps`` (every word), ``workload`` (decision-directed, one word)
+========  ======================================================================
+
+Every case of section 7 of the interface document is exercised. The table
+below gives where each is checked.
+
+=================================================  ============================
+Interface case                                     Runs
+=================================================  ============================
+Tap read, no pass running                          ``regs``, ``taps``, ``workload``
+Tap read during a pass, word ahead or passed       ``taps``, ``workload``, ``phase``
+Tap read in the cycle before a pass start          ``taps``
+Tap read with ``in_valid`` low or ``out_ready``    ``taps``, ``workload``,
+low                                                ``backpressure``
+Predictor tap read                                 ``regs``, ``taps``
+Tap write halted, after halt, in another mode      ``regs``, ``halt``
+Tap access while the ``clk`` domain is not ready   ``regs``, ``rst_clk``, ``rst_h``
+Two configuration writes in a row                  ``regs``
+Configuration written during a tap access          ``regs``
+``rst_n`` or ``hresetn`` during a tap access       ``rst_clk``, ``rst_h``
+``rst_n`` alone, ``hresetn`` alone                 ``rst_clk``, ``rst_h``
+First transfer after ``hresetn`` release           ``regs``, ``rst_h``
+First sample after ``rst_n`` release               ``rst_clk``
+``out_ready`` low for long                         ``backpressure``, ``taps``
+Input stops after a whole block or inside one      ``drain``
+=================================================  ============================
+
+5 Results
+=========
+
+The runs on the present RTL gave the results in the table below, with the
+CPU time of each run. All twelve take about 8 s together.
+
+================  ========  =========  ===============================================
+Run               Result    CPU time   First failure
+================  ========  =========  ===============================================
+``workload``      PASS      0.6 s
+``train``         PASS      1.2 s
+``regs``          FAIL      0.1 s      read in the first cycle after ``hresetn``
+``taps``          PASS      1.0 s
+``halt``          FAIL      0.3 s      symbol 38, the first drained while halted
+``rst_clk``       PASS      0.8 s
+``rst_h``         FAIL      0.3 s      tap read in the first cycle after ``hresetn``
+``backpressure``  PASS      0.7 s
+``drain``         PASS      0.1 s
+``watchdog``      PASS      2.2 s
+``phase``         PASS      0.5 s
+``freeze``        PASS      0.3 s
+================  ========  =========  ===============================================
+
+The workload gives 12.0000 cycles per symbol. The watchdog dropped lock
+32,789 cycles after the last field sync with ``WDOG`` at 8 (32,768 cycles).
+With the output held from the first symbol the input stalled after 48
+samples.
+
+The AHB-Lite slave stays in reset for two ``hclk`` edges after ``hresetn``
+is released, through its reset synchronizer. A transfer in the first cycle
+after the release is not taken. A read returns 0 with OKAY, a write is
+lost, and a tap access ends with OKAY instead of ERROR. This is against
+section 7 of the interface document and the requirement of an access in
+the first cycle after each reset.
+
+After CTRL is written to halt, the running pass ends and its symbols drain
+through the predictor while the mode in force is already halt. The design
+then uses decisions instead of references for them and skips an MSE test
+that falls among them. The reference model processes a block in the mode
+in force when its pass starts, so a halt changes no output. With references
+and the MSE test kept for these symbols the run passes. The specification
+(section 4.6) says that references and the MSE test run in every mode but
+halt, and section 4.8 lets the symbols of a finished pass reach the output
+after halt has taken effect, so it must state which mode such symbols
+follow. ``rst_h`` does not show the difference only because its case has
+zero predictor taps and no adaptation.
+
+The checks were also seen to fail on deliberately broken copies of the
+design, of a stand-in model and of a case. These include a pass one cycle
+long (12.08 cycles per symbol), the port rules of section 3, a watchdog at
+half its time, a 25th waiting sample, a tap write accepted in freeze mode,
+a pass started before its block was complete, a last block that does not
+drain, and single wrong words in the expected symbols, taps and status.
+
+6 Not checked
+=============
+
+The bench does not see the following.
+
+* Scan, ``test_mode`` and ``scan_en`` other than 0. The scan shift
+  simulation covers them.
+* Clock gating and idle power. The bench only provides the windows.
+* Internal timing that the ports do not show, such as the cycle table of
+  the predictor and the cycle of a pass start. The start of a pass is
+  inferred from tap-read latency.
+* Whether a read answered from before a pass's write-back was legitimate or
+  stale. In decision-directed mode only one word per run is read across a
+  pass, and an old value is accepted until the first new one.
+* The exact number of symbols held inside the block when the output is
+  held, which the documents leave to the design (the present RTL holds one
+  block in the accumulators beside the output buffer).
+* Reserved register bits, and bursts other than single transfers.
+* ``rst_n`` and ``hresetn`` asserted together mid-traffic, and ``rst_n``
+  pulses shorter than a cycle.
+* The watchdog in any mode other than train, and ``WDOG`` values that fire
+  between ordinary field syncs.
+* Clock ratios beyond about 1% from nominal.
