@@ -1,0 +1,211 @@
+# ---------------------------------------------------------------------------
+# stages.mk   layout stages from floorplan to trial route
+# ---------------------------------------------------------------------------
+
+THREADS       ?= 8
+PNR_DIR       ?= build/pnr
+SYNTH_NETLIST ?= build/synth/npdfe.v
+SDC_FILE      ?= constraints/npdfe.sdc
+
+# The last netlist of the flow through placement, for the equivalence check
+NETLIST ?= $(PNR_DIR)/2_place.v
+
+PNR_REPORTS = $(PNR_DIR)/reports
+PNR_LOGS    = $(PNR_DIR)/logs
+
+# ---------------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------------
+
+# Cells come from the flow platform, whose views sign-off reads too, and the
+# macros from the kit.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELLS    = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+TECH_LEF   = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF   = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACRO_LEFS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
+SLOW_LIBS  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
+FAST_LIBS  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
+RC_FILE    = $(PLATFORM_DIR)/setRC.tcl
+
+# Latch gates, the keeper and the double-strength reset flop are kept out of
+# repair, as the flow platform does.  Clock gates come only from synthesis.
+DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# A height of 0 derives the outline from the netlist.  Once the outline is
+# frozen, its height is given here and the width follows at 3:2.
+CORE_UTILIZATION  = 0.52
+AREA_GROWTH       = 0.15
+DIE_HEIGHT        = 0
+CORE_MARGIN       = 10
+MACRO_GAP         = 10
+MACRO_HALO_X      = 10
+MACRO_HALO_Y      = 12
+HOLD_ROOM_DEPTH   = 24
+HOLD_ROOM_DENSITY = 50
+PIN_PITCH         = 1.68
+PIN_WINDOW_GAP    = 20
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+RAIL_WIDTH       = 0.44
+M5_STRAP_WIDTH   = 1.2
+M5_STRAP_PITCH   = 30.24
+TM1_STRAP_WIDTH  = 2.2
+TM1_STRAP_PITCH  = 90.72
+TM1_STRAP_OFFSET = 20
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+# The bar for placed timing is 5 % of the clk period.  Root gates stay where
+# the placer puts them, or with "registers" at the centre of their registers.
+PLACE_DENSITY      = 0.62
+ROOT_GATES         = u_cg_*
+ROOT_GATE_PLACE    = placer
+SCAN_CHAINS        = 8
+SCAN_HCLK_CHAIN    = 7
+SETUP_SLACK_MARGIN = 0.0
+WNS_LIMIT          = -0.375
+
+# ---------------------------------------------------------------------------
+# Clock tree trial
+# ---------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 holds on clock nets too, so no cluster is
+# larger.  The tree keeps half of the 0.6 ns skew limit for routing, and the
+# macro inputs needed 0.1 ns of hold margin.
+TRUNK_BUFFER      = sg13g2_buf_16
+TRUNK_SPACING     = 250
+CTS_BUFFERS       = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_CLUSTER_SIZE  = 8
+CTS_MAX_SKEW      = 0.3
+HOLD_SLACK_MARGIN = 0.1
+
+# ---------------------------------------------------------------------------
+# Global route trial
+# ---------------------------------------------------------------------------
+
+MIN_ROUTING_LAYER  = Metal2
+MAX_ROUTING_LAYER  = Metal5
+ROUTING_ADJUSTMENT = Metal2:0.45 Metal3:0.35 Metal4:0.2 Metal5:0.2
+
+# ---------------------------------------------------------------------------
+# Floorplan and scan check
+# ---------------------------------------------------------------------------
+
+UTILIZATION_BAND = 0.45 0.56
+
+# ---------------------------------------------------------------------------
+# Stage inputs
+# ---------------------------------------------------------------------------
+
+KIT_VARS       = THREADS PLATFORM_DIR SRAM_DIR SRAM_CELLS TECH_LEF CELL_LEF MACRO_LEFS \
+                 SLOW_LIBS FAST_LIBS RC_FILE DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+FLOORPLAN_VARS = $(KIT_VARS) CORE_UTILIZATION AREA_GROWTH DIE_HEIGHT CORE_MARGIN MACRO_GAP \
+                 MACRO_HALO_X MACRO_HALO_Y HOLD_ROOM_DEPTH HOLD_ROOM_DENSITY PIN_PITCH \
+                 PIN_WINDOW_GAP RAIL_WIDTH M5_STRAP_WIDTH M5_STRAP_PITCH TM1_STRAP_WIDTH \
+                 TM1_STRAP_PITCH TM1_STRAP_OFFSET
+PLACE_VARS     = $(KIT_VARS) PLACE_DENSITY ROOT_GATES ROOT_GATE_PLACE SCAN_CHAINS SCAN_HCLK_CHAIN \
+                 SETUP_SLACK_MARGIN WNS_LIMIT
+CTS_VARS       = $(KIT_VARS) ROOT_GATES TRUNK_BUFFER TRUNK_SPACING CTS_BUFFERS CTS_CLUSTER_SIZE \
+                 CTS_MAX_SKEW HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+GRT_VARS       = $(KIT_VARS) ROUTING_ADJUSTMENT
+
+FLOORPLAN_INPUTS = flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl \
+                   tools/pnr.mk $(SYNTH_NETLIST) $(SDC_FILE)
+PLACE_INPUTS     = $(PNR_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl \
+                   tools/pnr.mk $(SDC_FILE)
+CTS_INPUTS       = $(PNR_DIR)/2_place.odb flow/cts_trial.tcl tools/pnr.mk $(SDC_FILE)
+GRT_INPUTS       = $(PNR_DIR)/3_cts_trial.odb flow/grt_trial.tcl tools/pnr.mk $(SDC_FILE)
+
+export THREADS PNR_DIR PNR_REPORTS SYNTH_NETLIST SDC_FILE
+export $(sort $(FLOORPLAN_VARS) $(PLACE_VARS) $(CTS_VARS) $(GRT_VARS))
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# A stamp is rewritten only when the sum of its stage's files and settings
+# changes, so that a stage is redone on content rather than on file dates.
+define write_stamp
+	@mkdir -p $(@D) $(PNR_REPORTS) $(PNR_LOGS)
+	@{ sha256sum $(1); $(foreach var,$(2),echo '$(var)=$($(var))';) } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp $@ changed"; fi
+endef
+
+.PHONY: pnr_force
+pnr_force:
+
+$(PNR_DIR)/1_floorplan.sum: $(FLOORPLAN_INPUTS) pnr_force
+	$(call write_stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_VARS))
+
+$(PNR_DIR)/2_place.sum: $(PLACE_INPUTS) pnr_force
+	$(call write_stamp,$(PLACE_INPUTS),$(PLACE_VARS))
+
+$(PNR_DIR)/3_cts_trial.sum: $(CTS_INPUTS) pnr_force
+	$(call write_stamp,$(CTS_INPUTS),$(CTS_VARS))
+
+$(PNR_DIR)/4_grt_trial.sum: $(GRT_INPUTS) pnr_force
+	$(call write_stamp,$(GRT_INPUTS),$(GRT_VARS))
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+
+.PHONY: floorplan place cts_trial grt_trial layout_picture floorplan_check
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+place: $(PNR_DIR)/2_place.odb
+cts_trial: $(PNR_DIR)/3_cts_trial.odb
+grt_trial: $(PNR_DIR)/4_grt_trial.odb
+
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sum
+	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) \
+	    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	    --utilization $(CORE_UTILIZATION) --growth $(AREA_GROWTH) --die-height $(DIE_HEIGHT) \
+	    --margin $(CORE_MARGIN) --macro-gap $(MACRO_GAP) --pin-pitch $(PIN_PITCH) \
+	    --window-gap $(PIN_WINDOW_GAP) --out $(PNR_DIR)/floorplan_plan.tcl \
+	    --report $(PNR_REPORTS)/1_outline.txt
+	FLOORPLAN_PLAN=$(PNR_DIR)/floorplan_plan.tcl \
+	    $(call pnr_run,flow/floorplan.tcl,$(PNR_LOGS)/1_floorplan.log)
+
+$(PNR_DIR)/2_place.odb: $(PNR_DIR)/2_place.sum
+	$(call pnr_run,flow/place.tcl,$(PNR_LOGS)/2_place.log)
+
+$(PNR_DIR)/3_cts_trial.odb: $(PNR_DIR)/3_cts_trial.sum
+	$(call pnr_run,flow/cts_trial.tcl,$(PNR_LOGS)/3_cts_trial.log)
+
+$(PNR_DIR)/4_grt_trial.odb: $(PNR_DIR)/4_grt_trial.sum
+	$(call pnr_run,flow/grt_trial.tcl,$(PNR_LOGS)/4_grt_trial.log)
+
+# ---------------------------------------------------------------------------
+# Picture and check
+# ---------------------------------------------------------------------------
+
+LAYOUT_PICTURE_DEF ?= $(PNR_DIR)/4_grt_trial.def
+
+layout_picture: $(LAYOUT_PICTURE_DEF)
+	PICTURE_DEF=$(LAYOUT_PICTURE_DEF) PICTURE_PNG=$(PNR_DIR)/layout.png \
+	    $(call picture_run,flow/picture.tcl,$(PNR_LOGS)/picture.log)
+
+$(PNR_DIR)/4_grt_trial.def: $(PNR_DIR)/4_grt_trial.odb
+$(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v: $(PNR_DIR)/2_place.odb
+
+floorplan_check: $(PNR_DIR)/2_place.def
+	python3 checks/floorplan_check.py --def $(PNR_DIR)/2_place.def \
+	    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	    --utilization-band $(UTILIZATION_BAND) --halo $(MACRO_HALO_X) $(MACRO_HALO_Y) \
+	    --hold-room $(HOLD_ROOM_DEPTH) --chains $(SCAN_CHAINS) --hclk-chain $(SCAN_HCLK_CHAIN) \
+	    --max-routing-layer $(MAX_ROUTING_LAYER)
