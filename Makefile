@@ -20,7 +20,7 @@ include tools/tools.mk
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 
 .DEFAULT_GOAL := synth
-.PHONY: synth equiv lint FORCE
+.PHONY: synth equiv lint ci FORCE
 .DELETE_ON_ERROR:
 
 # ---------------------------------------------------------------------------
@@ -74,3 +74,10 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 
 lint:
 	$(LINT_RUN)
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+ci:
+	THREADS=$(THREADS) bash tests/run_ci.sh
