@@ -460,3 +460,71 @@ registers of each side of the crossings, and the tap access state of the
 sequencer, from ``rst_n & hresetn``. All three are asserted asynchronously
 and released on their own clock, and ``test_mode`` bypasses them. The
 ``hclk`` domain's reset ``rst_h_n`` is ``hresetn`` itself.
+
+8 Floorplan
+===========
+
+The outline is a 3:2 rectangle with its long edges north and south. It is
+sized for 52% utilization, counted as the standard-cell area without fill
+and decap plus the macro area, over the core area. The sizes below are
+derived by the floorplan script from the synthesized netlist at
+``LANES = 10`` (32,895 cells, 538,842 um2), with 79,253 um2 for the scan
+flops and 15% for the clock tree and repair.
+
+======================  ==========================================
+Quantity                Value
+======================  ==========================================
+Standard cells          710,810 um2 (estimate after scan and repair)
+Macros                  390,487 um2 (six)
+Core                    1,790.40 x 1,183.14 um
+Die                     1,810.62 x 1,207.08 um
+Band between strips     909.20 um
+North-east pin window   204.13 um for 88 ports
+======================  ==========================================
+
+The macros stand in two strips along the south and north core edges, one
+for each bank. From west to east each strip holds ``u_dly_f<b>``,
+``u_dly_u<b>`` and ``u_coef<b>``. Every SRAM pin lies on one long edge and
+faces the logic band, so the south strip is mirrored (MX) and the north
+strip is upright (R0). Rows are cut 10 um beside and 12 um in front of each
+macro, and the next 24 um in front of its pins are held at half density so
+that hold cells for the macro inputs stand near the pins. The sample,
+clock, reset and test ports are on the west edge with ``clk`` at mid
+height, the soft-symbol ports on the east edge, and the AHB-Lite ports in
+the window that the north strip leaves free at the north-east corner.
+
+Signals use Metal1 to Metal5. The grid has Metal1 rails, Metal5 straps
+(1.2 um wide, 30.24 um pitch) running east and west over the whole core and
+the macros, where they join the macros' Metal4 supply pins, and TopMetal1
+straps (2.2 um, 90.72 um pitch) running north and south, which are the
+block's supply pins. TopMetal2 is left to the chip. Static IR drop must
+stay within 3% of the supply on each rail.
+
+9 Clocking
+==========
+
+``clk`` enters on the west edge at mid height. A trunk of ``sg13g2_buf_16``
+about 230 um apart carries it to the middle of the band, and the tree
+builder drives the root clock gates and their subtrees from there, with at
+most 8 sinks a buffer because of the library's fanout limit. The SRAM clock
+pins hang on the register tree. Skew must stay within 0.6 ns and insertion
+delay within 2.7 ns at the slow corner. The budget is about 0.7 ns for the
+trunk, 0.2 ns for a root gate and 1.1 ns for a subtree. ``hclk`` enters on
+the north edge and has a tree of its own.
+
+The budgets of the tightest paths at the slow corner are given below, with
+5% early and late derates and 0.23 ns setup uncertainty.
+
+================================  ================================================
+Path                              Budget
+================================  ================================================
+SRAM read to its register         5.36 ns x 1.05 + 0.23 ns + 0.34 ns setup leaves
+                                  about 1.3 ns for wire and skew
+SRAM address and data hold        up to about 1.1 ns (slow) and 0.34 ns (fast),
+                                  mended by delay cells at the macro
+Multiplier and accumulator        two stages, then a 28-bit carry-propagate add
+Prediction loop                   three cycles
+Sample inputs                     3.0 ns outside
+Soft symbol outputs               3.4 ns outside, driven from registers
+AHB-Lite inputs and outputs       5.0 ns outside on ``hclk``, registered
+================================  ================================================
