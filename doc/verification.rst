@@ -43,8 +43,10 @@ Watchdog               ends a run that exceeds its time limit. A data phase of
 
 The vectors are read from ``tests/cases/CASE/`` relative to the project
 root. A case holds the samples, the expected output words, the four
-configuration registers, optionally 304 preloaded taps, the 304 final taps
-and the final ``LOCK``, ``DD_ACTIVE``, ``MSE`` and ``FIELDS``. A missing or
+configuration registers, optionally 256 preloaded taps, the 256 final taps
+and the final ``LOCK``, ``DD_ACTIVE``, ``MSE`` and ``FIELDS``. A case may
+also stop on a block boundary for a predictor tap write, and then gives the
+boundary, the mode that follows and the 16 taps written. A missing or
 malformed file fails the run.
 
 A run passes when its last line is ``BENCH PASS``. Each failed check prints
@@ -69,7 +71,11 @@ Run               Case              Checks
                                     answer the old or the new value and never old after new.
                                     Final taps and status.
 ``train``         train             Training to lock and the switch to decision-directed
-                                    adaptation, final taps and status.
+                                    adaptation, final taps and status. Before each MSE
+                                    test LOCKCFG is written with ``LOCK_COUNT`` 15 so
+                                    that it reaches the ``clk`` domain just after the
+                                    test, and then restored. Lock must still come where
+                                    the case has it.
 ``regs``          none              Register reset values, read and write of every field,
                                     read-only registers, unmapped and unaligned addresses
                                     and ``hsize`` other than word (two-cycle ERROR),
@@ -80,18 +86,22 @@ Run               Case              Checks
                                     train, decision-directed and freeze, two configurations
                                     in a row, a configuration behind a tap read, ``hresetn``
                                     with a transfer open, first access after each reset.
-``taps``          preload           Preload of all 304 taps and read-back. Reads of the last
+``taps``          preload           Preload of all 256 taps and read-back. Reads of the last
                                     24 words of each bank, the predictor and a stride of the
                                     rest during traffic. Reads with the input stopped and with
                                     the output held. Reads swept from 12 cycles before to 20
-                                    cycles after a lone pass start. Every word of both banks
+                                    cycles after a lone pass start, the first symbol of the
+                                    block one cycle late at most. Every word of both banks
                                     read at the end of a pass, swept over the pass end.
-``halt``          preload           Halt written at six points of a pass with three tap
-                                    writes right behind it (one ahead of the pass, one
+``halt``          preload,          Halt written at six points of a pass with three tap
+                  predictor_write   writes right behind it (one ahead of the pass, one
                                     behind, one predictor tap). Read-back, untouched taps,
                                     24 samples waiting once halted, restore, resume. A tap
                                     write right after the resume and in decision-directed
-                                    mode ends with ERROR and changes nothing.
+                                    mode ends with ERROR and changes nothing. Then, from
+                                    ``rst_n``, a decision-directed stream halted on a block
+                                    boundary, all 16 predictor taps written and read back,
+                                    and the rest streamed in freeze.
 ``rst_clk``       workload          ``rst_n`` alone with a tap read open, with a tap write
                                     waiting for halt, with the output queue full and inside
                                     the zero fill of the previous reset. The stream restarts
@@ -118,7 +128,10 @@ Run               Case              Checks
                                     both sides, register reads, tap reads and the
                                     configuration written again with its own values.
 ``freeze``        freeze_unity      ``hclk`` at 9.97 ns with a random phase, reset taps read
-                                    back, random gaps on both sides.
+                                    back. A read swept 35 times around a lone pass start.
+                                    At full rate, 32 reads of the last word of each bank
+                                    swept over the ends of the passes. Then random gaps on
+                                    both sides.
 ================  ================  ===========================================================
 
 3 Pass criteria
@@ -144,8 +157,14 @@ Tap read or write, no pass running, halted                 at most 24 wait state
 Tap read during traffic                                    at most 150 wait states
 Tap write behind a halt                                    at most 300 wait states
 Refused tap write                                          ERROR within 150 wait states
-Tap access with the ``clk`` domain not ready               ERROR within 24 wait states
-Cycles per symbol, symbols 48 to 4787 of the workload      at most 12.0
+Tap access with the ``clk`` domain not ready               ERROR after exactly 2 wait states
+Cycles per symbol, symbols 40 to 4789 of the workload      at most 12.0
+First symbol of a lone pass, one tap read near its start   at most 1 cycle later than the
+                                                           earliest of the sweep, and in
+                                                           ``freeze`` 1 cycle later at least
+                                                           once
+Symbols at full rate, reads of the last word of a bank     exactly 12 cycles apart
+LOCKCFG sent under 2 ``clk`` cycles before an MSE test     not used by that test
 ``in_ready``                                               at most once in 12 cycles, low in
                                                            ``rst_n`` and for 256 cycles after
                                                            its release, high within 320
@@ -175,6 +194,26 @@ once. An earlier version of the design lost 6 cycles there, which gave
 12.0013 cycles per symbol counted from the first symbol, and the present
 one loses none. A pass one cycle too long adds a cycle to every block,
 12.08 cycles per symbol, and that was seen to fail.
+
+The timing limits below the throughput come from the crossings and the
+data-path schedule. A tap access that is refused because the ``clk`` domain
+is not ready is answered in the ``hclk`` domain a fixed number of cycles
+after its own address phase (three cycles with the first ERROR cycle, as in
+section 10.5 of the interface document). A faster answer would come from a
+flag left over from an earlier access. A configuration takes effect 3 to 4
+``clk`` cycles after the ``hclk`` edge that sends it (section 10.4), and the
+MSE test registers one cycle after the handshake of its symbol, so a write
+sent under two cycles ahead must miss the test. A direct tap read holds a
+pass start only up to its own read, and a read of a word that the running
+pass has still ahead never holds it (section 8.7).
+
+The start of a pass is seen at the ports through the first symbol of its
+block, which comes a fixed number of cycles after the pass starts. With
+``hclk`` at exactly 10 ns the two clocks repeat their phase every 30 ns,
+and a request from ``hclk`` then reaches the ``clk`` domain in only three of
+every four ``clk`` cycles of that pattern. The sweeps that must meet one
+given cycle therefore run in ``freeze``, whose ``hclk`` drifts against
+``clk``.
 
 4 Coverage of the review and the interface
 ==========================================
@@ -209,8 +248,9 @@ below gives where each is checked.
 Interface case                                     Runs
 =================================================  ============================
 Tap read, no pass running                          ``regs``, ``taps``, ``workload``
-Tap read during a pass, word ahead or passed       ``taps``, ``workload``, ``phase``
-Tap read in the cycle before a pass start          ``taps``
+Tap read during a pass, word ahead or passed       ``taps``, ``workload``, ``phase``,
+                                                   ``freeze``
+Tap read in the cycle before a pass start          ``taps``, ``freeze``
 Tap read with ``in_valid`` low or ``out_ready``    ``taps``, ``workload``,
 low                                                ``backpressure``
 Predictor tap read                                 ``regs``, ``taps``
@@ -232,46 +272,45 @@ Input stops after a whole block or inside one      ``drain``
 The runs on the present RTL gave the results in the table below, with the
 CPU time of each run. All twelve take about 8 s together.
 
-================  ========  =========  ===============================================
-Run               Result    CPU time   First failure
-================  ========  =========  ===============================================
-``workload``      PASS      0.6 s
-``train``         PASS      1.2 s
-``regs``          FAIL      0.1 s      read in the first cycle after ``hresetn``
-``taps``          PASS      1.0 s
-``halt``          FAIL      0.3 s      symbol 38, the first drained while halted
-``rst_clk``       PASS      0.8 s
-``rst_h``         FAIL      0.3 s      tap read in the first cycle after ``hresetn``
-``backpressure``  PASS      0.7 s
-``drain``         PASS      0.1 s
+================  ========  =========
+Run               Result    CPU time
+================  ========  =========
+``workload``      PASS      0.5 s
+``train``         PASS      1.1 s
+``regs``          PASS      0.0 s
+``taps``          PASS      0.8 s
+``halt``          PASS      0.6 s
+``rst_clk``       PASS      0.7 s
+``rst_h``         PASS      0.3 s
+``backpressure``  PASS      0.9 s
+``drain``         PASS      0.2 s
 ``watchdog``      PASS      2.2 s
-``phase``         PASS      0.5 s
-``freeze``        PASS      0.3 s
-================  ========  =========  ===============================================
+``phase``         PASS      0.6 s
+``freeze``        PASS      0.4 s
+================  ========  =========
 
 The workload gives 12.0000 cycles per symbol. The watchdog dropped lock
 32,789 cycles after the last field sync with ``WDOG`` at 8 (32,768 cycles).
 With the output held from the first symbol the input stalled after 48
 samples.
 
-The AHB-Lite slave stays in reset for two ``hclk`` edges after ``hresetn``
-is released, through its reset synchronizer. A transfer in the first cycle
-after the release is not taken. A read returns 0 with OKAY, a write is
-lost, and a tap access ends with OKAY instead of ERROR. This is against
-section 7 of the interface document and the requirement of an access in
-the first cycle after each reset.
+In the freeze run 4 of the 35 reads around a lone pass start held the pass
+by one cycle. Of the 32 reads of a last word, 20 arrived before the end of
+a pass and were answered from it, and the others arrived in the next pass.
+The LOCKCFG write met each of the 6 MSE tests of the train case.
 
-After CTRL is written to halt, the running pass ends and its symbols drain
-through the predictor while the mode in force is already halt. The design
-then uses decisions instead of references for them and skips an MSE test
-that falls among them. The reference model processes a block in the mode
-in force when its pass starts, so a halt changes no output. With references
-and the MSE test kept for these symbols the run passes. The specification
-(section 4.6) says that references and the MSE test run in every mode but
-halt, and section 4.8 lets the symbols of a finished pass reach the output
-after halt has taken effect, so it must state which mode such symbols
-follow. ``rst_h`` does not show the difference only because its case has
-zero predictor taps and no adaptation.
+An earlier version of the RTL failed ``regs`` and ``rst_h``, because the
+AHB-Lite slave did not take a transfer in the first cycle after
+``hresetn``, and ``halt``, because the symbols of a pass that ended after
+halt had taken effect used decisions instead of references. The slave now
+takes ``hresetn`` directly, and a block keeps the mode in force at its pass
+start (section 4.2 of the specification).
+
+The mutation check of sign-off left seven survivors in its first run. The
+checks of the ``clk``-domain refusal, the LOCKCFG race, the two sweeps in
+``freeze`` and the ``predictor_write`` case catch five of them. The other two
+change no port under any input, which the run record of the mutation check
+shows cycle by cycle.
 
 The checks were also seen to fail on deliberately broken copies of the
 design, of a stand-in model and of a case. These include a pass one cycle
@@ -279,6 +318,8 @@ long (12.08 cycles per symbol), the port rules of section 3, a watchdog at
 half its time, a 25th waiting sample, a tap write accepted in freeze mode,
 a pass started before its block was complete, a last block that does not
 drain, and single wrong words in the expected symbols, taps and status.
+They also fail on copies of the RTL with each of the five caught survivors
+of the mutation check applied by hand.
 
 6 Not checked
 =============
@@ -289,8 +330,8 @@ The bench does not see the following.
   simulation covers them.
 * Clock gating and idle power. The bench only provides the windows.
 * Internal timing that the ports do not show, such as the cycle table of
-  the predictor and the cycle of a pass start. The start of a pass is
-  inferred from tap-read latency.
+  the predictor. The start of a pass is seen only through the time of the
+  first symbol of its block.
 * Whether a read answered from before a pass's write-back was legitimate or
   stale. In decision-directed mode only one word per run is read across a
   pass, and an old value is accepted until the first new one.

@@ -72,6 +72,19 @@ CASES = {
         samples=240, settle=0,
         channel=dict(seed=17, echoes=((-3, 0.06), (12, 0.18)),
                      snr_db=28.0, noise_pole=0.8, first_segment=1)),
+    # Halted between two whole blocks with the residual history full, the
+    # predictor taps are written and the stream goes on in freeze. The first
+    # symbol after the write must be predicted with the written taps.
+    "predictor_write": dict(
+        mode=model.MODE_DD, mu_f=3, mu_p=6, mse_thresh=0x1A00, lock_count=2,
+        samples=1200, settle=600,
+        write=dict(samples=600, mode=model.MODE_FREEZE,
+                   predictor_taps=[0x1800, -0x0C00, 0x0600, -0x0300,
+                                   0x1000, -0x0800, 0x0400, -0x0200,
+                                   0x0C00, -0x0600, 0x0300, -0x0180,
+                                   0x0800, -0x0400, 0x0200, -0x0100]),
+        channel=dict(seed=19, echoes=((-3, 0.05), (10, 0.15)),
+                     snr_db=28.0, noise_pole=0.8, first_segment=1)),
 }
 
 
@@ -136,7 +149,16 @@ def build_case(name):
         settings.update(coefficients=coefficients,
                         predictor_taps=predictor_taps)
     words = sent.words
-    equalizer, outputs = model.run_stream(words, **settings)
+    write = case.get("write")
+    if write:
+        equalizer = model.NpdfeModel(**settings)
+        outputs = equalizer.push(words[:write["samples"]])
+        equalizer.set_mode(model.MODE_HALT)
+        equalizer.load_taps(predictor_taps=write["predictor_taps"])
+        equalizer.set_mode(write["mode"])
+        outputs += equalizer.push(words[write["samples"]:])
+    else:
+        equalizer, outputs = model.run_stream(words, **settings)
 
     registers = [case["mode"],
                  case["mu_f"] | (case["mu_p"] << 8),
@@ -155,6 +177,11 @@ def build_case(name):
     if coefficients is not None:
         files["preload.hex"] = [word32(value) for value in
                                 coefficients + predictor_taps]
+    if write:
+        files["write.hex"] = (["%08x" % write["samples"],
+                               "%08x" % write["mode"]]
+                              + [word32(value) for value in
+                                 write["predictor_taps"]])
 
     blocks = len(outputs) // equalizer.lanes
     info = [("symbols", len(words)), ("blocks", blocks),
