@@ -1,0 +1,27 @@
+# ---------------------------------------------------------------------------
+# own_checks.mk   simulator commands of the own checks
+# ---------------------------------------------------------------------------
+
+# The checks fill in {sources}, {top} and {seed} (and {activity}, {from_tick}
+# and {to_tick}) themselves, so that they never name the simulator. Layout
+# databases are read with the commands of pnr.mk.
+
+# ---------------------------------------------------------------------------
+# Simulator
+# ---------------------------------------------------------------------------
+
+OWN_SIM_MODELS = -nospecify $(KIT_CELL_MODEL) $(KIT_SRAM_MODEL)
+
+# Four states, every register and memory unknown at the start
+OWN_SIM_UNKNOWN = poppy sim --threads $(THREADS) $(OWN_SIM_MODELS) {sources} --top {top} --seed {seed}
+
+# Cell flops drawn at random at the start
+OWN_SIM_RANDOM = poppy sim --threads $(THREADS) $(OWN_SIM_MODELS) -initreg random:{seed} \
+                 {sources} --top {top} --seed {seed}
+
+# Switching activity of the block as SAIF, from one tick to another. The run
+# is cut at {to_tick}, so the bench does not reach its verdict.
+OWN_SIM_TICK_NS  = 0.01
+OWN_SIM_ACTIVITY = poppy sim --threads $(THREADS) $(OWN_SIM_MODELS) {sources} --top {top} --seed {seed} \
+                   --activity {activity} --activity-scope {top}.dut \
+                   --activity-from {from_tick} -timeout {to_tick}
