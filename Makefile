@@ -15,6 +15,7 @@ EQ_DIR    ?= $(BUILD)/eq
 include tools/tools.mk
 -include tools/pnr.mk
 -include flow/stages.mk
+-include checks/own.mk
 
 # The flow's include may name its last netlist first.
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v

@@ -1,0 +1,119 @@
+# ---------------------------------------------------------------------------
+# own.mk   the project's own checks beside sign-off
+# ---------------------------------------------------------------------------
+
+include tools/own_checks.mk
+
+OWN_DIR = $(BUILD)/own_checks
+
+# Sign-off leaves its extraction in its output folder (build/signoff/NAME,
+# or the folder given with --out), and the newest of a corner is taken. A
+# check uses it only when it covers every net of the database in full.
+OWN_SIGNOFF_DIRS ?= $(wildcard $(BUILD)/so* $(BUILD)/signoff/*)
+OWN_SPEF_FILES   = $(wildcard $(foreach dir,$(OWN_SIGNOFF_DIRS),$(dir)/parasitics/$(1)_*.spef))
+OWN_SPEF         = $(if $(OWN_SPEF_FILES),$(firstword $(shell ls -t $(OWN_SPEF_FILES))))
+
+# The latest database, and the latest routed one
+OWN_DB        = $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts 2_place,$(PNR_DIR)/$(stage).odb)) \
+                  $(PNR_DIR)/6_final.odb)
+OWN_ROUTED_DB = $(firstword $(wildcard $(PNR_DIR)/6_final.odb $(PNR_DIR)/5_route.odb) \
+                  $(PNR_DIR)/6_final.odb)
+
+.PHONY: own_checks scan_shift xcheck utilization clock_tree idle_power auto_count
+
+own_checks:
+	@status=0; \
+	for check in scan_shift xcheck utilization clock_tree idle_power auto_count; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
+	done; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Scan shift
+# ---------------------------------------------------------------------------
+
+# The final netlist once it exists, else the placed one
+OWN_LAYOUT_NETLIST = $(firstword $(wildcard $(PNR_DIR)/6_final.v) $(PNR_DIR)/2_place.v)
+
+scan_shift:
+	python3 checks/scan_shift.py --netlist $(OWN_LAYOUT_NETLIST) --liberty $(firstword $(SLOW_LIBS)) \
+	    --chains $(SCAN_CHAINS) --hclk-chain $(SCAN_HCLK_CHAIN) --bench tests/scan/scan_shift_tb.sv \
+	    --simulator '$(OWN_SIM_RANDOM)' --seeds 1 2 --work $(OWN_DIR)/scan_shift
+
+# ---------------------------------------------------------------------------
+# Unknown outputs
+# ---------------------------------------------------------------------------
+
+xcheck:
+	python3 checks/xcheck.py --design 'rtl=-f $(RTL_LIST)' --design synthesized=$(SYNTH_DIR)/$(TOP).v \
+	    --design layout=$(OWN_LAYOUT_NETLIST) --bench tests/xcheck/npdfe_xcheck_tb.sv \
+	    --simulator '$(OWN_SIM_UNKNOWN)' --seeds 1 2 3 --work $(OWN_DIR)/xcheck
+
+# ---------------------------------------------------------------------------
+# Utilization and clock tree
+# ---------------------------------------------------------------------------
+
+# The outline was sized for 52 % at the final cell area. Two points either
+# side leave room for the spread of the growth estimate.
+OWN_UTILIZATION           = 52
+OWN_UTILIZATION_TOLERANCE = 2
+OWN_SKEW_LIMIT            = 0.6
+OWN_INSERTION_LIMIT       = 2.7
+
+# The figures and the verdict of a database script, without the tool's notes
+OWN_LOG_LINES = grep -v -e '^read ' -e '^wrote ' -e '^generated-by' -e '^\[INFO' -e '^\[WARNING'
+
+utilization:
+	@mkdir -p $(OWN_DIR)
+	@OWN_DB=$(OWN_DB) OWN_UTILIZATION=$(OWN_UTILIZATION) \
+	OWN_UTILIZATION_TOLERANCE=$(OWN_UTILIZATION_TOLERANCE) \
+	    $(call pnr_run,checks/utilization.tcl,$(OWN_DIR)/utilization.log) > /dev/null; \
+	status=$$?; $(OWN_LOG_LINES) $(OWN_DIR)/utilization.log; exit $$status
+
+clock_tree:
+	@mkdir -p $(OWN_DIR)
+	@OWN_DB=$(OWN_DB) OWN_SPEF_SLOW=$(call OWN_SPEF,slow) OWN_WORK=$(OWN_DIR) OWN_SKEW_LIMIT=$(OWN_SKEW_LIMIT) \
+	OWN_INSERTION_LIMIT=$(OWN_INSERTION_LIMIT) \
+	    $(call pnr_run,checks/clock_tree.tcl,$(OWN_DIR)/clock_tree.log) > /dev/null; \
+	status=$$?; $(OWN_LOG_LINES) $(OWN_DIR)/clock_tree.log; exit $$status
+
+# ---------------------------------------------------------------------------
+# Idle power
+# ---------------------------------------------------------------------------
+
+# Until the final netlist exists, the synthesized one gives an estimate
+# without wires or clock tree. Power is taken with the open timer that
+# sign-off uses, because the layout tool gave the flops about 30 % less
+# internal power than that timer on the same activity.
+OWN_FINAL       = $(wildcard $(PNR_DIR)/6_final.v)
+OWN_POWER_TOOL  = sta -no_init -no_splash {script}
+OWN_POWER_LIBS  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib)
+OWN_IDLE_LIMIT  = 15
+OWN_BENCH       = tb/npdfe_tb_pkg.sv tb/npdfe_tb_checks.sv tb/npdfe_tb.sv
+
+idle_power:
+	python3 checks/idle_power.py \
+	    $(if $(OWN_FINAL),--netlist $(PNR_DIR)/6_final.v --spef '$(call OWN_SPEF,typ)' \
+	        --label 'final netlist', \
+	      --netlist $(SYNTH_DIR)/$(TOP).v --label 'estimate on the synthesized netlist') \
+	    --bench '$(OWN_BENCH)' --plusargs '+test=workload +period_ns=7.5' \
+	    --simulator '$(OWN_SIM_UNKNOWN)' --activity '$(OWN_SIM_ACTIVITY)' --tick-ns $(OWN_SIM_TICK_NS) \
+	    --power '$(OWN_POWER_TOOL)' --script checks/idle_power.tcl --sdc $(SDC) \
+	    --libs '$(OWN_POWER_LIBS)' --limit-pct $(OWN_IDLE_LIMIT) --work $(OWN_DIR)/idle_power
+
+# ---------------------------------------------------------------------------
+# Automotive count
+# ---------------------------------------------------------------------------
+
+# The automotive revision may touch 3 % of the instances.
+OWN_AUTO_HOLD_UNCERTAINTY = 0.06
+OWN_AUTO_MAX_TRANSITION   = 0.75
+OWN_AUTO_BUDGET           = 3
+
+auto_count:
+	python3 checks/auto_count.py --database $(OWN_ROUTED_DB) \
+	    --spef-slow '$(call OWN_SPEF,slow)' --spef-fast '$(call OWN_SPEF,fast)' --modes func shift \
+	    --hold-uncertainty $(OWN_AUTO_HOLD_UNCERTAINTY) --max-transition $(OWN_AUTO_MAX_TRANSITION) \
+	    --budget-pct $(OWN_AUTO_BUDGET) --tool '$(PNR) -exit {script}' --script checks/auto_count.tcl \
+	    --work $(OWN_DIR)/auto_count

@@ -1,0 +1,68 @@
+# ---------------------------------------------------------------------------
+# utilization.tcl   cell and macro area over the core area
+# ---------------------------------------------------------------------------
+
+set database  $::env(OWN_DB)
+set target    $::env(OWN_UTILIZATION)
+set tolerance $::env(OWN_UTILIZATION_TOLERANCE)
+
+if {![file isfile $database]} {
+  puts "OWN FAIL utilization database $database is missing"
+  exit 1
+}
+read_db $database
+set digest [string range [lindex [exec sha256sum $database] 0] 0 11]
+
+# ---------------------------------------------------------------------------
+# Areas
+# ---------------------------------------------------------------------------
+
+# Fill and decap cells are spacers in the cell LEF, and tap cells are well
+# taps, so the master's class leaves them out.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+set macros 0
+set spacers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  switch -- [$master getType] {
+    BLOCK {
+      set macro_area [expr {$macro_area + $area}]
+      incr macros
+    }
+    CORE_SPACER - CORE_WELLTAP - ENDCAP - ENDCAP_PRE - ENDCAP_POST {
+      incr spacers
+    }
+    default {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+    }
+  }
+}
+
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+
+# ---------------------------------------------------------------------------
+# Verdict
+# ---------------------------------------------------------------------------
+
+puts [format "Utilization of %s (sha256 %s)" $database $digest]
+puts [format "  %-32s %12.0f um2 (%d cells)" "standard cells" $cell_area $cells]
+puts [format "  %-32s %12.0f um2 (%d macros)" "macros" $macro_area $macros]
+puts [format "  %-32s %12d" "fill, decap and tap cells" $spacers]
+puts [format "  %-32s %12.0f um2 (%.2f x %.2f um)" "core" $core_area \
+        [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+
+set summary [format "%.2f %% of the core (target %g +- %g %%), %s" $utilization $target \
+               $tolerance [file tail $database]]
+if {abs($utilization - $target) > $tolerance} {
+  puts "OWN FAIL utilization $summary"
+  exit 1
+}
+puts "OWN PASS utilization $summary"

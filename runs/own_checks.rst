@@ -1,0 +1,359 @@
+=====================================
+npdfe own checks
+=====================================
+
+1 Design
+========
+
+``npdfe`` holds 5,460 scan flops in eight chains, six root clock gates and
+409 gates inferred by synthesis, and six SRAM macros. Sign-off judges it
+with the installed command. Six short checks of the project cover what that
+command does not measure: a scan shift through every chain, unknown control
+outputs after reset, utilization, clock skew and insertion delay, idle
+power, and the count of endpoints and nets that the automotive revision
+will have to repair. ``make own_checks`` runs all six, and each can also be
+run alone under its own name. Every check prints one line that starts with
+``OWN PASS`` or ``OWN FAIL`` and exits with a non-zero status when it fails
+or cannot run (a missing netlist, database or dump, or a tool that stops).
+
+The checks were run three times on 2026-12-20, on the layouts that the
+flow wrote at 17:10, 18:03 and 19:03 while its faults were being fixed.
+This record gives the last pass in full, with the broken copies that each
+check was seen to fail on, and sets the three passes side by side in
+section 5. A pass takes 3 minutes on 8 threads, most of it in the idle
+power check.
+
+2 Inputs
+========
+
+The files of the last pass are listed in the following table, with the
+time at which they were written and the start of their sha256. Each check
+prints the sha256 of what it reads, and the simulations and the power run
+read a copy of the netlist taken when the check starts, because the flow
+was rewriting the layout during the day.
+
+=================================  =====  ============  ================================
+File                               Time   sha256        Read by
+=================================  =====  ============  ================================
+``build/synth/npdfe.v``            17:00  94701c4821ff  unknown outputs, idle power
+                                                        estimate
+``build/pnr/6_final.v``            19:03  17010d146516  scan shift, unknown outputs,
+                                                        idle power
+``build/pnr/6_final.odb``          19:03  d1412c7400a4  utilization, clock tree,
+                                                        automotive count
+``constraints/npdfe.sdc``          18:37  bc61edd79844  clock tree, idle power,
+                                                        automotive count
+SPEF of the sign-off run on        19:04                clock tree, idle power,
+that layout (three corners)                             automotive count
+=================================  =====  ============  ================================
+
+The constraints were those of the working tree, which the sign-off run of
+19:04 read as well. A check takes a sign-off SPEF only when it covers every
+net of the database in full, and otherwise extracts the routed database
+itself (section 4.4).
+
+3 Results
+=========
+
+The results of the last pass are summarized in the table below.
+
+====================  ========================================  ==============  ======
+Check                 Figure                                    Limit           Result
+====================  ========================================  ==============  ======
+``scan_shift``        8 chains, 5,460 flops, every chain of     exact length    PASS
+                      its traced length, 2 seeds
+``xcheck``            no unknown sample on RTL, synthesized     none            PASS
+                      and final netlist, 3 seeds
+``utilization``       50.37 %                                   52 +- 2 %       PASS
+``clock_tree``        ``clk`` skew 0.344 ns, insertion          0.6 ns, 2.7 ns  PASS
+                      2.000 ns; ``hclk`` 0.036 ns, 0.666 ns
+``idle_power``        14.0 % (7.998 of 57.136 mW)               15 %            PASS
+``auto_count``        0 hold endpoints and 0 nets, against      3 % of          PASS
+                      1,177                                     instances
+====================  ========================================  ==============  ======
+
+4 Checks
+========
+
+4.1 Scan shift
+--------------
+
+``checks/scan_shift.py`` traces each chain in the netlist from ``scan_in``
+to ``scan_out``, through buffers and inverters that it finds by their
+Liberty functions, and follows each flop's clock back to its port through
+buffers and clock gates. A fork, a break, a chain that ends on another
+chain's output, a flop on the wrong clock and a flop on no chain are
+faults. The simulator then starts the netlist from a random state, holds
+``test_mode`` and ``scan_en`` at 1 and the resets released, and shifts
+``clk`` alone and then ``hclk`` alone, each for the longest chain plus 96
+cycles. Each chain receives 32 alternating bits and then random ones. Its
+pattern must appear at ``scan_out`` after exactly its traced length, with
+no unknown bit, and its output must not move while the other clock runs.
+This is done for seeds 1 and 2, which draw different start states and
+patterns.
+
+The chains of the final netlist are listed in the table below, and both
+seeds gave the same result. The placed netlist (``2_place.v``, 17:05) and
+the final netlists of 17:10 and 18:03 gave the same lengths.
+
+=====  ======  ======  =======
+Chain  Clock   Traced  Shifted
+=====  ======  ======  =======
+0      clk     740     740
+1      clk     741     741
+2      clk     740     740
+3      clk     742     742
+4      clk     740     740
+5      clk     741     741
+6      clk     744     744
+7      hclk    272     272
+=====  ======  ======  =======
+
+The check was seen to fail on two broken copies. On a copy of
+``2_place.v`` with the scan input of the 401st flop of chain 3
+(``u_predictor.tap[8][5]``) tied to 0, the trace stopped:
+
+::
+
+    3  clk       400     1      none  not traced
+    chain 3 stops after u_predictor.tap_next[11][6]$_DFFE_PN0P_ (400 flops)
+    342 flops on no chain, such as u_bank1.g_lane[0].carry_q[10]$_DFF_PN0_
+    OWN FAIL scan_shift 2 faults in 8 chains of build/own_scan_bad/2_place.v
+
+On a copy of the 17:10 ``6_final.v`` with the scan enable of one flop of
+chain 5 (``u_predictor.tap_next[0][3]``) tied to 0, every chain traced, but
+the shift never showed the pattern of chain 5:
+
+::
+
+    5  clk       741     1      none  pattern not seen after 741 cycles (seen after: none)
+    OWN FAIL scan_shift 1 fault in 8 chains of build/own_scan_bad2/6_final.v
+
+The 18:03 netlist first failed the check wrongly. Its scan outputs are
+driven by port buffers instead of assignments, and the flops at the ends
+of the chains drive functional outputs too, which the trace took for forks.
+The trace now ends a chain on the net of its ``scan_out`` bit and ignores
+other outputs, and both broken copies still fail.
+
+4.2 Unknown control outputs
+---------------------------
+
+``checks/xcheck.py`` runs ``tests/xcheck/npdfe_xcheck_tb.sv`` in the
+simulator's four-state mode, with every register and memory unknown at the
+start. Both resets are asserted at time 0 while all data and bus inputs are
+unknown, and the clocks stay low for the first 20 ns, so that the outputs
+are first judged on the asynchronous action of the resets alone. Then
+``hresetn`` and ``rst_n`` are released in turn and 1,500 ``clk`` cycles of
+random samples, output stalls and AHB transfers follow (register, tap,
+unmapped and unaligned addresses, every mode written to CTRL). Last, both
+resets are asserted again with ``test_mode`` and ``scan_en`` at 1, released,
+and random scan data is shifted for 300 cycles at 40 ns. ``in_ready`` and
+``out_valid`` are sampled at every falling edge of ``clk``, ``hreadyout`` and
+``hresp`` at every falling edge of ``hclk``, and ``scan_out`` on its own clock
+in the shift phase. Any unknown sample fails the run.
+
+The RTL, the synthesized netlist and the final netlist were each run with
+seeds 1, 2 and 3. Every run gave 7,106 samples with none unknown, and the
+three seeds came to 50 to 70 accepted samples, 30 to 50 delivered symbols
+and 117 to 141 bus transfers, the same on all three designs. A copy of the
+RTL in which ``in_ready`` is a flop without reset failed at the first
+sample:
+
+::
+
+    rtl             1  XCHECK FAIL 1 unknown of 7106 samples
+                     10.0 ns unknown in_ready = x
+    OWN FAIL xcheck unknown or not run: rtl seed 1
+
+4.3 Utilization
+---------------
+
+``checks/utilization.tcl`` reads the latest database of the flow and divides
+the area of the standard cells and the macros by the core area. Fill and
+decap cells are spacers in the cell LEF and are left out, and IHP needs no
+tap cells. The target is the specification's 52 %, and the check allows two
+points either side. The final database gave these figures:
+
+::
+
+    standard cells                         676494 um2 (39220 cells)
+    macros                                 390487 um2 (6 macros)
+    fill, decap and tap cells               83446
+    core                                  2118294 um2 (1790.40 x 1183.14 um)
+    OWN PASS utilization 50.37 % of the core (target 52 +- 2 %), 6_final.odb
+
+On the 18:03 layout the check gave 50.26 %, as did sign-off's
+``utilisation_pct`` of that layout (50.255 %). The outline was derived from
+the synthesized cells and the scan flops (618,095 um2) with 15 % growth for
+the clock tree and repair, 710,810 um2 in all. The layout grew by 9.4 %
+instead, so the core is about 3 % larger than 52 % needs. The 17:10
+layout, with 668,216 um2 of cells, gave 49.98 % and failed the check by
+0.02 points. With the growth set to 9.5 %, the floorplan would give 52 %
+for the present cells. The outline is not frozen yet, so the growth
+setting of the floorplan stage is the place to change.
+
+4.4 Clock tree
+--------------
+
+``checks/clock_tree.tcl`` reads the latest database at the slow corner with
+propagated clocks and the constraints of functional mode. It takes the
+sign-off SPEF of that corner when it covers every net of the database in
+full (no driver annotated only in part), extracts a routed database itself
+otherwise, and estimates an unrouted one from placement. The sinks are the
+clock pins of every register and macro on each clock. The insertion delay
+is the latest arrival at a sink, and the skew is the spread of the late
+arrivals, both with the 5 % derates of the constraints. The figures of the
+final database on the sign-off SPEF were these (ns):
+
+=====  =====  ======  ========  ======  =====
+Clock  Sinks  Macros  Earliest  Latest  Skew
+=====  =====  ======  ========  ======  =====
+clk    5,196  8       1.657     2.000   0.344
+hclk   272    0       0.631     0.666   0.036
+=====  =====  ======  ========  ======  =====
+
+The timer's own ``report_clock_latency`` sets the early arrival of the
+earliest sink against the late arrival of the latest, so it counts the
+10 % between the derates as skew and gives 0.501 ns. Given the SPEF of the
+17:10 layout for the 18:03 one, which it covers only in part, the check
+refused it and extracted the database with the kit's nominal rules
+(0.411 ns of skew and 1.792 ns of insertion delay, against 0.403 ns and
+1.875 ns on the matching SPEF). Sign-off scales those rules by 1.12 for
+its slow corner, so its SPEF is the one to judge by. On the placed
+database, which has no tree yet, the check failed as it must:
+
+::
+
+    clk      5196      8     1.845    38.258    36.413
+    hclk      272      0     0.948     1.707     0.758
+    OWN FAIL clock_tree clk skew 36.413 insertion 38.258, hclk skew 0.758 insertion 1.707 ns ...
+
+4.5 Idle power
+--------------
+
+``checks/idle_power.py`` runs the workload of the testbench on the netlist
+and takes the windows of full load and idle that it prints. Two further runs
+write the switching activity of each window as SAIF through an option of
+the simulator, so the testbench writes no file. The timer matches only pin
+names in a SAIF file, and inside a flat netlist a net is no pin, so the
+script gives the counts of every net to each cell pin on it. Power is taken
+at the typical corner with the typical sign-off SPEF, by the open timer
+that sign-off uses, and standard-cell power is the total less the macros.
+At least 95 % of the pins must have activity (99.0 % had it, the rest being
+macro bus pins and tie cells).
+
+The layout tool was tried first and gave the flops 22.0 mW in the load
+window of the 17:10 layout, against 32.2 mW from sign-off's power check on
+the same activity, so the open timer took its place. On the 18:03 layout it
+gave 57.50 mW of standard-cell power in the load window, against 57.66 mW
+from sign-off's full run (81.78 mW less 24.11 mW of macros).
+
+The windows are compared below (mW), with the estimate that the
+synthesized netlist gives before routing.
+
+===================================  ======  =====  ======  =============
+Netlist                              Load    Idle   Ratio   Idle on clock
+===================================  ======  =====  ======  =============
+Synthesized, ideal clocks, no wires  41.495  6.558  15.8 %  0.212
+Final (18:03), sign-off SPEF         57.500  8.033  14.0 %  3.359
+Final (19:03), sign-off SPEF         57.136  7.998  14.0 %  3.323
+===================================  ======  =====  ======  =============
+
+The load window runs from 8,058.8 to 435,468.8 ns and the idle window from
+472,323.8 to 509,823.8 ns. In the idle window of the 19:03 netlist the
+clock tree takes 3.13 mW, the sequencer 1.96 mW and the crossing unit
+1.56 mW, together 83 % of the idle power, because their registers and the
+tree above the root gates run on. That leaves one point to the limit. The
+estimate fails because it has no wires and no tree, which add more power to
+the load window than to the idle one. A copy of the 18:03 netlist with the
+enables of the six root gates tied high passed the workload and failed the
+check:
+
+::
+
+    idle     472323.8   509823.8      28.795      10.554        0.377      99.0%
+    OWN FAIL idle_power idle 28.795 mW over load 57.530 mW = 50.1 % (limit 15 %, root gates held open)
+
+4.6 Automotive count
+--------------------
+
+``checks/auto_count.py`` reads the routed database at the slow and fast
+corners, in both modes, with the sign-off SPEF of each corner (max RC for
+slow, min RC for fast). It counts the hold and removal endpoints that fail
+with the hold uncertainty raised from 40 to 60 ps, and the nets with a pin
+whose transition exceeds 0.75 ns. For the transition count the case
+analysis on ``test_mode`` and ``scan_en`` is removed, because sign-off
+judges the slew of those nets too. The sum is set against 3 % of the
+instances without fill and decap, which the automotive ECO may change.
+
+On the 19:03 layout no endpoint and no net failed, in either mode and at
+either corner, against a budget of 1,177 (3 % of 39,226 instances). The
+sign-off run of 19:04 gave a worst hold slack of 59.5 ps at 40 ps of
+uncertainty, at the fast corner in both modes, so 60 ps leaves about
+40 ps.
+
+The earlier layouts gave the counts below. In shift mode the 17:10 layout
+gave the same as in functional mode.
+
+=======  =====  ======  ===========  ===========  =========
+Layout   Mode   Corner  Hold, 40 ps  Hold, 60 ps  Slew nets
+=======  =====  ======  ===========  ===========  =========
+17:10    func   fast    1            2            0
+17:10    func   slow    0            0            2
+18:03    shift  slow    98           117          0
+18:03    shift  fast    333          408          0
+=======  =====  ======  ===========  ===========  =========
+
+The two endpoints of 17:10 were SRAM inputs (``u_dly_f1.u_ram/A_DIN[16]``
+and ``u_coef0.u_ram/B_ADDR[3]``), and its two nets carried ``test_mode``
+to the clock gates at 1.378 ns. The 18:03 layout was counted with the
+constraints edited at 18:37, after its own sign-off run. These give
+``scan_en`` and the resets an input delay against both clocks in shift
+mode, and start the crossing exceptions of that mode at registers only, so
+a path launched against ``hclk`` into a ``clk`` register is timed for hold
+and removal (for example ``hresetn`` to ``u_rst_xclk.second_stage``,
+-0.239 ns at the fast corner). The 19:03 layout was built with those
+constraints and meets them.
+
+The check failed on the placed database, which has no wires, and on the
+17:10 layout with 300 ps of hold uncertainty and a 0.3 ns transition limit
+(6,755 endpoints and 1,887 nets against 1,144).
+
+5 Before and after
+==================
+
+The three passes compare as follows. The layout changed between them, and
+so did the constraints and the timer of the power check.
+
+=============================  ============  ============  ============
+Figure                         17:10         18:03         19:03
+=============================  ============  ============  ============
+Utilization                    49.98 %       50.26 %       50.37 %
+                               (FAIL)
+``clk`` skew, insertion (ns)   0.372, 1.865  0.403, 1.875  0.344, 2.000
+``hclk`` skew, insertion (ns)  0.035, 0.671  0.036, 0.671  0.036, 0.666
+Idle over load power           13.3 % (1)    14.0 %        14.0 %
+Hold endpoints at 60 ps        2             408 (2)       0
+Nets over 0.75 ns              2             0             0
+Instances without fill         38,121        38,885        39,226
+=============================  ============  ============  ============
+
+(1) with the layout tool's power, which section 4.5 replaced.
+(2) in shift mode, with constraints edited after that layout (section 4.6).
+
+6 Not checked
+=============
+
+The following were not covered.
+
+* Scan capture, and shift at speed. The shift runs without cell delays, so
+  hold in shift mode is left to sign-off's timing.
+* More seeds than the two of the scan shift and the three of the check of
+  unknown outputs.
+* Reset of one domain alone in the middle of traffic, in the check of
+  unknown outputs. The testbench runs those cases with known state.
+* Clock skew at the typical and fast corners and in shift mode.
+* Glitch power. The activity comes from runs without cell delays.
+* How many cells the automotive ECO needs. The count is of endpoints and
+  nets, not of the buffers that will mend them.
+* Layouts written after 19:03.
