@@ -69,7 +69,11 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Timing models for the chip are written without the port drivers, which
+# the model would count into every arc.
+if {![info exists ::npdfe_view_model]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 set_max_transition 1.0 [current_design]
@@ -157,23 +161,31 @@ set_input_delay {*}$hclk_reference -min 0.0          [get_ports scan_en] -add_de
 # Resets
 # ---------------------------------------------------------------------------
 
-# The resets arrive with the budget of their interface in both modes, so
-# that their paths are timed and held to the bounds below.
-set_input_delay {*}$clk_reference  -max 3.4 [get_ports rst_n]
-set_input_delay {*}$clk_reference  -min 0.0 [get_ports rst_n]
-set_input_delay {*}$hclk_reference -max 5.0 [get_ports hresetn]
-set_input_delay {*}$hclk_reference -min 0.0 [get_ports hresetn]
+if {$mode eq "func"} {
+    set_input_delay {*}$clk_reference  -max 3.4 [get_ports rst_n]
+    set_input_delay {*}$clk_reference  -min 0.0 [get_ports rst_n]
+    set_input_delay {*}$hclk_reference -max 5.0 [get_ports hresetn]
+    set_input_delay {*}$hclk_reference -min 0.0 [get_ports hresetn]
 
-# rst_n is asserted asynchronously and released through its synchronizers
-# (straight to the registers in shift). Bound its wires to one clk period.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n]
-# No hold or removal check applies to the asynchronous assertion of rst_n.
-set_false_path -hold -from [get_ports rst_n]
-# hresetn is asserted asynchronously and released through its synchronizers
-# (straight to the registers in shift). Bound its wires to one clk period.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports hresetn]
-# No hold or removal check applies to the asynchronous assertion of hresetn.
-set_false_path -hold -from [get_ports hresetn]
+    # rst_n is asserted asynchronously and released through its synchronizers.
+    # Bound its wires to one clk period.
+    set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n]
+    # No hold or removal check applies to the asynchronous assertion of rst_n.
+    set_false_path -hold -from [get_ports rst_n]
+
+    # hresetn is released on an hclk edge by the bus, and the hclk registers
+    # take it directly, so its recovery and removal are timed against hclk
+    # with the AHB-Lite budget. Its path into the clk domain's synchronizer
+    # is a crossing and falls under the clock-to-clock bounds below.
+} else {
+    # In shift test_mode takes both resets straight to the registers, and the
+    # tester holds them inactive, so they are timed as data with the test
+    # budget against the clock of each register that they reach.
+    set_input_delay {*}$clk_reference  -max $test_budget [get_ports {rst_n hresetn}]
+    set_input_delay {*}$clk_reference  -min 0.0          [get_ports {rst_n hresetn}]
+    set_input_delay {*}$hclk_reference -max $test_budget [get_ports {rst_n hresetn}] -add_delay
+    set_input_delay {*}$hclk_reference -min 0.0          [get_ports {rst_n hresetn}] -add_delay
+}
 
 # ---------------------------------------------------------------------------
 # Crossings between clk and hclk
@@ -182,11 +194,21 @@ set_false_path -hold -from [get_ports hresetn]
 # clk and hclk are asynchronous, and every crossing is a handshake through
 # two-flop synchronizers. Data held for the handshake must settle within one
 # clk period of its launch, before the request can be seen on the other side.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# In shift the bound starts at registers only, because the test inputs that
+# reach both domains are launched against each clock as data.
+if {$mode eq "func"} {
+    set clk_launch  [get_clocks clk]
+    set hclk_launch [get_clocks hclk]
+} else {
+    set clk_launch  [all_registers -clock clk]
+    set hclk_launch [all_registers -clock hclk]
+}
+# Bound of the crossings from clk to hclk.
+set_max_delay 7.5 -ignore_clock_latency -from $clk_launch -to [get_clocks hclk]
 # The same bound on crossings from the hclk side.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 7.5 -ignore_clock_latency -from $hclk_launch -to [get_clocks clk]
 # Hold has no meaning between unrelated edges. The synchronizers and the
 # handshake keep the data stable while it is sampled.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from $clk_launch -to [get_clocks hclk]
 # The same for crossings from the hclk side.
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from $hclk_launch -to [get_clocks clk]
