@@ -21,7 +21,7 @@ include tools/tools.mk
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 
 .DEFAULT_GOAL := synth
-.PHONY: synth equiv lint ci FORCE
+.PHONY: synth equiv lint ci signoff FORCE
 .DELETE_ON_ERROR:
 
 # ---------------------------------------------------------------------------
@@ -82,3 +82,17 @@ lint:
 
 ci:
 	THREADS=$(THREADS) bash tests/run_ci.sh
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# The whole build from synthesis to GDS and the views, then the sign-off
+# command and the own checks. Each stage is redone only when its inputs
+# changed, so on a clean checkout this rebuilds everything.
+SIGNOFF_OUT ?= $(BUILD)/signoff/npdfe
+
+signoff:
+	$(MAKE) synth gds final_picture views THREADS=$(THREADS)
+	signoff run signoff/npdfe.toml --out $(SIGNOFF_OUT) -j $(THREADS)
+	$(MAKE) own_checks OWN_SIGNOFF_DIRS=$(SIGNOFF_OUT) THREADS=$(THREADS)

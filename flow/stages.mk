@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# stages.mk   layout stages from floorplan to trial route
+# stages.mk   layout stages from floorplan to GDS
 # ---------------------------------------------------------------------------
 
 THREADS       ?= 8
@@ -40,11 +40,12 @@ DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# A height of 0 derives the outline from the netlist.  Once the outline is
-# frozen, its height is given here and the width follows at 3:2.
+# A height of 0 derives the outline from the netlist.  The outline was frozen
+# with the RTL: 1,776 x 1,184 um puts the routed cells of the first full pass
+# (676,171 um2) and the macros at 52 % of the core.  The width follows at 3:2.
 CORE_UTILIZATION  = 0.52
 AREA_GROWTH       = 0.15
-DIE_HEIGHT        = 0
+DIE_HEIGHT        = 1184
 CORE_MARGIN       = 10
 MACRO_GAP         = 10
 MACRO_HALO_X      = 10
@@ -102,6 +103,44 @@ MAX_ROUTING_LAYER  = Metal5
 ROUTING_ADJUSTMENT = Metal2:0.45 Metal3:0.35 Metal4:0.2 Metal5:0.2
 
 # ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# The tree reuses the trial's trunk, buffers, cluster size and margins.
+# Limits are repaired 25 % inside the slew limit, so that nets stay within
+# the automotive 0.75 ns.
+SLEW_MARGIN  = 25
+PORT_BUFFER  = sg13g2_buf_4
+
+# ---------------------------------------------------------------------------
+# Route
+# ---------------------------------------------------------------------------
+
+# Metal2 and Metal3 keep more free than in the trial, which halves detailed
+# routing time on this kit.  A setup WNS below the bar on the repaired global
+# route stops the stage before detailed routing, and the router stops after
+# ROUTE_TIME_LIMIT seconds with what it has.  The hold margin is derived in
+# the route run record.
+ROUTE_ADJUSTMENT  = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
+ROUTE_WNS_LIMIT   = -0.2
+ROUTE_HOLD_MARGIN = 0.17
+ROUTE_SETUP_MARGIN = 0.15
+ROUTE_TIME_LIMIT  = 7200
+ANTENNA_DIODE     = sg13g2_antennanp
+ANTENNA_MARGIN    = 20
+RCX_RULES         = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+
+# ---------------------------------------------------------------------------
+# Finish and GDS
+# ---------------------------------------------------------------------------
+
+FILL_CELLS   = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+LAYOUT_TECH  = $(PLATFORM_DIR)/sg13g2.lyt
+LAYER_MAP    = $(PLATFORM_DIR)/sg13g2.map
+LAYOUT_GDS   = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+               $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
+
+# ---------------------------------------------------------------------------
 # Floorplan and scan check
 # ---------------------------------------------------------------------------
 
@@ -121,7 +160,12 @@ PLACE_VARS     = $(KIT_VARS) PLACE_DENSITY ROOT_GATES ROOT_GATE_PLACE SCAN_CHAIN
                  SETUP_SLACK_MARGIN WNS_LIMIT
 CTS_VARS       = $(KIT_VARS) ROOT_GATES TRUNK_BUFFER TRUNK_SPACING CTS_BUFFERS CTS_CLUSTER_SIZE \
                  CTS_MAX_SKEW HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+CTS_FINAL_VARS = $(CTS_VARS) SLEW_MARGIN PORT_BUFFER
 GRT_VARS       = $(KIT_VARS) ROUTING_ADJUSTMENT
+ROUTE_VARS     = $(KIT_VARS) ROUTE_ADJUSTMENT ROUTE_WNS_LIMIT ROUTE_HOLD_MARGIN ROUTE_SETUP_MARGIN \
+                 ROUTE_TIME_LIMIT ANTENNA_DIODE ANTENNA_MARGIN RCX_RULES SLEW_MARGIN
+FINISH_VARS    = $(KIT_VARS) FILL_CELLS
+GDS_VARS       = TECH_LEF CELL_LEF MACRO_LEFS LAYOUT_TECH LAYER_MAP LAYOUT_GDS
 
 FLOORPLAN_INPUTS = flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl \
                    tools/pnr.mk $(SYNTH_NETLIST) $(SDC_FILE)
@@ -129,9 +173,14 @@ PLACE_INPUTS     = $(PNR_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tc
                    tools/pnr.mk $(SDC_FILE)
 CTS_INPUTS       = $(PNR_DIR)/2_place.odb flow/cts_trial.tcl tools/pnr.mk $(SDC_FILE)
 GRT_INPUTS       = $(PNR_DIR)/3_cts_trial.odb flow/grt_trial.tcl tools/pnr.mk $(SDC_FILE)
+CTS_FINAL_INPUTS = $(PNR_DIR)/2_place.odb flow/cts.tcl tools/pnr.mk $(SDC_FILE)
+ROUTE_INPUTS     = $(PNR_DIR)/4_cts.odb flow/route.tcl tools/pnr.mk $(SDC_FILE)
+FINISH_INPUTS    = $(PNR_DIR)/5_route.odb flow/finish.tcl tools/pnr.mk
+GDS_INPUTS       = $(PNR_DIR)/6_final.def flow/gds.py $(LAYOUT_GDS)
 
 export THREADS PNR_DIR PNR_REPORTS SYNTH_NETLIST SDC_FILE
-export $(sort $(FLOORPLAN_VARS) $(PLACE_VARS) $(CTS_VARS) $(GRT_VARS))
+export $(sort $(FLOORPLAN_VARS) $(PLACE_VARS) $(CTS_FINAL_VARS) $(GRT_VARS) $(ROUTE_VARS) \
+               $(FINISH_VARS))
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -160,16 +209,33 @@ $(PNR_DIR)/3_cts_trial.sum: $(CTS_INPUTS) pnr_force
 $(PNR_DIR)/4_grt_trial.sum: $(GRT_INPUTS) pnr_force
 	$(call write_stamp,$(GRT_INPUTS),$(GRT_VARS))
 
+$(PNR_DIR)/4_cts.sum: $(CTS_FINAL_INPUTS) pnr_force
+	$(call write_stamp,$(CTS_FINAL_INPUTS),$(CTS_FINAL_VARS))
+
+$(PNR_DIR)/5_route.sum: $(ROUTE_INPUTS) pnr_force
+	$(call write_stamp,$(ROUTE_INPUTS),$(ROUTE_VARS))
+
+$(PNR_DIR)/6_final.sum: $(FINISH_INPUTS) pnr_force
+	$(call write_stamp,$(FINISH_INPUTS),$(FINISH_VARS))
+
+$(PNR_DIR)/6_final_gds.sum: $(GDS_INPUTS) pnr_force
+	$(call write_stamp,$(GDS_INPUTS),$(GDS_VARS))
+
 # ---------------------------------------------------------------------------
 # Stages
 # ---------------------------------------------------------------------------
 
-.PHONY: floorplan place cts_trial grt_trial layout_picture floorplan_check
+.PHONY: floorplan place cts_trial grt_trial cts route finish gds layout_picture final_picture power_sources views \
+        floorplan_check
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_place.odb
 cts_trial: $(PNR_DIR)/3_cts_trial.odb
 grt_trial: $(PNR_DIR)/4_grt_trial.odb
+cts: $(PNR_DIR)/4_cts.odb
+route: $(PNR_DIR)/5_route.odb
+finish: $(PNR_DIR)/6_final.odb
+gds: $(PNR_DIR)/6_final.gds
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sum
 	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) \
@@ -190,6 +256,50 @@ $(PNR_DIR)/3_cts_trial.odb: $(PNR_DIR)/3_cts_trial.sum
 $(PNR_DIR)/4_grt_trial.odb: $(PNR_DIR)/4_grt_trial.sum
 	$(call pnr_run,flow/grt_trial.tcl,$(PNR_LOGS)/4_grt_trial.log)
 
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.sum
+	$(call pnr_run,flow/cts.tcl,$(PNR_LOGS)/4_cts.log)
+
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.sum
+	$(call pnr_run,flow/route.tcl,$(PNR_LOGS)/5_route.log)
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.sum
+	$(call pnr_run,flow/finish.tcl,$(PNR_LOGS)/6_final.log)
+
+$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.odb
+
+# The GDS is streamed from the final DEF with the layouts of the kit's cells
+# and macros in place of their abstracts.
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final_gds.sum
+	python3 flow/gds.py --def $(PNR_DIR)/6_final.def --top npdfe \
+	    --tech $(LAYOUT_TECH) --map $(LAYER_MAP) \
+	    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	    $(foreach gds,$(LAYOUT_GDS),--gds $(gds)) --out $@.new > $(PNR_LOGS)/6_final_gds.log 2>&1 \
+	    || { tail -n 20 $(PNR_LOGS)/6_final_gds.log; rm -f $@.new; exit 1; }
+	mv -f $@.new $@
+	tail -n 1 $(PNR_LOGS)/6_final_gds.log
+
+# Feed points of the static IR-drop check, where the chip's straps cross the
+# block's supply pins.
+power_sources: $(PNR_DIR)/6_final.def
+	python3 flow/power_sources.py --def $(PNR_DIR)/6_final.def --pitch 100 \
+	    --offset VDD=50 --offset VSS=100 --out signoff/npdfe_sources.toml
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# One session a corner, so that each timing model holds its own corner's
+# delays. The abstract is written with the slow corner.
+VIEW_DIR = $(BUILD)/views
+
+views: $(PNR_DIR)/6_final.odb
+	@mkdir -p $(VIEW_DIR) $(PNR_LOGS)
+	VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=slow_1p08V_125C VIEW_LIBS="$(SLOW_LIBS)" VIEW_ABSTRACT=1 \
+	    RC_FILE=$(RC_FILE) RCX_RULES=$(RCX_RULES) $(call pnr_run,flow/views.tcl,$(PNR_LOGS)/views_slow.log)
+	VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=fast_1p32V_m40C VIEW_LIBS="$(FAST_LIBS)" VIEW_ABSTRACT=0 \
+	    RC_FILE=$(RC_FILE) RCX_RULES=$(RCX_RULES) $(call pnr_run,flow/views.tcl,$(PNR_LOGS)/views_fast.log)
+	cp $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.gds $(SDC_FILE) $(VIEW_DIR)/
+
 # ---------------------------------------------------------------------------
 # Picture and check
 # ---------------------------------------------------------------------------
@@ -199,6 +309,13 @@ LAYOUT_PICTURE_DEF ?= $(PNR_DIR)/4_grt_trial.def
 layout_picture: $(LAYOUT_PICTURE_DEF)
 	PICTURE_DEF=$(LAYOUT_PICTURE_DEF) PICTURE_PNG=$(PNR_DIR)/layout.png \
 	    $(call picture_run,flow/picture.tcl,$(PNR_LOGS)/picture.log)
+
+# The routed picture for the documents, 800 pixels wide and cut to 64
+# colours, which keeps it near 150 kB.
+final_picture: $(PNR_DIR)/6_final.def
+	PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_PNG=$(PNR_DIR)/6_final_full.png \
+	    $(call picture_run,flow/picture.tcl,$(PNR_LOGS)/final_picture.log)
+	convert $(PNR_DIR)/6_final_full.png -colors 64 PNG8:$(PNR_DIR)/6_final.png
 
 $(PNR_DIR)/4_grt_trial.def: $(PNR_DIR)/4_grt_trial.odb
 $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v: $(PNR_DIR)/2_place.odb
