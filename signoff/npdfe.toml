@@ -2,14 +2,17 @@
 # npdfe.toml   sign-off of the consumer revision
 # ---------------------------------------------------------------------------
 
-include = "signoff/npdfe.limits.toml"
+include = ["signoff/npdfe.limits.toml", "signoff/npdfe_sources.toml"]
 design  = "design.json"
 patience = 4
 
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/synth/npdfe.v"
-def   = "build/pnr/6_final.def"
-gds   = "build/pnr/6_final.gds"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -51,3 +54,50 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 workload = "test=workload"
 from_ns  = "load_from_ns"
 to_ns    = "load_to_ns"
+
+# The chip feeds the block from its own TopMetal2 straps, which run east and
+# west across the block's TopMetal1 supply pins, taken at a pitch of 100 um
+# for each net (VDD at y = 50 + 100 k um, VSS at y = 100 + 100 k um). Each
+# crossing is a feed point, listed in the included file of sources.
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n", "hresetn"]
+reason = "in shift test_mode takes both resets straight to the registers, the tester holds them inactive, and they are timed as data against each clock"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "hresetn"]
+to     = ["u_rst_clk.first_stage", "u_rst_clk.second_stage", "u_rst_xclk.first_stage", "u_rst_xclk.second_stage", "u_rst_xh.first_stage", "u_rst_xh.second_stage"]
+reason = "both resets are asserted asynchronously and released through the synchronizers of the domain that they enter"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["hresetn"]
+reason = "AHB-Lite releases hresetn on an hclk edge, so the hclk registers take it directly, and its recovery and removal are timed against hclk with the bus budget"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.config_request", "u_cdc.config_ack", "u_cdc.status_request", "u_cdc.status_ack", "u_cdc.tap_request", "u_cdc.tap_ack", "u_cdc.clk_ready"]
+reason = "request and acknowledge toggles of the three handshakes, and the ready flag of the clk side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.config_hold_*", "u_cdc.tap_hold_*", "u_cdc.tap_response_*", "u_cdc.status_hold_*"]
+reason = "data held stable from the request until the acknowledge, and loaded on the far side only after the synchronized toggle"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]", "in_data[10]"]
+reason = "AHB-Lite SEQ and NONSEQ transfers are served alike, no register or tap holds more than 28 bits, and training control follows the field-sync flag alone, so the segment-sync flag is not used"
