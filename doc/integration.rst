@@ -5,24 +5,27 @@ npdfe integration notes
 1 Hand-off views
 ================
 
-The block is handed over as the views listed below. Every view is built by
-``make`` from the repository and the installed tools, and none of them is
-kept in the repository.
+The block is handed over as the views listed below. ``make views`` builds
+them from the final layout into ``build/views/``, and none of them is kept
+in the repository.
 
-==================  ==============================  ================================
-View                Built file                      Use
-==================  ==============================  ================================
-Layout              ``build/pnr/6_final.gds``       chip assembly
-Abstract            ``build/views/npdfe.lef``       chip floorplan and routing
-Timing models       ``build/views/npdfe_*.lib``     chip timing, one file a corner
-Netlist             ``build/pnr/6_final.v``         chip netlist and simulation
-Parasitics          ``build/views/npdfe_*.spef``    chip timing, one file a corner
-Constraints         ``constraints/npdfe.sdc``       the block's own modes
-==================  ==============================  ================================
+=============================  ================================================
+File                           Contents
+=============================  ================================================
+``6_final.gds``                layout, with the kit's cells and SRAMs merged
+``npdfe.lef``                  abstract for the chip floorplan and routing
+``npdfe_slow_1p08V_125C.lib``  timing model at the slow corner
+``npdfe_fast_1p32V_m40C.lib``  timing model at the fast corner
+``npdfe_*.spef``               parasitics, nominal extraction of the layout
+``6_final.v``                  netlist without fill cells
+``npdfe.sdc``                  the block's constraints in both modes
+=============================  ================================================
 
 Each timing model is written in a session of its own, with one corner
-loaded and from constraints without the port drivers, so that the fast
-model holds the fast clock-to-output.
+loaded and without the port drivers, so that the fast model holds the fast
+clock-to-output and no arc carries a driver's delay. The parasitics are the
+nominal extraction. Sign-off scales them by 1.12 and 0.88 for its slow and
+fast corners, so a chip-level run should do the same.
 
 2 Supplies
 ==========

@@ -466,20 +466,21 @@ and released on their own clock, and ``test_mode`` bypasses them. The
 
 The outline is a 3:2 rectangle with its long edges north and south. It is
 sized for 52% utilization, counted as the standard-cell area without fill
-and decap plus the macro area, over the core area. The sizes below are
-derived by the floorplan script from the synthesized netlist at
-``LANES = 10`` (32,895 cells, 538,842 um2), with 79,253 um2 for the scan
-flops and 15% for the clock tree and repair.
+and decap plus the macro area, over the core area. The outline was frozen
+with the RTL, from the routed area of the first full pass at ``LANES = 10``:
+668,216 um2 of standard cells and 390,487 um2 of macros need a core of
+2,035,967 um2 at 52%. The die height was rounded to a whole micron, and
+the width follows at 3:2. The table gives the frozen outline.
 
 ======================  ==========================================
 Quantity                Value
 ======================  ==========================================
-Standard cells          710,810 um2 (estimate after scan and repair)
+Die                     1,776.00 x 1,184.00 um (2.103 mm2)
+Core                    1,755.84 x 1,160.46 um (2.038 mm2)
+Core margin             about 10 um on each side
 Macros                  390,487 um2 (six)
-Core                    1,790.40 x 1,183.14 um
-Die                     1,810.62 x 1,207.08 um
-Band between strips     909.20 um
-North-east pin window   204.13 um for 88 ports
+Band between strips     886.52 um
+North-east pin window   169.57 um for 88 ports
 ======================  ==========================================
 
 The macros stand in two strips along the south and north core edges, one
@@ -498,7 +499,10 @@ Signals use Metal1 to Metal5. The grid has Metal1 rails, Metal5 straps
 the macros, where they join the macros' Metal4 supply pins, and TopMetal1
 straps (2.2 um, 90.72 um pitch) running north and south, which are the
 block's supply pins. TopMetal2 is left to the chip. Static IR drop must
-stay within 3% of the supply on each rail.
+stay within 3% of the supply on each rail. It is checked with the chip's
+TopMetal2 straps taken to run east and west at a pitch of 100 um for each
+net, the ``VDD`` straps 50 um from those of ``VSS``, and each crossing with a
+TopMetal1 pin of the same net is a feed point.
 
 9 Clocking
 ==========

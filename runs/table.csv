@@ -8,3 +8,12 @@ synth-current,2026-12-20,e4ac594,synthesis,-1.301,-163.07,,,,538699,32895,LANES 
 place-l10,2026-12-20,de7bf3d,placement,1.358,0,,,,,32895,LANES 10; utilization 49%; ideal clocks
 cts-trial-l10,2026-12-20,de7bf3d,clock tree trial,0.844,0,-0.102,,,,32895,insertion 1.847 ns; spread 0.338 ns; hold before repair
 grt-trial-l10,2026-12-20,de7bf3d,global route trial,,,,0,,,32895,16% of routing resources; tightest gcell 102%
+cts-l10,2026-12-20,4e64f3c,clock tree,0.855,0,0.101,,,666036,37830,first pass; placement estimates at both corners; trunk of 5 sg13g2_buf_16; 129 hold cells at 0.1 ns margin
+route-l10,2026-12-20,4e64f3c,detailed route,0.573,0,0.028,0,0,668216,38115,first pass; extracted; 7 antenna nets mended; DEF 88b01e7c9404
+signoff-first,2026-12-20,4e64f3c,sign-off,0.532,0,-0.002,0,0,668216,38115,whole run FAIL; hold at u_dly_f1 A_DIN[16]; slew on test_mode; 100 port buffers; shift setup and recovery from constraints
+cts-l10-b,2026-12-20,4e64f3c,clock tree,0.860,0,0.100,,,665177,37820,second pass; port buffers; limits repaired with test_mode and scan_en free and 25 % slew margin
+route-l10-b,2026-12-20,4e64f3c,detailed route,0.573,0,0.084,0,0,674071,38879,second pass; hold margin 0.17 ns on the global route; DEF bc50ba53b9d7
+signoff-second,2026-12-20,4e64f3c,sign-off,0.581,0,0.042,0,0,674071,38879,whole run on DEF bc50ba53b9d7 FAIL; structure and crossings unlisted; shift setup and recovery from constraints; record
+cts-l10-c,2026-12-20,4e64f3c,clock tree,0.003,0,0.038,,,665372,38054,third pass; both modes timed; worst is the rst_n bound into the synchronizers; hold in shift mode
+route-l10-c,2026-12-20,4e64f3c,detailed route,0.075,0,0.078,0,0,676494,39220,third pass; setup margin 0.15 ns on the global route; DEF 87e81d7ef078; worst register path +0.42 ns
+signoff-third,2026-12-20,4e64f3c,sign-off,0.056,0,0.060,0,0,676494,39220,whole run on DEF 87e81d7ef078 OPEN; 29 checks pass; record open; worst setup is the hresetn recovery bound
