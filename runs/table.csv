@@ -17,3 +17,5 @@ signoff-second,2026-12-20,4e64f3c,sign-off,0.581,0,0.042,0,0,674071,38879,whole 
 cts-l10-c,2026-12-20,4e64f3c,clock tree,0.003,0,0.038,,,665372,38054,third pass; both modes timed; worst is the rst_n bound into the synchronizers; hold in shift mode
 route-l10-c,2026-12-20,4e64f3c,detailed route,0.075,0,0.078,0,0,676494,39220,third pass; setup margin 0.15 ns on the global route; DEF 87e81d7ef078; worst register path +0.42 ns
 signoff-third,2026-12-20,4e64f3c,sign-off,0.056,0,0.060,0,0,676494,39220,whole run on DEF 87e81d7ef078 OPEN; 29 checks pass; record open; worst setup is the hresetn recovery bound
+route-frozen,2026-12-20,19d1f24,detailed route,0.039,0,,0,0,676118,39154,frozen outline 1776 x 1184 um; utilization 52.3%; 0 router and 0 antenna violations
+signoff-frozen,2026-12-20,19d1f24,sign-off,0.018,0,0.102,0,0,676118,39154,whole run on the frozen outline; 29 checks pass; record failed only on a stale pending row; figures recorded in runs/signoff.csv

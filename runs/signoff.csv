@@ -1,0 +1,19 @@
+name,figure,value
+npdfe,bench_cycles_per_symbol,12
+npdfe,bench_idle_from_ns,472324
+npdfe,bench_idle_to_ns,509824
+npdfe,bench_load_from_ns,8058.8
+npdfe,bench_load_to_ns,435469
+npdfe,cell_area_um2,676118
+npdfe,core_area_um2,2.03758e+06
+npdfe,die_area_um2,2.10278e+06
+npdfe,excepted_endpoints,662
+npdfe,exceptions,9
+npdfe,hold_slack_ns,0.102259
+npdfe,max_delays_ns,7.5
+npdfe,period_ns,7.5
+npdfe,power_mw,81.6217
+npdfe,setup_slack_ns,0.018158
+npdfe,synth_cells,32895
+npdfe,timed_endpoints,39475
+npdfe,wire_length_um,1.72685e+06
