@@ -2,21 +2,21 @@
 ====================
 
 This section gives the cycle-level schedule of the data path at
-``LANES = 12``. It is normative for the hardware but adds nothing to the
+``LANES = 10``. It is normative for the hardware but adds nothing to the
 function of sections 4.1 to 4.3, which the reference model follows. All
 cycles are cycles of ``clk``. Cycle ``S`` is the first cycle of a pass, in
 which port A of both coefficient memories reads word 0, and step ``k`` of the
-pass (``k = 0 .. 143``) is cycle ``S + k``. The next pass can start at
-``S + 144`` at the earliest, so consecutive passes overlap by the six-cycle
+pass (``k = 0 .. 119``) is cycle ``S + k``. The next pass can start at
+``S + 120`` at the earliest, so consecutive passes overlap by the six-cycle
 tail of the pipeline.
 
 8.1 Pass timing
 ---------------
 
-Bank ``b`` works on block ``p`` with the window base ``n0 = 12p - 144b``. In
+Bank ``b`` works on block ``p`` with the window base ``n0 = 10p - 120b``. In
 step ``k`` lane ``j`` multiplies sample ``x[n0 + j - k]`` by coefficient
 ``k`` of the bank. The update of bank ``b`` runs in step with the FFE on its
-own window, whose base is 36 samples older (block ``p - 3``). The events of
+own window, whose base is 30 samples older (block ``p - 3``). The events of
 one pass are listed in the table below.
 
 ==========================================================  ====================
@@ -28,14 +28,14 @@ First windows copied from the second window registers       ``S + 2``
 Window step ``k`` and coefficient ``k`` at the lanes        ``S + k + 3``
 Two rows of product ``k`` registered                        ``S + k + 4``
 Product ``k`` registered and added to the accumulators      ``S + k + 5``
-Last products added                                         ``S + 148``
-Block handed to the output buffer (``sym_valid`` rises)     ``S + 150``
+Last products added                                         ``S + 124``
+Block handed to the output buffer (``sym_valid`` rises)     ``S + 126``
 Gradient of word ``k`` (two rows, scaled sum, new value)    ``S + k + 3`` to ``S + k + 5``
 Word ``k`` written back on port B                           ``S + k + 6``
 ==========================================================  ====================
 
 The window shifts in one older sample at the end of each cycle from
-``S + 3`` to ``S + 145``. A delay-line read returns two samples, so the
+``S + 3`` to ``S + 121``. A delay-line read returns two samples, so the
 window takes the newer one in odd steps and keeps the older one for the
 following even step. The accumulators start each pass from the rounding
 constant 512, which makes ``y = sat_12(acc >> 10)`` at the hand-over.
@@ -96,14 +96,14 @@ The first windows of block ``p + 1`` are read during pass ``p``, once the
 block is stored, into the second window registers of both banks and both
 updates. They reach those registers two cycles after each read, and pass
 ``p + 1`` copies them into its windows in its cycle ``S + 2``. Each copy
-holds 512 samples, of which at most 359 are in use.
+holds 512 samples, of which at most 299 are in use.
 
 8.4 Coefficient memories
 ------------------------
 
 Port A of each coefficient memory only reads and port B only writes. Word
 ``k`` is read in step ``k`` of each pass and written back six cycles later,
-and the next pass reads it 144 cycles after the first read, so a read and a
+and the next pass reads it 120 cycles after the first read, so a read and a
 write of one word never meet in a cycle. The sources of each port are listed
 below.
 
@@ -124,7 +124,7 @@ B       tap write                              only when no pass runs and every 
 
 The update sign of each symbol comes from the predictor with ``err_valid``,
 one pulse per symbol in symbol order. The signs of block ``q`` are stored in
-entry ``q mod 4`` of a ring of four entries (12 adaptation bits and 12 sign
+entry ``q mod 4`` of a ring of four entries (10 adaptation bits and 10 sign
 bits each). At full rate the last sign of block ``q`` arrives about when
 pass ``q + 2`` starts, and pass ``q + 3`` is the one that uses it. Pass ``p`` takes entry
 ``(p + 1) mod 4``, which holds block ``p - 3``, into the update units in its
@@ -142,11 +142,11 @@ back, which leaves the same coefficients as an update with a zero gradient.
 8.6 Block output buffer
 -----------------------
 
-At the hand-over the 12 outputs move to the output buffer, which the
+At the hand-over the 10 outputs move to the output buffer, which the
 predictor empties oldest first with ``sym_take``. A finished block that
 finds the buffer still in use stays in the accumulators until the buffer is
 empty, and no pass starts meanwhile. At full rate the buffer must be empty
-137 cycles after ``sym_valid`` rises, so the predictor must take the first
+113 cycles after ``sym_valid`` rises, so the predictor must take the first
 symbol of a block within four cycles of ``sym_valid`` and the others 12
 cycles apart.
 
@@ -164,7 +164,7 @@ Coefficient read, port A free in ``t + 1``     ``t + 4``, read in ``t + 1``
 Coefficient read, word ``a`` still ahead in    ``S + a + 3``, value read by the pass
 the running pass (``a >= k`` in ``t``)
 Coefficient read, word already passed or a     3 cycles after a direct read in the first cycle
-write-back of it pending                       from ``S + 144`` that follows the write-back of
+write-back of it pending                       from ``S + 120`` that follows the write-back of
                                                word ``a`` (at the latest ``S + a + 7``)
 Predictor tap read                             ``t + 2``
 Tap write, mode in force not halt              ``t + 1`` with ``tap_error``
@@ -190,7 +190,7 @@ fill has ended.
 -------------------------------
 
 ``HALTED`` is set one cycle after the mode in force is halt, the last pass
-and its tail have ended (``S + 150``), the accumulators and the output buffer
+and its tail have ended (``S + 126``), the accumulators and the output buffer
 are empty, the predictor is not busy and the fill has ended.
 
 Each root clock-gate enable is a register that is set one cycle before the

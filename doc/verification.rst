@@ -117,7 +117,7 @@ Run               Case              Checks
 ``backpressure``  workload          ``out_ready`` held low from the first symbol and six times
                                     later at random points, random otherwise, with random
                                     gaps in the input. Tap reads while the output is held.
-``drain``         flush, workload   Input stops after exactly 24 blocks, all 288 symbols
+``drain``         flush, workload   Input stops after exactly 24 blocks, all 240 symbols
                                     come out and nothing after. The workload from ``rst_n``
                                     stops after 24 blocks, restarts, stops 5 samples into a
                                     block and completes it.
