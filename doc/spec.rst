@@ -53,21 +53,21 @@ All values are two's complement. ``sat_N(v)`` clamps ``v`` to the range of an
 N-bit signed number. ``rshr(v, s)`` is ``(v + 2**(s-1)) >> s`` with an
 arithmetic shift for ``s > 0``, and ``v`` for ``s = 0``.
 
-=====================  ======  =====================================================
-Quantity               Bits    Format
-=====================  ======  =====================================================
-sample ``x``           10      integer, 1 LSB; nominal levels 16 x {+-1, +-3, +-5, +-7}
-FFE coefficient ``c``  24      2 integer and 22 fraction bits; unity is 0x400000
-FFE multiplier input   14      ``c[23:10]`` (truncated)
-FFE product            24      ``x * c[23:10]``, exact
-accumulator            28      512 plus the 240 products, modulo 2**28
-FFE output ``y``       12      ``sat_12(acc >> 10)``, 2 fraction bits
-soft symbol ``z``      12      2 fraction bits (quarter LSB)
-decision ``a``         --      levels 64 x {+-1, +-3, +-5, +-7} in quarter LSB
-residual ``w``         10      ``sat_10(y - a)``
-predictor error ``ep`` 10      ``sat_10(z - a)``
-predictor tap ``b``    16      2 integer and 14 fraction bits
-=====================  ======  =====================================================
+========================  ======  =======================================================
+Quantity                  Bits    Format
+========================  ======  =======================================================
+sample ``x``              10      integer, 1 LSB, nominal levels 16 x {+-1, +-3, +-5, +-7}
+FFE coefficient ``c``     24      2 integer and 22 fraction bits; unity is 0x400000
+FFE multiplier input      14      ``c[23:10]`` (truncated)
+FFE product               24      ``x * c[23:10]``, exact
+accumulator               28      512 plus the 240 products, modulo 2**28
+FFE output ``y``          12      ``sat_12(acc >> 10)``, 2 fraction bits
+soft symbol ``z``         12      2 fraction bits (quarter LSB)
+decision ``a``            --      levels 64 x {+-1, +-3, +-5, +-7} in quarter LSB
+residual ``w``            10      ``sat_10(y - a)``
+predictor error ``ep``    10      ``sat_10(z - a)``
+predictor tap ``b``       16      2 integer and 14 fraction bits
+========================  ======  =======================================================
 
 4 Function
 ==========
@@ -204,16 +204,16 @@ replaces the pending one.
 
 Reference symbols follow ``f`` at these offsets:
 
-========  ============  =============================================
-Offset    Length        Reference
-========  ============  =============================================
-0 - 3     4             none (segment sync, treated as data)
-4 - 514   511           PN511
-515 - 577 63            first PN63
-578 - 640 63            none: the second PN63 is inverted on alternate
-                        fields, so it is treated as data
-641 - 703 63            third PN63
-========  ============  =============================================
+==========  ======  ===================================================
+Offset      Length  Reference
+==========  ======  ===================================================
+0 - 3       4       none (segment sync, treated as data)
+4 - 514     511     PN511
+515 - 577   63      first PN63
+578 - 640   63      none, because the second PN63 is inverted on
+                    alternate fields, so it is treated as data
+641 - 703   63      third PN63
+==========  ======  ===================================================
 
 Bit ``1`` of a sequence is level ``+5`` and bit ``0`` is ``-5``. PN511 is
 the output of a 9-bit register ``s`` preloaded with ``s[8:0] = 010000000``.

@@ -1,6 +1,6 @@
-================================================
+==================================================
 npdfe floorplan, placement and trials at 10 lanes
-================================================
+==================================================
 
 1 Run
 =====
