@@ -389,20 +389,20 @@ The signals between the three groups of units are given below. All are in
 the ``clk`` domain, registered at their source, and active high.
 
 Data path to predictor (``npdfe_ffe_acc`` and ``npdfe_writer`` to
-``npdfe_predictor`` and ``npdfe_training``):
+``npdfe_predictor``  and ``npdfe_training``):
 
-==================  =====  ==============================================================
-Signal              Width  Meaning
-==================  =====  ==============================================================
-``sym_valid``       1      the block output buffer holds a symbol not yet taken
-``sym_y``           12     that symbol, ``y[n]``, oldest first
-``sym_mode``        2      mode of the symbol's block, taken when its pass started
-``sym_take``        1      from the predictor: the symbol is taken at this edge
-``smp_accept``      1      a sample is accepted at this edge
-``smp_field``       1      its field-sync flag
-``pred_busy``       1      from the predictor: a symbol is in its slot
-``pred_clk``        1      gated clock of the predictor, from the top
-==================  =====  ==============================================================
+===================  =====  ==============================================================
+Signal               Width  Meaning
+===================  =====  ==============================================================
+``sym_valid``        1      the block output buffer holds a symbol not yet taken
+``sym_y``            12     that symbol, ``y[n]``, oldest first
+``sym_mode``         2      mode of the symbol's block, taken when its pass started
+``sym_take``         1      from the predictor: the symbol is taken at this edge
+``smp_accept``       1      a sample is accepted at this edge
+``smp_field``        1      its field-sync flag
+``pred_busy``        1      from the predictor: a symbol is in its slot
+``pred_clk``         1      gated clock of the predictor, from the top
+===================  =====  ==============================================================
 
 The predictor spaces its ``sym_take`` pulses at least 12 cycles apart and
 takes a symbol only while the output queue has room. The buffer is free
@@ -410,46 +410,46 @@ once all ``LANES`` symbols are taken.
 
 Predictor to data path:
 
-==================  =====  ==============================================================
-Signal              Width  Meaning
-==================  =====  ==============================================================
-``err_valid``       1      one pulse per symbol, in symbol order
-``err_sign``        1      ``s[n] = -1`` (``y[n] - a[n] < 0``)
-``err_adapt``       1      adaptation is on for this symbol (``s[n] != 0``)
-``ptap_addr``       4      predictor tap ``b[ptap_addr + 1]`` for a tap access
-``ptap_we``         1      write ``ptap_wdata`` (only while halted)
-``ptap_wdata``      16     tap write data
-``ptap_rdata``      16     tap read data, combinational from the tap registers
-==================  =====  ==============================================================
+===================  =====  ==============================================================
+Signal               Width  Meaning
+===================  =====  ==============================================================
+``err_valid``        1      one pulse per symbol, in symbol order
+``err_sign``         1      ``s[n] = -1`` (``y[n] - a[n] < 0``)
+``err_adapt``        1      adaptation is on for this symbol (``s[n] != 0``)
+``ptap_addr``        4      predictor tap ``b[ptap_addr + 1]`` for a tap access
+``ptap_we``          1      write ``ptap_wdata`` (only while halted)
+``ptap_wdata``       16     tap write data
+``ptap_rdata``       16     tap read data, combinational from the tap registers
+===================  =====  ==============================================================
 
 Crossing unit to data path and predictor (``npdfe_cdc``, ``clk`` side):
 
-==================  =====  ==============================================================
-Signal              Width  Meaning
-==================  =====  ==============================================================
-``cfg_mode``        2      mode in force: 0 halt, 1 train, 2 decision-directed, 3 freeze
-``cfg_mode_change`` 1      one-cycle pulse when ``cfg_mode`` changes (a run begins)
-``cfg_mu_f``        3      FFE step shift
-``cfg_mu_p``        4      predictor step shift
-``cfg_mse_thresh``  20     MSE threshold
-``cfg_lock_count``  4      passed tests for lock
-``cfg_wdog``        16     watchdog, units of 4096 cycles
-``tap_start``       1      one-cycle pulse: a tap access starts, fields below held
-``tap_write``       1      write, else read
-``tap_sel``         2      0 bank 0, 1 bank 1, 2 predictor
-``tap_addr``        8      word within the bank (0 to 119) or predictor tap (0 to 15)
-``tap_wdata``       24     write data
-``tap_done``        1      from the sequencer: one-cycle pulse, the access has ended
-``tap_error``       1      with ``tap_done``: refused (write while not halt)
-``tap_rdata``       24     with ``tap_done``: read data
-==================  =====  ==============================================================
+===================  =====  ==============================================================
+Signal               Width  Meaning
+===================  =====  ==============================================================
+``cfg_mode``         2      mode in force: 0 halt, 1 train, 2 decision-directed, 3 freeze
+``cfg_mode_change``  1      one-cycle pulse when ``cfg_mode`` changes (a run begins)
+``cfg_mu_f``         3      FFE step shift
+``cfg_mu_p``         4      predictor step shift
+``cfg_mse_thresh``   20     MSE threshold
+``cfg_lock_count``   4      passed tests for lock
+``cfg_wdog``         16     watchdog, units of 4096 cycles
+``tap_start``        1      one-cycle pulse: a tap access starts, fields below held
+``tap_write``        1      write, else read
+``tap_sel``          2      0 bank 0, 1 bank 1, 2 predictor
+``tap_addr``         8      word within the bank (0 to 119) or predictor tap (0 to 15)
+``tap_wdata``        24     write data
+``tap_done``         1      from the sequencer: one-cycle pulse, the access has ended
+``tap_error``        1      with ``tap_done``: refused (write while not halt)
+``tap_rdata``        24     with ``tap_done``: read data
+===================  =====  ==============================================================
 
 Status to the crossing unit: ``st_halted`` (sequencer), ``st_lock``,
-``st_dd_active``, ``st_pass_count[3:0]``, ``st_mse[19:0]`` and
-``st_fields[15:0]`` (training), and ``clk_ready`` (crossing unit, ``clk``
+``st_dd_active``, `  `st_pass_count[3:0]``, ``st_mse[19:0]`` and
+``st_fields[15:0]``  (training), and ``clk_ready`` (crossing unit, ``clk``
 side). ``st_halted`` is high when the mode in force is halt, no pass is
 running, every write-back has landed, the block output buffer is empty and
-``pred_busy`` is low.
+``pred_busy`` is lo  w.
 
 7.2 Resets in the design
 ------------------------
