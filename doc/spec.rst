@@ -386,10 +386,10 @@ Module                 Function
 -----------------------
 
 The signals between the three groups of units are given below. All are in
-the ``clk`` domain, registered at their source, and active high.
+the ``clk`` domain and active high.
 
 Data path to predictor (``npdfe_ffe_acc`` and ``npdfe_writer`` to
-``npdfe_predictor``  and ``npdfe_training``):
+``npdfe_predictor`` and ``npdfe_training``):
 
 ===================  =====  ==============================================================
 Signal               Width  Meaning
