@@ -179,6 +179,7 @@ module npdfe_sequencer
   logic                       init_busy;
   logic                       tail_busy;
   logic                       path_halted;
+  logic                       pred_busy_refused;
   logic                       bank_needed;
   logic                       update_needed;
   logic                       acc_needed;
@@ -476,10 +477,11 @@ module npdfe_sequencer
   assign direct_ok_now = direct_free && !(write_back && (write_back_k < tap_addr));
 
   // A coefficient write needs only the passes and their write-backs to have
-  // ended. A predictor write also waits for the last symbols, which a held
-  // output can delay.
+  // ended. A predictor write is refused if the predictor still has symbols
+  // of the ended passes, because a held output could stall it for ever.
   assign write_refused = (cfg_mode != MODE_HALT);
-  assign write_ok = (tap_state == TAP_WRITE) && !write_refused && (tap_is_pred ? st_halted : path_halted);
+  assign write_ok = (tap_state == TAP_WRITE) && !write_refused && path_halted;
+  assign pred_busy_refused = tap_is_pred && !st_halted;
 
   always_ff @(posedge clk or negedge rst_tap_n) begin
     if (!rst_tap_n) begin
@@ -556,6 +558,10 @@ module npdfe_sequencer
         end
         TAP_WRITE: begin
           if (write_refused) begin
+            tap_done <= 1'b1;
+            tap_error <= 1'b1;
+            tap_state <= TAP_IDLE;
+          end else if (write_ok && pred_busy_refused) begin
             tap_done <= 1'b1;
             tap_error <= 1'b1;
             tap_state <= TAP_IDLE;

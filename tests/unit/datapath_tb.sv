@@ -676,10 +676,29 @@ module datapath_tb;
       errors++;
       $display("HALTED with symbols still in the buffer");
     end
-    out_room = 1'b1;
     begin
       int   result;
       logic refused;
+      int   waited;
+
+      // predictor write refused while its last symbols are held back
+      tap_access(1'b1, 2'd2, 5, 32'h1234, result, refused);
+      if (!refused) begin
+        errors++;
+        $display("predictor tap write before HALTED was not refused");
+      end
+
+      // accepted once the predictor has drained
+      out_room = 1'b1;
+      waited = 0;
+      while (!st_halted && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!st_halted) begin
+        errors++;
+        $display("HALTED never rose after the output was released");
+      end
       tap_access(1'b1, 2'd2, 5, 32'h1234, result, refused);
       tap_access(1'b0, 2'd2, 5, 0, result, refused);
       if (result != 32'h1234 || refused) begin
