@@ -7,7 +7,12 @@ npdfe design review
 
 The plan was reviewed against the requirements before design work. Each
 finding below came with a failing case, and the plan was corrected for each.
-A second review of the plan added the findings R2-1 to R2-6. The table gives the failing case, its
+A second review of the plan added the findings R2-1 to R2-6. The
+architecture then changed (10 lanes, a three-block update delay, blocks
+that keep the mode of their pass, ``hresetn`` taken directly by the
+``hclk`` domain, reset taps after every ``rst_n``, new tap-write rules), and
+a review of the specification and the interface document alone added R3-1
+to R3-10. The table gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers
 it. Test names are runs of the top-level testbench (``+test=NAME``) unless
 another file is named.
@@ -148,3 +153,77 @@ another file is named.
      - A direct read of a word with a write-back pending waits until the
        write has landed.
      - ``taps`` (every word read at the end of a pass)
+   * - R3-1
+     - With ``out_ready`` held low, a predictor tap write after halt waited
+       for ``HALTED`` without bound, so the bus hung.
+     - high
+     - A predictor tap write waits only for the running pass and its
+       write-backs, and ends with ERROR if the predictor still holds
+       symbols. Software writes predictor taps once ``STATUS.HALTED`` is set.
+     - ``halt``; data-path unit test
+   * - R3-2
+     - The normative schedule computes the next symbol's partial sum with
+       the old taps, so a predictor tap write seemed to take effect one
+       symbol late, and the pending update was undefined.
+     - high
+     - The partial sum is computed again after a tap write (the hardware
+       already did so). The specification, section 4.4, now states this and
+       that the pending update is added to the written taps.
+     - ``halt`` (``predictor_write`` case, bit-exact)
+   * - R3-3
+     - What happens while ``hresetn`` is held, and to a register written in
+       the first cycles after its release, was undefined.
+     - medium
+     - Stated: the ``clk`` domain keeps its mode while ``hresetn`` is held,
+       and the first transfer after release carries the register values of
+       its own cycle. No fix of the hardware.
+     - ``rst_h``; the first-cycle write outcome is not tested (open)
+   * - R3-4
+     - ``hresetn`` asserted during a coefficient write clears the tap-access
+       flops asynchronously within the SRAM's setup window, which can damage
+       another word until the next ``rst_n``.
+     - medium
+     - Open. The interface document states the risk. The fix is to abort an
+       access at a clock edge instead of by the asynchronous reset.
+     - none yet (listed)
+   * - R3-5
+     - A halt between two blocks of mode train keeps a decision-directed
+       adaptation state and lock, so taps loaded for a new channel adapt on
+       decisions at once.
+     - medium
+     - Open. The behaviour is stated in section 4.6 of the specification,
+       and the next failed MSE test or the watchdog returns to training. The
+       fix is to return to training at the first block after a halt.
+     - none yet (listed)
+   * - R3-6
+     - The interface document still gave 12 samples a block.
+     - medium
+     - Corrected to ``LANES`` (10).
+     - ``drain``
+   * - R3-7
+     - The pass or symbol at which MU_F, MU_P, MSE_THRESH or LOCK_COUNT
+       first apply cannot be seen at the ports, so bit-exact checks across
+       such a write are not possible.
+     - medium
+     - Stated in the interface document. The testbench writes these
+       registers while the stream is stopped, apart from one LOCK_COUNT race
+       whose outcome does not change lock.
+     - ``train``
+   * - R3-8
+     - Whether LOCK_COUNT is compared before or after the count is raised
+       was ambiguous.
+     - low
+     - Stated: after it is raised.
+     - ``train``; training unit test
+   * - R3-9
+     - Some outcomes had no wait-state bound.
+     - low
+     - Bounds added to the interface document, section 7.
+     - ``taps``, ``halt``
+   * - R3-10
+     - At exactly one sample in 12 cycles, each direct tap read delays the
+       next pass by a cycle that is never made up.
+     - low
+     - Stated in the interface document. At the line rate of 10.762 MBd the
+       slack makes it up.
+     - ``freeze`` (pass-start delay of one cycle)

@@ -55,9 +55,12 @@ while ``rst_n`` is asserted and for the 256-cycle zero fill after release.
 A symbol is transferred in a cycle of ``clk`` in which ``out_valid`` and
 ``out_ready`` are both high. Once raised, ``out_valid`` and ``out_data`` hold
 until taken. Output symbols come in order, one for each accepted sample,
-once the 12 samples of its block have arrived. ``out_valid`` is low while
+once the 10 samples (``LANES``) of its block have arrived. ``out_valid`` is low while
 ``rst_n`` is asserted, and symbols not yet taken at the assertion are lost.
 Across a sustained stream the block delivers one symbol every 12 cycles.
+A direct tap read at the full input rate of one sample in 12 cycles delays
+the next pass by one cycle, which the stream makes up only at the line rate
+of 10.762 MBd.
 
 4 AHB-Lite slave
 ================
@@ -65,8 +68,9 @@ Across a sustained stream the block delivers one symbol every 12 cycles.
 The slave follows AMBA 3 AHB-Lite for 32-bit word transfers. A transfer is
 taken in its address phase when ``hsel``, ``hready`` and ``htrans[1]`` are
 high. ``hsize`` other than word, an address that is not word-aligned, an
-unmapped address or a refused tap access ends with the two-cycle ERROR response (``hresp`` high, ``hreadyout`` low in
-the first cycle and high in the second). Register transfers complete with no
+unmapped address or a refused tap access ends with the two-cycle ERROR
+response (``hresp`` high, ``hreadyout`` low in the first cycle and high in
+the second). Register transfers complete with no
 wait state. Tap transfers insert wait states until the ``clk`` domain has
 answered. While ``hresetn`` is asserted ``hreadyout`` is high and
 ``hresp`` low, and no transfer is taken.
@@ -130,31 +134,44 @@ address, resource or state. Wait-state bounds count ``hclk`` cycles with
 Case                                               Outcome
 =================================================  =====================================================
 Tap read, no pass running                          direct read, at most 24 wait states
-Tap read during a pass, word still ahead           value read by the pass, before its write-back
+Tap read during a pass, word still ahead           value read by the pass, before its write-back,
+                                                   at most 150 wait states
 Tap read during a pass, word already passed        direct read after the pass and the word's write-back,
                                                    at most 150 wait states in all
 Tap read in the cycle before a pass start          direct read, the pass starts one cycle later
-Tap read with ``in_valid`` low or ``out_ready``    as with no pass running; it never waits for traffic
-low
+Tap read, ``in_valid`` or ``out_ready`` low        as with no pass running; it never waits for traffic
 Predictor tap read                                 the taps in force, at most 24 wait states
-Tap write, mode in force halt and halted           written, at most 24 wait states
-                                                   (predictor taps: once HALTED is set)
-Tap write after CTRL.MODE is written to halt       waits for the running pass and its write-backs,
+Coefficient write, halt in force                   written, at most 24 wait states
+Predictor tap write, HALTED set                    written, at most 24 wait states
+Predictor tap write, HALTED not yet set            waits for the running pass and its write-backs,
+                                                   then ERROR if the predictor still holds
+                                                   symbols; at most 300 wait states
+Coefficient write just after CTRL.MODE = halt      waits for the running pass and its write-backs,
                                                    then written; at most 300 wait states
 Tap write in another mode                          ERROR, tap unchanged
 Tap write or read while ``clk`` domain not ready   ERROR
 Tap access during the fill after ``rst_n``         waits for the fill, at most 300 wait states
-Predictor tap write after halt, ``out_ready`` low  waits until the last symbols are taken
 Two writes to configuration registers in a row     both taken; the ``clk`` domain ends with the second
 Configuration written during a tap access          taken with no wait; sent after the access ends
 ``rst_n`` during a tap access                      access ends with ERROR; a write may or may not land
-``hresetn`` during a tap access                    access abandoned; a write may or may not land
+``hresetn`` during a tap access                    access abandoned; a write may or may not land,
+                                                   and a coefficient write that meets the
+                                                   assertion can damage another word
+``hresetn`` held low                               the ``clk`` domain keeps its mode and traffic
+                                                   until the reset configuration arrives
 ``rst_n`` alone                                    see section 5 of the specification; configuration
                                                    sent again, taps back to the reset values
 ``hresetn`` alone                                  registers to reset values, mode in force becomes halt
                                                    after the running pass
 First transfer after ``hresetn`` release           register access completes normally; a tap access ends
                                                    with ERROR until STATUS.CLK_READY is 1
+Configuration written just after ``hresetn``       the first transfer after release carries the
+                                                   register values of its own cycle, so the halt of
+                                                   the reset values may be skipped
+Other configuration written during traffic         MU_F applies from the first pass that starts after
+                                                   it arrives, MU_P, MSE_THRESH and LOCK_COUNT from
+                                                   the next symbol or test; which one is not seen at
+                                                   the ports
 First sample after ``rst_n`` release               accepted once the 256-cycle fill has ended
 ``out_ready`` low for long                         output queue fills, then passes stop, then
                                                    ``in_ready`` falls after 20 waiting samples;

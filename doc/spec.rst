@@ -160,7 +160,11 @@ The predictor update is delayed by one symbol. After symbol ``n``:
 ``b^(n+1) = b^(n)``.
 
 The taps that predict symbol ``n + 1`` therefore include the updates with
-errors up to ``n - 1``. The residual history ``w`` and the taps are cleared
+errors up to ``n - 1``. A tap written over the bus is in force from the next
+symbol: before that symbol is taken, its partial sum is computed again with
+the written taps (six cycles). The update with the error of the last symbol
+before the write is still due, and is added to the written taps at the next
+symbol if adaptation was on for that last symbol. The residual history ``w`` and the taps are cleared
 only by the ``clk``-domain reset. At reset ``b`` is zero and so is every
 ``w`` of a negative index.
 
@@ -238,14 +242,16 @@ processed in halt. Adaptation for symbol ``n`` is on:
 References replace decisions, and the MSE test and lock run, in every mode.
 The first symbol of a block whose mode differs from the previous symbol's
 returns the adaptation state to training. Lock, the count of passed tests
-and an open field sync are kept.
+and an open field sync are kept. No block runs in halt, so a halt between
+two blocks of mode train keeps a decision-directed adaptation state and
+lock until the next failed test or the watchdog.
 
 Mean-square error. Over the 637 reference symbols of a field sync, ``ep[n]**2``
 is summed in 28 bits, which cannot overflow (637 x 2**18 < 2**28). After offset 703 the test compares
 ``sum >> 8`` with ``MSE_THRESH``. It passes when ``sum >> 8 < MSE_THRESH``.
 ``MSE`` shows ``sum >> 8`` of the last test. A pass raises the count of
-consecutive passes, and every passing test with the count at
-``LOCK_COUNT`` or more (0 counts as 1) asserts lock and, in mode train, the adaptation state becomes
+consecutive passes, and every passing test that leaves the count, after
+it is raised, at ``LOCK_COUNT`` or more (0 counts as 1) asserts lock and, in mode train, the adaptation state becomes
 decision-directed from offset 704 on. A failed test clears the count and
 lock. Any loss of lock returns the adaptation state to training.
 
@@ -275,9 +281,11 @@ of section 4.1. The symbols of finished passes still reach the output, in
 the mode of their passes. ``HALTED`` rises once the predictor has finished
 them too.
 
-A coefficient write is performed once halt has taken effect, and a
-predictor tap write once ``HALTED`` is set, so it waits while ``out_ready``
-holds the last symbols back. A tap write that arrives while the mode in
+A coefficient write is performed once halt has taken effect. A predictor
+tap write waits for the same point, and is then performed if ``HALTED`` is
+set and refused with ERROR if the predictor still holds symbols of the ended
+passes, because a held output could keep them there without bound. Software
+writes predictor taps once ``STATUS.HALTED`` reads 1. A tap write that arrives while the mode in
 force is not halt ends with an ERROR response. One that arrives while halt
 is taking effect waits. A tap read is performed in every mode. When no pass
 is running it reads the memory directly, and the next pass start waits for
@@ -324,11 +332,15 @@ ends with ERROR too. A tap access that arrives during the 256-cycle fill
 waits until the fill has ended.
 
 ``hresetn`` alone. The ``hclk`` registers return to their reset values and
-a transfer in flight is abandoned. The crossings of both sides are reset as
-well, and when both sides are out of reset the ``hclk`` domain sends its
-(reset) configuration, so the mode in force becomes halt and the registers
-and the running mode always agree. The data path finishes its running pass
-and stops.
+a transfer in flight is abandoned. While ``hresetn`` is held, the ``clk``
+domain keeps the mode in force and its traffic. The crossings of both sides
+are reset as well, and when both sides are out of reset the ``hclk`` domain
+sends its configuration, so the mode in force becomes halt and the
+registers and the running mode agree. The data path finishes its running
+pass and stops. The first transfer after the release carries the register
+values of its own cycle, so a register written in the first cycles after
+the release can go with it, and the halt of the reset values is then
+skipped.
 
 Crossings. All crossings are in ``npdfe_cdc``: request and acknowledge
 toggles through two-flop synchronizers, with the data held until
