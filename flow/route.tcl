@@ -96,6 +96,10 @@ read_modes
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+
+# Hold cells on the shared reset net slow the rst_n bound again, so setup
+# is repaired once more after hold.
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_repair.rpt
 check_placement

@@ -120,15 +120,17 @@ PORT_BUFFER  = sg13g2_buf_4
 # routing time on this kit.  A setup WNS below the bar on the repaired global
 # route stops the stage before detailed routing, and the router stops after
 # ROUTE_TIME_LIMIT seconds with what it has.  The hold margin is derived in
-# the route run record.
-ROUTE_ADJUSTMENT  = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
-ROUTE_WNS_LIMIT   = -0.2
-ROUTE_HOLD_MARGIN = 0.17
-ROUTE_SETUP_MARGIN = 0.15
-ROUTE_TIME_LIMIT  = 7200
-ANTENNA_DIODE     = sg13g2_antennanp
-ANTENNA_MARGIN    = 20
-RCX_RULES         = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+# the route run record.  Setup is repaired 0.25 ns past zero, because
+# sign-off read the rst_n bound into its synchronizer 0.12 ns below the
+# flow's extraction, and a margin of 0.15 ns left it at -0.055 ns.
+ROUTE_ADJUSTMENT   = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
+ROUTE_WNS_LIMIT    = -0.2
+ROUTE_HOLD_MARGIN  = 0.17
+ROUTE_SETUP_MARGIN = 0.25
+ROUTE_TIME_LIMIT   = 7200
+ANTENNA_DIODE      = sg13g2_antennanp
+ANTENNA_MARGIN     = 20
+RCX_RULES          = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
 # ---------------------------------------------------------------------------
 # Finish and GDS
