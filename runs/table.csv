@@ -19,3 +19,5 @@ route-l10-c,2026-12-20,4e64f3c,detailed route,0.075,0,0.078,0,0,676494,39220,thi
 signoff-third,2026-12-20,4e64f3c,sign-off,0.056,0,0.060,0,0,676494,39220,whole run on DEF 87e81d7ef078 OPEN; 29 checks pass; record open; worst setup is the hresetn recovery bound
 route-frozen,2026-12-20,19d1f24,detailed route,0.039,0,,0,0,676118,39154,frozen outline 1776 x 1184 um; utilization 52.3%; 0 router and 0 antenna violations
 signoff-frozen,2026-12-20,19d1f24,sign-off,0.018,0,0.102,0,0,676118,39154,whole run on the frozen outline; 29 checks pass; record failed only on a stale pending row; figures recorded in runs/signoff.csv
+route-final,2026-12-20,77ce23c,detailed route,0.095,0,,0,0,672518,38776,setup repaired again after hold with 0.25 ns margin; frozen outline; utilization 52.2%
+signoff-final,2026-12-20,77ce23c,sign-off,0.065,0,0.075,0,0,672518,38776,SIGNOFF PASS; 30 checks; own checks pass
