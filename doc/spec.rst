@@ -241,10 +241,12 @@ processed in halt. Adaptation for symbol ``n`` is on:
 
 References replace decisions, and the MSE test and lock run, in every mode.
 The first symbol of a block whose mode differs from the previous symbol's
-returns the adaptation state to training. Lock, the count of passed tests
-and an open field sync are kept. No block runs in halt, so a halt between
-two blocks of mode train keeps a decision-directed adaptation state and
-lock until the next failed test or the watchdog.
+returns the adaptation state to training. So does the first symbol of the
+first block after a halt has taken effect (section 4.8), whatever the modes
+before and after it, because the taps may have been loaded for a new
+channel during the halt. Lock, the count of passed tests and an open field
+sync are kept in both cases. A halt that is replaced before it takes effect
+changes nothing.
 
 Mean-square error. Over the 637 reference symbols of a field sync, ``ep[n]**2``
 is summed in 28 bits, which cannot overflow (637 x 2**18 < 2**28). After offset 703 the test compares
@@ -332,7 +334,14 @@ ends with ERROR too. A tap access that arrives during the 256-cycle fill
 waits until the fill has ended.
 
 ``hresetn`` alone. The ``hclk`` registers return to their reset values and
-a transfer in flight is abandoned. While ``hresetn`` is held, the ``clk``
+a transfer in flight is abandoned. ``hresetn`` reaches the ``clk`` domain
+only through a two-flop synchronizer, and while its output is low the
+``clk`` side of the crossings and the tap access state of the sequencer are
+cleared on ``clk`` edges. A tap access in flight is therefore abandoned on a
+clock edge, and no input of either coefficient memory or of the predictor
+taps changes between edges. A coefficient or predictor tap write that meets
+the assertion has been performed in full or not at all, and no other word
+changes. While ``hresetn`` is held, the ``clk``
 domain keeps the mode in force and its traffic. The crossings of both sides
 are reset as well, and when both sides are out of reset the ``hclk`` domain
 sends its configuration, so the mode in force becomes halt and the
@@ -466,12 +475,19 @@ running, every write-back has landed, the block output buffer is empty and
 7.2 Resets in the design
 ------------------------
 
-The top holds three reset synchronizers. ``rst_clk_n`` releases the
-``clk`` domain, and ``rst_xclk_n`` and ``rst_xh_n`` release the handshake
-registers of each side of the crossings, and the tap access state of the
-sequencer, from ``rst_n & hresetn``. All three are asserted asynchronously
-and released on their own clock, and ``test_mode`` bypasses them. The
-``hclk`` domain's reset ``rst_h_n`` is ``hresetn`` itself.
+The top holds two reset synchronizers. ``rst_clk_n`` releases the ``clk``
+domain from ``rst_n``, and ``rst_xh_n`` releases the ``hclk`` side of the
+crossings from ``rst_n & hresetn``. Both are asserted asynchronously and
+released on their own clock, and ``test_mode`` bypasses them. The ``hclk``
+domain's reset ``rst_h_n`` is ``hresetn`` itself.
+
+``hresetn`` is not an asynchronous reset of any ``clk`` register. A two-flop
+synchronizer on ``clk``, reset by ``rst_clk_n``, samples it, and its output
+``h_run`` is low from ``rst_n`` until ``hresetn`` has been high for two
+``clk`` edges. While ``h_run`` is low the ``clk`` side of the crossings and
+the sequencer's tap access state are held in their reset state by a
+synchronous clear, so every input of the coefficient memories and of the
+predictor taps changes only on a ``clk`` edge.
 
 8 Floorplan
 ===========
