@@ -118,6 +118,73 @@ puts "cts: $added inputs buffered again at the pin"
 detailed_placement
 
 # ---------------------------------------------------------------------------
+# Reset crossings
+# ---------------------------------------------------------------------------
+
+# hresetn enters the clk domain only at the D input of its synchronizer,
+# under a bound of one clk period less the bus budget. The hclk registers
+# that hresetn resets directly need hold cells for their removal check, and
+# on a shared net these cells ate that bound. The synchronizer input gets a
+# buffer of its own beside the pin, fed straight from the port buffer.
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+foreach {port pattern} $::env(RESET_CROSSINGS) {
+  set bterm [$block findBTerm $port]
+  set port_buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  set source [[$port_buffer getFirstOutput] getNet]
+  set pins [get_pins $pattern]
+  if {[llength $pins] == 0} {
+    error "cts: no pin matches '$pattern' for the crossing of $port"
+  }
+  set loads {}
+  foreach pin $pins {
+    set iterm [$block findITerm [get_full_name $pin]]
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $source
+    lappend loads [get_full_name $pin]
+    # A repair buffer that fed only this pin is left without a load.
+    set old_driver [driver_inst $old_net]
+    if {$old_net ne $source && [llength [$old_net getITerms]] == 1
+        && $old_driver ne "NULL"} {
+      puts "cts: [$old_driver getName] lost its only load and is removed"
+      odb::dbInst_destroy $old_driver
+      odb::dbNet_destroy $old_net
+    }
+  }
+  set box [$bterm getBBox]
+  set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -load_pins $loads \
+                -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                                [um [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+                -buffer_name ${port}_crossing -net_name ${port}_crossing]
+  set inst [$block findInst [get_full_name $buffer]]
+  set_dont_touch [get_cells [$inst getName]]
+  set_dont_touch [get_nets [[[$inst getFirstOutput] getNet] getName]]
+  puts "cts: [llength $loads] synchronizer input of $port on [$inst getName]"
+}
+
+# The nets into the reset synchronizers are kept from repair, so that the
+# removal hold cells of hresetn land on its own branch and not after the
+# gate that it shares with rst_n.
+set sync_nets {}
+foreach pin [get_pins $::env(RESET_SYNC_PINS)] {
+  lappend sync_nets [get_full_name [get_nets -of_objects $pin]]
+}
+set sync_nets [lsort -unique $sync_nets]
+foreach net $sync_nets {
+  set_dont_touch [get_nets $net]
+}
+puts "cts: [llength $sync_nets] nets into the reset synchronizers kept from repair"
+detailed_placement
+
+# ---------------------------------------------------------------------------
 # Trunk of clk
 # ---------------------------------------------------------------------------
 

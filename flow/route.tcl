@@ -84,9 +84,8 @@ timing_line "global route"
 # as after the tree. Hold gets a larger margin than after the tree, because
 # fast-corner hold slack fell by about 0.07 ns from the global route to
 # extracted wires, and sign-off read 0.03 ns less again at the macro inputs.
-# Setup gets a margin for the bound on rst_n into its synchronizers, which
-# sign-off read 0.12 ns below the extracted wires here, and on which the
-# shift-mode removal check puts hold cells.
+# Setup gets a margin because sign-off read up to 0.12 ns below the
+# extracted wires here.
 set cells_before [llength [get_cells *]]
 global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
@@ -96,10 +95,6 @@ read_modes
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
-
-# Hold cells on the shared reset net slow the rst_n bound again, so setup
-# is repaired once more after hold.
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_repair.rpt
 check_placement

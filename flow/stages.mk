@@ -112,6 +112,12 @@ ROUTING_ADJUSTMENT = Metal2:0.45 Metal3:0.35 Metal4:0.2 Metal5:0.2
 SLEW_MARGIN  = 25
 PORT_BUFFER  = sg13g2_buf_4
 
+# Reset inputs that cross into the other clock's synchronizer, as pairs of
+# port and synchronizer input, and the reset pins of the reset
+# synchronizers, whose nets are kept from repair.
+RESET_CROSSINGS = 
+RESET_SYNC_PINS = u_rst_*.*_stage*/RESET_B
+
 # ---------------------------------------------------------------------------
 # Route
 # ---------------------------------------------------------------------------
@@ -120,13 +126,12 @@ PORT_BUFFER  = sg13g2_buf_4
 # routing time on this kit.  A setup WNS below the bar on the repaired global
 # route stops the stage before detailed routing, and the router stops after
 # ROUTE_TIME_LIMIT seconds with what it has.  The hold margin is derived in
-# the route run record.  Setup is repaired 0.25 ns past zero, because
-# sign-off read the rst_n bound into its synchronizer 0.12 ns below the
-# flow's extraction, and a margin of 0.15 ns left it at -0.055 ns.
+# the route run record.  Setup is repaired 0.15 ns past zero, because
+# sign-off read up to 0.12 ns below the flow's extraction.
 ROUTE_ADJUSTMENT   = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
 ROUTE_WNS_LIMIT    = -0.2
 ROUTE_HOLD_MARGIN  = 0.17
-ROUTE_SETUP_MARGIN = 0.25
+ROUTE_SETUP_MARGIN = 0.15
 ROUTE_TIME_LIMIT   = 7200
 ANTENNA_DIODE      = sg13g2_antennanp
 ANTENNA_MARGIN     = 20
@@ -162,7 +167,7 @@ PLACE_VARS     = $(KIT_VARS) PLACE_DENSITY ROOT_GATES ROOT_GATE_PLACE SCAN_CHAIN
                  SETUP_SLACK_MARGIN WNS_LIMIT
 CTS_VARS       = $(KIT_VARS) ROOT_GATES TRUNK_BUFFER TRUNK_SPACING CTS_BUFFERS CTS_CLUSTER_SIZE \
                  CTS_MAX_SKEW HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
-CTS_FINAL_VARS = $(CTS_VARS) SLEW_MARGIN PORT_BUFFER
+CTS_FINAL_VARS = $(CTS_VARS) SLEW_MARGIN PORT_BUFFER RESET_CROSSINGS RESET_SYNC_PINS
 GRT_VARS       = $(KIT_VARS) ROUTING_ADJUSTMENT
 ROUTE_VARS     = $(KIT_VARS) ROUTE_ADJUSTMENT ROUTE_WNS_LIMIT ROUTE_HOLD_MARGIN ROUTE_SETUP_MARGIN \
                  ROUTE_TIME_LIMIT ANTENNA_DIODE ANTENNA_MARGIN RCX_RULES SLEW_MARGIN

@@ -65,12 +65,6 @@ to_ns    = "load_to_ns"
 # ---------------------------------------------------------------------------
 
 [[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["rst_n", "hresetn"]
-reason = "in shift test_mode takes both resets straight to the registers, the tester holds them inactive, and they are timed as data against each clock"
-
-[[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n", "hresetn"]
