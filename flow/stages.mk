@@ -294,12 +294,20 @@ power_sources: $(PNR_DIR)/6_final.def
 # delays. The abstract is written with the slow corner.
 VIEW_DIR = $(BUILD)/views
 
+# The kit's extraction rules are nominal.  Sign-off scales every capacitance
+# by 1.12 at its slow corner (max RC) and by 0.88 at its fast one (min RC),
+# and so do the views.
+RC_MAX_SCALE = 1.12
+RC_MIN_SCALE = 0.88
+
 views: $(PNR_DIR)/6_final.odb
 	@mkdir -p $(VIEW_DIR) $(PNR_LOGS)
-	VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=slow_1p08V_125C VIEW_LIBS="$(SLOW_LIBS)" VIEW_ABSTRACT=1 \
-	    RC_FILE=$(RC_FILE) RCX_RULES=$(RCX_RULES) $(call pnr_run,flow/views.tcl,$(PNR_LOGS)/views_slow.log)
-	VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=fast_1p32V_m40C VIEW_LIBS="$(FAST_LIBS)" VIEW_ABSTRACT=0 \
-	    RC_FILE=$(RC_FILE) RCX_RULES=$(RCX_RULES) $(call pnr_run,flow/views.tcl,$(PNR_LOGS)/views_fast.log)
+	VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_DIR) VIEW_CORNER=slow_1p08V_125C VIEW_LIBS="$(SLOW_LIBS)" \
+	    VIEW_RC=max VIEW_CAP_SCALE=$(RC_MAX_SCALE) VIEW_ABSTRACT=1 \
+	    $(call pnr_run,flow/views.tcl,$(PNR_LOGS)/views_slow.log)
+	VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_DIR) VIEW_CORNER=fast_1p32V_m40C VIEW_LIBS="$(FAST_LIBS)" \
+	    VIEW_RC=min VIEW_CAP_SCALE=$(RC_MIN_SCALE) VIEW_ABSTRACT=0 \
+	    $(call pnr_run,flow/views.tcl,$(PNR_LOGS)/views_fast.log)
 	cp $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.gds $(SDC_FILE) $(VIEW_DIR)/
 
 # ---------------------------------------------------------------------------
