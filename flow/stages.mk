@@ -290,25 +290,80 @@ power_sources: $(PNR_DIR)/6_final.def
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# One session a corner, so that each timing model holds its own corner's
-# delays. The abstract is written with the slow corner.
-VIEW_DIR = $(BUILD)/views
+# Each revision's views are written from its own layout folder and SDC into
+# a folder of their own, the consumer's from PNR_DIR and SDC_FILE and the
+# automotive ECO's from AUTO_PNR_DIR and AUTO_SDC_FILE.  They are written
+# from the layout as it stands and do not build it.  The timing models take
+# one session a corner, so that each holds its own corner's delays, and the
+# constraints one session a mode.
+VIEW_REVISION ?= consumer
+VIEW_DIR       = $(BUILD)/views/$(VIEW_REVISION)
+VIEW_WORK      = $(BUILD)/views/work/$(VIEW_REVISION)
+AUTO_PNR_DIR  ?= build/eco
+AUTO_SDC_FILE ?= constraints/npdfe_auto.sdc
 
 # The kit's extraction rules are nominal.  Sign-off scales every capacitance
 # by 1.12 at its slow corner (max RC) and by 0.88 at its fast one (min RC),
 # and so do the views.
+SLOW_CORNER  = slow_1p08V_125C
+FAST_CORNER  = fast_1p32V_m40C
 RC_MAX_SCALE = 1.12
 RC_MIN_SCALE = 0.88
 
-views: $(PNR_DIR)/6_final.odb
-	@mkdir -p $(VIEW_DIR) $(PNR_LOGS)
-	VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_DIR) VIEW_CORNER=slow_1p08V_125C VIEW_LIBS="$(SLOW_LIBS)" \
-	    VIEW_RC=max VIEW_CAP_SCALE=$(RC_MAX_SCALE) VIEW_ABSTRACT=1 \
-	    $(call pnr_run,flow/views.tcl,$(PNR_LOGS)/views_slow.log)
-	VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_DIR) VIEW_CORNER=fast_1p32V_m40C VIEW_LIBS="$(FAST_LIBS)" \
-	    VIEW_RC=min VIEW_CAP_SCALE=$(RC_MIN_SCALE) VIEW_ABSTRACT=0 \
-	    $(call pnr_run,flow/views.tcl,$(PNR_LOGS)/views_fast.log)
-	cp $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.gds $(SDC_FILE) $(VIEW_DIR)/
+VIEW_FILES  = npdfe.gds npdfe.lef npdfe.v npdfe_$(SLOW_CORNER).lib npdfe_$(FAST_CORNER).lib \
+              npdfe_rcmax.spef npdfe_rcmin.spef npdfe_func.sdc npdfe_shift.sdc
+VIEW_INPUTS = $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.gds $(SDC_FILE) \
+              flow/views.tcl flow/views_sdc.tcl
+VIEW_VARS   = VIEW_REVISION SLOW_CORNER FAST_CORNER SLOW_LIBS FAST_LIBS TECH_LEF RCX_RULES \
+              RC_MAX_SCALE RC_MIN_SCALE
+VIEW_ENV    = PNR_DIR=$(PNR_DIR) SDC_FILE=$(SDC_FILE) VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK)
+
+# $(call view_run,SCRIPT,LOG): one session, quiet unless it fails
+view_run = $(call pnr_run,$(1),$(2)) > /dev/null || { tail -n 20 $(2); exit 1; }
+
+# Every view must exist and hold something.
+check_views = missing=0; \
+	for view in $(VIEW_FILES); do \
+	  if [ ! -s $(VIEW_DIR)/$$view ]; then echo "views: $(VIEW_DIR)/$$view is missing or empty"; missing=1; fi; \
+	done; \
+	if [ $$missing = 1 ]; then exit 1; fi; \
+	echo "views: all $(words $(VIEW_FILES)) views of the $(VIEW_REVISION) revision are in $(VIEW_DIR)"
+
+.PHONY: views_auto views_check
+
+$(VIEW_WORK)/inputs.sum: pnr_force
+	@for input in $(VIEW_INPUTS); do \
+	  [ -s $$input ] || { echo "views: $$input is missing, so the $(VIEW_REVISION) views cannot be written"; exit 1; }; \
+	done
+	$(call write_stamp,$(VIEW_INPUTS),$(VIEW_VARS))
+
+# A missing view is written again with the others.  One that is there but
+# empty is left for the check to report.
+$(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) &: $(VIEW_WORK)/inputs.sum
+	rm -f $(addprefix $(VIEW_DIR)/,$(VIEW_FILES))
+	mkdir -p $(VIEW_DIR)
+	$(VIEW_ENV) VIEW_CORNER=$(SLOW_CORNER) VIEW_LIBS="$(SLOW_LIBS)" VIEW_RC=max \
+	    VIEW_CAP_SCALE=$(RC_MAX_SCALE) VIEW_ABSTRACT=1 \
+	    $(call view_run,flow/views.tcl,$(VIEW_WORK)/$(SLOW_CORNER).log)
+	$(VIEW_ENV) VIEW_CORNER=$(FAST_CORNER) VIEW_LIBS="$(FAST_LIBS)" VIEW_RC=min \
+	    VIEW_CAP_SCALE=$(RC_MIN_SCALE) VIEW_ABSTRACT=0 \
+	    $(call view_run,flow/views.tcl,$(VIEW_WORK)/$(FAST_CORNER).log)
+	$(VIEW_ENV) VIEW_MODE=func VIEW_LIBS="$(SLOW_LIBS)" \
+	    $(call view_run,flow/views_sdc.tcl,$(VIEW_WORK)/func.log)
+	$(VIEW_ENV) VIEW_MODE=shift VIEW_LIBS="$(SLOW_LIBS)" \
+	    $(call view_run,flow/views_sdc.tcl,$(VIEW_WORK)/shift.log)
+	cp $(PNR_DIR)/6_final.gds $(VIEW_DIR)/npdfe.gds
+	cp $(PNR_DIR)/6_final.v $(VIEW_DIR)/npdfe.v
+
+views: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES))
+	@$(check_views)
+
+views_auto:
+	$(MAKE) --no-print-directory views VIEW_REVISION=automotive \
+	    PNR_DIR=$(AUTO_PNR_DIR) SDC_FILE=$(AUTO_SDC_FILE)
+
+views_check:
+	@$(check_views)
 
 # ---------------------------------------------------------------------------
 # Picture and check
