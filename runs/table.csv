@@ -21,3 +21,4 @@ route-frozen,2026-12-20,19d1f24,detailed route,0.039,0,,0,0,676118,39154,frozen 
 signoff-frozen,2026-12-20,19d1f24,sign-off,0.018,0,0.102,0,0,676118,39154,whole run on the frozen outline; 29 checks pass; record failed only on a stale pending row; figures recorded in runs/signoff.csv
 route-final,2026-12-20,77ce23c,detailed route,0.095,0,,0,0,672518,38776,setup repaired again after hold with 0.25 ns margin; frozen outline; utilization 52.2%
 signoff-final,2026-12-20,77ce23c,sign-off,0.065,0,0.075,0,0,672518,38776,SIGNOFF PASS; 30 checks; own checks pass
+views,2026-12-20,fb8b849,hand-off views,0.055,0,0.082,,,,,consumer views from the route-final DEF b1c09fe00b9c; automotive target run on a stand-in copy; slacks read by OpenSTA from the views (func; slow setup; fast hold)
