@@ -2,63 +2,341 @@
 npdfe integration notes
 ==========================
 
-1 Hand-off views
+1 Design
+========
+
+``npdfe`` is a hard block of 1,776 x 1,184 um in IHP SG13G2, built flat
+with six of the kit's SRAM macros and clocked at 133 MHz. It is delivered
+in two revisions with the same outline, pins, supplies and function. The
+consumer revision is the routed database that passed sign-off in run
+``signoff-final`` (``runs/signoff_final.rst``, final DEF sha256
+``b1c09fe00b9c``). The automotive revision is an ECO on that database to
+tighter hold and transition limits (section 9). Figures below name the run
+that made them, as recorded in ``runs/``.
+
+2 Hand-off views
 ================
 
-The block is handed over as the views listed below. ``make views`` builds
-them from the final layout into ``build/views/``, and none of them is kept
-in the repository.
+Each revision is handed over as nine views in a folder of its own. They are
+built from the layout folder and SDC of the revision and are never
+committed. The targets are listed below.
 
-=============================  ================================================
-File                           Contents
-=============================  ================================================
-``6_final.gds``                layout, with the kit's cells and SRAMs merged
-``npdfe.lef``                  abstract for the chip floorplan and routing
-``npdfe_slow_1p08V_125C.lib``  timing model at the slow corner
-``npdfe_fast_1p32V_m40C.lib``  timing model at the fast corner
-``npdfe_*.spef``               parasitics, nominal extraction of the layout
-``6_final.v``                  netlist without fill cells
-``npdfe.sdc``                  the block's constraints in both modes
-=============================  ================================================
+=====================  ======================  ================================  ==============================
+Target                 Layout folder           Constraints                       Views
+=====================  ======================  ================================  ==============================
+``make views``         ``build/pnr``           ``constraints/npdfe.sdc``         ``build/views/consumer/``
+``make views_auto``    ``build/eco``           ``constraints/npdfe_auto.sdc``    ``build/views/automotive/``
+=====================  ======================  ================================  ==============================
 
-Each timing model is written in a session of its own, with one corner
-loaded and without the port drivers, so that the fast model holds the fast
-clock-to-output and no arc carries a driver's delay. The parasitics are the
-nominal extraction. Sign-off scales them by 1.12 and 0.88 for its slow and
-fast corners, so a chip-level run should do the same.
+The layout folder and SDC can be given on the command line (``PNR_DIR`` and
+``SDC_FILE`` for the consumer, ``AUTO_PNR_DIR`` and ``AUTO_SDC_FILE`` for
+the automotive revision). The views are written from the layout as it
+stands and are written again when a layout file, the SDC or a view script
+changes. Both targets fail when any view is missing or empty. The logs are
+in ``build/views/work/``. Each folder holds the files below.
 
-2 Supplies
+=================================  ==============================================================
+File                               Contents
+=================================  ==============================================================
+``npdfe.gds``                      layout, with the kit's cells and SRAMs merged, top cell ``npdfe``
+``npdfe.lef``                      abstract, pins with antenna figures, obstructions on Metal1 to
+                                   TopMetal1
+``npdfe.v``                        netlist of the routed block, without fill
+``npdfe_slow_1p08V_125C.lib``      timing model at the slow corner, with max RC
+``npdfe_fast_1p32V_m40C.lib``      timing model at the fast corner, with min RC
+``npdfe_rcmax.spef``               parasitics, capacitance scaled by 1.12
+``npdfe_rcmin.spef``               parasitics, capacitance scaled by 0.88
+``npdfe_func.sdc``                 constraints of the functional mode
+``npdfe_shift.sdc``                constraints of the scan shift mode
+=================================  ==============================================================
+
+The kit's extraction rules are nominal. Sign-off extracts with them, using
+the cut resistances of the technology LEF, and scales every capacitance by
+1.12 at its slow corner and by 0.88 at its fast one. The views do the same
+through the SPEF's capacitance unit, and resistance is left nominal. Each
+timing model is written in a session of its own with one corner loaded, so
+that the fast model holds the fast clock-to-output. The models are written
+from the revision's SDC in mode ``func`` without the port drivers, because
+a model would count the clock port's driver into every arc. The SDC files
+are the revision's constraints as sign-off reads them, drivers and loads
+included, written out flat. The port budgets count from a register clock
+pin near the mean clock arrival, which was chosen at the slow corner, so
+the files need none of the project's variables or procedures.
+
+3 Pin plan
 ==========
 
-``VDD`` and ``VSS`` are the block's supply pins, as TopMetal1 straps
-running north and south at a 90.72 um pitch. The chip's TopMetal2 straps
-run east and west across them and must be joined to them by vias at every
-crossing. The static IR-drop limit of 3% per rail belongs to the block
-alone and was checked with the chip's straps taken at a 100 um pitch, so
-the chip's own grid must keep its drop within the rest of its budget. The
-macros' ``VDDARRAY!`` is joined to ``VDD`` inside the block.
+Signal pins are 0.2 um wide and 1.0 um deep, on Metal3 at the west and east
+edges and on Metal4 at the north edge. The south edge has no pins. The
+table below is generated from the routed DEF by ``flow/pin_table.py``
+(``make pin_table``) and must not be edited by hand. Positions are pin
+centres, in um from the south-west corner of the die, along the edge (y
+on the west and east edges, x on the north edge). It holds for both
+revisions, because the ECO moves no pin.
 
-3 Clocks and resets
+.. begin generated signal pins
+
+=====  ==============  =========  ======  ==========  ============  ================
+Edge   Port            Direction  Layer   Bit 0 (um)  Top bit (um)  Pitch (um)
+=====  ==============  =========  ======  ==========  ============  ================
+west   scan_in[7:0]    input      Metal3  202.02      977.76        110.46 to 110.88
+west   scan_out[7:0]   output     Metal3  205.38      981.12        110.46 to 110.88
+west   scan_en         input      Metal3  584.64      --            --
+west   test_mode       input      Metal3  586.32      --            --
+west   rst_n           input      Metal3  588.00      --            --
+west   clk             input      Metal3  591.36      --            --
+west   in_valid        input      Metal3  594.72      --            --
+west   in_ready        output     Metal3  596.40      --            --
+west   in_data[11:0]   input      Metal3  598.08      616.56        1.68
+north  hclk            input      Metal4  1587.36     --            --
+north  hresetn         input      Metal4  1589.28     --            --
+north  hsel            input      Metal4  1591.20     --            --
+north  hwrite          input      Metal4  1593.12     --            --
+north  hready          input      Metal4  1595.04     --            --
+north  hreadyout       output     Metal4  1596.96     --            --
+north  hresp           output     Metal4  1598.88     --            --
+north  htrans[1:0]     input      Metal4  1600.80     1602.72       1.92
+north  hsize[2:0]      input      Metal4  1604.64     1608.48       1.92
+north  haddr[11:0]     input      Metal4  1610.40     1631.52       1.92
+north  hwdata[31:0]    input      Metal4  1633.44     1693.44       1.92 to 2.40
+north  hrdata[31:0]    output     Metal4  1695.36     1754.88       1.92
+east   out_valid       output     Metal3  576.24      --            --
+east   out_ready       input      Metal3  577.92      --            --
+east   out_data[15:0]  output     Metal3  579.60      604.80        1.68
+=====  ==============  =========  ======  ==========  ============  ================
+
+.. end generated signal pins
+
+``scan_out[i]`` is placed 3.36 um north of ``scan_in[i]``. ``clk`` is at
+the middle of the west edge, and the sample interface is just north of it,
+facing the soft-symbol interface on the east edge.
+
+4 Supplies
+==========
+
+``VDD`` and ``VSS`` are the block's only supply pins. They are TopMetal1
+straps running north and south over the whole core, listed below as
+generated from the same DEF. The macros' ``VDD!`` and ``VDDARRAY!`` are
+joined to ``VDD`` inside the block. TopMetal2 is left free for the chip.
+
+.. begin generated supply pins
+
+===  =========  ======  ==========  =================  ==========  ================
+Net  Layer      Straps  Width (um)  x of centres (um)  Pitch (um)  y extent (um)
+===  =========  ======  ==========  =================  ==========  ================
+VDD  TopMetal1  20      2.20        30.08 to 1753.76   90.72       11.12 to 1172.43
+VSS  TopMetal1  19      2.20        75.44 to 1708.40   90.72       10.71 to 1172.02
+===  =========  ======  ==========  =================  ==========  ================
+
+.. end generated supply pins
+
+The chip's TopMetal2 straps must cross the TopMetal1 pins and connect to
+them at every crossing of the same net. The static IR drop of the block was
+checked with the straps assumed below, each crossing with a pin of the same
+net being a feed point. It was 0.11 % in run ``signoff-final``, against the
+block's limit of 3 % per rail, which covers the drop from the TopMetal1 pins
+to the cells. The drop of the chip's grid down to the pins adds to it.
+
+=========  ==========================  ======================  ===========
+Net        TopMetal2 straps assumed    Centres (um)            Feed points
+=========  ==========================  ======================  ===========
+``VDD``    east and west, 100 um       y = 50, 150 ... 1150    240
+``VSS``    east and west, 100 um       y = 100, 200 ... 1100   209
+=========  ==========================  ======================  ===========
+
+A chip grid with a coarser TopMetal2 pitch over the block than this must be
+checked again with its own feed points.
+
+5 Clocks and resets
 ===================
 
-``clk`` (133 MHz) and ``hclk`` (100 MHz) are independent. The block's own
-tree starts at its clock pins, and its insertion delay is given by the
-timing models. The sample and soft-symbol ports are timed against the mean
-clock arrival at the block's registers, so the chip's budgets of 3.0 ns and
-3.4 ns outside the block hold with that latency counted in.
+The two clocks are asynchronous to each other. The chip must declare them
+so, because every path between them inside the block is a handshake through
+two-flop synchronizers. The clocks are listed below with the trees of run
+``signoff-final`` (own check, slow corner).
 
-``rst_n`` may be asserted and released at any time; the block synchronizes
-its release. ``hresetn`` must be released on a rising edge of ``hclk``, as
-AHB-Lite requires, because the ``hclk`` domain takes it directly so that a
-transfer in the first cycle after the release is seen. After ``rst_n`` the
-coefficients return to their reset values, and taps loaded over the bus
-must be loaded again.
+========  =======================  ========  ======  =========  ========
+Clock     Pin                      Function  Shift   Insertion  Skew
+========  =======================  ========  ======  =========  ========
+``clk``   west edge, y = 591.36    7.5 ns    40 ns   1.813 ns   0.374 ns
+``hclk``  north edge, x = 1587.36  10 ns     40 ns   0.657 ns   0.032 ns
+========  =======================  ========  ======  =========  ========
 
-4 Test
+The sample and soft-symbol ports are timed against the mean clock arrival
+at the block's registers, so the budgets outside the block (3.0 ns for the
+samples, 3.4 ns for the soft symbols, 5.0 ns for the AHB-Lite ports) hold
+with the block's insertion delay counted in. The chip's tree must allow for
+that delay at the ports it times against the block.
+
+The reset pins follow the rules below.
+
+=============  ============================================================================
+Pin            Rule
+=============  ============================================================================
+``rst_n``      May be asserted and released at any time, without regard to ``clk``. The
+               ``clk`` domain is reset at once and released by the block's own two-flop
+               synchronizer. ``in_ready`` and ``out_valid`` are low from the assertion,
+               and ``in_ready`` stays low for the 256 cycles of the zero fill after the
+               release. Taps loaded over the bus are lost and must be loaded again.
+``hresetn``    May be asserted at any time. It must be released on a rising edge of
+               ``hclk``, as AHB-Lite requires, and arrive within the 5.0 ns bus budget,
+               because the ``hclk`` registers take it without a synchronizer, so that a
+               transfer in the first cycle after the release is seen.
+``test_mode``  Held at 0 in function. At 1 it opens every clock gate and bypasses the
+               reset synchronizers, for scan only.
+=============  ============================================================================
+
+Both resets also reach the other clock domain. The layout of both
+revisions clears the ``clk`` side of the crossings and the tap access state
+asynchronously from ``rst_n`` and ``hresetn`` together, released through a
+synchronizer on ``clk``. The specification (sections 5 and 7.2) now
+replaces this for ``hresetn`` by a two-flop synchronizer on ``clk`` with a
+synchronous clear, so that a tap access is abandoned only at a clock edge.
+That change is not yet in the RTL or the layout. It changes no rule above,
+but it changes the netlist, the models and the checks on ``hresetn``
+against ``clk`` (section 8), so the views will be written again after it.
+
+6 Scan
 ======
 
-``test_mode`` at 1 opens every clock gate and bypasses the reset
-synchronizers. ``scan_en`` selects shift in eight chains, ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 6 are clocked by ``clk`` and chain 7 by
-``hclk``. Shift runs at 25 MHz on both clocks. The SRAMs' own test inputs
-are tied off inside the block.
+Scan is full, with every flop a scan flop. In shift, ``test_mode`` is held
+at 1, which opens every clock gate and takes both resets straight to the
+registers, and ``scan_en`` at 1 selects the chains. Both clocks run at
+25 MHz, and ``rst_n`` and ``hresetn`` are held high. ``scan_en`` is timed as
+data against both clocks, with 10 ns outside the block. The chains are
+listed below as stitched in the placement stage of run ``route-final`` and
+flushed by the own scan check of run ``signoff-final``. Each chain stays in
+one clock domain and runs from ``scan_in[i]`` to ``scan_out[i]``.
+
+=====  ========  =====
+Chain  Clock     Flops
+=====  ========  =====
+0      ``clk``   740
+1      ``clk``   741
+2      ``clk``   740
+3      ``clk``   741
+4      ``clk``   740
+5      ``clk``   742
+6      ``clk``   744
+7      ``hclk``  272
+=====  ========  =====
+
+The 5,460 flops need 744 shift cycles a pattern, 29.8 us at 25 MHz.
+
+7 SRAM test and delay pins
+==========================
+
+The six macros are the kit's ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (four
+delay-line copies) and ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (two coefficient
+memories). Their wrappers (``rtl/npdfe_sram_sp.sv`` and
+``rtl/npdfe_sram_tp.sv``) tie the pins that the function does not use as
+listed below, where ``*`` stands for both ports of the two-port macro. No
+BIST pin of a macro reaches a pin of the block.
+
+=====================  =====================  =====================
+Macro pins             Single-port            Two-port
+=====================  =====================  =====================
+``*_DLY``              1                      1
+``*_BM``               all ones               all ones
+``*_BIST_*``           0                      0
+``A_REN``              inverse of ``A_WEN``   1
+``A_WEN``              write strobe           0
+``A_DIN``              write data             0
+``B_REN``              --                     0
+``B_WEN``              --                     1
+``B_DOUT``             --                     open
+=====================  =====================  =====================
+
+``A_DLY`` and ``B_DLY`` are tied to 1 as the kit's datasheet requires. The
+memories can be tested only through the function, and the delay-line
+copies not at all from the bus.
+
+8 Timing models and corners
+===========================
+
+A chip-level analysis uses the files below at each corner. Flat timing
+with the netlist and the SPEF is needed for shift, because the models are
+of the functional mode only.
+
+=====================  ==============================  ====================  ==================
+Corner                 Timing model                    Parasitics            Checks
+=====================  ==============================  ====================  ==================
+slow, 1.08 V, 125 C    ``npdfe_slow_1p08V_125C.lib``   ``npdfe_rcmax.spef``  setup, transition
+fast, 1.32 V, -40 C    ``npdfe_fast_1p32V_m40C.lib``   ``npdfe_rcmin.spef``  hold
+=====================  ==============================  ====================  ==================
+
+The fast models of the SRAMs in the kit are characterized at -55 C. The
+block's fast model uses them as they are, with the cells at -40 C. No model
+is written at the typical corner.
+
+The models were checked against sign-off in run ``views``
+(``runs/views.rst``). The views alone, read in OpenSTA without the project,
+gave these worst slacks in mode ``func``, in ns.
+
+==================  ======  ========
+Check               Views   Sign-off
+==================  ======  ========
+setup, slow         +0.055  +0.065
+hold, fast          +0.082  +0.075
+==================  ======  ========
+
+The views' extraction has 3.9 % more capacitance than sign-off's on the
+same layout, so hold read from the views was up to 19 ps better than
+sign-off found.
+
+The models hold no drivers on the inputs, so the chip's own drivers count.
+``scan_en`` and ``test_mode`` have no arcs in them, because mode ``func``
+holds both at 0. ``rst_n`` and ``hresetn`` have checks against ``clk`` and
+``hclk``. Those against the other domain's clock are the releases into the
+block's synchronizers, which its SDC bounds to 7.5 ns with no hold check.
+The model writer leaves out bounds that end at a clock, so these show as
+ordinary setup and hold checks, which the chip's declaration of ``clk`` and
+``hclk`` as asynchronous removes.
+
+9 Revisions
+===========
+
+The two revisions differ only in the items below. Outline, pins, supplies,
+macros, clock tree, flops, RTL and function are the same.
+
+======================  =================================  =================================
+Item                    Consumer                           Automotive
+======================  =================================  =================================
+Hold uncertainty        40 ps                              60 ps
+Maximum transition      1.0 ns                             0.75 ns
+Setup uncertainty       0.23 ns                            0.23 ns
+Constraints             ``constraints/npdfe.sdc``          ``constraints/npdfe_auto.sdc``
+Sign-off settings       ``signoff/npdfe.toml``             ``signoff/npdfe_auto.toml``
+Layout                  routed database ``build/pnr``      ECO on it, ``build/eco``
+ECO cells               none                               hold buffers and resized cells in
+                                                           at most 3 % of the instances
+Views                   ``build/views/consumer/``          ``build/views/automotive/``
+======================  =================================  =================================
+
+The consumer layout has no hold endpoint at 60 ps of uncertainty and no net
+over 0.75 ns (own check of run ``signoff-final``).
+The cells, slacks and sign-off result of the ECO are recorded in
+``runs/eco_auto.rst``, and the automotive views must be taken only from a
+layout that has passed its own sign-off there. Chips of both revisions use
+the views of their own revision. The automotive models must not be
+replaced by the consumer's, because they hold the ECO's cells and the
+tighter transition limit.
+
+10 Open items
+=============
+
+The items below are open at this hand-off.
+
+* The automotive views have been written only from a stand-in, a copy of
+  the consumer's layout with the consumer's SDC, which proves the target
+  and none of its figures. They must be written with ``make views_auto``
+  once the ECO's layout and constraints exist.
+* The ``hresetn`` synchronizer of the ``clk`` domain (section 5) is not yet
+  in the RTL. After it lands, the consumer layout is built again, the ECO
+  is repeated on it, and both sets of views are written again.
+* The static IR drop rests on the TopMetal2 straps assumed in section 4,
+  which the chip's grid must confirm.
+* No timing model is written at the typical corner, and no model of the
+  shift mode.
+* No BIST pin of the SRAMs is brought out (section 7).
+* Findings R3-4 and R3-5 of the design review stay open.

@@ -329,7 +329,7 @@ check_views = missing=0; \
 	if [ $$missing = 1 ]; then exit 1; fi; \
 	echo "views: all $(words $(VIEW_FILES)) views of the $(VIEW_REVISION) revision are in $(VIEW_DIR)"
 
-.PHONY: views_auto views_check
+.PHONY: views_auto views_check pin_table
 
 $(VIEW_WORK)/inputs.sum: pnr_force
 	@for input in $(VIEW_INPUTS); do \
@@ -364,6 +364,10 @@ views_auto:
 
 views_check:
 	@$(check_views)
+
+# The pin plan tables of the integration notes, read from the final DEF
+pin_table:
+	python3 flow/pin_table.py --def $(PNR_DIR)/6_final.def --doc doc/integration.rst
 
 # ---------------------------------------------------------------------------
 # Picture and check
