@@ -42,9 +42,9 @@ module npdfe
   // Resets and gated clocks
   logic                          rst_clk_n;
   logic                          rst_h_n;
-  logic                          rst_xclk_n;
   logic                          rst_xh_n;
   logic                          rst_both_n;
+  logic                          h_run;
   logic                          bank0_clk;
   logic                          bank1_clk;
   logic                          update0_clk;
@@ -211,13 +211,8 @@ module npdfe
   // the first cycle after the release.
   assign rst_h_n = hresetn;
 
-  npdfe_reset_sync u_rst_xclk (
-    .clk       (clk),
-    .rst_in_n  (rst_both_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_xclk_n)
-  );
-
+  // Either reset clears the hclk side of the crossings. hresetn reaches the
+  // clk domain only as data, through a synchronizer in the crossing unit.
   npdfe_reset_sync u_rst_xh (
     .clk       (hclk),
     .rst_in_n  (rst_both_n),
@@ -305,7 +300,7 @@ module npdfe
   npdfe_sequencer u_sequencer (
     .clk             (clk),
     .rst_n           (rst_clk_n),
-    .rst_tap_n       (rst_xclk_n),
+    .h_run           (h_run),
     .cfg_mode        (cfg_mode),
     .cfg_mode_change (cfg_mode_change),
     .cfg_mu_f        (cfg_mu_f),
@@ -637,9 +632,9 @@ module npdfe
     .clk              (clk),
     .hclk             (hclk),
     .rst_clk_n        (rst_clk_n),
-    .rst_xclk_n       (rst_xclk_n),
     .rst_h_n          (rst_h_n),
     .rst_xh_n         (rst_xh_n),
+    .h_run            (h_run),
     .h_cfg_mode       (h_cfg_mode),
     .h_cfg_mu_f       (h_cfg_mu_f),
     .h_cfg_mu_p       (h_cfg_mu_p),

@@ -6,9 +6,9 @@ module npdfe_cdc (
   input  logic        clk,
   input  logic        hclk,
   input  logic        rst_clk_n,
-  input  logic        rst_xclk_n,
   input  logic        rst_h_n,
   input  logic        rst_xh_n,
+  output logic        h_run,
 
   // hclk side
   input  logic [1:0]  h_cfg_mode,
@@ -131,14 +131,24 @@ module npdfe_cdc (
   // =========================================================================
 
   // -------------------------------------------------------------------------
-  // Ready flag
+  // hclk domain reset and ready flag
   // -------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_xclk_n) begin
-    if (!rst_xclk_n) begin
+  // hresetn clears the clk side of the handshakes only on clk edges, so that
+  // an access that it abandons never changes a memory or tap input between
+  // edges.
+  npdfe_sync u_hresetn_sync (
+    .clk   (clk),
+    .rst_n (rst_clk_n),
+    .d     (rst_h_n),
+    .q     (h_run)
+  );
+
+  always_ff @(posedge clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
       clk_ready <= 1'b0;
     end else begin
-      clk_ready <= 1'b1;
+      clk_ready <= h_run;
     end
   end
 
@@ -146,17 +156,22 @@ module npdfe_cdc (
   // Configuration receive
   // -------------------------------------------------------------------------
 
+  // The synchronizers on clk have no clear. hresetn holds the hclk toggles
+  // at zero for more than two clk edges before h_run rises, so they have
+  // emptied by then.
   npdfe_sync u_config_request_sync (
     .clk   (clk),
-    .rst_n (rst_xclk_n),
+    .rst_n (rst_clk_n),
     .d     (config_request),
     .q     (config_request_sync)
   );
 
-  assign config_load = config_request_sync != config_ack;
+  assign config_load = h_run && (config_request_sync != config_ack);
 
-  always_ff @(posedge clk or negedge rst_xclk_n) begin
-    if (!rst_xclk_n) begin
+  always_ff @(posedge clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      config_ack <= 1'b0;
+    end else if (!h_run) begin
       config_ack <= 1'b0;
     end else begin
       config_ack <= config_request_sync;
@@ -201,15 +216,23 @@ module npdfe_cdc (
 
   npdfe_sync u_tap_request_sync (
     .clk   (clk),
-    .rst_n (rst_xclk_n),
+    .rst_n (rst_clk_n),
     .d     (tap_request),
     .q     (tap_request_sync)
   );
 
   assign tap_new = tap_request_sync != tap_seen;
 
-  always_ff @(posedge clk or negedge rst_xclk_n) begin
-    if (!rst_xclk_n) begin
+  always_ff @(posedge clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      tap_seen <= 1'b0;
+      tap_start <= 1'b0;
+      tap_active <= 1'b0;
+      tap_write <= 1'b0;
+      tap_sel <= 2'd0;
+      tap_addr <= 8'd0;
+      tap_wdata <= 24'd0;
+    end else if (!h_run) begin
       tap_seen <= 1'b0;
       tap_start <= 1'b0;
       tap_active <= 1'b0;
@@ -232,8 +255,12 @@ module npdfe_cdc (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_xclk_n) begin
-    if (!rst_xclk_n) begin
+  always_ff @(posedge clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      tap_ack <= 1'b0;
+      tap_response_error <= 1'b0;
+      tap_response_rdata <= 24'd0;
+    end else if (!h_run) begin
       tap_ack <= 1'b0;
       tap_response_error <= 1'b0;
       tap_response_rdata <= 24'd0;
@@ -250,15 +277,23 @@ module npdfe_cdc (
 
   npdfe_sync u_status_ack_sync (
     .clk   (clk),
-    .rst_n (rst_xclk_n),
+    .rst_n (rst_clk_n),
     .d     (status_ack),
     .q     (status_ack_sync)
   );
 
   assign status_send = clk_ready && (status_request == status_ack_sync);
 
-  always_ff @(posedge clk or negedge rst_xclk_n) begin
-    if (!rst_xclk_n) begin
+  always_ff @(posedge clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      status_request <= 1'b0;
+      status_hold_halted <= 1'b0;
+      status_hold_lock <= 1'b0;
+      status_hold_dd_active <= 1'b0;
+      status_hold_pass_count <= 4'd0;
+      status_hold_mse <= 20'd0;
+      status_hold_fields <= 16'd0;
+    end else if (!h_run) begin
       status_request <= 1'b0;
       status_hold_halted <= 1'b0;
       status_hold_lock <= 1'b0;
@@ -313,23 +348,25 @@ module npdfe_cdc (
     if (!rst_xh_n) begin
       config_pending <= 1'b1;
       config_request <= 1'b0;
-      config_hold_mode <= MODE_HALT;
-      config_hold_mu_f <= RESET_MU_F;
-      config_hold_mu_p <= RESET_MU_P;
-      config_hold_mse_thresh <= RESET_MSE_THRESH;
-      config_hold_lock_count <= RESET_LOCK_COUNT;
-      config_hold_wdog <= RESET_WDOG;
     end else if (config_send) begin
       config_pending <= 1'b0;
       config_request <= !config_request;
+    end else if (h_cfg_write) begin
+      config_pending <= 1'b1;
+    end
+  end
+
+  // Held data has no reset. The clk side can be loading it at the moment
+  // hresetn is asserted, and a clear at that moment would be captured half
+  // done.
+  always_ff @(posedge hclk) begin
+    if (config_send) begin
       config_hold_mode <= h_cfg_mode;
       config_hold_mu_f <= h_cfg_mu_f;
       config_hold_mu_p <= h_cfg_mu_p;
       config_hold_mse_thresh <= h_cfg_mse_thresh;
       config_hold_lock_count <= h_cfg_lock_count;
       config_hold_wdog <= h_cfg_wdog;
-    end else if (h_cfg_write) begin
-      config_pending <= 1'b1;
     end
   end
 
@@ -366,13 +403,11 @@ module npdfe_cdc (
     end
   end
 
-  always_ff @(posedge hclk or negedge rst_xh_n) begin
-    if (!rst_xh_n) begin
-      tap_hold_write <= 1'b0;
-      tap_hold_sel <= 2'd0;
-      tap_hold_addr <= 8'd0;
-      tap_hold_wdata <= 24'd0;
-    end else if (h_tap_start) begin
+  // No reset, as for the configuration. An access that finds the clk side
+  // not ready ends with ERROR and leaves the fields alone, because after
+  // hresetn the clk side can still take them until its own clear.
+  always_ff @(posedge hclk) begin
+    if (h_tap_start && h_clk_ready) begin
       tap_hold_write <= h_tap_write;
       tap_hold_sel <= h_tap_sel;
       tap_hold_addr <= h_tap_addr;
@@ -444,9 +479,11 @@ module npdfe_cdc (
   // Assertions
   // -------------------------------------------------------------------------
 
-  // A new request before the answer would mean the toggles are out of step
+  // A new request before the answer would mean the toggles are out of step.
+  // The hclk side's reset flips its toggle back, which the clk side may see
+  // before h_run falls.
   always_ff @(posedge clk) begin
-    if (rst_xclk_n) begin
+    if (rst_clk_n && h_run && rst_xh_n) begin
       assert (!(tap_new && tap_active));
     end
   end

@@ -7,7 +7,7 @@ module npdfe_sequencer
 (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic                      rst_tap_n,
+  input  logic                      h_run,
 
   // Configuration in force
   input  logic [1:0]                cfg_mode,
@@ -483,8 +483,26 @@ module npdfe_sequencer
   assign write_ok = (tap_state == TAP_WRITE) && !write_refused && path_halted;
   assign pred_busy_refused = tap_is_pred && !st_halted;
 
-  always_ff @(posedge clk or negedge rst_tap_n) begin
-    if (!rst_tap_n) begin
+  // hresetn abandons an access with a clear on a clock edge, so the memory
+  // and predictor tap inputs still change only on edges. A port B or
+  // predictor write that is already registered lands whole at the next edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_state <= TAP_IDLE;
+      tap_is_pred <= 1'b0;
+      tap_bank <= 1'b0;
+      tap_word <= '0;
+      tap_data <= '0;
+      direct_read <= 1'b0;
+      capture_step <= '0;
+      tap_done <= 1'b0;
+      tap_error <= 1'b0;
+      tap_rdata <= '0;
+      ptap_addr <= '0;
+      ptap_we <= 1'b0;
+      ptap_wdata <= '0;
+      coef_write <= 1'b0;
+    end else if (!h_run) begin
       tap_state <= TAP_IDLE;
       tap_is_pred <= 1'b0;
       tap_bank <= 1'b0;
@@ -690,8 +708,6 @@ module npdfe_sequencer
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(start_now && (sym_valid || acc_hold)));
-    end
-    if (rst_n && rst_tap_n) begin
       assert (!(tap_state == TAP_WATCH && !pass_active));
       assert (!(direct_read && pass_active));
       assert (!((coef_write || ptap_we) && cfg_mode != MODE_HALT));

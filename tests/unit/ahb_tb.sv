@@ -21,7 +21,7 @@ module ahb_tb;
   logic test_mode = 1'b0;
   logic both_n;
   logic rst_clk_n;
-  logic rst_xclk_n;
+  logic h_run;
   logic rst_h_n;
   logic rst_xh_n;
 
@@ -54,7 +54,6 @@ module ahb_tb;
   assign both_n = rst_n && hresetn;
 
   npdfe_reset_sync u_rst_clk  (.clk(clk),  .rst_in_n(rst_n),   .test_mode(test_mode), .rst_out_n(rst_clk_n));
-  npdfe_reset_sync u_rst_xclk (.clk(clk),  .rst_in_n(both_n),  .test_mode(test_mode), .rst_out_n(rst_xclk_n));
   npdfe_reset_sync u_rst_h    (.clk(hclk), .rst_in_n(hresetn), .test_mode(test_mode), .rst_out_n(rst_h_n));
   npdfe_reset_sync u_rst_xh   (.clk(hclk), .rst_in_n(both_n),  .test_mode(test_mode), .rst_out_n(rst_xh_n));
 
@@ -225,8 +224,14 @@ module ahb_tb;
     end
   endtask
 
-  always @(posedge clk or negedge rst_xclk_n) begin
-    if (!rst_xclk_n) begin
+  // Like the sequencer, the model is cleared on clk edges while h_run is low
+  always @(posedge clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      model_busy <= 1'b0;
+      tap_done <= 1'b0;
+      tap_error <= 1'b0;
+      tap_rdata <= 24'd0;
+    end else if (!h_run) begin
       model_busy <= 1'b0;
       tap_done <= 1'b0;
       tap_error <= 1'b0;

@@ -21,7 +21,7 @@ module cdc_tb;
   logic test_mode = 1'b0;
   logic both_n;
   logic rst_clk_n;
-  logic rst_xclk_n;
+  logic h_run;
   logic rst_h_n;
   logic rst_xh_n;
 
@@ -54,7 +54,6 @@ module cdc_tb;
   assign both_n = rst_n && hresetn;
 
   npdfe_reset_sync u_rst_clk  (.clk(clk),  .rst_in_n(rst_n),   .test_mode(test_mode), .rst_out_n(rst_clk_n));
-  npdfe_reset_sync u_rst_xclk (.clk(clk),  .rst_in_n(both_n),  .test_mode(test_mode), .rst_out_n(rst_xclk_n));
   npdfe_reset_sync u_rst_h    (.clk(hclk), .rst_in_n(hresetn), .test_mode(test_mode), .rst_out_n(rst_h_n));
   npdfe_reset_sync u_rst_xh   (.clk(hclk), .rst_in_n(both_n),  .test_mode(test_mode), .rst_out_n(rst_xh_n));
 
@@ -184,8 +183,14 @@ module cdc_tb;
   logic        model_busy;
   logic [24:0] model_answer;
 
-  always @(posedge clk or negedge rst_xclk_n) begin
-    if (!rst_xclk_n) begin
+  // Like the sequencer, the model is cleared on clk edges while h_run is low
+  always @(posedge clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      model_busy <= 1'b0;
+      tap_done <= 1'b0;
+      tap_error <= 1'b0;
+      tap_rdata <= 24'd0;
+    end else if (!h_run) begin
       model_busy <= 1'b0;
       tap_done <= 1'b0;
       tap_error <= 1'b0;
@@ -592,18 +597,25 @@ module cdc_tb;
   endtask
 
   // The sweep covers a whole access at the slowest answer of the model
+  // hresetn must last until the clk side has been cleared, up to four clk
+  // edges after the assertion, before the hclk side samples the ready flag
+  // on the third hclk edge after the release. Only a clk slower than hclk
+  // makes this longer than the shortest pulse of the sweep.
   task automatic test_resets();
     real delay_ns;
     real sweep_ns;
+    real shortest_ns;
     int count = 0;
     sweep_ns = 60.0 + 14.0 * real'(clk_period_ps) / 1000.0;
+    shortest_ns = (4.0 * real'(clk_period_ps) - 3.0 * real'(hclk_period_ps)) / 1000.0 + 1.0;
+    shortest_ns = (shortest_ns < 2.0) ? 2.0 : shortest_ns;
     for (int domain = 0; domain < 2; domain++) begin
       for (int write = 0; write < 2; write++) begin
         delay_ns = 0.0;
         while (delay_ns < sweep_ns) begin
           model_latency_max = random_below(6);
           config_write(random_config());
-          reset_during_tap(domain[0], write[0], delay_ns, 2.0 + real'(random_below(40)));
+          reset_during_tap(domain[0], write[0], delay_ns, shortest_ns + real'(random_below(40)));
           delay_ns = delay_ns + 1.3;
           count++;
         end
@@ -674,34 +686,59 @@ module cdc_tb;
     #3.3ns;
     hresetn = 1'b0;
     #1ps;
-    if (rst_h_n || rst_xh_n || rst_xclk_n || !rst_clk_n) begin
+    if (rst_h_n || rst_xh_n || !rst_clk_n || !h_run) begin
       fail("hresetn is not asserted at once on the right resets");
     end
-    hclk_idle(2);
-    #2.1ns;
-    hresetn = 1'b1;
     edges = 0;
-    while (!rst_h_n) begin
-      @(posedge hclk);
+    while (h_run) begin
+      @(posedge clk);
       #1ps;
       edges++;
     end
     if (edges != 2) begin
-      fail($sformatf("rst_h_n released after %0d edges", edges));
+      fail($sformatf("h_run falls after %0d clk edges", edges));
     end
+    hclk_idle(2);
+    #2.1ns;
+    hresetn = 1'b1;
+    fork
+      begin
+        edges = 0;
+        while (!rst_h_n) begin
+          @(posedge hclk);
+          #1ps;
+          edges++;
+        end
+        if (edges != 2) begin
+          fail($sformatf("rst_h_n released after %0d edges", edges));
+        end
+      end
+      begin
+        int clk_edges = 0;
+        wait (rst_h_n);
+        while (!h_run) begin
+          @(posedge clk);
+          #1ps;
+          clk_edges++;
+        end
+        if (clk_edges != 2) begin
+          fail($sformatf("h_run rises after %0d clk edges", clk_edges));
+        end
+      end
+    join
     wait_ready();
 
     test_mode = 1'b1;
     #1.7ns;
     rst_n = 1'b0;
     #1ps;
-    if (rst_clk_n || rst_xclk_n || rst_xh_n) begin
+    if (rst_clk_n || rst_xh_n || h_run) begin
       fail("rst_n not passed through in test mode");
     end
     #2.2ns;
     rst_n = 1'b1;
     #1ps;
-    if (!rst_clk_n || !rst_xclk_n || !rst_xh_n) begin
+    if (!rst_clk_n || !rst_xh_n) begin
       fail("rst_n release not passed through in test mode");
     end
     test_mode = 1'b0;

@@ -11,7 +11,7 @@ module datapath_tb;
 
   logic                          clk;
   logic                          rst_n;
-  logic                          rst_tap_n;
+  logic                          h_run;
   logic                          in_valid;
   logic                          in_ready;
   logic [11:0]                   in_data;
@@ -115,7 +115,7 @@ module datapath_tb;
   );
 
   npdfe_sequencer u_sequencer (
-    .clk (clk), .rst_n (rst_n), .rst_tap_n (rst_tap_n), .cfg_mode (cfg_mode),
+    .clk (clk), .rst_n (rst_n), .h_run (h_run), .cfg_mode (cfg_mode),
     .cfg_mode_change (cfg_mode_change), .cfg_mu_f (cfg_mu_f), .fill_active (fill_active),
     .fill_addr (fill_addr), .block_accepted (block_accepted), .block_stored (block_stored), .pass_start (pass_start),
     .dly_read (dly_read), .read_addr_f0 (read_addr_f0), .read_addr_f1 (read_addr_f1),
@@ -594,13 +594,13 @@ module datapath_tb;
     tap_addr = '0;
     tap_wdata = '0;
     rst_n = 1'b0;
-    rst_tap_n = 1'b0;
+    h_run = 1'b0;
     for (int tap = 0; tap < TAPS; tap++) begin
       coef[tap] = (tap == MAIN_TAP) ? 32'h400000 : 0;
     end
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
-    rst_tap_n = 1'b1;
+    h_run = 1'b1;
 
     // Reset values, read during the fill, then a preload while halted
     check_tap_read(0, MAIN_TAP, 1);
@@ -773,7 +773,7 @@ module datapath_tb;
     keep_version();
     check_recorded_reads();
 
-    // Tap-side reset alone while a read waits for its pass
+    // hresetn alone, seen as h_run, while a read waits for its pass
     feed = 1'b1;
     wait (u_sequencer.pass_active && u_sequencer.pass_k == 8'd3);
     @(negedge clk);
@@ -784,13 +784,13 @@ module datapath_tb;
     @(negedge clk);
     tap_start = 1'b0;
     repeat (3) @(negedge clk);
-    rst_tap_n = 1'b0;
+    h_run = 1'b0;
     repeat (2) @(negedge clk);
-    rst_tap_n = 1'b1;
+    h_run = 1'b1;
     repeat (200) @(negedge clk);
     if (tap_done || u_sequencer.tap_state != u_sequencer.TAP_IDLE) begin
       errors++;
-      $display("tap access survives the tap-side reset");
+      $display("tap access survives h_run low");
     end
     run_blocks(2);
 
@@ -798,7 +798,7 @@ module datapath_tb;
     wait (samples.size() % LANES == 7);
     repeat ($urandom_range(0, 20)) @(negedge clk);
     rst_n = 1'b0;
-    rst_tap_n = 1'b0;
+    h_run = 1'b0;
     cfg_mode = MODE_HALT;
     repeat (3) @(negedge clk);
     samples.delete();
@@ -814,7 +814,7 @@ module datapath_tb;
       coef[tap] = (tap == MAIN_TAP) ? 32'h400000 : 0;
     end
     rst_n = 1'b1;
-    rst_tap_n = 1'b1;
+    h_run = 1'b1;
     check_tap_read(0, MAIN_TAP, 1);
     check_tap_read(0, 10, 1);
     set_mode(MODE_DD);
