@@ -279,6 +279,47 @@ module cdc_tb;
   end
 
   // -------------------------------------------------------------------------
+  // clk side: registers change on clk edges only
+  // -------------------------------------------------------------------------
+
+  // hresetn reaches the clk side only through h_run, so nothing on that side
+  // may change between clk edges unless rst_n holds it in reset. Changes are
+  // judged at the next falling edge, which makes the order of events within
+  // one time step irrelevant.
+  logic [157:0] clk_side;
+  bit           clk_side_watch = 1'b0;
+  realtime      clk_rise;
+  realtime      clk_side_changes [$];
+  int           clk_side_checks = 0;
+
+  assign clk_side = {cfg_mode, cfg_mode_change, cfg_mu_f, cfg_mu_p, cfg_mse_thresh, cfg_lock_count,
+                     cfg_wdog, tap_start, tap_write, tap_sel, tap_addr, tap_wdata, h_run,
+                     dut.clk_ready, dut.tap_ack, dut.tap_response_error, dut.tap_response_rdata,
+                     dut.status_request, dut.status_hold_halted, dut.status_hold_lock,
+                     dut.status_hold_dd_active, dut.status_hold_pass_count, dut.status_hold_mse,
+                     dut.status_hold_fields};
+
+  always @(clk_side) begin
+    if (clk_side_watch && rst_clk_n) begin
+      clk_side_changes.push_back($realtime);
+    end
+  end
+
+  always @(posedge clk) begin
+    clk_rise = $realtime;
+  end
+
+  always @(negedge clk) begin
+    while (clk_side_changes.size() != 0) begin
+      if (clk_side_changes[0] != clk_rise) begin
+        fail($sformatf("clk side changed at %0.3f ns, between clk edges", clk_side_changes[0]));
+      end
+      clk_side_checks++;
+      void'(clk_side_changes.pop_front());
+    end
+  end
+
+  // -------------------------------------------------------------------------
   // hclk side: status and ready monitor
   // -------------------------------------------------------------------------
 
@@ -583,8 +624,12 @@ module cdc_tb;
       fail($sformatf("first access after a reset: outcome %0d after %0d cycles", outcome, cycles));
     end
 
-    // First access once ready, then two more to catch an answer one behind
+    // First access once ready, then two more to catch an answer one behind.
+    // The abandoned access must have ended on both sides by then.
     wait_ready();
+    if (dut.tap_active || dut.tap_sent || model_busy) begin
+      fail("abandoned access still open when the clk side is ready again");
+    end
     tap_check(write, 2'd2, 8'(random_below(16)), 24'(random_next()), "first access when ready", cycles);
     tap_check(1'b0, 2'd0, 8'(random_below(144)), 24'(random_next()), "second access", cycles);
     tap_check(1'b1, 2'd1, 8'(random_below(144)), 24'(random_next()), "third access", cycles);
@@ -768,6 +813,7 @@ module cdc_tb;
     rst_n = 1'b1;
     hresetn = 1'b1;
     release_time = $realtime;
+    clk_side_watch = 1'b1;
     wait_ready();
     ready_time = $realtime;
     $display("FIGURE ready_after_release_ns %0.2f", ready_time - release_time);
@@ -791,6 +837,7 @@ module cdc_tb;
     hclk_idle(50);
 
     $display("FIGURE status_age_clk_max %0d", max_status_age);
+    $display("clk side changes checked %0d", clk_side_checks);
     $display("configurations seen %0d", config_arrivals);
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -27,12 +27,15 @@ data_path="rtl/npdfe_pkg.sv rtl/npdfe_clock_gate.sv rtl/npdfe_sram_sp.sv rtl/npd
   rtl/npdfe_writer.sv rtl/npdfe_sequencer.sv rtl/npdfe_ffe_bank.sv rtl/npdfe_ffe_acc.sv \
   rtl/npdfe_tap_update.sv"
 
+design=$(sed -e 's@//.*@@' -e 's/#.*//' rtl/files.f)
+
 # name, top, sources
 benches=(
   "ffe ffe_tb rtl/npdfe_pkg.sv rtl/npdfe_ffe_bank.sv tests/unit/ffe_tb.sv"
   "acc acc_tb rtl/npdfe_pkg.sv rtl/npdfe_ffe_acc.sv tests/unit/acc_tb.sv"
   "update update_tb rtl/npdfe_pkg.sv rtl/npdfe_tap_update.sv tests/unit/update_tb.sv"
   "datapath datapath_tb $data_path tests/unit/datapath_tb.sv $kit"
+  "hreset hreset_tb $(echo $design) tests/unit/hreset_tb.sv $kit"
 )
 
 passed=0
