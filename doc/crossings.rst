@@ -34,12 +34,15 @@ Tap response          clk to hclk   qualified     ``tap_response_*`` (25)   ``ta
 Status toggle         clk to hclk   synchronizer  ``status_request``
 Status data           clk to hclk   qualified     ``status_hold_*`` (43)    ``status_request``
 Status ack            hclk to clk   synchronizer  ``status_ack``
+hclk domain reset     pin to clk    synchronizer  ``hresetn``
 Resets                pins to both  reset         ``rst_n``, ``hresetn``
 ====================  ============  ============  ========================  ====================
 
 The numbers in parentheses are the widths in bits. Each synchronizer is an
 instance of ``npdfe_sync`` whose first stage feeds only its second, and
-each reset is released through ``npdfe_reset_sync``.
+each reset is released through ``npdfe_reset_sync``. ``hresetn`` enters the
+``clk`` domain only as data, through ``u_hresetn_sync``, whose output is
+``h_run``. As a reset it reaches the ``hclk`` registers alone.
 
 A receiving register loads held data no earlier than the third edge of its
 own clock after the launch, which is more than two of its periods later.
@@ -60,8 +63,8 @@ values are sent without a write once both sides are out of reset. The
 ``clk`` register, and ``cfg_mode_change`` is high for the one cycle in which
 ``cfg_mode`` shows a new value.
 
-Tap access. ``h_tap_start`` takes the tap fields into held registers. The
-request is sent once no configuration is pending or in flight, so a mode
+Tap access. ``h_tap_start`` takes the tap fields into held registers while
+the ready flag is high. The request is sent once no configuration is pending or in flight, so a mode
 written before the access is in force when it reaches the ``clk`` side. A
 configuration written during an access is sent after the answer. On the
 ``clk`` side the fields are registered and ``tap_start`` is raised for one
@@ -76,29 +79,67 @@ flag is low.
 10.3 Resets
 -----------
 
-The registers of the crossing are on four resets, which the top derives
-with ``npdfe_reset_sync``. The table gives what each one clears.
+The crossing is cleared by three resets and one synchronous clear, which the
+table lists with what each one clears.
 
-==============  ========  ==================================================================
-Reset           Clock     Registers
-==============  ========  ==================================================================
-``rst_clk_n``   ``clk``   configuration copy (``cfg_*``), to the register reset values
-``rst_xclk_n``  ``clk``   ready flag, toggles, tap fields and response, status snapshot
-``rst_xh_n``    ``hclk``  pending flag, toggles, held configuration and tap fields, status copy
-``rst_h_n``     ``hclk``  open access, ``h_tap_done``, ``h_tap_error``, ``h_tap_rdata``
-==============  ========  ==================================================================
+=================  ========  ==================================================================
+Reset              Clock     Registers
+=================  ========  ==================================================================
+``rst_clk_n``      ``clk``   every ``clk`` register, among them the configuration copy
+                             (``cfg_*``), which takes the register reset values
+``h_run`` low      ``clk``   ready flag, acknowledge and request toggles, tap fields and
+                             response, status snapshot, on ``clk`` edges
+``rst_xh_n``       ``hclk``  pending flag, toggles, status copy
+``rst_h_n``        ``hclk``  open access, ``h_tap_done``, ``h_tap_error``, ``h_tap_rdata``
+=================  ========  ==================================================================
 
-``rst_xclk_n`` and ``rst_xh_n`` come from ``rst_n & hresetn``, so a reset
-of either domain clears the handshake of both sides and the toggles never
-fall out of step. The ready flag is set on the first ``clk`` edge after
-``rst_xclk_n`` is released and reaches ``hclk`` as ``h_clk_ready``. No
-transfer starts on the ``hclk`` side while it is low. A tap access that
-starts while it is low, or that is in flight when it falls, ends with
-``h_tap_error``. These answer registers stay on ``rst_h_n`` because the
-slave must still end the access while the handshake is held in reset. After
-``hresetn`` alone the abandoned access has no answer, and the reset
-configuration is sent when the ready flag rises, so the mode in force
-becomes halt.
+``rst_xh_n`` comes from ``rst_n & hresetn``. ``h_run`` is the output of
+``u_hresetn_sync``, which samples ``hresetn`` on ``clk`` and is reset by
+``rst_clk_n``, so it is low from ``rst_n`` until ``hresetn`` has been high
+for two ``clk`` edges. While it is low the ``clk`` registers of the table and
+the tap access state of the sequencer are held at their reset values by a
+synchronous clear. A reset of either domain thus clears the handshake of
+both sides and the toggles never fall out of step, while no input of the
+coefficient memories or of the predictor taps changes between ``clk``
+edges. The three synchronizers on ``clk`` have no clear. Their inputs are
+``hclk`` toggles that stay at zero from the assertion of ``hresetn`` until
+the ready flag has risen again after ``h_run``, so they have emptied by
+then.
+
+The held configuration and tap fields have no reset. The ``clk`` side can
+be loading them at the moment ``hresetn`` is asserted, and a clear at that
+moment would reach it half done. They change only when the handshake allows
+it, and the tap fields only while the ready flag is high.
+
+``hresetn`` asserted at an arbitrary time is captured by the first ``clk``
+edge after it, or the second if the first stage resolves late. ``h_run``
+falls one edge later, and the clear acts on the following edge, the third
+or fourth ``clk`` edge after the assertion. Until then the ``clk`` side works
+on, and an access in flight may still end. A write that is registered for
+port B or for the predictor taps before the clear lands whole at the next
+edge, and one that is not registered by then never starts. The ``hclk``
+toggles that the reset returns to zero may look like new requests in those
+cycles. A configuration seen this way loads the held values again, which
+are those in force or those of the transfer in flight, and a tap request
+reaches ``tap_start`` at most one cycle before the clear, so the sequencer
+never acts on it.
+
+``hresetn`` must stay asserted long enough that the ``clk`` side has been
+cleared before the ``hclk`` side, released two ``hclk`` edges after
+``hresetn``, samples the ready flag on its third edge. The assertion must
+therefore last more than one ``clk`` period and more than four ``clk``
+periods less three ``hclk`` periods. At the nominal clocks one ``hclk`` cycle
+is enough. A shorter pulse can pass unseen by ``u_hresetn_sync`` and leave
+the handshakes out of step.
+
+The ready flag is set on the first ``clk`` edge after ``h_run`` rises and
+reaches ``hclk`` as ``h_clk_ready``. No transfer starts on the ``hclk`` side
+while it is low. A tap access that starts while it is low, or that is in
+flight when it falls, ends with ``h_tap_error``. These answer registers stay
+on ``rst_h_n`` because the slave must still end the access while the
+handshake is held in reset. After ``hresetn`` alone the abandoned access has
+no answer, and the reset configuration is sent when the ready flag rises, so
+the mode in force becomes halt.
 
 The answer registers read handshake registers that ``rst_xh_n`` clears
 asynchronously. An assertion of ``rst_n`` within the setup window of an
@@ -117,7 +158,10 @@ cycle late.
 ============================  ==============================  ====================================
 Transfer                      From                            Latency
 ============================  ==============================  ====================================
-Ready flag                    release of ``rst_xclk_n``       1 clk, then 2 to 3 hclk
+``h_run``                     release of ``rst_clk_n``        2 clk
+                              release of ``hresetn``          2 to 3 clk
+Ready flag                    rise of ``h_run``               1 clk, then 2 to 3 hclk
+Clear of the ``clk`` side     assertion of ``hresetn``        3 to 4 clk
 Configuration                 end of the AHB write            1 hclk, then 3 to 4 clk
                                                               (``cfg_mode`` 4 to 5 clk)
 Configuration round trip      sending edge                    3 to 4 clk, then 3 to 4 hclk

@@ -155,7 +155,10 @@ cycles apart.
 
 A tap access starts with ``tap_start`` in cycle ``t`` and ends with
 ``tap_done`` in the cycle given in the table below. The tap access state is
-reset by ``rst_xclk_n``, which abandons an access in flight.
+reset by ``rst_clk_n`` and cleared on ``clk`` edges while ``h_run`` is low,
+which abandons an access in flight on the third or fourth ``clk`` edge after
+``hresetn`` is asserted. A port B or predictor tap write that is registered
+before that edge lands whole at it.
 
 =============================================  ===============================================
 Case                                           ``tap_done``
