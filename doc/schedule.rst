@@ -65,6 +65,13 @@ with no gap and the output delivers exactly one symbol every 12 cycles.
 ``y`` of the first symbol of a block is in the output buffer 174 cycles
 after the transfer of the last sample of the block.
 
+The first pass that starts after a halt has taken effect, that is after
+the mode in force was halt in a cycle with no pass, tail or fill running,
+raises ``pass_after_halt`` for one cycle, together with ``pass_start`` in
+cycle ``S``. Training control returns to training at the first symbol of its
+block. The output buffer and the accumulators are empty when a pass starts,
+so every symbol of an earlier block has been taken by then.
+
 Each direct tap read after a pass (section 8.7) delays the following pass
 by one to seven cycles. A sustained stream at the full rate never recovers
 that time, so tap reads during a throughput measurement must be avoided.

@@ -74,6 +74,7 @@ module npdfe
   // Writer and sequencer
   logic                          pass_start;
   logic [1:0]                    pass_mode;
+  logic                          pass_after_halt;
   logic                          block_accepted;
   logic                          block_stored;
   logic                          fill_active;
@@ -310,6 +311,7 @@ module npdfe
     .block_stored    (block_stored),
     .pass_start      (pass_start),
     .pass_mode       (pass_mode),
+    .pass_after_halt (pass_after_halt),
     .dly_read        (dly_read),
     .read_addr_f0    (read_addr_f0),
     .read_addr_f1    (read_addr_f1),
@@ -563,6 +565,7 @@ module npdfe
     .smp_field       (smp_field),
     .sym_take        (sym_take),
     .sym_mode        (sym_mode),
+    .pass_after_halt (pass_after_halt),
     .sym_ref_valid   (sym_ref_valid),
     .sym_ref_neg     (sym_ref_neg),
     .sym_adapt       (sym_adapt),

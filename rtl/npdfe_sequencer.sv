@@ -21,6 +21,7 @@ module npdfe_sequencer
   input  logic                      block_stored,
   output logic                      pass_start,
   output logic [1:0]                pass_mode,
+  output logic                      pass_after_halt,
   output logic                      dly_read,
   output logic [ADDR_W-1:0]         read_addr_f0,
   output logic [ADDR_W-1:0]         read_addr_f1,
@@ -125,6 +126,7 @@ module npdfe_sequencer
   logic                       apply_now;
   logic [1:0]                 pass_number;
   logic [1:0]                 run_count;
+  logic                       halt_taken;
 
   logic [DELAY:1]             active_d;
   logic [DELAY:1]             first_d;
@@ -240,6 +242,23 @@ module npdfe_sequencer
         run_count <= start_now ? 2'd1 : 2'd0;
       end else if (start_now && (run_count != 2'd3)) begin
         run_count <= run_count + 1'b1;
+      end
+    end
+  end
+
+  // The first pass after a halt has taken effect sends training control back
+  // to training. A pass starts only with the buffer and accumulators empty,
+  // so no symbol of an earlier block is taken after this pulse.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      halt_taken <= 1'b0;
+      pass_after_halt <= 1'b0;
+    end else begin
+      pass_after_halt <= start_now && halt_taken;
+      if (path_halted_next) begin
+        halt_taken <= 1'b1;
+      end else if (start_now) begin
+        halt_taken <= 1'b0;
       end
     end
   end

@@ -15,6 +15,7 @@ module npdfe_training
   input  logic        smp_field,
   input  logic        sym_take,
   input  logic [1:0]  sym_mode,
+  input  logic        pass_after_halt,
   output logic        sym_ref_valid,
   output logic        sym_ref_neg,
   output logic        sym_adapt,
@@ -131,14 +132,16 @@ module npdfe_training
   // -------------------------------------------------------------------------
 
   // A symbol follows the mode of its block's pass. The first symbol of a
-  // block in another mode returns the adaptation state to training.
+  // block in another mode returns the adaptation state to training, and so
+  // does the first symbol after a halt has taken effect.
   logic       decision_directed;
   logic [1:0] symbol_mode;
+  logic       after_halt;
   logic       mode_switch;
   logic       state_dd;
   logic       adapt;
 
-  assign mode_switch = (sym_mode != symbol_mode);
+  assign mode_switch = (sym_mode != symbol_mode) || after_halt;
   assign state_dd = decision_directed && !mode_switch;
 
   always_comb begin
@@ -156,6 +159,16 @@ module npdfe_training
       symbol_mode <= MODE_HALT;
     end else if (sym_take) begin
       symbol_mode <= sym_mode;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      after_halt <= 1'b0;
+    end else if (pass_after_halt) begin
+      after_halt <= 1'b1;
+    end else if (sym_take) begin
+      after_halt <= 1'b0;
     end
   end
 

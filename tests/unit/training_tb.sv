@@ -22,6 +22,7 @@ module training_tb;
 
   logic [1:0]  cfg_mode = 2'd1;
   logic [1:0]  sym_mode = 2'd1;
+  logic        pass_after_halt = 1'b0;
   logic [19:0] cfg_mse_thresh = 20'h01A00;
   logic [3:0]  cfg_lock_count = 4'd2;
   logic [15:0] cfg_wdog = 16'd0;
