@@ -21,6 +21,7 @@ module datapath_tb;
   logic                          cfg_mode_change;
   logic [MU_F_W-1:0]             cfg_mu_f;
   logic                          pass_start;
+  logic                          pass_after_halt;
   logic                          block_accepted;
   logic                          block_stored;
   logic                          fill_active;
@@ -118,6 +119,7 @@ module datapath_tb;
     .clk (clk), .rst_n (rst_n), .h_run (h_run), .cfg_mode (cfg_mode),
     .cfg_mode_change (cfg_mode_change), .cfg_mu_f (cfg_mu_f), .fill_active (fill_active),
     .fill_addr (fill_addr), .block_accepted (block_accepted), .block_stored (block_stored), .pass_start (pass_start),
+    .pass_after_halt (pass_after_halt),
     .dly_read (dly_read), .read_addr_f0 (read_addr_f0), .read_addr_f1 (read_addr_f1),
     .read_addr_u0 (read_addr_u0), .read_addr_u1 (read_addr_u1), .next_load (next_load),
     .next_index (next_index), .window_load (window_load), .window_shift (window_shift),
@@ -333,6 +335,31 @@ module datapath_tb;
       take_q <= sym_valid && out_room && !take_q && (slot_count == 0);
     end
   end
+
+  // -------------------------------------------------------------------------
+  // First pass after a halt
+  // -------------------------------------------------------------------------
+
+  // The mark must come with a pass start. The sequence checks the count at
+  // points where a halt has or has not taken effect.
+  int halt_marks;
+
+  always @(posedge clk) begin
+    if (rst_n && pass_after_halt) begin
+      halt_marks++;
+      if (!pass_start) begin
+        errors++;
+        $display("cycle %0d: first pass after a halt marked without a pass start", cycle);
+      end
+    end
+  end
+
+  task automatic expect_halt_marks(input int count, input string where);
+    if (halt_marks != count) begin
+      errors++;
+      $display("%s: %0d passes marked as first after a halt, expected %0d", where, halt_marks, count);
+    end
+  endtask
 
   // -------------------------------------------------------------------------
   // Clock, input and schedule checks
@@ -576,6 +603,7 @@ module datapath_tb;
     passes_started = 0;
     change_passes = 0;
     applied_passes = 0;
+    halt_marks = 0;
     cycle = 0;
     last_ready = -100;
     sign_seed = 7;
@@ -628,6 +656,7 @@ module datapath_tb;
       errors++;
       $display("throughput below one symbol per 12 cycles");
     end
+    expect_halt_marks(1, "first run after the fill");
 
     // Tap reads during traffic, one a block at varying points
     for (int block = 0; block < 24; block++) begin
@@ -711,6 +740,7 @@ module datapath_tb;
     set_mode(MODE_FREEZE);
     feed = 1'b1;
     run_blocks(6);
+    expect_halt_marks(2, "first run after a halt");
     begin
       int   result;
       logic refused;
@@ -722,6 +752,13 @@ module datapath_tb;
     end
     set_mode(MODE_TRAIN);
     run_blocks(12);
+
+    // A halt replaced while the pass still runs never takes effect
+    wait (u_sequencer.pass_active && u_sequencer.pass_k == 8'd40);
+    set_mode(MODE_HALT);
+    set_mode(MODE_TRAIN);
+    run_blocks(3);
+    expect_halt_marks(2, "halt replaced before it took effect");
 
     // Input stops inside a block: the whole blocks drain, then every gate closes
     wait (samples.size() % LANES == 5);
@@ -823,6 +860,7 @@ module datapath_tb;
       errors++;
       $display("%0d symbols after the reset", symbols);
     end
+    expect_halt_marks(3, "first run after the reset");
     $display("FIGURE symbols %0d", symbols);
     $display("FIGURE applied_passes %0d", applied_passes);
     $display("FIGURE watched_reads %0d", watched_reads);

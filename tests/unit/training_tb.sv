@@ -90,6 +90,7 @@ module training_tb;
   longint mse_sum = 0;
   bit state_dd = 1'b0;
   logic [1:0] symbol_mode = 2'd0;
+  bit after_halt = 1'b0;
   bit lock = 1'b0;
   int pass_count = 0;
   int mse = 0;
@@ -123,8 +124,12 @@ module training_tb;
     reference_valid = current_level != 0;
     negative = current_level < 0;
     current_reference = reference_valid;
-    if (sym_mode != symbol_mode) state_dd = 1'b0;
+    if (sym_mode != symbol_mode || after_halt) begin
+      if (state_dd && sym_mode == symbol_mode) hits["training after a halt"]++;
+      state_dd = 1'b0;
+    end
     symbol_mode = sym_mode;
+    after_halt = 1'b0;
     case (sym_mode)
       2'd1: adapt = state_dd || reference_valid;
       2'd2: adapt = 1'b1;
@@ -165,6 +170,7 @@ module training_tb;
 
   always @(posedge clk) begin
     if (rst_n) begin
+      if (pass_after_halt) after_halt = 1'b1;
       if (smp_accept && smp_field) pending_target = samples + MAIN_TAP;
       if (smp_accept) samples++;
       if (error_countdown > 0) begin
@@ -311,6 +317,18 @@ module training_tb;
     @(negedge clk);
   endtask
 
+  // The mode in force is halt for a while, then the first pass after the
+  // halt is marked as the sequencer does when it starts.
+  task automatic halt_between_blocks(input logic [1:0] mode);
+    change_mode(2'd0);
+    repeat (30) @(negedge clk);
+    change_mode(mode);
+    pass_after_halt = 1'b1;
+    @(negedge clk);
+    pass_after_halt = 1'b0;
+    repeat (20) @(negedge clk);
+  endtask
+
   task automatic expect_lock(input bit value, input string where);
     if (lock != value) fail($sformatf("%s: the model has lock %0b", where, lock));
     if (st_lock != value) fail($sformatf("%s: lock %0b, expected %0b", where, st_lock, value));
@@ -352,6 +370,21 @@ module training_tb;
     cfg_lock_count = 4'd0;
     run_fields(1, 20);
     expect_lock(1'b1, "LOCK_COUNT 0");
+
+    // a halt between two blocks of mode train returns to training at the
+    // next symbol, and keeps lock, the count and the open field
+    begin
+      int last_test;
+      last_test = plan_fields(1);
+      run_symbols(last_test - 300 - symbols);
+      if (!state_dd || st_pass_count == 0) fail("not decision-directed before the halt");
+      halt_between_blocks(2'd1);
+      if (!st_dd_active) fail("adaptation state changed before the first symbol after the halt");
+      run_symbols(1);
+      if (st_dd_active) fail("still decision-directed after the first symbol after the halt");
+      run_symbols(last_test + 1 - symbols);
+      expect_lock(1'b1, "field across a halt");
+    end
 
     // decision-directed, then train again from the training state
     change_mode(2'd2);
@@ -427,7 +460,7 @@ module training_tb;
     expect_lock(1'b1, "after reset");
 
     foreach (hits[name]) $display("training_tb: %-28s %0d", name, hits[name]);
-    if (hits.size() != 7) fail("a test outcome or flag case was never reached");
+    if (hits.size() != 8) fail("a test outcome or flag case was never reached");
     $display("training_tb: %0d symbols, %0d checks, %0d errors", symbols, checks, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
