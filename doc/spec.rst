@@ -341,7 +341,10 @@ cleared on ``clk`` edges. A tap access in flight is therefore abandoned on a
 clock edge, and no input of either coefficient memory or of the predictor
 taps changes between edges. A coefficient or predictor tap write that meets
 the assertion has been performed in full or not at all, and no other word
-changes. While ``hresetn`` is held, the ``clk``
+changes. ``hresetn`` must stay asserted for more than one ``clk`` period and
+for more than four ``clk`` periods less three ``hclk`` periods, so that the
+``clk`` side has been cleared before the ``hclk`` side looks for its ready
+flag. At the nominal clocks one ``hclk`` cycle is enough. While ``hresetn`` is held, the ``clk``
 domain keeps the mode in force and its traffic. The crossings of both sides
 are reset as well, and when both sides are out of reset the ``hclk`` domain
 sends its configuration, so the mode in force becomes halt and the
@@ -418,6 +421,8 @@ Signal               Width  Meaning
 ``sym_valid``        1      the block output buffer holds a symbol not yet taken
 ``sym_y``            12     that symbol, ``y[n]``, oldest first
 ``sym_mode``         2      mode of the symbol's block, taken when its pass started
+``pass_after_halt``  1      from the sequencer, with ``pass_start``: the first pass after
+                            a halt took effect
 ``sym_take``         1      from the predictor: the symbol is taken at this edge
 ``smp_accept``       1      a sample is accepted at this edge
 ``smp_field``        1      its field-sync flag
@@ -448,6 +453,7 @@ Crossing unit to data path and predictor (``npdfe_cdc``, ``clk`` side):
 ===================  =====  ==============================================================
 Signal               Width  Meaning
 ===================  =====  ==============================================================
+``h_run``            1      ``hresetn`` synchronized to ``clk``: low clears the tap access state
 ``cfg_mode``         2      mode in force: 0 halt, 1 train, 2 decision-directed, 3 freeze
 ``cfg_mode_change``  1      one-cycle pulse when ``cfg_mode`` changes (a run begins)
 ``cfg_mu_f``         3      FFE step shift

@@ -79,10 +79,11 @@ foreach inst [$block getInsts] {
 # Synchronizer first stages
 # ---------------------------------------------------------------------------
 
-# A flop whose D comes straight from another domain, or from a tie cell as in
-# a reset synchronizer, is a first stage.  It is stitched just ahead of the
-# flop that it feeds, so that its output reaches nothing but that flop and no
-# chain can end on it.
+# A flop whose D comes straight from another domain, from a reset input as
+# in the synchronizer of hresetn, or from a tie cell as in a reset
+# synchronizer, is a first stage.  It is stitched just ahead of the flop that
+# it feeds, so that its output reaches nothing but that flop and no chain can
+# end on it.
 array set second_stage {}
 array set first_stage {}
 foreach inst [array names domain] {
@@ -92,12 +93,21 @@ foreach inst [array names domain] {
   }
   set driver [net_driver $data_net]
   if {$driver eq "NULL"} {
-    continue
-  }
-  set source [$driver getInst]
-  set crossing [expr {[info exists domain($source)] && $domain($source) ne $domain($inst)}]
-  if {!$crossing && ![is_tie $source]} {
-    continue
+    set from_reset 0
+    foreach bterm [$data_net getBTerms] {
+      if {[$bterm getName] in $::env(RESET_PORTS)} {
+        set from_reset 1
+      }
+    }
+    if {!$from_reset} {
+      continue
+    }
+  } else {
+    set source [$driver getInst]
+    set crossing [expr {[info exists domain($source)] && $domain($source) ne $domain($inst)}]
+    if {!$crossing && ![is_tie $source]} {
+      continue
+    }
   }
   set out_net [[$inst findITerm Q] getNet]
   if {$out_net eq "NULL"} {

@@ -77,6 +77,7 @@ ROOT_GATES         = u_cg_*
 ROOT_GATE_PLACE    = placer
 SCAN_CHAINS        = 8
 SCAN_HCLK_CHAIN    = 7
+RESET_PORTS        = rst_n hresetn
 SETUP_SLACK_MARGIN = 0.0
 WNS_LIMIT          = -0.375
 
@@ -115,7 +116,7 @@ PORT_BUFFER  = sg13g2_buf_4
 # Reset inputs that cross into the other clock's synchronizer, as pairs of
 # port and synchronizer input, and the reset pins of the reset
 # synchronizers, whose nets are kept from repair.
-RESET_CROSSINGS = 
+RESET_CROSSINGS = hresetn u_cdc.u_hresetn_sync.first_stage*/D
 RESET_SYNC_PINS = u_rst_*.*_stage*/RESET_B
 
 # ---------------------------------------------------------------------------
@@ -163,7 +164,7 @@ FLOORPLAN_VARS = $(KIT_VARS) CORE_UTILIZATION AREA_GROWTH DIE_HEIGHT CORE_MARGIN
                  MACRO_HALO_X MACRO_HALO_Y HOLD_ROOM_DEPTH HOLD_ROOM_DENSITY PIN_PITCH \
                  PIN_WINDOW_GAP RAIL_WIDTH M5_STRAP_WIDTH M5_STRAP_PITCH TM1_STRAP_WIDTH \
                  TM1_STRAP_PITCH TM1_STRAP_OFFSET
-PLACE_VARS     = $(KIT_VARS) PLACE_DENSITY ROOT_GATES ROOT_GATE_PLACE SCAN_CHAINS SCAN_HCLK_CHAIN \
+PLACE_VARS     = $(KIT_VARS) PLACE_DENSITY ROOT_GATES ROOT_GATE_PLACE SCAN_CHAINS SCAN_HCLK_CHAIN RESET_PORTS \
                  SETUP_SLACK_MARGIN WNS_LIMIT
 CTS_VARS       = $(KIT_VARS) ROOT_GATES TRUNK_BUFFER TRUNK_SPACING CTS_BUFFERS CTS_CLUSTER_SIZE \
                  CTS_MAX_SKEW HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
