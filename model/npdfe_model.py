@@ -173,6 +173,8 @@ class NpdfeModel:
         self.update_applied = []
 
         # training control
+        self.symbol_mode = MODE_HALT
+        self.halt_taken = False
         self.pending_field = None
         self.field_start = None
         self.mse_sum = 0
@@ -213,15 +215,17 @@ class NpdfeModel:
                 raise ValueError("expected %d predictor taps" % PRED_TAPS)
             self.predictor = [wrap(b, 16) for b in predictor_taps]
 
-    def set_mode(self, mode):
+    def set_mode(self, mode, halt_taken=True):
+        """Write the mode. The model stands between passes, so a halt takes
+        effect at once unless halt_taken is false, which stands for a halt
+        replaced by the next write before the running pass has ended."""
         mode &= 3
         if mode == self.mode:
             return
         self.mode = mode
         self.run_passes = 0
-        self.state_dd = False
-        if self.dd_active and self.dd_symbol is None:
-            self.dd_symbol = len(self.trace["y"])
+        if mode == MODE_HALT and halt_taken:
+            self.halt_taken = True
 
     @property
     def dd_active(self):
@@ -303,6 +307,15 @@ class NpdfeModel:
             self.coef_history.append(self.coefficients)
         self.pass_count += 1
         self.run_passes += 1
+
+        # The first symbol of a block in a new mode, or of the first block
+        # after a halt, returns the adaptation state to training.
+        if self.mode != self.symbol_mode or self.halt_taken:
+            self.state_dd = False
+        self.symbol_mode = self.mode
+        self.halt_taken = False
+        if self.dd_active and self.dd_symbol is None:
+            self.dd_symbol = first
 
         # predictor, slicer and training control
         signs = []

@@ -85,6 +85,19 @@ CASES = {
                                    0x0800, -0x0400, 0x0200, -0x0100]),
         channel=dict(seed=19, echoes=((-3, 0.05), (10, 0.15)),
                      snr_db=28.0, noise_pole=0.8, first_segment=1)),
+    # Locked and decision-directed in mode train, the stream is halted 554
+    # symbols into the second field sync and every tap is loaded with its
+    # reset value. Train resumes, so the symbols adapt on references alone
+    # (the middle PN63 at offsets 578 to 640 not at all) until the test that
+    # closes this field passes, and on every symbol after it.
+    "halt_train": dict(
+        mode=model.MODE_TRAIN, mu_f=3, mu_p=6, mse_thresh=0x3000,
+        lock_count=1, samples=2800, settle=1400,
+        write=dict(samples=2250, mode=model.MODE_TRAIN,
+                   coefficients=model.reset_coefficients(),
+                   predictor_taps=[0] * model.PRED_TAPS),
+        channel=dict(seed=23, echoes=((-3, 0.05), (10, 0.15)),
+                     snr_db=28.0, noise_pole=0.9)),
 }
 
 
@@ -150,13 +163,22 @@ def build_case(name):
                         predictor_taps=predictor_taps)
     words = sent.words
     write = case.get("write")
+    halt = None
     if write:
+        boundary = write["samples"]
         equalizer = model.NpdfeModel(**settings)
-        outputs = equalizer.push(words[:write["samples"]])
+        outputs = equalizer.push(words[:boundary])
         equalizer.set_mode(model.MODE_HALT)
-        equalizer.load_taps(predictor_taps=write["predictor_taps"])
+        halt = dict(taps=equalizer.coefficients + equalizer.predictor_taps,
+                    status=equalizer.status())
+        equalizer.load_taps(coefficients=write.get("coefficients"),
+                            predictor_taps=write["predictor_taps"])
         equalizer.set_mode(write["mode"])
-        outputs += equalizer.push(words[write["samples"]:])
+        outputs += equalizer.push(words[boundary:boundary + equalizer.lanes])
+        halt["resumed"] = equalizer.status()
+        outputs += equalizer.push(words[boundary + equalizer.lanes:])
+        later = [n for n, _ in equalizer.mse_tests if n >= boundary]
+        halt["next_test"] = later[0] if later else len(outputs)
     else:
         equalizer, outputs = model.run_stream(words, **settings)
 
@@ -178,10 +200,16 @@ def build_case(name):
         files["preload.hex"] = [word32(value) for value in
                                 coefficients + predictor_taps]
     if write:
+        written = write["predictor_taps"]
+        if write.get("coefficients") is not None:
+            written = write["coefficients"] + written
         files["write.hex"] = (["%08x" % write["samples"],
                                "%08x" % write["mode"]]
-                              + [word32(value) for value in
-                                 write["predictor_taps"]])
+                              + [word32(value) for value in written])
+        files["halted.hex"] = ([word32(value) for value in halt["taps"]]
+                               + ["%08x" % status_word(halt["status"]),
+                                  "%08x" % status_word(halt["resumed"]),
+                                  "%08x" % halt["next_test"]])
 
     blocks = len(outputs) // equalizer.lanes
     info = [("symbols", len(words)), ("blocks", blocks),
@@ -198,12 +226,18 @@ def build_case(name):
     summary = dict(symbols=len(words), outputs=len(outputs), before=before,
                    after=after, status=status, stats=equalizer.stats,
                    lock=equalizer.lock_symbol, dd=equalizer.dd_symbol,
-                   mse_tests=equalizer.mse_tests)
+                   mse_tests=equalizer.mse_tests, halt=halt)
     return files, summary, equalizer, sent
 
 
 def word32(value):
     return "%08x" % (value & 0xFFFFFFFF)
+
+
+# LOCK, DD_ACTIVE and PASS_COUNT as the STATUS register holds them
+def status_word(status):
+    return (status["LOCK"] | (status["DD_ACTIVE"] << 1)
+            | (status["PASS_COUNT"] << 8))
 
 
 def none_or(value):

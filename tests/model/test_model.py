@@ -285,6 +285,84 @@ def test_new_flag_replaces_pending():
 
 
 # ---------------------------------------------------------------------
+# Halt and the adaptation state
+# ---------------------------------------------------------------------
+def adapts_on_references_only(trace, first, last):
+    return all((trace["s"][n] != 0) == (trace["ref"][n] is not None)
+               for n in range(first, last))
+
+
+def test_halt_returns_adaptation_to_training():
+    _, summary, equalizer, _ = gen_cases.build_case("halt_train")
+    write = gen_cases.CASES["halt_train"]["write"]
+    boundary = write["samples"]
+    halt = summary["halt"]
+    trace = equalizer.trace
+
+    # locked and decision-directed up to the halt, inside an open field sync
+    assert equalizer.lock_symbol < equalizer.dd_symbol < boundary
+    assert all(sign != 0 for sign in trace["s"][equalizer.dd_symbol:boundary])
+    field = max(n for n in range(boundary) if trace["flag"][n])
+    assert boundary - field < model.FIELD_SPAN
+    assert halt["status"] == {"LOCK": 1, "DD_ACTIVE": 0, "PASS_COUNT": 1,
+                              "MSE": halt["status"]["MSE"], "FIELDS": 1}
+    assert halt["taps"] != write["coefficients"] + write["predictor_taps"]
+
+    # references alone until the test that closes the open field
+    test = halt["next_test"]
+    assert test == field + model.FIELD_SPAN - 1
+    assert halt["resumed"]["LOCK"] == 1
+    assert halt["resumed"]["PASS_COUNT"] == 1
+    assert halt["resumed"]["DD_ACTIVE"] == 0
+    assert adapts_on_references_only(trace, boundary, test + 1)
+    assert any(trace["ref"][n] is None for n in range(boundary, test))
+    assert all(sign != 0 for sign in trace["s"][test + 1:])
+    status = equalizer.status()
+    assert status["LOCK"] == 1 and status["DD_ACTIVE"] == 1
+    assert status["PASS_COUNT"] == 2 and status["FIELDS"] == 2
+
+
+def locked_in_train():
+    _, _, _, sent = gen_cases.build_case("halt_train")
+    case = gen_cases.CASES["halt_train"]
+    equalizer = model.NpdfeModel(
+        mode=model.MODE_TRAIN, mu_f=case["mu_f"], mu_p=case["mu_p"],
+        mse_thresh=case["mse_thresh"], lock_count=case["lock_count"],
+        keep_history=True)
+    boundary = case["write"]["samples"]
+    equalizer.push(sent.words[:boundary])
+    assert equalizer.state_dd and equalizer.lock
+    return equalizer, sent.words, boundary
+
+
+@pytest.mark.parametrize("steps, keeps", [
+    ([(model.MODE_HALT, True), (model.MODE_TRAIN, True)], False),
+    ([(model.MODE_HALT, False), (model.MODE_TRAIN, True)], True),
+    ([(model.MODE_FREEZE, True), (model.MODE_TRAIN, True)], True),
+    ([(model.MODE_HALT, True), (model.MODE_FREEZE, True),
+      (model.MODE_TRAIN, True)], False),
+])
+def test_adaptation_state_across_mode_writes(steps, keeps):
+    # Only a halt that takes effect, or a block in a mode other than the
+    # previous symbol's, returns the state to training. Every write of
+    # another mode still begins a run.
+    equalizer, words, boundary = locked_in_train()
+    for mode, taken in steps:
+        equalizer.set_mode(mode, halt_taken=taken)
+    blocks = len(equalizer.update_applied)
+    end = boundary + 6 * model.LANES
+    equalizer.push(words[boundary:end])
+    trace = equalizer.trace
+    assert any(trace["ref"][n] is None for n in range(boundary, end))
+    if keeps:
+        assert all(sign != 0 for sign in trace["s"][boundary:end])
+    else:
+        assert adapts_on_references_only(trace, boundary, end)
+    assert equalizer.lock and equalizer.passes_in_row == 1
+    assert equalizer.update_applied[blocks:] == [False] * 3 + [True] * 3
+
+
+# ---------------------------------------------------------------------
 # Committed vectors
 # ---------------------------------------------------------------------
 def read_hex(path):
