@@ -68,7 +68,7 @@
       "+test=rst_clk",
       "+test=rst_h",
       "+test=backpressure +seed=3",
-      "+test=drain",
+      "+test=rst_taps",
       "+test=watchdog",
       "+test=phase +seed=5 +hclk_ns=10.03",
       "+test=freeze +seed=2 +hclk_ns=9.97"
