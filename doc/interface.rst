@@ -154,25 +154,40 @@ Tap access during the fill after ``rst_n``         waits for the fill, at most 3
 Two writes to configuration registers in a row     both taken; the ``clk`` domain ends with the second
 Configuration written during a tap access          taken with no wait; sent after the access ends
 ``rst_n`` during a tap access                      access ends with ERROR; a write may or may not land
-``hresetn`` during a tap access                    access abandoned; a write may or may not land,
-                                                   and a coefficient write that meets the
-                                                   assertion can damage another word
+``hresetn`` during a tap access                    access abandoned on a ``clk`` edge; a write is
+                                                   performed in full or not at all, and no other
+                                                   coefficient or predictor tap changes
+Address phase while ``hresetn`` is asserted        not taken: ``hreadyout`` high, ``hresp`` low, no
+                                                   register written and no tap access started
 ``hresetn`` held low                               the ``clk`` domain keeps its mode and traffic
                                                    until the reset configuration arrives
 ``rst_n`` alone                                    see section 5 of the specification; configuration
                                                    sent again, taps back to the reset values
 ``hresetn`` alone                                  registers to reset values, mode in force becomes halt
                                                    after the running pass
-First transfer after ``hresetn`` release           register access completes normally; a tap access ends
-                                                   with ERROR until STATUS.CLK_READY is 1
-Configuration written just after ``hresetn``       the first transfer after release carries the
-                                                   register values of its own cycle, so the halt of
-                                                   the reset values may be skipped
+Register read in the first cycle after             OKAY with no wait state; the register's reset
+``hresetn`` release                                value, and STATUS, MSE and FIELDS read zero until
+                                                   STATUS.CLK_READY is 1
+Register write in the first cycle after            OKAY with no wait state, written; a mode written
+``hresetn`` release                                there is in force once the first configuration
+                                                   has arrived, and the halt of the reset values
+                                                   may be skipped
+Tap access in the first cycle after                ERROR after 2 wait states; tap unchanged
+``hresetn`` release
+Register access in the first cycle after           OKAY with no wait state; the registers keep their
+``rst_n`` release                                  values, which are sent again
+Tap access in the first cycle after ``rst_n``      ERROR after 2 wait states
+release
+Mode written after a halt has taken effect         the first symbol of the next block returns the
+                                                   adaptation state to training (DD_ACTIVE 0 in
+                                                   train); LOCK and PASS_COUNT kept
 Other configuration written during traffic         MU_F applies from the first pass that starts after
                                                    it arrives, MU_P, MSE_THRESH and LOCK_COUNT from
                                                    the next symbol or test; which one is not seen at
                                                    the ports
-First sample after ``rst_n`` release               accepted once the 256-cycle fill has ended
+Sample offered in the first cycle after            waits: ``in_ready`` stays low for the two
+``rst_n`` release                                  synchronizer cycles and the 256-cycle fill, then
+                                                   the sample is taken as sample 0
 ``out_ready`` low for long                         output queue fills, then passes stop, then
                                                    ``in_ready`` falls after 20 waiting samples;
                                                    nothing is lost
