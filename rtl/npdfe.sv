@@ -42,9 +42,9 @@ module npdfe
   // Resets and gated clocks
   logic                          rst_clk_n;
   logic                          rst_h_n;
-  logic                          rst_xclk_n;
   logic                          rst_xh_n;
   logic                          rst_both_n;
+  logic                          h_run;
   logic                          bank0_clk;
   logic                          bank1_clk;
   logic                          update0_clk;
@@ -74,6 +74,7 @@ module npdfe
   // Writer and sequencer
   logic                          pass_start;
   logic [1:0]                    pass_mode;
+  logic                          pass_after_halt;
   logic                          block_accepted;
   logic                          block_stored;
   logic                          fill_active;
@@ -211,13 +212,8 @@ module npdfe
   // the first cycle after the release.
   assign rst_h_n = hresetn;
 
-  npdfe_reset_sync u_rst_xclk (
-    .clk       (clk),
-    .rst_in_n  (rst_both_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_xclk_n)
-  );
-
+  // Either reset clears the hclk side of the crossings. hresetn reaches the
+  // clk domain only as data, through a synchronizer in the crossing unit.
   npdfe_reset_sync u_rst_xh (
     .clk       (hclk),
     .rst_in_n  (rst_both_n),
@@ -305,7 +301,7 @@ module npdfe
   npdfe_sequencer u_sequencer (
     .clk             (clk),
     .rst_n           (rst_clk_n),
-    .rst_tap_n       (rst_xclk_n),
+    .h_run           (h_run),
     .cfg_mode        (cfg_mode),
     .cfg_mode_change (cfg_mode_change),
     .cfg_mu_f        (cfg_mu_f),
@@ -315,6 +311,7 @@ module npdfe
     .block_stored    (block_stored),
     .pass_start      (pass_start),
     .pass_mode       (pass_mode),
+    .pass_after_halt (pass_after_halt),
     .dly_read        (dly_read),
     .read_addr_f0    (read_addr_f0),
     .read_addr_f1    (read_addr_f1),
@@ -568,6 +565,7 @@ module npdfe
     .smp_field       (smp_field),
     .sym_take        (sym_take),
     .sym_mode        (sym_mode),
+    .pass_after_halt (pass_after_halt),
     .sym_ref_valid   (sym_ref_valid),
     .sym_ref_neg     (sym_ref_neg),
     .sym_adapt       (sym_adapt),
@@ -637,9 +635,9 @@ module npdfe
     .clk              (clk),
     .hclk             (hclk),
     .rst_clk_n        (rst_clk_n),
-    .rst_xclk_n       (rst_xclk_n),
     .rst_h_n          (rst_h_n),
     .rst_xh_n         (rst_xh_n),
+    .h_run            (h_run),
     .h_cfg_mode       (h_cfg_mode),
     .h_cfg_mu_f       (h_cfg_mu_f),
     .h_cfg_mu_p       (h_cfg_mu_p),

@@ -7,7 +7,7 @@ module npdfe_sequencer
 (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic                      rst_tap_n,
+  input  logic                      h_run,
 
   // Configuration in force
   input  logic [1:0]                cfg_mode,
@@ -21,6 +21,7 @@ module npdfe_sequencer
   input  logic                      block_stored,
   output logic                      pass_start,
   output logic [1:0]                pass_mode,
+  output logic                      pass_after_halt,
   output logic                      dly_read,
   output logic [ADDR_W-1:0]         read_addr_f0,
   output logic [ADDR_W-1:0]         read_addr_f1,
@@ -125,6 +126,7 @@ module npdfe_sequencer
   logic                       apply_now;
   logic [1:0]                 pass_number;
   logic [1:0]                 run_count;
+  logic                       halt_taken;
 
   logic [DELAY:1]             active_d;
   logic [DELAY:1]             first_d;
@@ -240,6 +242,23 @@ module npdfe_sequencer
         run_count <= start_now ? 2'd1 : 2'd0;
       end else if (start_now && (run_count != 2'd3)) begin
         run_count <= run_count + 1'b1;
+      end
+    end
+  end
+
+  // The first pass after a halt has taken effect sends training control back
+  // to training. A pass starts only with the buffer and accumulators empty,
+  // so no symbol of an earlier block is taken after this pulse.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      halt_taken <= 1'b0;
+      pass_after_halt <= 1'b0;
+    end else begin
+      pass_after_halt <= start_now && halt_taken;
+      if (path_halted_next) begin
+        halt_taken <= 1'b1;
+      end else if (start_now) begin
+        halt_taken <= 1'b0;
       end
     end
   end
@@ -483,8 +502,26 @@ module npdfe_sequencer
   assign write_ok = (tap_state == TAP_WRITE) && !write_refused && path_halted;
   assign pred_busy_refused = tap_is_pred && !st_halted;
 
-  always_ff @(posedge clk or negedge rst_tap_n) begin
-    if (!rst_tap_n) begin
+  // hresetn abandons an access with a clear on a clock edge, so the memory
+  // and predictor tap inputs still change only on edges. A port B or
+  // predictor write that is already registered lands whole at the next edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_state <= TAP_IDLE;
+      tap_is_pred <= 1'b0;
+      tap_bank <= 1'b0;
+      tap_word <= '0;
+      tap_data <= '0;
+      direct_read <= 1'b0;
+      capture_step <= '0;
+      tap_done <= 1'b0;
+      tap_error <= 1'b0;
+      tap_rdata <= '0;
+      ptap_addr <= '0;
+      ptap_we <= 1'b0;
+      ptap_wdata <= '0;
+      coef_write <= 1'b0;
+    end else if (!h_run) begin
       tap_state <= TAP_IDLE;
       tap_is_pred <= 1'b0;
       tap_bank <= 1'b0;
@@ -690,8 +727,6 @@ module npdfe_sequencer
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(start_now && (sym_valid || acc_hold)));
-    end
-    if (rst_n && rst_tap_n) begin
       assert (!(tap_state == TAP_WATCH && !pass_active));
       assert (!(direct_read && pass_active));
       assert (!((coef_write || ptap_we) && cfg_mode != MODE_HALT));

@@ -11,7 +11,7 @@ module datapath_tb;
 
   logic                          clk;
   logic                          rst_n;
-  logic                          rst_tap_n;
+  logic                          h_run;
   logic                          in_valid;
   logic                          in_ready;
   logic [11:0]                   in_data;
@@ -21,6 +21,7 @@ module datapath_tb;
   logic                          cfg_mode_change;
   logic [MU_F_W-1:0]             cfg_mu_f;
   logic                          pass_start;
+  logic                          pass_after_halt;
   logic                          block_accepted;
   logic                          block_stored;
   logic                          fill_active;
@@ -115,9 +116,10 @@ module datapath_tb;
   );
 
   npdfe_sequencer u_sequencer (
-    .clk (clk), .rst_n (rst_n), .rst_tap_n (rst_tap_n), .cfg_mode (cfg_mode),
+    .clk (clk), .rst_n (rst_n), .h_run (h_run), .cfg_mode (cfg_mode),
     .cfg_mode_change (cfg_mode_change), .cfg_mu_f (cfg_mu_f), .fill_active (fill_active),
     .fill_addr (fill_addr), .block_accepted (block_accepted), .block_stored (block_stored), .pass_start (pass_start),
+    .pass_after_halt (pass_after_halt),
     .dly_read (dly_read), .read_addr_f0 (read_addr_f0), .read_addr_f1 (read_addr_f1),
     .read_addr_u0 (read_addr_u0), .read_addr_u1 (read_addr_u1), .next_load (next_load),
     .next_index (next_index), .window_load (window_load), .window_shift (window_shift),
@@ -333,6 +335,31 @@ module datapath_tb;
       take_q <= sym_valid && out_room && !take_q && (slot_count == 0);
     end
   end
+
+  // -------------------------------------------------------------------------
+  // First pass after a halt
+  // -------------------------------------------------------------------------
+
+  // The mark must come with a pass start. The sequence checks the count at
+  // points where a halt has or has not taken effect.
+  int halt_marks;
+
+  always @(posedge clk) begin
+    if (rst_n && pass_after_halt) begin
+      halt_marks++;
+      if (!pass_start) begin
+        errors++;
+        $display("cycle %0d: first pass after a halt marked without a pass start", cycle);
+      end
+    end
+  end
+
+  task automatic expect_halt_marks(input int count, input string where);
+    if (halt_marks != count) begin
+      errors++;
+      $display("%s: %0d passes marked as first after a halt, expected %0d", where, halt_marks, count);
+    end
+  endtask
 
   // -------------------------------------------------------------------------
   // Clock, input and schedule checks
@@ -576,6 +603,7 @@ module datapath_tb;
     passes_started = 0;
     change_passes = 0;
     applied_passes = 0;
+    halt_marks = 0;
     cycle = 0;
     last_ready = -100;
     sign_seed = 7;
@@ -594,13 +622,13 @@ module datapath_tb;
     tap_addr = '0;
     tap_wdata = '0;
     rst_n = 1'b0;
-    rst_tap_n = 1'b0;
+    h_run = 1'b0;
     for (int tap = 0; tap < TAPS; tap++) begin
       coef[tap] = (tap == MAIN_TAP) ? 32'h400000 : 0;
     end
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
-    rst_tap_n = 1'b1;
+    h_run = 1'b1;
 
     // Reset values, read during the fill, then a preload while halted
     check_tap_read(0, MAIN_TAP, 1);
@@ -628,6 +656,7 @@ module datapath_tb;
       errors++;
       $display("throughput below one symbol per 12 cycles");
     end
+    expect_halt_marks(1, "first run after the fill");
 
     // Tap reads during traffic, one a block at varying points
     for (int block = 0; block < 24; block++) begin
@@ -711,6 +740,7 @@ module datapath_tb;
     set_mode(MODE_FREEZE);
     feed = 1'b1;
     run_blocks(6);
+    expect_halt_marks(2, "first run after a halt");
     begin
       int   result;
       logic refused;
@@ -722,6 +752,13 @@ module datapath_tb;
     end
     set_mode(MODE_TRAIN);
     run_blocks(12);
+
+    // A halt replaced while the pass still runs never takes effect
+    wait (u_sequencer.pass_active && u_sequencer.pass_k == 8'd40);
+    set_mode(MODE_HALT);
+    set_mode(MODE_TRAIN);
+    run_blocks(3);
+    expect_halt_marks(2, "halt replaced before it took effect");
 
     // Input stops inside a block: the whole blocks drain, then every gate closes
     wait (samples.size() % LANES == 5);
@@ -773,7 +810,7 @@ module datapath_tb;
     keep_version();
     check_recorded_reads();
 
-    // Tap-side reset alone while a read waits for its pass
+    // hresetn alone, seen as h_run, while a read waits for its pass
     feed = 1'b1;
     wait (u_sequencer.pass_active && u_sequencer.pass_k == 8'd3);
     @(negedge clk);
@@ -784,13 +821,13 @@ module datapath_tb;
     @(negedge clk);
     tap_start = 1'b0;
     repeat (3) @(negedge clk);
-    rst_tap_n = 1'b0;
+    h_run = 1'b0;
     repeat (2) @(negedge clk);
-    rst_tap_n = 1'b1;
+    h_run = 1'b1;
     repeat (200) @(negedge clk);
     if (tap_done || u_sequencer.tap_state != u_sequencer.TAP_IDLE) begin
       errors++;
-      $display("tap access survives the tap-side reset");
+      $display("tap access survives h_run low");
     end
     run_blocks(2);
 
@@ -798,7 +835,7 @@ module datapath_tb;
     wait (samples.size() % LANES == 7);
     repeat ($urandom_range(0, 20)) @(negedge clk);
     rst_n = 1'b0;
-    rst_tap_n = 1'b0;
+    h_run = 1'b0;
     cfg_mode = MODE_HALT;
     repeat (3) @(negedge clk);
     samples.delete();
@@ -814,7 +851,7 @@ module datapath_tb;
       coef[tap] = (tap == MAIN_TAP) ? 32'h400000 : 0;
     end
     rst_n = 1'b1;
-    rst_tap_n = 1'b1;
+    h_run = 1'b1;
     check_tap_read(0, MAIN_TAP, 1);
     check_tap_read(0, 10, 1);
     set_mode(MODE_DD);
@@ -823,6 +860,7 @@ module datapath_tb;
       errors++;
       $display("%0d symbols after the reset", symbols);
     end
+    expect_halt_marks(3, "first run after the reset");
     $display("FIGURE symbols %0d", symbols);
     $display("FIGURE applied_passes %0d", applied_passes);
     $display("FIGURE watched_reads %0d", watched_reads);
