@@ -177,24 +177,34 @@ another file is named.
      - Stated: the ``clk`` domain keeps its mode while ``hresetn`` is held,
        and the first transfer after release carries the register values of
        its own cycle. No fix of the hardware.
-     - ``rst_h``; the first-cycle write outcome is not tested (open)
+     - ``rst_h`` (``hresetn`` held over four blocks of traffic, CTRL
+       written in the first cycle after the release); ``rst_taps`` (a
+       register read, a register write or a tap access in the first cycle
+       after every release); ``rst_clk`` (the same after ``rst_n``, and a
+       sample offered from the release)
    * - R3-4
      - ``hresetn`` asserted during a coefficient write clears the tap-access
        flops asynchronously within the SRAM's setup window, which can damage
        another word until the next ``rst_n``.
      - medium
-     - Open. The interface document states the risk. The fix is to abort an
-       access at a clock edge instead of by the asynchronous reset.
-     - none yet (listed)
+     - Fixed. ``hresetn`` reaches the ``clk`` domain only through a
+       two-flop synchronizer, and the ``clk`` side of the crossings and the
+       tap access state are cleared on ``clk`` edges (specification,
+       sections 5 and 7.2).
+     - ``rst_taps`` (``hresetn`` swept over every ``clk`` cycle of a
+       coefficient write, a predictor tap write and a tap read during
+       passes, all taps read back after each); the setup window itself is
+       not simulated
    * - R3-5
      - A halt between two blocks of mode train keeps a decision-directed
        adaptation state and lock, so taps loaded for a new channel adapt on
        decisions at once.
      - medium
-     - Open. The behaviour is stated in section 4.6 of the specification,
-       and the next failed MSE test or the watchdog returns to training. The
-       fix is to return to training at the first block after a halt.
-     - none yet (listed)
+     - Fixed. The first symbol of the first block after a halt has taken
+       effect returns the adaptation state to training, and lock, the pass
+       count and an open field sync are kept (specification, section 4.6).
+     - ``halt`` (``halt_train`` case, bit-exact, and STATUS after the
+       resume); model tests
    * - R3-6
      - The interface document still gave 12 samples a block.
      - medium
