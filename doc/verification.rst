@@ -30,7 +30,7 @@ Sample source          offers the case's samples on ``in_valid`` and
 Symbol sink            drives ``out_ready`` high, at random or held low, and
                        records the cycle of every handshake.
 Scoreboard             compares every ``out_data`` word with the case. It checks
-                       that no symbol leaves before all 12 samples of its block
+                       that no symbol leaves before all 10 samples of its block
                        were accepted and that none comes beyond the case.
 AHB-Lite master        one process drives the bus. Callers post lists of
                        transfers that run back to back with overlapping
@@ -45,9 +45,11 @@ The vectors are read from ``tests/cases/CASE/`` relative to the project
 root. A case holds the samples, the expected output words, the four
 configuration registers, optionally 256 preloaded taps, the 256 final taps
 and the final ``LOCK``, ``DD_ACTIVE``, ``MSE`` and ``FIELDS``. A case may
-also stop on a block boundary for a predictor tap write, and then gives the
-boundary, the mode that follows and the 16 taps written. A missing or
-malformed file fails the run.
+also stop on a block boundary for a tap write. It then gives the boundary,
+the mode that follows, the taps written (the 16 predictor taps or all 256),
+the taps and STATUS at the halt, the STATUS expected after the first
+resumed block and the symbol of the next MSE test. A missing or malformed
+file fails the run.
 
 A run passes when its last line is ``BENCH PASS``. Each failed check prints
 ``BENCH FAIL`` with the simulation time, what was expected and what was
@@ -60,12 +62,14 @@ and prints one verdict per run and the totals.
 
 The twelve runs are given in the table below with the case each one
 streams and what it checks beyond the bit-exact comparison of every symbol.
+The sign-off command takes at most twelve runs, so the drain checks run at
+the end of ``backpressure``.
 
 ================  ================  ===========================================================
 Run               Case              Checks
 ================  ================  ===========================================================
 ``workload``      workload (DD,     Sustained full-rate stream. Cycles per symbol on the
-                  400 blocks)       output handshakes. Power windows of full load and of
+                  480 blocks)       output handshakes. Power windows of full load and of
                                     5000 idle cycles. All taps read with the input stopped.
                                     One tap read over and over across the last pass, each
                                     answer the old or the new value and never old after new.
@@ -94,33 +98,58 @@ Run               Case              Checks
                                     block one cycle late at most. Every word of both banks
                                     read at the end of a pass, swept over the pass end.
 ``halt``          preload,          Halt written at six points of a pass with three tap
-                  predictor_write   writes right behind it (one ahead of the pass, one
-                                    behind, one predictor tap). Read-back, untouched taps,
+                  predictor_write,  writes right behind it (one ahead of the pass, one
+                  halt_train        behind, one predictor tap). Read-back, untouched taps,
                                     24 samples waiting once halted, restore, resume. A tap
                                     write right after the resume and in decision-directed
-                                    mode ends with ERROR and changes nothing. Then, from
-                                    ``rst_n``, a decision-directed stream halted on a block
-                                    boundary, all 16 predictor taps written and read back,
-                                    and the rest streamed in freeze.
+                                    mode ends with ERROR and changes nothing. Then two cases
+                                    from ``rst_n``, each halted on a block boundary with its
+                                    taps and STATUS read back there: a decision-directed
+                                    stream given 16 predictor taps and streamed on in
+                                    freeze, and a locked train stream given all 256 taps
+                                    and resumed in train. STATUS between the resume and the
+                                    next MSE test must match the model after the first
+                                    resumed block, which in train is training with lock
+                                    and the pass count kept.
 ``rst_clk``       workload          ``rst_n`` alone with a tap read open, with a tap write
                                     waiting for halt, with the output queue full and inside
                                     the zero fill of the previous reset. The stream restarts
-                                    at sample 0 and matches from symbol 0. Taps read back at
-                                    their reset values. A transfer and a sample wait in the
-                                    first cycle after each release.
+                                    at sample 0 and matches from symbol 0, the sample offered
+                                    from the release taken after the synchronizer and the
+                                    fill. Taps read back at their reset values. A transfer
+                                    in the first cycle after each release. Then ``rst_n``
+                                    swept over every ``clk`` cycle of a direct tap read,
+                                    with a tap read, a register read or a register write in
+                                    the first cycle after each release.
 ``rst_h``         freeze_unity      ``hresetn`` alone with a tap read open, with a tap write
                                     waiting for halt and with a configuration in transfer
                                     and the output held. Registers at reset values, halt in
                                     force, 24 samples waiting, a tap write completes, the
                                     case reprogrammed and continued with no symbol lost. A
                                     transfer waits in the first cycle after each release.
-``backpressure``  workload          ``out_ready`` held low from the first symbol and six times
+                                    Then ``hresetn`` held over four blocks, which must still
+                                    come out, and CTRL written in the first cycle after the
+                                    release, whose mode must then be in force.
+``backpressure``  workload, flush   ``out_ready`` held low from the first symbol and six times
                                     later at random points, random otherwise, with random
                                     gaps in the input. Tap reads while the output is held.
-``drain``         flush, workload   Input stops after exactly 24 blocks, all 240 symbols
-                                    come out and nothing after. The workload from ``rst_n``
-                                    stops after 24 blocks, restarts, stops 5 samples into a
-                                    block and completes it.
+                                    Then from ``rst_n`` the flush case, whose input stops
+                                    after exactly 24 blocks: all 240 symbols come out and
+                                    nothing after. The workload from ``rst_n`` stops after
+                                    24 blocks, restarts, stops 5 samples into a block and
+                                    completes it.
+``rst_taps``      preload           ``hresetn`` alone swept over every ``clk`` cycle of a
+                                    coefficient write and of a predictor tap write while
+                                    halted with samples arriving, and of a tap read during
+                                    passes. Each access is timed from a reference access
+                                    without reset. While ``hresetn`` is low the address
+                                    phases of a tap write and a STEP write are driven. After
+                                    each release all 256 taps are read back: the word being
+                                    written holds its old or its new value, every other
+                                    word and STEP are unchanged. The first cycle after each
+                                    release carries a register read, a register write, a
+                                    tap access or, during traffic, a CTRL write of the
+                                    case's mode. The case is then streamed to its end.
 ``watchdog``      channel_change,   Lock lost by failing MSE tests while field syncs go on.
                   train             Then, locked, the field-sync flags are masked with a
                                     short ``WDOG`` and the loss of lock is timed.
@@ -166,8 +195,10 @@ First symbol of a lone pass, one tap read near its start   at most 1 cycle later
 Symbols at full rate, reads of the last word of a bank     exactly 12 cycles apart
 LOCKCFG sent under 2 ``clk`` cycles before an MSE test     not used by that test
 ``in_ready``                                               at most once in 12 cycles, low in
-                                                           ``rst_n`` and for 256 cycles after
+                                                           ``rst_n`` and for 258 cycles after
                                                            its release, high within 320
+Word being written when ``hresetn`` is asserted            its old or its new value
+Every other tap, after ``hresetn`` during a tap access     unchanged
 Input stalled, halted, output free                         accepted minus delivered is 24
 Input stalled, output held                                 a whole number of blocks accepted,
                                                            24 waiting, between 3 and 26
@@ -180,13 +211,24 @@ The checker module holds these rules on the ports at every cycle of every
 run:
 
 * ``in_ready`` high at most once in any 12 cycles, low while ``rst_n`` is
-  asserted and during the zero fill,
-* ``in_ready`` and ``out_valid`` low from the assertion of ``rst_n``,
+  asserted and for the 258 ``clk`` edges after its release (the two
+  synchronizer stages and the 256-cycle fill),
+* ``in_ready`` and ``out_valid`` low from the assertion of ``rst_n``, and
+  ``out_valid`` low after the release until a sample has been accepted,
 * ``out_valid`` and ``out_data`` unchanged until taken,
 * ``hreadyout`` high and ``hresp`` low from the assertion of ``hresetn``,
 * an OKAY response with no wait state when no transfer is in its data
-  phase,
-* an ERROR response of exactly two cycles, ``hreadyout`` low in the first.
+  phase, which includes the first cycle after ``hresetn`` is released, so
+  an address phase sampled while ``hresetn`` was low is never taken,
+* an ERROR response of exactly two cycles, ``hreadyout`` low in the first,
+* an ERROR response to every tap access whose address phase is sampled
+  while ``rst_n`` is asserted, or whose response is not yet on the bus
+  when ``rst_n`` is asserted.
+
+AHB-Lite requires ``hreadyout`` high during reset, so the rule that no
+transfer is accepted while ``hresetn`` is low is checked by its effects:
+the runs drive address phases of register and tap writes while it is low,
+and then read the register and every tap back.
 
 The window of the throughput figure opens at block 4. The first blocks may
 settle the output into the phase of the input at the cost of a few cycles
@@ -226,7 +268,7 @@ Finding   Runs
 ========  ======================================================================
 DR-1      every run (bit-exact soft symbols), ``workload`` (cycles per symbol)
 DR-2      ``rst_clk`` (decision-directed, reset mid-traffic, taps read back)
-DR-3      ``drain``
+DR-3      ``backpressure`` (drain checks)
 DR-4      ``workload``
 DR-5      ``taps``, ``workload``, ``backpressure`` (reads with input stopped,
           output held, around a pass start, each bounded)
@@ -239,6 +281,9 @@ R2-3      ``train``, ``freeze``
 R2-4      ``rst_clk``
 R2-5      ``watchdog``
 R2-6      ``taps`` (every word), ``workload`` (decision-directed, one word)
+R3-3      ``rst_h``, ``rst_taps``, ``rst_clk``
+R3-4      ``rst_taps``
+R3-5      ``halt`` (``halt_train`` case)
 ========  ======================================================================
 
 Every case of section 7 of the interface document is exercised. The table
@@ -258,40 +303,94 @@ Tap write halted, after halt, in another mode      ``regs``, ``halt``
 Tap access while the ``clk`` domain is not ready   ``regs``, ``rst_clk``, ``rst_h``
 Two configuration writes in a row                  ``regs``
 Configuration written during a tap access          ``regs``
-``rst_n`` or ``hresetn`` during a tap access       ``rst_clk``, ``rst_h``
-``rst_n`` alone, ``hresetn`` alone                 ``rst_clk``, ``rst_h``
-First transfer after ``hresetn`` release           ``regs``, ``rst_h``
-First sample after ``rst_n`` release               ``rst_clk``
+``rst_n`` during a tap access                      ``rst_clk``
+``hresetn`` during a tap access                    ``rst_h``, ``rst_taps``
+Address phase while ``hresetn`` is asserted        ``regs``, ``rst_taps``
+``hresetn`` held low                               ``rst_h``
+``rst_n`` alone, ``hresetn`` alone                 ``rst_clk``, ``rst_h``, ``rst_taps``
+First transfer after ``hresetn`` release           ``regs``, ``rst_h``, ``rst_taps``
+First transfer after ``rst_n`` release             ``rst_clk``
+Mode written after a halt has taken effect         ``halt``
+Sample offered in the first cycle after            ``rst_clk``
+``rst_n`` release
 ``out_ready`` low for long                         ``backpressure``, ``taps``
-Input stops after a whole block or inside one      ``drain``
+Input stops after a whole block or inside one      ``backpressure``
 =================================================  ============================
 
 5 Results
 =========
 
-The runs on the present RTL gave the results in the table below, with the
-CPU time of each run. All twelve take about 8 s together.
+The runs gave the results in the table below, on the RTL before and after
+the fixes of R3-4 and R3-5, with the CPU time of each run on the present
+RTL. All twelve take about 7 s together, against about 5.7 s before
+``rst_taps`` and the ``halt_train`` case were added. The machine was
+shared, so single figures vary by up to a quarter.
 
-================  ========  =========
-Run               Result    CPU time
-================  ========  =========
-``workload``      PASS      0.5 s
-``train``         PASS      1.1 s
-``regs``          PASS      0.0 s
-``taps``          PASS      0.8 s
-``halt``          PASS      0.6 s
-``rst_clk``       PASS      0.7 s
-``rst_h``         PASS      0.3 s
-``backpressure``  PASS      0.9 s
-``drain``         PASS      0.2 s
-``watchdog``      PASS      2.2 s
-``phase``         PASS      0.6 s
-``freeze``        PASS      0.4 s
-================  ========  =========
+================  ==========  ==========  =========
+Run               Before      Present     CPU time
+================  ==========  ==========  =========
+``workload``      PASS        PASS        0.4 s
+``train``         PASS        PASS        0.8 s
+``regs``          PASS        PASS        0.0 s
+``taps``          PASS        PASS        0.5 s
+``halt``          FAIL        PASS        0.6 s
+``rst_clk``       FAIL        FAIL        0.5 s
+``rst_h``         PASS        PASS        0.2 s
+``backpressure``  PASS        PASS        0.7 s
+``rst_taps``      PASS        PASS        1.0 s
+``watchdog``      PASS        PASS        1.7 s
+``phase``         PASS        PASS        0.4 s
+``freeze``        PASS        PASS        0.3 s
+================  ==========  ==========  =========
+
+Before the fix of R3-5, ``halt`` failed in the ``halt_train`` case. After
+the resume in train the block kept decision-directed adaptation, and the
+symbols left the model at the first data symbol of the open field sync.
+
+.. code-block:: text
+
+   BENCH FAIL 825250.0 ns halt_train: STATUS after the resume, symbol 2270:
+     0x0000010b, expected 0x00000101 under mask 0x00000f03
+   BENCH FAIL 826113.8 ns symbol 2279 of halt_train: expected 0x0e77 (z -393,
+     decision 0, field 0), got 0x0e78 (z -392, decision 0, field 0)
+
+``rst_taps`` passed before the fix of R3-4 as well. The fault of R3-4 is a
+tap-access register cleared inside the setup window of the SRAM or of a
+predictor tap, which a simulation without delays cannot show. The run
+checks the outcome at the ports instead, and it failed on copies of the
+RTL in which ``hresetn`` clears the coefficient write address, or the
+predictor tap address with the write enable kept, between clock edges. Of
+the 30 writes that ``hresetn`` met in the sweep, 16 landed before the fix
+and 22 after it, because the synchronizer lets an access that has reached
+the ``clk`` domain go on for two more edges. Every other word was unchanged
+in both.
+
+``rst_clk`` fails on both versions of the RTL. Its sweep of ``rst_n`` over
+a direct tap read gave ERROR for the first 12 of 17 cycles and OKAY with the
+right data for the last 5, but two of those 5 reads were still waiting, with
+``hreadyout`` low, when ``rst_n`` was asserted. Section 5 of the
+specification and section 7 of the interface document require ERROR for a
+tap access in flight at the assertion. The answer had already reached the
+``hclk`` side, which completes the access. This stays open until either the
+slave refuses an answer that meets ``rst_n`` or the documents allow it.
+
+.. code-block:: text
+
+   BENCH FAIL 134425.0 ns tap access in clk reset: a tap access met rst_n
+     and ended with OKAY
+   BENCH FAIL 136585.0 ns tap access in clk reset: a tap access met rst_n
+     and ended with OKAY
+   145098.8 ns rst_n swept over 17 cycles of a tap read: 12 refused,
+     5 answered (EEEEEEEEEEEEoooOO, o: ended after rst_n)
+
+Because one run fails with no mutant applied, the coverage and mutation
+checks of sign-off do not run on the present tree. With that one rule of the
+checker left out, both passed: coverage of lines and branches, and the
+mutation check with five survivors.
 
 The workload gives 12.0000 cycles per symbol. The watchdog dropped lock
 32,789 cycles after the last field sync with ``WDOG`` at 8 (32,768 cycles).
-With the output held from the first symbol the input stalled after 48
+With the output held from the first symbol the input stalled after 40
 samples.
 
 In the freeze run 4 of the 35 reads around a lone pass start held the pass
@@ -319,7 +418,10 @@ half its time, a 25th waiting sample, a tap write accepted in freeze mode,
 a pass started before its block was complete, a last block that does not
 drain, and single wrong words in the expected symbols, taps and status.
 They also fail on copies of the RTL with each of the five caught survivors
-of the mutation check applied by hand.
+of the mutation check applied by hand. The reset rules of the checker failed
+on copies in which ``in_ready`` rises 257 cycles after the release of
+``rst_n``, ``out_valid`` offers a symbol left from before ``rst_n``, and a
+tap access refused because the ``clk`` domain is not ready ends with OKAY.
 
 6 Not checked
 =============
@@ -341,6 +443,11 @@ The bench does not see the following.
 * Reserved register bits, and bursts other than single transfers.
 * ``rst_n`` and ``hresetn`` asserted together mid-traffic, and ``rst_n``
   pulses shorter than a cycle.
+* The setup and recovery windows of the SRAM and predictor tap inputs when
+  ``hresetn`` is asserted. The bench runs without delays, so ``rst_taps``
+  sees only the outcome at the ports.
+* A tap write that meets ``rst_n``. Every tap is reloaded after ``rst_n``,
+  so the outcome cannot be seen, and the ``rst_n`` sweep covers reads only.
 * The watchdog in any mode other than train, and ``WDOG`` values that fire
   between ordinary field syncs.
 * Clock ratios beyond about 1% from nominal.
