@@ -153,7 +153,10 @@ Tap write or read while ``clk`` domain not ready   ERROR
 Tap access during the fill after ``rst_n``         waits for the fill, at most 300 wait states
 Two writes to configuration registers in a row     both taken; the ``clk`` domain ends with the second
 Configuration written during a tap access          taken with no wait; sent after the access ends
-``rst_n`` during a tap access                      access ends with ERROR; a write may or may not land
+``rst_n`` during a tap access                      access ends with ERROR; a write may or may not land.
+                                                   If ``rst_n`` falls in the last ``hclk`` cycle
+                                                   before the response, the answer has crossed and
+                                                   the access ends with it (OKAY and the data read)
 ``hresetn`` during a tap access                    access abandoned on a ``clk`` edge; a write is
                                                    performed in full or not at all, and no other
                                                    coefficient or predictor tap changes

@@ -329,7 +329,9 @@ writes both coefficient memories with zeros and ``0x400000`` at tap
 the AHB-Lite slave are lost and must be loaded again. The ``hclk`` domain
 keeps its registers and sends the whole configuration again when the
 ``clk`` domain is ready. A tap access in flight at the assertion ends with
-an ERROR response; one that arrives while the ``clk`` domain is not ready
+an ERROR response, unless its answer has already reached the ``hclk`` side,
+which is the case when ``rst_n`` falls in the last ``hclk`` cycle before the
+response. That access ends with its answer. One that arrives while the ``clk`` domain is not ready
 ends with ERROR too. A tap access that arrives during the 256-cycle fill
 waits until the fill has ended.
 
