@@ -15,13 +15,14 @@ EQ_DIR    ?= $(BUILD)/eq
 include tools/tools.mk
 -include tools/pnr.mk
 -include flow/stages.mk
+-include flow/eco.mk
 -include checks/own.mk
 
 # The flow's include may name its last netlist first.
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 
 .DEFAULT_GOAL := synth
-.PHONY: synth equiv lint ci signoff FORCE
+.PHONY: synth equiv lint ci signoff signoff_auto FORCE
 .DELETE_ON_ERROR:
 
 # ---------------------------------------------------------------------------
@@ -96,3 +97,13 @@ signoff:
 	$(MAKE) synth gds final_picture views THREADS=$(THREADS)
 	signoff run signoff/npdfe.toml --out $(SIGNOFF_OUT) -j $(THREADS)
 	$(MAKE) own_checks OWN_SIGNOFF_DIRS=$(SIGNOFF_OUT) THREADS=$(THREADS)
+
+# The automotive revision: the consumer layout as above, its ECO, the
+# sign-off command on the ECO and the own checks on the ECO layout.
+SIGNOFF_AUTO_OUT ?= $(BUILD)/signoff/npdfe_auto
+
+signoff_auto:
+	$(MAKE) synth gds THREADS=$(THREADS)
+	$(MAKE) eco THREADS=$(THREADS)
+	signoff run signoff/npdfe_auto.toml --out $(SIGNOFF_AUTO_OUT) -j $(THREADS)
+	$(MAKE) own_checks_auto ECO_SIGNOFF_OUT=$(SIGNOFF_AUTO_OUT) THREADS=$(THREADS)

@@ -1,0 +1,108 @@
+# ---------------------------------------------------------------------------
+# eco.mk   automotive revision as an ECO on the consumer layout
+# ---------------------------------------------------------------------------
+
+ECO_DIR     ?= $(BUILD)/eco
+ECO_REPORTS  = $(ECO_DIR)/reports
+ECO_LOGS     = $(ECO_DIR)/logs
+ECO_SDC      = constraints/npdfe_auto.sdc
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# Hold is repaired 20 ps past the automotive uncertainty, because the
+# ECO's extraction read the consumer layout's hold within 3 ps of sign-off
+# and the new cells' wires are extracted only after routing. Transition is
+# repaired 5 % inside the 0.75 ns limit. Setup only has to stay at zero or
+# above.
+ECO_HOLD_MARGIN  = 0.02
+ECO_SLEW_MARGIN  = 5
+ECO_SETUP_MARGIN = 0.0
+
+# Hold ends under this slack are listed before and after, by class
+ECO_HOLD_REPORT  = 0.6
+
+# ---------------------------------------------------------------------------
+# Limits of the change
+# ---------------------------------------------------------------------------
+
+# Hold cells are those that hold repair inserts, named hold<N>, and every
+# delay cell, into which it also resizes port and repair buffers.
+ECO_BUDGET_PCT     = 3
+ECO_HOLD_SHARE_PCT = 8
+ECO_HOLD_NAMES     = hold[0-9]*
+ECO_HOLD_MASTERS   = sg13g2_dlygate*
+ECO_FILL           = sg13g2_fill* sg13g2_decap*
+
+# ---------------------------------------------------------------------------
+# Stage
+# ---------------------------------------------------------------------------
+
+ECO_VARS   = $(KIT_VARS) ROUTE_ADJUSTMENT ROUTE_TIME_LIMIT ANTENNA_DIODE ANTENNA_MARGIN RCX_RULES \
+             FILL_CELLS ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_REPORT
+ECO_INPUTS = $(PNR_DIR)/6_final.odb flow/eco.tcl tools/pnr.mk $(ECO_SDC)
+
+export ECO_DIR ECO_REPORTS ECO_SDC ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_REPORT
+
+.PHONY: eco eco_count own_checks_auto
+
+eco: $(ECO_DIR)/6_final.gds
+
+$(ECO_DIR)/6_final.sum: $(ECO_INPUTS) pnr_force
+	$(call write_stamp,$(ECO_INPUTS),$(ECO_VARS))
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.sum
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	ECO_SOURCE_DIR=$(PNR_DIR) $(call pnr_run,flow/eco.tcl,$(ECO_LOGS)/6_eco.log)
+
+$(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v: $(ECO_DIR)/6_final.odb
+
+$(ECO_DIR)/6_final_gds.sum: $(ECO_DIR)/6_final.def flow/gds.py $(LAYOUT_GDS) pnr_force
+	$(call write_stamp,$(ECO_DIR)/6_final.def flow/gds.py $(LAYOUT_GDS),$(GDS_VARS))
+
+# The same merge as the consumer GDS
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final_gds.sum
+	python3 flow/gds.py --def $(ECO_DIR)/6_final.def --top npdfe \
+	    --tech $(LAYOUT_TECH) --map $(LAYER_MAP) \
+	    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	    $(foreach gds,$(LAYOUT_GDS),--gds $(gds)) --out $@.new > $(ECO_LOGS)/6_final_gds.log 2>&1 \
+	    || { tail -n 20 $(ECO_LOGS)/6_final_gds.log; rm -f $@.new; exit 1; }
+	mv -f $@.new $@
+	tail -n 1 $(ECO_LOGS)/6_final_gds.log
+
+# ---------------------------------------------------------------------------
+# Change count
+# ---------------------------------------------------------------------------
+
+ECO_COUNT_CONSUMER ?= $(PNR_DIR)/6_final.def
+ECO_COUNT_DEF      ?= $(ECO_DIR)/6_final.def
+
+eco_count:
+	python3 checks/eco_count.py --consumer $(ECO_COUNT_CONSUMER) --eco $(ECO_COUNT_DEF) \
+	    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	    $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) --fill $(foreach fill,$(ECO_FILL),'$(fill)') \
+	    --hold-names '$(ECO_HOLD_NAMES)' --hold-masters '$(ECO_HOLD_MASTERS)' \
+	    --hold-before $(ECO_REPORTS)/eco_hold_consumer.txt --hold-after $(ECO_REPORTS)/eco_hold_eco.txt \
+	    --hold-margin $(ECO_HOLD_MARGIN) \
+	    --budget-pct $(ECO_BUDGET_PCT) --hold-share-pct $(ECO_HOLD_SHARE_PCT)
+
+# ---------------------------------------------------------------------------
+# Own checks on the ECO layout
+# ---------------------------------------------------------------------------
+
+# The checks of own.mk, run on the ECO folder with the automotive
+# constraints and the extraction of the automotive sign-off, then the
+# change count.
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/npdfe_auto
+ECO_OWN_DIR     ?= $(BUILD)/own_checks_auto
+
+own_checks_auto:
+	@status=0; \
+	for check in scan_shift xcheck utilization clock_tree idle_power auto_count; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check PNR_DIR=$(ECO_DIR) \
+	    OWN_DIR=$(ECO_OWN_DIR) SDC=$(ECO_SDC) SDC_FILE=$(ECO_SDC) \
+	    OWN_SIGNOFF_DIRS=$(ECO_SIGNOFF_OUT) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco_count || status=1; \
+	exit $$status
