@@ -1,0 +1,127 @@
+# ---------------------------------------------------------------------------
+# npdfe_auto.toml   sign-off of the automotive revision
+# ---------------------------------------------------------------------------
+
+include = ["signoff/npdfe.limits.toml", "signoff/npdfe_sources.toml"]
+design  = "design.json"
+patience = 4
+
+[vars]
+layout = "build/eco"
+
+[files]
+synth = "build/synth/npdfe.v"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/npdfe_auto.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/npdfe_auto.sdc"]
+
+# ---------------------------------------------------------------------------
+# Automotive clock targets
+# ---------------------------------------------------------------------------
+
+# 60 ps of hold uncertainty on both clocks in both modes. The 0.75 ns
+# transition limit is set in the constraints, whose limit sign-off holds.
+[[timing.clock]]
+name           = "clk"
+uncertainty_ns = [0.06, 0.23]
+
+[[timing.clock]]
+name           = "hclk"
+uncertainty_ns = [0.06, 0.23]
+
+# ---------------------------------------------------------------------------
+# Frozen since the consumer revision
+# ---------------------------------------------------------------------------
+
+# Cells may be added or resized and moved to legal sites, so placement and
+# the netlist are free. Ports, the outline, the clock tree and the logic
+# function stay as routed for the consumer part.
+[frozen]
+start  = "build/pnr/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
+reason = "the automotive revision is an ECO of hold and slew cells on the consumer routed database"
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "load_from_ns"
+to_ns    = "load_to_ns"
+
+# The feed points are those of the consumer part, in the included file of
+# sources: the ECO leaves the supply pins and the grid as they are.
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n", "hresetn"]
+reason = "in shift test_mode takes both resets straight to the registers, the tester holds them inactive, and they are timed as data against each clock"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "hresetn"]
+to     = ["u_rst_clk.first_stage", "u_rst_clk.second_stage", "u_rst_xclk.first_stage", "u_rst_xclk.second_stage", "u_rst_xh.first_stage", "u_rst_xh.second_stage"]
+reason = "both resets are asserted asynchronously and released through the synchronizers of the domain that they enter"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["hresetn"]
+reason = "AHB-Lite releases hresetn on an hclk edge, so the hclk registers take it directly, and its recovery and removal are timed against hclk with the bus budget"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.config_request", "u_cdc.config_ack", "u_cdc.status_request", "u_cdc.status_ack", "u_cdc.tap_request", "u_cdc.tap_ack", "u_cdc.clk_ready"]
+reason = "request and acknowledge toggles of the three handshakes, and the ready flag of the clk side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.config_hold_*", "u_cdc.tap_hold_*", "u_cdc.tap_response_*", "u_cdc.status_hold_*"]
+reason = "data held stable from the request until the acknowledge, and loaded on the far side only after the synchronized toggle"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]", "in_data[10]"]
+reason = "AHB-Lite SEQ and NONSEQ transfers are served alike, no register or tap holds more than 28 bits, and training control follows the field-sync flag alone, so the segment-sync flag is not used"
