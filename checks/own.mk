@@ -13,11 +13,14 @@ OWN_SIGNOFF_DIRS ?= $(wildcard $(BUILD)/so* $(BUILD)/signoff/*)
 OWN_SPEF_FILES   = $(wildcard $(foreach dir,$(OWN_SIGNOFF_DIRS),$(dir)/parasitics/$(1)_*.spef))
 OWN_SPEF         = $(if $(OWN_SPEF_FILES),$(firstword $(shell ls -t $(OWN_SPEF_FILES))))
 
+# The layout folder, the consumer's unless the ECO's is given
+OWN_PNR_DIR ?= $(PNR_DIR)
+
 # The latest database, and the latest routed one
-OWN_DB        = $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts 2_place,$(PNR_DIR)/$(stage).odb)) \
-                  $(PNR_DIR)/6_final.odb)
-OWN_ROUTED_DB = $(firstword $(wildcard $(PNR_DIR)/6_final.odb $(PNR_DIR)/5_route.odb) \
-                  $(PNR_DIR)/6_final.odb)
+OWN_DB        = $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts 2_place,$(OWN_PNR_DIR)/$(stage).odb)) \
+                  $(OWN_PNR_DIR)/6_final.odb)
+OWN_ROUTED_DB = $(firstword $(wildcard $(OWN_PNR_DIR)/6_final.odb $(OWN_PNR_DIR)/5_route.odb) \
+                  $(OWN_PNR_DIR)/6_final.odb)
 
 .PHONY: own_checks scan_shift xcheck utilization clock_tree idle_power auto_count
 
@@ -33,7 +36,7 @@ own_checks:
 # ---------------------------------------------------------------------------
 
 # The final netlist once it exists, else the placed one
-OWN_LAYOUT_NETLIST = $(firstword $(wildcard $(PNR_DIR)/6_final.v) $(PNR_DIR)/2_place.v)
+OWN_LAYOUT_NETLIST = $(firstword $(wildcard $(OWN_PNR_DIR)/6_final.v) $(OWN_PNR_DIR)/2_place.v)
 
 scan_shift:
 	python3 checks/scan_shift.py --netlist $(OWN_LAYOUT_NETLIST) --liberty $(firstword $(SLOW_LIBS)) \
@@ -85,7 +88,7 @@ clock_tree:
 # without wires or clock tree. Power is taken with the open timer that
 # sign-off uses, because the layout tool gave the flops about 30 % less
 # internal power than that timer on the same activity.
-OWN_FINAL       = $(wildcard $(PNR_DIR)/6_final.v)
+OWN_FINAL       = $(wildcard $(OWN_PNR_DIR)/6_final.v)
 OWN_POWER_TOOL  = sta -no_init -no_splash {script}
 OWN_POWER_LIBS  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                   $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib)
@@ -94,7 +97,7 @@ OWN_BENCH       = tb/npdfe_tb_pkg.sv tb/npdfe_tb_checks.sv tb/npdfe_tb.sv
 
 idle_power:
 	python3 checks/idle_power.py \
-	    $(if $(OWN_FINAL),--netlist $(PNR_DIR)/6_final.v --spef '$(call OWN_SPEF,typ)' \
+	    $(if $(OWN_FINAL),--netlist $(OWN_PNR_DIR)/6_final.v --spef '$(call OWN_SPEF,typ)' \
 	        --label 'final netlist', \
 	      --netlist $(SYNTH_DIR)/$(TOP).v --label 'estimate on the synthesized netlist') \
 	    --bench '$(OWN_BENCH)' --plusargs '+test=workload +period_ns=7.5' \
