@@ -104,6 +104,6 @@ SIGNOFF_AUTO_OUT ?= $(BUILD)/signoff/npdfe_auto
 
 signoff_auto:
 	$(MAKE) synth gds THREADS=$(THREADS)
-	$(MAKE) eco THREADS=$(THREADS)
+	$(MAKE) eco views_auto THREADS=$(THREADS)
 	signoff run signoff/npdfe_auto.toml --out $(SIGNOFF_AUTO_OUT) -j $(THREADS)
 	$(MAKE) own_checks_auto ECO_SIGNOFF_OUT=$(SIGNOFF_AUTO_OUT) THREADS=$(THREADS)
