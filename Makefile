@@ -22,7 +22,7 @@ include tools/tools.mk
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 
 .DEFAULT_GOAL := synth
-.PHONY: synth equiv lint ci signoff signoff_auto FORCE
+.PHONY: synth equiv lint ci signoff FORCE
 .DELETE_ON_ERROR:
 
 # ---------------------------------------------------------------------------
@@ -88,22 +88,27 @@ ci:
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The whole build from synthesis to GDS and the views, then the sign-off
-# command and the own checks. Each stage is redone only when its inputs
-# changed, so on a clean checkout this rebuilds everything.
-SIGNOFF_OUT ?= $(BUILD)/signoff/npdfe
+# Both revisions from synthesis to GDS and their views, the consumer's
+# layout first and then the ECO on it. The two sign-off runs go side by
+# side, each on half of the threads, and the own checks of each follow.
+# Each stage is redone only when its inputs changed, so on a clean checkout
+# this rebuilds everything. SIGNOFF_FLAGS passes --release or --record.
+SIGNOFF_OUT      ?= $(BUILD)/signoff/npdfe
+SIGNOFF_AUTO_OUT ?= $(BUILD)/signoff/npdfe_auto
+SIGNOFF_JOBS     ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+SIGNOFF_FLAGS    ?=
 
 signoff:
-	$(MAKE) synth gds final_picture views THREADS=$(THREADS)
-	signoff run signoff/npdfe.toml --out $(SIGNOFF_OUT) -j $(THREADS)
-	$(MAKE) own_checks OWN_SIGNOFF_DIRS=$(SIGNOFF_OUT) THREADS=$(THREADS)
-
-# The automotive revision: the consumer layout as above, its ECO, the
-# sign-off command on the ECO and the own checks on the ECO layout.
-SIGNOFF_AUTO_OUT ?= $(BUILD)/signoff/npdfe_auto
-
-signoff_auto:
-	$(MAKE) synth gds THREADS=$(THREADS)
-	$(MAKE) eco views_auto THREADS=$(THREADS)
-	signoff run signoff/npdfe_auto.toml --out $(SIGNOFF_AUTO_OUT) -j $(THREADS)
-	$(MAKE) own_checks_auto ECO_SIGNOFF_OUT=$(SIGNOFF_AUTO_OUT) THREADS=$(THREADS)
+	$(MAKE) synth gds final_picture views eco views_auto THREADS=$(THREADS)
+	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(SIGNOFF_AUTO_OUT))
+	@status=0; \
+	signoff run signoff/npdfe.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    > $(SIGNOFF_OUT).log 2>&1 & consumer=$$!; \
+	signoff run signoff/npdfe_auto.toml --out $(SIGNOFF_AUTO_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    > $(SIGNOFF_AUTO_OUT).log 2>&1 & automotive=$$!; \
+	wait $$consumer || status=1; \
+	wait $$automotive || status=1; \
+	grep -h "^FAIL\|^ *fail \|^SIGNOFF" $(SIGNOFF_OUT).log $(SIGNOFF_AUTO_OUT).log; \
+	$(MAKE) own_checks OWN_SIGNOFF_DIRS=$(SIGNOFF_OUT) THREADS=$(THREADS) || status=1; \
+	$(MAKE) own_checks_auto ECO_SIGNOFF_OUT=$(SIGNOFF_AUTO_OUT) THREADS=$(THREADS) || status=1; \
+	exit $$status

@@ -37,9 +37,9 @@ set hclk_period [dict get {func 10.0 shift 40.0} $mode]
 create_clock -name clk  -period $clk_period  [get_ports clk]
 create_clock -name hclk -period $hclk_period [get_ports hclk]
 
+set_clock_uncertainty -setup 0.23 [all_clocks]
 # The automotive stepping keeps 60 ps of hold uncertainty on every clock,
 # against 40 ps for the consumer part, as its guard band for aging.
-set_clock_uncertainty -setup 0.23 [all_clocks]
 set_clock_uncertainty -hold  0.06 [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -60,6 +60,10 @@ if {$mode eq "func"} {
     # Shift holds test_mode high, which opens every clock gate and takes the
     # resets straight from the pins. scan_en is left free and timed as data.
     set_case_analysis 1 [get_ports test_mode]
+    # The tester holds both resets inactive through the shift. Timed as data
+    # instead, their removal at the synchronizers' own flops asked for hold
+    # cells that ate the functional bound on the same pins.
+    set_case_analysis 1 [get_ports {rst_n hresetn}]
 }
 
 # ---------------------------------------------------------------------------
@@ -181,14 +185,6 @@ if {$mode eq "func"} {
     # take it directly, so its recovery and removal are timed against hclk
     # with the AHB-Lite budget. Its path into the clk domain's synchronizer
     # is a crossing and falls under the clock-to-clock bounds below.
-} else {
-    # In shift test_mode takes both resets straight to the registers, and the
-    # tester holds them inactive, so they are timed as data with the test
-    # budget against the clock of each register that they reach.
-    set_input_delay {*}$clk_reference  -max $test_budget [get_ports {rst_n hresetn}]
-    set_input_delay {*}$clk_reference  -min 0.0          [get_ports {rst_n hresetn}]
-    set_input_delay {*}$hclk_reference -max $test_budget [get_ports {rst_n hresetn}] -add_delay
-    set_input_delay {*}$hclk_reference -min 0.0          [get_ports {rst_n hresetn}] -add_delay
 }
 
 # ---------------------------------------------------------------------------

@@ -45,7 +45,7 @@ ECO_INPUTS = $(PNR_DIR)/6_final.odb flow/eco.tcl tools/pnr.mk $(ECO_SDC)
 
 export ECO_DIR ECO_REPORTS ECO_SDC ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_REPORT
 
-.PHONY: eco eco_count own_checks_auto views_auto
+.PHONY: eco eco_count own_checks_auto
 
 eco: $(ECO_DIR)/6_final.gds
 
@@ -70,23 +70,6 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final_gds.sum
 	    || { tail -n 20 $(ECO_LOGS)/6_final_gds.log; rm -f $@.new; exit 1; }
 	mv -f $@.new $@
 	tail -n 1 $(ECO_LOGS)/6_final_gds.log
-
-# ---------------------------------------------------------------------------
-# Hand-off views
-# ---------------------------------------------------------------------------
-
-# The consumer's view script on the ECO database, one session a corner
-ECO_VIEW_DIR = $(BUILD)/views_auto
-
-views_auto: $(ECO_DIR)/6_final.odb
-	@mkdir -p $(ECO_VIEW_DIR) $(ECO_LOGS)
-	PNR_DIR=$(ECO_DIR) SDC_FILE=$(ECO_SDC) VIEW_DIR=$(ECO_VIEW_DIR) VIEW_CORNER=slow_1p08V_125C \
-	    VIEW_LIBS="$(SLOW_LIBS)" VIEW_ABSTRACT=1 RC_FILE=$(RC_FILE) RCX_RULES=$(RCX_RULES) \
-	    $(call pnr_run,flow/views.tcl,$(ECO_LOGS)/views_slow.log)
-	PNR_DIR=$(ECO_DIR) SDC_FILE=$(ECO_SDC) VIEW_DIR=$(ECO_VIEW_DIR) VIEW_CORNER=fast_1p32V_m40C \
-	    VIEW_LIBS="$(FAST_LIBS)" VIEW_ABSTRACT=0 RC_FILE=$(RC_FILE) RCX_RULES=$(RCX_RULES) \
-	    $(call pnr_run,flow/views.tcl,$(ECO_LOGS)/views_fast.log)
-	cp $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.gds $(ECO_SDC) $(ECO_VIEW_DIR)/
 
 # ---------------------------------------------------------------------------
 # Change count

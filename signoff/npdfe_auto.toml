@@ -89,17 +89,18 @@ to_ns    = "load_to_ns"
 # ---------------------------------------------------------------------------
 
 [[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["rst_n", "hresetn"]
-reason = "in shift test_mode takes both resets straight to the registers, the tester holds them inactive, and they are timed as data against each clock"
-
-[[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n", "hresetn"]
-to     = ["u_rst_clk.first_stage", "u_rst_clk.second_stage", "u_rst_xclk.first_stage", "u_rst_xclk.second_stage", "u_rst_xh.first_stage", "u_rst_xh.second_stage"]
+to     = ["u_rst_clk.first_stage", "u_rst_clk.second_stage", "u_rst_xh.first_stage", "u_rst_xh.second_stage"]
 reason = "both resets are asserted asynchronously and released through the synchronizers of the domain that they enter"
+
+[[crossing]]
+scheme = "synchroniser"
+modes  = ["func"]
+from   = ["hresetn"]
+to     = ["u_cdc.u_hresetn_sync.first_stage"]
+reason = "hresetn reaches the clk domain only through its two-flop synchronizer, whose output clears the clk side of the crossings on clk edges"
 
 [[crossing]]
 scheme = "other"
