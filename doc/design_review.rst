@@ -47,7 +47,7 @@ another file is named.
      - medium
      - Each root gate stays open until its own unit has drained. A partial
        block waits, a whole block always reaches the output.
-     - ``drain``
+     - ``backpressure`` (drain at its end)
    * - DR-4
      - ``in_ready`` paces the input, so a slow pass is invisible at the
        input for a long time.
@@ -193,8 +193,10 @@ another file is named.
        sections 5 and 7.2).
      - ``rst_taps`` (``hresetn`` swept over every ``clk`` cycle of a
        coefficient write, a predictor tap write and a tap read during
-       passes, all taps read back after each); the setup window itself is
-       not simulated
+       passes, all taps read back after each); unit test ``hreset_tb``
+       (every input of both coefficient memories and of the predictor
+       taps changes only on ``clk`` edges, 860 cases, 1,286 errors on the
+       old RTL); the setup window itself is not simulated
    * - R3-5
      - A halt between two blocks of mode train keeps a decision-directed
        adaptation state and lock, so taps loaded for a new channel adapt on
@@ -209,7 +211,7 @@ another file is named.
      - The interface document still gave 12 samples a block.
      - medium
      - Corrected to ``LANES`` (10).
-     - ``drain``
+     - ``backpressure`` (drain at its end)
    * - R3-7
      - The pass or symbol at which MU_F, MU_P, MSE_THRESH or LOCK_COUNT
        first apply cannot be seen at the ports, so bit-exact checks across

@@ -166,7 +166,19 @@ accumulators was made a NOR2 was found not equal after 418 s, with that cell
 named as the suspect. The first placed netlist, with scan flops and stitched
 chains, was also proved equal.
 
-8 Not checked
+8 Against the planned size
+=========================
+
+The specification plans about 31,000 standard cells, and the sign-off limits
+allow 62,000 as a ceiling, because synthesis settings alone move the count by
+about half. The counts of the final RTL are kept here against the plan. The
+synthesis of 2026-12-20 on commit ``667226e``, with the fixes of review
+findings R3-4 and R3-5, counted 32,714 cells (5,463 registers, area
+928,201 um2 with the macros), 1,714 or 6 % over the plan. The RTL before
+those fixes gave 33,030. Sign-off counts 32,641 logic cells of the same
+netlist, without buffers and ties.
+
+9 Not checked
 =============
 
 Hold, slew and capacitance were not judged at this stage, and the timing
