@@ -121,15 +121,19 @@ Run               Case              Checks
                                     swept over every ``clk`` cycle of a direct tap read,
                                     with a tap read, a register read or a register write in
                                     the first cycle after each release.
-``rst_h``         freeze_unity      ``hresetn`` alone with a tap read open, with a tap write
-                                    waiting for halt and with a configuration in transfer
-                                    and the output held. Registers at reset values, halt in
-                                    force, 24 samples waiting, a tap write completes, the
-                                    case reprogrammed and continued with no symbol lost. A
-                                    transfer waits in the first cycle after each release.
-                                    Then ``hresetn`` held over four blocks, which must still
-                                    come out, and CTRL written in the first cycle after the
-                                    release, whose mode must then be in force.
+``rst_h``         freeze_unity,     ``hresetn`` alone with a tap read open, with a tap write
+                  workload          waiting for halt and with a configuration written just
+                                    ahead of it and the output held. Registers at reset
+                                    values, halt in force, 24 samples waiting, a tap write
+                                    completes, the case reprogrammed and continued with no
+                                    symbol lost. A transfer waits in the first cycle after
+                                    each release. Then ``hresetn`` held over four blocks,
+                                    which must still come out, and CTRL written in the
+                                    first cycle after the release, whose mode must then be
+                                    in force. Last, from ``rst_n``, the workload case with
+                                    ``hresetn`` asserted 8.5 ns after a STEP write of its
+                                    own value has been sent, and held over four blocks.
+                                    Every symbol up to the release must match the case.
 ``backpressure``  workload, flush   ``out_ready`` held low from the first symbol and six times
                                     later at random points, random otherwise, with random
                                     gaps in the input. Tap reads while the output is held.
@@ -199,6 +203,7 @@ LOCKCFG sent under 2 ``clk`` cycles before an MSE test     not used by that test
                                                            its release, high within 320
 Word being written when ``hresetn`` is asserted            its old or its new value
 Every other tap, after ``hresetn`` during a tap access     unchanged
+Symbols in four blocks with ``hresetn`` held, traffic on    at least 30
 Input stalled, halted, output free                         accepted minus delivered is 24
 Input stalled, output held                                 a whole number of blocks accepted,
                                                            24 waiting, between 3 and 26
@@ -248,6 +253,23 @@ MSE test registers one cycle after the handshake of its symbol, so a write
 sent under two cycles ahead must miss the test. A direct tap read holds a
 pass start only up to its own read, and a read of a word that the running
 pass has still ahead never holds it (section 8.7).
+
+A configuration is sent on the ``hclk`` edge after the data phase of its
+write, and the ``clk`` side loads the held copy on the third or fourth
+``clk`` edge after the send (section 10.4), at least 15 ns later.
+``hresetn`` asserted more than one ``clk`` period after the send edge finds
+the request captured, so the load still comes. Asserted before the next
+``hclk`` edge, it gives the registers their reset values at that edge,
+ahead of the load. The load must still take the configuration sent,
+because held data stays stable from the request until the acknowledge
+(section 10.1). The window is 7.5 to 10 ns at the nominal clocks, and
+``rst_h`` asserts ``hresetn`` 8.5 ns after the send edge. Whether a
+configuration in flight lands is left open (section 10.3), so the bench
+writes STEP with the value in force, and the symbols must match the case
+either way. The stream is decision-directed with ``MU_P`` at 6, so the
+reset value of 10 would show in the predictor updates within a few symbols.
+The reset configuration itself arrives after the release and changes
+``MU_P``, so the symbols are compared up to the release only.
 
 The start of a pass is seen at the ports through the first symbol of its
 block, which comes a fixed number of cycles after the pass starts. With
@@ -410,7 +432,12 @@ The mutation check of sign-off left seven survivors in its first run. The
 checks of the ``clk``-domain refusal, the LOCKCFG race, the two sweeps in
 ``freeze`` and the ``predictor_write`` case catch five of them. The other two
 change no port under any input, which the run record of the mutation check
-shows cycle by cycle.
+shows cycle by cycle. On the present RTL the check left five survivors.
+The ``rst_h`` check of a configuration in flight at ``hresetn`` catches the
+one in which the held ``MU_P`` follows its register instead of staying
+stable until the acknowledge. Two are those argued before, and the run
+record argues that the last two change no port in a way that the
+specification forbids.
 
 The checks were also seen to fail on deliberately broken copies of the
 design, of a stand-in model and of a case. These include a pass one cycle
@@ -418,7 +445,7 @@ long (12.08 cycles per symbol), the port rules of section 3, a watchdog at
 half its time, a 25th waiting sample, a tap write accepted in freeze mode,
 a pass started before its block was complete, a last block that does not
 drain, and single wrong words in the expected symbols, taps and status.
-They also fail on copies of the RTL with each of the five caught survivors
+They also fail on copies of the RTL with each of the six caught survivors
 of the mutation check applied by hand. The reset rules of the checker failed
 on copies in which ``in_ready`` rises 257 cycles after the release of
 ``rst_n``, ``out_valid`` offers a symbol left from before ``rst_n``, and a
@@ -449,6 +476,10 @@ The bench does not see the following.
   sees only the outcome at the ports.
 * A tap write that meets ``rst_n``. Every tap is reloaded after ``rst_n``,
   so the outcome cannot be seen, and the ``rst_n`` sweep covers reads only.
+* Whether a configuration in flight when ``hresetn`` is asserted lands.
+  Section 10.3 of the interface document allows either outcome, and the
+  ``rst_h`` check writes the value in force so that both give the same
+  symbols.
 * The watchdog in any mode other than train, and ``WDOG`` values that fire
   between ordinary field syncs.
 * Clock ratios beyond about 1% from nominal.
