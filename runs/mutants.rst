@@ -12,6 +12,14 @@ against the reference model, and the second used the testbench with the
 checks described below. Both runs drew the same 30 mutants over all modules
 and 20 in control logic.
 
+The check was run twice more on the present RTL, which takes ``hresetn``
+into the ``clk`` domain through a synchronizer (``h_run``), returns
+training control to training after a halt and lets a tap access end with
+an answer that has crossed. The third run used the testbench of the
+second, and the fourth the testbench with the check of section 6. The
+command was ``signoff run signoff/npdfe.toml --only
+lock,design,bench,coverage,mutants -j 3`` in both.
+
 2 First run
 ===========
 
@@ -158,7 +166,202 @@ pass that uses it.
 Both survivors pass every run, on copies of the RTL and on the netlist of
 the first run. The proof of sign-off ran out of its time on both.
 
-6 Not checked
+6 Present RTL
+=============
+
+6.1 Third run
+-------------
+
+The bars passed with five survivors. The report gave these lines::
+
+    PASS  mutants      2 of 2 items passed, 483 s
+            note: all: set aside by rule, without proof, and redrawn: 9. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: survivor 28 (all): rtl/npdfe_predictor.sv:349: u_predictor.tap_next[149] inverted (Yosys's $aldff, pin Q, bit 5 of 16)
+            note: survivor 32 (all): rtl/npdfe_cdc.sv:169: u_cdc.h_run stuck at 1 in 'h_run && (config_request_sync != config_ack)', in the logic of u_cdc.config_load
+            note: survivor 90 (control): rtl/npdfe_sequencer.sv:449: u_predictor.err_valid stuck at 1 as the condition of 'end else if (err_valid) begin', in the logic of u_sequencer.ring_adapt
+            note: survivor 97 (control): rtl/npdfe_cdc.sv:363: u_cdc.config_send stuck at 1 as the condition of 'if (config_send) begin', in the logic of u_cdc.config_hold_mu_p
+            note: survivor 99 (control): rtl/npdfe_sequencer.sv:508: u_sequencer.ptap_we is never reset
+
+Survivors 28 and 90 are survivors 29 and 90 of section 5 under the numbers
+of the present draw. Their logic has not changed, and the arguments of
+section 5 stand. The other three were read against the RTL, and the table
+gives what each changes and the check that answers it.
+
+========  ==============================  ==============================  ===================================  =============
+Mutant    Change in the design            Change at the ports             Check added                          Failing run
+========  ==============================  ==============================  ===================================  =============
+97        ``config_hold_mu_p`` loads      a configuration in flight when  STEP written again with its own      ``rst_h``
+          ``h_cfg_mu_p`` at every         ``hresetn`` is asserted         value in a decision-directed
+          ``hclk`` edge, not only when    reaches the ``clk`` domain      stream, ``hresetn`` asserted 8.5 ns
+          a configuration is sent         with ``MU_P`` at its reset      after the send edge and held over
+                                          value 10                        four blocks, every symbol compared
+                                                                          up to the release
+32        the configuration copy also     a configuration sent in the     none (section 6.3)                   none
+          loads on the one ``clk`` edge   ``clk`` cycle of an
+          after ``h_run`` falls           ``hresetn`` assertion lands,
+                                          where the RTL drops it, which
+                                          the specification allows
+99        ``ptap_we`` keeps its value     none (section 6.4)              none                                 none
+          from an assertion of
+          ``rst_clk_n`` to the next
+          ``clk`` edge
+========  ==============================  ==============================  ===================================  =============
+
+6.2 Survivor 97
+---------------
+
+As sign-off reads the RTL, each held field has its own load multiplexer,
+and the mutant fixes only that of ``config_hold_mu_p``. The held ``MU_P``
+then follows the register instead of staying stable from the request until
+the acknowledge. In normal operation that changes nothing that a later
+transfer does not set right, because every write also sets the pending
+flag and is sent again. ``hresetn`` is the exception, since it returns the
+register to 10 without a write. Without a transfer in flight the toggle
+that the reset returns to zero reaches ``u_config_request_sync`` at the same
+instant as ``hresetn`` reaches ``u_hresetn_sync``, so the ``clk`` side sees
+it on the edge at which ``h_run`` falls and loads nothing. No run asserted
+``hresetn`` in the window in which the difference shows.
+
+The check in ``rst_h`` sends a STEP write of the value in force and asserts
+``hresetn`` 8.5 ns after the send edge. That is more than one ``clk``
+period, so the ``clk`` side has captured the request and loads the held
+copy on the third ``clk`` edge after the send, at least 15 ns after it. It
+is also less than one ``hclk`` period, so the mutant's held ``MU_P`` has
+taken the reset value at the next ``hclk`` edge, before that load. The
+mutant then runs the workload case with ``MU_P`` at 10 instead of 6 while
+``hresetn`` is held, and the symbols leave the model three symbols after
+the assertion::
+
+    BENCH FAIL 234108.8 ns symbol 83 of workload: expected 0x3feb (z -21, decision 3, field 0), got 0x3fea (z -22, decision 3, field 0)
+
+The RTL loads the copy as sent, and all 40 symbols of the four blocks match
+the case. The mutant was applied by hand to a copy of the RTL with its
+assertions removed, and the testbench was built against the copy with the
+commands of ``tb/run.sh``. Only ``rst_h`` failed, with 28 of the 40
+symbols before the release wrong. A copy in which every held field follows
+its register fails at the same symbol, and there halt also stops the
+traffic (20 symbols in the four blocks instead of 40).
+
+6.3 Survivor 32
+---------------
+
+Survivor 32 drops ``h_run`` from ``config_load``, so the configuration copy
+also loads on ``clk`` edges at which ``h_run`` is low. While ``h_run`` is
+low, ``config_ack`` is cleared on every edge. ``rst_xh_n`` clears
+``config_request`` at the instant ``hresetn`` is asserted, and the toggle
+changes again only after the ready flag has risen after ``h_run`` (section
+10.3 of the interface document). ``u_config_request_sync`` and
+``u_hresetn_sync`` sample the two on the same ``clk`` edges.
+``config_request_sync`` is therefore zero from the edge at which ``h_run``
+falls, and the mutant can load only on the next edge, and only if
+``config_request_sync`` fell on the same edge as ``h_run``. After ``rst_n`` both toggles and the synchronizer start from
+zero, and ``config_request`` stays zero until the ready flag rises, so
+nothing is loaded there.
+
+The load takes ``config_hold_*``, the last configuration sent. If the
+``clk`` side has already loaded it, the mutant writes the values in force
+again, ``mode_staged`` keeps its value and ``cfg_mode_change`` stays low, so
+no register differs. It has not loaded it only when the send edge came
+after the last ``clk`` edge before the assertion. If that send raised
+``config_request``, the synchronizer never sees the pulse and neither design
+loads. If it lowered it, ``config_request_sync`` falls on the edge at which
+``h_run`` falls. The RTL then drops the configuration in flight, and the
+mutant puts it in force until the reset configuration arrives after the
+release. Section 10.3 of the interface document allows both, since a
+configuration seen in those cycles loads the values in force or those of
+the transfer in flight. The RTL itself takes the transfer in flight when
+the send edge comes one ``clk`` edge earlier. A check could only catch the
+mutant by requiring the drop, which the specification does not require.
+
+A co-simulation of ``npdfe_cdc`` against its mutated copy supports this. It
+drove both with random configuration writes, tap accesses, ``rst_n`` pulses
+and ``hresetn`` pulses of the lengths that section 5 of the specification
+requires, for 5,000,000 ``clk`` cycles at each ``hclk`` period of 9.97,
+10.00 and 10.03 ns. Of 355,256 ``hresetn`` pulses, 1,959 left the
+configuration copies different. In all of them the mutant held the
+configuration in flight, and its send edge and the assertion fell between
+the same two ``clk`` edges (counting an edge at the same instant). With
+``hresetn`` kept from the 8 ns after each send edge and from the ``hclk``
+edges, a further 15,000,000 cycles with 354,450 pulses showed no
+difference.
+
+A proof of equivalence at the ports needs three assumptions: ``test_mode``
+low, every pulse of ``hresetn`` as long as section 5 of the specification
+requires, so that ``config_request`` stays zero while ``h_run`` is low, and
+no change of ``config_request`` between the last ``clk`` edge before an
+assertion of ``hresetn`` and the assertion. From the reset state, or from
+zeros, the invariant "at every ``clk`` edge at which ``h_run`` is low,
+``config_request_sync`` equals ``config_ack``, or ``mode_staged`` and
+``cfg_*`` equal ``config_hold_*``" then holds, so the mutant's extra load
+writes equal values and every output agrees in every cycle. Without the
+last assumption the proof would show that the mutant's copy equals the
+RTL's, or equals ``config_hold_*`` from the edge after ``h_run`` falls to
+the next load of the RTL, which is the freedom of section 10.3.
+
+6.4 Survivor 99
+---------------
+
+Survivor 99 removes the asynchronous reset of ``ptap_we`` and keeps its data
+input, which is zero while ``h_run`` is low. The register then differs from
+the RTL only from an assertion of ``rst_clk_n`` to the next rising edge of
+``clk``, and at power-up before that edge. ``u_rst_clk`` releases
+``rst_clk_n`` on the second ``clk`` edge after ``rst_n`` rises, so at least
+one edge comes while it is low, however short the pulse of ``rst_n``. On
+that edge ``h_run`` is low, because ``rst_clk_n`` also resets
+``u_hresetn_sync``, and ``ptap_we`` takes zero as in the RTL. Only these
+registers read ``ptap_we``: the 16 predictor taps and ``stale`` in
+``u_predictor``, and ``cg_pred`` in ``u_sequencer``, which enables
+``u_cg_pred``. All of them are reset asynchronously by ``rst_clk_n`` and
+keep their reset values through the interval, and the predictor's clock
+gives no edge while ``cg_pred`` is reset. ``ptap_we`` reaches no port
+through logic alone. No register can therefore differ once ``rst_clk_n`` is
+released, and no port differs at any time.
+
+A proof needs ``test_mode`` low, which is the functional mode of section 6
+of the specification. In scan mode ``u_rst_clk`` is bypassed, and an
+``rst_n`` pulse between two ``clk`` edges could leave ``ptap_we`` high at
+the first edge after the release, where the ungated predictor would write
+zero to ``b[1]``, its value already, and mark its next partial sum stale.
+With ``test_mode`` low the invariants "if ``rst_clk_n`` was low at the last
+``clk`` edge, ``ptap_we`` is zero" and "while ``rst_clk_n`` is high,
+``ptap_we`` equals the RTL's" hold from any start state, and the start of
+zeros that the proof of sign-off uses already has ``ptap_we`` at zero.
+
+6.5 Fourth run
+--------------
+
+The fourth run reported these lines::
+
+    PASS  bench        16 of 16 items passed, 95 s
+    PASS  mutants      2 of 2 items passed, 468 s
+            note: all: set aside by rule, without proof, and redrawn: 9. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: survivor 28 (all): rtl/npdfe_predictor.sv:349: u_predictor.tap_next[149] inverted (Yosys's $aldff, pin Q, bit 5 of 16)
+            note: survivor 32 (all): rtl/npdfe_cdc.sv:169: u_cdc.h_run stuck at 1 in 'h_run && (config_request_sync != config_ack)', in the logic of u_cdc.config_load
+            note: survivor 90 (control): rtl/npdfe_sequencer.sv:449: u_predictor.err_valid stuck at 1 as the condition of 'end else if (err_valid) begin', in the logic of u_sequencer.ring_adapt
+            note: survivor 99 (control): rtl/npdfe_sequencer.sv:508: u_sequencer.ptap_we is never reset
+
+The figures of both runs on the present RTL are compared below.
+
+=====================================  ============  ============
+Figure                                 Third run     Fourth run
+=====================================  ============  ============
+Mutants caught, all modules            28 of 30      28 of 30
+Mutants caught, control logic          17 of 20      18 of 20
+Proved equivalent and replaced         2             2
+Set aside by rule and redrawn          9             9
+Survivors                              5             4
+Bench CPU time, twelve runs            6.4 s         6.5 s
+CPU time of ``rst_h``                  0.17 s        0.19 s
+Cycles per symbol, workload            12.0000       12.0000
+=====================================  ============  ============
+
+Survivor 97 was caught by ``rst_h``. The survivors left are 28 and 90,
+argued in section 5, and 32 and 99, argued in sections 6.3 and 6.4. The
+CPU times are the least of six runs of each testbench on a shared machine,
+where single figures varied by up to a third. The added part of ``rst_h``
+simulates 16 us.
+
+7 Not checked
 =============
 
 The kill of survivors 33 and 101 rests on the drift of ``hclk`` in the
@@ -168,3 +371,11 @@ landing of a read in the last step of a pass cannot be seen at the ports.
 The kill of survivor 109 rests on the exact latency of the refusal in the
 ``hclk`` domain. The equivalence of survivors 29 and 90 was argued and
 simulated, not proved.
+
+On the present RTL the kill of survivor 97 rests on the send edge, which
+the testbench derives from the address phase of the STEP write, and on the
+clock periods of ``rst_h``. The check fails if ``hresetn`` falls within
+0.2 ns of a ``clk`` edge, but it does not see whether the ``clk`` side
+captured the request before the assertion. The arguments for survivors 32
+and 99 were read from the RTL, and that of 32 was simulated. Neither was
+proved, and both need the assumptions of sections 6.3 and 6.4.
