@@ -178,23 +178,23 @@ Pin            Rule
                synchronizer. ``in_ready`` and ``out_valid`` are low from the assertion,
                and ``in_ready`` stays low for the 256 cycles of the zero fill after the
                release. Taps loaded over the bus are lost and must be loaded again.
-``hresetn``    May be asserted at any time. It must be released on a rising edge of
-               ``hclk``, as AHB-Lite requires, and arrive within the 5.0 ns bus budget,
-               because the ``hclk`` registers take it without a synchronizer, so that a
-               transfer in the first cycle after the release is seen.
+``hresetn``    May be asserted at any time, for the shortest time given below. It must
+               be released on a rising edge of ``hclk``, as AHB-Lite requires, and arrive
+               within the 5.0 ns bus budget, because the ``hclk`` registers take it
+               without a synchronizer, so that a transfer in the first cycle after the
+               release is seen.
 ``test_mode``  Held at 0 in function. At 1 it opens every clock gate and bypasses the
                reset synchronizers, for scan only.
 =============  ============================================================================
 
-Both resets also reach the other clock domain. The layout of both
-revisions clears the ``clk`` side of the crossings and the tap access state
-asynchronously from ``rst_n`` and ``hresetn`` together, released through a
-synchronizer on ``clk``. The specification (sections 5 and 7.2) now
-replaces this for ``hresetn`` by a two-flop synchronizer on ``clk`` with a
-synchronous clear, so that a tap access is abandoned only at a clock edge.
-That change is not yet in the RTL or the layout. It changes no rule above,
-but it changes the netlist, the models and the checks on ``hresetn``
-against ``clk`` (section 8), so the views will be written again after it.
+Both resets also reach the other clock domain. ``rst_n`` and ``hresetn``
+together clear the ``hclk`` side of the crossings, released by a
+synchronizer on ``hclk``. ``hresetn`` enters the ``clk`` domain only through
+a two-flop synchronizer, whose output clears the ``clk`` side of the
+crossings and the tap access state on ``clk`` edges, so that a tap access
+is abandoned only at a clock edge. ``hresetn`` must therefore stay asserted
+for more than one ``clk`` period and for more than four ``clk`` periods
+less three ``hclk`` periods (one ``hclk`` cycle at the nominal clocks).
 
 6 Scan
 ======
@@ -211,17 +211,19 @@ one clock domain and runs from ``scan_in[i]`` to ``scan_out[i]``.
 =====  ========  =====
 Chain  Clock     Flops
 =====  ========  =====
-0      ``clk``   740
+0      ``clk``   741
 1      ``clk``   741
-2      ``clk``   740
-3      ``clk``   741
-4      ``clk``   740
+2      ``clk``   741
+3      ``clk``   740
+4      ``clk``   741
 5      ``clk``   742
-6      ``clk``   744
+6      ``clk``   745
 7      ``hclk``  272
 =====  ========  =====
 
-The 5,460 flops need 744 shift cycles a pattern, 29.8 us at 25 MHz.
+The 5,463 flops need 745 shift cycles a pattern, 29.8 us at 25 MHz. The
+shift constraints hold both resets at 1, so nothing times a reset that
+the tester pulses during the shift.
 
 7 SRAM test and delay pins
 ==========================
