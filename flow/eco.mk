@@ -2,6 +2,8 @@
 # eco.mk   automotive revision as an ECO on the consumer layout
 # ---------------------------------------------------------------------------
 
+include tools/eco.mk
+
 ECO_DIR     ?= $(BUILD)/eco
 ECO_REPORTS  = $(ECO_DIR)/reports
 ECO_LOGS     = $(ECO_DIR)/logs
@@ -40,10 +42,12 @@ ECO_FILL           = sg13g2_fill* sg13g2_decap*
 # ---------------------------------------------------------------------------
 
 ECO_VARS   = $(KIT_VARS) ROUTE_ADJUSTMENT ROUTE_TIME_LIMIT ANTENNA_DIODE ANTENNA_MARGIN RCX_RULES \
-             FILL_CELLS ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_REPORT
-ECO_INPUTS = $(PNR_DIR)/6_final.odb flow/eco.tcl tools/pnr.mk $(ECO_SDC)
+             FILL_CELLS ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_REPORT \
+             ECO_HOLD_OPTIONS ECO_SETUP_OPTIONS
+ECO_INPUTS = $(PNR_DIR)/6_final.odb flow/eco.tcl tools/pnr.mk tools/eco.mk $(ECO_SDC)
 
-export ECO_DIR ECO_REPORTS ECO_SDC ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_REPORT
+export ECO_DIR ECO_REPORTS ECO_SDC ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_REPORT \
+       ECO_HOLD_OPTIONS ECO_SETUP_OPTIONS
 
 .PHONY: eco eco_count own_checks_auto views_auto
 

@@ -165,14 +165,16 @@ foreach setting $::env(ROUTE_ADJUSTMENT) {
 global_route -start_incremental
 
 # Transition first, with case analysis lifted so that the test inputs are
-# repaired too. No cell moves and no logic is rebuilt, so only hold, slew
-# and setup cells and new sizes differ from the consumer netlist.
+# repaired too. No pin is swapped, no buffer removed and no gate cloned, and
+# the tool's own options of the make include keep the repair from moving
+# cells, so only hold, slew and setup cells and new sizes differ from the
+# consumer netlist.
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 read_modes
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -few_cells -skip_cell_moves \
-  -skip_pin_swap -skip_remap -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal \
+  -skip_gate_cloning -skip_last_gasp {*}$::env(ECO_SETUP_OPTIONS)
 
 # ---------------------------------------------------------------------------
 # Legalization
