@@ -54,6 +54,7 @@ set scenes {slow fast shift_slow shift_fast}
 # no parasitics.
 proc annotate {label} {
   unset_case_analysis [get_ports {test_mode scan_en}]
+  define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set nominal $::env(ECO_DIR)/parasitics/${label}_nominal.spef
   file mkdir [file dirname $nominal]
