@@ -13,6 +13,7 @@ SYNTH_DIR := $(BUILD)/synth
 EQ_DIR    ?= $(BUILD)/eq
 
 include tools/tools.mk
+include tools/mutant_proof.mk
 -include tools/pnr.mk
 -include flow/stages.mk
 -include checks/own.mk
@@ -21,7 +22,7 @@ include tools/tools.mk
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 
 .DEFAULT_GOAL := synth
-.PHONY: synth equiv lint ci signoff FORCE
+.PHONY: synth equiv lint ci signoff mutant_proofs mutant_proof mutant_induction FORCE
 .DELETE_ON_ERROR:
 
 # ---------------------------------------------------------------------------
@@ -68,6 +69,59 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
 	$(call EQUIV_RUN,$(EQ_DIR))
 	touch $@
+
+# ---------------------------------------------------------------------------
+# Mutant proofs
+# ---------------------------------------------------------------------------
+
+# Survivors of the mutation check, each a patch in tests/mutants, proved
+# equal to the RTL from reset on a patched copy. Anything short of a full
+# proof fails.
+MUTANTS    ?= 29 90
+MUTANT_DIR := $(BUILD)/mutants
+
+mutant_proofs:
+	bash tests/mutants/prove.sh $(MUTANT_DIR) $(MUTANTS)
+
+# Sequential equivalence of the copy against the RTL at one level
+mutant_proof:
+	test -n "$(MUTANT_WORK)" && test -n "$(MUTANT_TOP)" && test -n "$(MUTANT_CLOCKS)" && test -n "$(MUTANT_RESETS)"
+	rm -rf $(MUTANT_WORK)/in
+	mkdir -p $(MUTANT_WORK)/in
+	$(call MUTANT_REFERENCE,$(MUTANT_TOP),$(RTL_LIST),$(MUTANT_WORK)/in/reference.v) \
+	  > $(MUTANT_WORK)/reference.log 2>&1 || { tail -n 20 $(MUTANT_WORK)/reference.log; exit 1; }
+	cd $(MUTANT_WORK) && $(call MUTANT_GATES,$(MUTANT_TOP),$(RTL_LIST),in/mutant.gates.v,$(MUTANT_RESETS)) \
+	  > gates.log 2>&1 || { tail -n 20 gates.log; exit 1; }
+	$(call MUTANT_PROOF_RUN,$(MUTANT_WORK),$(MUTANT_TOP),$(MUTANT_CLOCKS),$(MUTANT_RESETS))
+
+# Induction over the top with the mutated module beside the original on
+# the same inputs. These units are left out and their outputs are free, so
+# the proof holds whatever they do.
+MUTANT_FREE  := npdfe_writer npdfe_sram_sp npdfe_sram_tp npdfe_ffe_bank npdfe_tap_update \
+                npdfe_training npdfe_ahb npdfe_cdc
+MUTANT_DEPTH := 3
+
+MUTANT_READ = \
+	read_slang --top $(MUTANT_TOP) --ignore-timing --ignore-assertions -DFUNCTIONAL \
+	  $(foreach unit,$(MUTANT_FREE),--blackboxed-module $(unit)) $(RTL) tests/mutants/clock_gate.sv \
+	  $(MUTANT_WORK)/shadow.sv $(MUTANT_INVARIANTS) $(KIT_SRAM_MODEL); \
+	hierarchy -top $(MUTANT_TOP); proc; delete $(foreach unit,$(MUTANT_FREE),t:$(unit)); opt_clean; \
+	write_rtlil $(MUTANT_WORK)/read.il
+
+mutant_induction:
+	test -n "$(MUTANT_WORK)" && test -n "$(MUTANT_MODULE)" && test -n "$(MUTANT_INVARIANTS)"
+	python3 tests/mutants/harness.py shadow --module $(MUTANT_MODULE) --instance $(MUTANT_INSTANCE) \
+	  --top $(MUTANT_TOP) --mutant $(MUTANT_WORK)/rtl/$(MUTANT_MODULE).sv --changed $(MUTANT_CHANGED) \
+	  -o $(MUTANT_WORK)/shadow.sv
+	yosys -q -l $(MUTANT_WORK)/read.log -p '$(MUTANT_READ)'
+	python3 tests/mutants/harness.py enables --top $(MUTANT_TOP) $(MUTANT_WORK)/read.il $(MUTANT_WORK)/proof.il
+	python3 tests/mutants/harness.py job --top $(MUTANT_TOP) --depth $(MUTANT_DEPTH) $(MUTANT_WORK)/proof.il \
+	  -o $(MUTANT_WORK)/proof.sby
+	rm -rf $(MUTANT_WORK)/proof
+	cd $(MUTANT_WORK) && { sby -f proof.sby > sby.log 2>&1; grep -h "summary: [^E]\|DONE" sby.log; }
+	cd $(MUTANT_WORK) && for trace in proof/engine_*/trace*.vcd; do \
+	  test -f $$trace && echo "$$trace:" && python3 $(CURDIR)/tests/mutants/harness.py failed $$trace; \
+	done; grep -q "DONE (PASS, rc=0)" sby.log
 
 # ---------------------------------------------------------------------------
 # Lint
