@@ -122,41 +122,106 @@ preceded the first run. In the second run the survivors of the first were
 caught as follows: 33 and 101 by ``freeze``, 100 by ``halt``, 105 by
 ``train`` and 109 by ``regs``.
 
-5 Survivors left
-================
+5 Proofs of the survivors
+=========================
+
+Survivors 29 and 90 were written as patches of the RTL
+(``tests/mutants/29.patch`` and ``90.patch``), applied to a copy and proved
+equal to the RTL from reset. ``make mutant_proofs`` repeats both proofs
+and fails on anything short of a full proof. They were run on the RTL
+with the sequencer's reset and halt changes merged (commit ``93276c4``),
+with 4 threads. On that RTL the mutation check draws survivor 29 as
+number 28, with the same change on the same line, and survivor 90 under
+its own number. The table gives the level, the method and the result of
+each proof.
+
+========  ===============================  ===========================  ==========  ========
+Survivor  Level                            Method                       Result      Run time
+========  ===============================  ===========================  ==========  ========
+29        predictor                        sequential equivalence       proved      265 s
+                                           from reset, free registers
+90        sequencer alone                  sequential equivalence       differs     2 s
+                                           from reset
+90        top                              sequential equivalence       undecided   2,499 s
+                                           from reset
+90        top, mutated sequencer beside    k-induction, depth 3, with   proved      9 s
+          the RTL's, eight units free      invariants
+========  ===============================  ===========================  ==========  ========
 
 Survivor 29 inverts the output of bit 5 of ``tap_next[4]``, the staged
 value of ``b[5]``. As sign-off reads the RTL, the register holds its value
-through a multiplexer from its own output, so the inverted bit is also
-written back at every edge of the predictor clock that does not load it.
-The register is loaded at the end of slot cycle 2 (product ``D[5]`` of
-cycle 1) and read only by the tap update at the end of cycle 6. The phase register that steps the
-slot runs on the same gated clock, so exactly three edges separate the
-load from the read (the ends of cycles 3, 4 and 5), whatever the gate
-does. The stored bit is inverted three times and read through one more
-inversion, so cycle 6 sees the value that was loaded. Nothing else reads
-the register, a refresh enters the slot at cycle 7 and a tap write does not
-touch it, so no port can change. A co-simulation of the predictor against
-its mutated copy with random inputs, random tap writes and resets showed no
-difference in 5,000,000 cycles with 294,404 tap updates, while a copy
-inverted only where it is read differed within 53 cycles.
+through a multiplexer from its own output, so the patch writes the
+inverted bit back at every edge that does not load the register, and the
+tap update reads it inverted. The register is loaded at the end of slot
+cycle 2 and read at the end of cycle 6, with three edges between, so the
+value read is the value loaded. The proof compares the predictor's ports
+in every cycle after a reset of one cycle, with the registers of the two
+designs free, so the mutated bit may differ from its twin. The reference
+is the RTL as synthesis reads it, and the mutant is the patched copy as
+generic gates before any optimisation. The equivalence tool checks its
+certificate, which covers every cycle, so this is a full proof and not a
+bounded one. It took 265 s on 4 cores (1,008 s of processor time). Because
+the predictor's inputs are free, the proof holds in any surrounding
+design.
 
 Survivor 90 writes ``err_adapt`` into the ring of update signs in every
-cycle, rather than only with ``err_valid``. The write goes to the position
-of the next sign to arrive, entry ``q mod 4`` and position ``j`` for symbol
-``j`` of block ``q``. That position still holds the sign of block
-``q - 4``, which only pass ``q - 1`` reads, with ``apply_now`` in the cycle
-before its start and with ``sign_adapt`` in its cycle ``S + 2``. A sign of
-block ``q`` arrives only after pass ``q`` has started and its block has
-been taken, so pass ``q - 1`` is long past cycle ``S + 2``. At the start of
-pass ``p`` every symbol of block ``p - 1`` has been taken, so the pointer
-stands at block ``p - 1`` or ``p`` and never at entry ``(p + 1) mod 4``,
-which pass ``p`` reads. A position is therefore overwritten only once no
-pass will read it, and its own ``err_valid`` writes it again before the
-pass that uses it.
+cycle, rather than only with ``err_valid``. The write goes to the
+position of the next sign, ``ring_adapt[err_block][err_position]``, which
+is written again with the right sign by its own ``err_valid``. With its
+inputs free the sequencer is not equivalent: the equivalence tool drove
+``err_adapt`` high while ``err_valid`` was low and then started a pass
+that reads the entry under the pointer, and ``sign_adapt[0]`` differed in
+cycle 28. In the design, the signs come only from the symbols of the
+passes, so the proof has to include the accumulators, the block buffer,
+the predictor and their clock gates. At the top the equivalence tool
+found no proof, with or without the units that the claim does not rest on
+as black boxes (no answer after 2,499 s and 2,425 s). A third run, which
+let the latches of the clock gates power up as chosen after the reset as
+the tool proposed, gave no answer after 2,716 s either.
 
-Both survivors pass every run, on copies of the RTL and on the netlist of
-the first run. The proof of sign-off ran out of its time on both.
+The open tools therefore stand in for survivor 90. The harness places the
+mutated sequencer beside the RTL's inside the top, on the same inputs,
+and requires that the outputs and registers of the two agree in every
+cycle, except ``ring_adapt``. The writer, the FFE banks, the tap updates,
+the SRAM wrappers, training control, the AHB slave and the crossings are
+left out, and their outputs are free inputs, so the proof holds whatever
+they do. The kit's clock gate is modelled as an enable of the registers
+behind it, and the registers start from a reset on ``rst_n``. SBY proves
+the checks by k-induction with yices. The invariants in
+``tests/mutants/90.sv`` carry the induction. The main one counts the signs
+that the ring is owed, ``LANES`` times the passes started less the signs
+written, modulo the four entries, and equates them with the symbols of
+the blocks not yet in the buffer, those in the buffer and the one that
+the predictor has taken but not reported. The others tie the accumulator
+controls to the sequencer's delay line, keep one finished block at a
+time, and keep the gated clocks running while their unit holds work. From
+these it follows that the ring is read only at entries away from the
+pointer, and that the two rings differ at most at the pointer. Without
+the counting invariant the induction fails. ABC's ``dprove`` found no
+proof of the outputs alone, without invariants and with every clock edge
+modelled, in 2,645 s of property directed reachability.
+
+Because the two sequencers agree in every cycle on the same inputs, the
+rest of the top sees the same values from the mutated sequencer as from
+the RTL's, so by induction over the cycles the mutated top and the RTL
+agree at every port.
+
+Each check was seen to fail on a mutant that is not equivalent, as
+``make mutant_proofs MUTANTS="29_read 90_block"`` repeats. The results
+are given below.
+
+==========  ========================================  ====================================
+Patch       Change                                    Result
+==========  ========================================  ====================================
+29_read     bit 5 of ``tap_next[4]`` inverted where   not equivalent in 2 s, first at
+            the update reads it, hold path as it is   ``ptap_rdata[5]`` in cycle 20
+90_block    ``err_valid`` stuck at 1 for the whole    base case fails at step 2, the
+            block, pointer and ``ring_neg`` included  sequencers' registers differ
+==========  ========================================  ====================================
+
+In the ``29_read`` trace one symbol is taken with ``sym_adapt`` high after
+reset, and the read of predictor tap address 4 differs in bit 5 once the
+update of slot cycle 6 has written it.
 
 6 Not checked
 =============
@@ -166,5 +231,27 @@ The kill of survivors 33 and 101 rests on the drift of ``hclk`` in the
 a lone pass start or if no read straddled the end of a pass, but the
 landing of a read in the last step of a pass cannot be seen at the ports.
 The kill of survivor 109 rests on the exact latency of the refusal in the
-``hclk`` domain. The equivalence of survivors 29 and 90 was argued and
-simulated, not proved.
+``hclk`` domain.
+
+The proof of survivor 90 is made on a model of the top in clock cycles.
+The latch of the clock gate is replaced by an enable of the registers
+behind it, and the asynchronous resets act for whole cycles. Its
+invariants are specific to the timing of the sequencer, the accumulators
+and the predictor, so a change to these units can break the proof
+without breaking the design, and the invariants then need work.
+
+The mutation check of sign-off was run again on the merged RTL (design,
+bench and mutants, 526 s for the mutants with 4 threads). It still lists
+both survivors, because its own proof runs out of time on them, and
+three new ones in the logic that the merge added. These are not covered
+here. The bars are met, as the lines below show::
+
+    PASS  mutants      2 of 2 items passed, 526 s
+            note: survivor 28 (all): rtl/npdfe_predictor.sv:349: u_predictor.tap_next[149] inverted (Yosys's $aldff, pin Q, bit 5 of 16)
+            note: survivor 32 (all): rtl/npdfe_cdc.sv:169: u_cdc.h_run stuck at 1 in 'h_run && (config_request_sync != config_ack)', in the logic of u_cdc.config_load
+            note: survivor 90 (control): rtl/npdfe_sequencer.sv:449: u_predictor.err_valid stuck at 1 as the condition of 'end else if (err_valid) begin', in the logic of u_sequencer.ring_adapt
+            note: survivor 97 (control): rtl/npdfe_cdc.sv:363: u_cdc.config_send stuck at 1 as the condition of 'if (config_send) begin', in the logic of u_cdc.config_hold_mu_p
+            note: survivor 99 (control): rtl/npdfe_sequencer.sv:508: u_sequencer.ptap_we is never reset
+
+In all modules 28 of 30 mutants were caught (two more proved equivalent
+and one set aside), and in control logic 17 of 20.
