@@ -9,8 +9,8 @@ npdfe integration notes
 with six of the kit's SRAM macros and clocked at 133 MHz. It is delivered
 in two revisions with the same outline, pins, supplies and function. The
 consumer revision is the routed database that passed sign-off in run
-``signoff-final`` (``runs/signoff_final.rst``, final DEF sha256
-``b1c09fe00b9c``). The automotive revision is an ECO on that database to
+``release-record`` (``runs/signoff_release.rst``, final DEF sha256
+``28b4bcb63c3c``). The automotive revision is an ECO on that database to
 tighter hold and transition limits (section 9). Figures below name the run
 that made them, as recorded in ``runs/``.
 
@@ -133,7 +133,7 @@ VSS  TopMetal1  19      2.20        75.44 to 1708.40   90.72       10.71 to 1172
 The chip's TopMetal2 straps must cross the TopMetal1 pins and connect to
 them at every crossing of the same net. The static IR drop of the block was
 checked with the straps assumed below, each crossing with a pin of the same
-net being a feed point. It was 0.11 % in run ``signoff-final``, against the
+net being a feed point. It was 0.12 % in run ``release-record``, against the
 block's limit of 3 % per rail, which covers the drop from the TopMetal1 pins
 to the cells. The drop of the chip's grid down to the pins adds to it.
 
@@ -153,13 +153,13 @@ checked again with its own feed points.
 The two clocks are asynchronous to each other. The chip must declare them
 so, because every path between them inside the block is a handshake through
 two-flop synchronizers. The clocks are listed below with the trees of run
-``signoff-final`` (own check, slow corner).
+``release-record`` (own check, slow corner).
 
 ========  =======================  ========  ======  =========  ========
 Clock     Pin                      Function  Shift   Insertion  Skew
 ========  =======================  ========  ======  =========  ========
-``clk``   west edge, y = 591.36    7.5 ns    40 ns   1.813 ns   0.374 ns
-``hclk``  north edge, x = 1587.36  10 ns     40 ns   0.657 ns   0.032 ns
+``clk``   west edge, y = 591.36    7.5 ns    40 ns   1.818 ns   0.382 ns
+``hclk``  north edge, x = 1587.36  10 ns     40 ns   0.725 ns   0.046 ns
 ========  =======================  ========  ======  =========  ========
 
 The sample and soft-symbol ports are timed against the mean clock arrival
@@ -204,8 +204,8 @@ at 1, which opens every clock gate and takes both resets straight to the
 registers, and ``scan_en`` at 1 selects the chains. Both clocks run at
 25 MHz, and ``rst_n`` and ``hresetn`` are held high. ``scan_en`` is timed as
 data against both clocks, with 10 ns outside the block. The chains are
-listed below as stitched in the placement stage of run ``route-final`` and
-flushed by the own scan check of run ``signoff-final``. Each chain stays in
+listed below as stitched in the placement stage of run ``release-record``
+and flushed by the own scan check of the same run. Each chain stays in
 one clock domain and runs from ``scan_in[i]`` to ``scan_out[i]``.
 
 =====  ========  =====
@@ -272,7 +272,9 @@ block's fast model uses them as they are, with the cells at -40 C. No model
 is written at the typical corner.
 
 The models were checked against sign-off in run ``views``
-(``runs/views.rst``). The views alone, read in OpenSTA without the project,
+(``runs/views.rst``), on the layout of commit ``77ce23c``, before the
+fixes of R3-4 and R3-5. The views of the release were written by the same
+scripts and were checked for presence only. The views alone, read in OpenSTA without the project,
 gave these worst slacks in mode ``func``, in ns.
 
 ==================  ======  ========
@@ -310,16 +312,17 @@ Setup uncertainty       0.23 ns                            0.23 ns
 Constraints             ``constraints/npdfe.sdc``          ``constraints/npdfe_auto.sdc``
 Sign-off settings       ``signoff/npdfe.toml``             ``signoff/npdfe_auto.toml``
 Layout                  routed database ``build/pnr``      ECO on it, ``build/eco``
-ECO cells               none                               hold buffers and resized cells in
-                                                           at most 3 % of the instances
+ECO cells               none                               8 hold buffers at SRAM address
+                                                           pins, 1 hold cell resized
 Views                   ``build/views/consumer/``          ``build/views/automotive/``
 ======================  =================================  =================================
 
 The consumer layout has no hold endpoint at 60 ps of uncertainty and no net
-over 0.75 ns (own check of run ``signoff-final``).
-The cells, slacks and sign-off result of the ECO are recorded in
-``runs/eco_auto.rst``, and the automotive views must be taken only from a
-layout that has passed its own sign-off there. Chips of both revisions use
+over 0.75 ns (own check of run ``release-record``), with a worst hold
+slack of +0.053 ns at 60 ps by the ECO stage's extraction. The ECO added 8
+buffers and resized one cell (0.02 % of the instances), and its layout
+passed its own sign-off in the same run at +1.070 ns of setup slack and
++0.090 ns of hold slack at 60 ps (``runs/eco_auto.rst``). Chips of both revisions use
 the views of their own revision. The automotive models must not be
 replaced by the consumer's, because they hold the ECO's cells and the
 tighter transition limit.
@@ -329,16 +332,10 @@ tighter transition limit.
 
 The items below are open at this hand-off.
 
-* The automotive views have been written only from a stand-in, a copy of
-  the consumer's layout with the consumer's SDC, which proves the target
-  and none of its figures. They must be written with ``make views_auto``
-  once the ECO's layout and constraints exist.
-* The ``hresetn`` synchronizer of the ``clk`` domain (section 5) is not yet
-  in the RTL. After it lands, the consumer layout is built again, the ECO
-  is repeated on it, and both sets of views are written again.
 * The static IR drop rests on the TopMetal2 straps assumed in section 4,
   which the chip's grid must confirm.
 * No timing model is written at the typical corner, and no model of the
   shift mode.
 * No BIST pin of the SRAMs is brought out (section 7).
-* Findings R3-4 and R3-5 of the design review stay open.
+* Two survivors of the mutation check, 32 and 99, are argued equivalent
+  but are not proved (``runs/mutants.rst``).

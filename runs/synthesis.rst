@@ -167,7 +167,7 @@ named as the suspect. The first placed netlist, with scan flops and stitched
 chains, was also proved equal.
 
 8 Against the planned size
-=========================
+==========================
 
 The specification plans about 31,000 standard cells, and the sign-off limits
 allow 62,000 as a ceiling, because synthesis settings alone move the count by

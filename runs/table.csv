@@ -22,3 +22,12 @@ signoff-frozen,2026-12-20,19d1f24,sign-off,0.018,0,0.102,0,0,676118,39154,whole 
 route-final,2026-12-20,77ce23c,detailed route,0.095,0,,0,0,672518,38776,setup repaired again after hold with 0.25 ns margin; frozen outline; utilization 52.2%
 signoff-final,2026-12-20,77ce23c,sign-off,0.065,0,0.075,0,0,672518,38776,SIGNOFF PASS; 30 checks; own checks pass
 views,2026-12-20,fb8b849,hand-off views,0.055,0,0.082,,,,,consumer views from the route-final DEF b1c09fe00b9c; automotive target run on a stand-in copy; slacks read by OpenSTA from the views (func; slow setup; fast hold)
+route-resets,2026-12-20,631defb,detailed route,0.882,0,0.099,0,0,674576,38853,resets held at 1 in shift; nets into the reset synchronizers kept from repair; no second setup repair; RTL before R3-4; reset bounds +0.904 and +0.834 ns
+route-r34,2026-12-20,667226e,detailed route,1.093,0,0.099,0,0,672587,38485,RTL with the fixes of R3-4 and R3-5; hresetn synchronizer on its own buffer from the pin; 10 synchronizer first stages kept ahead in the chains
+signoff-r34,2026-12-20,667226e,sign-off,1.070,0,0.079,0,0,672587,38485,whole run on that layout with the bench of then; 29 checks pass; record failed only on moved figures; 5 mutant survivors
+eco-auto-trial,2026-12-20,e816805,ECO trial,0.071,0,0.157,,0,679384,39656,first version of the ECO stage with hold margin 0.15 ns and slew margin 15 % into build/eco_trial; 880 cells added and 57 resized (2.42 %); hold cells 1.99 %; not signed off
+eco-auto-first,2026-12-20,92112ca,ECO,0.071,0,0.085,,0,672571,38781,automotive ECO on consumer DEF b1c09fe00b9c; 60 ps hold and 0.75 ns transition; 5 cells added (0.013 %); worst transition 0.678 ns; DEF aff7fa887025
+signoff-auto-first,2026-12-20,d3e6f3a,sign-off,0.065,0,0.082,0,0,672571,38781,whole automotive run on DEF aff7fa887025 FAIL on record alone (no npdfe_auto rows); 30 checks pass; hold at 60 ps
+signoff-auto-record,2026-12-20,d3e6f3a,sign-off,0.065,0,0.082,0,0,672571,38781,whole automotive run with --record: SIGNOFF PASS with the record written; figures replaced by the release run
+release-record,2026-12-21,89fa7db,sign-off,1.070,0,0.079,0,0,672587,38485,make signoff from a clean checkout: consumer SIGNOFF PASS with --record (29 checks); own checks pass; DEF 28b4bcb63c3c; 3633 s for both revisions
+release-record-auto,2026-12-21,89fa7db,sign-off,1.070,0,0.090,0,0,672647,38493,same run: automotive ECO SIGNOFF PASS at 60 ps and 0.75 ns with --record (30 checks); 9 instances changed (0.02 %); hold cells 0.96 %; DEF 7c15aeeef553

@@ -34,8 +34,8 @@ session took 19.4 s and 15.5 s.
 ==============================  =======  ========  ===========
 Target                          Wall     CPU       Peak memory
 ==============================  =======  ========  ===========
-``make views``                  11.3 s   30.7 s   364 MB
-``make views_auto``, stand-in   12.2 s   33.3 s   370 MB
+``make views``                  11.3 s   30.7 s    364 MB
+``make views_auto``, stand-in   12.2 s   33.3 s    370 MB
 ``make views``, nothing new     1.3 s    --        --
 ==============================  =======  ========  ===========
 
