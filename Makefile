@@ -84,14 +84,15 @@ MUTANT_DIR := $(BUILD)/mutants
 mutant_proofs:
 	bash tests/mutants/prove.sh $(MUTANT_DIR) $(MUTANTS)
 
-# Sequential equivalence of the copy against the RTL at one level
+# Sequential equivalence of the copy against the RTL at one level. A level
+# that the RTL lacks is a top in tests/mutants, read after the RTL by both.
 mutant_proof:
 	test -n "$(MUTANT_WORK)" && test -n "$(MUTANT_TOP)" && test -n "$(MUTANT_CLOCKS)" && test -n "$(MUTANT_RESETS)"
 	rm -rf $(MUTANT_WORK)/in
 	mkdir -p $(MUTANT_WORK)/in
-	$(call MUTANT_REFERENCE,$(MUTANT_TOP),$(RTL_LIST),$(MUTANT_WORK)/in/reference.v) \
+	$(call MUTANT_REFERENCE,$(MUTANT_TOP),$(RTL_LIST) $(MUTANT_LEVEL),$(MUTANT_WORK)/in/reference.v) \
 	  > $(MUTANT_WORK)/reference.log 2>&1 || { tail -n 20 $(MUTANT_WORK)/reference.log; exit 1; }
-	cd $(MUTANT_WORK) && $(call MUTANT_GATES,$(MUTANT_TOP),$(RTL_LIST),in/mutant.gates.v,$(MUTANT_RESETS)) \
+	cd $(MUTANT_WORK) && $(call MUTANT_GATES,$(MUTANT_TOP),$(RTL_LIST) $(abspath $(MUTANT_LEVEL)),in/mutant.gates.v,$(MUTANT_RESETS)) \
 	  > gates.log 2>&1 || { tail -n 20 gates.log; exit 1; }
 	$(call MUTANT_PROOF_RUN,$(MUTANT_WORK),$(MUTANT_TOP),$(MUTANT_CLOCKS),$(MUTANT_RESETS))
 

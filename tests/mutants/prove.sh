@@ -38,7 +38,8 @@ for mutant in "$@"; do
     # Proof against the RTL
     case $method in
         equivalence)
-            target=(mutant_proof MUTANT_TOP="$top" MUTANT_CLOCKS="${first//,/ }" MUTANT_RESETS="${second//,/ }")
+            target=(mutant_proof MUTANT_TOP="$top" MUTANT_CLOCKS="${first//,/ }" MUTANT_RESETS="${second//,/ }"
+                    MUTANT_LEVEL="${third:-}")
             ;;
         induction)
             target=(mutant_induction MUTANT_TOP="$top" MUTANT_MODULE="$first" MUTANT_INSTANCE="$second"
