@@ -392,6 +392,34 @@ With ``test_mode`` low the invariants "if ``rst_clk_n`` was low at the last
 ``ptap_we`` equals the RTL's" hold from any start state, and the start of
 zeros that the proof of sign-off uses already has ``ptap_we`` at zero.
 
+The patch ``tests/mutants/99.patch`` moves ``ptap_we`` into a register on
+``clk`` without reset whose data input is that of the RTL's else branch,
+``h_run && write_ok && !pred_busy_refused && tap_is_pred``. The proof top
+``npdfe_survivor_99`` in ``tests/mutants/99.sv`` holds the sequencer and
+the predictor as the top connects them, behind ``u_rst_clk`` and
+``u_cg_pred``, with ``test_mode`` tied low, and every other port free. The
+table gives the runs so far.
+
+==================================  ===========================  ==============  ========
+Level                               Method                       Result          Run time
+==================================  ===========================  ==============  ========
+sequencer and predictor, ``rst_n``  sequential equivalence       differs         42 s
+on the units, no synchronizer       from reset
+sequencer and predictor behind      sequential equivalence       no answer yet   >1,800 s
+``u_rst_clk`` and ``u_cg_pred``     from reset
+==================================  ===========================  ==============  ========
+
+The first run shows why the synchronizer belongs to the level. With
+``rst_n`` free on the units, a reset pulse that holds no rising edge of
+``clk`` leaves the mutant's ``ptap_we`` high after the release. At the
+first edge ``cg_pred`` rises in the mutant only, so its predictor takes a
+symbol that the RTL's misses, and ``pred_busy`` differed in frame 10. The
+synchronizer rules this out because it holds ``rst_clk_n`` low over at
+least one edge. The second run had found neither a proof nor a difference
+after 1,800 s of its 3,600 s budget. Neither the run that must fail
+(``99_set``, ``ptap_we`` reset to 1) nor the sequencer alone
+(``99_sequencer``) has been run yet.
+
 6.5 Fourth run
 --------------
 
@@ -448,5 +476,8 @@ the testbench derives from the address phase of the STEP write, and on the
 clock periods of ``rst_h``. The check fails if ``hresetn`` falls within
 0.2 ns of a ``clk`` edge, but it does not see whether the ``clk`` side
 captured the request before the assertion. The arguments for survivors 32
-and 99 were read from the RTL, and that of 32 was simulated. Neither was
-proved, and both need the assumptions of sections 6.3 and 6.4.
+and 99 were read from the RTL, and that of 32 was simulated. Neither is
+proved. Survivor 32 has no patch or proof yet, and needs the assumptions
+of section 6.3. The proof of survivor 99 behind the reset synchronizer has
+no answer yet (section 6.4), and the run of ``99_set`` that must fail has
+not been made.
