@@ -363,6 +363,13 @@ last assumption the proof would show that the mutant's copy equals the
 RTL's, or equals ``config_hold_*`` from the edge after ``h_run`` falls to
 the next load of the RTL, which is the freedom of section 10.3.
 
+The mutant is written as ``tests/mutants/32.patch``, with ``h_run``
+replaced by a constant 1 in ``config_load``. It has no row in
+``tests/mutants/proofs.txt`` yet. The equivalence tool holds inputs
+constant but takes no assumption over time, so the two assumptions on
+``hresetn`` cannot be given to it, and the induction of section 5 leaves
+``npdfe_cdc`` out of its model.
+
 6.4 Survivor 99
 ---------------
 
@@ -477,7 +484,7 @@ clock periods of ``rst_h``. The check fails if ``hresetn`` falls within
 0.2 ns of a ``clk`` edge, but it does not see whether the ``clk`` side
 captured the request before the assertion. The arguments for survivors 32
 and 99 were read from the RTL, and that of 32 was simulated. Neither is
-proved. Survivor 32 has no patch or proof yet, and needs the assumptions
-of section 6.3. The proof of survivor 99 behind the reset synchronizer has
+proved. Survivor 32 has a patch but no proof yet, and needs the
+assumptions of section 6.3. The proof of survivor 99 behind the reset synchronizer has
 no answer yet (section 6.4), and the run of ``99_set`` that must fail has
 not been made.
