@@ -456,7 +456,10 @@ Cycles per symbol, workload            12.0000       12.0000
 =====================================  ============  ============
 
 Survivor 97 was caught by ``rst_h``. The survivors left are 28 and 90,
-argued in section 5, and 32 and 99, argued in sections 6.3 and 6.4. The
+proved equivalent in section 5 (28 is survivor 29 of the earlier RTL), and
+32 and 99, argued in sections 6.3 and 6.4 and not proved. The release runs
+of both revisions (``runs/signoff_release.rst``) drew the same mutants and
+left the same four. The
 CPU times are the least of six runs of each testbench on a shared machine,
 where single figures varied by up to a third. The added part of ``rst_h``
 simulates 16 us.

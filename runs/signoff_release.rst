@@ -16,7 +16,7 @@ layout. It took 3,633 s and ended with exit status 0. The first 9 minutes
 built both layouts and their views.
 
 The figures that it wrote to ``runs/signoff.csv`` were committed as
-``586e0f8``. The release bars were then applied to both configurations in
+``586e0f8``, which changed nothing else. The release bars were then applied to both configurations in
 the same clone, on the same layouts, at that commit (run
 ``release-bars``, section 5).
 
@@ -111,7 +111,20 @@ configuration), 90 (``err_valid`` stuck at 1 in ``ring_adapt``) and 99
 5 Release bars
 ==============
 
-@RELEASE@
+Both configurations were run again with ``--release`` on 2026-12-21, in the
+same clone at commit ``586e0f8`` and on the same layouts, side by side on
+7 threads each (run ``release-bars``). The release bars leave nothing open
+and compare the figures with the record. Both gave SIGNOFF PASS, with every
+recorded figure within its bound::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS npdfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS npdfe_auto: 31 passed; not applicable: rebuilt, levels, faults
+
+The consumer run took 2,159 s and the automotive run 2,232 s. The figures
+were those of section 3, to the last digit. ``signoff/pending`` is empty
+for both configurations.
 
 6 Not checked
 =============

@@ -31,3 +31,5 @@ signoff-auto-first,2026-12-20,d3e6f3a,sign-off,0.065,0,0.082,0,0,672571,38781,wh
 signoff-auto-record,2026-12-20,d3e6f3a,sign-off,0.065,0,0.082,0,0,672571,38781,whole automotive run with --record: SIGNOFF PASS with the record written; figures replaced by the release run
 release-record,2026-12-21,89fa7db,sign-off,1.070,0,0.079,0,0,672587,38485,make signoff from a clean checkout: consumer SIGNOFF PASS with --record (29 checks); own checks pass; DEF 28b4bcb63c3c; 3633 s for both revisions
 release-record-auto,2026-12-21,89fa7db,sign-off,1.070,0,0.090,0,0,672647,38493,same run: automotive ECO SIGNOFF PASS at 60 ps and 0.75 ns with --record (30 checks); 9 instances changed (0.02 %); hold cells 0.96 %; DEF 7c15aeeef553
+release-bars,2026-12-21,586e0f8,sign-off,1.070,0,0.079,0,0,672587,38485,signoff run --release on the release-record layout: consumer SIGNOFF PASS (30 checks; record 20 of 20 compared); 2159 s
+release-bars-auto,2026-12-21,586e0f8,sign-off,1.070,0,0.090,0,0,672647,38493,signoff run --release on the release-record ECO layout: automotive SIGNOFF PASS (31 checks; record 20 of 20 compared); 2232 s
