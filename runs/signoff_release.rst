@@ -126,7 +126,17 @@ The consumer run took 2,159 s and the automotive run 2,232 s. The figures
 were those of section 3, to the last digit. ``signoff/pending`` is empty
 for both configurations.
 
-6 Not checked
+6 Later commits
+===============
+
+After commit ``89fa7db`` the ECO stage had two repair options of the
+router's tool moved into its make include (commit ``31028cd``). ``make eco``
+of that commit, on the consumer database of the same content, gave the
+same ECO DEF, ``7c15aeeef553``. The other later commits add the mutant
+proofs (``make mutant_proofs``) and change records and documents, none of
+which the flow or sign-off reads.
+
+7 Not checked
 =============
 
 The run reused nothing from earlier builds. The hand-off views were built
