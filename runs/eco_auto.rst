@@ -225,5 +225,8 @@ only on the record, because ``runs/signoff.csv`` had no row for
 
 Its setup WNS was then +0.065 ns, on the reset bound that
 ``runs/reset_bounds.rst`` describes, and hold +0.082 ns at 60 ps. The run
-with ``--record`` gave SIGNOFF PASS. These figures were replaced in
+with ``--record`` gave SIGNOFF PASS. A third run ended after its
+placement check with no verdict and no exit status, while two other
+sign-off runs shared the machine, and its log gives no cause. A fourth run
+gave SIGNOFF PASS with the record compared. These figures were replaced in
 ``runs/signoff.csv`` by those of the release run.
