@@ -423,7 +423,8 @@ first edge ``cg_pred`` rises in the mutant only, so its predictor takes a
 symbol that the RTL's misses, and ``pred_busy`` differed in frame 10. The
 synchronizer rules this out because it holds ``rst_clk_n`` low over at
 least one edge. The second run had found neither a proof nor a difference
-after 1,800 s of its 3,600 s budget. Neither the run that must fail
+after 1,860 s of its 3,600 s budget, when it was stopped, so
+survivor 99 stays undecided. Neither the run that must fail
 (``99_set``, ``ptap_we`` reset to 1) nor the sequencer alone
 (``99_sequencer``) has been run yet.
 
