@@ -426,7 +426,7 @@ least one edge. The second run had found neither a proof nor a difference
 after 1,860 s of its 3,600 s budget, when it was stopped, so
 survivor 99 stays undecided. Neither the run that must fail
 (``99_set``, ``ptap_we`` reset to 1) nor the sequencer alone
-(``99_sequencer``) has been run yet.
+(``99_sequencer``) was run.
 
 6.5 Fourth run
 --------------
