@@ -81,6 +81,23 @@ RESET_PORTS        = rst_n hresetn
 SETUP_SLACK_MARGIN = 0.0
 WNS_LIMIT          = -0.375
 
+# Spare islands: SPARE_UNIT_ISLANDS around the centre of each control unit,
+# SPARE_UNIT_RING apart, and one at each point of a grid over the band
+# between the strips that has logic around it.  The derivation of the mix
+# and count is in the specification's floorplan section.
+SPARE_UNITS          = u_training u_sequencer u_ahb u_cdc
+SPARE_UNIT_ISLANDS   = 3
+SPARE_UNIT_RING      = 70
+SPARE_GRID           = 6 4
+SPARE_DENSITY_RADIUS = 60
+SPARE_MIN_CELLS      = 150
+SPARE_KEEPOUT        = 60
+SPARE_EDGE           = 15
+SPARE_SPACING        = 60
+SPARE_STEP           = 30
+SPARE_TIE_LOADS      = 8
+SPARE_DOMAIN_VOTES   = 16
+
 # ---------------------------------------------------------------------------
 # Clock tree trial
 # ---------------------------------------------------------------------------
@@ -165,7 +182,9 @@ FLOORPLAN_VARS = $(KIT_VARS) CORE_UTILIZATION AREA_GROWTH DIE_HEIGHT CORE_MARGIN
                  PIN_WINDOW_GAP RAIL_WIDTH M5_STRAP_WIDTH M5_STRAP_PITCH TM1_STRAP_WIDTH \
                  TM1_STRAP_PITCH TM1_STRAP_OFFSET
 PLACE_VARS     = $(KIT_VARS) PLACE_DENSITY ROOT_GATES ROOT_GATE_PLACE SCAN_CHAINS SCAN_HCLK_CHAIN RESET_PORTS \
-                 SETUP_SLACK_MARGIN WNS_LIMIT
+                 SETUP_SLACK_MARGIN WNS_LIMIT SPARE_UNITS SPARE_UNIT_ISLANDS SPARE_UNIT_RING SPARE_GRID \
+                 SPARE_DENSITY_RADIUS SPARE_MIN_CELLS SPARE_KEEPOUT SPARE_EDGE SPARE_SPACING SPARE_STEP \
+                 SPARE_TIE_LOADS SPARE_DOMAIN_VOTES
 CTS_VARS       = $(KIT_VARS) ROOT_GATES TRUNK_BUFFER TRUNK_SPACING CTS_BUFFERS CTS_CLUSTER_SIZE \
                  CTS_MAX_SKEW HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 CTS_FINAL_VARS = $(CTS_VARS) SLEW_MARGIN PORT_BUFFER RESET_CROSSINGS RESET_SYNC_PINS
@@ -177,7 +196,7 @@ GDS_VARS       = TECH_LEF CELL_LEF MACRO_LEFS LAYOUT_TECH LAYER_MAP LAYOUT_GDS
 
 FLOORPLAN_INPUTS = flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl \
                    tools/pnr.mk $(SYNTH_NETLIST) $(SDC_FILE)
-PLACE_INPUTS     = $(PNR_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS     = $(PNR_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
                    tools/pnr.mk $(SDC_FILE)
 CTS_INPUTS       = $(PNR_DIR)/2_place.odb flow/cts_trial.tcl tools/pnr.mk $(SDC_FILE)
 GRT_INPUTS       = $(PNR_DIR)/3_cts_trial.odb flow/grt_trial.tcl tools/pnr.mk $(SDC_FILE)
