@@ -540,6 +540,65 @@ TopMetal2 straps taken to run east and west at a pitch of 100 um for each
 net, the ``VDD`` straps 50 um from those of ``VSS``, and each crossing with a
 TopMetal1 pin of the same net is a feed point.
 
+8.1 Spare cells
+---------------
+
+The consumer base layers carry spare cells, so that a change of function
+after the masks are made needs new metal and via masks only. The automotive
+revision inherits them. The fixes expected in this block are in the control
+logic: a condition of the training control or the sequencer, an AHB-Lite
+register or response, or a handshake of the crossing unit. Such a fix
+changes a term of a condition, inverts a polarity, holds or delays a flag by
+a cycle, or compares two bits. The datapath (multipliers, accumulators and
+memories) is too wide to be mended with spare cells.
+
+Spares are placed in islands of 17 cells, two rows high and about 33 um
+wide. The table gives the contents of one island.
+
+=================  ======================  =====  =========================================
+Type               Cell                    Count  Typical use
+=================  ======================  =====  =========================================
+Scan flop          ``sg13g2_sdfrbp_1``     1      hold or delay a flag, with reset
+Inverter           ``sg13g2_inv_2``        2      polarity, drive a small load
+Buffer             ``sg13g2_buf_2``        1      split a load, delay a hold path
+NAND2, NOR2        ``sg13g2_nand2_1``,     2, 2   add or remove a term
+                   ``sg13g2_nor2_1``
+AND-OR-invert      ``sg13g2_a21oi_1``      1      set and clear terms of a flag
+OR-AND-invert      ``sg13g2_o21ai_1``      1      qualified enable
+XOR2               ``sg13g2_xor2_1``       1      compare, toggle, parity
+2:1 mux            ``sg13g2_mux2_1``       1      select, or hold with the flop
+Tie low            ``sg13g2_tielo``        4      ties the inputs, at most 8 each
+Tie high           ``sg13g2_tiehi``        1      constant for a fix
+=================  ======================  =====  =========================================
+
+Thirty islands give 510 spare cells of 6,260 um2, about 0.9% of the
+standard-cell area, which the outline absorbs at 52.5% utilization. Three
+islands stand around the cell centre of each control unit (``u_training``,
+``u_sequencer``, ``u_ahb`` and ``u_cdc``), and the others on a 6 x 4 grid
+over the band wherever the band has logic. No island stands within 60 um of
+a macro, so the channels along the strips, which the memory buses and
+their hold cells fill, stay free. Spare instance names start with
+``spare_`` and give the island, type and number (``spare_07_nand2_1``).
+
+Every spare input is on a tie net of its island, driven by a tie-low cell,
+and every output is left open, so using a spare changes metal and vias
+only. The spares are placed after the scan chains are stitched and before
+the timing-driven placement, fixed, and marked so that no repair, clock
+tree or legalization step moves, resizes or removes them.
+
+The clock pin of each spare flop is on the clock of most registers around
+its island (26 on ``clk``, 4 on ``hclk``, near the AHB-Lite slave), so the
+tree builder hangs it on a leaf and balances it with the other sinks. A fix
+then needs no clock routing, which would disturb the skew of a leaf, and
+the idle clock power of 30 flops held in reset is small. ``D``, ``SCD``,
+``SCE`` and ``RESET_B`` are tied low, so an unused spare flop is held in
+reset. A fix connects ``D`` to its logic and ``RESET_B`` to the reset of
+its domain.
+Spare flops are on no scan chain. Stitching them in would change the
+chains and their lengths with every fix and tie the fix to the tester's
+patterns. A spare flop that a fix uses is therefore listed as not scanned
+in that fix's record, and its function is tested by simulation.
+
 9 Clocking
 ==========
 

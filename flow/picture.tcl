@@ -20,6 +20,7 @@ set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($
 set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
                -display_option [list "Misc/Scale bar" true]]
 if {[info exists ::env(PICTURE_CELLS)] && $::env(PICTURE_CELLS)} {
-  lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+  lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+    -display_option {{Instances/Physical/Fill cell} false}
 }
 save_image -area $area -width 800 {*}$options [file normalize $::env(PICTURE_PNG)]

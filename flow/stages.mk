@@ -252,7 +252,7 @@ $(PNR_DIR)/6_final_gds.sum: $(GDS_INPUTS) pnr_force
 # Stages
 # ---------------------------------------------------------------------------
 
-.PHONY: floorplan place cts_trial grt_trial cts route finish gds layout_picture final_picture power_sources views \
+.PHONY: floorplan place cts_trial grt_trial cts route finish gds layout_picture final_picture spares_picture power_sources views \
         floorplan_check
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
@@ -410,6 +410,15 @@ final_picture: $(PNR_DIR)/6_final.def
 	PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_PNG=$(PNR_DIR)/6_final_full.png \
 	    $(call picture_run,flow/picture.tcl,$(PNR_LOGS)/final_picture.log)
 	convert $(PNR_DIR)/6_final_full.png -colors 64 PNG8:$(PNR_DIR)/6_final.png
+
+# The routed cells without wires, each spare island outlined in red
+spares_picture: $(PNR_DIR)/6_final.def
+	PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_PNG=$(PNR_DIR)/spares_full.png PICTURE_CELLS=1 \
+	    $(call picture_run,flow/picture.tcl,$(PNR_LOGS)/spares_picture.log)
+	python3 flow/spares_picture.py --spares $(PNR_REPORTS)/spares.tsv --def $(PNR_DIR)/6_final.def \
+	    --lef $(CELL_LEF) --png $(PNR_DIR)/spares_full.png > $(PNR_DIR)/spares_marks.txt
+	convert $(PNR_DIR)/spares_full.png -fill none -stroke red -strokewidth 2 \
+	    -draw "$$(cat $(PNR_DIR)/spares_marks.txt)" -colors 64 PNG8:$(PNR_DIR)/spares.png
 
 $(PNR_DIR)/4_grt_trial.def: $(PNR_DIR)/4_grt_trial.odb
 $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v: $(PNR_DIR)/2_place.odb
