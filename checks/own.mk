@@ -22,11 +22,11 @@ OWN_DB        = $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts 2_p
 OWN_ROUTED_DB = $(firstword $(wildcard $(OWN_PNR_DIR)/6_final.odb $(OWN_PNR_DIR)/5_route.odb) \
                   $(OWN_PNR_DIR)/6_final.odb)
 
-.PHONY: own_checks scan_shift xcheck utilization clock_tree idle_power auto_count
+.PHONY: own_checks scan_shift xcheck utilization clock_tree idle_power auto_count spares
 
 own_checks:
 	@status=0; \
-	for check in scan_shift xcheck utilization clock_tree idle_power auto_count; do \
+	for check in scan_shift xcheck utilization clock_tree idle_power auto_count spares; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -120,3 +120,19 @@ auto_count:
 	    --hold-uncertainty $(OWN_AUTO_HOLD_UNCERTAINTY) --max-transition $(OWN_AUTO_MAX_TRANSITION) \
 	    --budget-pct $(OWN_AUTO_BUDGET) --tool '$(PNR) -exit {script}' --script checks/auto_count.tcl \
 	    --work $(OWN_DIR)/auto_count
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# The spares are inserted at placement, so the consumer's placed layout is
+# the reference for both revisions. A metal-only ECO lists the spares that
+# it rewires, by name or pattern, in OWN_SPARES_USED.
+OWN_SPARES_PLACED ?= $(PNR_DIR)/2_place.def
+OWN_SPARES_FINAL  ?= $(OWN_PNR_DIR)/6_final.def
+OWN_SPARES_USED   ?=
+
+spares:
+	python3 checks/spares.py --placed $(OWN_SPARES_PLACED) --final $(OWN_SPARES_FINAL) \
+	    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	    $(if $(OWN_SPARES_USED),--used $(foreach name,$(OWN_SPARES_USED),'$(name)'))

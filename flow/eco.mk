@@ -103,7 +103,7 @@ ECO_OWN_DIR     ?= $(BUILD)/own_checks_auto
 
 own_checks_auto:
 	@status=0; \
-	for check in scan_shift xcheck utilization clock_tree idle_power auto_count; do \
+	for check in scan_shift xcheck utilization clock_tree idle_power auto_count spares; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check OWN_PNR_DIR=$(ECO_DIR) \
 	    OWN_DIR=$(ECO_OWN_DIR) SDC=$(ECO_SDC) SDC_FILE=$(ECO_SDC) \
 	    OWN_SIGNOFF_DIRS=$(ECO_SIGNOFF_OUT) || status=1; \
