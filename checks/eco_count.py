@@ -266,6 +266,50 @@ def main():
         net, instance, pin = sorted(rewired)[0]
         faults.append(f"{len(rewired)} clock-net connections differ, first {instance}/{pin} on {net}")
 
+    # Spare cells stay where they were placed, and unused
+    def spare_pins(parts, nets):
+        pins = {}
+        driven = {}
+        for net, data in nets.items():
+            for instance, pin in data["pins"]:
+                if instance.startswith("spare") and instance in parts:
+                    pins.setdefault(instance, {})[pin] = net
+                    if pin in masters[parts[instance]["master"]]["outputs"]:
+                        driven[net] = (instance, sorted(data["pins"]))
+        return pins, driven
+
+    consumer_spare_pins, consumer_driven = spare_pins(consumer, consumer_nets)
+    eco_spare_pins, eco_driven = spare_pins(eco, eco_nets)
+    spares = sorted(name for name in set(consumer) | set(eco) if name.startswith("spare"))
+    spare_changes = Counter()
+    changed_spares = set()
+    for name in spares:
+        if name not in eco:
+            change = "removed"
+        elif name not in consumer:
+            change = "added"
+        elif eco[name]["master"] != consumer[name]["master"]:
+            change = "resized"
+        elif eco[name]["place"] != consumer[name]["place"]:
+            change = "moved"
+        elif eco_spare_pins.get(name, {}) != consumer_spare_pins.get(name, {}):
+            change = "used"
+        else:
+            continue
+        spare_changes[change] += 1
+        changed_spares.add(name)
+        faults.append(f"{name} {change}" + (", its pins on other nets" if change == "used" else ""))
+
+    # A tie net that gains a pin other than a spare's is a use of its tie cell.
+    for net in sorted(set(consumer_driven) | set(eco_driven)):
+        driver = (consumer_driven.get(net) or eco_driven.get(net))[0]
+        pins = [[pin for pin in found[1] if pin[0] not in changed_spares] if found else None
+                for found in (consumer_driven.get(net), eco_driven.get(net))]
+        if pins[0] != pins[1] and driver not in changed_spares:
+            spare_changes["used"] += 1
+            changed_spares.add(driver)
+            faults.append(f"{driver} used, its net {net} has other pins")
+
     # Classes of the fixes, by the consumer pins that each changed cell drives
     macros = {name for name, part in eco.items() if masters[part["master"]]["class"] == "BLOCK"}
     loads_of = {}
@@ -324,6 +368,8 @@ def main():
     print(f"  hold slack in ns at both corners and in both modes; '-' for a class with no end near the limit; "
           f"repaired to {arguments.hold_margin:g} ns")
     print(f"  removed {len(removed)}")
+    print(f"  spare cells {len(spares)}: " +
+          ", ".join(f"{spare_changes[change]} {change}" for change in ("used", "moved", "resized", "removed", "added")))
     for name in (added + resized + moved)[:10]:
         print(f"  changed {name} {eco[name]['master']}")
     for label in ("consumer", "eco"):
