@@ -468,14 +468,22 @@ def check_scan(design, check, chain_count, hclk_chain):
         check.expect(not first_stage, f"chain {chain} end",
                      f"ends on {last}, the first stage of a synchronizer")
         check.passed.append(f"chain {chain}: {len(order)} flops on {wanted}")
-    missing = scan_flops - set(seen)
+
+    # Spare flops are held in reset with their scan inputs tied, so they are
+    # left out of the chains and known by their names alone.
+    spare_flops = {inst for inst in scan_flops if inst.startswith("spare")}
+    chained = sorted(spare_flops & set(seen))
+    check.expect(not chained, "spare flops off the chains",
+                 f"{len(chained)} on a chain, such as {chained[0] if chained else ''}")
+    check.passed.append(f"spare flops: {len(spare_flops)}, left out of the count of chained flops")
+    missing = scan_flops - set(seen) - spare_flops
     check.expect(not missing, "every scan flop on a chain",
                  f"{len(missing)} are on none, such as {sorted(missing)[:3]}")
 
 
 def report(check):
     for line in check.passed:
-        if line.startswith("chain ") and ":" in line or line.startswith(("utilization", "outline")):
+        if line.startswith(("chain ", "spare flops")) and ":" in line or line.startswith(("utilization", "outline")):
             print(f"pass  {line}")
     for line in check.faults:
         print(f"FAIL  {line}")

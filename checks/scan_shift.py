@@ -233,13 +233,20 @@ def main():
         chained.update(flops)
     flops_total = [name for name, (cell, _pins) in netlist.instances.items()
                    if cell in library.flops]
-    unchained = [name for name in flops_total if name not in chained]
+
+    # Spare flops, known by their names alone, stay off the chains.
+    spares = [name for name in flops_total if name.startswith("spare")]
+    spares_chained = [name for name in spares if name in chained]
+    if spares_chained:
+        errors.append(f"{len(spares_chained)} spare flops on a chain, such as {spares_chained[0]}")
+    unchained = [name for name in flops_total if name not in chained and not name.startswith("spare")]
     if unchained:
         errors.append(f"{len(unchained)} flops on no chain, such as {unchained[0]}")
 
     # Simulation, one start state and pattern for each seed
     cycles = max(len(flops) for _i, _c, flops, _p, _e in chains) + PATTERN_TAIL
     print(f"Scan shift of {arguments.netlist} (sha256 {digest}), {cycles} cycles on each clock")
+    print(f"{len(spares)} spare flops, left out of the count of chained flops")
     print(f"{'chain':>5}  {'clock':<5}  {'traced':>6}  {'seed':>4}  {'shifted':>8}  result")
     for seed in arguments.seeds:
         command = shlex.split(arguments.simulator.format(
@@ -269,7 +276,7 @@ def main():
         fail(f"{faults} in {arguments.chains} chains of {arguments.netlist}")
     seeds = ", ".join(str(seed) for seed in arguments.seeds)
     print(f"OWN PASS scan_shift {arguments.chains} chains, {len(chained):,} flops, "
-          f"{os.path.basename(arguments.netlist)}, seeds {seeds}")
+          f"{len(spares)} spare flops left out, {os.path.basename(arguments.netlist)}, seeds {seeds}")
 
 
 if __name__ == "__main__":

@@ -395,8 +395,10 @@ final_picture: $(PNR_DIR)/6_final.def
 $(PNR_DIR)/4_grt_trial.def: $(PNR_DIR)/4_grt_trial.odb
 $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v: $(PNR_DIR)/2_place.odb
 
-floorplan_check: $(PNR_DIR)/2_place.def
-	python3 checks/floorplan_check.py --def $(PNR_DIR)/2_place.def \
+FLOORPLAN_CHECK_DEF ?= $(PNR_DIR)/2_place.def
+
+floorplan_check: $(FLOORPLAN_CHECK_DEF)
+	python3 checks/floorplan_check.py --def $(FLOORPLAN_CHECK_DEF) \
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
 	    --utilization-band $(UTILIZATION_BAND) --halo $(MACRO_HALO_X) $(MACRO_HALO_Y) \
 	    --hold-room $(HOLD_ROOM_DEPTH) --chains $(SCAN_CHAINS) --hclk-chain $(SCAN_HCLK_CHAIN) \
