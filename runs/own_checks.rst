@@ -357,3 +357,131 @@ The following were not covered.
 * How many cells the automotive ECO needs. The count is of endpoints and
   nets, not of the buffers that will mend them.
 * Layouts written after 19:03.
+
+7 Spare cells
+=============
+
+Release 1.1 places islands of spare cells at placement. Each spare is
+named ``spare_<island>_<type>_<k>`` and held FIXED. Its inputs are on tie
+nets driven by the island's own ``tielo`` cells, its outputs are open, and
+the spare flop is clocked by its domain's clock, held in reset and on no
+chain. A metal-only ECO may rewire spares but never move or resize them,
+and the automotive ECO may not touch them at all. ``make own_checks`` and
+``make own_checks_auto`` now run ``spares`` as a seventh check, and three
+checks changed, as listed below.
+
+====================  ====================================================
+Check                 Rule for the spares
+====================  ====================================================
+``spares``            The spares of the final layout against those of the
+                      consumer's placed DEF: same instances, masters,
+                      places and orientations, all FIXED, the mix of each
+                      island, inputs on spare tie nets of at most 8 loads,
+                      outputs open, flops on ``clk`` or ``hclk``. Spares
+                      named in ``OWN_SPARES_USED`` may be rewired. Fails
+                      when there are no spares.
+``eco_count``         Fails when a spare is used, moved, resized or
+                      removed, or when a spare tie net gains a pin.
+``floorplan_check``   Spare flops are counted apart and printed. A spare
+                      flop on a chain, or any other flop on none, fails.
+``scan_shift``        The same rule on the netlist.
+====================  ====================================================
+
+The share of the spares is taken against the standard cells without fill,
+decap, tap cells and macros, counted from the LEF classes as
+``utilization`` counts them (672,587 um2 on the release-1.0 layout by both
+scripts). ``xcheck.py`` and ``netlist.py`` needed no change. The reader
+takes an open output (``.Y()``) as a pin without a net, and the check of
+unknown outputs passed on the spared placed netlist of section 7.1 with all
+three seeds.
+
+7.1 Cases
+---------
+
+No layout of the flow held spares yet, so ``tests/checks/spare_cases.py``
+adds four islands of 17 cells (68 cells, 835 um2) to copies of the
+release-1.0 placed, final and ECO layouts and of the placed netlist. It
+then writes one broken copy for each fault. The islands overlap placed
+cells, which none of these checks looks at, so the copies serve the checks
+alone. When the layouts hold spares already, the script takes them as they
+are and breaks the first spare of each type. The inputs were these:
+
+=============================  =====  ============
+File                           Time   sha256
+=============================  =====  ============
+``build/pnr/2_place.def``      01:32  8d5245c4767d
+``build/pnr/2_place.v``        01:32  28dd87e77c33
+``build/pnr/6_final.def``      01:35  28b4bcb63c3c
+``build/eco/6_final.def``      01:36  7c15aeeef553
+=============================  =====  ============
+
+``bash tests/checks/run.sh`` ran the 29 cases of the following table on
+commit 01d50ab on 2026-12-21, in 136 s with ``THREADS=4``, and each gave
+the verdict and the report line that it expects.
+
+==================  ==============================  ======  =================================================
+Case                Copy                            Check   Report line
+==================  ==============================  ======  =================================================
+spares_good         final layout, spared            pass    ``OWN PASS spares 4 islands, 68 cells, 835 um2,
+                                                            0.12 % of the standard-cell area``
+spares_eco          ECO layout, spared              pass    the same
+spares_none         every spare removed             fail    ``no spare cells in .../final_none.def``
+spares_missing      no file                         fail    ``.../absent.def is missing``
+spares_moved        one spare 4.8 um east           fail    ``spare_00_nand2_0 moved from (250.08, 427.14)
+                                                            to (254.88, 427.14) um``
+spares_resized      ``inv_2`` to ``inv_4``          fail    ``spare_00_inv_0 resized from sg13g2_inv_2 to
+                                                            sg13g2_inv_4``
+spares_removed      one spare removed               fail    ``spare_00_buf_0 removed``
+spares_status       PLACED instead of FIXED         fail    ``spare_00_xor2_0 is PLACED ... wanted FIXED``
+spares_output       output on a logic net           fail    ``spare_00_nor2_0/Y drives u_bank0._07549_/Y``
+spares_input        input on a logic net            fail    ``spare_00_aoi21_0/B1 on u_bank0._01362_, driven
+                                                            by u_bank0._07549_``
+spares_tie          a flop's D on a spare tie net   fail    ``spare_00_tielo_0 drives ...$_DFF_PN0_/D, not a
+                                                            spare input``
+spares_clock        spare flop's CLK on a tie net   fail    ``spare_00_flop_0/CLK not on a clock: tie net
+                                                            spare_00_tie_0``
+spares_short        a mux2 removed in both layouts  fail    ``island 00 holds 0 mux2``
+spares_used         spares_input, its spare listed  pass    ``... 1 free to rewire``
+spares_used_move    spares_moved, its spare listed  fail    ``spare_00_nand2_0 moved``
+spares_used_typo    a listed spare that is absent   fail    ``--used spare_99_inv_9 names no spare``
+eco_good            ECO layout, spared              pass    ``OWN PASS eco_count 9 cells changed``
+eco_input           as spares_input                 fail    ``spare_00_aoi21_0 used``
+eco_output          as spares_output                fail    ``spare_00_nor2_0 used``
+eco_tie             as spares_tie                   fail    ``spare_00_tielo_0 used, its net spare_00_tie_0
+                                                            has other pins``
+eco_moved           as spares_moved                 fail    ``spare_00_nand2_0 moved``
+eco_resized         as spares_resized               fail    ``spare_00_inv_0 resized``
+eco_removed         as spares_removed               fail    ``spare_00_buf_0 removed``
+floorplan_good      placed layout, spared           pass    ``spare flops: 4, left out of the count of
+                                                            chained flops``
+floorplan_chain     spare flop stitched in chain 1  fail    ``spare flops off the chains: 1 on a chain``
+floorplan_extra     spare flop renamed ``extra_*``  fail    ``every scan flop on a chain: 1 are on none``
+scan_good           placed netlist, spared          pass    ``OWN PASS scan_shift 8 chains, 5,463 flops,
+                                                            4 spare flops left out``
+scan_chain          as floorplan_chain              fail    ``1 spare flops on a chain``, and chain 1 shifts
+                                                            no pattern
+scan_extra          as floorplan_extra              fail    ``1 flops on no chain, such as extra_00_flop_0``
+==================  ==============================  ======  =================================================
+
+The same 29 cases also gave their expected verdicts when the spared copies
+were given back to the script as inputs, the way a layout of release 1.1
+will be. On the release-1.0 layouts themselves, ``make spares`` fails with
+``no spare cells in build/pnr/2_place.def``, as it must, while the floorplan
+check, the scan shift and the ECO count pass with no spare flop and no
+spare cell.
+
+7.2 Not checked
+---------------
+
+* No layout of the flow with spares has been checked. The first placed and
+  final layouts of release 1.1 are the first real inputs.
+* The list of spares written at insertion (``spares.tsv``) is not compared
+  with the DEF.
+* The ECO folder holds no placed DEF, so ``own_checks_auto`` judges the
+  ECO layout against the consumer's placed DEF.
+* The cases are not part of CI. They need the routed layouts of both
+  revisions, which CI does not build, take over two minutes and write about
+  850 MB under ``build/spare_cases``.
+* The effect of the spares on the clock-tree check (spare flops are sinks)
+  and on the pin activity of the idle-power check (open spare pins have
+  none) was not measured.
