@@ -6,6 +6,7 @@ THREADS       ?= 8
 PNR_DIR       ?= build/pnr
 SYNTH_NETLIST ?= build/synth/npdfe.v
 SDC_FILE      ?= constraints/npdfe.sdc
+CONSUMER_SDC   = constraints/npdfe.sdc
 
 # The last netlist of the flow through placement, for the equivalence check
 NETLIST ?= $(PNR_DIR)/2_place.v
@@ -320,7 +321,8 @@ power_sources: $(PNR_DIR)/6_final.def
 # automotive ECO's from AUTO_PNR_DIR and AUTO_SDC_FILE.  They are written
 # from the layout as it stands and do not build it.  The timing models take
 # one session a corner, so that each holds its own corner's delays, and the
-# constraints one session a mode.
+# constraints one session a mode.  The automotive SDC reads the consumer's,
+# so a change to either writes the automotive views again.
 VIEW_REVISION ?= consumer
 VIEW_DIR       = $(BUILD)/views/$(VIEW_REVISION)
 VIEW_WORK      = $(BUILD)/views/work/$(VIEW_REVISION)
@@ -337,8 +339,8 @@ RC_MIN_SCALE = 0.88
 
 VIEW_FILES  = npdfe.gds npdfe.lef npdfe.v npdfe_$(SLOW_CORNER).lib npdfe_$(FAST_CORNER).lib \
               npdfe_rcmax.spef npdfe_rcmin.spef npdfe_func.sdc npdfe_shift.sdc
-VIEW_INPUTS = $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.gds $(SDC_FILE) \
-              flow/views.tcl flow/views_sdc.tcl
+VIEW_INPUTS = $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.gds \
+              $(sort $(SDC_FILE) $(CONSUMER_SDC)) flow/views.tcl flow/views_sdc.tcl
 VIEW_VARS   = VIEW_REVISION SLOW_CORNER FAST_CORNER SLOW_LIBS FAST_LIBS TECH_LEF RCX_RULES \
               RC_MAX_SCALE RC_MIN_SCALE
 VIEW_ENV    = PNR_DIR=$(PNR_DIR) SDC_FILE=$(SDC_FILE) VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK)
