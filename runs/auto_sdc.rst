@@ -13,7 +13,7 @@ with these two lines changed, so a later change of a port budget, an
 exception or a case analysis in the consumer file would have missed the
 automotive revision.
 
-Since commit ``41ddfda`` the automotive file sources the consumer file from
+Since commit ``29c23ae`` the automotive file sources the consumer file from
 its own folder (``[file dirname [info script]]``) and then sets the two
 automotive values, which replace the consumer ones in both modes. The
 consumer file is unchanged. Every reader of the automotive file was checked
