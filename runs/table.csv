@@ -33,5 +33,5 @@ release-record,2026-12-21,89fa7db,sign-off,1.070,0,0.079,0,0,672587,38485,make s
 release-record-auto,2026-12-21,89fa7db,sign-off,1.070,0,0.090,0,0,672647,38493,same run: automotive ECO SIGNOFF PASS at 60 ps and 0.75 ns with --record (30 checks); 9 instances changed (0.02 %); hold cells 0.96 %; DEF 7c15aeeef553
 release-bars,2026-12-21,586e0f8,sign-off,1.070,0,0.079,0,0,672587,38485,signoff run --release on the release-record layout: consumer SIGNOFF PASS (30 checks; record 20 of 20 compared); 2159 s
 release-bars-auto,2026-12-21,586e0f8,sign-off,1.070,0,0.090,0,0,672647,38493,signoff run --release on the release-record ECO layout: automotive SIGNOFF PASS (31 checks; record 20 of 20 compared); 2232 s
-eco-auto-sdc,2026-12-21,41ddfda,ECO,1.004,0,0.087,,0,,,automotive SDC read as a delta over the consumer's; ECO stage on the release-1.0 consumer database with 4 threads; DEF 7c15aeeef553 unchanged
-signoff-auto-sdc,2026-12-21,41ddfda,sign-off,1.070,0,0.090,,,,,signoff run --only timing on DEF 7c15aeeef553 with the delta SDC: SIGNOFF PARTIAL; every endpoint slack equal to release-record-auto
+eco-auto-sdc,2026-12-21,29c23ae,ECO,1.004,0,0.087,,0,,,automotive SDC read as a delta over the consumer's; ECO stage on the release-1.0 consumer database with 4 threads; DEF 7c15aeeef553 unchanged
+signoff-auto-sdc,2026-12-21,29c23ae,sign-off,1.070,0,0.090,,,,,signoff run --only timing on DEF 7c15aeeef553 with the delta SDC: SIGNOFF PARTIAL; every endpoint slack equal to release-record-auto
