@@ -18,6 +18,7 @@ include tools/mutant_proof.mk
 -include flow/stages.mk
 -include flow/eco.mk
 -include checks/own.mk
+-include checks/views.mk
 
 # The flow's include may name its last netlist first.
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v

@@ -356,7 +356,7 @@ check_views = missing=0; \
 	if [ $$missing = 1 ]; then exit 1; fi; \
 	echo "views: all $(words $(VIEW_FILES)) views of the $(VIEW_REVISION) revision are in $(VIEW_DIR)"
 
-.PHONY: views_auto views_check pin_table
+.PHONY: views_auto pin_table
 
 $(VIEW_WORK)/inputs.sum: pnr_force
 	@for input in $(VIEW_INPUTS); do \
@@ -388,9 +388,6 @@ views: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES))
 views_auto:
 	$(MAKE) --no-print-directory views VIEW_REVISION=automotive \
 	    PNR_DIR=$(AUTO_PNR_DIR) SDC_FILE=$(AUTO_SDC_FILE)
-
-views_check:
-	@$(check_views)
 
 # The pin plan tables of the integration notes, read from the final DEF
 pin_table:
