@@ -31,9 +31,13 @@ Target                 Layout folder           Constraints                      
 The layout folder and SDC can be given on the command line (``PNR_DIR`` and
 ``SDC_FILE`` for the consumer, ``AUTO_PNR_DIR`` and ``AUTO_SDC_FILE`` for
 the automotive revision). The views are written from the layout as it
-stands and are written again when a layout file, the SDC or a view script
-changes. Both targets fail when any view is missing or empty. The logs are
-in ``build/views/work/``. Each folder holds the files below.
+stands and are written again when a layout file, an SDC that the revision
+reads or a view script changes. Both targets fail when any view is missing
+or empty. The logs are in ``build/views/work/``. ``make views_check`` and
+``make views_check_auto`` compare each revision's timing models port by
+port with the flat timing of its sign-off run, and fail on a difference of
+more than 50 ps in setup or 15 ps in hold (run record of the hand-off
+views, sections 2 and 3). Each folder holds the files below.
 
 =================================  ==============================================================
 File                               Contents
@@ -271,22 +275,24 @@ The fast models of the SRAMs in the kit are characterized at -55 C. The
 block's fast model uses them as they are, with the cells at -40 C. No model
 is written at the typical corner.
 
-The models were checked against sign-off in run ``views``
-(``runs/views.rst``), on the layout of commit ``77ce23c``, before the
-fixes of R3-4 and R3-5. The views of the release were written by the same
-scripts and were checked for presence only. The views alone, read in OpenSTA without the project,
-gave these worst slacks in mode ``func``, in ns.
+The models of release 1.0 were compared port by port with sign-off's flat
+timing of the same layouts in run ``views-check-r10`` (run record of the
+hand-off views, sections 2 to 4), with each model in a wrapper under the
+block's SDC. The worst port slacks in mode ``func`` are given below, in
+ns. Every port agreed within 39.5 ps in setup and 6.7 ps in hold.
 
-==================  ======  ========
-Check               Views   Sign-off
-==================  ======  ========
-setup, slow         +0.055  +0.065
-hold, fast          +0.082  +0.075
-==================  ======  ========
+=======================  ==========  ========  ==========  ========
+Check                    Consumer    Sign-off  Automotive  Sign-off
+                         model                 model
+=======================  ==========  ========  ==========  ========
+setup at ports, slow     +1.8296     +1.8653   +1.8299     +1.8653
+hold at ports, fast      +0.1575     +0.1606   +0.1375     +0.1406
+=======================  ==========  ========  ==========  ========
 
-The views' extraction has 3.9 % more capacitance than sign-off's on the
-same layout, so hold read from the views was up to 19 ps better than
-sign-off found.
+The views' extraction has 4.0 % more capacitance than sign-off's on the
+same layout, so the slow models are up to 40 ps slower than sign-off at
+the AHB address inputs. Timed on that extraction, the flat block agreed
+with the models within 5 ps.
 
 The models hold no drivers on the inputs, so the chip's own drivers count.
 ``scan_en`` and ``test_mode`` have no arcs in them, because mode ``func``

@@ -73,10 +73,12 @@ automotive views the same as those of release 1.0.
 =================
 
 ``signoff run --only timing`` gave SIGNOFF PARTIAL with its 8 timing checks
-passed. The release-1.0 run in ``build/signoff/npdfe_auto`` had stopped
-after its LVS check, so it holds no ``report.json``. Its timing folders are
-complete, and their worst slacks are those recorded for run
-``release-record-auto`` in ``runs/signoff.csv``. The table gives the worst
+passed. The folder of the release-1.0 sign-off run of the ECO layout
+(``build/signoff/npdfe_auto`` of the build that was compared) holds no
+``report.json``, and its log ends after the LVS check without a verdict.
+Its timing folders are complete, and their worst slacks are those recorded
+for run ``release-record-auto`` in ``runs/signoff.csv``, so the comparison
+was made with their slack lists and reports. The table gives the worst
 slacks in ns from each run's slack lists, with the total negative slack.
 
 ======  ==========  ============  ============  ============  ============  =========

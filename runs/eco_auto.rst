@@ -204,8 +204,8 @@ Check            Result
 =============
 
 The trial at 0.15 ns of hold margin (section 5) was neither signed off nor
-checked by the own checks. The hand-off views of the revision were checked
-for presence only. The ECO met the automotive figures with 9 cells, so the
+checked by the own checks. The hand-off views of the revision were later
+compared with sign-off port by port (run ``views-check-r10-auto``). The ECO met the automotive figures with 9 cells, so the
 stage's repair at a real load rests on that trial alone.
 
 9 First runs
