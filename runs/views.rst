@@ -17,8 +17,8 @@ stops the target with the tail of its log.
 The views of release 1.0 compared here were written from the release-1.0
 layouts (consumer DEF ``28b4bcb63c3c``, ECO DEF ``7c15aeeef553``). The
 automotive views were written again at commit ``41ddfda``, whose automotive
-SDC reads the consumer's (``runs/auto_sdc.rst``), and all nine came out the
-same byte for byte. Their sizes and sha256 are listed below.
+SDC reads the consumer's (run record of the automotive constraints,
+section 2), and all nine came out the same byte for byte. Their sizes and sha256 are listed below.
 
 =============================  ===========  ================  ===========  ================
 View                           Consumer     sha256            Automotive   sha256
