@@ -16,17 +16,17 @@ automotive revision.
 Since commit ``29c23ae`` the automotive file sources the consumer file from
 its own folder (``[file dirname [info script]]``) and then sets the two
 automotive values, which replace the consumer ones in both modes. The
-consumer file is unchanged. Every reader of the automotive file was checked
-for the path that it reads it by:
+consumer file is unchanged. The readers of the automotive file, and the
+path by which each names it, are listed below.
 
-=====================================  ===========================================  ==============
-Reader                                 How the file is read                         Script path
-=====================================  ===========================================  ==============
-ECO stage (``flow/eco.tcl``)           ``read_sdc`` in the router's session         relative
-Views (``flow/views*.tcl``)            ``read_sdc`` in the router's session         relative
-``make own_checks_auto``               ``read_sdc`` in the router and in OpenSTA    relative
-Sign-off (``npdfe_auto.toml``)         Tcl ``source`` from the project's root       absolute
-=====================================  ===========================================  ==============
+=====================================  ===========================================  ===================
+Reader                                 How the file is read                         Path given
+=====================================  ===========================================  ===================
+ECO stage (``flow/eco.tcl``)           ``read_sdc`` in the router's session         from the root
+Views (``flow/views*.tcl``)            ``read_sdc`` in the router's session         from the root
+``make own_checks_auto``               ``read_sdc`` in the router and in OpenSTA    from the root
+Sign-off (``npdfe_auto.toml``)         Tcl ``source``, in the project's root        absolute
+=====================================  ===========================================  ===================
 
 ``info script`` gives the SDC's own path under ``read_sdc`` in OpenSTA,
 OpenROAD and the router as well as under ``source``, so the consumer file is
