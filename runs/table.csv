@@ -35,5 +35,5 @@ release-bars,2026-12-21,586e0f8,sign-off,1.070,0,0.079,0,0,672587,38485,signoff 
 release-bars-auto,2026-12-21,586e0f8,sign-off,1.070,0,0.090,0,0,672647,38493,signoff run --release on the release-record ECO layout: automotive SIGNOFF PASS (31 checks; record 20 of 20 compared); 2232 s
 eco-auto-sdc,2026-12-21,29c23ae,ECO,1.004,0,0.087,,0,,,automotive SDC read as a delta over the consumer's; ECO stage on the release-1.0 consumer database with 4 threads; DEF 7c15aeeef553 unchanged
 signoff-auto-sdc,2026-12-21,29c23ae,sign-off,1.070,0,0.090,,,,,signoff run --only timing on DEF 7c15aeeef553 with the delta SDC: SIGNOFF PARTIAL; every endpoint slack equal to release-record-auto
-views-check-r10,2026-12-21,84fa561,hand-off views,1.830,0,0.158,,,,,make views_check on the release-1.0 consumer views and sign-off SPEF: PASS; 129 ports; largest difference 39.5 ps setup (haddr[9]) and 6.7 ps hold; model's worst port slacks (func; slow setup; fast hold)
-views-check-r10-auto,2026-12-21,84fa561,hand-off views,1.830,0,0.138,,,,,make views_check_auto on the release-1.0 automotive views and sign-off SPEF: PASS; 129 ports; largest difference 39.2 ps setup and 6.7 ps hold; a fast model with one arc scaled by 1.05 failed at 29.7 ps
+views-check-r10,2026-12-21,141c7b0,hand-off views,1.830,0,0.158,,,,,make views_check on the release-1.0 consumer views and sign-off SPEF: PASS; 129 ports; largest difference 39.5 ps setup (haddr[9]) and 6.7 ps hold; model's worst port slacks (func; slow setup; fast hold)
+views-check-r10-auto,2026-12-21,141c7b0,hand-off views,1.830,0,0.138,,,,,make views_check_auto on the release-1.0 automotive views and sign-off SPEF: PASS; 129 ports; largest difference 39.2 ps setup and 6.7 ps hold; a fast model with one arc scaled by 1.05 failed at 29.7 ps

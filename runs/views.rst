@@ -16,7 +16,7 @@ stops the target with the tail of its log.
 
 The views of release 1.0 compared here were written from the release-1.0
 layouts (consumer DEF ``28b4bcb63c3c``, ECO DEF ``7c15aeeef553``). The
-automotive views were written again at commit ``41ddfda``, whose automotive
+automotive views were written again at commit ``29c23ae``, whose automotive
 SDC reads the consumer's (run record of the automotive constraints,
 section 2), and all nine came out the same byte for byte. Their sizes and sha256 are listed below.
 
@@ -125,7 +125,7 @@ against sign-off is the difference between the two extractions.
 The check passed on both revisions of release 1.0. The figures rest on the
 release-1.0 layouts and views and on the sign-off runs of those layouts in
 the release-1.0 build (``build/signoff/npdfe`` and
-``build/signoff/npdfe_auto``), checked by commit ``84fa561`` on 2026-12-21
+``build/signoff/npdfe_auto``), checked by commit ``141c7b0`` on 2026-12-21
 (runs ``views-check-r10`` and ``views-check-r10-auto``). They will be
 replaced by those of release 1.1::
 
