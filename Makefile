@@ -17,6 +17,7 @@ include tools/mutant_proof.mk
 -include tools/pnr.mk
 -include flow/stages.mk
 -include flow/eco.mk
+-include flow/spare_eco.mk
 -include checks/own.mk
 
 # The flow's include may name its last netlist first.

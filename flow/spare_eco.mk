@@ -1,0 +1,105 @@
+# ---------------------------------------------------------------------------
+# spare_eco.mk   metal-only functional ECO on spare cells
+# ---------------------------------------------------------------------------
+
+include tools/spare_eco.mk
+
+SPARE_CHANGE    ?= trial
+SPARE_SOURCE    ?= $(PNR_DIR)/6_final.odb
+SPARE_ECO_DIR   ?= $(BUILD)/spare_eco
+SPARE_REPORTS    = $(SPARE_ECO_DIR)/reports
+SPARE_LOGS       = $(SPARE_ECO_DIR)/logs
+SPARE_PATCH      = eco/$(SPARE_CHANGE)/rtl.patch
+SPARE_EDITS      = eco/$(SPARE_CHANGE)/edits.txt
+SPARE_RTL_DIR    = $(SPARE_ECO_DIR)/rtl
+SPARE_RTL_LIST   = $(SPARE_RTL_DIR)/files.f
+SPARE_SYNTH_DIR  = $(SPARE_ECO_DIR)/synth
+SPARE_EQ_DIR     = $(SPARE_ECO_DIR)/eq
+SPARE_DESIGN     = $(SPARE_ECO_DIR)/design.json
+
+.PHONY: spare_eco spare_eco_rtl spare_eco_synth spare_eco_plan spare_eco_equiv spare_eco_design
+
+# ---------------------------------------------------------------------------
+# Patched RTL and its synthesis
+# ---------------------------------------------------------------------------
+
+# The change is applied to a copy of the RTL. The shipped RTL stays as it
+# is, so that make rebuilds the released database from it.
+spare_eco_rtl: $(SPARE_RTL_LIST)
+
+# The sub-makes name the copy as RTL_LIST, so the shipped list is named here
+# by its path.
+$(SPARE_RTL_LIST): rtl/files.f $(wildcard rtl/*.sv) $(SPARE_PATCH)
+	rm -rf $(SPARE_RTL_DIR)
+	mkdir -p $(SPARE_RTL_DIR)
+	cp rtl/*.sv $(SPARE_RTL_DIR)/
+	patch --no-backup-if-mismatch --forward -s -p1 -d $(SPARE_ECO_DIR) -i $(abspath $(SPARE_PATCH))
+	sed -e 's@^rtl/@$(SPARE_RTL_DIR)/@' rtl/files.f > $@.new
+	mv -f $@.new $@
+
+# The same synthesis as the release, on the copy
+spare_eco_synth: $(SPARE_RTL_LIST)
+	$(MAKE) --no-print-directory synth RTL_LIST=$(SPARE_RTL_LIST) SYNTH_DIR=$(SPARE_SYNTH_DIR) THREADS=$(THREADS)
+
+# The design description of the trial for sign-off, with the copy in
+# place of the RTL
+spare_eco_design: $(SPARE_DESIGN)
+
+$(SPARE_DESIGN): design.json $(SPARE_RTL_LIST)
+	sed -e 's@"rtl/@"$(SPARE_RTL_DIR)/@' design.json > $@.new
+	mv -f $@.new $@
+
+# ---------------------------------------------------------------------------
+# Stage
+# ---------------------------------------------------------------------------
+
+SPARE_VARS   = $(KIT_VARS) ROUTE_ADJUSTMENT ROUTE_TIME_LIMIT RCX_RULES FILL_CELLS SPARE_CHANGE \
+               SPARE_ROUTE_OPTIONS SPARE_WIRING_CHECK
+SPARE_INPUTS = $(SPARE_SOURCE) $(SPARE_EDITS) flow/spare_eco.tcl tools/pnr.mk tools/spare_eco.mk $(SDC_FILE)
+
+export SPARE_CHANGE SPARE_SOURCE SPARE_ECO_DIR SPARE_REPORTS SPARE_EDITS SPARE_ROUTE_OPTIONS SPARE_WIRING_CHECK
+
+spare_eco: $(SPARE_ECO_DIR)/6_final.gds
+
+$(SPARE_ECO_DIR)/6_final.sum: $(SPARE_INPUTS) pnr_force
+	$(call write_stamp,$(SPARE_INPUTS),$(SPARE_VARS))
+
+$(SPARE_ECO_DIR)/6_final.odb: $(SPARE_ECO_DIR)/6_final.sum
+	@mkdir -p $(SPARE_REPORTS) $(SPARE_LOGS)
+	$(call pnr_run,flow/spare_eco.tcl,$(SPARE_LOGS)/6_spare_eco.log) > /dev/null \
+	  || { grep "^spare_eco\|ERROR" $(SPARE_LOGS)/6_spare_eco.log | tail -n 40; exit 1; }
+	grep "^spare_eco" $(SPARE_LOGS)/6_spare_eco.log
+
+$(SPARE_ECO_DIR)/6_final.def $(SPARE_ECO_DIR)/6_final.v: $(SPARE_ECO_DIR)/6_final.odb
+
+# The choice of spare cells alone, on the database as it is
+spare_eco_plan:
+	@mkdir -p $(SPARE_REPORTS) $(SPARE_LOGS)
+	SPARE_PLAN_ONLY=1 $(call pnr_run,flow/spare_eco.tcl,$(SPARE_LOGS)/spare_eco_plan.log) > /dev/null \
+	  || { grep "^spare_eco\|ERROR" $(SPARE_LOGS)/spare_eco_plan.log | tail -n 40; exit 1; }
+	grep "^spare_eco" $(SPARE_LOGS)/spare_eco_plan.log
+
+$(SPARE_ECO_DIR)/6_final_gds.sum: $(SPARE_ECO_DIR)/6_final.def flow/gds.py $(LAYOUT_GDS) pnr_force
+	$(call write_stamp,$(SPARE_ECO_DIR)/6_final.def flow/gds.py $(LAYOUT_GDS),$(GDS_VARS))
+
+# The same merge as the consumer GDS
+$(SPARE_ECO_DIR)/6_final.gds: $(SPARE_ECO_DIR)/6_final_gds.sum
+	python3 flow/gds.py --def $(SPARE_ECO_DIR)/6_final.def --top npdfe \
+	    --tech $(LAYOUT_TECH) --map $(LAYER_MAP) \
+	    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	    $(foreach gds,$(LAYOUT_GDS),--gds $(gds)) --out $@.new > $(SPARE_LOGS)/6_final_gds.log 2>&1 \
+	    || { tail -n 20 $(SPARE_LOGS)/6_final_gds.log; rm -f $@.new; exit 1; }
+	mv -f $@.new $@
+	tail -n 1 $(SPARE_LOGS)/6_final_gds.log
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+
+# The ECO netlist against the patched RTL, with the hints of the patched
+# synthesis. SPARE_EQ_NETLIST may name the patched synthesis instead.
+SPARE_EQ_NETLIST ?= $(SPARE_ECO_DIR)/6_final.v
+
+spare_eco_equiv: $(SPARE_RTL_LIST)
+	$(MAKE) --no-print-directory equiv RTL_LIST=$(SPARE_RTL_LIST) SYNTH_DIR=$(SPARE_SYNTH_DIR) \
+	    NETLIST=$(SPARE_EQ_NETLIST) EQ_DIR=$(SPARE_EQ_DIR) THREADS=$(THREADS)
