@@ -433,7 +433,9 @@ proc driver_place {net} {
 }
 
 # Each reference to an existing net is resolved once, on the netlist as
-# routed, together with the place that draws the spare cells towards it.
+# routed, together with the place of the net's driver, from which the new
+# wire will run. A pin on a tree gives no place, because its net is chosen
+# near the spare cell later.
 proc resolve {block kind name where} {
   switch -- $kind {
     pin -
@@ -443,7 +445,11 @@ proc resolve {block kind name where} {
       if {$net eq "NULL"} {
         fail "$where: $name is not connected"
       }
-      return [list $net [place_of $iterm]]
+      if {$kind eq "tree"} {
+        return [list $net {}]
+      }
+      set place [driver_place $net]
+      return [list $net [expr {[llength $place] ? $place : [place_of $iterm]}]]
     }
     port {
       set bterm [$block findBTerm $name]
@@ -512,18 +518,26 @@ proc centre {places} {
   }
   return [list [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]]
 }
-set change_centre [centre $all_places]
 
 # ---------------------------------------------------------------------------
 # Choice of spare cells
 # ---------------------------------------------------------------------------
 
-# The island nearest to the pins of the change that has every type free
-# gives all cells, the lowest numbers first, so that the new wires stay
-# short. Without such an island each cell is the nearest free one of its
-# type. Ties go to the lower island and number, so the choice repeats.
+# Of the islands that have every type free, the one with the least sum of
+# distances to the places of the change gives all cells, the lowest numbers
+# first, so that the new wires stay short. Without such an island each cell
+# is the free one of its type with the least sum to its own places. Ties go
+# to the lower island and number, so the choice repeats.
 proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc spread {point places} {
+  set sum 0.0
+  foreach place $places {
+    set sum [expr {$sum + [distance $point $place]}]
+  }
+  return $sum
 }
 
 set islands [dict create]
@@ -563,7 +577,7 @@ foreach island [lsort [dict keys $islands]] {
   if {![dict size $taken]} {
     continue
   }
-  set gap [distance $change_centre [centre [lmap cell $cells {lrange $cell 4 5}]]]
+  set gap [spread [centre [lmap cell $cells {lrange $cell 4 5}]] $all_places]
   if {$best eq "" || $gap < [lindex $best 0]} {
     set best [list $gap $island $taken]
   }
@@ -572,20 +586,20 @@ foreach island [lsort [dict keys $islands]] {
 set chosen [dict create]
 if {$best ne ""} {
   lassign $best gap island chosen
-  puts [format "spare_eco: island %s, %.1f um from the centre of the change at (%.1f, %.1f) um" \
-          $island $gap {*}$change_centre]
+  puts [format "spare_eco: island %s, %.1f um in all from the %d places of the change" \
+          $island $gap [llength $all_places]]
 } else {
   puts "spare_eco: no island has every type free, so each cell is the nearest free one"
   set used {}
   dict for {local entry} $locals {
     lassign $entry type domain
-    set target [expr {[dict exists $anchors $local] ? [centre [dict get $anchors $local]] : $change_centre}]
+    set places [expr {[dict exists $anchors $local] ? [dict get $anchors $local] : $all_places}]
     set candidates {}
     if {[dict exists $free $type]} {
       foreach cell [dict get $free $type] {
         lassign $cell name island k cell_domain x y
         if {$cell_domain eq $domain && $name ni $used} {
-          lappend candidates [list [distance $target [list $x $y]] $name]
+          lappend candidates [list [spread [list $x $y] $places] $name]
         }
       }
     }
@@ -801,6 +815,15 @@ detailed_route -output_drc $drc_report \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
   -verbose 1 {*}$::env(SPARE_ROUTE_OPTIONS)
+
+set out [open $reports/spare_nets.txt w]
+puts $out [format "%-28s %5s %10s" net pins wire_um]
+foreach net $touched {
+  set wire [$net getWire]
+  set length [expr {$wire eq "NULL" ? 0 : [$wire getLength] / double($dbu)}]
+  puts $out [format "%-28s %5d %10.1f" [$net getName] [llength [$net getITerms]] $length]
+}
+close $out
 
 set router_violations 0
 if {[file exists $drc_report]} {
