@@ -33,3 +33,4 @@ release-record,2026-12-21,89fa7db,sign-off,1.070,0,0.079,0,0,672587,38485,make s
 release-record-auto,2026-12-21,89fa7db,sign-off,1.070,0,0.090,0,0,672647,38493,same run: automotive ECO SIGNOFF PASS at 60 ps and 0.75 ns with --record (30 checks); 9 instances changed (0.02 %); hold cells 0.96 %; DEF 7c15aeeef553
 release-bars,2026-12-21,586e0f8,sign-off,1.070,0,0.079,0,0,672587,38485,signoff run --release on the release-record layout: consumer SIGNOFF PASS (30 checks; record 20 of 20 compared); 2159 s
 release-bars-auto,2026-12-21,586e0f8,sign-off,1.070,0,0.090,0,0,672647,38493,signoff run --release on the release-record ECO layout: automotive SIGNOFF PASS (31 checks; record 20 of 20 compared); 2232 s
+spare-trial,2026-12-21,8eaed4f,spare ECO,1.069,0,0.071,,0,,38987,trial change on 4 spare cells of island 01 (not shipped); 0 cells changed; 11 nets rerouted; frozen equiv rtl timing drc lvs pass with --only; start DEF 5cc7d352040f; DEF 29cd89ddd55f

@@ -1,0 +1,237 @@
+=========================================
+npdfe spare-cell ECO trial
+=========================================
+
+1 Run
+=====
+
+The metal-only ECO stage (``make spare_eco``, ``flow/spare_eco.tcl``) was
+tried on 2026-12-21 with the change in ``eco/trial``, which passes a
+field-sync flag on only for the first of consecutive accepted samples. The
+change needs one spare flop and three spare gates, and it is not shipped.
+The run is called ``spare-trial`` in the run table.
+
+The stage started from a consumer routed database with the spare cells of
+release 1.1, built by the consumer flow with the spare insertion from
+commit ``d6e458c`` and placement changes not yet committed. It was copied
+to ``build/pnr_spares``. Its ``6_final.odb`` has the SHA-256 prefix
+``7d51b14f532a`` and its DEF ``5cc7d352040f``. It holds 510 spare cells in
+30 islands, of which 390 were free (the tie cells are not counted as free).
+
+The commands were run at commit ``8eaed4f`` on 4 threads:
+
+.. code-block:: sh
+
+   make spare_eco SPARE_SOURCE=build/pnr_spares/6_final.odb THREADS=4
+   make spare_eco_equiv SPARE_SOURCE=build/pnr_spares/6_final.odb THREADS=4
+   make spare_eco_design
+   signoff run signoff/npdfe_trial.toml --only CHECK -D start=build/pnr_spares \
+       --out build/signoff/trial_CHECK -j 4
+
+The stage took 53 s, the detailed route under a second of it. The ECO DEF
+has the prefix ``29cd89ddd55f``. An earlier run of the same script on the
+same database gave the same DEF twice (section 8).
+
+2 Spare cells
+=============
+
+The stage took the four cells of island 01 listed below, which had the
+least sum of distances (1,044 um) to the drivers of the nets that the cells
+read and to the register pin that they drive. The flop's clock traces back
+to ``clk`` through buffers alone. Places are the lower left corners.
+
+==============  ======================  =====  ==================  ======
+Local name      Instance                Type   Place (um)          Orient
+==============  ======================  =====  ==================  ======
+``field_last``  ``spare_01_flop_0``     flop   (140.16, 680.40)    MX
+``field_next``  ``spare_01_mux2_0``     mux2   (161.28, 680.40)    MX
+``first_nand``  ``spare_01_nand2_0``    nand2  (147.84, 684.18)    R0
+``first``       ``spare_01_inv_0``      inv    (140.16, 684.18)    R0
+==============  ======================  =====  ==================  ======
+
+The reset of the flop went on ``net4038``, the net of the reset tree of
+``u_writer.smp_field`` whose driver was nearest (46.3 um) and that had a
+load free under the fanout limit of 8 (6 loads before).
+
+3 Nets
+======
+
+The stage changed the pins below and no other. Every cell kept its master,
+place and orientation, and no cell was added or removed.
+
+===================================  ===================  =============================
+Pin                                  Net before           Net after
+===================================  ===================  =============================
+``spare_01_mux2_0/A0``               ``spare_01_tie_0``   ``trial_field_last``
+``spare_01_mux2_0/A1``               ``spare_01_tie_0``   ``net6443`` (``in_data[11]``)
+``spare_01_mux2_0/S``                ``spare_01_tie_0``   ``net7975`` (``accept_q`` D)
+``spare_01_mux2_0/X``                open                 ``trial_field_next``
+``spare_01_flop_0/D``                ``spare_01_tie_0``   ``trial_field_next``
+``spare_01_flop_0/RESET_B``          ``spare_01_tie_0``   ``net4038``
+``spare_01_flop_0/Q``                open                 ``trial_field_last``
+``spare_01_flop_0/Q_N``              open                 ``trial_field_last_n``
+``spare_01_nand2_0/A``               ``spare_01_tie_1``   ``u_writer._118_``
+``spare_01_nand2_0/B``               ``spare_01_tie_1``   ``trial_field_last_n``
+``spare_01_nand2_0/Y``               open                 ``trial_field_first_n``
+``spare_01_inv_0/A``                 ``spare_01_tie_1``   ``trial_field_first_n``
+``spare_01_inv_0/Y``                 open                 ``trial_field_first``
+``u_writer.smp_field$_DFF_PN0_/D``   ``u_writer._118_``   ``trial_field_first``
+===================================  ===================  =============================
+
+4 Routing
+=========
+
+Eleven nets gained or lost pins, five of them new. The wires of the other
+six were removed and the router drew all eleven again, within the
+incremental global route. The router left no violation, the antenna check
+found none and the wiring check found no open. The wire of each net after
+the route is listed below.
+
+========================  ====  ========
+Net                       Pins  Wire (um)
+========================  ====  ========
+``trial_field_first``     2     508.6
+``net6443``               3     218.5
+``u_writer._118_``        2     197.1
+``net7975``               3     155.9
+``net4038``               8     80.9
+``spare_01_tie_1``        6     37.9
+``spare_01_tie_0``        4     31.0
+``trial_field_next``      2     23.9
+``trial_field_last_n``    2     10.5
+``trial_field_first_n``   2     9.8
+``trial_field_last``      2     6.4
+========================  ====  ========
+
+The frozen check of sign-off counted the same eleven nets as rerouted and
+no cell added, removed, resized or moved::
+
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=11
+
+5 Timing
+========
+
+The stage timed the consumer constraints in both modes at both corners on
+extracted wires, before and after the edits. The worst slacks are given
+below in ns, with sign-off's figures for the ECO layout beside them. The
+worst paths are elsewhere in the design, so the change moved none of them
+beyond 1 ps.
+
+=========  ======  =============  =============  ==============
+Mode       Corner  Stage, before  Stage, after   Sign-off, after
+=========  ======  =============  =============  ==============
+func       slow    setup +1.001   setup +1.001   setup +1.069
+func       fast    hold +0.067    hold +0.068    hold +0.071
+shift      slow    setup +6.301   setup +6.301   setup +6.307
+shift      fast    hold +0.067    hold +0.068    hold +0.071
+=========  ======  =============  =============  ==============
+
+The paths through the new cells, from the stage's report, had these worst
+slacks (ns):
+
+=============================================  ==========  =========
+Path                                           Setup slow  Hold fast
+=============================================  ==========  =========
+Ports to ``spare_01_flop_0``                   +2.683      +0.175
+``spare_01_flop_0`` to itself                  +6.384      +0.245
+Ports to ``u_writer.smp_field``                +2.767      --
+``spare_01_flop_0`` to ``u_writer.smp_field``  +6.207      +0.241
+=============================================  ==========  =========
+
+The setup paths from the ports start at ``in_valid`` and the hold path into
+the flop at ``in_data[11]``.
+The spare flop is a port register of ``in_data[11]``. Sign-off's clock check
+passed with every port register of ``clk`` within 0.088 ns of the mean
+arrival.
+
+6 Equivalence
+=============
+
+``make spare_eco_equiv`` proved the ECO netlist equal to the patched RTL
+copy in functional mode (EQUIVALENT, exit 0, 52 s), and the patched
+synthesis was proved equal to the same copy. The routed netlist from before
+the change did not pass against the copy (INCONCLUSIVE, exit 2), which
+shows that the proof sees the change. The verdict lines are in
+``tools/log/eqcheck_spare_trial.log``.
+
+7 Sign-off
+==========
+
+Each check was run on its own with its own output folder. All six passed::
+
+    PASS  frozen       9 of 9 items passed, 90 s
+    PASS  equiv        6 of 6 items passed, 26 s
+    PASS  rtl          7 of 7 items passed, 937 s
+    PASS  lvs          11 of 11 items passed, 450 s
+    PASS  drc          3 of 3 items passed, 1958 s
+
+``--only timing`` ran eight checks, which all passed::
+
+    PASS  parasitics   3 of 3 items passed, 131 s
+    PASS  electrical   19 of 19 items passed, 131 s
+    PASS  corners      12 of 12 items passed, 132 s
+    PASS  slack        36 of 36 items passed, 132 s
+    PASS  clocks       16 of 16 items passed, 216 s
+    PASS  exceptions   3 of 3 items passed, 216 s
+    PASS  constrained  19 of 19 items passed, 216 s
+    PASS  sdc          23 of 23 items passed, 216 s
+
+Each run ended with ``SIGNOFF PARTIAL``, as every run with ``--only`` does.
+The frozen check keeps the base layers, placement, clock tree, netlist,
+ports, pins, pin order and outline of the start, except the spare cells and
+``u_writer.smp_field``. An exception that matches no change fails that
+check: on the scratch database of section 9, ``spare*`` alone failed it
+until the netlist was kept as well.
+The drc check ran 862 rules of the kit's deck with no marker
+(``drc_violations=0``), and noted that density was not checked. The rtl
+check rested 62 of 17,676 compare points, all in the predictor's
+multipliers, on 64 random runs of 20,000 cycles, with no difference.
+
+8 First choice of island
+========================
+
+The first version of the stage (commit ``972e53c``) ranked islands by their
+distance to the centroid of the named pins. The register ``u_writer.smp_field``
+lies at x = 523 um, while the port buffer of ``in_data[11]`` and the logic
+that drives ``accept_q`` and ``smp_field`` lie at the west edge (x = 10 to
+18 um). The register counted three times, and the stage took island 03 at
+x = 432 um, so that the new and rerouted wires of the change came to about
+1,810 um (510 um from the port alone). The stage now counts each spare
+input at the driver of its net and the reset pin not at all, and ranks the
+islands by the sum of distances. It took island 01 at x = 140 um, and the
+wires came to 1,210 um. Setup and hold at the new cells stayed positive
+either way.
+
+On the island-03 layout (DEF ``b9e42e1c3f93``, made twice with the same
+hash) the frozen, equiv and lvs checks passed. Its drc and rtl runs were
+stopped when the choice changed.
+
+9 Checks seen to fail
+=====================
+
+The stage's own checks were each seen to fail once:
+
+* On the first run on this database, the reset pin was named by the net on
+  ``u_writer.smp_field/RESET_B``, which had 8 loads. The stage stopped with
+  ``fanout violations rose from 0 to 1``. The edits now name the reset
+  tree (``tree:``), and the stage picks a net of it with a load free.
+* On the consumer database of release 1.0, which has no spare cells:
+  ``no free spare flop on clk is left for 'field_last'``.
+* Four altered edits files: an unknown type, an input left unconnected, a
+  pattern that matched 309 instances, and a new net without a driver. Each
+  stopped the stage before any edit, with the line of the file.
+* A copy of the script that moved ``u_writer.accept_q`` by 480 nm and
+  disconnected ``u_writer.in_ready/SCE`` after the edits, run on a scratch
+  database with a hand-made island: ``1 cell and 1 pin changes beyond the
+  edits``. No database was written.
+
+10 Not run
+==========
+
+The testbench was not run on the patched copy, and it does not cover the
+change, since every field-sync flag of its stimulus is a single sample.
+The other sign-off checks (bench, gatesim, coverage, mutants, structure,
+crossings, placement, routing, antenna, grid, power, ir and the rest) and
+the project's own checks (scan shift, unknown outputs, clock tree, idle
+power) were not run on the trial layout, and no hand-off view was written.
+The start database is not built by any committed flow of this branch.
