@@ -224,7 +224,7 @@ set free_count [tcl::mathop::+ 0 {*}[lmap type [dict keys $free] {llength [dict 
 puts "spare_eco: $spare_count spare cells in the database, $free_count of them free"
 
 # ---------------------------------------------------------------------------
-# Edits
+# Edit statements
 # ---------------------------------------------------------------------------
 
 # One statement a line, and # starts a comment:
