@@ -37,3 +37,4 @@ eco-auto-sdc,2026-12-21,29c23ae,ECO,1.004,0,0.087,,0,,,automotive SDC read as a 
 signoff-auto-sdc,2026-12-21,29c23ae,sign-off,1.070,0,0.090,,,,,signoff run --only timing on DEF 7c15aeeef553 with the delta SDC: SIGNOFF PARTIAL; every endpoint slack equal to release-record-auto
 views-check-r10,2026-12-21,141c7b0,hand-off views,1.830,0,0.158,,,,,make views_check on the release-1.0 consumer views and sign-off SPEF: PASS; 129 ports; largest difference 39.5 ps setup (haddr[9]) and 6.7 ps hold; model's worst port slacks (func; slow setup; fast hold)
 views-check-r10-auto,2026-12-21,141c7b0,hand-off views,1.830,0,0.138,,,,,make views_check_auto on the release-1.0 automotive views and sign-off SPEF: PASS; 129 ports; largest difference 39.2 ps setup and 6.7 ps hold; a fast model with one arc scaled by 1.05 failed at 29.7 ps
+spare-trial,2026-12-21,8eaed4f,spare ECO,1.069,0,0.071,,0,,38987,trial change on 4 spare cells of island 01 (not shipped); 0 cells changed; 11 nets rerouted; frozen equiv rtl timing drc lvs pass with --only; start DEF 5cc7d352040f; DEF 29cd89ddd55f
