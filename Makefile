@@ -147,7 +147,8 @@ ci:
 
 # Both revisions from synthesis to GDS and their views, the consumer's
 # layout first and then the ECO on it. The two sign-off runs go side by
-# side, each on half of the threads, and the own checks of each follow.
+# side, each on half of the threads, and the own checks of each and the
+# comparison of each revision's views with its sign-off follow.
 # Each stage is redone only when its inputs changed, so on a clean checkout
 # this rebuilds everything. SIGNOFF_FLAGS passes --release or --record.
 SIGNOFF_OUT      ?= $(BUILD)/signoff/npdfe
@@ -168,4 +169,6 @@ signoff:
 	grep -h "^FAIL\|^ *fail \|^SIGNOFF" $(SIGNOFF_OUT).log $(SIGNOFF_AUTO_OUT).log; \
 	$(MAKE) own_checks OWN_SIGNOFF_DIRS=$(SIGNOFF_OUT) THREADS=$(THREADS) || status=1; \
 	$(MAKE) own_checks_auto ECO_SIGNOFF_OUT=$(SIGNOFF_AUTO_OUT) THREADS=$(THREADS) || status=1; \
+	$(MAKE) views_check VIEWS_CHECK_SIGNOFF=$(SIGNOFF_OUT) THREADS=$(THREADS) || status=1; \
+	$(MAKE) views_check_auto VIEWS_CHECK_AUTO_SIGNOFF=$(SIGNOFF_AUTO_OUT) THREADS=$(THREADS) || status=1; \
 	exit $$status

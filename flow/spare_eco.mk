@@ -17,7 +17,7 @@ SPARE_SYNTH_DIR  = $(SPARE_ECO_DIR)/synth
 SPARE_EQ_DIR     = $(SPARE_ECO_DIR)/eq
 SPARE_DESIGN     = $(SPARE_ECO_DIR)/design.json
 
-.PHONY: spare_eco spare_eco_rtl spare_eco_synth spare_eco_plan spare_eco_equiv spare_eco_design
+.PHONY: spare_eco spare_eco_rtl spare_eco_synth spare_eco_plan spare_eco_equiv spare_eco_design spare_eco_signoff
 
 # ---------------------------------------------------------------------------
 # Patched RTL and its synthesis
@@ -103,3 +103,22 @@ SPARE_EQ_NETLIST ?= $(SPARE_ECO_DIR)/6_final.v
 spare_eco_equiv: $(SPARE_RTL_LIST)
 	$(MAKE) --no-print-directory equiv RTL_LIST=$(SPARE_RTL_LIST) SYNTH_DIR=$(SPARE_SYNTH_DIR) \
 	    NETLIST=$(SPARE_EQ_NETLIST) EQ_DIR=$(SPARE_EQ_DIR) THREADS=$(THREADS)
+
+# ---------------------------------------------------------------------------
+# Sign-off of the change
+# ---------------------------------------------------------------------------
+
+# The stage, the patched synthesis and the proof, then the checks that a
+# metal-only change must pass, and the spare-cell check with the spares
+# that the stage took.
+SPARE_SIGNOFF_OUT    ?= $(BUILD)/signoff/npdfe_trial
+SPARE_SIGNOFF_CHECKS ?= frozen,equiv,rtl,timing,drc,lvs
+
+spare_eco_signoff:
+	$(MAKE) --no-print-directory spare_eco spare_eco_synth spare_eco_design spare_eco_equiv THREADS=$(THREADS)
+	$(MAKE) --no-print-directory spares OWN_SPARES_FINAL=$(SPARE_ECO_DIR)/6_final.def \
+	    OWN_SPARES_USED="$$(awk 'NR > 1 {print $$4}' $(SPARE_REPORTS)/spare_choice.txt | tr '\n' ' ')"
+	@mkdir -p $(dir $(SPARE_SIGNOFF_OUT))
+	signoff run signoff/npdfe_$(SPARE_CHANGE).toml --only $(SPARE_SIGNOFF_CHECKS) --out $(SPARE_SIGNOFF_OUT) \
+	    -j $(THREADS) > $(SPARE_SIGNOFF_OUT).log 2>&1 || { grep "^FAIL\|^SIGNOFF" $(SPARE_SIGNOFF_OUT).log; exit 1; }
+	grep "^PASS\|^FAIL\|^SIGNOFF" $(SPARE_SIGNOFF_OUT).log
