@@ -203,7 +203,8 @@ less three ``hclk`` periods (one ``hclk`` cycle at the nominal clocks).
 6 Scan
 ======
 
-Scan is full, with every flop a scan flop. In shift, ``test_mode`` is held
+Scan is full, with every flop a scan flop except the 30 spare flops
+(section 10), which are held in reset and are on no chain. In shift, ``test_mode`` is held
 at 1, which opens every clock gate and takes both resets straight to the
 registers, and ``scan_en`` at 1 selects the chains. Both clocks run at
 25 MHz, and ``rst_n`` and ``hresetn`` are held high. ``scan_en`` is timed as
@@ -333,7 +334,68 @@ the views of their own revision. The automotive models must not be
 replaced by the consumer's, because they hold the ECO's cells and the
 tighter transition limit.
 
-10 Open items
+10 Spare cells
+==============
+
+The consumer base layers hold 30 islands of spare cells, which the
+automotive revision inherits unchanged. A change of function after the
+masks are made can use them with new metal and via masks only. The
+contents, the placement rules and the reasons are in the specification's
+floorplan section. The islands are outlined on ``doc/spares.png``, drawn by
+``make spares_picture`` from the final DEF of run ``release11-record``.
+
+=================================  ============================================
+Item                               Value
+=================================  ============================================
+Islands                            30: three around each of ``u_training``,
+                                   ``u_sequencer``, ``u_ahb`` and ``u_cdc``,
+                                   18 on a grid over the band
+Cells                              510, 6,260 um2, 0.92 % of the standard cells
+Per island                         1 scan flop with reset, 2 inverters, 1 buffer,
+                                   2 NAND2, 2 NOR2, 1 AND-OR-invert, 1 OR-AND-
+                                   invert, 1 XOR2, 1 2:1 mux, 4 tie-low, 1 tie-high
+Spare flops                        26 on ``clk``, 4 on ``hclk``, each on a leaf
+                                   of its tree, held in reset, on no scan chain
+Names                              ``spare_<island>_<type>_<n>``, tie nets
+                                   ``spare_<island>_tie_<n>``
+List                               ``build/pnr/reports/spares.tsv``
+=================================  ============================================
+
+A metal-only fix is made and signed off as follows.
+
+1. The change is written as a patch to the RTL in ``eco/<change>/rtl.patch``
+   and as netlist edits in ``eco/<change>/edits.txt``, which name spare
+   types, the nets that their pins join and the existing pins that move to
+   new nets. The shipped RTL is not changed.
+2. ``make spare_eco_plan SPARE_CHANGE=<change>`` prints the spare cells that
+   the stage would take, the free ones of each type nearest to the nets of
+   the change.
+3. ``make spare_eco_signoff SPARE_CHANGE=<change>`` applies the patch to a
+   copy of the RTL and synthesizes it, rewires the spare cells in the routed
+   consumer database, routes the opened nets incrementally, extracts, times
+   both modes at both corners and writes the database, DEF, netlist and GDS
+   to ``build/spare_eco``. The stage fails if any other cell is added,
+   moved, resized or removed, or if a pin outside the edits changes net. It
+   then proves the netlist equal to the patched RTL, checks that only the
+   chosen spares changed connections, and runs sign-off's frozen, equiv,
+   rtl, timing, drc and lvs checks with ``signoff/npdfe_<change>.toml``,
+   whose frozen table keeps the base layers, placement, clock tree and
+   netlist apart from the spares and the moved pins.
+4. The automotive revision takes the same metal change. The automotive
+   ECO's change count fails when it finds a spare used, moved or resized,
+   so a fix is made on the consumer database first and the automotive ECO
+   is run again on top of it.
+
+A used spare flop keeps its clock leaf. Its ``RESET_B`` goes to a branch of
+its domain's reset tree and its ``D`` to the change. It is on no scan
+chain, so the fix's record lists it as not scanned.
+
+The stage was tried on one change that is not shipped (``eco/trial``): the
+writer passes a field-sync flag on only for the first of consecutive
+samples that carry it, which takes one spare flop, a mux, a NAND2 and an
+inverter of one island. Its results are in ``runs/spare_eco_trial.rst``.
+
+11 Open items
 =============
 
 The items below are open at this hand-off.
