@@ -230,3 +230,36 @@ placement check with no verdict and no exit status, while two other
 sign-off runs shared the machine, and its log gives no cause. A fourth run
 gave SIGNOFF PASS with the record compared. These figures were replaced in
 ``runs/signoff.csv`` by those of the release run.
+
+10 Release 1.1
+==============
+
+In release 1.1 the stage ran on the consumer database with the spare
+islands (DEF ``5cc7d352040f``, 38,987 instances without fill), first on
+commit ``bb4b462`` and again in run ``release11-record`` on commit
+``f5edc72``, whose automotive constraints read the consumer's. Both gave
+the ECO DEF ``7bba2a86778c``. The spare cells are fixed and their gates and
+tie nets are marked dont_touch, so repair left them alone, and the change
+count found none of the 510 used, moved, resized or removed.
+
+The consumer database met hold at 60 ps with +0.047 ns at the fast corner,
+again at delay-line SRAM address pins, and no end was under the repair
+margin. Hold repair padded SRAM address ends with 12 buffers and resized
+two cells. The change count of the release run printed the classes below.
+
+=================================  =========  ======  ======  =====  =======  =====
+Class                              To repair  Before  After   Added  Resized  Moved
+=================================  =========  ======  ======  =====  =======  =====
+Root clock-gate enables (u_cg_*)   0          +0.506  +0.506  0      0        0
+SRAM inputs                        0          +0.047  +0.088  12     2        0
+Reset paths                        0          +0.168  +0.168  0      0        0
+Other                              0          +0.120  +0.120  0      0        0
+All                                0                          12     2        0
+=================================  =========  ======  ======  =====  =======  =====
+
+The ECO changed 14 instances (0.04 %, limit 1,170), and hold cells are
+1.04 % of the cell area, against 1.03 % in the consumer layout. The stage
+read setup +1.001 ns and hold +0.088 ns at 60 ps over both modes and
+corners, the worst transition 0.679 ns at the slow corner, no router or
+antenna violation, and sign-off read +1.069 ns and +0.086 ns
+(``runs/signoff_release_1_1.rst``).

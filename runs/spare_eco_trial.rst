@@ -11,26 +11,25 @@ field-sync flag on only for the first of consecutive accepted samples. The
 change needs one spare flop and three spare gates, and it is not shipped.
 The run is called ``spare-trial`` in the run table.
 
-The stage started from a consumer routed database with the spare cells of
-release 1.1, built by the consumer flow with the spare insertion from
-commit ``d6e458c`` and placement changes not yet committed. It was copied
-to ``build/pnr_spares``. Its ``6_final.odb`` has the SHA-256 prefix
-``7d51b14f532a`` and its DEF ``5cc7d352040f``. It holds 510 spare cells in
-30 islands, of which 390 were free (the tie cells are not counted as free).
+The stage started from the consumer routed database of release 1.1 with
+its 510 spare cells in 30 islands, as the committed flow of commit
+``bb4b462`` builds it (DEF ``5cc7d352040f``). Of the spares 390 were free
+(the tie cells are not counted as free). The stage was first run by hand,
+each step on its own, at commit ``8eaed4f`` on a copy of that database
+(sections 2 to 9). It was then run again on the main line by one target,
+at commit ``f87569f`` on 4 threads (run ``spare-trial-main``)::
 
-The commands were run at commit ``8eaed4f`` on 4 threads:
+    make spare_eco_signoff THREADS=4
 
-.. code-block:: sh
-
-   make spare_eco SPARE_SOURCE=build/pnr_spares/6_final.odb THREADS=4
-   make spare_eco_equiv SPARE_SOURCE=build/pnr_spares/6_final.odb THREADS=4
-   make spare_eco_design
-   signoff run signoff/npdfe_trial.toml --only CHECK -D start=build/pnr_spares \
-       --out build/signoff/trial_CHECK -j 4
-
-The stage took 53 s, the detailed route under a second of it. The ECO DEF
-has the prefix ``29cd89ddd55f``. An earlier run of the same script on the
-same database gave the same DEF twice (section 8).
+which builds the patched RTL copy and its synthesis, runs the stage on
+``build/pnr/6_final.odb``, proves the ECO netlist equal to the copy, runs
+the own spare-cell check with the four spares that the stage took, and then
+``signoff run signoff/npdfe_trial.toml --only frozen,equiv,rtl,timing,drc,lvs``
+in one folder. It took 3,447 s, most of it the drc and rtl checks on a
+machine that was running two other sign-offs. The stage itself took 53 s
+in the first run, the detailed route under a second of it. Both runs gave
+the ECO DEF ``29cd89ddd55f``, and an earlier run of the script on the same
+database gave the same DEF twice (section 8).
 
 2 Spare cells
 =============
@@ -157,7 +156,22 @@ shows that the proof sees the change. The verdict lines are in
 7 Sign-off
 ==========
 
-Each check was run on its own with its own output folder. All six passed::
+In the main-line run all thirteen checks of the six groups passed in one
+folder, and the own spare-cell check passed with four spares rewired::
+
+    PASS  equiv        6 of 6 items passed, 105 s
+    PASS  frozen       9 of 9 items passed, 185 s
+    PASS  slack        36 of 36 items passed, 168 s
+    PASS  lvs          11 of 11 items passed, 1440 s
+    PASS  drc          3 of 3 items passed, 3274 s
+    PASS  rtl          7 of 7 items passed, 3275 s
+    figures: period_ns=7.5 setup_slack_ns=1.0694 hold_slack_ns=0.071309 ...
+    SIGNOFF PARTIAL npdfe_trial (not signed off): 13 passed; not run: lock, design, bench, ...
+    OWN PASS spares 30 islands, 510 cells, 6,260 um2, 0.92 % of the standard-cell area, 6_final.def against 2_place.def, 4 free to rewire
+
+The remaining timing checks (parasitics, electrical, corners, clocks,
+exceptions, constrained and sdc) passed as well. In the first run each
+check was run on its own with its own output folder. All six passed::
 
     PASS  frozen       9 of 9 items passed, 90 s
     PASS  equiv        6 of 6 items passed, 26 s
@@ -234,4 +248,3 @@ The other sign-off checks (bench, gatesim, coverage, mutants, structure,
 crossings, placement, routing, antenna, grid, power, ir and the rest) and
 the project's own checks (scan shift, unknown outputs, clock tree, idle
 power) were not run on the trial layout, and no hand-off view was written.
-The start database is not built by any committed flow of this branch.

@@ -83,4 +83,32 @@ to those of release 1.0 (sha256 of the DEF sections ``DIEAREA`` and
 4 Sign-off
 ==========
 
-See the release record for the sign-off of this layout.
+Both whole sign-offs of this layout, and of the automotive ECO on it, gave
+SIGNOFF PASS on commit ``bb4b462`` (runs ``spares-signoff`` and
+``spares-signoff-auto``), and the release run repeated them
+(``runs/signoff_release_1_1.rst``). Sign-off needed no setting for the
+spares. Its structure check found no unread input, constant output or
+undriven net among them, since every input is driven by a tie cell and an
+open output drives no net. Its equivalence, RTL, gate-level simulation and
+crossings checks passed with the 510 spare cells, the 30 spare flops among
+them, in the final netlist.
+
+The spares changed the own figures below.
+
+=========================  ===============  ===============
+Own check                  Release 1.0      With spares
+=========================  ===============  ===============
+Utilization                52.17 %          52.50 %
+clk skew, insertion        0.382, 1.818 ns  0.386, 1.826 ns
+hclk skew, insertion       0.046, 0.725 ns  0.032, 0.666 ns
+Idle power                 11.2 %           12.3 %
+Scan flops on chains       5,463            5,463, and 30 spare flops
+                                            on none
+=========================  ===============  ===============
+
+Idle power rose from 6.070 mW to 6.806 mW against a full load of 55.17 mW.
+The 30 spare flops take 0.17 mW of it at the typical corner (5.55 uW each,
+all in their clock pins), and the clock branches that reach them on the
+ungated part of the tree most of the rest. The limit of 15 % still holds.
+Tying the spare clocks instead would save this power, but a fix would then
+have to join a clock leaf, which changes that leaf's skew after sign-off.
