@@ -9,8 +9,8 @@ npdfe integration notes
 with six of the kit's SRAM macros and clocked at 133 MHz. It is delivered
 in two revisions with the same outline, pins, supplies and function. The
 consumer revision is the routed database that passed sign-off in run
-``release-record`` (``runs/signoff_release.rst``, final DEF sha256
-``28b4bcb63c3c``). The automotive revision is an ECO on that database to
+``release11-record`` (``runs/signoff_release_1_1.rst``, final DEF sha256
+``5cc7d352040f``). The automotive revision is an ECO on that database to
 tighter hold and transition limits (section 9). Figures below name the run
 that made them, as recorded in ``runs/``.
 
@@ -137,7 +137,7 @@ VSS  TopMetal1  19      2.20        75.44 to 1708.40   90.72       10.71 to 1172
 The chip's TopMetal2 straps must cross the TopMetal1 pins and connect to
 them at every crossing of the same net. The static IR drop of the block was
 checked with the straps assumed below, each crossing with a pin of the same
-net being a feed point. It was 0.12 % in run ``release-record``, against the
+net being a feed point. It was 0.10 % in run ``release11-record``, against the
 block's limit of 3 % per rail, which covers the drop from the TopMetal1 pins
 to the cells. The drop of the chip's grid down to the pins adds to it.
 
@@ -157,13 +157,13 @@ checked again with its own feed points.
 The two clocks are asynchronous to each other. The chip must declare them
 so, because every path between them inside the block is a handshake through
 two-flop synchronizers. The clocks are listed below with the trees of run
-``release-record`` (own check, slow corner).
+``release11-record`` (own check, slow corner).
 
 ========  =======================  ========  ======  =========  ========
 Clock     Pin                      Function  Shift   Insertion  Skew
 ========  =======================  ========  ======  =========  ========
-``clk``   west edge, y = 591.36    7.5 ns    40 ns   1.818 ns   0.382 ns
-``hclk``  north edge, x = 1587.36  10 ns     40 ns   0.725 ns   0.046 ns
+``clk``   west edge, y = 591.36    7.5 ns    40 ns   1.826 ns   0.386 ns
+``hclk``  north edge, x = 1587.36  10 ns     40 ns   0.666 ns   0.032 ns
 ========  =======================  ========  ======  =========  ========
 
 The sample and soft-symbol ports are timed against the mean clock arrival
@@ -209,7 +209,7 @@ at 1, which opens every clock gate and takes both resets straight to the
 registers, and ``scan_en`` at 1 selects the chains. Both clocks run at
 25 MHz, and ``rst_n`` and ``hresetn`` are held high. ``scan_en`` is timed as
 data against both clocks, with 10 ns outside the block. The chains are
-listed below as stitched in the placement stage of run ``release-record``
+listed below as stitched in the placement stage of run ``release11-record``
 and flushed by the own scan check of the same run. Each chain stays in
 one clock domain and runs from ``scan_in[i]`` to ``scan_out[i]``.
 
@@ -276,24 +276,24 @@ The fast models of the SRAMs in the kit are characterized at -55 C. The
 block's fast model uses them as they are, with the cells at -40 C. No model
 is written at the typical corner.
 
-The models of release 1.0 were compared port by port with sign-off's flat
-timing of the same layouts in run ``views-check-r10`` (run record of the
+The models of release 1.1 were compared port by port with sign-off's flat
+timing of the same layouts in run ``release11-record`` (run record of the
 hand-off views, sections 2 to 4), with each model in a wrapper under the
 block's SDC. The worst port slacks in mode ``func`` are given below, in
-ns. Every port agreed within 39.5 ps in setup and 6.7 ps in hold.
+ns. Every port agreed within 43.4 ps in setup and 6.3 ps in hold.
 
 =======================  ==========  ========  ==========  ========
 Check                    Consumer    Sign-off  Automotive  Sign-off
                          model                 model
 =======================  ==========  ========  ==========  ========
-setup at ports, slow     +1.8296     +1.8653   +1.8299     +1.8653
-hold at ports, fast      +0.1575     +0.1606   +0.1375     +0.1406
+setup at ports, slow     +1.8299     +1.8667   +1.8301     +1.8667
+hold at ports, fast      +0.1550     +0.1578   +0.1349     +0.1378
 =======================  ==========  ========  ==========  ========
 
-The views' extraction has 4.0 % more capacitance than sign-off's on the
-same layout, so the slow models are up to 40 ps slower than sign-off at
-the AHB address inputs. Timed on that extraction, the flat block agreed
-with the models within 5 ps.
+The views' extraction had 4.0 % more capacitance than sign-off's on the
+release-1.0 layout, so the slow models are up to 43 ps slower than
+sign-off at the AHB address inputs. Timed on that extraction, the flat
+block of release 1.0 agreed with the models within 5 ps.
 
 The models hold no drivers on the inputs, so the chip's own drivers count.
 ``scan_en`` and ``test_mode`` have no arcs in them, because mode ``func``
@@ -319,17 +319,18 @@ Setup uncertainty       0.23 ns                            0.23 ns
 Constraints             ``constraints/npdfe.sdc``          ``constraints/npdfe_auto.sdc``
 Sign-off settings       ``signoff/npdfe.toml``             ``signoff/npdfe_auto.toml``
 Layout                  routed database ``build/pnr``      ECO on it, ``build/eco``
-ECO cells               none                               8 hold buffers at SRAM address
-                                                           pins, 1 hold cell resized
+ECO cells               none                               12 hold buffers at SRAM address
+                                                           pins, 2 cells resized
 Views                   ``build/views/consumer/``          ``build/views/automotive/``
 ======================  =================================  =================================
 
 The consumer layout has no hold endpoint at 60 ps of uncertainty and no net
-over 0.75 ns (own check of run ``release-record``), with a worst hold
-slack of +0.053 ns at 60 ps by the ECO stage's extraction. The ECO added 8
-buffers and resized one cell (0.02 % of the instances), and its layout
-passed its own sign-off in the same run at +1.070 ns of setup slack and
-+0.090 ns of hold slack at 60 ps (``runs/eco_auto.rst``). Chips of both revisions use
+over 0.75 ns (own check of run ``release11-record``), with a worst hold
+slack of +0.047 ns at 60 ps by the ECO stage's extraction. The ECO added 12
+buffers and resized two cells (0.04 % of the instances), and its layout
+passed its own sign-off in the same run at +1.069 ns of setup slack and
++0.086 ns of hold slack at 60 ps (``runs/eco_auto.rst``). It left the
+spare cells as they were, so both revisions carry the same spares. Chips of both revisions use
 the views of their own revision. The automotive models must not be
 replaced by the consumer's, because they hold the ECO's cells and the
 tighter transition limit.

@@ -38,3 +38,12 @@ signoff-auto-sdc,2026-12-21,29c23ae,sign-off,1.070,0,0.090,,,,,signoff run --onl
 views-check-r10,2026-12-21,141c7b0,hand-off views,1.830,0,0.158,,,,,make views_check on the release-1.0 consumer views and sign-off SPEF: PASS; 129 ports; largest difference 39.5 ps setup (haddr[9]) and 6.7 ps hold; model's worst port slacks (func; slow setup; fast hold)
 views-check-r10-auto,2026-12-21,141c7b0,hand-off views,1.830,0,0.138,,,,,make views_check_auto on the release-1.0 automotive views and sign-off SPEF: PASS; 129 ports; largest difference 39.2 ps setup and 6.7 ps hold; a fast model with one arc scaled by 1.05 failed at 29.7 ps
 spare-trial,2026-12-21,8eaed4f,spare ECO,1.069,0,0.071,,0,,38987,trial change on 4 spare cells of island 01 (not shipped); 0 cells changed; 11 nets rerouted; frozen equiv rtl timing drc lvs pass with --only; start DEF 5cc7d352040f; DEF 29cd89ddd55f
+spares-first,2026-12-21,bb4b462,route,1.082,0,0.091,27,0,679193,38981,first full pass with 30 spare islands (510 cells; 6260 um2; 0.92 %); flow figures after extraction; last global route 27 tracks over; router 0 violations; DEF 5cc7d352040f
+spares-signoff,2026-12-21,bb4b462,sign-off,1.069,0,0.070,0,0,679193,38981,whole consumer sign-off of the spare layout: SIGNOFF PASS (30 checks; record 20 of 20 within the release-1.0 figures); no setting for the spares
+eco-spares,2026-12-21,bb4b462,ECO,1.001,0,0.088,,0,679273,38993,automotive ECO on DEF 5cc7d352040f: 12 added and 2 resized (0.04 %); spares untouched; DEF 7bba2a86778c; the same DEF again with the delta SDC
+spares-signoff-auto,2026-12-21,bb4b462,sign-off,1.069,0,0.086,0,0,679273,38993,whole automotive sign-off of DEF 7bba2a86778c: SIGNOFF PASS (31 checks)
+spare-trial-main,2026-12-21,f87569f,spare ECO,1.069,0,0.071,,0,,38987,make spare_eco_signoff: trial DEF 29cd89ddd55f again; frozen equiv rtl timing drc lvs (13 checks) pass in one folder; own spare check passes with 4 spares rewired; 3447 s
+release11-record,2026-12-21,f5edc72,sign-off,1.069,0,0.070,0,0,679193,38981,make signoff from a clean checkout on 14 threads: consumer SIGNOFF PASS with --record (29 checks); every own check and the views check pass; DEF 5cc7d352040f; 4437 s for both revisions
+release11-record-auto,2026-12-21,f5edc72,sign-off,1.069,0,0.086,0,0,679273,38993,same run: automotive SIGNOFF PASS at 60 ps and 0.75 ns with --record (30 checks); 14 instances changed (0.04 %); hold cells 1.04 %; DEF 7bba2a86778c
+views-check-r11,2026-12-21,f5edc72,hand-off views,1.830,0,0.155,,,,,make views_check in run release11-record: PASS; 129 ports; largest difference 43.4 ps setup (haddr[2]) and 6.3 ps hold; model's worst port slacks (func; slow setup; fast hold)
+views-check-r11-auto,2026-12-21,f5edc72,hand-off views,1.830,0,0.135,,,,,make views_check_auto in run release11-record: PASS; 129 ports; largest difference 43.2 ps setup and 6.3 ps hold

@@ -14,28 +14,29 @@ one corner loaded, from mode ``func`` and without the port drivers. Both
 targets fail when a view is missing or empty, and a session that fails
 stops the target with the tail of its log.
 
-The views of release 1.0 compared here were written from the release-1.0
-layouts (consumer DEF ``28b4bcb63c3c``, ECO DEF ``7c15aeeef553``). The
-automotive views were written again at commit ``29c23ae``, whose automotive
-SDC reads the consumer's (run record of the automotive constraints,
-section 2), and all nine came out the same byte for byte. Their sizes and sha256 are listed below.
+The views of release 1.1 compared here were written in run
+``release11-record`` (clean checkout of commit ``f5edc72``) from the
+release-1.1 layouts (consumer DEF ``5cc7d352040f``, ECO DEF
+``7bba2a86778c``). The automotive views come from the automotive SDC, which
+reads the consumer's (run record of the automotive constraints). Their
+sizes and sha256 are listed below.
 
 =============================  ===========  ================  ===========  ================
 View                           Consumer     sha256            Automotive   sha256
 =============================  ===========  ================  ===========  ================
-``npdfe.gds``                  46,230,820   ``aa4c9e3764b0``  46,234,732   ``f1aeb294edeb``
-``npdfe.lef``                  56,839       ``3d3a8a038fe3``  56,839       ``3d3a8a038fe3``
-``npdfe.v``                    5,866,607    ``92b55aacd8ae``  5,867,167    ``967adc39f1bb``
-``npdfe_slow_1p08V_125C.lib``  336,611      ``aa98b7b2bc7e``  373,532      ``42f17bb2a44a``
-``npdfe_fast_1p32V_m40C.lib``  334,716      ``417685ffca2e``  371,636      ``33cbd43e0079``
-``npdfe_rcmax.spef``           52,121,045   ``b15e41bc0d9c``  52,128,155   ``e4ebe57a8463``
-``npdfe_rcmin.spef``           52,121,117   ``e16ca44002e9``  52,128,227   ``0973cc7032cd``
-``npdfe_func.sdc``             59,342       ``180e0cbfbd48``  59,342       ``67e1327ef93e``
-``npdfe_shift.sdc``            720,616      ``a8c51764e598``  720,616      ``986b616c44f6``
+``npdfe.gds``                  46,681,218   ``4df0a0fecd7f``  46,686,894   ``1ec3ee694cfe``
+``npdfe.lef``                  56,686       ``fd9253590eb5``  56,686       ``fd9253590eb5``
+``npdfe.v``                    5,911,738    ``0020d4f10e55``  5,912,578    ``c12142fa354c``
+``npdfe_slow_1p08V_125C.lib``  337,124      ``630f74de6b11``  374,470      ``ec02b6cfa4bb``
+``npdfe_fast_1p32V_m40C.lib``  337,229      ``b2300fc0d351``  374,183      ``6e31064f2173``
+``npdfe_rcmax.spef``           52,719,756   ``bf2a379de985``  52,728,675   ``9f10b997fd2b``
+``npdfe_rcmin.spef``           52,719,758   ``5842b9004e46``  52,728,677   ``65b2010b6b2a``
+``npdfe_func.sdc``             58,982       ``2a7f50f46ced``  58,884       ``ec999f8107a3``
+``npdfe_shift.sdc``            722,780      ``5c328a99c39f``  722,684      ``a850ac4e7cb0``
 =============================  ===========  ================  ===========  ================
 
 The views' extraction and sign-off's come from the same rules but from
-different tools. On the consumer layout of release 1.0 they compare as
+different tools. On the consumer layout of release 1.0 they compared as
 follows.
 
 ===========================  ============  ============
@@ -122,18 +123,12 @@ against sign-off is the difference between the two extractions.
 4 Result
 ========
 
-The check passed on both revisions of release 1.0. The figures rest on the
-release-1.0 layouts and views and on the sign-off runs of those layouts in
-the release-1.0 build (``build/signoff/npdfe`` and
-``build/signoff/npdfe_auto``), checked by commit ``141c7b0`` on 2026-12-21
-(runs ``views-check-r10`` and ``views-check-r10-auto``). They will be
-replaced by those of release 1.1::
+The check passed on both revisions of release 1.1 in run
+``release11-record``, on the views, layouts and sign-off runs of that run
+(``make signoff`` runs both comparisons after the own checks)::
 
-    make views_check
-    make views_check_auto
-
-    OWN PASS views_check consumer: 129 ports, largest difference 39.5 ps in setup and 6.7 ps in hold (tolerance 50 and 15 ps)
-    OWN PASS views_check automotive: 129 ports, largest difference 39.2 ps in setup and 6.7 ps in hold (tolerance 50 and 15 ps)
+    OWN PASS views_check consumer: 129 ports, largest difference 43.4 ps in setup and 6.3 ps in hold (tolerance 50 and 15 ps)
+    OWN PASS views_check automotive: 129 ports, largest difference 43.2 ps in setup and 6.3 ps in hold (tolerance 50 and 15 ps)
 
 The table gives, for each port group, the worst slack in ns of the flat
 block and of the model, the difference of the two in ps, and the largest
@@ -143,28 +138,32 @@ flat, in ps).
 ==========  =====  ==========  =======  =======  ==========  =======  ===============
 Revision    Check  Group       Flat     Model    Difference  Largest  Port
 ==========  =====  ==========  =======  =======  ==========  =======  ===============
-consumer    setup  ``h*``      +1.8653  +1.8296  -35.7       -39.5    ``haddr[9]``
-consumer    setup  ``in_*``    +2.6781  +2.6784  +0.3        +14.9    ``in_data[6]``
-consumer    setup  ``out_*``   +2.5444  +2.5403  -4.1        -22.8    ``out_data[8]``
-consumer    setup  ``scan_*``  +2.6734  +2.6840  +10.6       -20.7    ``scan_out[6]``
-consumer    hold   ``h*``      +0.1606  +0.1575  -3.1        +5.5     ``hrdata[19]``
-consumer    hold   ``in_*``    +0.1926  +0.1891  -3.5        -5.7     ``in_data[6]``
-consumer    hold   ``out_*``   +0.1755  +0.1725  -3.0        +6.7     ``out_data[8]``
-consumer    hold   ``scan_*``  +0.1931  +0.1933  +0.2        +6.2     ``scan_out[0]``
-automotive  setup  ``h*``      +1.8653  +1.8299  -35.4       -39.2    ``haddr[9]``
-automotive  setup  ``in_*``    +2.6781  +2.6785  +0.4        +15.0    ``in_data[6]``
-automotive  setup  ``out_*``   +2.5444  +2.5404  -4.0        -23.0    ``out_data[8]``
-automotive  setup  ``scan_*``  +2.6734  +2.6841  +10.7       -20.9    ``scan_out[6]``
-automotive  hold   ``h*``      +0.1406  +0.1375  -3.1        +5.5     ``hrdata[19]``
-automotive  hold   ``in_*``    +0.1726  +0.1690  -3.6        -5.8     ``in_data[6]``
-automotive  hold   ``out_*``   +0.1555  +0.1524  -3.1        +6.7     ``out_data[8]``
-automotive  hold   ``scan_*``  +0.1731  +0.1732  +0.1        +6.2     ``scan_out[0]``
+consumer    setup  ``h*``      +1.8667  +1.8299  -36.8       -43.4    ``haddr[2]``
+consumer    setup  ``in_*``    +2.9291  +2.9337  +4.6        -14.4    ``in_ready``
+consumer    setup  ``out_*``   +2.4638  +2.4630  -0.8        -24.6    ``out_data[12]``
+consumer    setup  ``scan_*``  +2.6610  +2.6662  +5.2        -22.6    ``scan_out[1]``
+consumer    hold   ``h*``      +0.1578  +0.1550  -2.8        +6.3     ``hrdata[31]``
+consumer    hold   ``in_*``    +0.1747  +0.1708  -3.9        -4.5     ``in_data[6]``
+consumer    hold   ``out_*``   +0.1643  +0.1629  -1.4        +6.3     ``out_data[12]``
+consumer    hold   ``scan_*``  +0.1873  +0.1828  -4.5        +6.1     ``scan_out[1]``
+automotive  setup  ``h*``      +1.8667  +1.8301  -36.6       -43.2    ``haddr[2]``
+automotive  setup  ``in_*``    +2.9291  +2.9337  +4.6        -14.5    ``in_ready``
+automotive  setup  ``out_*``   +2.4638  +2.4631  -0.7        -24.7    ``out_data[12]``
+automotive  setup  ``scan_*``  +2.6610  +2.6662  +5.2        -22.7    ``scan_out[1]``
+automotive  hold   ``h*``      +0.1378  +0.1349  -2.9        +6.3     ``hrdata[31]``
+automotive  hold   ``in_*``    +0.1547  +0.1508  -3.9        -4.5     ``in_data[5]``
+automotive  hold   ``out_*``   +0.1443  +0.1429  -1.4        +6.3     ``out_data[12]``
+automotive  hold   ``scan_*``  +0.1673  +0.1628  -4.5        +6.1     ``scan_out[1]``
 ==========  =====  ==========  =======  =======  ==========  =======  ===============
+
+On the release-1.0 layouts the same check, at commit ``141c7b0``, gave
+39.5 and 39.2 ps in setup and 6.7 ps in hold (runs ``views-check-r10`` and
+``views-check-r10-auto``).
 
 The groups count 82 (``h*``), 13 (``in_*``), 18 (``out_*``) and 16
 (``scan_*``) ports. The largest differences are on the AHB address inputs,
-where the models are 20 to 40 ps slower than sign-off in setup. Timed on
-the views' own extraction, the flat setup slack of ``haddr[9]`` falls by
+where the models are 20 to 45 ps slower than sign-off in setup. On the
+release-1.0 layout, timed on the views' own extraction, the flat setup slack of ``haddr[9]`` falls by
 46.5 ps to +1.826 ns, and the model reads +1.829 ns against that
 extraction's reference, so the difference is the router's extraction and
 not the model. The hold figures of the automotive revision are 20 ps lower
