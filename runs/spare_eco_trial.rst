@@ -150,8 +150,8 @@ arrival.
 copy in functional mode (EQUIVALENT, exit 0, 52 s), and the patched
 synthesis was proved equal to the same copy. The routed netlist from before
 the change did not pass against the copy (INCONCLUSIVE, exit 2), which
-shows that the proof sees the change. The verdict lines are in
-``tools/log/eqcheck_spare_trial.log``.
+shows that the proof sees the change. The verdict lines are kept with the
+equivalence tool's other log excerpts in ``tools/log/``.
 
 7 Sign-off
 ==========
