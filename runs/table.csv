@@ -47,3 +47,5 @@ release11-record,2026-12-21,f5edc72,sign-off,1.069,0,0.070,0,0,679193,38981,make
 release11-record-auto,2026-12-21,f5edc72,sign-off,1.069,0,0.086,0,0,679273,38993,same run: automotive SIGNOFF PASS at 60 ps and 0.75 ns with --record (30 checks); 14 instances changed (0.04 %); hold cells 1.04 %; DEF 7bba2a86778c
 views-check-r11,2026-12-21,f5edc72,hand-off views,1.830,0,0.155,,,,,make views_check in run release11-record: PASS; 129 ports; largest difference 43.4 ps setup (haddr[2]) and 6.3 ps hold; model's worst port slacks (func; slow setup; fast hold)
 views-check-r11-auto,2026-12-21,f5edc72,hand-off views,1.830,0,0.135,,,,,make views_check_auto in run release11-record: PASS; 129 ports; largest difference 43.2 ps setup and 6.3 ps hold
+release11-bars,2026-12-21,ed7be82,sign-off,1.069,0,0.070,0,0,679193,38981,signoff run --release on the release11-record layout: consumer SIGNOFF PASS (30 checks; record 20 of 20 compared); 1846 s
+release11-bars-auto,2026-12-21,ed7be82,sign-off,1.069,0,0.086,0,0,679273,38993,signoff run --release on the release11-record ECO layout: automotive SIGNOFF PASS (31 checks; record 20 of 20 compared); 1901 s
