@@ -122,7 +122,25 @@ of both reports equalled that of the recording run to the last digit,
 except the wall time of the RTL simulation. ``signoff/pending`` is empty for
 both configurations.
 
-6 Not checked
+6 Repeat from the release commit
+===============================
+
+The whole run was repeated on 2026-12-21 on another machine of the same
+kind, from a clean clone of the release commit ``7f3bdbf`` with an empty
+build folder and an empty home folder, on 14 threads (``make signoff
+THREADS=14``, run ``release11-rerun``). Nothing else ran on the machine. It
+took 4,629 s and ended with exit status 0. Without ``--record`` the record
+check compares every figure with ``runs/signoff.csv``::
+
+    SIGNOFF PASS npdfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS npdfe_auto: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check passed 20 of 20 items in each configuration. The final
+DEFs were ``5cc7d352040f`` and ``7bba2a86778c``, those of
+``release11-record``, and every own check printed the same line as in
+section 2.
+
+7 Not checked
 =============
 
 The trial of the metal-only ECO stage is not part of this run. It passed

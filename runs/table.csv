@@ -49,3 +49,5 @@ views-check-r11,2026-12-21,f5edc72,hand-off views,1.830,0,0.155,,,,,make views_c
 views-check-r11-auto,2026-12-21,f5edc72,hand-off views,1.830,0,0.135,,,,,make views_check_auto in run release11-record: PASS; 129 ports; largest difference 43.2 ps setup and 6.3 ps hold
 release11-bars,2026-12-21,ed7be82,sign-off,1.069,0,0.070,0,0,679193,38981,signoff run --release on the release11-record layout: consumer SIGNOFF PASS (30 checks; record 20 of 20 compared); 1846 s
 release11-bars-auto,2026-12-21,ed7be82,sign-off,1.069,0,0.086,0,0,679273,38993,signoff run --release on the release11-record ECO layout: automotive SIGNOFF PASS (31 checks; record 20 of 20 compared); 1901 s
+release11-rerun,2026-12-21,7f3bdbf,sign-off,1.069,0,0.070,0,0,679193,38981,make signoff THREADS=14 from a clean clone with empty build and home folders: consumer SIGNOFF PASS (30 checks; record 20 of 20 compared); every own check PASS; DEF 5cc7d352040f as in release11-record; 4629 s for the whole run
+release11-rerun-auto,2026-12-21,7f3bdbf,sign-off,1.069,0,0.086,0,0,679273,38993,same run: automotive SIGNOFF PASS (31 checks; record 20 of 20 compared); DEF 7bba2a86778c as in release11-record; eco_count 14 and views_check PASS
