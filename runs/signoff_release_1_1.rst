@@ -125,8 +125,8 @@ both configurations.
 6 Repeat from the release commit
 ===============================
 
-The whole run was repeated on 2026-12-21 on another machine of the same
-kind, from a clean clone of the release commit ``7f3bdbf`` with an empty
+The whole run was repeated later on 2026-12-21,
+from a clean clone of the release commit ``7f3bdbf`` with an empty
 build folder and an empty home folder, on 14 threads (``make signoff
 THREADS=14``, run ``release11-rerun``). Nothing else ran on the machine. It
 took 4,629 s and ended with exit status 0. Without ``--record`` the record
