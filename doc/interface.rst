@@ -98,8 +98,8 @@ its 16 bits sign-extended. A write takes ``hwdata[23:0]`` or
 6 Registers
 ===========
 
-The registers live in the ``hclk`` domain. Writes to read-only registers are
-ignored and end with OKAY.
+The registers live in the ``hclk`` domain. Writes to read-only registers and
+to read-only fields are ignored and end with OKAY.
 
 =======  ========  ======  ==========  =========================================
 Address  Name      Access  Reset       Fields
@@ -109,7 +109,7 @@ Address  Name      Access  Reset       Fields
 0x008    STEP      RW      0x00000A02  ``[2:0]`` MU_F, ``[11:8]`` MU_P
 0x00C    LOCKCFG   RW      0x02001A00  ``[19:0]`` MSE_THRESH, ``[27:24]`` LOCK_COUNT
 0x010    WDOG      RW      0x00000640  ``[15:0]`` watchdog in units of 4096 ``clk`` cycles, 0 off
-0x014    STATUS    RO      0x00000000  ``[0]`` LOCK, ``[1]`` DD_ACTIVE, ``[2]`` HALTED, ``[3]`` CLK_READY, ``[11:8]`` PASS_COUNT
+0x014    STATUS    RO      0x00000000  ``[0]`` LOCK, ``[1]`` DD_ACTIVE, ``[2]`` HALTED, ``[3]`` CLK_READY, ``[4]`` LOCK_LOST (W1C), ``[11:8]`` PASS_COUNT
 0x018    MSE       RO      0x00000000  ``[19:0]`` ``sum >> 8`` of the last MSE test
 0x01C    FIELDS    RO      0x00000000  ``[15:0]`` MSE tests completed, wrapping
 =======  ========  ======  ==========  =========================================
@@ -122,6 +122,39 @@ of each clock. They read as zero while the ``clk`` domain is not ready.
 DD_ACTIVE is high when adaptation uses decisions (mode decision-directed, or
 mode train after the switch). PASS_COUNT is the count of consecutive passed
 MSE tests, saturating at 15.
+
+6.1 Loss of lock
+----------------
+
+LOCK_LOST records that LOCK fell, so that software which polls STATUS sees a
+loss of lock that was regained between two reads. It is the only STATUS bit
+that is held in the ``hclk`` domain itself, and the only writable one. Its
+rules are given in the table below.
+
+==================================  ==================================================
+Event                               LOCK_LOST
+==================================  ==================================================
+``hresetn`` asserted                cleared, and held at 0 while asserted (reset value 0)
+LOCK falls from 1 to 0              set, and read as 1 from the second ``hclk`` cycle
+                                    after the first read that returns LOCK 0
+``rst_n`` asserted while LOCK is 1  set, because LOCK then reads 0
+Write to STATUS, ``hwdata[4]`` 1    cleared at the end of the write's data phase
+Write to STATUS, ``hwdata[4]`` 0    no change
+Set and clear in the same cycle     set: the set wins, so that no loss is missed
+Clear while LOCK_LOST is 0          no change
+Halt written (CTRL.MODE = 0)        no change, because a halt keeps LOCK
+``clk`` domain not ready            LOCK_LOST keeps its value and reads as it, while
+                                    the other STATUS fields read 0; a clear is taken
+==================================  ==================================================
+
+A write to STATUS ends with OKAY and changes nothing but LOCK_LOST, whatever
+the other bits of ``hwdata`` hold. A read in the cycle after a clear returns 0
+unless the flag was set again in that cycle. LOCK changes only at an MSE test
+or when the watchdog expires (section 4.6 of the specification). A test
+comes 736 symbols after the field sync that starts its sequence, and the
+watchdog expires only after ``WDOG * 4096`` cycles without one, so a loss and
+its regain are at least 640 ``clk`` cycles apart (``WDOG`` = 2). STATUS takes a
+new copy of LOCK within 10 cycles of ``clk``, so every loss reaches LOCK_LOST.
 
 7 Outcomes where requests meet
 ==============================
