@@ -12,6 +12,17 @@ SDC      := constraints/npdfe.sdc
 SYNTH_DIR := $(BUILD)/synth
 EQ_DIR    ?= $(BUILD)/eq
 
+# The layouts of release 1.2 are release 1.1's with one change in the metal
+# layers. Their base layers are built from the RTL of release 1.1, which is
+# rtl/ with the change's patch taken out.
+RELEASE_CHANGE := lock_lost
+BASE_DIR       := $(BUILD)/base
+BASE_RTL_LIST  := $(BASE_DIR)/files.f
+BASE_SYNTH_DIR := $(BASE_DIR)/synth
+BASE_PATCH     := eco/$(RELEASE_CHANGE)/rtl.patch
+BASE_SUMS      := eco/$(RELEASE_CHANGE)/base.sha256
+SYNTH_NETLIST  := $(BASE_SYNTH_DIR)/$(TOP).v
+
 include tools/tools.mk
 include tools/mutant_proof.mk
 -include tools/pnr.mk
@@ -25,7 +36,8 @@ include tools/mutant_proof.mk
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 
 .DEFAULT_GOAL := synth
-.PHONY: synth equiv lint ci signoff mutant_proofs mutant_proof mutant_induction FORCE
+.PHONY: synth equiv lint ci signoff mutant_proofs mutant_proof mutant_induction FORCE \
+        base_rtl base_synth base_equiv base_layout_check
 .DELETE_ON_ERROR:
 
 # ---------------------------------------------------------------------------
@@ -53,6 +65,44 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $@ $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	$(call SYNTH_RUN,$(SYNTH_DIR))
+
+# ---------------------------------------------------------------------------
+# Base of release 1.1
+# ---------------------------------------------------------------------------
+
+# The copy must equal the RTL of release 1.1 file by file, the file list
+# included, or the base layers would not be those of that release.
+base_rtl: $(BASE_RTL_LIST)
+
+$(BASE_RTL_LIST): rtl/files.f $(RTL) $(BASE_PATCH) $(BASE_SUMS)
+	rm -rf $(BASE_DIR)/rtl
+	mkdir -p $(BASE_DIR)/rtl
+	cp rtl/files.f $(RTL) $(BASE_DIR)/rtl/
+	patch -R --no-backup-if-mismatch -s -p1 -d $(BASE_DIR) -i $(abspath $(BASE_PATCH))
+	cd $(BASE_DIR)/rtl && sha256sum --quiet --strict -c $(abspath $(BASE_SUMS))
+	test "$$(ls $(BASE_DIR)/rtl | sort)" = "$$(awk '{print $$2}' $(BASE_SUMS) | sort)"
+	sed -e 's@^rtl/@$(BASE_DIR)/rtl/@' rtl/files.f > $@.new
+	mv -f $@.new $@
+
+base_synth: $(BASE_RTL_LIST)
+	$(MAKE) --no-print-directory synth RTL_LIST=$(BASE_RTL_LIST) SYNTH_DIR=$(BASE_SYNTH_DIR) THREADS=$(THREADS)
+
+# The sub-make that synthesizes the base has its own rule for the netlist.
+ifneq ($(SYNTH_DIR),$(BASE_SYNTH_DIR))
+$(BASE_SYNTH_DIR)/$(TOP).v: base_synth ;
+endif
+
+# The placed or routed base netlist against the RTL of release 1.1
+base_equiv: $(BASE_RTL_LIST) $(BASE_SYNTH_DIR)/$(TOP).v
+	$(MAKE) --no-print-directory equiv RTL_LIST=$(BASE_RTL_LIST) SYNTH_DIR=$(BASE_SYNTH_DIR) \
+	    EQ_DIR=$(BASE_DIR)/eq NETLIST=$(NETLIST) THREADS=$(THREADS)
+
+# The rebuilt base layouts must be release 1.1's, DEF for DEF, at the
+# thread count of its release run.
+BASE_LAYOUT_SUMS := eco/$(RELEASE_CHANGE)/base_layout.sha256
+
+base_layout_check:
+	sha256sum --strict -c $(BASE_LAYOUT_SUMS)
 
 # ---------------------------------------------------------------------------
 # Equivalence

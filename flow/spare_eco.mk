@@ -4,50 +4,65 @@
 
 include tools/spare_eco.mk
 
-SPARE_CHANGE    ?= trial
+# The change of the release is applied to the routed base of each revision:
+# the consumer's into SPARE_ECO_DIR, the automotive one's into SPARE_AUTO_DIR.
+SPARE_CHANGE    ?= $(RELEASE_CHANGE)
 SPARE_SOURCE    ?= $(PNR_DIR)/6_final.odb
-SPARE_ECO_DIR   ?= $(BUILD)/spare_eco
+SPARE_SDC       ?= $(CONSUMER_SDC)
 SPARE_REPORTS    = $(SPARE_ECO_DIR)/reports
 SPARE_LOGS       = $(SPARE_ECO_DIR)/logs
 SPARE_PATCH      = eco/$(SPARE_CHANGE)/rtl.patch
 SPARE_EDITS      = eco/$(SPARE_CHANGE)/edits.txt
+SPARE_EQ_DIR     = $(SPARE_ECO_DIR)/eq
+
+# The release's change is in rtl/ already, so its synthesis and design
+# description are the release's. Any other change is a patch that is
+# applied to a copy of the base RTL.
+ifeq ($(SPARE_CHANGE),$(RELEASE_CHANGE))
+SPARE_ECO_DIR   ?= $(BUILD)/$(SPARE_CHANGE)
+SPARE_AUTO_DIR  ?= $(BUILD)/$(SPARE_CHANGE)_auto
+SPARE_RTL_LIST   = rtl/files.f
+SPARE_SYNTH_DIR  = $(SYNTH_DIR)
+SPARE_DESIGN     = design.json
+else
+SPARE_ECO_DIR   ?= $(BUILD)/spare_eco
+SPARE_AUTO_DIR  ?= $(BUILD)/spare_eco_auto
 SPARE_RTL_DIR    = $(SPARE_ECO_DIR)/rtl
 SPARE_RTL_LIST   = $(SPARE_RTL_DIR)/files.f
 SPARE_SYNTH_DIR  = $(SPARE_ECO_DIR)/synth
-SPARE_EQ_DIR     = $(SPARE_ECO_DIR)/eq
 SPARE_DESIGN     = $(SPARE_ECO_DIR)/design.json
+endif
 
-.PHONY: spare_eco spare_eco_rtl spare_eco_synth spare_eco_plan spare_eco_equiv spare_eco_design spare_eco_signoff
+.PHONY: spare_eco spare_eco_auto spare_eco_rtl spare_eco_synth spare_eco_plan spare_eco_equiv \
+        spare_eco_design spare_eco_signoff spare_eco_picture
 
 # ---------------------------------------------------------------------------
-# Patched RTL and its synthesis
+# Changed RTL and its synthesis
 # ---------------------------------------------------------------------------
 
-# The change is applied to a copy of the RTL. The shipped RTL stays as it
-# is, so that make rebuilds the released database from it.
 spare_eco_rtl: $(SPARE_RTL_LIST)
 
-# The sub-makes name the copy as RTL_LIST, so the shipped list is named here
+ifneq ($(SPARE_CHANGE),$(RELEASE_CHANGE))
+# The sub-makes name the copy as RTL_LIST, so the base list is named here
 # by its path.
-$(SPARE_RTL_LIST): rtl/files.f $(wildcard rtl/*.sv) $(SPARE_PATCH)
+$(SPARE_RTL_LIST): $(BASE_RTL_LIST) $(SPARE_PATCH)
 	rm -rf $(SPARE_RTL_DIR)
 	mkdir -p $(SPARE_RTL_DIR)
-	cp rtl/*.sv $(SPARE_RTL_DIR)/
+	cp $(BASE_DIR)/rtl/*.sv $(SPARE_RTL_DIR)/
 	patch --no-backup-if-mismatch --forward -s -p1 -d $(SPARE_ECO_DIR) -i $(abspath $(SPARE_PATCH))
 	sed -e 's@^rtl/@$(SPARE_RTL_DIR)/@' rtl/files.f > $@.new
 	mv -f $@.new $@
 
-# The same synthesis as the release, on the copy
-spare_eco_synth: $(SPARE_RTL_LIST)
-	$(MAKE) --no-print-directory synth RTL_LIST=$(SPARE_RTL_LIST) SYNTH_DIR=$(SPARE_SYNTH_DIR) THREADS=$(THREADS)
-
-# The design description of the trial for sign-off, with the copy in
-# place of the RTL
-spare_eco_design: $(SPARE_DESIGN)
-
 $(SPARE_DESIGN): design.json $(SPARE_RTL_LIST)
 	sed -e 's@"rtl/@"$(SPARE_RTL_DIR)/@' design.json > $@.new
 	mv -f $@.new $@
+endif
+
+# The same synthesis as the release, on the changed RTL
+spare_eco_synth: $(SPARE_RTL_LIST)
+	$(MAKE) --no-print-directory synth RTL_LIST=$(SPARE_RTL_LIST) SYNTH_DIR=$(SPARE_SYNTH_DIR) THREADS=$(THREADS)
+
+spare_eco_design: $(SPARE_DESIGN)
 
 # ---------------------------------------------------------------------------
 # Stage
@@ -55,11 +70,20 @@ $(SPARE_DESIGN): design.json $(SPARE_RTL_LIST)
 
 SPARE_VARS   = $(KIT_VARS) ROUTE_ADJUSTMENT ROUTE_TIME_LIMIT RCX_RULES FILL_CELLS SPARE_CHANGE \
                SPARE_ROUTE_OPTIONS SPARE_WIRING_CHECK
-SPARE_INPUTS = $(SPARE_SOURCE) $(SPARE_EDITS) flow/spare_eco.tcl tools/pnr.mk tools/spare_eco.mk $(SDC_FILE)
+SPARE_INPUTS = $(SPARE_SOURCE) $(SPARE_EDITS) flow/spare_eco.tcl tools/pnr.mk tools/spare_eco.mk \
+               $(sort $(SPARE_SDC) $(CONSUMER_SDC))
 
-export SPARE_CHANGE SPARE_SOURCE SPARE_ECO_DIR SPARE_REPORTS SPARE_EDITS SPARE_ROUTE_OPTIONS SPARE_WIRING_CHECK
+export SPARE_CHANGE SPARE_SOURCE SPARE_ECO_DIR SPARE_REPORTS SPARE_EDITS SPARE_SDC SPARE_ROUTE_OPTIONS \
+       SPARE_WIRING_CHECK
 
 spare_eco: $(SPARE_ECO_DIR)/6_final.gds
+
+# The automotive revision takes the same edits on its own routed base, timed
+# with its own constraints. The ECO stage's folder is named here by its path,
+# so the sub-make keeps every stamp of the base.
+spare_eco_auto:
+	$(MAKE) --no-print-directory spare_eco SPARE_SOURCE=$(ECO_DIR)/6_final.odb SPARE_ECO_DIR=$(SPARE_AUTO_DIR) \
+	    SPARE_SDC=$(ECO_SDC) THREADS=$(THREADS)
 
 $(SPARE_ECO_DIR)/6_final.sum: $(SPARE_INPUTS) pnr_force
 	$(call write_stamp,$(SPARE_INPUTS),$(SPARE_VARS))
@@ -92,12 +116,18 @@ $(SPARE_ECO_DIR)/6_final.gds: $(SPARE_ECO_DIR)/6_final_gds.sum
 	mv -f $@.new $@
 	tail -n 1 $(SPARE_LOGS)/6_final_gds.log
 
+# The routed picture of the changed layout, drawn as the consumer's
+spare_eco_picture: $(SPARE_ECO_DIR)/6_final.def
+	PICTURE_DEF=$(SPARE_ECO_DIR)/6_final.def PICTURE_PNG=$(SPARE_ECO_DIR)/6_final_full.png \
+	    $(call picture_run,flow/picture.tcl,$(SPARE_LOGS)/final_picture.log)
+	convert $(SPARE_ECO_DIR)/6_final_full.png -colors 64 PNG8:$(SPARE_ECO_DIR)/6_final.png
+
 # ---------------------------------------------------------------------------
 # Equivalence
 # ---------------------------------------------------------------------------
 
-# The ECO netlist against the patched RTL, with the hints of the patched
-# synthesis. SPARE_EQ_NETLIST may name the patched synthesis instead.
+# The ECO netlist against the changed RTL, with the hints of its synthesis.
+# SPARE_EQ_NETLIST may name that synthesis instead.
 SPARE_EQ_NETLIST ?= $(SPARE_ECO_DIR)/6_final.v
 
 spare_eco_equiv: $(SPARE_RTL_LIST)
@@ -105,14 +135,15 @@ spare_eco_equiv: $(SPARE_RTL_LIST)
 	    NETLIST=$(SPARE_EQ_NETLIST) EQ_DIR=$(SPARE_EQ_DIR) THREADS=$(THREADS)
 
 # ---------------------------------------------------------------------------
-# Sign-off of the change
+# Sign-off of a change that is not shipped
 # ---------------------------------------------------------------------------
 
-# The stage, the patched synthesis and the proof, then the checks that a
+# The stage, the changed synthesis and the proof, then the checks that a
 # metal-only change must pass, and the spare-cell check with the spares
-# that the stage took.
-SPARE_SIGNOFF_OUT    ?= $(BUILD)/signoff/npdfe_trial
+# that the stage took. The release's change has whole sign-offs instead.
+SPARE_SIGNOFF_OUT    ?= $(BUILD)/signoff/npdfe_$(SPARE_CHANGE)
 SPARE_SIGNOFF_CHECKS ?= frozen,equiv,rtl,timing,drc,lvs
+SPARE_USED            = $(shell awk 'NR > 1 {print $$4}' $(1)/reports/spare_choice.txt 2>/dev/null)
 
 spare_eco_signoff:
 	$(MAKE) --no-print-directory spare_eco spare_eco_synth spare_eco_design spare_eco_equiv THREADS=$(THREADS)

@@ -42,7 +42,7 @@ proc read_modes {} {
   foreach mode {func shift} {
     set_mode $mode
     set ::SIGNOFF_MODE $mode
-    read_sdc $::env(SDC_FILE)
+    read_sdc $::env(SPARE_SDC)
     set_propagated_clock [all_clocks]
   }
   set_mode func
@@ -380,6 +380,8 @@ foreach name [lsort -unique [concat [dict keys $drivers] [dict keys $loads]]] {
 # ---------------------------------------------------------------------------
 
 # Only * is a wildcard in an instance name; brackets and dots are literal.
+# The database escapes the brackets of bus bits, which are matched without
+# their escapes.
 proc find_instance {block pattern where} {
   set inst [$block findInst $pattern]
   if {$inst ne "NULL"} {
@@ -388,7 +390,8 @@ proc find_instance {block pattern where} {
   set expression "^[string map {\\* .*} [regsub -all {[][\\.^$+?(){}|*]} $pattern {\\&}]]\$"
   set found {}
   foreach inst [$block getInsts] {
-    if {[regexp -- $expression [$inst getName]] && ![string match spare_* [$inst getName]]} {
+    set plain [string map {\\ {}} [$inst getName]]
+    if {[regexp -- $expression $plain] && ![string match spare_* $plain]} {
       lappend found $inst
     }
   }
