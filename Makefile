@@ -23,6 +23,12 @@ BASE_PATCH     := eco/$(RELEASE_CHANGE)/rtl.patch
 BASE_SUMS      := eco/$(RELEASE_CHANGE)/base.sha256
 SYNTH_NETLIST  := $(BASE_SYNTH_DIR)/$(TOP).v
 
+# The layouts of the release, and the views and checks that read them
+RELEASE_DIR      := $(BUILD)/$(RELEASE_CHANGE)
+RELEASE_AUTO_DIR := $(BUILD)/$(RELEASE_CHANGE)_auto
+VIEW_PNR_DIR     := $(RELEASE_DIR)
+AUTO_PNR_DIR     := $(RELEASE_AUTO_DIR)
+
 include tools/tools.mk
 include tools/mutant_proof.mk
 -include tools/pnr.mk
@@ -195,30 +201,45 @@ ci:
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# Both revisions from synthesis to GDS and their views, the consumer's
-# layout first and then the ECO on it. The two sign-off runs go side by
-# side, each on half of the threads, and the own checks of each and the
-# comparison of each revision's views with its sign-off follow.
-# Each stage is redone only when its inputs changed, so on a clean checkout
-# this rebuilds everything. SIGNOFF_FLAGS passes --release or --record.
+# Both revisions of release 1.2: the base layers of each rebuilt and held to
+# release 1.1's DEF, the change made on each, and their views. The two
+# sign-off runs go side by side, each on half of the threads, with the
+# frozen check of the automotive layout against the consumer one beside
+# them. The own checks of each revision, the mask lists and the comparison
+# of each revision's views with its sign-off follow. Each stage is redone
+# only when its inputs changed, so on a clean checkout this rebuilds
+# everything. SIGNOFF_FLAGS passes --release or --record.
 SIGNOFF_OUT      ?= $(BUILD)/signoff/npdfe
 SIGNOFF_AUTO_OUT ?= $(BUILD)/signoff/npdfe_auto
+SIGNOFF_ECO_OUT  ?= $(BUILD)/signoff/npdfe_auto_eco
 SIGNOFF_JOBS     ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 SIGNOFF_FLAGS    ?=
+RELEASE_USED      = $$(awk 'NR > 1 {print $$4}' $(1)/reports/spare_choice.txt | tr '\n' ' ')
 
 signoff:
-	$(MAKE) synth gds final_picture views eco views_auto THREADS=$(THREADS)
+	$(MAKE) synth gds eco THREADS=$(THREADS)
+	$(MAKE) base_layout_check
+	$(MAKE) spare_eco spare_eco_auto spare_eco_picture views views_auto THREADS=$(THREADS)
 	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(SIGNOFF_AUTO_OUT))
 	@status=0; \
 	signoff run signoff/npdfe.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	    > $(SIGNOFF_OUT).log 2>&1 & consumer=$$!; \
 	signoff run signoff/npdfe_auto.toml --out $(SIGNOFF_AUTO_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	    > $(SIGNOFF_AUTO_OUT).log 2>&1 & automotive=$$!; \
+	signoff run signoff/npdfe_auto_eco.toml --only frozen --out $(SIGNOFF_ECO_OUT) -j 1 \
+	    > $(SIGNOFF_ECO_OUT).log 2>&1 || status=1; \
 	wait $$consumer || status=1; \
 	wait $$automotive || status=1; \
-	grep -h "^FAIL\|^ *fail \|^SIGNOFF" $(SIGNOFF_OUT).log $(SIGNOFF_AUTO_OUT).log; \
-	$(MAKE) own_checks OWN_SIGNOFF_DIRS=$(SIGNOFF_OUT) THREADS=$(THREADS) || status=1; \
-	$(MAKE) own_checks_auto ECO_SIGNOFF_OUT=$(SIGNOFF_AUTO_OUT) THREADS=$(THREADS) || status=1; \
+	grep -h "^FAIL\|^ERROR\|^ *fail \|^SIGNOFF" $(SIGNOFF_OUT).log $(SIGNOFF_AUTO_OUT).log $(SIGNOFF_ECO_OUT).log; \
+	$(MAKE) own_checks OWN_PNR_DIR=$(RELEASE_DIR) OWN_SIGNOFF_DIRS=$(SIGNOFF_OUT) \
+	    OWN_SPARES_USED="$(call RELEASE_USED,$(RELEASE_DIR))" THREADS=$(THREADS) || status=1; \
+	$(MAKE) own_checks_auto ECO_OWN_PNR_DIR=$(RELEASE_AUTO_DIR) ECO_SIGNOFF_OUT=$(SIGNOFF_AUTO_OUT) \
+	    ECO_COUNT_CONSUMER=$(RELEASE_DIR)/6_final.def ECO_COUNT_DEF=$(RELEASE_AUTO_DIR)/6_final.def \
+	    OWN_SPARES_USED="$(call RELEASE_USED,$(RELEASE_AUTO_DIR))" THREADS=$(THREADS) || status=1; \
+	$(MAKE) gds_xor GDS_XOR_BASE=$(PNR_DIR)/6_final.gds GDS_XOR_NEW=$(RELEASE_DIR)/6_final.gds \
+	    GDS_XOR_REPORT=$(RELEASE_DIR)/reports/masks.txt THREADS=$(THREADS) || status=1; \
+	$(MAKE) gds_xor GDS_XOR_BASE=$(ECO_DIR)/6_final.gds GDS_XOR_NEW=$(RELEASE_AUTO_DIR)/6_final.gds \
+	    GDS_XOR_REPORT=$(RELEASE_AUTO_DIR)/reports/masks.txt THREADS=$(THREADS) || status=1; \
 	$(MAKE) views_check VIEWS_CHECK_SIGNOFF=$(SIGNOFF_OUT) THREADS=$(THREADS) || status=1; \
 	$(MAKE) views_check_auto VIEWS_CHECK_AUTO_SIGNOFF=$(SIGNOFF_AUTO_OUT) THREADS=$(THREADS) || status=1; \
 	exit $$status

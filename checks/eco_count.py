@@ -266,7 +266,8 @@ def main():
         net, instance, pin = sorted(rewired)[0]
         faults.append(f"{len(rewired)} clock-net connections differ, first {instance}/{pin} on {net}")
 
-    # Spare cells stay where they were placed, and unused
+    # Spare cells stay where they were placed. One that a metal-only change
+    # uses must be used alike in both revisions, pin for pin.
     def spare_pins(parts, nets):
         pins = {}
         driven = {}
@@ -283,6 +284,15 @@ def main():
     spares = sorted(name for name in set(consumer) | set(eco) if name.startswith("spare"))
     spare_changes = Counter()
     changed_spares = set()
+
+    def in_use(name, pins):
+        outputs = masters[consumer[name]["master"]]["outputs"] if name in consumer else set()
+        return any(pin in outputs or not re.fullmatch(r"spare_\w+_tie_\w+", net)
+                   for pin, net in pins.items() if pin != "CLK")
+
+    used_alike = sorted(name for name in spares if name in consumer and name in eco
+                        and consumer_spare_pins.get(name) == eco_spare_pins.get(name)
+                        and in_use(name, consumer_spare_pins.get(name, {})))
     for name in spares:
         if name not in eco:
             change = "removed"
@@ -293,12 +303,12 @@ def main():
         elif eco[name]["place"] != consumer[name]["place"]:
             change = "moved"
         elif eco_spare_pins.get(name, {}) != consumer_spare_pins.get(name, {}):
-            change = "used"
+            change = "used differently"
         else:
             continue
         spare_changes[change] += 1
         changed_spares.add(name)
-        faults.append(f"{name} {change}" + (", its pins on other nets" if change == "used" else ""))
+        faults.append(f"{name} {change}" + (", its pins on other nets" if change == "used differently" else ""))
 
     # A tie net that gains a pin other than a spare's is a use of its tie cell.
     for net in sorted(set(consumer_driven) | set(eco_driven)):
@@ -306,9 +316,9 @@ def main():
         pins = [[pin for pin in found[1] if pin[0] not in changed_spares] if found else None
                 for found in (consumer_driven.get(net), eco_driven.get(net))]
         if pins[0] != pins[1] and driver not in changed_spares:
-            spare_changes["used"] += 1
+            spare_changes["used differently"] += 1
             changed_spares.add(driver)
-            faults.append(f"{driver} used, its net {net} has other pins")
+            faults.append(f"{driver} used differently, its net {net} has other pins")
 
     # Classes of the fixes, by the consumer pins that each changed cell drives
     macros = {name for name, part in eco.items() if masters[part["master"]]["class"] == "BLOCK"}
@@ -368,8 +378,11 @@ def main():
     print(f"  hold slack in ns at both corners and in both modes; '-' for a class with no end near the limit; "
           f"repaired to {arguments.hold_margin:g} ns")
     print(f"  removed {len(removed)}")
-    print(f"  spare cells {len(spares)}: " +
-          ", ".join(f"{spare_changes[change]} {change}" for change in ("used", "moved", "resized", "removed", "added")))
+    print(f"  spare cells {len(spares)}: {len(used_alike)} used alike in both, " +
+          ", ".join(f"{spare_changes[change]} {change}"
+                    for change in ("used differently", "moved", "resized", "removed", "added")))
+    if used_alike:
+        print(f"  used alike: {' '.join(used_alike)}")
     for name in (added + resized + moved)[:10]:
         print(f"  changed {name} {eco[name]['master']}")
     for label in ("consumer", "eco"):

@@ -95,16 +95,17 @@ eco_count:
 # Own checks on the ECO layout
 # ---------------------------------------------------------------------------
 
-# The checks of own.mk, run on the ECO folder with the automotive
-# constraints and the extraction of the automotive sign-off, then the
-# change count.
+# The checks of own.mk, run on an automotive layout folder with the
+# automotive constraints and the extraction of the automotive sign-off, then
+# the change count.
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/npdfe_auto
 ECO_OWN_DIR     ?= $(BUILD)/own_checks_auto
+ECO_OWN_PNR_DIR ?= $(ECO_DIR)
 
 own_checks_auto:
 	@status=0; \
 	for check in scan_shift xcheck utilization clock_tree idle_power auto_count spares; do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check OWN_PNR_DIR=$(ECO_DIR) \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check OWN_PNR_DIR=$(ECO_OWN_PNR_DIR) \
 	    OWN_DIR=$(ECO_OWN_DIR) SDC=$(ECO_SDC) SDC_FILE=$(ECO_SDC) \
 	    OWN_SIGNOFF_DIRS=$(ECO_SIGNOFF_OUT) || status=1; \
 	done; \

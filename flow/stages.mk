@@ -317,13 +317,14 @@ power_sources: $(PNR_DIR)/6_final.def
 # ---------------------------------------------------------------------------
 
 # Each revision's views are written from its own layout folder and SDC into
-# a folder of their own, the consumer's from PNR_DIR and SDC_FILE and the
-# automotive ECO's from AUTO_PNR_DIR and AUTO_SDC_FILE.  They are written
+# a folder of their own, the consumer's from VIEW_PNR_DIR and SDC_FILE and
+# the automotive one's from AUTO_PNR_DIR and AUTO_SDC_FILE.  They are written
 # from the layout as it stands and do not build it.  The timing models take
 # one session a corner, so that each holds its own corner's delays, and the
 # constraints one session a mode.  The automotive SDC reads the consumer's,
 # so a change to either writes the automotive views again.
 VIEW_REVISION ?= consumer
+VIEW_PNR_DIR  ?= $(PNR_DIR)
 VIEW_DIR       = $(BUILD)/views/$(VIEW_REVISION)
 VIEW_WORK      = $(BUILD)/views/work/$(VIEW_REVISION)
 AUTO_PNR_DIR  ?= build/eco
@@ -339,11 +340,11 @@ RC_MIN_SCALE = 0.88
 
 VIEW_FILES  = npdfe.gds npdfe.lef npdfe.v npdfe_$(SLOW_CORNER).lib npdfe_$(FAST_CORNER).lib \
               npdfe_rcmax.spef npdfe_rcmin.spef npdfe_func.sdc npdfe_shift.sdc
-VIEW_INPUTS = $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.gds \
+VIEW_INPUTS = $(VIEW_PNR_DIR)/6_final.odb $(VIEW_PNR_DIR)/6_final.v $(VIEW_PNR_DIR)/6_final.gds \
               $(sort $(SDC_FILE) $(CONSUMER_SDC)) flow/views.tcl flow/views_sdc.tcl
 VIEW_VARS   = VIEW_REVISION SLOW_CORNER FAST_CORNER SLOW_LIBS FAST_LIBS TECH_LEF RCX_RULES \
               RC_MAX_SCALE RC_MIN_SCALE
-VIEW_ENV    = PNR_DIR=$(PNR_DIR) SDC_FILE=$(SDC_FILE) VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK)
+VIEW_ENV    = PNR_DIR=$(VIEW_PNR_DIR) SDC_FILE=$(SDC_FILE) VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK)
 
 # $(call view_run,SCRIPT,LOG): one session, quiet unless it fails
 view_run = $(call pnr_run,$(1),$(2)) > /dev/null || { tail -n 20 $(2); exit 1; }
@@ -379,15 +380,15 @@ $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) &: $(VIEW_WORK)/inputs.sum
 	    $(call view_run,flow/views_sdc.tcl,$(VIEW_WORK)/func.log)
 	$(VIEW_ENV) VIEW_MODE=shift VIEW_LIBS="$(SLOW_LIBS)" \
 	    $(call view_run,flow/views_sdc.tcl,$(VIEW_WORK)/shift.log)
-	cp $(PNR_DIR)/6_final.gds $(VIEW_DIR)/npdfe.gds
-	cp $(PNR_DIR)/6_final.v $(VIEW_DIR)/npdfe.v
+	cp $(VIEW_PNR_DIR)/6_final.gds $(VIEW_DIR)/npdfe.gds
+	cp $(VIEW_PNR_DIR)/6_final.v $(VIEW_DIR)/npdfe.v
 
 views: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES))
 	@$(check_views)
 
 views_auto:
 	$(MAKE) --no-print-directory views VIEW_REVISION=automotive \
-	    PNR_DIR=$(AUTO_PNR_DIR) SDC_FILE=$(AUTO_SDC_FILE)
+	    VIEW_PNR_DIR=$(AUTO_PNR_DIR) SDC_FILE=$(AUTO_SDC_FILE)
 
 # The pin plan tables of the integration notes, read from the final DEF
 pin_table:

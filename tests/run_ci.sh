@@ -52,12 +52,12 @@ step unit_host bash tests/unit/run_group_c.sh
 step signoff_function signoff_step build/ci/signoff_function --only lock,design,bench,coverage,mutants
 
 # ---------------------------------------------------------------------------
-# Flow through global placement
+# Synthesis, and the flow through global placement on the base layers
 # ---------------------------------------------------------------------------
 
 step synthesis make synth THREADS="$threads"
 step placement make place THREADS="$threads"
-step equivalence make equiv THREADS="$threads" NETLIST=build/pnr/2_place.v
+step equivalence make base_equiv THREADS="$threads" NETLIST=build/pnr/2_place.v
 step signoff_early signoff_step build/ci/signoff_early --early build/pnr/2_place.def
 step floorplan_check make floorplan_check THREADS="$threads"
 

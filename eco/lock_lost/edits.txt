@@ -15,8 +15,8 @@ spare  clear      nor2
 spare  next       oai21
 spare  address_n  nand2
 spare  address    nor2
-spare  read_n     aoi21
-spare  read       inv
+spare  select_n   nand2
+spare  read       mux2
 
 # Two stages behind the crossing's copy of LOCK, on the hresetn tree
 connect  seen/D          pin:u_cdc.h_st_lock*/Q
@@ -57,19 +57,22 @@ connect  lost/D          new:next
 connect  lost/RESET_B    tree:u_ahb.write_pending*/RESET_B
 connect  lost/Q_N        new:lost_n
 
-# Read: haddr[4:2] = 5 adds the next flag to bit 4 of the read value, which
-# enters the hrdata[4] register through u_ahb._467_ (a22oi) pin B1
+# Read: a register read (u_ahb._118_: no tap access or wait, not refused,
+# hwrite low) of haddr[4:2] = 5 takes the next flag as bit 4 of the read
+# value, in place of the old term on pin B1 of u_ahb._467_ (a22oi), which
+# takes that bit into the hrdata[4] register
 connect  address_n/A     port:haddr[4]
 connect  address_n/B     port:haddr[2]
 connect  address_n/Y     new:address_n
 connect  address/A       new:address_n
 connect  address/B       port:haddr[3]
 connect  address/Y       new:address
-connect  read_n/A1       new:address
-connect  read_n/A2       new:next
-connect  read_n/B1       pin:u_ahb._467_/B1
-connect  read_n/Y        new:read_n
-connect  read/A          new:read_n
-connect  read/Y          new:read
+connect  select_n/A      new:address
+connect  select_n/B      pin:u_ahb._406_/Y
+connect  select_n/Y      new:select_n
+connect  read/A0         new:next
+connect  read/A1         pin:u_ahb._467_/B1
+connect  read/S          new:select_n
+connect  read/X          new:read
 
 move     u_ahb._467_/B1  new:read

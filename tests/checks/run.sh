@@ -81,12 +81,20 @@ eco_count() {
 }
 
 expect pass "OWN PASS eco_count"       eco_good         eco_count eco.def
-expect fail "$REWIRED used"            eco_input        eco_count eco_input.def
-expect fail "used, its pins on other"  eco_output       eco_count eco_output.def
-expect fail "used, its net"            eco_tie          eco_count eco_tie.def
+expect fail "$REWIRED used differently" eco_input     eco_count eco_input.def
+expect fail "differently, its pins on" eco_output       eco_count eco_output.def
+expect fail "differently, its net"     eco_tie          eco_count eco_tie.def
 expect fail "$MOVED moved"             eco_moved        eco_count eco_moved.def
 expect fail "$RESIZED resized"         eco_resized      eco_count eco_resized.def
 expect fail "$REMOVED removed"         eco_removed      eco_count eco_removed.def
+
+# A spare used in both revisions must be used alike
+eco_count_from() {
+    make -s --no-print-directory eco_count ECO_COUNT_CONSUMER="$cases/$1" ECO_COUNT_DEF="$cases/$2"
+}
+
+expect pass "1 used alike in both"     eco_alike        eco_count_from final_input.def final_input.def
+expect fail "$REWIRED used differently" eco_unlike    eco_count_from final_input.def final.def
 
 # ---------------------------------------------------------------------------
 # Scan chains

@@ -1,0 +1,31 @@
+# ---------------------------------------------------------------------------
+# npdfe_auto_eco.toml   automotive layout against the consumer one
+# ---------------------------------------------------------------------------
+
+include = ["signoff/npdfe.limits.toml", "signoff/npdfe_sources.toml", "signoff/npdfe_design.toml",
+           "signoff/npdfe_auto_targets.toml"]
+design  = "design.json"
+patience = 4
+
+# Run with --only frozen, beside the automotive sign-off.
+[vars]
+layout   = "build/lock_lost_auto"
+consumer = "build/lock_lost"
+
+[files]
+synth = "build/synth/npdfe.v"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Frozen since the consumer revision
+# ---------------------------------------------------------------------------
+
+# Cells may be added or resized and moved to legal sites, so placement and
+# the netlist are free. Ports, the outline, the clock tree and the logic
+# function stay as routed for the consumer part, whose spare cells carry the
+# same change.
+[frozen]
+start  = "$consumer/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
+reason = "the automotive revision is an ECO of hold and slew cells on the consumer routed database"
