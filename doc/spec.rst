@@ -264,6 +264,13 @@ watchdog runs in every mode but halt.
 
 The adaptation state is training after reset.
 
+Loss of lock. STATUS.LOCK_LOST records every fall of lock until software
+clears it (interface document, section 6.1). It is held in the AHB-Lite
+slave, on ``hclk``, behind the crossing's copy of lock. Lock changes only at
+a test or when the watchdog expires, and a loss and its regain are at least
+640 ``clk`` cycles apart, while the copy follows lock within 10 cycles, so
+the flag needs no crossing of its own.
+
 4.7 Output
 ----------
 
@@ -399,7 +406,8 @@ Module                 Function
 ``npdfe_training``     reference generator, field-sync alignment, adaptation
                        state, MSE test, lock and watchdog
 ``npdfe_output``       two-entry output queue and handshake
-``npdfe_ahb``          AHB-Lite slave, registers and tap page decoding
+``npdfe_ahb``          AHB-Lite slave, registers and tap page decoding,
+                       loss-of-lock flag
 ``npdfe_cdc``          configuration, status and tap-access crossings
 ``npdfe_sram_sp``      wrapper of ``RM_IHPSG13_1P_256x32_c2_bm_bist``
 ``npdfe_sram_tp``      wrapper of ``RM_IHPSG13_2P_256x32_c2_bm_bist``
@@ -598,6 +606,29 @@ Spare flops are on no scan chain. Stitching them in would change the
 chains and their lengths with every fix and tie the fix to the tester's
 patterns. A spare flop that a fix uses is therefore listed as not scanned
 in that fix's record, and its function is tested by simulation.
+
+8.2 Release 1.2 change
+----------------------
+
+Release 1.2 adds the loss-of-lock flag of section 4.6 to both revisions in
+the metal and via layers, on 14 spare cells. The flag is placed in the
+``hclk`` domain, in the AHB-Lite slave, for the reasons below.
+
+* Software reads and clears it on the bus, so a flag in the slave needs no
+  new field in the status crossing and no second crossing for the clear.
+* The crossing already brings lock to ``hclk``, and lock holds each value
+  for far longer than the copy takes to follow it (section 4.6).
+* Four of the spare flops are on ``hclk``, in the islands around the slave
+  and the crossing unit, and the flag needs three. A flag on ``clk`` would
+  need the status hold register and its ``hclk`` copy widened too, which
+  takes flops in both domains and touches the crossing's data.
+
+The copy of lock falls asynchronously when ``rst_n`` resets the crossing,
+so one flop samples it and the flag is formed from two flops behind it.
+That flop is the only new reader of the copy, which is an ``hclk`` register,
+so the change adds no crossing between the clocks. The three flops taken
+are on no scan chain, which leaves 3 functional flops of the 5,466 of
+release 1.2 outside the chains.
 
 9 Clocking
 ==========

@@ -896,18 +896,34 @@ write_db $results/6_final.odb.new
 annotate eco
 set fanouts_after [timing_report eco]
 
-set paths $reports/spare_paths.rpt
-set out [open $paths w]
-close $out
+# Paths through every driven output of the cells taken, setup and hold at
+# both corners, each into a report of its own and its worst slack
+set through {}
 dict for {local name} $chosen {
   foreach iterm [signal_iterms [$block findInst $name] out] {
     if {[$iterm getNet] ne "NULL"} {
-      set pin [get_pins $name/[[$iterm getMTerm] getName]]
-      report_checks -path_delay max -through $pin -corner slow -digits 3 >> $paths
-      report_checks -path_delay min -through $pin -corner fast -digits 3 >> $paths
+      lappend through [get_pins $name/[[$iterm getMTerm] getName]]
     }
   }
 }
+set through_worst {}
+foreach {delay check} {max setup min hold} {
+  foreach corner {slow fast} {
+    set paths $reports/spare_paths_${check}_$corner.rpt
+    set out [open $paths w]
+    close $out
+    foreach pin $through {
+      report_checks -path_delay $delay -through $pin -corner $corner -digits 3 >> $paths
+    }
+    set slacks [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+slack \(} [exec cat $paths]]
+    set values [lmap {line value} $slacks {set value}]
+    if {![llength $values]} {
+      fail "no path through the new cells in $paths"
+    }
+    lappend through_worst [format "%s %s %+.3f" $check $corner [tcl::mathfunc::min {*}$values]]
+  }
+}
+puts "spare_eco: worst slack through the new cells, ns: [join $through_worst {, }]"
 
 set setup_wns [tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -max -scene $scene}]]
 set hold_wns  [tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -min -scene $scene}]]
