@@ -22,7 +22,7 @@ OWN_DB        = $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts 2_p
 OWN_ROUTED_DB = $(firstword $(wildcard $(OWN_PNR_DIR)/6_final.odb $(OWN_PNR_DIR)/5_route.odb) \
                   $(OWN_PNR_DIR)/6_final.odb)
 
-.PHONY: own_checks scan_shift xcheck utilization clock_tree idle_power auto_count spares
+.PHONY: own_checks scan_shift xcheck utilization clock_tree idle_power auto_count spares gds_xor gds_xor_auto
 
 own_checks:
 	@status=0; \
@@ -136,3 +136,29 @@ spares:
 	python3 checks/spares.py --placed $(OWN_SPARES_PLACED) --final $(OWN_SPARES_FINAL) \
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
 	    $(if $(OWN_SPARES_USED),--used $(foreach name,$(OWN_SPARES_USED),'$(name)'))
+
+# ---------------------------------------------------------------------------
+# Mask layers of a metal-only change
+# ---------------------------------------------------------------------------
+
+# The released GDS of a revision against the same revision after a change
+# on spare cells. Layer names come from the kit's KLayout layer table.
+GDS_XOR_CHANGE  ?= lock_lost
+GDS_XOR_BASE    ?= $(PNR_DIR)/6_final.gds
+GDS_XOR_NEW     ?= $(BUILD)/$(GDS_XOR_CHANGE)/6_final.gds
+GDS_XOR_REPORT  ?= $(OWN_DIR)/gds_xor.txt
+GDS_XOR_LAYERS  ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+GDS_XOR_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+
+# Four threads take the full block with its fill cells through the XOR in
+# about two minutes. The count is pinned so that runs side by side stay
+# within their share of the machine.
+GDS_XOR_THREADS ?= 4
+
+gds_xor:
+	$(GDS_XOR_PYTHON) checks/gds_xor.py --base $(GDS_XOR_BASE) --new $(GDS_XOR_NEW) --top $(TOP) \
+	    --layers $(GDS_XOR_LAYERS) --report $(GDS_XOR_REPORT) --threads $(GDS_XOR_THREADS)
+
+gds_xor_auto:
+	$(MAKE) --no-print-directory gds_xor GDS_XOR_BASE=$(ECO_DIR)/6_final.gds \
+	    GDS_XOR_NEW=$(BUILD)/$(GDS_XOR_CHANGE)_auto/6_final.gds GDS_XOR_REPORT=$(OWN_DIR)/gds_xor_auto.txt
