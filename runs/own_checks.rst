@@ -485,3 +485,140 @@ spare cell.
 * The effect of the spares on the clock-tree check (spare flops are sinks)
   and on the pin activity of the idle-power check (open spare pins have
   none) was not measured.
+
+8 Mask layers of a metal-only change
+====================================
+
+Release 1.2 changes the function in the metal and via layers alone, by
+rewiring spare cells on the routed database of release 1.1, and the
+foundry must be given the masks that change. ``make gds_xor`` compares the
+GDS of the changed layout (``GDS_XOR_NEW``) with the release GDS of its
+revision (``GDS_XOR_BASE``) and writes its table to ``GDS_XOR_REPORT``.
+``make gds_xor_auto`` does the same from the automotive layout. The check
+is not part of ``own_checks``, because it needs the GDS of a change.
+
+Every layer and datatype that either file holds under the top cell
+``npdfe`` is XORed on the flattened top cell, in tiles of 100 um on four
+threads. The differences are merged again after the tiles, so a polygon
+cut by a tile edge is counted once. Layers are named from the kit's
+KLayout layer table, which is read at run time. Texts are compared in the
+cell that holds them. The instances of the top cell are compared by name,
+master and transform, for every master that holds a frozen layer, which
+takes in every standard cell, fill cell and macro but not the router's via
+cells. Each layer falls into one of the classes below.
+
+=======  ================================================  ==========
+Class    Layers                                            Change
+=======  ================================================  ==========
+metal    Metal1 to Metal5, TopMetal1 and TopMetal2, every  may differ
+         datatype not named below
+via      Via1 to Via4, TopVia1 and TopVia2                 may differ
+fill     filler and nofill datatypes of the metal layers   may differ
+port     pin, label and text datatypes of the metal and    identical
+         via layers
+base     every other layer of the kit's table, boundary    identical
+         datatypes included
+=======  ================================================  ==========
+
+The port datatypes are held identical because they carry the block's
+ports, which the chip connects to and which a fix inside the block never
+moves. The check fails when a port or base layer differs, when a placed
+cell is added, removed, moved or resized, when a layer is outside the
+kit's table, and when a file is missing or unreadable, lacks the top cell
+or has other database units.
+
+8.1 Cases
+---------
+
+``tests/checks/gds_xor_cases.py`` writes altered copies of a GDS, and
+``bash tests/checks/gds_xor.sh`` runs the check on each of them against the
+original. The inputs were the release 1.1 GDS of both revisions, from the
+layouts of run ``release11-record``, given as ``CONSUMER_GDS`` and
+``AUTOMOTIVE_GDS``.
+
+==========  ===============  ============
+Revision    File             sha256
+==========  ===============  ============
+consumer    ``6_final.gds``  bbdfaeaae884
+automotive  ``6_final.gds``  a9a79357c107
+==========  ===============  ============
+
+The script ran the 11 cases of the following table on commit 5b9c505 on
+2026-12-21, in 14.6 minutes with four threads, and each gave the verdict
+and the lines that it expects. The machine was shared, with a load of 17
+to 20 on 15 cores, so the times are upper figures.
+
+========  ==================================  =======  ======  ===================================================
+Case      Copy                                Verdict  Time    Report
+========  ==================================  =======  ======  ===================================================
+inputs    no file                             fail     6 s     ``.../absent.gds is missing``
+text      a text file                         fail     6 s     ``cannot read new ...: Stream has unknown format``
+renamed   top cell renamed                    fail     8 s     ``has no top cell npdfe``
+stranger  a box on 255/0                      fail     9 s     ``layers outside the kit's table cannot be
+                                                               classified: 255/0``
+same      written again, unchanged            pass     131 s   ``no layer and no placed cell differs``
+metal2    a 0.2 x 6 um box on Metal2          pass     123 s   ``1 metal, via or fill layer changed
+                                                               (Metal2.drawing)``
+wiring    a Via1 cell placed, a 2 x 2 um      pass     126 s   ``4 metal, via or fill layers changed
+          box on Metal3.filler (30/22)                         (Metal1.drawing, Metal2.drawing, Via1.drawing,
+                                                               Metal3.filler)``
+moved     ``_1566_`` (``sg13g2_inv_1``)       fail     109 s   ``6 frozen layers differ (Activ.drawing,
+          4.8 um east                                          GatPoly.drawing, Cont.drawing, Metal1.pin,
+                                                               pSD.drawing, NWell.drawing); instances moved 1``
+pin       one Metal3 block pin 1 um north     fail     116 s   ``1 frozen layer differs (Metal3.pin)``
+label     one Metal3 port label renamed       fail     106 s   ``1 frozen layer differs (Metal3.text)``
+release   automotive against consumer         fail     105 s   see section 8.2
+========  ==================================  =======  ======  ===================================================
+
+The moved cell is also named in the report, as
+``moved: _1566_ sg13g2_inv_1 from (641.28, 170.1) m0 to (646.08, 170.1) m0``.
+A full comparison took 5 to 9 s to read both files, 4 to 7 s for the
+instances and 93 to 107 s for the XOR, in about 490 MB.
+
+8.2 Release 1.1 revisions
+-------------------------
+
+The automotive revision adds and resizes hold cells, so against the
+consumer GDS it must fail, and it does. The layers that differ are listed
+below.
+
+===============  =====  =====  ========  ========
+Layer            GDS    Class  Polygons  Area um2
+===============  =====  =====  ========  ========
+Activ.drawing    1/0    base   36        41.098
+GatPoly.drawing  5/0    base   31        40.447
+Cont.drawing     6/0    base   189       4.658
+Metal1.drawing   8/0    metal  78        29.021
+Metal1.pin       8/2    port   30        5.140
+Metal2.drawing   10/0   metal  43        92.462
+Via1.drawing     19/0   via    32        1.155
+Via2.drawing     29/0   via    46        1.661
+Metal3.drawing   30/0   metal  42        25.300
+Via3.drawing     49/0   via    26        0.939
+Metal4.drawing   50/0   metal  16        309.760
+Via4.drawing     66/0   via    4         0.144
+Metal5.drawing   67/0   metal  2         2.016
+===============  =====  =====  ========  ========
+
+The instance check found the 12 ``sg13g2_buf_1`` hold buffers
+(``hold8549`` to ``hold8560``) and the two resized cells (``hold8052`` to
+``sg13g2_dlygate4sd2_1``, ``rebuffer4440`` to ``sg13g2_buf_1``) of the
+ECO, with the fill cells around them: 24 instances added, 16 removed and 4
+resized in all. NWell and pSD are unchanged, because the buffers took the
+places of fill cells with the same wells and implants. The same polygon
+counts came out of KLayout's own XOR in tiled mode with healing.
+
+8.3 Not checked
+---------------
+
+* No layout of release 1.2 exists yet, so neither target has run on a real
+  metal-only change.
+* The flow's GDS holds no density fill, so the fill class was seen only on
+  the box of the wiring case.
+* Texts are compared cell by cell, not flattened. A label moved with its
+  cell shows through the instance check.
+* Only the instances of the top cell are compared. Changes inside a macro
+  or cell are left to the XOR.
+* The cases are not part of CI. They need a routed GDS, take about 15
+  minutes on four threads and write about 360 MB under
+  ``build/gds_xor_cases``.
