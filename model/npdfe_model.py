@@ -8,6 +8,11 @@ The field-sync watchdog counts ``clk`` cycles, which the model does not
 have, so it is not modelled. Streams checked against the model must run
 with ``WDOG = 0``.
 
+LOCK_LOST belongs to the ``hclk`` domain. The model sets it only when an
+MSE test drops lock, so a stream run from both resets with no clear ends
+with the value that STATUS shows. An ``rst_n`` while locked also sets it,
+and ``hresetn`` clears it, both outside the model.
+
 The flags of block ``q`` are taken after the symbols of every earlier block
 and before those of block ``q``. The hardware can take a flag up to two
 blocks earlier, so two field-sync flags closer than about 70 samples give
@@ -180,6 +185,7 @@ class NpdfeModel:
         self.mse_sum = 0
         self.state_dd = False
         self.lock = False
+        self.lock_lost = False
         self.passes_in_row = 0
         self.mse = 0
         self.fields = 0
@@ -227,6 +233,10 @@ class NpdfeModel:
         if mode == MODE_HALT and halt_taken:
             self.halt_taken = True
 
+    def clear_lock_lost(self):
+        """Write of STATUS with bit 4 set."""
+        self.lock_lost = False
+
     @property
     def dd_active(self):
         return self.mode == MODE_DD or (self.mode == MODE_TRAIN
@@ -242,7 +252,8 @@ class NpdfeModel:
 
     def status(self):
         return {"LOCK": int(self.lock), "DD_ACTIVE": int(self.dd_active),
-                "PASS_COUNT": self.passes_in_row, "MSE": self.mse,
+                "PASS_COUNT": self.passes_in_row,
+                "LOCK_LOST": int(self.lock_lost), "MSE": self.mse,
                 "FIELDS": self.fields}
 
     # -----------------------------------------------------------------
@@ -421,6 +432,7 @@ class NpdfeModel:
                     if self.dd_symbol is None:
                         self.dd_symbol = n + 1
         else:
+            self.lock_lost = self.lock_lost or self.lock
             self.passes_in_row = 0
             self.lock = False
             self.state_dd = False

@@ -193,7 +193,8 @@ def build_case(name):
         "regs.hex": ["%08x" % value for value in registers],
         "taps.hex": [word32(value) for value in
                      equalizer.coefficients + equalizer.predictor_taps],
-        "status.hex": ["%08x" % (status["LOCK"] | (status["DD_ACTIVE"] << 1)),
+        "status.hex": ["%08x" % (status["LOCK"] | (status["DD_ACTIVE"] << 1)
+                                 | (status["LOCK_LOST"] << 4)),
                        "%08x" % status["MSE"], "%08x" % status["FIELDS"]],
     }
     if coefficients is not None:
@@ -234,10 +235,10 @@ def word32(value):
     return "%08x" % (value & 0xFFFFFFFF)
 
 
-# LOCK, DD_ACTIVE and PASS_COUNT as the STATUS register holds them
+# LOCK, DD_ACTIVE, LOCK_LOST and PASS_COUNT as the STATUS register holds them
 def status_word(status):
     return (status["LOCK"] | (status["DD_ACTIVE"] << 1)
-            | (status["PASS_COUNT"] << 8))
+            | (status["LOCK_LOST"] << 4) | (status["PASS_COUNT"] << 8))
 
 
 def none_or(value):

@@ -246,6 +246,40 @@ def test_lost_lock_returns_to_training():
                == (equalizer.trace["ref"][n] is not None) for n in after)
 
 
+def test_lock_lost_is_set_by_a_fall_of_lock_alone():
+    _, _, equalizer, _ = gen_cases.build_case("train")
+    status = equalizer.status()
+    assert status["LOCK"] == 1 and status["LOCK_LOST"] == 0
+
+    # a halt and a clear while clear change nothing
+    equalizer.set_mode(model.MODE_HALT)
+    equalizer.clear_lock_lost()
+    assert equalizer.status()["LOCK"] == 1
+    assert equalizer.status()["LOCK_LOST"] == 0
+    equalizer.set_mode(model.MODE_TRAIN)
+
+    # the failed test sets it, and it holds until cleared
+    noise = channel.Channel(seed=31, snr_db=-6.0).transmit(3600)
+    equalizer.push(noise.words[:1800])
+    status = equalizer.status()
+    assert status["LOCK"] == 0 and status["LOCK_LOST"] == 1
+    equalizer.clear_lock_lost()
+    assert equalizer.status()["LOCK_LOST"] == 0
+
+    # a further failed test finds lock already low
+    tests = len(equalizer.mse_tests)
+    equalizer.push(noise.words[1800:])
+    assert len(equalizer.mse_tests) > tests
+    assert equalizer.status()["LOCK_LOST"] == 0
+
+
+def test_channel_change_vectors_show_the_loss():
+    summary = gen_cases.build_case("channel_change")[1]
+    assert summary["lock"] is not None
+    assert summary["status"]["LOCK"] == 0
+    assert summary["status"]["LOCK_LOST"] == 1
+
+
 def test_middle_pn63_is_not_a_reference(train_case):
     summary, equalizer, sent = train_case
     trace = equalizer.trace
@@ -305,7 +339,8 @@ def test_halt_returns_adaptation_to_training():
     field = max(n for n in range(boundary) if trace["flag"][n])
     assert boundary - field < model.FIELD_SPAN
     assert halt["status"] == {"LOCK": 1, "DD_ACTIVE": 0, "PASS_COUNT": 1,
-                              "MSE": halt["status"]["MSE"], "FIELDS": 1}
+                              "LOCK_LOST": 0, "MSE": halt["status"]["MSE"],
+                              "FIELDS": 1}
     assert halt["taps"] != write["coefficients"] + write["predictor_taps"]
 
     # references alone until the test that closes the open field
