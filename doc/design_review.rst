@@ -12,7 +12,8 @@ architecture then changed (10 lanes, a three-block update delay, blocks
 that keep the mode of their pass, ``hresetn`` taken directly by the
 ``hclk`` domain, reset taps after every ``rst_n``, new tap-write rules), and
 a review of the specification and the interface document alone added R3-1
-to R3-10. The table gives the failing case, its
+to R3-10. The last row is a later change made in metal only, with the case
+that it answers. The table gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers
 it. Test names are runs of the top-level testbench (``+test=NAME``) unless
 another file is named.
@@ -239,3 +240,18 @@ another file is named.
      - Stated in the interface document. At the line rate of 10.762 MBd the
        slack makes it up.
      - ``freeze`` (pass-start delay of one cycle)
+   * - LOCK_LOST
+     - STATUS.LOCK_LOST, a sticky loss-of-lock flag made in metal only.
+       Software that polls STATUS misses a loss of lock that is regained
+       between two reads.
+     - change
+     - STATUS bit 4 is set when ``LOCK`` falls or ``rst_n`` is asserted while
+       locked, and cleared by writing 1 (interface document, section 6.1).
+       The present RTL sets it one ``hclk`` cycle earlier than that section
+       gives, which is still open.
+     - ``watchdog`` (reads back to back across the expiry, a loss and regain
+       between two reads, writes and clears, a halt, ``hresetn``);
+       ``rst_clk`` (``rst_n`` while locked, set against clear);
+       ``backpressure`` (flush case after ``rst_n`` while locked); the port
+       checker in every run; model tests. ``watchdog`` and ``rst_clk`` fail
+       on the delay

@@ -44,7 +44,9 @@ Watchdog               ends a run that exceeds its time limit. A data phase of
 The vectors are read from ``tests/cases/CASE/`` relative to the project
 root. A case holds the samples, the expected output words, the four
 configuration registers, optionally 256 preloaded taps, the 256 final taps
-and the final ``LOCK``, ``DD_ACTIVE``, ``MSE`` and ``FIELDS``. A case may
+and the final ``LOCK``, ``DD_ACTIVE``, ``LOCK_LOST``, ``MSE`` and ``FIELDS``.
+The model sets ``LOCK_LOST`` only when an MSE test drops lock, so of the
+cases only channel_change ends with it set. A case may
 also stop on a block boundary for a tap write. It then gives the boundary,
 the mode that follows, the taps written (the 16 predictor taps or all 256),
 the taps and STATUS at the halt, the STATUS expected after the first
@@ -111,8 +113,8 @@ Run               Case              Checks
                                     next MSE test must match the model after the first
                                     resumed block, which in train is training with lock
                                     and the pass count kept.
-``rst_clk``       workload          ``rst_n`` alone with a tap read open, with a tap write
-                                    waiting for halt, with the output queue full and inside
+``rst_clk``       workload,         ``rst_n`` alone with a tap read open, with a tap write
+                  dd_sat            waiting for halt, with the output queue full and inside
                                     the zero fill of the previous reset. The stream restarts
                                     at sample 0 and matches from symbol 0, the sample offered
                                     from the release taken after the synchronizer and the
@@ -120,7 +122,15 @@ Run               Case              Checks
                                     in the first cycle after each release. Then ``rst_n``
                                     swept over every ``clk`` cycle of a direct tap read,
                                     with a tap read, a register read or a register write in
-                                    the first cycle after each release.
+                                    the first cycle after each release. Last, three rounds
+                                    of ``rst_n`` asserted while locked, in the middle of 16
+                                    back-to-back STATUS reads: the delay to ``LOCK_LOST``,
+                                    a clear in the cycle before the set shows and one in
+                                    the cycle it shows, a clear while the ``clk`` domain is
+                                    not ready, and a STATUS read in the first cycle after
+                                    each release. Between rounds the dd_sat case runs
+                                    from ``rst_n`` until it locks, and after the last it
+                                    runs to its end.
 ``rst_h``         freeze_unity,     ``hresetn`` alone with a tap read open, with a tap write
                   workload          waiting for halt and with a configuration written just
                                     ahead of it and the output held. Registers at reset
@@ -154,9 +164,17 @@ Run               Case              Checks
                                     release carries a register read, a register write, a
                                     tap access or, during traffic, a CTRL write of the
                                     case's mode. The case is then streamed to its end.
-``watchdog``      channel_change,   Lock lost by failing MSE tests while field syncs go on.
-                  train             Then, locked, the field-sync flags are masked with a
-                                    short ``WDOG`` and the loss of lock is timed.
+``watchdog``      channel_change,   Lock lost by failing MSE tests while field syncs go on,
+                  train             and ``LOCK_LOST`` set at the end of the case and kept
+                                    over ``rst_n``. Then, locked, the flag is cleared, the
+                                    field-sync flags are masked with a short ``WDOG`` and
+                                    the loss of lock is timed, with STATUS read back to back
+                                    across the expiry. Writes to the other STATUS bits, a
+                                    clear while set and one while clear. Lock regained on
+                                    one passing test, a halt while locked, and a failed and
+                                    a passing MSE test between two reads of STATUS. Last,
+                                    ``hresetn`` alone with the flag set and lock kept, and
+                                    ``hresetn`` held over a failed MSE test.
 ``phase``         dd_sat            ``hclk`` at 10.03 ns with a random phase, random gaps on
                                     both sides, register reads, tap reads and the
                                     configuration written again with its own values.
@@ -172,9 +190,12 @@ Run               Case              Checks
 
 Every symbol must equal the case's word in all 16 bits, in order, with
 none missing or extra. Final taps, ``MSE`` and ``FIELDS`` must equal the
-case's files, and so must ``LOCK`` and ``DD_ACTIVE``, except in ``rst_h``
-when the case's ``LOCKCFG`` differs from the reset value, because the reset
-configuration is in force while the block drains.
+case's files, and so must ``LOCK``, ``DD_ACTIVE`` and ``LOCK_LOST``, except
+in ``rst_h`` when the case's ``LOCKCFG`` differs from the reset value,
+because the reset configuration is in force while the block drains.
+``LOCK_LOST`` must also be set when ``rst_n`` was asserted after a read of
+``LOCK`` 1 since the last clear or ``hresetn``, as before the flush case in
+``backpressure``.
 
 The limits that the bench applies are given in the table below. Wait
 states count ``hclk`` cycles with ``hreadyout`` low before the last cycle of
@@ -210,6 +231,14 @@ Input stalled, output held                                 a whole number of blo
                                                            symbols inside the block
 Loss of lock after the last field sync                     not before ``WDOG`` x 4096 cycles,
                                                            within 300 cycles after
+``LOCK_LOST``, back-to-back reads across a loss of lock    0 in the first read of ``LOCK`` 0
+                                                           and the next, 1 from the second
+                                                           after it
+Clear in the cycle before ``LOCK_LOST`` shows a set        1 in the next cycle
+Clear in the cycle the set shows, or while set             0 in the next cycle
+STATUS write with ``hwdata[4]`` 0                          OKAY, no field changes
+``LOCK_LOST`` while the ``clk`` domain is not ready        kept, other fields 0, a clear taken
+STATUS reads that may miss a loss of lock                  600 ``clk`` cycles or more apart
 =========================================================  ====================================
 
 The checker module holds these rules on the ports at every cycle of every
@@ -228,7 +257,19 @@ run:
 * an ERROR response of exactly two cycles, ``hreadyout`` low in the first,
 * an ERROR response to every tap access whose address phase is sampled
   while ``rst_n`` is asserted, or whose response is not yet on the bus
-  when ``rst_n`` is asserted.
+  when ``rst_n`` is asserted,
+* ``LOCK_LOST`` as the STATUS transfers give it: 0 after ``hresetn``, set
+  from the second ``hclk`` cycle after a read of ``LOCK`` 0 that follows a
+  read of ``LOCK`` 1 (or earlier, when the two reads were further apart),
+  cleared in the cycle after a write of bit 4 unless a set shows in that
+  cycle, and never cleared otherwise.
+
+A loss of lock and its regain are at least 640 ``clk`` cycles apart
+(section 6.1 of the interface document), and STATUS copies ``LOCK`` within
+10 cycles, so two reads of STATUS less than 630 cycles apart cannot miss a
+loss. The checker uses 600. Where two reads are further apart, or ``rst_n``
+is asserted after a read of ``LOCK`` 0, a loss may have been missed, and
+the checker takes the flag from the next read and holds it from there.
 
 AHB-Lite requires ``hreadyout`` high during reset, so the rule that no
 transfer is accepted while ``hresetn`` is low is checked by its effects:
@@ -285,28 +326,29 @@ given cycle therefore run in ``freeze``, whose ``hclk`` drifts against
 The findings of the design review that a top-level run covers are listed
 below with their runs.
 
-========  ======================================================================
-Finding   Runs
-========  ======================================================================
-DR-1      every run (bit-exact soft symbols), ``workload`` (cycles per symbol)
-DR-2      ``rst_clk`` (decision-directed, reset mid-traffic, taps read back)
-DR-3      ``backpressure`` (drain checks)
-DR-4      ``workload``
-DR-5      ``taps``, ``workload``, ``backpressure`` (reads with input stopped,
-          output held, around a pass start, each bounded)
-DR-6      ``halt``, ``regs``
-DR-7      ``rst_clk``, ``rst_h``, ``regs``
-DR-9      ``watchdog``
-R2-1      ``train``, ``watchdog``
-R2-2      ``rst_h``
-R2-3      ``train``, ``freeze``
-R2-4      ``rst_clk``
-R2-5      ``watchdog``
-R2-6      ``taps`` (every word), ``workload`` (decision-directed, one word)
-R3-3      ``rst_h``, ``rst_taps``, ``rst_clk``
-R3-4      ``rst_taps``
-R3-5      ``halt`` (``halt_train`` case)
-========  ======================================================================
+=========  ======================================================================
+Finding    Runs
+=========  ======================================================================
+DR-1       every run (bit-exact soft symbols), ``workload`` (cycles per symbol)
+DR-2       ``rst_clk`` (decision-directed, reset mid-traffic, taps read back)
+DR-3       ``backpressure`` (drain checks)
+DR-4       ``workload``
+DR-5       ``taps``, ``workload``, ``backpressure`` (reads with input stopped,
+           output held, around a pass start, each bounded)
+DR-6       ``halt``, ``regs``
+DR-7       ``rst_clk``, ``rst_h``, ``regs``
+DR-9       ``watchdog``
+R2-1       ``train``, ``watchdog``
+R2-2       ``rst_h``
+R2-3       ``train``, ``freeze``
+R2-4       ``rst_clk``
+R2-5       ``watchdog``
+R2-6       ``taps`` (every word), ``workload`` (decision-directed, one word)
+R3-3       ``rst_h``, ``rst_taps``, ``rst_clk``
+R3-4       ``rst_taps``
+R3-5       ``halt`` (``halt_train`` case)
+LOCK_LOST  ``watchdog``, ``rst_clk``, ``backpressure``
+=========  ======================================================================
 
 Every case of section 7 of the interface document is exercised. The table
 below gives where each is checked.
@@ -338,6 +380,28 @@ Sample offered in the first cycle after            ``rst_clk``
 ``out_ready`` low for long                         ``backpressure``, ``taps``
 Input stops after a whole block or inside one      ``backpressure``
 =================================================  ============================
+
+The rules of ``LOCK_LOST`` in section 6.1 of the interface document are
+exercised in the runs given below, besides the checker, which follows the
+flag in every run.
+
+===================================  =======================================
+Event                                Runs
+===================================  =======================================
+``hresetn`` asserted                 ``regs`` (reset value), ``watchdog``
+                                     (flag set, lock kept)
+``LOCK`` falls                       ``watchdog`` (MSE test, watchdog)
+``rst_n`` asserted while locked      ``rst_clk``, ``backpressure``
+Write with ``hwdata[4]`` 1           ``watchdog``, ``rst_clk``, ``regs``
+Write with ``hwdata[4]`` 0           ``watchdog``
+Set and clear in the same cycle      ``rst_clk``
+Clear while ``LOCK_LOST`` is 0       ``watchdog``, ``rst_clk``, ``regs``
+Halt written                         ``watchdog``, ``halt``
+``clk`` domain not ready             ``watchdog`` (kept over ``rst_n``),
+                                     ``rst_clk`` (clear taken)
+Loss while ``hresetn`` is held       ``watchdog``
+Loss and regain between two reads    ``watchdog``
+===================================  =======================================
 
 5 Results
 =========
@@ -412,7 +476,8 @@ answered read. With the window narrowed to one edge the checker failed on
 the two reads above, as it should.
 
 The workload gives 12.0000 cycles per symbol. The watchdog dropped lock
-32,789 cycles after the last field sync with ``WDOG`` at 8 (32,768 cycles).
+32,778 cycles after the last field sync with ``WDOG`` at 8 (32,768 cycles),
+as the reads back to back across the expiry give it.
 With the output held from the first symbol the input stalled after 40
 samples.
 
@@ -451,6 +516,101 @@ on copies in which ``in_ready`` rises 257 cycles after the release of
 ``rst_n``, ``out_valid`` offers a symbol left from before ``rst_n``, and a
 tap access refused because the ``clk`` domain is not ready ends with OKAY.
 
+5.1 LOCK_LOST
+-------------
+
+The runs were repeated after STATUS gained ``LOCK_LOST``. The table below
+gives each run on the present RTL and on a copy of it with one more
+register in front of the set, with the CPU time on the present RTL. All
+twelve take about 13 s together.
+
+================  ==========  ===========  =========
+Run               Present     Set delayed  CPU time
+================  ==========  ===========  =========
+``workload``      PASS        PASS         0.7 s
+``train``         PASS        PASS         1.3 s
+``regs``          PASS        PASS         0.0 s
+``taps``          PASS        PASS         0.8 s
+``halt``          PASS        PASS         1.1 s
+``rst_clk``       FAIL        PASS         1.4 s
+``rst_h``         PASS        PASS         0.3 s
+``backpressure``  PASS        PASS         1.1 s
+``rst_taps``      PASS        PASS         1.7 s
+``watchdog``      FAIL        PASS         3.0 s
+``phase``         PASS        PASS         0.6 s
+``freeze``        PASS        PASS         0.4 s
+================  ==========  ===========  =========
+
+Both runs fail on the delay of the set alone. On the present RTL the flag
+reads 1 in the first ``hclk`` cycle after the read that first returns
+``LOCK`` 0, where section 6.1 of the interface document gives the second.
+The reads across the expiry of the watchdog and the first round of
+``rst_n`` while locked show it in the low byte of STATUS, from three reads
+before the first read of ``LOCK`` 0, which is in brackets.
+
+.. code-block:: text
+
+   1640250.0 ns reads across the expiry, STATUS from read 25: 0b 0b 0b [08] 18 18 18 18
+   BENCH FAIL 1640250.0 ns reads across the expiry: read 29, 1 hclk cycles after the
+     first read of LOCK 0, returns 0x00000018, expected LOCK_LOST 0
+   615435.0 ns rst_n while locked, round 0: STATUS from read 3: 0b 0b 0b [00] 10 10 10 10
+
+The checker fails on the same reads, and in the later rounds of ``rst_clk``
+it expects the set one cycle later than it comes. The order of set and
+clear is right at the cycle in which the set shows. A clear in the cycle
+before it leaves the flag set, and one in that cycle clears it. Either the
+RTL or the interface document must change, and the two runs stay failing
+until then. The LOCK_LOST model tests failed, as they should, on copies of
+the model without the set, with a set on every failed test and without
+the clear.
+
+The function checks of sign-off gave the results below on the committed
+bench, and on a copy of it that expects the set in the first cycle, as the
+present RTL makes it. Coverage and mutants need every run to pass, so they
+could not run on the committed bench.
+
+=========  ========================  =====================================
+Check      Committed bench           Bench with the RTL's delay
+=========  ========================  =====================================
+lock       PASS                      PASS
+design     PASS                      PASS
+bench      FAIL (``rst_clk``,        PASS
+           ``watchdog``)
+coverage   ERROR, bench fails        PASS
+mutants    ERROR, bench fails        PASS, survivors 28, 32, 90 and 99
+=========  ========================  =====================================
+
+The four survivors are those of the last run record of the mutation check.
+None of the 50 mutants drawn lies in the logic of ``LOCK_LOST``, so that
+logic was tested with 16 faults planted by hand instead. They were planted
+in the copy with the delayed set, where all twelve runs pass, and in the
+present RTL with the bench set to its delay. Each fault failed the runs in
+the table below in both, and each new check failed on at least one fault.
+
+==================================================  =========================================
+Fault                                               Runs that fail
+==================================================  =========================================
+Never set                                           ``rst_clk``, ``backpressure``, ``watchdog``
+Always set, or set whenever ``LOCK`` does not fall  all twelve
+Set by every change of ``LOCK``                     ``workload``, ``train``, ``halt``,
+                                                    ``rst_clk``, ``backpressure``,
+                                                    ``watchdog``, ``phase``
+Set by a halt written to CTRL                       ``regs``, ``halt``, ``rst_clk``,
+                                                    ``rst_taps``, ``watchdog``
+Never cleared                                       ``rst_clk``, ``watchdog``
+Cleared in every cycle                              ``rst_clk``, ``backpressure``, ``watchdog``
+Cleared by any write to STATUS                      ``watchdog``
+Clear refused while the ``clk`` domain is not       ``rst_clk``
+ready
+Clear wins over set                                 ``rst_clk``
+Cleared while the ``clk`` domain is not ready       ``rst_clk``, ``backpressure``, ``watchdog``
+Stages in front of the set kept over ``hresetn``    ``watchdog``
+Flag kept over ``hresetn``                          ``watchdog``
+Read one cycle late                                 ``rst_clk``, ``watchdog``
+Read as 0                                           ``rst_clk``, ``backpressure``, ``watchdog``
+Read in bit 2 instead of bit 4                      all twelve
+==================================================  =========================================
+
 6 Not checked
 =============
 
@@ -483,3 +643,12 @@ The bench does not see the following.
 * The watchdog in any mode other than train, and ``WDOG`` values that fire
   between ordinary field syncs.
 * Clock ratios beyond about 1% from nominal.
+* A loss of lock between two reads of STATUS 600 or more ``clk`` cycles
+  apart, where the run did not make the loss itself. The checker then takes
+  ``LOCK_LOST`` from the next read, and only the runs that make a loss check
+  that the flag shows it.
+* The order of set and clear for a loss by an MSE test or the watchdog.
+  Only ``rst_n`` gives a loss at a repeatable ``hclk`` cycle, so the rounds
+  of ``rst_clk`` use it.
+* ``LOCK_LOST`` while ``hresetn`` is asserted, which no transfer can read.
+  Only its value after the release is checked.
