@@ -576,11 +576,13 @@ lock       PASS                      PASS
 design     PASS                      PASS
 bench      FAIL (``rst_clk``,        PASS
            ``watchdog``)
-coverage   ERROR, bench fails        PASS
-mutants    ERROR, bench fails        PASS, survivors 28, 32, 90 and 99
+coverage   ERROR, bench fails        PASS, lines 99.3 %, branches 98.5 %
+mutants    ERROR, bench fails        PASS, 28 of 30 and 18 of 20 caught,
+                                     survivors 28, 32, 90 and 99
 =========  ========================  =====================================
 
 The four survivors are those of the last run record of the mutation check.
+The logic of ``LOCK_LOST`` has no line or branch left uncovered.
 None of the 50 mutants drawn lies in the logic of ``LOCK_LOST``, so that
 logic was tested with 16 faults planted by hand instead. They were planted
 in the copy with the delayed set, where all twelve runs pass, and in the
