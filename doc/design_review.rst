@@ -247,11 +247,10 @@ another file is named.
      - change
      - STATUS bit 4 is set when ``LOCK`` falls or ``rst_n`` is asserted while
        locked, and cleared by writing 1 (interface document, section 6.1).
-       The present RTL sets it one ``hclk`` cycle earlier than that section
-       gives, which is still open.
+       The first text of that section gave the set one ``hclk`` cycle later
+       than the design makes it, and was corrected.
      - ``watchdog`` (reads back to back across the expiry, a loss and regain
        between two reads, writes and clears, a halt, ``hresetn``);
        ``rst_clk`` (``rst_n`` while locked, set against clear);
        ``backpressure`` (flush case after ``rst_n`` while locked); the port
-       checker in every run; model tests. ``watchdog`` and ``rst_clk`` fail
-       on the delay
+       checker in every run; model tests

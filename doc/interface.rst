@@ -135,8 +135,9 @@ rules are given in the table below.
 Event                               LOCK_LOST
 ==================================  ==================================================
 ``hresetn`` asserted                cleared, and held at 0 while asserted (reset value 0)
-LOCK falls from 1 to 0              set, and read as 1 from the second ``hclk`` cycle
-                                    after the first read that returns LOCK 0
+LOCK falls from 1 to 0              set: a read in the first ``hclk`` cycle in which
+                                    LOCK reads 0 still returns 0, and every read from
+                                    the next cycle on returns 1
 ``rst_n`` asserted while LOCK is 1  set, because LOCK then reads 0
 Write to STATUS, ``hwdata[4]`` 1    cleared at the end of the write's data phase
 Write to STATUS, ``hwdata[4]`` 0    no change

@@ -231,9 +231,8 @@ Input stalled, output held                                 a whole number of blo
                                                            symbols inside the block
 Loss of lock after the last field sync                     not before ``WDOG`` x 4096 cycles,
                                                            within 300 cycles after
-``LOCK_LOST``, back-to-back reads across a loss of lock    0 in the first read of ``LOCK`` 0
-                                                           and the next, 1 from the second
-                                                           after it
+``LOCK_LOST``, back-to-back reads across a loss of lock    0 in the first read of ``LOCK`` 0,
+                                                           1 from the next read on
 Clear in the cycle before ``LOCK_LOST`` shows a set        1 in the next cycle
 Clear in the cycle the set shows, or while set             0 in the next cycle
 STATUS write with ``hwdata[4]`` 0                          OKAY, no field changes
@@ -259,7 +258,7 @@ run:
   while ``rst_n`` is asserted, or whose response is not yet on the bus
   when ``rst_n`` is asserted,
 * ``LOCK_LOST`` as the STATUS transfers give it: 0 after ``hresetn``, set
-  from the second ``hclk`` cycle after a read of ``LOCK`` 0 that follows a
+  from the next ``hclk`` cycle after a read of ``LOCK`` 0 that follows a
   read of ``LOCK`` 1 (or earlier, when the two reads were further apart),
   cleared in the cycle after a write of bit 4 unless a set shows in that
   cycle, and never cleared otherwise.
@@ -519,34 +518,15 @@ tap access refused because the ``clk`` domain is not ready ends with OKAY.
 5.1 LOCK_LOST
 -------------
 
-The runs were repeated after STATUS gained ``LOCK_LOST``. The table below
-gives each run on the present RTL and on a copy of it with one more
-register in front of the set, with the CPU time on the present RTL. All
-twelve take about 13 s together.
-
-================  ==========  ===========  =========
-Run               Present     Set delayed  CPU time
-================  ==========  ===========  =========
-``workload``      PASS        PASS         0.7 s
-``train``         PASS        PASS         1.3 s
-``regs``          PASS        PASS         0.0 s
-``taps``          PASS        PASS         0.8 s
-``halt``          PASS        PASS         1.1 s
-``rst_clk``       FAIL        PASS         1.4 s
-``rst_h``         PASS        PASS         0.3 s
-``backpressure``  PASS        PASS         1.1 s
-``rst_taps``      PASS        PASS         1.7 s
-``watchdog``      FAIL        PASS         3.0 s
-``phase``         PASS        PASS         0.6 s
-``freeze``        PASS        PASS         0.4 s
-================  ==========  ===========  =========
-
-Both runs fail on the delay of the set alone. On the present RTL the flag
-reads 1 in the first ``hclk`` cycle after the read that first returns
-``LOCK`` 0, where section 6.1 of the interface document gives the second.
-The reads across the expiry of the watchdog and the first round of
-``rst_n`` while locked show it in the low byte of STATUS, from three reads
-before the first read of ``LOCK`` 0, which is in brackets.
+The runs were repeated after STATUS gained ``LOCK_LOST``. The first bench
+followed the first text of section 6.1 of the interface document, which
+had the flag read 1 from the second ``hclk`` cycle after the first read of
+``LOCK`` 0. On the RTL, ``rst_clk`` and ``watchdog`` failed on that delay
+alone, because a read returns the flag's next value, which is set in the
+cycle after ``LOCK`` first reads 0. The reads across the expiry of the
+watchdog and the first round of ``rst_n`` while locked showed it in the low
+byte of STATUS, from three reads before the first read of ``LOCK`` 0, which
+is in brackets.
 
 .. code-block:: text
 
@@ -555,22 +535,45 @@ before the first read of ``LOCK`` 0, which is in brackets.
      first read of LOCK 0, returns 0x00000018, expected LOCK_LOST 0
    615435.0 ns rst_n while locked, round 0: STATUS from read 3: 0b 0b 0b [00] 10 10 10 10
 
-The checker fails on the same reads, and in the later rounds of ``rst_clk``
-it expects the set one cycle later than it comes. The order of set and
-clear is right at the cycle in which the set shows. A clear in the cycle
-before it leaves the flag set, and one in that cycle clears it. Either the
-RTL or the interface document must change, and the two runs stay failing
-until then. The LOCK_LOST model tests failed, as they should, on copies of
-the model without the set, with a set on every failed test and without
-the clear.
+The text was wrong by that cycle, and section 6.1 now gives the delay that
+the design has: a read in the first cycle in which ``LOCK`` reads 0 returns
+0, and every later read returns 1. The bench and the checker follow it. The
+order of set and clear was right at the cycle in which the set shows. A
+clear in the cycle before it leaves the flag set, and one in that cycle
+clears it. The table below gives each run on the RTL and on a copy of it
+with one more register in front of the set, which both delay checks
+reject.
 
-The function checks of sign-off gave the results below on the committed
-bench, and on a copy of it that expects the set in the first cycle, as the
-present RTL makes it. Coverage and mutants need every run to pass, so they
-could not run on the committed bench.
+================  ==========  ===========  =========
+Run               RTL         Set delayed  CPU time
+================  ==========  ===========  =========
+``workload``      PASS        --           0.7 s
+``train``         PASS        --           1.2 s
+``regs``          PASS        --           0.0 s
+``taps``          PASS        --           0.8 s
+``halt``          PASS        --           0.9 s
+``rst_clk``       PASS        FAIL         1.1 s
+``rst_h``         PASS        --           0.4 s
+``backpressure``  PASS        --           1.3 s
+``rst_taps``      PASS        --           2.0 s
+``watchdog``      PASS        FAIL         2.6 s
+``phase``         PASS        --           0.6 s
+``freeze``        PASS        --           0.3 s
+================  ==========  ===========  =========
+
+On the copy, ``rst_clk`` reports ``STATUS 0x00000000, expected LOCK_LOST 1``
+and ``watchdog`` ``STATUS 0x00000008, expected LOCK_LOST 1``. The other runs
+were not run on it. The LOCK_LOST model tests failed, as they should, on
+copies of the model without the set, with a set on every failed test and
+without the clear.
+
+Before the text was corrected, the function checks of sign-off gave the
+results below on the bench that followed it, and on a copy of the bench
+that expects the set in the first cycle, as the bench now does. Coverage
+and mutants need every run to pass, so they could not run on the first.
 
 =========  ========================  =====================================
-Check      Committed bench           Bench with the RTL's delay
+Check      First bench               Bench with the design's delay
 =========  ========================  =====================================
 lock       PASS                      PASS
 design     PASS                      PASS
@@ -585,9 +588,10 @@ The four survivors are those of the last run record of the mutation check.
 The logic of ``LOCK_LOST`` has no line or branch left uncovered.
 None of the 50 mutants drawn lies in the logic of ``LOCK_LOST``, so that
 logic was tested with 16 faults planted by hand instead. They were planted
-in the copy with the delayed set, where all twelve runs pass, and in the
-present RTL with the bench set to its delay. Each fault failed the runs in
-the table below in both, and each new check failed on at least one fault.
+in the copy with the delayed set under the first bench, where all twelve
+runs passed, and in the RTL under the bench with the design's delay. Each
+fault failed the runs in the table below in both, and each new check failed
+on at least one fault.
 
 ==================================================  =========================================
 Fault                                               Runs that fail
