@@ -285,14 +285,13 @@ def main():
     spare_changes = Counter()
     changed_spares = set()
 
-    def in_use(name, pins):
-        outputs = masters[consumer[name]["master"]]["outputs"] if name in consumer else set()
-        return any(pin in outputs or not re.fullmatch(r"spare_\w+_tie_\w+", net)
-                   for pin, net in pins.items() if pin != "CLK")
+    # A tie cell's output and an unused spare's inputs are on tie nets.
+    def in_use(pins):
+        return any(not re.fullmatch(r"spare_\w+_tie_\w+", net) for pin, net in pins.items() if pin != "CLK")
 
     used_alike = sorted(name for name in spares if name in consumer and name in eco
                         and consumer_spare_pins.get(name) == eco_spare_pins.get(name)
-                        and in_use(name, consumer_spare_pins.get(name, {})))
+                        and in_use(consumer_spare_pins.get(name, {})))
     for name in spares:
         if name not in eco:
             change = "removed"

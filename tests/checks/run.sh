@@ -93,7 +93,7 @@ eco_count_from() {
     make -s --no-print-directory eco_count ECO_COUNT_CONSUMER="$cases/$1" ECO_COUNT_DEF="$cases/$2"
 }
 
-expect pass "1 used alike in both"     eco_alike        eco_count_from final_input.def final_input.def
+expect pass "510: 1 used alike in both" eco_alike        eco_count_from final_input.def final_input.def
 expect fail "$REWIRED used differently" eco_unlike    eco_count_from final_input.def final.def
 
 # ---------------------------------------------------------------------------
