@@ -2,9 +2,10 @@
 Trial change: first field-sync flag only
 ========================================
 
-This change is a trial of the spare-cell ECO stage (``make spare_eco``). It
-is not shipped, and the RTL of the release stays as it is. ``make`` applies
-``rtl.patch`` to a copy of the RTL in the stage's build folder.
+This change is a trial of the spare-cell ECO stage (``make spare_eco
+SPARE_CHANGE=trial``). It is not shipped. ``make`` applies ``rtl.patch`` to a
+copy of the base RTL, that of release 1.1, in the stage's build folder, and
+the stage starts from the consumer's routed base.
 
 1 Function
 ==========
