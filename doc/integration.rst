@@ -7,12 +7,16 @@ npdfe integration notes
 
 ``npdfe`` is a hard block of 1,776 x 1,184 um in IHP SG13G2, built flat
 with six of the kit's SRAM macros and clocked at 133 MHz. It is delivered
-in two revisions with the same outline, pins, supplies and function. The
-consumer revision is the routed database that passed sign-off in run
+in two revisions with the same outline, pins, supplies and function. This
+is release 1.2, which adds the STATUS flag LOCK_LOST in the metal and via
+layers of both revisions (section 11). Its base layers are those of release
+1.1: the consumer routed database that passed sign-off in run
 ``release11-record`` (``runs/signoff_release_1_1.rst``, final DEF sha256
-``5cc7d352040f``). The automotive revision is an ECO on that database to
-tighter hold and transition limits (section 9). Figures below name the run
-that made them, as recorded in ``runs/``.
+``5cc7d352040f``), and the automotive ECO on it to tighter hold and
+transition limits (section 9, DEF ``7bba2a86778c``). The layouts of release
+1.2 passed sign-off in run ``release12-record``
+(``runs/signoff_release_1_2.rst``). Figures below name the run that made
+them, as recorded in ``runs/``.
 
 2 Hand-off views
 ================
@@ -21,15 +25,15 @@ Each revision is handed over as nine views in a folder of its own. They are
 built from the layout folder and SDC of the revision and are never
 committed. The targets are listed below.
 
-=====================  ======================  ================================  ==============================
-Target                 Layout folder           Constraints                       Views
-=====================  ======================  ================================  ==============================
-``make views``         ``build/pnr``           ``constraints/npdfe.sdc``         ``build/views/consumer/``
-``make views_auto``    ``build/eco``           ``constraints/npdfe_auto.sdc``    ``build/views/automotive/``
-=====================  ======================  ================================  ==============================
+=====================  ==========================  ================================  ==============================
+Target                 Layout folder               Constraints                       Views
+=====================  ==========================  ================================  ==============================
+``make views``         ``build/lock_lost``         ``constraints/npdfe.sdc``         ``build/views/consumer/``
+``make views_auto``    ``build/lock_lost_auto``    ``constraints/npdfe_auto.sdc``    ``build/views/automotive/``
+=====================  ==========================  ================================  ==============================
 
-The layout folder and SDC can be given on the command line (``PNR_DIR`` and
-``SDC_FILE`` for the consumer, ``AUTO_PNR_DIR`` and ``AUTO_SDC_FILE`` for
+The layout folder and SDC can be given on the command line (``VIEW_PNR_DIR``
+and ``SDC_FILE`` for the consumer, ``AUTO_PNR_DIR`` and ``AUTO_SDC_FILE`` for
 the automotive revision). The views are written from the layout as it
 stands and are written again when a layout file, an SDC that the revision
 reads or a view script changes. Both targets fail when any view is missing
@@ -204,7 +208,9 @@ less three ``hclk`` periods (one ``hclk`` cycle at the nominal clocks).
 ======
 
 Scan is full, with every flop a scan flop except the 30 spare flops
-(section 10), which are held in reset and are on no chain. In shift, ``test_mode`` is held
+(section 10), which are on no chain. Three of them hold LOCK_LOST in
+release 1.2 (section 11), so 3 functional flops of the 5,466 are not
+scanned, and the other 27 are held in reset. In shift, ``test_mode`` is held
 at 1, which opens every clock gate and takes both resets straight to the
 registers, and ``scan_en`` at 1 selects the chains. Both clocks run at
 25 MHz, and ``rst_n`` and ``hresetn`` are held high. ``scan_en`` is timed as
@@ -226,7 +232,7 @@ Chain  Clock     Flops
 7      ``hclk``  272
 =====  ========  =====
 
-The 5,463 flops need 745 shift cycles a pattern, 29.8 us at 25 MHz. The
+The 5,463 chained flops need 745 shift cycles a pattern, 29.8 us at 25 MHz. The
 shift constraints hold both resets at 1, so nothing times a reset that
 the tester pulses during the shift.
 
@@ -318,7 +324,8 @@ Maximum transition      1.0 ns                             0.75 ns
 Setup uncertainty       0.23 ns                            0.23 ns
 Constraints             ``constraints/npdfe.sdc``          ``constraints/npdfe_auto.sdc``
 Sign-off settings       ``signoff/npdfe.toml``             ``signoff/npdfe_auto.toml``
-Layout                  routed database ``build/pnr``      ECO on it, ``build/eco``
+Base layout             routed database ``build/pnr``      ECO on it, ``build/eco``
+Layout of release 1.2   ``build/lock_lost``                ``build/lock_lost_auto``
 ECO cells               none                               12 hold buffers at SRAM address
                                                            pins, 2 cells resized
 Views                   ``build/views/consumer/``          ``build/views/automotive/``
@@ -362,41 +369,88 @@ Names                              ``spare_<island>_<type>_<n>``, tie nets
 List                               ``build/pnr/reports/spares.tsv``
 =================================  ============================================
 
-A metal-only fix is made and signed off as follows.
+A metal-only change is made and signed off as follows.
 
 1. The change is written as a patch to the RTL in ``eco/<change>/rtl.patch``
    and as netlist edits in ``eco/<change>/edits.txt``, which name spare
    types, the nets that their pins join and the existing pins that move to
-   new nets. The shipped RTL is not changed.
+   new nets.
 2. ``make spare_eco_plan SPARE_CHANGE=<change>`` prints the spare cells that
    the stage would take, the free ones of each type nearest to the nets of
    the change.
-3. ``make spare_eco_signoff SPARE_CHANGE=<change>`` applies the patch to a
-   copy of the RTL and synthesizes it, rewires the spare cells in the routed
-   consumer database, routes the opened nets incrementally, extracts, times
-   both modes at both corners and writes the database, DEF, netlist and GDS
-   to ``build/spare_eco``. The stage fails if any other cell is added,
-   moved, resized or removed, or if a pin outside the edits changes net. It
-   then proves the netlist equal to the patched RTL, checks that only the
-   chosen spares changed connections, and runs sign-off's frozen, equiv,
-   rtl, timing, drc and lvs checks with ``signoff/npdfe_<change>.toml``,
-   whose frozen table keeps the base layers, placement, clock tree and
-   netlist apart from the spares and the moved pins.
-4. The automotive revision takes the same metal change. The automotive
-   ECO's change count fails when it finds a spare used, moved or resized,
-   so a fix is made on the consumer database first and the automotive ECO
-   is run again on top of it.
+3. ``make spare_eco`` rewires the spare cells in the consumer's routed base,
+   routes the opened nets incrementally, extracts, times both modes at both
+   corners and writes the database, DEF, netlist and GDS to a folder of its
+   own, with the slack of the paths through the cells taken. The stage
+   fails if any other cell is added, moved, resized or removed, or if a pin
+   outside the edits changes net. ``make spare_eco_auto`` does the same on
+   the automotive base with the automotive constraints, and takes the same
+   cells.
+4. Sign-off checks each layout in a whole run whose frozen table keeps the
+   base layers, placement, clock tree and netlist of the same revision's
+   base apart from the cells taken and the moved pins, and a frozen run of
+   the automotive layout against the consumer one shows that the revisions
+   still differ by hold and slew cells alone. The own change count accepts
+   spares used alike in both revisions and fails on any difference, and
+   ``make gds_xor`` lists the masks that changed.
+
+A change that ships is made in ``rtl/``, as LOCK_LOST is, and the base
+layers are rebuilt from ``rtl/`` with its patch taken out. A trial that does
+not ship (``eco/trial``) applies its patch to a copy of the base RTL and is
+signed off by ``make spare_eco_signoff SPARE_CHANGE=trial`` with six checks
+of sign-off (``runs/spare_eco_trial.rst``).
 
 A used spare flop keeps its clock leaf. Its ``RESET_B`` goes to a branch of
 its domain's reset tree and its ``D`` to the change. It is on no scan
-chain, so the fix's record lists it as not scanned.
+chain, so the change's record lists it as not scanned.
 
-The stage was tried on one change that is not shipped (``eco/trial``): the
-writer passes a field-sync flag on only for the first of consecutive
-samples that carry it, which takes one spare flop, a mux, a NAND2 and an
-inverter of one island. Its results are in ``runs/spare_eco_trial.rst``.
+11 Release 1.2 change
+=====================
 
-11 Open items
+STATUS gains LOCK_LOST in bit 4, a flag that is set when LOCK falls and
+stays set until software writes 1 to it (interface document, section 6.1).
+Its reset value is 0, and a write to STATUS changes nothing else. It is held
+in the AHB-Lite slave on ``hclk`` (specification, section 8.2). Software
+that polls STATUS reads LOCK_LOST with LOCK and clears it by writing
+``0x10`` to STATUS.
+
+The change is made on 14 spare cells of both revisions, listed with their
+functions in ``eco/lock_lost/README.rst``: the ``hclk`` flops
+``spare_19_flop_0``, ``spare_21_flop_0`` and ``spare_26_flop_0`` and eleven
+gates of islands 21, 26 and 29. Pin ``B1`` of ``u_ahb._467_``, the gate that
+takes bit 4 of the read value into the ``hrdata[4]`` register, moves to the
+output of the cells. The stage changed the same 38 nets in both revisions
+(15 new ones), and no cell was added, removed, moved or resized. The masks
+that differ from release 1.1 are listed below, for both revisions alike,
+as the layer-by-layer comparison of the GDS files of run
+``release12-record`` found them. The foundry needs new masks for these
+layers only.
+
+=================  ==========  =====================================
+Layer              GDS         Change
+=================  ==========  =====================================
+Metal2             10/0        REPLACE_M2
+Via1               19/0        REPLACE_V1
+Metal3             30/0        REPLACE_M3
+Via2               29/0        REPLACE_V2
+Metal4             50/0        REPLACE_M4
+Via3               49/0        REPLACE_V3
+Metal5             67/0        REPLACE_M5
+Via4               66/0        REPLACE_V4
+=================  ==========  =====================================
+
+Metal1, TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, as are
+every base layer (active, poly, contact, implants and wells) and every pin
+and text layer. The base DEFs that the change started from were rebuilt in
+the same run and equal those of release 1.1.
+
+The three flops taken are on no scan chain (section 6). The timing models
+and other views of release 1.2 are written from its layouts, and the chip
+must use them in place of those of release 1.1, because the ``hrdata[4]``
+path and the AHB-Lite inputs ``haddr[4:2]`` and ``hwdata[4]`` have new
+loads.
+
+12 Open items
 =============
 
 The items below are open at this hand-off.
@@ -408,3 +462,5 @@ The items below are open at this hand-off.
 * No BIST pin of the SRAMs is brought out (section 7).
 * Two survivors of the mutation check, 32 and 99, are argued equivalent
   but are not proved (``runs/mutants.rst``).
+* The three flops of LOCK_LOST are not scanned (section 11), so the
+  tester's patterns do not reach them.
