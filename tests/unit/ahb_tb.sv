@@ -824,7 +824,8 @@ module ahb_tb;
     if (cfg_mode != 2'd0) begin
       fail("mode in force is not halt during rst_n");
     end
-    expect_read(ADDRESS_STATUS, 32'h0, "STATUS during rst_n");
+    // LOCK was 1, so LOCK_LOST is set and kept while the rest reads 0
+    expect_read(ADDRESS_STATUS, 32'h00000010, "STATUS during rst_n");
     expect_read(ADDRESS_MSE, 32'h0, "MSE during rst_n");
     expect_read(ADDRESS_STEP, 32'h00000503, "STEP during rst_n");
     ahb_read(TAP_PAGE[0], result);
@@ -849,7 +850,18 @@ module ahb_tb;
     end
     tap_read_check(2, 3, "tap after rst_n is back to its reset value", waits);
     tap_read_check(0, MAIN_TAP, "main tap after rst_n", waits);
+    expect_read(ADDRESS_STATUS, status_expected | 32'h00000010, "STATUS after rst_n");
+    expect_write(ADDRESS_STATUS, 32'h00000010, "LOCK_LOST clear");
+    expect_read(ADDRESS_STATUS, status_expected, "STATUS after the clear");
+
+    // LOCK falls with the rest of the status
     status_value = 43'd0;
+    hclk_idle(40);
+    expect_read(ADDRESS_STATUS, 32'h00000018, "STATUS after LOCK fell");
+    expect_write(ADDRESS_STATUS, 32'hFFFFFFEF, "STATUS write without bit 4");
+    expect_read(ADDRESS_STATUS, 32'h00000018, "STATUS after a write without bit 4");
+    expect_write(ADDRESS_STATUS, 32'h00000010, "LOCK_LOST clear");
+    expect_read(ADDRESS_STATUS, 32'h00000008, "STATUS after the second clear");
   endtask
 
   // A reset of the hclk domain alone sends the reset configuration
