@@ -486,6 +486,33 @@ spare cell.
   and on the pin activity of the idle-power check (open spare pins have
   none) was not measured.
 
+7.3 Spares used in both revisions
+---------------------------------
+
+For release 1.2 both revisions use the same spare cells, so ``eco_count``
+now passes a spare that is used alike in both layouts, pin for pin, and
+fails on any difference in spare use between them ("used differently").
+It prints the spares used alike. A spare counts as used when a pin other
+than a flop's clock is on a net that is not a spare tie net. The first
+version also counted the tie cells, whose outputs drive the tie nets, and
+printed 121 used alike for the case below with one spare used, whose
+phrase matched that count by chance. ``tests/checks/run.sh`` gained the two
+cases below and now matches the whole count. All 31 cases gave their
+expected verdicts on the release 1.2 build folder, from the consumer base
+of release 1.1, on 2026-12-21 (commit ``5f94f6e``).
+
+==================  ==============================  ======  =================================================
+Case                Layouts                         Wanted  Line
+==================  ==============================  ======  =================================================
+eco_alike           spares_input in both            pass    ``spare cells 510: 1 used alike in both``
+eco_unlike          spares_input against the        fail    ``spare_00_aoi21_0 used differently, its pins
+                    unchanged final layout                  on other nets``
+==================  ==============================  ======  =================================================
+
+On the layouts of run ``release12-record`` the count found the 14 spares of
+the change used alike in both revisions and nothing else changed in spare
+use.
+
 8 Mask layers of a metal-only change
 ====================================
 
