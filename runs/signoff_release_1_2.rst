@@ -69,47 +69,47 @@ removed, moved or resized. Net names of the change start with
 ``hwdata[4]`` are the nets behind their port buffers (``net6399``,
 ``net6400``, ``net6401`` and ``net6435``).
 
-==============================  ===================  ===========================
-Pin                             Net before           Net after
-==============================  ===================  ===========================
-``spare_21_flop_0/D``           ``spare_21_tie_0``   ``_0629_`` (``h_st_lock``)
-``spare_21_flop_0/RESET_B``     ``spare_21_tie_0``   ``net7469``
-``spare_21_flop_0/Q``, ``Q_N``  open                 ``seen``, ``seen_n``
-``spare_26_flop_0/D``           ``spare_26_tie_0``   ``seen``
-``spare_26_flop_0/RESET_B``     ``spare_26_tie_0``   ``net1391``
-``spare_26_flop_0/Q``           open                 ``before``
-``spare_26_nand2_0/A``, ``B``   ``spare_26_tie_1``   ``before``, ``seen_n``
-``spare_26_nand2_0/Y``          open                 ``fell_n``
-``spare_26_nand2_1/A``, ``B``   ``spare_26_tie_1``   ``u_ahb.write_pending``,
-                                                     ``net6435``
-``spare_26_nand2_1/Y``          open                 ``write_n``
-``spare_21_nand2_0/A``, ``B``   ``spare_21_tie_1``   ``write_index[2]``,
-                                                     ``write_index[0]``
-``spare_21_nand2_0/Y``          open                 ``index_n``
-``spare_26_nor2_0/A``, ``B``    ``spare_26_tie_2``   ``index_n``,
-                                                     ``write_index[1]``
-``spare_26_nor2_0/Y``           open                 ``index``
-``spare_26_inv_0/A``            ``spare_26_tie_1``   ``index``
-``spare_26_inv_0/Y``            open                 ``other``
-``spare_26_nor2_1/A``, ``B``    ``spare_26_tie_2``   ``write_n``, ``other``
-``spare_26_nor2_1/Y``           open                 ``clear``
-``spare_26_oai21_0/A1``, ``A2`` ``spare_26_tie_3``   ``lost_n``, ``clear``
-``spare_26_oai21_0/B1``         ``spare_26_tie_2``   ``fell_n``
-``spare_26_oai21_0/Y``          open                 ``next``
-``spare_19_flop_0/D``           ``spare_19_tie_0``   ``next``
-``spare_19_flop_0/RESET_B``     ``spare_19_tie_0``   ``net1393``
-``spare_19_flop_0/Q_N``         open                 ``lost_n``
-``spare_21_nand2_1/A``, ``B``   ``spare_21_tie_1``   ``net6401``, ``net6399``
-``spare_21_nand2_1/Y``          open                 ``address_n``
-``spare_21_nor2_1/A``, ``B``    ``spare_21_tie_2``   ``address_n``, ``net6400``
-``spare_21_nor2_1/Y``           open                 ``address``
-``spare_29_nand2_0/A``, ``B``   ``spare_29_tie_1``   ``address``, ``u_ahb._118_``
-``spare_29_nand2_0/Y``          open                 ``select_n``
-``spare_26_mux2_0/A0``, ``A1``  ``spare_26_tie_0``   ``next``, ``u_ahb._178_``
-``spare_26_mux2_0/S``           ``spare_26_tie_0``   ``select_n``
-``spare_26_mux2_0/X``           open                 ``read``
-``u_ahb._467_/B1``              ``u_ahb._178_``      ``read``
-==============================  ===================  ===========================
+=================================  ===================  ============================
+Pin                                Net before           Net after
+=================================  ===================  ============================
+``spare_21_flop_0/D``              ``spare_21_tie_0``   ``_0629_`` (``h_st_lock``)
+``spare_21_flop_0/RESET_B``        ``spare_21_tie_0``   ``net7469``
+``spare_21_flop_0/Q``, ``Q_N``     open                 ``seen``, ``seen_n``
+``spare_26_flop_0/D``              ``spare_26_tie_0``   ``seen``
+``spare_26_flop_0/RESET_B``        ``spare_26_tie_0``   ``net1391``
+``spare_26_flop_0/Q``              open                 ``before``
+``spare_26_nand2_0/A``, ``B``      ``spare_26_tie_1``   ``before``, ``seen_n``
+``spare_26_nand2_0/Y``             open                 ``fell_n``
+``spare_26_nand2_1/A``, ``B``      ``spare_26_tie_1``   ``u_ahb.write_pending``,
+                                                        ``net6435``
+``spare_26_nand2_1/Y``             open                 ``write_n``
+``spare_21_nand2_0/A``, ``B``      ``spare_21_tie_1``   ``write_index[2]``,
+                                                        ``write_index[0]``
+``spare_21_nand2_0/Y``             open                 ``index_n``
+``spare_26_nor2_0/A``, ``B``       ``spare_26_tie_2``   ``index_n``,
+                                                        ``write_index[1]``
+``spare_26_nor2_0/Y``              open                 ``index``
+``spare_26_inv_0/A``               ``spare_26_tie_1``   ``index``
+``spare_26_inv_0/Y``               open                 ``other``
+``spare_26_nor2_1/A``, ``B``       ``spare_26_tie_2``   ``write_n``, ``other``
+``spare_26_nor2_1/Y``              open                 ``clear``
+``spare_26_oai21_0/A1``, ``A2``    ``spare_26_tie_3``   ``lost_n``, ``clear``
+``spare_26_oai21_0/B1``            ``spare_26_tie_2``   ``fell_n``
+``spare_26_oai21_0/Y``             open                 ``next``
+``spare_19_flop_0/D``              ``spare_19_tie_0``   ``next``
+``spare_19_flop_0/RESET_B``        ``spare_19_tie_0``   ``net1393``
+``spare_19_flop_0/Q_N``            open                 ``lost_n``
+``spare_21_nand2_1/A``, ``B``      ``spare_21_tie_1``   ``net6401``, ``net6399``
+``spare_21_nand2_1/Y``             open                 ``address_n``
+``spare_21_nor2_1/A``, ``B``       ``spare_21_tie_2``   ``address_n``, ``net6400``
+``spare_21_nor2_1/Y``              open                 ``address``
+``spare_29_nand2_0/A``, ``B``      ``spare_29_tie_1``   ``address``, ``u_ahb._118_``
+``spare_29_nand2_0/Y``             open                 ``select_n``
+``spare_26_mux2_0/A0``, ``A1``     ``spare_26_tie_0``   ``next``, ``u_ahb._178_``
+``spare_26_mux2_0/S``              ``spare_26_tie_0``   ``select_n``
+``spare_26_mux2_0/X``              open                 ``read``
+``u_ahb._467_/B1``                 ``u_ahb._178_``      ``read``
+=================================  ===================  ============================
 
 Thirty-eight nets gained or lost pins, 15 of them new. The wires of the
 other 23, ten of them tie nets of the islands, were removed, and the router
