@@ -12,11 +12,11 @@ npdfe,exceptions,10
 npdfe,hold_slack_ns,0.070164
 npdfe,max_delays_ns,7.5
 npdfe,period_ns,7.5
-npdfe,power_mw,79.4489
-npdfe,setup_slack_ns,1.06941
-npdfe,synth_cells,32641
-npdfe,timed_endpoints,34145
-npdfe,wire_length_um,1.74203e+06
+npdfe,power_mw,79.4469
+npdfe,setup_slack_ns,1.0694
+npdfe,synth_cells,32570
+npdfe,timed_endpoints,34154
+npdfe,wire_length_um,1.74401e+06
 npdfe_auto,bench_cycles_per_symbol,12
 npdfe_auto,bench_idle_from_ns,472234
 npdfe_auto,bench_idle_to_ns,509734
@@ -30,8 +30,8 @@ npdfe_auto,exceptions,10
 npdfe_auto,hold_slack_ns,0.085744
 npdfe_auto,max_delays_ns,7.5
 npdfe_auto,period_ns,7.5
-npdfe_auto,power_mw,79.4516
-npdfe_auto,setup_slack_ns,1.06942
-npdfe_auto,synth_cells,32641
-npdfe_auto,timed_endpoints,34145
-npdfe_auto,wire_length_um,1.7422e+06
+npdfe_auto,power_mw,79.4496
+npdfe_auto,setup_slack_ns,1.0694
+npdfe_auto,synth_cells,32570
+npdfe_auto,timed_endpoints,34154
+npdfe_auto,wire_length_um,1.74419e+06
