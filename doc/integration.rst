@@ -421,27 +421,28 @@ gates of islands 21, 26 and 29. Pin ``B1`` of ``u_ahb._467_``, the gate that
 takes bit 4 of the read value into the ``hrdata[4]`` register, moves to the
 output of the cells. The stage changed the same 38 nets in both revisions
 (15 new ones), and no cell was added, removed, moved or resized. The masks
-that differ from release 1.1 are listed below, for both revisions alike,
-as the layer-by-layer comparison of the GDS files of run
+that differ from release 1.1 are the same in both revisions, and are listed
+below as the layer-by-layer comparison of the GDS files of run
 ``release12-record`` found them. The foundry needs new masks for these
 layers only.
 
-=================  ==========  =====================================
-Layer              GDS         Change
-=================  ==========  =====================================
-Metal2             10/0        REPLACE_M2
-Via1               19/0        REPLACE_V1
-Metal3             30/0        REPLACE_M3
-Via2               29/0        REPLACE_V2
-Metal4             50/0        REPLACE_M4
-Via3               49/0        REPLACE_V3
-Metal5             67/0        REPLACE_M5
-Via4               66/0        REPLACE_V4
-=================  ==========  =====================================
+=========  ======  ==============================  ==============================
+Layer      GDS     Consumer, polygons and um2      Automotive, polygons and um2
+=========  ======  ==============================  ==============================
+Metal2     10/0    122, 102.3                      122, 106.3
+Via1       19/0    24, 0.8                         24, 0.8
+Metal3     30/0    99, 98.7                        99, 98.8
+Via2       29/0    131, 4.7                        131, 4.7
+Metal4     50/0    48, 321.1                       48, 317.3
+Via3       49/0    60, 2.2                         60, 2.2
+Metal5     67/0    16, 148.9                       16, 148.7
+Via4       66/0    32, 1.2                         32, 1.2
+=========  ======  ==============================  ==============================
 
-Metal1, TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, as are
-every base layer (active, poly, contact, implants and wells) and every pin
-and text layer. The base DEFs that the change started from were rebuilt in
+The figures are the polygons and the area of the XOR of each layer with
+the release 1.1 GDS of the same revision. Metal1, TopVia1, TopMetal1,
+TopVia2 and TopMetal2 are unchanged, as is every base layer (active, poly,
+contact, implants and wells) and every pin and text layer. The base DEFs that the change started from were rebuilt in
 the same run and equal those of release 1.1.
 
 The three flops taken are on no scan chain (section 6). The timing models

@@ -19,11 +19,17 @@ hand-off views of both. It then ran the two whole sign-offs side by side on
 7 threads each with ``--record``, the frozen check of the automotive layout
 against the consumer one, the own checks of each layout, the mask list of
 each and the comparison of each revision's views with its sign-off. It took
-REPLACE_ELAPSED s and ended with exit status 0. A CI run and a repeat of
-the bench shared the machine during it.
+6,611 s. Both sign-offs passed and every own check passed but one: the
+automotive idle-power check failed because its load simulation ran past
+the check's limit of 900 s. During those minutes the machine also ran CI
+and both release-bar runs of section 8, 29 threads on 15 cores, and the same
+simulation of the consumer layout had finished within the limit earlier in
+the run. The run therefore ended with exit status 2. The check was run
+again alone on the same automotive layout after CI had ended (section 6),
+and passed.
 
 The figures that it wrote to ``runs/signoff.csv`` were committed as
-``REPLACE_RECORD_COMMIT``, which changed nothing else. The release bars were
+``ccf0a27``, which changed nothing else. The release bars were
 then applied to both configurations in the same clone, on the same layouts,
 at that commit (run ``release12-bars``, section 8).
 
@@ -165,7 +171,28 @@ layer by layer on the flattened top cell, and compared the placed cells.
 Both revisions gave the same list of changed layers, and the placed cells
 (117,179) were the same in both files::
 
-    REPLACE_MASKS
+    consumer:   OWN PASS gds_xor metal-only change, 8 metal, via or fill layers changed (Metal2.drawing,
+                Via1.drawing, Via2.drawing, Metal3.drawing, Via3.drawing, Metal4.drawing, Via4.drawing,
+                Metal5.drawing)
+    automotive: the same line
+
+The XOR of each changed layer held the polygons and area below, consumer
+first.
+
+=========  ======  ======================  ======================
+Layer      GDS     Consumer                Automotive
+=========  ======  ======================  ======================
+Metal2     10/0    122 polygons, 102 um2   122 polygons, 106 um2
+Via1       19/0    24, 0.8 um2             24, 0.8 um2
+Metal3     30/0    99, 98.7 um2            99, 98.8 um2
+Via2       29/0    131, 4.7 um2            131, 4.7 um2
+Metal4     50/0    48, 321 um2             48, 317 um2
+Via3       49/0    60, 2.2 um2             60, 2.2 um2
+Metal5     67/0    16, 149 um2             16, 149 um2
+Via4       66/0    32, 1.2 um2             32, 1.2 um2
+=========  ======  ======================  ======================
+
+Each comparison took about 4 minutes on 4 threads.
 
 No base layer, pin or text layer differed, so the check passed on both.
 Metal1 is unchanged because the router reached every changed pin from
@@ -178,7 +205,8 @@ Both whole runs gave SIGNOFF PASS. The record check wrote the figures of
 each configuration and compared none, as the command does with
 ``--record``::
 
-    REPLACE_VERDICTS
+    SIGNOFF PASS npdfe: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS npdfe_auto: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Each frozen check kept ``base_layers``, ``placement``, ``clock_tree``,
 ``netlist``, ``ports``, ``pins``, ``pin_order`` and ``outline`` of the
@@ -188,13 +216,45 @@ frozen check against the consumer layout of release 1.2
 (``signoff/npdfe_auto_eco.toml``, keeping ``logic``, ``clock_tree``,
 ``ports``, ``pins``, ``pin_order`` and ``outline``)::
 
-    REPLACE_AUTO_ECO
+    PASS  frozen       6 of 6 items passed, 146 s
+    figures: cells_added=12 cells_removed=0 cells_resized=2 cells_moved=0 nets_rerouted=30
 
 The own checks gave the lines below, the consumer layout first.
 
 .. code-block:: text
 
-    REPLACE_OWN
+    OWN PASS scan_shift 8 chains, 5,463 flops, 30 spare flops left out, 6_final.v, seeds 1, 2
+    OWN PASS xcheck no unknown control output after reset: rtl, synthesized, layout, seeds 1, 2, 3
+    OWN PASS utilization 52.50 % of the core (target 52 +- 2 %), 6_final.odb
+    OWN PASS clock_tree clk skew 0.386 insertion 1.826, hclk skew 0.032 insertion 0.666 ns (limits 0.6 and 2.7 ns), 6_final.odb
+    OWN PASS idle_power idle 6.807 mW over load 55.163 mW = 12.3 % (limit 15 %, final netlist)
+    OWN PASS auto_count 0 hold endpoints at 60 ps and 0 nets over 0.75 ns, 0 against 1170 (3 % of 38,987 instances), 6_final.odb
+    OWN PASS spares 30 islands, 510 cells, 6,260 um2, 0.92 % of the standard-cell area, 6_final.def against 2_place.def, 14 free to rewire
+    OWN PASS gds_xor metal-only change, 8 metal, via or fill layers changed (...)
+    OWN PASS views_check consumer: 129 ports, largest difference 47.2 ps in setup and 6.3 ps in hold (tolerance 50 and 15 ps)
+
+    OWN PASS scan_shift 8 chains, 5,463 flops, 30 spare flops left out, 6_final.v, seeds 1, 2
+    OWN PASS xcheck no unknown control output after reset: rtl, synthesized, layout, seeds 1, 2, 3
+    OWN PASS utilization 52.50 % of the core (target 52 +- 2 %), 6_final.odb
+    OWN PASS clock_tree clk skew 0.386 insertion 1.826, hclk skew 0.032 insertion 0.666 ns (limits 0.6 and 2.7 ns), 6_final.odb
+    OWN FAIL idle_power the load activity run ran past 900 s
+    OWN PASS auto_count 0 hold endpoints at 60 ps and 0 nets over 0.75 ns, 0 against 1170 (3 % of 38,999 instances), 6_final.odb
+    OWN PASS spares 30 islands, 510 cells, 6,260 um2, 0.92 % of the standard-cell area, 6_final.def against 2_place.def, 14 free to rewire
+    OWN PASS eco_count 14 cells changed against 1170 (3 % of 38,987), 0.04 %; hold cells 1.04 % of cell area
+      spare cells 510: 14 used alike in both, 0 used differently, 0 moved, 0 resized, 0 removed, 0 added
+    OWN PASS gds_xor metal-only change, 8 metal, via or fill layers changed (...)
+    OWN PASS views_check automotive: 129 ports, largest difference 46.8 ps in setup and 6.3 ps in hold (tolerance 50 and 15 ps)
+
+The automotive idle-power check, run again alone on the same layout in the
+same build folder on 2026-12-21, gave::
+
+    REPLACE_IDLE_RERUN
+
+The scan check counts the 30 spare flops apart from the chains, the three
+used ones among them. The spare check named the 14 used cells and found the
+other 496 as placed. The largest difference of the views from sign-off grew
+from 43.4 to 47.2 ps in setup, at the AHB-Lite address inputs, whose nets
+now reach the spare islands.
 
 7 Figures
 =========
@@ -207,24 +267,32 @@ Figure                                 Consumer            Automotive
 =====================================  ==================  ==================
 Final DEF, sha256                      ``1382f121ae55``    ``1f6adb06f124``
 Base DEF, sha256                       ``5cc7d352040f``    ``7bba2a86778c``
-Setup slack, slow corner               REPLACE_SETUP       REPLACE_SETUP_A
-Hold slack, fast corner                REPLACE_HOLD        REPLACE_HOLD_A
+Setup slack, slow corner               +1.069 ns           +1.069 ns
+Hold slack, fast corner                +0.070 ns (40 ps)   +0.086 ns (60 ps)
 Through the new cells, setup and hold  +1.384, +0.170 ns   +1.384, +0.150 ns
-Clock skew and insertion, ``clk``      REPLACE_CLK         REPLACE_CLK_A
-Clock skew and insertion, ``hclk``     REPLACE_HCLK        REPLACE_HCLK_A
-Utilization                            REPLACE_UTIL        REPLACE_UTIL_A
+Clock skew and insertion, ``clk``      0.386, 1.826 ns     0.386, 1.826 ns
+Clock skew and insertion, ``hclk``     0.032, 0.666 ns     0.032, 0.666 ns
+Utilization                            52.50 %             52.50 %
 Spare cells used                       14 of 510           14 of 510
-Static IR drop                         REPLACE_IR          REPLACE_IR_A
-Idle power, share of full load         REPLACE_IDLE        REPLACE_IDLE_A
-Power at full load, typical corner     REPLACE_POWER       REPLACE_POWER_A
+Static IR drop                         0.10 % (1.23 mV)    0.10 % (1.23 mV)
+Idle power, share of full load         12.3 %              REPLACE_IDLE_A
+Power at full load, typical corner     79.45 mW            79.45 mW
 DRC markers, LVS                       0, clean            0, clean
 Changed masks                          Metal2-5, Via1-4    Metal2-5, Via1-4
-ECO instances changed                  --                  REPLACE_ECO
+ECO instances changed                  --                  14 (0.04 %)
 Hold cells, share of cell area         1.03 %              1.04 %
-Mutants caught, all and control        REPLACE_MUT         REPLACE_MUT_A
+Mutants caught, all and control        28 of 30, 18 of 20  28 of 30, 18 of 20
 =====================================  ==================  ==================
 
-REPLACE_FIGURES_NOTE
+Against release 1.1 the slacks, skew, insertion delay, utilization, IR
+drop and idle power are unchanged to the digits given. Power at full load
+moved by 2 uW. The synthesized count is that of the RTL of release 1.2
+(32,570 by sign-off's count, 32,643 by the synthesis tool's), while the
+base layers hold the 32,714 cells synthesized from the RTL of release 1.1.
+The bench, gate simulation, coverage and mutation checks ran the bench with
+the LOCK_LOST checks. The mutation check drew 50 mutants, none of them in
+the new logic, and left the four survivors of release 1.1, 28, 32, 90 and
+99 (``runs/mutants.rst``).
 
 8 Release bars
 ==============
