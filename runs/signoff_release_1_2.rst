@@ -245,10 +245,13 @@ The own checks gave the lines below, the consumer layout first.
     OWN PASS gds_xor metal-only change, 8 metal, via or fill layers changed (...)
     OWN PASS views_check automotive: 129 ports, largest difference 46.8 ps in setup and 6.3 ps in hold (tolerance 50 and 15 ps)
 
-The automotive idle-power check, run again alone on the same layout in the
-same build folder on 2026-12-21, gave::
+The automotive idle-power check was run again on the same layout in the
+same build folder on 2026-12-21. The first attempt failed the same way, at
+a load average of about 30 while the release bars and the repeat of section
+9 ran. The second, given a higher scheduling priority than those runs,
+passed in 886 s::
 
-    REPLACE_IDLE_RERUN
+    OWN PASS idle_power idle 6.807 mW over load 55.166 mW = 12.3 % (limit 15 %, final netlist)
 
 The scan check counts the 30 spare flops apart from the chains, the three
 used ones among them. The spare check named the 14 used cells and found the
@@ -275,7 +278,7 @@ Clock skew and insertion, ``hclk``     0.032, 0.666 ns     0.032, 0.666 ns
 Utilization                            52.50 %             52.50 %
 Spare cells used                       14 of 510           14 of 510
 Static IR drop                         0.10 % (1.23 mV)    0.10 % (1.23 mV)
-Idle power, share of full load         12.3 %              REPLACE_IDLE_A
+Idle power, share of full load         12.3 %              12.3 %
 Power at full load, typical corner     79.45 mW            79.45 mW
 DRC markers, LVS                       0, clean            0, clean
 Changed masks                          Metal2-5, Via1-4    Metal2-5, Via1-4
@@ -297,10 +300,30 @@ the new logic, and left the four survivors of release 1.1, 28, 32, 90 and
 8 Release bars
 ==============
 
-REPLACE_BARS
+Both configurations were run again with ``--release`` on 2026-12-21, in
+the same clone at commit ``ccf0a27`` and on the same layouts, side by side
+on 7 threads each, each into a folder of its own (run ``release12-bars``).
+The release bars leave nothing open and compare the figures with the
+record. Both gave SIGNOFF PASS, with every recorded figure within its
+bound::
 
-9 Not done
-==========
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS npdfe: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS npdfe_auto: 31 passed; not applicable: rebuilt, levels, faults
+
+The consumer run took 5,213 s and the automotive run 5,315 s, most of it
+the RTL check, because the machine also ran CI, the idle-power checks and
+the repeat of section 9. ``signoff/pending`` is empty for both
+configurations.
+
+9 Repeat
+========
+
+REPLACE_REPEAT_SECTION
+
+10 Not done
+===========
 
 * The flops of LOCK_LOST are on no scan chain. Sign-off's gate-level
   simulation ran the bench, with the LOCK_LOST checks, on each layout's

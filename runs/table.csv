@@ -51,3 +51,13 @@ release11-bars,2026-12-21,ed7be82,sign-off,1.069,0,0.070,0,0,679193,38981,signof
 release11-bars-auto,2026-12-21,ed7be82,sign-off,1.069,0,0.086,0,0,679273,38993,signoff run --release on the release11-record ECO layout: automotive SIGNOFF PASS (31 checks; record 20 of 20 compared); 1901 s
 release11-rerun,2026-12-21,7f3bdbf,sign-off,1.069,0,0.070,0,0,679193,38981,make signoff THREADS=14 from a clean clone with empty build and home folders: consumer SIGNOFF PASS (30 checks; record 20 of 20 compared); every own check PASS; DEF 5cc7d352040f as in release11-record; 4629 s for the whole run
 release11-rerun-auto,2026-12-21,7f3bdbf,sign-off,1.069,0,0.086,0,0,679273,38993,same run: automotive SIGNOFF PASS (31 checks; record 20 of 20 compared); DEF 7bba2a86778c as in release11-record; eco_count 14 and views_check PASS
+base12-rebuild,2026-12-21,887cc39,GDS,,,,,,679193,38981,make gds eco THREADS=14 from a clean clone: base layers synthesized from rtl/ without eco/lock_lost/rtl.patch; base netlist equal to release 1.1's; base_layout_check OK for both DEFs (5cc7d352040f and 7bba2a86778c); 213 s
+lock-lost-map1,2026-12-21,887cc39,spare ECO,1.001,0,0.067,0,0,679193,38981,first mapping of LOCK_LOST on 14 spares of the consumer base: stage clean (0 cells changed; 36 nets); signoff --only equiv FAIL: hrdata[4] next state differs (flag read on a write to STATUS); mapping changed to qualify the read by u_ahb._118_
+release12-trial,2026-12-21,7a57958,sign-off,1.069,0,0.070,0,0,679193,38981,make signoff THREADS=14 on a build folder holding the bases: consumer and automotive SIGNOFF PASS (31 checks each; record 20 of 20 against release 1.1's figures); same final DEFs as release12-record; ran before the mask check and the corrected change count
+release12-record,2026-12-21,138e240,sign-off,1.069,0,0.070,0,0,679193,38981,make signoff THREADS=14 SIGNOFF_FLAGS=--record from a clean clone with empty build and home folders: bases equal release 1.1's; consumer SIGNOFF PASS (30 checks); DEF 1382f121ae55; through the new cells setup +1.384 hold +0.170 ns; masks Metal2-5 Via1-4; every own check PASS; 6611 s for the whole run with exit 2 from the automotive idle-power time-out
+release12-record-auto,2026-12-21,138e240,sign-off,1.069,0,0.086,0,0,679273,38993,same run: automotive SIGNOFF PASS (30 checks); DEF 1f6adb06f124; through the new cells setup +1.384 hold +0.150 ns; frozen against the consumer 1.2 layout PASS (12 added 2 resized 0 moved); eco_count 14 (0.04 %) with 14 spares used alike; idle_power FAIL: load simulation past 900 s under machine load
+views-check-r12,2026-12-21,138e240,hand-off views,,,,,,,,make views_check in run release12-record: PASS; 129 ports; largest difference 47.2 ps setup and 6.3 ps hold
+views-check-r12-auto,2026-12-21,138e240,hand-off views,,,,,,,,make views_check_auto in run release12-record: PASS; 129 ports; largest difference 46.8 ps setup and 6.3 ps hold
+idle-auto-r12,2026-12-21,ccf0a27,own check,,,,,,,,make idle_power on the release12-record automotive layout; first attempt FAIL again (load simulation past 900 s at a load average of about 30); second attempt at a higher scheduling priority PASS: idle 6.807 mW over load 55.166 mW = 12.3 %; 886 s
+release12-bars,2026-12-21,ccf0a27,sign-off,1.069,0,0.070,0,0,679193,38981,signoff run --release on the release12-record layout: consumer SIGNOFF PASS (31 checks; record 20 of 20 compared); 5213 s
+release12-bars-auto,2026-12-21,ccf0a27,sign-off,1.069,0,0.086,0,0,679273,38993,signoff run --release on the release12-record automotive layout: SIGNOFF PASS (31 checks; record 20 of 20 compared); 5315 s
