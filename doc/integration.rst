@@ -282,18 +282,20 @@ The fast models of the SRAMs in the kit are characterized at -55 C. The
 block's fast model uses them as they are, with the cells at -40 C. No model
 is written at the typical corner.
 
-The models of release 1.1 were compared port by port with sign-off's flat
-timing of the same layouts in run ``release11-record`` (run record of the
-hand-off views, sections 2 to 4), with each model in a wrapper under the
-block's SDC. The worst port slacks in mode ``func`` are given below, in
-ns. Every port agreed within 43.4 ps in setup and 6.3 ps in hold.
+The models of release 1.2 were compared port by port with sign-off's flat
+timing of the same layouts in run ``release12-record`` (run record of the
+hand-off views, sections 2 to 4 and 7), with each model in a wrapper under
+the block's SDC. The worst port slacks in mode ``func`` are given below, in
+ns. Every port agreed within 47.2 ps in setup and 6.3 ps in hold. The worst
+setup port is ``haddr[8]``, whose path to ``hrdata[4]`` now runs through
+the spare cells of LOCK_LOST (+1.867 ns in release 1.1).
 
 =======================  ==========  ========  ==========  ========
 Check                    Consumer    Sign-off  Automotive  Sign-off
                          model                 model
 =======================  ==========  ========  ==========  ========
-setup at ports, slow     +1.8299     +1.8667   +1.8301     +1.8667
-hold at ports, fast      +0.1550     +0.1578   +0.1349     +0.1378
+setup at ports, slow     +1.3861     +1.4333   +1.3859     +1.4327
+hold at ports, fast      +0.1553     +0.1581   +0.1352     +0.1381
 =======================  ==========  ========  ==========  ========
 
 The views' extraction had 4.0 % more capacitance than sign-off's on the

@@ -320,7 +320,15 @@ configurations.
 9 Repeat
 ========
 
-REPLACE_REPEAT_SECTION
+The whole target was run again from a clean clone of commit ``6aabc46``,
+which differs from ``138e240`` only in records, documents, the recorded
+figures and the unit test of the slave, with an empty build folder and an
+empty home folder, on 14 threads (``make signoff THREADS=14``, run
+``release12-rerun``). It started while the release bars and the idle-power
+checks ran, and it had not ended when this record was written: its base
+layouts, changed layouts and views were built, and both base DEFs
+matched release 1.1's again, but its sign-off and own checks were still
+running. Its outcome is not recorded here.
 
 10 Not done
 ===========

@@ -207,3 +207,20 @@ targets were not measured again. An earlier run of the views (commit
 ``fb8b849``) on a layout before release 1.0 read the views' netlist, SPEF
 and SDC in OpenSTA without the project and timed them within 19 ps of
 sign-off. That was not repeated on the release-1.0 views.
+
+7 Release 1.2
+=============
+
+The views of release 1.2 were written from its layouts and compared with
+sign-off in run ``release12-record`` (commit ``138e240``). Both checks
+passed::
+
+    OWN PASS views_check consumer: 129 ports, largest difference 47.2 ps in setup and 6.3 ps in hold (tolerance 50 and 15 ps)
+    OWN PASS views_check automotive: 129 ports, largest difference 46.8 ps in setup and 6.3 ps in hold (tolerance 50 and 15 ps)
+
+The worst port slacks in setup moved to ``haddr[8]`` (flat +1.4333 ns,
+model +1.3861 ns in the consumer revision), whose path to ``hrdata[4]`` now
+runs through the register-read term and two spare cells of the change. The
+largest difference grew from 43.4 to 47.2 ps, at that port, which leaves
+2.8 ps of the tolerance. Hold is unchanged at 6.3 ps.
+
