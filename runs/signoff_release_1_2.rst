@@ -328,7 +328,9 @@ empty home folder, on 14 threads (``make signoff THREADS=14``, run
 checks ran, and it had not ended when this record was written: its base
 layouts, changed layouts and views were built, and both base DEFs
 matched release 1.1's again, but its sign-off and own checks were still
-running. Its outcome is not recorded here.
+running. Its final DEFs were those of run ``release12-record``
+(``1382f121ae55`` and ``1f6adb06f124``). Its verdicts are not recorded
+here.
 
 10 Not done
 ===========
