@@ -325,12 +325,40 @@ which differs from ``138e240`` only in records, documents, the recorded
 figures and the unit test of the slave, with an empty build folder and an
 empty home folder, on 14 threads (``make signoff THREADS=14``, run
 ``release12-rerun``). It started while the release bars and the idle-power
-checks ran, and it had not ended when this record was written: its base
-layouts, changed layouts and views were built, and both base DEFs
-matched release 1.1's again, but its sign-off and own checks were still
-running. Its final DEFs were those of run ``release12-record``
-(``1382f121ae55`` and ``1f6adb06f124``). Its verdicts are not recorded
-here.
+checks ran. Both base DEFs matched release 1.1's again, the final DEFs were
+those of run ``release12-record`` (``1382f121ae55`` and ``1f6adb06f124``),
+and without ``--record`` the record check compared every figure with
+``runs/signoff.csv``::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS npdfe: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS npdfe_auto: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  frozen       6 of 6 items passed, 177 s   (automotive against consumer)
+
+The run took 5,881 s and ended with exit status 0. Every own check passed on
+both layouts, the automotive idle-power check included, with the lines of
+run ``release12-record`` (section 6)::
+
+    OWN PASS scan_shift 8 chains, 5,463 flops, 30 spare flops left out, 6_final.v, seeds 1, 2
+    OWN PASS xcheck no unknown control output after reset: rtl, synthesized, layout, seeds 1, 2, 3
+    OWN PASS utilization 52.50 % of the core (target 52 +- 2 %), 6_final.odb
+    OWN PASS clock_tree clk skew 0.386 insertion 1.826, hclk skew 0.032 insertion 0.666 ns (limits 0.6 and 2.7 ns), 6_final.odb
+    OWN PASS idle_power idle 6.807 mW over load 55.163 mW = 12.3 % (limit 15 %, final netlist)
+    OWN PASS auto_count 0 hold endpoints at 60 ps and 0 nets over 0.75 ns, 0 against 1170 (3 % of 38,987 instances), 6_final.odb
+    OWN PASS spares 30 islands, 510 cells, 6,260 um2, 0.92 % of the standard-cell area, 6_final.def against 2_place.def, 14 free to rewire
+    OWN PASS scan_shift 8 chains, 5,463 flops, 30 spare flops left out, 6_final.v, seeds 1, 2
+    OWN PASS xcheck no unknown control output after reset: rtl, synthesized, layout, seeds 1, 2, 3
+    OWN PASS utilization 52.50 % of the core (target 52 +- 2 %), 6_final.odb
+    OWN PASS clock_tree clk skew 0.386 insertion 1.826, hclk skew 0.032 insertion 0.666 ns (limits 0.6 and 2.7 ns), 6_final.odb
+    OWN PASS idle_power idle 6.807 mW over load 55.166 mW = 12.3 % (limit 15 %, final netlist)
+    OWN PASS auto_count 0 hold endpoints at 60 ps and 0 nets over 0.75 ns, 0 against 1170 (3 % of 38,999 instances), 6_final.odb
+    OWN PASS spares 30 islands, 510 cells, 6,260 um2, 0.92 % of the standard-cell area, 6_final.def against 2_place.def, 14 free to rewire
+    OWN PASS eco_count 14 cells changed against 1170 (3 % of 38,987), 0.04 %; hold cells 1.04 % of cell area
+    OWN PASS gds_xor metal-only change, 8 metal, via or fill layers changed (Metal2.drawing, Via1.drawing, Via2.drawing, Metal3.drawing, Via3.drawing, Metal4.drawing, Via4.drawing, Metal5.drawing)
+    OWN PASS gds_xor metal-only change, 8 metal, via or fill layers changed (Metal2.drawing, Via1.drawing, Via2.drawing, Metal3.drawing, Via3.drawing, Metal4.drawing, Via4.drawing, Metal5.drawing)
+    OWN PASS views_check consumer: 129 ports, largest difference 47.2 ps in setup and 6.3 ps in hold (tolerance 50 and 15 ps)
+    OWN PASS views_check automotive: 129 ports, largest difference 46.8 ps in setup and 6.3 ps in hold (tolerance 50 and 15 ps)
 
 10 Not done
 ===========

@@ -61,3 +61,5 @@ views-check-r12-auto,2026-12-21,138e240,hand-off views,,,,,,,,make views_check_a
 idle-auto-r12,2026-12-21,ccf0a27,own check,,,,,,,,make idle_power on the release12-record automotive layout; first attempt FAIL again (load simulation past 900 s at a load average of about 30); second attempt at a higher scheduling priority PASS: idle 6.807 mW over load 55.166 mW = 12.3 %; 886 s
 release12-bars,2026-12-21,ccf0a27,sign-off,1.069,0,0.070,0,0,679193,38981,signoff run --release on the release12-record layout: consumer SIGNOFF PASS (31 checks; record 20 of 20 compared); 5213 s
 release12-bars-auto,2026-12-21,ccf0a27,sign-off,1.069,0,0.086,0,0,679273,38993,signoff run --release on the release12-record automotive layout: SIGNOFF PASS (31 checks; record 20 of 20 compared); 5315 s
+release12-rerun,2026-12-21,6aabc46,sign-off,1.069,0,0.070,0,0,679193,38981,make signoff THREADS=14 from a clean clone with empty build and home folders: bases equal release 1.1's; consumer SIGNOFF PASS (31 checks; record 20 of 20 compared); DEF 1382f121ae55 as in release12-record; every own check PASS; 5881 s for the whole run; exit 0
+release12-rerun-auto,2026-12-21,6aabc46,sign-off,1.069,0,0.086,0,0,679273,38993,same run: automotive SIGNOFF PASS (31 checks; record 20 of 20 compared); DEF 1f6adb06f124; frozen against consumer PASS; every own check PASS including idle_power
