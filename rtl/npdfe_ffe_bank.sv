@@ -41,17 +41,52 @@ module npdfe_ffe_bank
     return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
+  // The window and the coefficient reach the lanes one cycle after the
+  // memories deliver them, and each lane forms its product in one cycle.
+  // Every path from an input to a product passes three registers, as in the
+  // schedule, but the wide carry-save pair between the rows and the product
+  // is gone: 28 input registers and one coefficient pair stand in for 480
+  // pair registers and 140 lane copies of the coefficient, which saves
+  // their clock power.
   logic [SAMPLE_W-1:0]                 sample_low;
   logic [SAMPLE_W-1:0]                 sample_high;
+  logic                                load_q;
+  logic [WORD_INDEX_W-1:0]             index_q;
+  logic                                window_load_q;
+  logic                                window_shift_q;
+  logic                                window_odd_q;
   logic [SAMPLE_W-1:0]                 held_sample;
   logic [SAMPLE_W-1:0]                 new_sample;
   logic [LANES-1:0][SAMPLE_W-1:0]      next_window;
   logic [LANES-1:0][SAMPLE_W-1:0]      window;
-  logic [LANES-1:0][MULT_COEF_W-1:0]   lane_coef;
+  logic [MULT_COEF_W-1:0]              coef_q;
+  logic [MULT_COEF_W-1:0]              lane_coef;
 
-  assign sample_low = sample_word[SAMPLE_W-1:0];
-  assign sample_high = sample_word[16 +: SAMPLE_W];
-  assign new_sample = window_odd ? sample_high : held_sample;
+  // -------------------------------------------------------------------------
+  // Inputs, one cycle late
+  // -------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_low <= '0;
+      sample_high <= '0;
+      load_q <= 1'b0;
+      index_q <= '0;
+      window_load_q <= 1'b0;
+      window_shift_q <= 1'b0;
+      window_odd_q <= 1'b0;
+    end else begin
+      sample_low <= sample_word[SAMPLE_W-1:0];
+      sample_high <= sample_word[16 +: SAMPLE_W];
+      load_q <= next_load;
+      index_q <= next_index;
+      window_load_q <= window_load;
+      window_shift_q <= window_shift;
+      window_odd_q <= window_odd;
+    end
+  end
+
+  assign new_sample = window_odd_q ? sample_high : held_sample;
 
   // -------------------------------------------------------------------------
   // Next pass's first window
@@ -60,9 +95,9 @@ module npdfe_ffe_bank
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_window <= '0;
-    end else if (next_load) begin
-      next_window[2 * next_index] <= sample_low;
-      next_window[2 * next_index + 1] <= sample_high;
+    end else if (load_q) begin
+      next_window[2 * index_q] <= sample_low;
+      next_window[2 * index_q + 1] <= sample_high;
     end
   end
 
@@ -75,7 +110,7 @@ module npdfe_ffe_bank
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_sample <= '0;
-    end else if (window_shift && window_odd) begin
+    end else if (window_shift_q && window_odd_q) begin
       held_sample <= sample_low;
     end
   end
@@ -83,24 +118,24 @@ module npdfe_ffe_bank
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window <= '0;
-    end else if (window_load) begin
+    end else if (window_load_q) begin
       window <= next_window;
-    end else if (window_shift) begin
+    end else if (window_shift_q) begin
       window <= {window[LANES-2:0], new_sample};
     end
   end
 
   // -------------------------------------------------------------------------
-  // Coefficient broadcast
+  // Coefficient, two stages, one copy for all lanes
   // -------------------------------------------------------------------------
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      coef_q <= '0;
       lane_coef <= '0;
     end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        lane_coef[lane] <= coef_word[COEF_W-1 -: MULT_COEF_W];
-      end
+      coef_q <= coef_word[COEF_W-1 -: MULT_COEF_W];
+      lane_coef <= coef_q;
     end
   end
 
@@ -120,8 +155,6 @@ module npdfe_ffe_bank
     logic [PROD_W-1:0]                 carry_c;
     logic [PROD_W-1:0]                 sum_row;
     logic [PROD_W-1:0]                 carry_row;
-    logic [PROD_W-1:0]                 sum_q;
-    logic [PROD_W-1:0]                 carry_q;
 
     assign booth_bits = {window[lane], 1'b0};
 
@@ -140,9 +173,9 @@ module npdfe_ffe_bank
         digit_one = bits[1] ^ bits[0];
         digit_two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
         if (digit_one) begin
-          magnitude = {lane_coef[lane][MULT_COEF_W-1], lane_coef[lane]};
+          magnitude = {lane_coef[MULT_COEF_W-1], lane_coef};
         end else if (digit_two) begin
-          magnitude = {lane_coef[lane], 1'b0};
+          magnitude = {lane_coef, 1'b0};
         end else begin
           magnitude = '0;
         end
@@ -163,22 +196,12 @@ module npdfe_ffe_bank
     assign sum_row = sum_c ^ carry_c ^ carry_b;
     assign carry_row = carry_of(sum_c, carry_c, carry_b);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        sum_q <= '0;
-        carry_q <= '0;
-      end else begin
-        sum_q <= sum_row;
-        carry_q <= carry_row;
-      end
-    end
-
     // Final product
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         product[lane] <= '0;
       end else begin
-        product[lane] <= sum_q + carry_q;
+        product[lane] <= sum_row + carry_row;
       end
     end
 
