@@ -12,22 +12,8 @@ SDC      := constraints/npdfe.sdc
 SYNTH_DIR := $(BUILD)/synth
 EQ_DIR    ?= $(BUILD)/eq
 
-# The layouts of release 1.2 are release 1.1's with one change in the metal
-# layers. Their base layers are built from the RTL of release 1.1, which is
-# rtl/ with the change's patch taken out.
-RELEASE_CHANGE := lock_lost
-BASE_DIR       := $(BUILD)/base
-BASE_RTL_LIST  := $(BASE_DIR)/files.f
-BASE_SYNTH_DIR := $(BASE_DIR)/synth
-BASE_PATCH     := eco/$(RELEASE_CHANGE)/rtl.patch
-BASE_SUMS      := eco/$(RELEASE_CHANGE)/base.sha256
-SYNTH_NETLIST  := $(BASE_SYNTH_DIR)/$(TOP).v
-
-# The layouts of the release, and the views and checks that read them
-RELEASE_DIR      := $(BUILD)/$(RELEASE_CHANGE)
-RELEASE_AUTO_DIR := $(BUILD)/$(RELEASE_CHANGE)_auto
-VIEW_PNR_DIR     := $(RELEASE_DIR)
-AUTO_PNR_DIR     := $(RELEASE_AUTO_DIR)
+# The layouts are built from rtl/ and its synthesis.
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 include tools/tools.mk
 include tools/mutant_proof.mk
@@ -42,8 +28,7 @@ include tools/mutant_proof.mk
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 
 .DEFAULT_GOAL := synth
-.PHONY: synth equiv lint ci signoff mutant_proofs mutant_proof mutant_induction FORCE \
-        base_rtl base_synth base_equiv base_layout_check
+.PHONY: synth equiv lint ci signoff mutant_proofs mutant_proof mutant_induction FORCE
 .DELETE_ON_ERROR:
 
 # ---------------------------------------------------------------------------
@@ -71,44 +56,6 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $@ $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	$(call SYNTH_RUN,$(SYNTH_DIR))
-
-# ---------------------------------------------------------------------------
-# Base of release 1.1
-# ---------------------------------------------------------------------------
-
-# The copy must equal the RTL of release 1.1 file by file, the file list
-# included, or the base layers would not be those of that release.
-base_rtl: $(BASE_RTL_LIST)
-
-$(BASE_RTL_LIST): rtl/files.f $(RTL) $(BASE_PATCH) $(BASE_SUMS)
-	rm -rf $(BASE_DIR)/rtl
-	mkdir -p $(BASE_DIR)/rtl
-	cp rtl/files.f $(RTL) $(BASE_DIR)/rtl/
-	patch -R --no-backup-if-mismatch -s -p1 -d $(BASE_DIR) -i $(abspath $(BASE_PATCH))
-	cd $(BASE_DIR)/rtl && sha256sum --quiet --strict -c $(abspath $(BASE_SUMS))
-	test "$$(ls $(BASE_DIR)/rtl | sort)" = "$$(awk '{print $$2}' $(BASE_SUMS) | sort)"
-	sed -e 's@^rtl/@$(BASE_DIR)/rtl/@' rtl/files.f > $@.new
-	mv -f $@.new $@
-
-base_synth: $(BASE_RTL_LIST)
-	$(MAKE) --no-print-directory synth RTL_LIST=$(BASE_RTL_LIST) SYNTH_DIR=$(BASE_SYNTH_DIR) THREADS=$(THREADS)
-
-# The sub-make that synthesizes the base has its own rule for the netlist.
-ifneq ($(SYNTH_DIR),$(BASE_SYNTH_DIR))
-$(BASE_SYNTH_DIR)/$(TOP).v: base_synth ;
-endif
-
-# The placed or routed base netlist against the RTL of release 1.1
-base_equiv: $(BASE_RTL_LIST) $(BASE_SYNTH_DIR)/$(TOP).v
-	$(MAKE) --no-print-directory equiv RTL_LIST=$(BASE_RTL_LIST) SYNTH_DIR=$(BASE_SYNTH_DIR) \
-	    EQ_DIR=$(BASE_DIR)/eq NETLIST=$(NETLIST) THREADS=$(THREADS)
-
-# The rebuilt base layouts must be release 1.1's, DEF for DEF, at the
-# thread count of its release run.
-BASE_LAYOUT_SUMS := eco/$(RELEASE_CHANGE)/base_layout.sha256
-
-base_layout_check:
-	sha256sum --strict -c $(BASE_LAYOUT_SUMS)
 
 # ---------------------------------------------------------------------------
 # Equivalence
@@ -201,25 +148,21 @@ ci:
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# Both revisions of release 1.2: the base layers of each rebuilt and held to
-# release 1.1's DEF, the change made on each, and their views. The two
-# sign-off runs go side by side, each on half of the threads, with the
-# frozen check of the automotive layout against the consumer one beside
-# them. The own checks of each revision, the mask lists and the comparison
-# of each revision's views with its sign-off follow. Each stage is redone
-# only when its inputs changed, so on a clean checkout this rebuilds
-# everything. SIGNOFF_FLAGS passes --release or --record.
+# Both revisions from the RTL: the consumer layout, the automotive ECO on
+# it, and the views of each. The two sign-off runs go side by side, each on
+# half of the threads, with the frozen check of the automotive layout
+# against the consumer one beside them. The own checks of each revision and
+# the comparison of each revision's views with its sign-off follow. Each
+# stage is redone only when its inputs changed, so on a clean checkout this
+# rebuilds everything. SIGNOFF_FLAGS passes --release or --record.
 SIGNOFF_OUT      ?= $(BUILD)/signoff/npdfe
 SIGNOFF_AUTO_OUT ?= $(BUILD)/signoff/npdfe_auto
 SIGNOFF_ECO_OUT  ?= $(BUILD)/signoff/npdfe_auto_eco
 SIGNOFF_JOBS     ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 SIGNOFF_FLAGS    ?=
-RELEASE_USED      = $$(awk 'NR > 1 {print $$4}' $(1)/reports/spare_choice.txt | tr '\n' ' ')
 
 signoff:
-	$(MAKE) synth gds eco THREADS=$(THREADS)
-	$(MAKE) base_layout_check
-	$(MAKE) spare_eco spare_eco_auto spare_eco_picture views views_auto THREADS=$(THREADS)
+	$(MAKE) synth gds final_picture eco views views_auto THREADS=$(THREADS)
 	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(SIGNOFF_AUTO_OUT))
 	@status=0; \
 	signoff run signoff/npdfe.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
@@ -231,15 +174,8 @@ signoff:
 	wait $$consumer || status=1; \
 	wait $$automotive || status=1; \
 	grep -h "^FAIL\|^ERROR\|^ *fail \|^SIGNOFF" $(SIGNOFF_OUT).log $(SIGNOFF_AUTO_OUT).log $(SIGNOFF_ECO_OUT).log; \
-	$(MAKE) own_checks OWN_PNR_DIR=$(RELEASE_DIR) OWN_SIGNOFF_DIRS=$(SIGNOFF_OUT) \
-	    OWN_SPARES_USED="$(call RELEASE_USED,$(RELEASE_DIR))" THREADS=$(THREADS) || status=1; \
-	$(MAKE) own_checks_auto ECO_OWN_PNR_DIR=$(RELEASE_AUTO_DIR) ECO_SIGNOFF_OUT=$(SIGNOFF_AUTO_OUT) \
-	    ECO_COUNT_CONSUMER=$(RELEASE_DIR)/6_final.def ECO_COUNT_DEF=$(RELEASE_AUTO_DIR)/6_final.def \
-	    OWN_SPARES_USED="$(call RELEASE_USED,$(RELEASE_AUTO_DIR))" THREADS=$(THREADS) || status=1; \
-	$(MAKE) gds_xor GDS_XOR_BASE=$(PNR_DIR)/6_final.gds GDS_XOR_NEW=$(RELEASE_DIR)/6_final.gds \
-	    GDS_XOR_REPORT=$(RELEASE_DIR)/reports/masks.txt THREADS=$(THREADS) || status=1; \
-	$(MAKE) gds_xor GDS_XOR_BASE=$(ECO_DIR)/6_final.gds GDS_XOR_NEW=$(RELEASE_AUTO_DIR)/6_final.gds \
-	    GDS_XOR_REPORT=$(RELEASE_AUTO_DIR)/reports/masks.txt THREADS=$(THREADS) || status=1; \
+	$(MAKE) own_checks OWN_SIGNOFF_DIRS=$(SIGNOFF_OUT) THREADS=$(THREADS) || status=1; \
+	$(MAKE) own_checks_auto ECO_SIGNOFF_OUT=$(SIGNOFF_AUTO_OUT) THREADS=$(THREADS) || status=1; \
 	$(MAKE) views_check VIEWS_CHECK_SIGNOFF=$(SIGNOFF_OUT) THREADS=$(THREADS) || status=1; \
 	$(MAKE) views_check_auto VIEWS_CHECK_AUTO_SIGNOFF=$(SIGNOFF_AUTO_OUT) THREADS=$(THREADS) || status=1; \
 	exit $$status

@@ -4,9 +4,9 @@
 
 include tools/spare_eco.mk
 
-# The change of the release is applied to the routed base of each revision:
-# the consumer's into SPARE_ECO_DIR, the automotive one's into SPARE_AUTO_DIR.
-SPARE_CHANGE    ?= $(RELEASE_CHANGE)
+# A change is applied to the routed layout of each revision: the consumer's
+# into SPARE_ECO_DIR, the automotive one's into SPARE_AUTO_DIR.
+SPARE_CHANGE    ?= trial
 SPARE_SOURCE    ?= $(PNR_DIR)/6_final.odb
 SPARE_SDC       ?= $(CONSUMER_SDC)
 SPARE_REPORTS    = $(SPARE_ECO_DIR)/reports
@@ -15,23 +15,13 @@ SPARE_PATCH      = eco/$(SPARE_CHANGE)/rtl.patch
 SPARE_EDITS      = eco/$(SPARE_CHANGE)/edits.txt
 SPARE_EQ_DIR     = $(SPARE_ECO_DIR)/eq
 
-# The release's change is in rtl/ already, so its synthesis and design
-# description are the release's. Any other change is a patch that is
-# applied to a copy of the base RTL.
-ifeq ($(SPARE_CHANGE),$(RELEASE_CHANGE))
-SPARE_ECO_DIR   ?= $(BUILD)/$(SPARE_CHANGE)
-SPARE_AUTO_DIR  ?= $(BUILD)/$(SPARE_CHANGE)_auto
-SPARE_RTL_LIST   = rtl/files.f
-SPARE_SYNTH_DIR  = $(SYNTH_DIR)
-SPARE_DESIGN     = design.json
-else
+# The change is a patch that is applied to a copy of rtl/.
 SPARE_ECO_DIR   ?= $(BUILD)/spare_eco
 SPARE_AUTO_DIR  ?= $(BUILD)/spare_eco_auto
 SPARE_RTL_DIR    = $(SPARE_ECO_DIR)/rtl
 SPARE_RTL_LIST   = $(SPARE_RTL_DIR)/files.f
 SPARE_SYNTH_DIR  = $(SPARE_ECO_DIR)/synth
 SPARE_DESIGN     = $(SPARE_ECO_DIR)/design.json
-endif
 
 .PHONY: spare_eco spare_eco_auto spare_eco_rtl spare_eco_synth spare_eco_plan spare_eco_equiv \
         spare_eco_design spare_eco_signoff spare_eco_picture
@@ -42,13 +32,12 @@ endif
 
 spare_eco_rtl: $(SPARE_RTL_LIST)
 
-ifneq ($(SPARE_CHANGE),$(RELEASE_CHANGE))
-# The sub-makes name the copy as RTL_LIST, so the base list is named here
-# by its path.
-$(SPARE_RTL_LIST): $(BASE_RTL_LIST) $(SPARE_PATCH)
+# The sub-makes name the copy as RTL_LIST, so the RTL is named here by its
+# path.
+$(SPARE_RTL_LIST): rtl/files.f $(wildcard rtl/*.sv) $(SPARE_PATCH)
 	rm -rf $(SPARE_RTL_DIR)
 	mkdir -p $(SPARE_RTL_DIR)
-	cp $(BASE_DIR)/rtl/*.sv $(SPARE_RTL_DIR)/
+	cp rtl/*.sv $(SPARE_RTL_DIR)/
 	patch --no-backup-if-mismatch --forward -s -p1 -d $(SPARE_ECO_DIR) -i $(abspath $(SPARE_PATCH))
 	sed -e 's@^rtl/@$(SPARE_RTL_DIR)/@' rtl/files.f > $@.new
 	mv -f $@.new $@
@@ -56,7 +45,6 @@ $(SPARE_RTL_LIST): $(BASE_RTL_LIST) $(SPARE_PATCH)
 $(SPARE_DESIGN): design.json $(SPARE_RTL_LIST)
 	sed -e 's@"rtl/@"$(SPARE_RTL_DIR)/@' design.json > $@.new
 	mv -f $@.new $@
-endif
 
 # The same synthesis as the release, on the changed RTL
 spare_eco_synth: $(SPARE_RTL_LIST)
@@ -140,7 +128,7 @@ spare_eco_equiv: $(SPARE_RTL_LIST)
 
 # The stage, the changed synthesis and the proof, then the checks that a
 # metal-only change must pass, and the spare-cell check with the spares
-# that the stage took. The release's change has whole sign-offs instead.
+# that the stage took.
 SPARE_SIGNOFF_OUT    ?= $(BUILD)/signoff/npdfe_$(SPARE_CHANGE)
 SPARE_SIGNOFF_CHECKS ?= frozen,equiv,rtl,timing,drc,lvs
 SPARE_USED            = $(shell awk 'NR > 1 {print $$4}' $(1)/reports/spare_choice.txt 2>/dev/null)

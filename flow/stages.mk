@@ -4,7 +4,7 @@
 
 THREADS       ?= 8
 PNR_DIR       ?= build/pnr
-SYNTH_NETLIST ?= build/base/synth/npdfe.v
+SYNTH_NETLIST ?= build/synth/npdfe.v
 SDC_FILE      ?= constraints/npdfe.sdc
 CONSUMER_SDC   = constraints/npdfe.sdc
 

@@ -7,11 +7,9 @@ include = ["signoff/npdfe.limits.toml", "signoff/npdfe_sources.toml", "signoff/n
 design  = "design.json"
 patience = 4
 
-# The automotive layout of release 1.2 is the same change made on the
-# automotive routed base of release 1.1, which is rebuilt in start.
 [vars]
-layout = "build/lock_lost_auto"
-start  = "build/eco"
+layout   = "build/eco"
+consumer = "build/pnr"
 
 [files]
 synth = "build/synth/npdfe.v"
@@ -19,18 +17,13 @@ def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
 
 # ---------------------------------------------------------------------------
-# Frozen since release 1.1
+# Frozen since the consumer revision
 # ---------------------------------------------------------------------------
 
-# The same spare cells and pin as in the consumer revision, on the
-# automotive base. That the automotive revision is still an ECO of the
-# consumer one is shown by npdfe_auto_eco.toml.
+# Cells may be added or resized and moved to legal sites, so placement and
+# the netlist are free. Ports, the outline, the clock tree and the logic
+# function stay as routed for the consumer part.
 [frozen]
-start  = "$start/6_final.def"
-keep   = ["base_layers", "placement", "clock_tree", "netlist", "ports", "pins", "pin_order", "outline"]
-except = ["spare_19_flop_0", "spare_21_flop_0", "spare_26_flop_0",
-          "spare_21_nand2_0", "spare_21_nand2_1", "spare_21_nor2_1",
-          "spare_26_nand2_0", "spare_26_nand2_1", "spare_26_nor2_0", "spare_26_nor2_1",
-          "spare_26_inv_0", "spare_26_oai21_0", "spare_26_mux2_0", "spare_29_nand2_0",
-          "u_ahb._467_"]
-reason = "release 1.2 adds STATUS.LOCK_LOST in the metal layers: the spare cells taken get new connections and pin B1 of u_ahb._467_ moves to their output"
+start  = "$consumer/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
+reason = "the automotive revision is an ECO of hold and slew cells on the consumer routed database"

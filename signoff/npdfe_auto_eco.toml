@@ -9,8 +9,8 @@ patience = 4
 
 # Run with --only frozen, beside the automotive sign-off.
 [vars]
-layout   = "build/lock_lost_auto"
-consumer = "build/lock_lost"
+layout   = "build/eco"
+consumer = "build/pnr"
 
 [files]
 synth = "build/synth/npdfe.v"
@@ -23,8 +23,7 @@ gds   = "$layout/6_final.gds"
 
 # Cells may be added or resized and moved to legal sites, so placement and
 # the netlist are free. Ports, the outline, the clock tree and the logic
-# function stay as routed for the consumer part, whose spare cells carry the
-# same change.
+# function stay as routed for the consumer part.
 [frozen]
 start  = "$consumer/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]

@@ -57,7 +57,7 @@ step signoff_function signoff_step build/ci/signoff_function --only lock,design,
 
 step synthesis make synth THREADS="$threads"
 step placement make place THREADS="$threads"
-step equivalence make base_equiv THREADS="$threads" NETLIST=build/pnr/2_place.v
+step equivalence make equiv THREADS="$threads" NETLIST=build/pnr/2_place.v
 step signoff_early signoff_step build/ci/signoff_early --early build/pnr/2_place.def
 step floorplan_check make floorplan_check THREADS="$threads"
 
