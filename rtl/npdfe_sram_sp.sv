@@ -13,6 +13,7 @@ module npdfe_sram_sp (
 );
 
   logic [31:0] macro_dout;
+  logic        read_q;
 
   // The macro
   RM_IHPSG13_1P_256x32_c2_bm_bist u_ram (
@@ -35,12 +36,22 @@ module npdfe_sram_sp (
     .A_BIST_BM   (32'd0)
   );
 
-  // Clock-to-output takes most of the cycle, so nothing may stand before
-  // this register.
+  // The macro's output changes only in the cycle after a read, so the
+  // register loads only then. Clock-to-output takes most of the cycle, so
+  // the load is a clock gate on the register and never a multiplexer before
+  // it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= men && !wen;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata <= 32'd0;
-    end else begin
+    end else if (read_q) begin
       rdata <= macro_dout;
     end
   end

@@ -14,6 +14,7 @@ module npdfe_sram_tp (
 );
 
   logic [31:0] macro_a_dout;
+  logic        a_read_q;
 
   // The macro
   RM_IHPSG13_2P_256x32_c2_bm_bist u_ram (
@@ -53,12 +54,22 @@ module npdfe_sram_tp (
     .B_BIST_BM   (32'd0)
   );
 
-  // Clock-to-output takes most of the cycle, so nothing may stand before
-  // this register.
+  // The macro's output changes only in the cycle after a read, so the
+  // register loads only then. Clock-to-output takes most of the cycle, so
+  // the load is a clock gate on the register and never a multiplexer before
+  // it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_read_q <= 1'b0;
+    end else begin
+      a_read_q <= a_men;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_rdata <= 32'd0;
-    end else begin
+    end else if (a_read_q) begin
       a_rdata <= macro_a_dout;
     end
   end
