@@ -637,6 +637,7 @@ module npdfe
     .rst_clk_n        (rst_clk_n),
     .rst_h_n          (rst_h_n),
     .rst_xh_n         (rst_xh_n),
+    .test_mode        (test_mode),
     .h_run            (h_run),
     .h_cfg_mode       (h_cfg_mode),
     .h_cfg_mu_f       (h_cfg_mu_f),

@@ -8,6 +8,7 @@ module npdfe_cdc (
   input  logic        rst_clk_n,
   input  logic        rst_h_n,
   input  logic        rst_xh_n,
+  input  logic        test_mode,
   output logic        h_run,
 
   // hclk side
@@ -125,6 +126,11 @@ module npdfe_cdc (
   logic        status_request_sync;
   logic        status_ack;
   logic        status_load;
+  logic        tap_take;
+  logic        config_clk;
+  logic        tap_hold_clk;
+  logic        tap_take_clk;
+  logic        status_clk;
 
   // =========================================================================
   // clk side
@@ -359,15 +365,24 @@ module npdfe_cdc (
   // Held data has no reset. The clk side can be loading it at the moment
   // hresetn is asserted, and a clear at that moment would be captured half
   // done.
-  always_ff @(posedge hclk) begin
-    if (config_send) begin
-      config_hold_mode <= h_cfg_mode;
-      config_hold_mu_f <= h_cfg_mu_f;
-      config_hold_mu_p <= h_cfg_mu_p;
-      config_hold_mse_thresh <= h_cfg_mse_thresh;
-      config_hold_lock_count <= h_cfg_lock_count;
-      config_hold_wdog <= h_cfg_wdog;
-    end
+  //
+  // The held words of the hclk side load through leaf clock gates. Their
+  // loads follow the synchronized handshakes, which synthesis leaves
+  // ungated, and otherwise the words would be clocked in every hclk cycle.
+  npdfe_clock_gate u_cg_config (
+    .clk         (hclk),
+    .enable      (config_send),
+    .test_enable (test_mode),
+    .gclk        (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    config_hold_mode <= h_cfg_mode;
+    config_hold_mu_f <= h_cfg_mu_f;
+    config_hold_mu_p <= h_cfg_mu_p;
+    config_hold_mse_thresh <= h_cfg_mse_thresh;
+    config_hold_lock_count <= h_cfg_lock_count;
+    config_hold_wdog <= h_cfg_wdog;
   end
 
   // -------------------------------------------------------------------------
@@ -406,13 +421,18 @@ module npdfe_cdc (
   // No reset, as for the configuration. An access that finds the clk side
   // not ready ends with ERROR and leaves the fields alone, because after
   // hresetn the clk side can still take them until its own clear.
-  always_ff @(posedge hclk) begin
-    if (h_tap_start && h_clk_ready) begin
-      tap_hold_write <= h_tap_write;
-      tap_hold_sel <= h_tap_sel;
-      tap_hold_addr <= h_tap_addr;
-      tap_hold_wdata <= h_tap_wdata;
-    end
+  npdfe_clock_gate u_cg_tap_hold (
+    .clk         (hclk),
+    .enable      (h_tap_start && h_clk_ready),
+    .test_enable (test_mode),
+    .gclk        (tap_hold_clk)
+  );
+
+  always_ff @(posedge tap_hold_clk) begin
+    tap_hold_write <= h_tap_write;
+    tap_hold_sel <= h_tap_sel;
+    tap_hold_addr <= h_tap_addr;
+    tap_hold_wdata <= h_tap_wdata;
   end
 
   // -------------------------------------------------------------------------
@@ -423,22 +443,35 @@ module npdfe_cdc (
   // end with ERROR while the crossing itself is held in reset.
   assign tap_lost = (h_tap_start || tap_open) && !h_clk_ready;
 
+  assign tap_take = (tap_open && tap_answer) || tap_lost;
+
   always_ff @(posedge hclk or negedge rst_h_n) begin
     if (!rst_h_n) begin
       tap_open <= 1'b0;
       h_tap_done <= 1'b0;
-      h_tap_error <= 1'b0;
-      h_tap_rdata <= 24'd0;
     end else begin
       tap_open <= (tap_open || h_tap_start) && !tap_answer && !tap_lost;
-      h_tap_done <= (tap_open && tap_answer) || tap_lost;
-      if (tap_open && tap_answer) begin
-        h_tap_error <= tap_response_error;
-        h_tap_rdata <= tap_response_rdata;
-      end else if (tap_lost) begin
-        h_tap_error <= 1'b1;
-        h_tap_rdata <= 24'd0;
-      end
+      h_tap_done <= tap_take;
+    end
+  end
+
+  npdfe_clock_gate u_cg_tap_take (
+    .clk         (hclk),
+    .enable      (tap_take),
+    .test_enable (test_mode),
+    .gclk        (tap_take_clk)
+  );
+
+  always_ff @(posedge tap_take_clk or negedge rst_h_n) begin
+    if (!rst_h_n) begin
+      h_tap_error <= 1'b0;
+      h_tap_rdata <= 24'd0;
+    end else if (tap_open && tap_answer) begin
+      h_tap_error <= tap_response_error;
+      h_tap_rdata <= tap_response_rdata;
+    end else begin
+      h_tap_error <= 1'b1;
+      h_tap_rdata <= 24'd0;
     end
   end
 
@@ -455,7 +488,14 @@ module npdfe_cdc (
 
   assign status_load = (status_request_sync != status_ack) && h_clk_ready;
 
-  always_ff @(posedge hclk or negedge rst_xh_n) begin
+  npdfe_clock_gate u_cg_status (
+    .clk         (hclk),
+    .enable      (status_load),
+    .test_enable (test_mode),
+    .gclk        (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_xh_n) begin
     if (!rst_xh_n) begin
       status_ack <= 1'b0;
       h_st_halted <= 1'b0;
@@ -464,7 +504,7 @@ module npdfe_cdc (
       h_st_pass_count <= 4'd0;
       h_st_mse <= 20'd0;
       h_st_fields <= 16'd0;
-    end else if (status_load) begin
+    end else begin
       status_ack <= status_request_sync;
       h_st_halted <= status_hold_halted;
       h_st_lock <= status_hold_lock;

@@ -19,14 +19,16 @@ if ! command -v verilator > /dev/null; then
 fi
 
 rtl=$(cd "${UNIT_RTL:-$root/rtl}" && pwd)
-rtl_cdc=("$rtl/npdfe_sync.sv" "$rtl/npdfe_reset_sync.sv" "$rtl/npdfe_cdc.sv")
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+rtl_cdc=("$rtl/npdfe_sync.sv" "$rtl/npdfe_reset_sync.sv" "$rtl/npdfe_clock_gate.sv" "$rtl/npdfe_cdc.sv"
+         "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v")
 rtl_ahb=("$rtl/npdfe_pkg.sv" "${rtl_cdc[@]}" "$rtl/npdfe_ahb.sv")
 
 # Build
 build_bench() {
   local top=$1
   shift
-  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --assert \
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --assert -DFUNCTIONAL \
     -j "$(nproc)" --top-module "$top" -Mdir "$build/$top" -o "$top" \
     "$@" "$root/tests/unit/$top.sv" > "$build/$top.build.log" 2>&1 || {
     echo "UNIT FAIL: $top does not build, see $build/$top.build.log"
