@@ -230,22 +230,37 @@ module npdfe_training
   // -------------------------------------------------------------------------
 
   logic [27:0] watchdog_count;
+  logic [3:0]  watchdog_low;
+  logic [23:0] watchdog_high;
   logic        watchdog_running;
   logic        watchdog_expired;
 
   assign watchdog_running = (cfg_mode != MODE_HALT);
+  assign watchdog_count = {watchdog_high, watchdog_low};
   assign watchdog_expired = watchdog_running
                             && (cfg_wdog != 16'd0)
                             && (watchdog_count >= {cfg_wdog, 12'd0})
                             && !field_seen;
 
+  // The upper bits count on the carry of the lower four, so that their
+  // clock runs once in 16 cycles.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      watchdog_count <= '0;
+      watchdog_low <= '0;
     end else if (field_seen || watchdog_expired) begin
-      watchdog_count <= '0;
+      watchdog_low <= '0;
     end else if (watchdog_running) begin
-      watchdog_count <= watchdog_count + 28'd1;
+      watchdog_low <= watchdog_low + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      watchdog_high <= '0;
+    end else if (field_seen || watchdog_expired) begin
+      watchdog_high <= '0;
+    end else if (watchdog_running && (watchdog_low == 4'hF)) begin
+      watchdog_high <= watchdog_high + 24'd1;
     end
   end
 
