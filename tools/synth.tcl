@@ -200,7 +200,7 @@ set units {
 set_keep_hierarchy $units
 
 set gate sg13g2_slgcp_1
-set_clock_gating -cells $gate -min_bits 4
+set_clock_gating -cells $gate -min_bits 2
 
 read_sdc -read_dir [file dirname $env(SIGNOFF_SDC_HELPER)] $env(SYNTH_SDC)
 
