@@ -231,6 +231,7 @@ puts [format "cts: trunk of %d %s from x %.0f to %.0f um at y %.0f um" [llength 
 # 8 binds clock nets too, so no cluster is larger.
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_buffer $::env(CTS_LEAF_BUFFERS) \
   -max_skew $::env(CTS_MAX_SKEW)
 
 detailed_placement

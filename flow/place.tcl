@@ -59,6 +59,50 @@ source flow/scan_stitch.tcl
 source flow/spares.tcl
 
 # ---------------------------------------------------------------------------
+# Memory read registers
+# ---------------------------------------------------------------------------
+
+# Each read register goes just beyond the hold room, in front of the
+# macro's output pin that it takes, and is held there through the
+# timing-driven placement.  Behind a clock gate of their own, the registers
+# were drawn towards the gate and its enable, up to 540 um from the macro,
+# and the read nets, which repair must not buffer, broke the macros'
+# capacitance limit.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [expr {round(($::env(MACRO_HALO_Y) + $::env(HOLD_ROOM_DEPTH) + $::env(READ_REGISTER_GAP)) * $dbu)}]
+set read_registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set y [expr {[$box yMax] + $reach}]
+  } else {
+    set y [expr {[$box yMin] - $reach - $row_height}]
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach load [[$iterm getNet] getITerms] {
+      set register [$load getInst]
+      if {![$load isInputSignal] || [[$register getMaster] getType] ne "CORE"} {
+        continue
+      }
+      $register setLocation [expr {$pin_x - [[$register getMaster] getWidth] / 2}] $y
+      lappend read_registers $register
+    }
+  }
+}
+detailed_placement
+foreach register $read_registers {
+  $register setPlacementStatus FIRM
+}
+puts "place: [llength $read_registers] memory read registers in front of their pins"
+
+# ---------------------------------------------------------------------------
 # Root clock gates
 # ---------------------------------------------------------------------------
 
@@ -122,8 +166,8 @@ if {$::env(ROOT_GATE_PLACE) eq "registers"} {
 # ---------------------------------------------------------------------------
 
 global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
-foreach gate $root_gates {
-  $gate setPlacementStatus PLACED
+foreach inst [concat $root_gates $read_registers] {
+  $inst setPlacementStatus PLACED
 }
 
 # ---------------------------------------------------------------------------
