@@ -23,6 +23,7 @@ include tools/mutant_proof.mk
 -include flow/spare_eco.mk
 -include checks/own.mk
 -include checks/views.mk
+-include checks/power.mk
 
 # The flow's include may name its last netlist first.
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v

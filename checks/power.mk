@@ -1,0 +1,27 @@
+# ---------------------------------------------------------------------------
+# power.mk   power of a layout by cell group and unit
+# ---------------------------------------------------------------------------
+
+# Full load from a sign-off run's power check and its activity; idle from
+# the idle window of the own idle-power check on the same layout.
+POWER_SIGNOFF   ?= $(BUILD)/signoff/npdfe
+POWER_IDLE_WORK ?= $(OWN_DIR)/idle_power
+POWER_OUT       ?= $(OWN_DIR)/power
+
+.PHONY: power_breakdown
+
+power_breakdown:
+	@mkdir -p $(POWER_OUT)
+	python3 checks/power_breakdown.py $(POWER_SIGNOFF)/power/instances.tsv \
+	    --activity $(POWER_SIGNOFF)/activity/activity.tcl \
+	    --title "Full load, sign-off power check of $(POWER_SIGNOFF)" > $(POWER_OUT)/load.txt
+	OWN_POWER_LIBS='$(OWN_POWER_LIBS)' OWN_POWER_TOP=$(TOP) OWN_POWER_SDC=$(SDC) \
+	OWN_POWER_NETLIST=$(POWER_IDLE_WORK)/netlist.v \
+	OWN_POWER_SPEF=$(firstword $(wildcard $(POWER_IDLE_WORK)/typ*.spef) missing.spef) \
+	OWN_POWER_SAIF=$(POWER_IDLE_WORK)/idle.pins.saif OWN_POWER_SCOPE=npdfe_tb/dut \
+	OWN_POWER_OUT=$(POWER_OUT)/idle_instances.tsv \
+	    sta -no_init -no_splash checks/power_instances.tcl > $(POWER_OUT)/idle_instances.log 2>&1 \
+	    || { tail -n 5 $(POWER_OUT)/idle_instances.log; exit 1; }
+	python3 checks/power_breakdown.py $(POWER_OUT)/idle_instances.tsv \
+	    --title "Idle window, own idle-power check in $(POWER_IDLE_WORK)" > $(POWER_OUT)/idle.txt
+	cat $(POWER_OUT)/load.txt $(POWER_OUT)/idle.txt
