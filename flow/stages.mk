@@ -318,33 +318,37 @@ power_sources: $(PNR_DIR)/6_final.def
 
 # Each revision's views are written from its own layout folder and SDC into
 # a folder of their own, the consumer's from VIEW_PNR_DIR and SDC_FILE and
-# the automotive one's from AUTO_PNR_DIR and AUTO_SDC_FILE.  They are written
-# from the layout as it stands and do not build it.  The timing models take
+# the automotive one's from AUTO_PNR_DIR and AUTO_SDC_FILE.  They take the
+# parasitics of the sign-off run of that layout (VIEW_SIGNOFF_DIR and
+# AUTO_SIGNOFF_DIR), so that the models are those of the signed-off layout,
+# and are written after it.  They build neither.  The timing models take
 # one session a corner, so that each holds its own corner's delays, and the
 # constraints one session a mode.  The automotive SDC reads the consumer's,
 # so a change to either writes the automotive views again.
-VIEW_REVISION ?= consumer
-VIEW_PNR_DIR  ?= $(PNR_DIR)
-VIEW_DIR       = $(BUILD)/views/$(VIEW_REVISION)
-VIEW_WORK      = $(BUILD)/views/work/$(VIEW_REVISION)
-AUTO_PNR_DIR  ?= build/eco
-AUTO_SDC_FILE ?= constraints/npdfe_auto.sdc
+VIEW_REVISION    ?= consumer
+VIEW_PNR_DIR     ?= $(PNR_DIR)
+VIEW_SIGNOFF_DIR ?= $(BUILD)/signoff/npdfe
+VIEW_DIR          = $(BUILD)/views/$(VIEW_REVISION)
+VIEW_WORK         = $(BUILD)/views/work/$(VIEW_REVISION)
+AUTO_PNR_DIR     ?= build/eco
+AUTO_SDC_FILE    ?= constraints/npdfe_auto.sdc
+AUTO_SIGNOFF_DIR ?= $(BUILD)/signoff/npdfe_auto
 
-# The kit's extraction rules are nominal.  Sign-off scales every capacitance
-# by 1.12 at its slow corner (max RC) and by 0.88 at its fast one (min RC),
-# and so do the views.
-SLOW_CORNER  = slow_1p08V_125C
-FAST_CORNER  = fast_1p32V_m40C
-RC_MAX_SCALE = 1.12
-RC_MIN_SCALE = 0.88
+# Sign-off extracts at nominal and scales every capacitance by 1.12 at its
+# slow corner (max RC) and by 0.88 at its fast one (min RC), through each
+# SPEF's unit.  The views' SPEF files are those two as they are.
+SLOW_CORNER = slow_1p08V_125C
+FAST_CORNER = fast_1p32V_m40C
+SLOW_SPEF   = $(VIEW_SIGNOFF_DIR)/parasitics/$(SLOW_CORNER).spef
+FAST_SPEF   = $(VIEW_SIGNOFF_DIR)/parasitics/$(FAST_CORNER).spef
 
 VIEW_FILES  = npdfe.gds npdfe.lef npdfe.v npdfe_$(SLOW_CORNER).lib npdfe_$(FAST_CORNER).lib \
               npdfe_rcmax.spef npdfe_rcmin.spef npdfe_func.sdc npdfe_shift.sdc
-VIEW_INPUTS = $(VIEW_PNR_DIR)/6_final.odb $(VIEW_PNR_DIR)/6_final.v $(VIEW_PNR_DIR)/6_final.gds \
-              $(sort $(SDC_FILE) $(CONSUMER_SDC)) flow/views.tcl flow/views_sdc.tcl
-VIEW_VARS   = VIEW_REVISION SLOW_CORNER FAST_CORNER SLOW_LIBS FAST_LIBS TECH_LEF RCX_RULES \
-              RC_MAX_SCALE RC_MIN_SCALE
-VIEW_ENV    = PNR_DIR=$(VIEW_PNR_DIR) SDC_FILE=$(SDC_FILE) VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK)
+VIEW_INPUTS = $(VIEW_PNR_DIR)/6_final.odb $(VIEW_PNR_DIR)/6_final.def $(VIEW_PNR_DIR)/6_final.v \
+              $(VIEW_PNR_DIR)/6_final.gds $(VIEW_SIGNOFF_DIR)/report.json $(SLOW_SPEF) $(FAST_SPEF) \
+              $(sort $(SDC_FILE) $(CONSUMER_SDC)) flow/views.tcl flow/views_sdc.tcl flow/spef_match.py
+VIEW_VARS   = VIEW_REVISION SLOW_CORNER FAST_CORNER SLOW_LIBS FAST_LIBS
+VIEW_ENV    = PNR_DIR=$(VIEW_PNR_DIR) SDC_FILE=$(SDC_FILE) VIEW_DIR=$(VIEW_DIR)
 
 # $(call view_run,SCRIPT,LOG): one session, quiet unless it fails
 view_run = $(call pnr_run,$(1),$(2)) > /dev/null || { tail -n 20 $(2); exit 1; }
@@ -366,16 +370,21 @@ $(VIEW_WORK)/inputs.sum: pnr_force
 	$(call write_stamp,$(VIEW_INPUTS),$(VIEW_VARS))
 
 # A missing view is written again with the others.  One that is there but
-# empty is left for the check to report.
+# empty is left for the check to report.  The sign-off run must have read
+# this layout's DEF, and its SPEF must hold the nets and pins of this
+# layout's netlist, or the views would describe another layout.
 $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) &: $(VIEW_WORK)/inputs.sum
 	rm -f $(addprefix $(VIEW_DIR)/,$(VIEW_FILES))
 	mkdir -p $(VIEW_DIR)
-	$(VIEW_ENV) VIEW_CORNER=$(SLOW_CORNER) VIEW_LIBS="$(SLOW_LIBS)" VIEW_RC=max \
-	    VIEW_CAP_SCALE=$(RC_MAX_SCALE) VIEW_ABSTRACT=1 \
-	    $(call view_run,flow/views.tcl,$(VIEW_WORK)/$(SLOW_CORNER).log)
-	$(VIEW_ENV) VIEW_CORNER=$(FAST_CORNER) VIEW_LIBS="$(FAST_LIBS)" VIEW_RC=min \
-	    VIEW_CAP_SCALE=$(RC_MIN_SCALE) VIEW_ABSTRACT=0 \
-	    $(call view_run,flow/views.tcl,$(VIEW_WORK)/$(FAST_CORNER).log)
+	python3 flow/spef_match.py --top npdfe --def $(VIEW_PNR_DIR)/6_final.def \
+	    --netlist $(VIEW_PNR_DIR)/6_final.v --report $(VIEW_SIGNOFF_DIR)/report.json \
+	    --spef $(SLOW_SPEF) --spef $(FAST_SPEF)
+	cp $(SLOW_SPEF) $(VIEW_DIR)/npdfe_rcmax.spef
+	cp $(FAST_SPEF) $(VIEW_DIR)/npdfe_rcmin.spef
+	$(VIEW_ENV) VIEW_CORNER=$(SLOW_CORNER) VIEW_LIBS="$(SLOW_LIBS)" VIEW_SPEF=$(VIEW_DIR)/npdfe_rcmax.spef \
+	    VIEW_ABSTRACT=1 $(call view_run,flow/views.tcl,$(VIEW_WORK)/$(SLOW_CORNER).log)
+	$(VIEW_ENV) VIEW_CORNER=$(FAST_CORNER) VIEW_LIBS="$(FAST_LIBS)" VIEW_SPEF=$(VIEW_DIR)/npdfe_rcmin.spef \
+	    VIEW_ABSTRACT=0 $(call view_run,flow/views.tcl,$(VIEW_WORK)/$(FAST_CORNER).log)
 	$(VIEW_ENV) VIEW_MODE=func VIEW_LIBS="$(SLOW_LIBS)" \
 	    $(call view_run,flow/views_sdc.tcl,$(VIEW_WORK)/func.log)
 	$(VIEW_ENV) VIEW_MODE=shift VIEW_LIBS="$(SLOW_LIBS)" \
@@ -388,7 +397,7 @@ views: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES))
 
 views_auto:
 	$(MAKE) --no-print-directory views VIEW_REVISION=automotive \
-	    VIEW_PNR_DIR=$(AUTO_PNR_DIR) SDC_FILE=$(AUTO_SDC_FILE)
+	    VIEW_PNR_DIR=$(AUTO_PNR_DIR) SDC_FILE=$(AUTO_SDC_FILE) VIEW_SIGNOFF_DIR=$(AUTO_SIGNOFF_DIR)
 
 # The pin plan tables of the integration notes, read from the final DEF
 pin_table:
