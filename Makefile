@@ -202,11 +202,12 @@ ci:
 # ---------------------------------------------------------------------------
 
 # Both revisions of release 1.2: the base layers of each rebuilt and held to
-# release 1.1's DEF, the change made on each, and their views. The two
-# sign-off runs go side by side, each on half of the threads, with the
-# frozen check of the automotive layout against the consumer one beside
-# them. The own checks of each revision, the mask lists and the comparison
-# of each revision's views with its sign-off follow. Each stage is redone
+# release 1.1's DEF, and the change made on each. The two sign-off runs go
+# side by side, each on half of the threads, with the frozen check of the
+# automotive layout against the consumer one beside them. The own checks of
+# each revision and the mask lists follow, then each revision's views,
+# written from the parasitics of its sign-off run and compared with that
+# run's timing. Each stage is redone
 # only when its inputs changed, so on a clean checkout this rebuilds
 # everything. SIGNOFF_FLAGS passes --release or --record.
 SIGNOFF_OUT      ?= $(BUILD)/signoff/npdfe
@@ -219,7 +220,7 @@ RELEASE_USED      = $$(awk 'NR > 1 {print $$4}' $(1)/reports/spare_choice.txt | 
 signoff:
 	$(MAKE) synth gds eco THREADS=$(THREADS)
 	$(MAKE) base_layout_check
-	$(MAKE) spare_eco spare_eco_auto spare_eco_picture views views_auto THREADS=$(THREADS)
+	$(MAKE) spare_eco spare_eco_auto spare_eco_picture THREADS=$(THREADS)
 	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(SIGNOFF_AUTO_OUT))
 	@status=0; \
 	signoff run signoff/npdfe.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
@@ -240,6 +241,8 @@ signoff:
 	    GDS_XOR_REPORT=$(RELEASE_DIR)/reports/masks.txt THREADS=$(THREADS) || status=1; \
 	$(MAKE) gds_xor GDS_XOR_BASE=$(ECO_DIR)/6_final.gds GDS_XOR_NEW=$(RELEASE_AUTO_DIR)/6_final.gds \
 	    GDS_XOR_REPORT=$(RELEASE_AUTO_DIR)/reports/masks.txt THREADS=$(THREADS) || status=1; \
+	$(MAKE) views views_auto VIEW_SIGNOFF_DIR=$(SIGNOFF_OUT) AUTO_SIGNOFF_DIR=$(SIGNOFF_AUTO_OUT) \
+	    THREADS=$(THREADS) || status=1; \
 	$(MAKE) views_check VIEWS_CHECK_SIGNOFF=$(SIGNOFF_OUT) THREADS=$(THREADS) || status=1; \
 	$(MAKE) views_check_auto VIEWS_CHECK_AUTO_SIGNOFF=$(SIGNOFF_AUTO_OUT) THREADS=$(THREADS) || status=1; \
 	exit $$status
