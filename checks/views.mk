@@ -15,8 +15,8 @@ VIEWS_CHECK_DIR      ?= $(BUILD)/views_check/$(VIEWS_CHECK_REVISION)
 # Every port's setup slack at the slow corner and hold slack at the fast one
 # must agree within these, model against flat. They are derived in the run
 # record of the views.
-VIEWS_CHECK_SETUP_PS = 50
-VIEWS_CHECK_HOLD_PS  = 15
+VIEWS_CHECK_SETUP_PS = 15
+VIEWS_CHECK_HOLD_PS  = 10
 
 # rst_n is bounded by set_max_delay alone, which the model cannot hold.
 VIEWS_CHECK_SKIP = rst_n

@@ -100,25 +100,26 @@ with every port.
 3 Tolerance
 ===========
 
-Timed on the views' own extraction (``npdfe_rcmax.spef`` and
-``npdfe_rcmin.spef``) in place of sign-off's, the flat block agreed with
-the consumer models within 5.0 ps in setup and 3.7 ps in hold on every
-port. The models therefore hold the layout's port timing, and what remains
-against sign-off is the difference between the two extractions.
+The tolerance is 15 ps in setup and 10 ps in hold on every port. Since
+the views take sign-off's own SPEF (section 8), the model and the flat
+block are timed on the same parasitics, and what remains is the model
+writer's approximation. That came to 5.0 ps in setup and 3.7 ps in hold on
+the consumer layout of release 1.0, timed on the views' own extraction,
+and to 5.8 and 3.9 ps on the layouts of release 1.2 (section 8). The
+tolerance is about two and a half times these figures. A view written from
+another extraction then fails, such as the router's, which read up to
+47 ps slower than sign-off at the AHB address inputs. In hold, a model
+error must also stay well under the 20 ps by which the automotive hold
+uncertainty exceeds the consumer's, or the chip could lose the automotive
+guard band at the block's ports.
 
-* Setup, 50 ps. The router's extraction holds 4.0 % more capacitance than
-  sign-off's, which makes the views slower on long, load-bound paths. The
-  flat setup slacks on the two extractions differed by -46.5 to +6.7 ps at
-  the slow corner. The
-  longest port path is about 2.5 ns at the slow corner, from ``haddr`` over
-  13 single-strength cells into ``u_ahb.hrdata``, and 50 ps is 2 % of it.
-  A model that is slower than sign-off by this much only takes margin from
-  ports that have more than 1.8 ns of setup slack.
-* Hold, 15 ps. Hold paths at the ports are short, and the flat hold
-  slacks on the two extractions differed by -1.9 to +3.4 ps at the fast
-  corner. A model error must stay well under the
-  20 ps by which the automotive hold uncertainty exceeds the consumer's, or
-  the chip could lose the automotive guard band at the block's ports.
+While the views carried the router's extraction (releases 1.0 to 1.2), the
+tolerance was 50 ps in setup and 15 ps in hold. The router's extraction
+holds 4.0 % more capacitance than sign-off's, and the flat setup slacks on
+the two extractions differed by -46.5 to +6.7 ps at the slow corner and
+the hold slacks by -1.9 to +3.4 ps at the fast corner. The longest port
+path is about 2.5 ns at the slow corner, from ``haddr`` over 13
+single-strength cells into ``u_ahb.hrdata``, and 50 ps was 2 % of it.
 
 4 Result
 ========
