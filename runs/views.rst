@@ -6,8 +6,9 @@ npdfe hand-off views
 =======
 
 Each revision is handed over as nine views, written by ``make views`` and
-``make views_auto`` from the revision's final database and SDC. The
-parasitics are the router's extraction with the technology LEF's cut
+``make views_auto`` from the revision's final database and SDC. Since
+section 8, the parasitics are those of the revision's sign-off run. Up to
+release 1.2 they were the router's extraction with the technology LEF's cut
 resistances, with the capacitance scaled by 1.12 (max RC) and 0.88 (min RC)
 as sign-off does. Each timing model is written in a session of its own with
 one corner loaded, from mode ``func`` and without the port drivers. Both
@@ -225,3 +226,120 @@ runs through the register-read term and two spare cells of the change. The
 largest difference grew from 43.4 to 47.2 ps, at that port, which leaves
 2.8 ps of the tolerance. Hold is unchanged at 6.3 ps.
 
+8 Views from sign-off's parasitics
+==================================
+
+Up to release 1.2 the views carried the router's extraction of the final
+database, and the timing models were written from it. That extraction
+holds about 4 % more capacitance than sign-off's, so the slow models were
+up to 47.2 ps slower than sign-off at the AHB address inputs, and the
+hand-off models were not those of the signed-off parasitics.
+
+The views now take each corner's SPEF from the sign-off run of the same
+layout, ``parasitics/slow_1p08V_125C.spef`` and
+``parasitics/fast_1p32V_m40C.spef`` in its output folder, which
+``VIEW_SIGNOFF_DIR`` and ``AUTO_SIGNOFF_DIR`` name (by default
+``build/signoff/npdfe`` and ``build/signoff/npdfe_auto``).
+``npdfe_rcmax.spef`` and ``npdfe_rcmin.spef`` are copies of them, and each
+model is written from its copy. Sign-off's SPEF carries its corner's
+capacitance scale in its unit, so the views neither extract nor scale.
+Each timing model was already written in a session of its own, with only
+its corner's libraries read, and that is kept.
+
+The views target now needs the sign-off folder and fails when its
+``report.json`` or a SPEF is missing. Before any session,
+``flow/spef_match.py`` stops it unless the sign-off run lists the sha256
+of the layout's final DEF among its inputs, and each SPEF is of design
+``npdfe`` and holds exactly the nets of the layout's netlist, with the same
+pins and ports on each. Only nets without wires (unread inputs, unused
+spare outputs) may be absent. Each model session also stops when the SPEF
+covers a net only in part. The consumer run also lists the DEF of the
+release 1.1 base as its frozen start, so the hash alone would accept that
+layout, and the net comparison rejects it. ``make signoff`` now writes the
+views after the two sign-off runs and before their comparison.
+
+8.1 Result
+----------
+
+The views of both revisions were written and compared on copies of the
+layouts and sign-off output folders of run ``release12-record``, at commit
+``67e5cae`` with 4 threads. ``make views`` took 31 s and ``make
+views_auto`` 26 s, of which the comparison of nets took about 15 s. Every
+SPEF matched its netlist (38,807 nets in the consumer layout, 38,819 in
+the automotive one). Both checks passed::
+
+    OWN PASS views_check consumer: 129 ports, largest difference 5.7 ps in setup and 3.8 ps in hold (tolerance 15 and 10 ps)
+    OWN PASS views_check automotive: 129 ports, largest difference 5.8 ps in setup and 3.9 ps in hold (tolerance 15 and 10 ps)
+
+The table compares the largest port difference (model minus flat, in ps)
+of the views of run ``release12-record``, written from the router's
+extraction, with that of the views from sign-off's SPEF, on the same
+layouts and sign-off runs. The former views were compared again in this
+run and gave the figures of section 7.
+
+==========  =====  ========  ==============  ========  ===============
+Revision    Check  Router    Port            Sign-off  Port
+                   SPEF                      SPEF
+==========  =====  ========  ==============  ========  ===============
+consumer    setup  -47.2     ``haddr[8]``    -5.7      ``scan_out[7]``
+consumer    hold   +6.3      ``hrdata[31]``  -3.8      ``haddr[2]``
+automotive  setup  -46.8     ``haddr[8]``    -5.8      ``scan_out[7]``
+automotive  hold   +6.3      ``hrdata[31]``  -3.9      ``haddr[2]``
+==========  =====  ========  ==============  ========  ===============
+
+The worst port slacks in ns are given below. The flat figures are
+sign-off's and do not change.
+
+==========  =====  =======  ===========  ===========
+Revision    Check  Flat     Router SPEF  Sign-off
+                                         SPEF
+==========  =====  =======  ===========  ===========
+consumer    setup  +1.4333  +1.3861      +1.4361
+consumer    hold   +0.1581  +0.1553      +0.1558
+automotive  setup  +1.4327  +1.3859      +1.4358
+automotive  hold   +0.1381  +0.1352      +0.1356
+==========  =====  =======  ===========  ===========
+
+The slow models no longer lose margin at the AHB address inputs, where
+they now read 2.8 ps (consumer) and 3.1 ps (automotive) more slack than
+sign-off at ``haddr[8]``. Over all ports the models read between 5.8 ps
+less and 3.6 ps more setup slack than sign-off, and between 3.9 ps less and
+2.2 ps more hold slack. The LEF is unchanged. The SDC views differ
+only in the reference pins of the port budgets, which are chosen near the
+mean clock arrival with the slow parasitics loaded.
+
+8.2 Check of the check
+----------------------
+
+Each of the bad inputs below failed. The views of run ``release12-record``,
+written from the router's extraction, failed on 48 ports at the tolerance
+of section 3 (at the former 50 ps they passed)::
+
+    fault: haddr[8] setup: model +1.3861 ns, flat +1.4333 ns, -47.2 ps
+    OWN FAIL views_check consumer: 129 ports, largest difference 47.2 ps in setup and 6.3 ps in hold (tolerance 15 and 10 ps), 48 faults
+
+A fast model written with the slow corner's libraries and the fast SPEF,
+which is what a session with several corners loaded can give, failed in
+hold on 126 ports::
+
+    fault: hrdata[0] hold: model +0.8353 ns, flat +0.2013 ns, +634.0 ps
+    OWN FAIL views_check consumer: 129 ports, largest difference 5.7 ps in setup and 1323.7 ps in hold (tolerance 15 and 10 ps), 126 faults
+
+The views target stopped before any session on the base layout of release
+1.1 against the consumer sign-off run, on the consumer layout against the
+automotive run, and with the fast SPEF taken away::
+
+    views: _0629_ joins spare_21_flop_0:D in the SPEF and - in the netlist
+    views: build/signoff/npdfe/parasitics/slow_1p08V_125C.spef does not describe build/pnr/6_final.v: 38 nets differ (first 20 above)
+
+    views: sign-off run build/signoff/npdfe_auto did not read build/lock_lost/6_final.def (1382f121ae55); its DEF inputs are build/eco/6_final.def 7bba2a86778c, build/lock_lost_auto/6_final.def 1f6adb06f124
+
+    views: build/bad/signoff_nofast/parasitics/fast_1p32V_m40C.spef is missing, so the bad_nofast views cannot be written
+
+8.3 Not run
+-----------
+
+``make signoff`` was not run with the new order, so no sign-off run has
+yet been followed by the views in one go, and the figures above rest on
+copies of the folders of run ``release12-record``. The typical SPEF of
+sign-off is not used, because no model is written at the typical corner.
