@@ -22,26 +22,30 @@ them, as recorded in ``runs/``.
 ================
 
 Each revision is handed over as nine views in a folder of its own. They are
-built from the layout folder and SDC of the revision and are never
-committed. The targets are listed below.
+built from the layout folder, the SDC and the sign-off run of the revision
+and are never committed. The targets are listed below.
 
-=====================  ==========================  ================================  ==============================
-Target                 Layout folder               Constraints                       Views
-=====================  ==========================  ================================  ==============================
-``make views``         ``build/lock_lost``         ``constraints/npdfe.sdc``         ``build/views/consumer/``
-``make views_auto``    ``build/lock_lost_auto``    ``constraints/npdfe_auto.sdc``    ``build/views/automotive/``
-=====================  ==========================  ================================  ==============================
+=====================  ==========================  ================================  ===============================  ==============================
+Target                 Layout folder               Constraints                       Sign-off run                     Views
+=====================  ==========================  ================================  ===============================  ==============================
+``make views``         ``build/lock_lost``         ``constraints/npdfe.sdc``         ``build/signoff/npdfe/``         ``build/views/consumer/``
+``make views_auto``    ``build/lock_lost_auto``    ``constraints/npdfe_auto.sdc``    ``build/signoff/npdfe_auto/``    ``build/views/automotive/``
+=====================  ==========================  ================================  ===============================  ==============================
 
-The layout folder and SDC can be given on the command line (``VIEW_PNR_DIR``
-and ``SDC_FILE`` for the consumer, ``AUTO_PNR_DIR`` and ``AUTO_SDC_FILE`` for
-the automotive revision). The views are written from the layout as it
-stands and are written again when a layout file, an SDC that the revision
-reads or a view script changes. Both targets fail when any view is missing
-or empty. The logs are in ``build/views/work/``. ``make views_check`` and
-``make views_check_auto`` compare each revision's timing models port by
-port with the flat timing of its sign-off run, and fail on a difference of
-more than 50 ps in setup or 15 ps in hold (run record of the hand-off
-views, sections 2 and 3). Each folder holds the files below.
+The folders and SDC can be given on the command line (``VIEW_PNR_DIR``,
+``SDC_FILE`` and ``VIEW_SIGNOFF_DIR`` for the consumer, ``AUTO_PNR_DIR``,
+``AUTO_SDC_FILE`` and ``AUTO_SIGNOFF_DIR`` for the automotive revision).
+The views are written from the layout and its sign-off run as they stand,
+so they follow that run, and are written again when a layout file, the
+run's report or SPEF, an SDC that the revision reads or a view script
+changes. Both targets fail when the sign-off run did not read the layout's
+DEF, when its SPEF does not hold the nets and pins of the layout's netlist,
+and when any view is missing or empty. The logs are in
+``build/views/work/``. ``make views_check`` and ``make views_check_auto``
+compare each revision's timing models port by port with the flat timing of
+its sign-off run, and fail on a difference of more than 15 ps in setup or
+10 ps in hold (run record of the hand-off views, sections 2 and 3). Each
+folder holds the files below.
 
 =================================  ==============================================================
 File                               Contents
@@ -52,24 +56,26 @@ File                               Contents
 ``npdfe.v``                        netlist of the routed block, without fill
 ``npdfe_slow_1p08V_125C.lib``      timing model at the slow corner, with max RC
 ``npdfe_fast_1p32V_m40C.lib``      timing model at the fast corner, with min RC
-``npdfe_rcmax.spef``               parasitics, capacitance scaled by 1.12
-``npdfe_rcmin.spef``               parasitics, capacitance scaled by 0.88
+``npdfe_rcmax.spef``               sign-off's parasitics, capacitance scaled by 1.12
+``npdfe_rcmin.spef``               sign-off's parasitics, capacitance scaled by 0.88
 ``npdfe_func.sdc``                 constraints of the functional mode
 ``npdfe_shift.sdc``                constraints of the scan shift mode
 =================================  ==============================================================
 
-The kit's extraction rules are nominal. Sign-off extracts with them, using
-the cut resistances of the technology LEF, and scales every capacitance by
-1.12 at its slow corner and by 0.88 at its fast one. The views do the same
-through the SPEF's capacitance unit, and resistance is left nominal. Each
-timing model is written in a session of its own with one corner loaded, so
-that the fast model holds the fast clock-to-output. The models are written
-from the revision's SDC in mode ``func`` without the port drivers, because
-a model would count the clock port's driver into every arc. The SDC files
-are the revision's constraints as sign-off reads them, drivers and loads
-included, written out flat. The port budgets count from a register clock
-pin near the mean clock arrival, which was chosen at the slow corner, so
-the files need none of the project's variables or procedures.
+The SPEF files are those of the revision's sign-off run. Sign-off extracts
+with the kit's nominal rules and the cut resistances of the technology LEF,
+and scales every capacitance by 1.12 at its slow corner and by 0.88 at its
+fast one through the SPEF's capacitance unit. Resistance is left nominal.
+Each timing model is written from the SPEF of its corner, in a session of
+its own with one corner loaded, so that it holds the parasitics of the
+signed-off layout and the fast model holds the fast clock-to-output. The
+models are written from the revision's SDC in mode ``func`` without the
+port drivers, because a model would count the clock port's driver into
+every arc. The SDC files are the revision's constraints as sign-off reads
+them, drivers and loads included, written out flat. The port budgets count
+from a register clock pin near the mean clock arrival, which was chosen at
+the slow corner, so the files need none of the project's variables or
+procedures.
 
 3 Pin plan
 ==========
@@ -282,26 +288,25 @@ The fast models of the SRAMs in the kit are characterized at -55 C. The
 block's fast model uses them as they are, with the cells at -40 C. No model
 is written at the typical corner.
 
-The models of release 1.2 were compared port by port with sign-off's flat
-timing of the same layouts in run ``release12-record`` (run record of the
-hand-off views, sections 2 to 4 and 7), with each model in a wrapper under
-the block's SDC. The worst port slacks in mode ``func`` are given below, in
-ns. Every port agreed within 47.2 ps in setup and 6.3 ps in hold. The worst
-setup port is ``haddr[8]``, whose path to ``hrdata[4]`` now runs through
-the spare cells of LOCK_LOST (+1.867 ns in release 1.1).
+The models written from sign-off's SPEF were compared port by port with
+sign-off's flat timing of the layouts of run ``release12-record`` (run
+record of the hand-off views, sections 2, 3 and 8), with each model in a
+wrapper under the block's SDC. The worst port slacks in mode ``func`` are
+given below, in ns. Every port agreed within 5.8 ps in setup and 3.9 ps in
+hold. The worst setup port is ``haddr[8]``, whose path to ``hrdata[4]``
+runs through the spare cells of LOCK_LOST (+1.867 ns in release 1.1).
 
 =======================  ==========  ========  ==========  ========
 Check                    Consumer    Sign-off  Automotive  Sign-off
                          model                 model
 =======================  ==========  ========  ==========  ========
-setup at ports, slow     +1.3861     +1.4333   +1.3859     +1.4327
-hold at ports, fast      +0.1553     +0.1581   +0.1352     +0.1381
+setup at ports, slow     +1.4361     +1.4333   +1.4358     +1.4327
+hold at ports, fast      +0.1558     +0.1581   +0.1356     +0.1381
 =======================  ==========  ========  ==========  ========
 
-The views' extraction had 4.0 % more capacitance than sign-off's on the
-release-1.0 layout, so the slow models are up to 43 ps slower than
-sign-off at the AHB address inputs. Timed on that extraction, the flat
-block of release 1.0 agreed with the models within 5 ps.
+Up to release 1.2 the views carried the router's own extraction, which
+holds 4.0 % more capacitance than sign-off's, and their slow models were up
+to 47.2 ps slower than sign-off at the AHB address inputs.
 
 The models hold no drivers on the inputs, so the chip's own drivers count.
 ``scan_en`` and ``test_mode`` have no arcs in them, because mode ``func``

@@ -63,3 +63,5 @@ release12-bars,2026-12-21,ccf0a27,sign-off,1.069,0,0.070,0,0,679193,38981,signof
 release12-bars-auto,2026-12-21,ccf0a27,sign-off,1.069,0,0.086,0,0,679273,38993,signoff run --release on the release12-record automotive layout: SIGNOFF PASS (31 checks; record 20 of 20 compared); 5315 s
 release12-rerun,2026-12-21,6aabc46,sign-off,1.069,0,0.070,0,0,679193,38981,make signoff THREADS=14 from a clean clone with empty build and home folders: bases equal release 1.1's; consumer SIGNOFF PASS (31 checks; record 20 of 20 compared); DEF 1382f121ae55 as in release12-record; every own check PASS; 5881 s for the whole run; exit 0
 release12-rerun-auto,2026-12-21,6aabc46,sign-off,1.069,0,0.086,0,0,679273,38993,same run: automotive SIGNOFF PASS (31 checks; record 20 of 20 compared); DEF 1f6adb06f124; frozen against consumer PASS; every own check PASS including idle_power
+views-signoff-spef,2026-12-21,67e5cae,hand-off views,1.436,0,0.156,,,,,make views and views_check on copies of the release12-record consumer layout and sign-off run; models from sign-off's SPEF: PASS; 129 ports; largest difference 5.7 ps setup (scan_out[7]) and 3.8 ps hold (haddr[2]); model's worst port slacks (func; slow setup; fast hold)
+views-signoff-spef-auto,2026-12-21,67e5cae,hand-off views,1.436,0,0.136,,,,,same for the automotive revision: PASS; 129 ports; largest difference 5.8 ps setup (scan_out[7]) and 3.9 ps hold (haddr[2]); on the consumer layout the release12-record views failed at 15 ps (48 faults) and a fast model with slow delays at 10 ps (126 faults)
