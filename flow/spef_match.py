@@ -184,7 +184,8 @@ def main():
         if faults:
             for fault in faults[:20]:
                 print(f"views: {fault}")
-            fail(f"{path} does not describe {arguments.netlist}: {len(faults)} nets differ"
+            count = f"{len(faults)} nets differ" if len(faults) > 1 else "1 net differs"
+            fail(f"{path} does not describe {arguments.netlist}: {count}"
                  + (" (first 20 above)" if len(faults) > 20 else ""))
         print(f"views: {os.path.basename(path)} matches {arguments.netlist}, {len(extracted)} nets")
     print(f"views: sign-off run {os.path.dirname(arguments.report)} ({report.get('verdict')}) read "

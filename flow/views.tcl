@@ -21,8 +21,8 @@ read_db $layout/6_final.odb
 # ---------------------------------------------------------------------------
 
 # Sign-off's extraction of this corner, which carries the corner's
-# capacitance scale in its unit.  Only nets without wires (unread inputs,
-# spare outputs) may stay unannotated.
+# capacitance scale in its unit.  Nets without wires (unread inputs, spare
+# outputs) stay unannotated, and a net that it covers in part stops here.
 read_spef $::env(VIEW_SPEF)
 sta::with_output_to_variable annotation report_parasitic_annotation
 puts $annotation
