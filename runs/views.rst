@@ -266,7 +266,8 @@ layouts and sign-off output folders of run ``release12-record``, at commit
 ``67e5cae`` with 4 threads. ``make views`` took 31 s and ``make
 views_auto`` 26 s, of which the comparison of nets took about 15 s. Every
 SPEF matched its netlist (38,807 nets in the consumer layout, 38,819 in
-the automotive one). Both checks passed::
+the automotive one). The models came out the same when written again
+after the last change to the view scripts. Both checks passed::
 
     OWN PASS views_check consumer: 129 ports, largest difference 5.7 ps in setup and 3.8 ps in hold (tolerance 15 and 10 ps)
     OWN PASS views_check automotive: 129 ports, largest difference 5.8 ps in setup and 3.9 ps in hold (tolerance 15 and 10 ps)
@@ -335,6 +336,14 @@ automotive run, and with the fast SPEF taken away::
     views: sign-off run build/signoff/npdfe_auto did not read build/lock_lost/6_final.def (1382f121ae55); its DEF inputs are build/eco/6_final.def 7bba2a86778c, build/lock_lost_auto/6_final.def 1f6adb06f124
 
     views: build/bad/signoff_nofast/parasitics/fast_1p32V_m40C.spef is missing, so the bad_nofast views cannot be written
+
+A copy of the slow SPEF without one load pin of one net
+(``u_sequencer._1219_`` pin ``B1`` on net ``_0002_``) failed the net
+comparison, and a model session given it directly stopped on the partly
+covered net::
+
+    views: build/bad/partial.spef does not describe build/lock_lost/6_final.v: 1 net differs
+    Error: views.tcl, 31 views: build/bad/partial.spef covers some nets of build/lock_lost only in part
 
 8.3 Not run
 -----------
