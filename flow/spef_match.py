@@ -32,9 +32,6 @@ def unescape(name):
 # Netlist
 # ---------------------------------------------------------------------------
 
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|[{}(),.;]|\d+'[bBhHdD][0-9a-fA-F_xXzZ]+")
-
-
 def netlist_connections(path, top):
     """Every net of the top module and the instance pins and ports on it."""
     with open(path) as stream:
