@@ -149,13 +149,14 @@ ci:
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# Both revisions from the RTL: the consumer layout, the automotive ECO on
-# it, and the views of each. The two sign-off runs go side by side, each on
-# half of the threads, with the frozen check of the automotive layout
-# against the consumer one beside them. The own checks of each revision and
-# the comparison of each revision's views with its sign-off follow. Each
-# stage is redone only when its inputs changed, so on a clean checkout this
-# rebuilds everything. SIGNOFF_FLAGS passes --release or --record.
+# Both revisions from the RTL: the consumer layout and the automotive ECO
+# on it. The two sign-off runs go side by side, each on half of the
+# threads, with the frozen check of the automotive layout against the
+# consumer one beside them. The own checks of each revision follow, then
+# each revision's views, written from the parasitics of its sign-off run
+# and compared with that run's timing. Each stage is redone only when its
+# inputs changed, so on a clean checkout this rebuilds everything.
+# SIGNOFF_FLAGS passes --release or --record.
 SIGNOFF_OUT      ?= $(BUILD)/signoff/npdfe
 SIGNOFF_AUTO_OUT ?= $(BUILD)/signoff/npdfe_auto
 SIGNOFF_ECO_OUT  ?= $(BUILD)/signoff/npdfe_auto_eco
@@ -163,7 +164,7 @@ SIGNOFF_JOBS     ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 SIGNOFF_FLAGS    ?=
 
 signoff:
-	$(MAKE) synth gds final_picture eco views views_auto THREADS=$(THREADS)
+	$(MAKE) synth gds final_picture eco THREADS=$(THREADS)
 	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(SIGNOFF_AUTO_OUT))
 	@status=0; \
 	signoff run signoff/npdfe.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
@@ -177,6 +178,8 @@ signoff:
 	grep -h "^FAIL\|^ERROR\|^ *fail \|^SIGNOFF" $(SIGNOFF_OUT).log $(SIGNOFF_AUTO_OUT).log $(SIGNOFF_ECO_OUT).log; \
 	$(MAKE) own_checks OWN_SIGNOFF_DIRS=$(SIGNOFF_OUT) THREADS=$(THREADS) || status=1; \
 	$(MAKE) own_checks_auto ECO_SIGNOFF_OUT=$(SIGNOFF_AUTO_OUT) THREADS=$(THREADS) || status=1; \
+	$(MAKE) views views_auto VIEW_SIGNOFF_DIR=$(SIGNOFF_OUT) AUTO_SIGNOFF_DIR=$(SIGNOFF_AUTO_OUT) \
+	    THREADS=$(THREADS) || status=1; \
 	$(MAKE) views_check VIEWS_CHECK_SIGNOFF=$(SIGNOFF_OUT) THREADS=$(THREADS) || status=1; \
 	$(MAKE) views_check_auto VIEWS_CHECK_AUTO_SIGNOFF=$(SIGNOFF_AUTO_OUT) THREADS=$(THREADS) || status=1; \
 	exit $$status
