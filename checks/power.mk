@@ -8,7 +8,7 @@ POWER_SIGNOFF   ?= $(BUILD)/signoff/npdfe
 POWER_IDLE_WORK ?= $(OWN_DIR)/idle_power
 POWER_OUT       ?= $(OWN_DIR)/power
 
-.PHONY: power_breakdown
+.PHONY: power_breakdown lock_resolution
 
 power_breakdown:
 	@mkdir -p $(POWER_OUT)
@@ -25,3 +25,17 @@ power_breakdown:
 	python3 checks/power_breakdown.py $(POWER_OUT)/idle_instances.tsv \
 	    --title "Idle window, own idle-power check in $(POWER_IDLE_WORK)" > $(POWER_OUT)/idle.txt
 	cat $(POWER_OUT)/load.txt $(POWER_OUT)/idle.txt
+
+# ---------------------------------------------------------------------------
+# Resolution time behind the sampled lock copy
+# ---------------------------------------------------------------------------
+
+LOCK_SIGNOFF ?= $(BUILD)/signoff/npdfe
+
+lock_resolution:
+	LOCK_LIBS='$(SLOW_LIBS)' LOCK_NETLIST=$(LOCK_SIGNOFF)/layout/final.v \
+	LOCK_SPEF=$(LOCK_SIGNOFF)/parasitics/$(SLOW_CORNER).spef LOCK_SDC=$(SDC) \
+	LOCK_REGISTER='u_ahb.lock_seen*' \
+	    sta -no_init -no_splash checks/lock_resolution.tcl > $(LOCK_SIGNOFF)/lock_resolution.log 2>&1 \
+	    || { tail -n 5 $(LOCK_SIGNOFF)/lock_resolution.log; exit 1; }
+	grep "^LOCK" $(LOCK_SIGNOFF)/lock_resolution.log
