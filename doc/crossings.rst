@@ -148,6 +148,17 @@ reset ends may then get an inconsistent answer. No later access is
 affected. This is a reset-domain crossing, which the sign-off crossings
 check does not judge.
 
+The status copy of lock (``h_st_lock``) is cleared by ``rst_xh_n`` as well,
+so an assertion of ``rst_n`` drops it at any time in the ``hclk`` cycle. The
+AHB-Lite slave samples it in ``lock_seen``, and the output of that register
+enters the set of LOCK_LOST and the read value of STATUS in the same cycle:
+one stage of resolution for a reset-domain crossing. The ``hclk`` period
+leaves ``lock_seen`` the setup slack of its paths as resolution time, 7.95
+ns of the 10 ns at the slow corner on the layout of release 2.0
+(``make lock_resolution`` on run ``release20-record``). A second stage would move the set
+of LOCK_LOST one ``hclk`` cycle later, which the released testbench fixes,
+so the crossing stays as it is and is listed as open.
+
 10.4 Latency
 ------------
 

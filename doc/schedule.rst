@@ -24,20 +24,25 @@ Event                                                       Cycle
 ==========================================================  ====================
 Port A reads word ``k`` of both coefficient memories        ``S + k``
 Word ``k`` in the read register of the memory               ``S + k + 2``
-First windows copied from the second window registers       ``S + 2``
-Window step ``k`` and coefficient ``k`` at the lanes        ``S + k + 3``
-Two rows of product ``k`` registered                        ``S + k + 4``
-Product ``k`` registered and added to the accumulators      ``S + k + 5``
+First windows copied, tap update                            ``S + 2``
+First windows copied, FFE bank                              ``S + 3``
+Window step ``k`` and coefficient ``k`` at the lanes        ``S + k + 4``
+Product ``k`` registered                                    ``S + k + 5``
+Product ``k`` added to the accumulators                     ``S + k + 5``
 Last products added                                         ``S + 124``
 Block handed to the output buffer (``sym_valid`` rises)     ``S + 126``
 Gradient of word ``k`` (two rows, scaled sum, new value)    ``S + k + 3`` to ``S + k + 5``
 Word ``k`` written back on port B                           ``S + k + 6``
 ==========================================================  ====================
 
-The window shifts in one older sample at the end of each cycle from
-``S + 3`` to ``S + 121``. A delay-line read returns two samples, so the
+The update's window shifts in one older sample at the end of each cycle
+from ``S + 3`` to ``S + 121``. A delay-line read returns two samples, so the
 window takes the newer one in odd steps and keeps the older one for the
-following even step. The accumulators start each pass from the rounding
+following even step. An FFE bank registers the sample word and the window
+controls once more before its window, and its coefficient twice, so its
+window makes the same steps one cycle later, from ``S + 4`` to ``S + 122``,
+and each lane forms its product from the window and the coefficient in one
+cycle. The accumulators start each pass from the rounding
 constant 512, which makes ``y = sat_12(acc >> 10)`` at the hand-over.
 
 8.2 Pass start
@@ -101,8 +106,10 @@ Zero fill                 the 256 cycles after reset           words 0 to 255
 
 The first windows of block ``p + 1`` are read during pass ``p``, once the
 block is stored, into the second window registers of both banks and both
-updates. They reach those registers two cycles after each read, and pass
-``p + 1`` copies them into its windows in its cycle ``S + 2``. Each copy
+updates. They reach the updates' registers two cycles after each read and
+the banks' three cycles after it, and pass ``p + 1`` copies them into the
+windows of the updates in its cycle ``S + 2`` and into those of the banks in
+``S + 3``. Each copy
 holds 512 samples, of which at most 299 are in use.
 
 8.4 Coefficient memories

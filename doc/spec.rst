@@ -607,28 +607,25 @@ chains and their lengths with every fix and tie the fix to the tester's
 patterns. A spare flop that a fix uses is therefore listed as not scanned
 in that fix's record, and its function is tested by simulation.
 
-8.2 Release 1.2 change
-----------------------
+8.2 Loss-of-lock flag
+---------------------
 
-Release 1.2 adds the loss-of-lock flag of section 4.6 to both revisions in
-the metal and via layers, on 14 spare cells. The flag is placed in the
+The loss-of-lock flag of section 4.6 came in release 1.2 as a change in
+the metal and via layers, on spare cells. From release 2.0 it is part of
+the RTL and of the base layers, with the same function. It lives in the
 ``hclk`` domain, in the AHB-Lite slave, for the reasons below.
 
 * Software reads and clears it on the bus, so a flag in the slave needs no
   new field in the status crossing and no second crossing for the clear.
 * The crossing already brings lock to ``hclk``, and lock holds each value
   for far longer than the copy takes to follow it (section 4.6).
-* Four of the spare flops are on ``hclk``, in the islands around the slave
-  and the crossing unit, and the flag needs three. A flag on ``clk`` would
-  need the status hold register and its ``hclk`` copy widened too, which
-  takes flops in both domains and touches the crossing's data.
 
 The copy of lock falls asynchronously when ``rst_n`` resets the crossing,
 so one flop samples it and the flag is formed from two flops behind it.
 That flop is the only new reader of the copy, which is an ``hclk`` register,
-so the change adds no crossing between the clocks. The three flops taken
-are on no scan chain, which leaves 3 functional flops of the 5,466 of
-release 1.2 outside the chains.
+so the flag adds no crossing between the clocks. Its reset-domain crossing
+is described in section 10.3. The three flops are ordinary registers of the
+slave and are on the scan chains.
 
 9 Clocking
 ==========
@@ -652,7 +649,8 @@ SRAM read to its register         5.36 ns x 1.05 + 0.23 ns + 0.34 ns setup leave
                                   about 1.3 ns for wire and skew
 SRAM address and data hold        up to about 1.1 ns (slow) and 0.34 ns (fast),
                                   mended by delay cells at the macro
-Multiplier and accumulator        two stages, then a 28-bit carry-propagate add
+Multiplier and accumulator        one stage to the product, then a 28-bit
+                                  carry-propagate add
 Prediction loop                   three cycles
 Sample inputs                     3.0 ns outside
 Soft symbol outputs               3.4 ns outside, driven from registers

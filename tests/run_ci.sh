@@ -52,7 +52,7 @@ step unit_host bash tests/unit/run_group_c.sh
 step signoff_function signoff_step build/ci/signoff_function --only lock,design,bench,coverage,mutants
 
 # ---------------------------------------------------------------------------
-# Synthesis, and the flow through global placement on the base layers
+# Synthesis, and the flow through placement
 # ---------------------------------------------------------------------------
 
 step synthesis make synth THREADS="$threads"
