@@ -12,8 +12,10 @@ architecture then changed (10 lanes, a three-block update delay, blocks
 that keep the mode of their pass, ``hresetn`` taken directly by the
 ``hclk`` domain, reset taps after every ``rst_n``, new tap-write rules), and
 a review of the specification and the interface document alone added R3-1
-to R3-10. The last row is a later change made in metal only, with the case
-that it answers. The table gives the failing case, its
+to R3-10. The row LOCK_LOST is a later change of function, made in metal
+only in release 1.2 and part of the RTL since release 2.0. The rows P-1 to
+P-4 are the RTL changes of release 2.0, which cut power and leave the
+function as it was, with the power that each recovers as the case. The table gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers
 it. Test names are runs of the top-level testbench (``+test=NAME``) unless
 another file is named.
@@ -254,3 +256,42 @@ another file is named.
        ``rst_clk`` (``rst_n`` while locked, set against clear);
        ``backpressure`` (flush case after ``rst_n`` while locked); the port
        checker in every run; model tests
+   * - P-1
+     - Each FFE lane registered a carry-save pair of its product before the
+       product itself, and each lane held its own copy of the coefficient:
+       620 flops a bank clocked in every cycle of a pass, about 4.9 of the
+       bank's 11.4 mW in release 1.2.
+     - change
+     - The bank's inputs and its coefficient pass one register each before
+       the window and one coefficient register for all lanes, and each lane
+       forms its product in one cycle. Every path from an input to a
+       product still passes three registers, so products reach the
+       accumulators in the same cycles (data-path schedule, section 8.1).
+     - FFE unit test; ``tests/unit/ffe_retime_tb.sv`` (the bank against
+       the bank of release 1.2 at every edge); every run of the testbench;
+       sign-off's equivalence of the netlist with the RTL
+   * - P-2
+     - The 128 read registers of the memories loaded in every cycle, idle or
+       not, about 0.6 mW of the idle power.
+     - change
+     - Each loads only in the cycle after a read, under a registered read
+       flag that synthesis turns into a clock gate. The macros' outputs
+       change only after a read, so the registers hold the same values.
+     - data-path unit test; every run of the testbench; sign-off's
+       equivalence of the netlist with the RTL
+   * - P-3
+     - About 150 held words of the crossing on ``hclk`` were clocked in every
+       cycle, because synthesis does not gate enables that follow a
+       synchronizer.
+     - change
+     - Four leaf clock gates behind the clock-gate wrapper, with
+       ``test_mode`` as the test enable, clock the configuration and tap
+       words, the tap answer and the status copy only when they load.
+     - crossing and AHB-Lite unit tests; ``regs``, ``taps``, ``rst_h``,
+       ``phase``; sign-off's crossings check (qualified by the synchronized
+       toggles)
+   * - P-4
+     - The 28-bit watchdog count was clocked in every cycle in which it runs.
+     - change
+     - The upper 24 bits count on the carry of the lower four.
+     - ``watchdog``; training unit test
