@@ -32,6 +32,7 @@ design=$(sed -e 's@//.*@@' -e 's/#.*//' rtl/files.f)
 # name, top, sources
 benches=(
   "ffe ffe_tb rtl/npdfe_pkg.sv rtl/npdfe_ffe_bank.sv tests/unit/ffe_tb.sv"
+  "ffe_retime ffe_retime_tb rtl/npdfe_pkg.sv rtl/npdfe_ffe_bank.sv tests/unit/npdfe_ffe_bank_release1_2.sv tests/unit/ffe_retime_tb.sv"
   "acc acc_tb rtl/npdfe_pkg.sv rtl/npdfe_ffe_acc.sv tests/unit/acc_tb.sv"
   "update update_tb rtl/npdfe_pkg.sv rtl/npdfe_tap_update.sv tests/unit/update_tb.sv"
   "datapath datapath_tb $data_path tests/unit/datapath_tb.sv $kit"
