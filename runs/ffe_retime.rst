@@ -88,7 +88,7 @@ Lane comparisons                          20,033,780
 Edges with the gate open                     647,587
 Edges with the gate closed                   352,392
 Resets                                           661
-Resets during a pass                             464
+Resets during a pass                             246
 Passes                                         3,022
 Nonzero products compared                 16,212,491
 Products of -512 x -8,192                    271,844
@@ -97,7 +97,8 @@ Products of -512 x -8,192                    271,844
 The test is run by ``tests/unit/run_data_path.sh`` as ``ffe_retime``. It
 passed in 5.4 s of simulation, and the whole script (six tests, builds
 included) took 99 s on three cores, about 20 s more than before. It also
-passed when run by hand in the simulator with four-state values.
+passed when run by hand in the simulator with four-state values, with a
+draw of its own (3,148 passes, 643 resets).
 
 3 Bad inputs
 ============

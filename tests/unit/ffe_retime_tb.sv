@@ -297,9 +297,8 @@ module ffe_retime_tb;
   // Resets
   // -------------------------------------------------------------------------
 
-  // Asserted and released at random points of the cycle, between 1.2 ns and
-  // 9.2 ns after the edge, and held from a fraction of a cycle to a few
-  // cycles.
+  // Asserted 1.2 to 8.2 ns after an edge and held for 1 to 40 ns, so that
+  // neither end of the reset meets an edge, an input change or a comparison.
   initial begin
     rst_n = 1'b0;
     #23;
@@ -359,8 +358,10 @@ module ffe_retime_tb;
 
     planned = 0;
     while (planned < CYCLES) begin
+      bit pass_segment;
       plan.delete();
-      if ($urandom_range(0, 2) == 0) begin
+      pass_segment = $urandom_range(0, 2) != 0;
+      if (!pass_segment) begin
         plan_random($urandom_range(200, 3000));
       end else begin
         int count;
@@ -381,7 +382,7 @@ module ffe_retime_tb;
         window_load = step.window_load;
         window_shift = step.window_shift;
         window_odd = step.window_odd;
-        in_pass = step.new_coef;
+        in_pass = pass_segment && step.new_coef;
         if (step.new_sample) begin
           sample_word = pick_sample_word(extreme_share);
         end
