@@ -106,10 +106,11 @@ Zero fill                 the 256 cycles after reset           words 0 to 255
 
 The first windows of block ``p + 1`` are read during pass ``p``, once the
 block is stored, into the second window registers of both banks and both
-updates. They reach the updates' registers two cycles after each read and
-the banks' three cycles after it, and pass ``p + 1`` copies them into the
-windows of the updates in its cycle ``S + 2`` and into those of the banks in
-``S + 3``. Each copy
+updates. They reach the updates' registers two cycles after each read. A
+bank registers them at that edge too and writes them into its second window
+registers at its next edge, which comes later while its gate is closed.
+Pass ``p + 1`` copies them into the windows of the updates in its cycle
+``S + 2`` and into those of the banks in ``S + 3``. Each copy
 holds 512 samples, of which at most 299 are in use.
 
 8.4 Coefficient memories
@@ -217,10 +218,10 @@ given in the table below.
 =============  =====================================================================
 Gate           Open in
 =============  =====================================================================
-each bank      ``S + 1`` to ``S + 147``, and two cycles after each first-window read
-each update    ``S + 1`` to ``S + 149`` of passes that apply an update, and two
+each bank      ``S + 1`` to ``S + 123``, and two cycles after each first-window read
+each update    ``S + 1`` to ``S + 125`` of passes that apply an update, and two
                cycles after each first-window read
-accumulators   ``S + 1`` to ``S + 151``, and while the buffer or the accumulators
+accumulators   ``S + 1`` to ``S + 127``, and while the buffer or the accumulators
                hold a block
 predictor      as the accumulators, and while the predictor is busy or a predictor
                tap access runs

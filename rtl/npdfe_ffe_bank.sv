@@ -45,7 +45,7 @@ module npdfe_ffe_bank
   // memories deliver them, and each lane forms its product in one cycle.
   // Every path from an input to a product passes three registers, as in the
   // schedule, but the wide carry-save pair between the rows and the product
-  // is gone: 28 input registers and one coefficient pair stand in for 480
+  // is gone: 27 input registers and one coefficient pair stand in for 480
   // pair registers and 140 lane copies of the coefficient, which saves
   // their clock power.
   logic [SAMPLE_W-1:0]                 sample_low;
