@@ -56,8 +56,10 @@ xcheck:
 # Utilization and clock tree
 # ---------------------------------------------------------------------------
 
-# The outline was sized for 52 % at the final cell area. Two points either
-# side leave room for the spread of the growth estimate.
+# The outline was sized for 52 % at the final cell area of the first full
+# pass and frozen with the RTL. Two points above leave room for the spread
+# of the growth estimate. A design with fewer cells keeps the frozen
+# outline, so utilization below the target does not fail.
 OWN_UTILIZATION           = 52
 OWN_UTILIZATION_TOLERANCE = 2
 OWN_SKEW_LIMIT            = 0.6

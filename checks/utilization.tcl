@@ -59,9 +59,12 @@ puts [format "  %-32s %12d" "fill, decap and tap cells" $spacers]
 puts [format "  %-32s %12.0f um2 (%.2f x %.2f um)" "core" $core_area \
         [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
 
-set summary [format "%.2f %% of the core (target %g +- %g %%), %s" $utilization $target \
-               $tolerance [file tail $database]]
-if {abs($utilization - $target) > $tolerance} {
+# The outline is frozen at the size that put the first full pass at the
+# target. A design that needs less area leaves the outline as it is, so only
+# a utilization above the target and its tolerance fails.
+set summary [format "%.2f %% of the core (at most %g + %g %% of the frozen outline), %s" \
+               $utilization $target $tolerance [file tail $database]]
+if {$utilization > $target + $tolerance} {
   puts "OWN FAIL utilization $summary"
   exit 1
 }
