@@ -35,6 +35,7 @@ benches=(
   "ffe_retime ffe_retime_tb rtl/npdfe_pkg.sv rtl/npdfe_ffe_bank.sv tests/unit/npdfe_ffe_bank_release1_2.sv tests/unit/ffe_retime_tb.sv"
   "acc acc_tb rtl/npdfe_pkg.sv rtl/npdfe_ffe_acc.sv tests/unit/acc_tb.sv"
   "update update_tb rtl/npdfe_pkg.sv rtl/npdfe_tap_update.sv tests/unit/update_tb.sv"
+  "sram_read sram_read_tb rtl/npdfe_sram_sp.sv rtl/npdfe_sram_tp.sv tests/unit/sram_read_tb.sv $kit"
   "datapath datapath_tb $data_path tests/unit/datapath_tb.sv $kit"
   "hreset hreset_tb $(echo $design) tests/unit/hreset_tb.sv $kit"
 )
