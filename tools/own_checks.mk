@@ -19,9 +19,23 @@ OWN_SIM_UNKNOWN = poppy sim --threads $(THREADS) $(OWN_SIM_MODELS) {sources} --t
 OWN_SIM_RANDOM = poppy sim --threads $(THREADS) $(OWN_SIM_MODELS) -initreg random:{seed} \
                  {sources} --top {top} --seed {seed}
 
+# ---------------------------------------------------------------------------
+# Idle power
+# ---------------------------------------------------------------------------
+
+# One thread a run, whatever THREADS is. More threads gain these runs a fifth
+# at most, and the two activity runs side by side with THREADS threads each
+# ask for twice the cores, so they crowd each other out, and more so under
+# load.
+OWN_SIM_POWER_THREADS = 1
+
+# Workload run, in four states as OWN_SIM_UNKNOWN
+OWN_SIM_WORKLOAD = poppy sim --threads $(OWN_SIM_POWER_THREADS) $(OWN_SIM_MODELS) {sources} --top {top} \
+                   --seed {seed}
+
 # Switching activity of the block as SAIF, from one tick to another. The run
 # is cut at {to_tick}, so the bench does not reach its verdict.
 OWN_SIM_TICK_NS  = 0.01
-OWN_SIM_ACTIVITY = poppy sim --threads $(THREADS) $(OWN_SIM_MODELS) {sources} --top {top} --seed {seed} \
-                   --activity {activity} --activity-scope {top}.dut \
+OWN_SIM_ACTIVITY = poppy sim --threads $(OWN_SIM_POWER_THREADS) $(OWN_SIM_MODELS) {sources} --top {top} \
+                   --seed {seed} --activity {activity} --activity-scope {top}.dut \
                    --activity-from {from_tick} -timeout {to_tick}
