@@ -11,11 +11,13 @@ import shlex
 import shutil
 import subprocess
 import sys
+import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist import Netlist  # noqa: E402
 
 WINDOWS = {"load": ("load_from_ns", "load_to_ns"), "idle": ("idle_from_ns", "idle_to_ns")}
+LIMIT_S = 900
 SAIF_ENTRY = re.compile(r"^\((\S+) (\(T0 \d+\) \(T1 \d+\) \(TX \d+\)(?: \(T\w+ \d+\))*)\)$", re.M)
 
 
@@ -24,13 +26,19 @@ def fail(message):
     sys.exit(1)
 
 
-def run(command, log_path, timeout=900, environment=None):
+# Wall time of each run, by the name of its log
+run_times = {}
+
+
+def run(command, log_path, timeout=LIMIT_S, environment=None):
+    start = time.monotonic()
     with open(log_path, "w") as log:
         try:
             result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,
                                     timeout=timeout, env=environment)
         except subprocess.TimeoutExpired:
             fail(f"{os.path.basename(log_path)} ran past {timeout} s")
+    run_times[os.path.basename(log_path)] = time.monotonic() - start
     with open(log_path) as log:
         return result.returncode, log.read()
 
@@ -140,7 +148,6 @@ def main():
         fail(f"the workload run printed no {', '.join(missing)}")
 
     # Both windows at once
-    netlist = Netlist(netlist_path)
     processes = {}
     for window, (start_name, end_name) in WINDOWS.items():
         start_ns = float(figures[start_name])
@@ -153,16 +160,26 @@ def main():
             from_tick=round(start_ns / arguments.tick_ns), to_tick=round(end_ns / arguments.tick_ns)))
         log = open(os.path.join(arguments.work, f"{window}.activity.log"), "w")
         processes[window] = (subprocess.Popen(command + plusargs, stdout=log, stderr=subprocess.STDOUT),
-                             log, activity, start_ns, end_ns)
+                             log, activity, start_ns, end_ns, time.monotonic())
+
+    netlist = Netlist(netlist_path)
+
+    # Each run within its own limit
+    running = dict(processes)
+    while running:
+        time.sleep(0.5)
+        for window, (process, log, _activity, _start_ns, _end_ns, started) in list(running.items()):
+            if process.poll() is not None:
+                run_times[f"{window}.activity.log"] = time.monotonic() - started
+                log.close()
+                del running[window]
+            elif time.monotonic() - started > LIMIT_S:
+                for other in running.values():
+                    other[0].kill()
+                fail(f"the {window} activity run ran past {LIMIT_S} s")
 
     power = {}
-    for window, (process, log, activity, start_ns, end_ns) in processes.items():
-        try:
-            process.wait(timeout=900)
-        except subprocess.TimeoutExpired:
-            process.kill()
-            fail(f"the {window} activity run ran past 900 s")
-        log.close()
+    for window, (process, _log, activity, start_ns, end_ns, _started) in processes.items():
         # The run is cut at the end of the window, so its exit code is not
         # a verdict; the dump's length is checked instead.
         if not os.path.isfile(activity):
@@ -208,6 +225,8 @@ def main():
     for window, (start_ns, end_ns, cells, groups, share, _parasitics) in power.items():
         print(f"{window:<6} {start_ns:>10.1f} {end_ns:>10.1f} {cells * 1e3:>11.3f} "
               f"{groups['clock'] * 1e3:>11.3f} {groups['macro'] * 1e3:>12.3f} {share:>10.1%}")
+    print(f"Run times (s, limit {LIMIT_S} each): "
+          + ", ".join(f"{name[:-4].replace('.', ' ')} {seconds:.0f}" for name, seconds in run_times.items()))
     ratio = 100.0 * power["idle"][2] / power["load"][2]
     summary = (f"idle {power['idle'][2] * 1e3:.3f} mW over load {power['load'][2] * 1e3:.3f} mW "
                f"= {ratio:.1f} % (limit {arguments.limit_pct:g} %, {arguments.label})")

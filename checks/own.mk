@@ -101,7 +101,7 @@ idle_power:
 	        --label 'final netlist', \
 	      --netlist $(SYNTH_DIR)/$(TOP).v --label 'estimate on the synthesized netlist') \
 	    --bench '$(OWN_BENCH)' --plusargs '+test=workload +period_ns=7.5' \
-	    --simulator '$(OWN_SIM_UNKNOWN)' --activity '$(OWN_SIM_ACTIVITY)' --tick-ns $(OWN_SIM_TICK_NS) \
+	    --simulator '$(OWN_SIM_WORKLOAD)' --activity '$(OWN_SIM_ACTIVITY)' --tick-ns $(OWN_SIM_TICK_NS) \
 	    --power '$(OWN_POWER_TOOL)' --script checks/idle_power.tcl --sdc $(SDC) \
 	    --libs '$(OWN_POWER_LIBS)' --limit-pct $(OWN_IDLE_LIMIT) --work $(OWN_DIR)/idle_power
 
