@@ -153,11 +153,12 @@ so an assertion of ``rst_n`` drops it at any time in the ``hclk`` cycle. The
 AHB-Lite slave samples it in ``lock_seen``, and the output of that register
 enters the set of LOCK_LOST and the read value of STATUS in the same cycle:
 one stage of resolution for a reset-domain crossing. The ``hclk`` period
-leaves ``lock_seen`` the setup slack of its paths as resolution time, 7.95
-ns of the 10 ns at the slow corner on the layout of release 2.0
-(``make lock_resolution`` on run ``release20-record``). A second stage would move the set
-of LOCK_LOST one ``hclk`` cycle later, which the released testbench fixes,
-so the crossing stays as it is and is listed as open.
+leaves ``lock_seen`` the setup slack of its paths as resolution time: 7.965
+ns of the 10 ns at the slow corner, on the path to ``hrdata[4]``, in the
+consumer layout of run ``release20-record`` (``make lock_resolution``). A
+second stage would move the set of LOCK_LOST one ``hclk`` cycle later, which
+the released testbench fixes, so the crossing stays as it is and is listed
+as open.
 
 10.4 Latency
 ------------
