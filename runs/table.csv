@@ -65,3 +65,13 @@ release12-rerun,2026-12-21,6aabc46,sign-off,1.069,0,0.070,0,0,679193,38981,make 
 release12-rerun-auto,2026-12-21,6aabc46,sign-off,1.069,0,0.086,0,0,679273,38993,same run: automotive SIGNOFF PASS (31 checks; record 20 of 20 compared); DEF 1f6adb06f124; frozen against consumer PASS; every own check PASS including idle_power
 views-signoff-spef,2026-12-21,67e5cae,hand-off views,1.436,0,0.156,,,,,make views and views_check on copies of the release12-record consumer layout and sign-off run; models from sign-off's SPEF: PASS; 129 ports; largest difference 5.7 ps setup (scan_out[7]) and 3.8 ps hold (haddr[2]); model's worst port slacks (func; slow setup; fast hold)
 views-signoff-spef-auto,2026-12-21,67e5cae,hand-off views,1.436,0,0.136,,,,,same for the automotive revision: PASS; 129 ports; largest difference 5.8 ps setup (scan_out[7]) and 3.9 ps hold (haddr[2]); on the consumer layout the release12-record views failed at 15 ps (48 faults) and a fast model with slow delays at 10 ps (126 faults)
+power-1.2,2026-12-21,333903f,sign-off,,,,,,,,signoff run --only power at tag v1.2 on the consumer layout of release12-record (DEF 1382f121ae55): power_mw 79.447 as recorded; flops 29.97 mW of it; breakdown in runs/power.rst section 2
+place-estimate-1.2,2026-12-21,333903f,placement,,,,,,,,own idle-power check on the placed base netlist of release12-record; no wires and no clock tree; load 36.83 mW and idle 3.64 mW of standard cells; relative figure for candidate 1 to 4
+place-estimate-2.0a,2026-12-21,50b2d0b,placement,0.893,0,,,,,,working tree of 50b2d0b with the two-bit gating bound of 6b0958c and without the watchdog change; same method: load 32.40 mW (-4.43) and idle 2.06 mW (-1.58); sequential -4.84 mW
+power-2.0a,2026-12-21,50b2d0b,sign-off,0.820,0,0.100,0,,,,same working tree routed at 8 threads; signoff run --only power: 67.319 mW (-12.13 against release 1.2); flops 20.00 and clock tree 8.07 mW
+dev20-1,2026-12-21,6b0958c,sign-off,0.688,0,0.075,0,0,594980,30343,make signoff THREADS=8 in the working copy: consumer SIGNOFF FAIL on electrical (12 read pins of u_dly_u0 up to 71.8 fF against 64 fF at the slow corner) and record (figures of release 1.2); 28 checks passed; power 66.824 mW; mutants survivors 11 28 90 97; 85 min
+dev20-1-auto,2026-12-21,6b0958c,sign-off,0.688,0,0.066,0,0,595040,30343,same run: automotive SIGNOFF FAIL on electrical (same pins) and record; 29 checks passed; frozen against consumer PASS; power 66.827 mW
+cts-leaf,2026-12-21,6b0958c,routing,0.814,0,,0,,,,clusters driven by buf_2 and buf_4 only (fdd1b1f); signoff --only power: 66.396 mW against 66.824 with the free choice
+cts-leaf-read,2026-12-21,6b0958c,sign-off,0.796,0,0.076,0,,,,read registers held in front of their macros as well (fdd1b1f); signoff --only electrical power slack clocks: all PASS; 66.867 mW; place WNS 1.317 ns
+release20-record,2026-12-22,642efab,sign-off,0.796,0,0.076,0,0,599790,30343,make signoff THREADS=14 SIGNOFF_FLAGS=--record from a clean clone with empty build and home folders: consumer SIGNOFF PASS (29 checks; record written); power 66.867 mW (goal 71.5); DEF 8410db5f007a; every own check PASS (idle 10.5 %; skew 0.355 ns; insertion 1.909 ns; utilization 48.60 %); views within 6.9 ps setup and 4.5 ps hold; 4304 s for the whole run; exit 0
+release20-record-auto,2026-12-22,642efab,sign-off,0.796,0,0.074,0,0,599901,30343,same run: automotive SIGNOFF PASS (30 checks; record written); frozen against consumer PASS (15 added; 1 resized; 0 moved); power 66.872 mW; DEF 575f14aba2e5; own checks PASS (change count 16 of 1113; hold cells 1.19 %); views within 7.2 ps setup and 5.0 ps hold
