@@ -8,15 +8,14 @@ npdfe integration notes
 ``npdfe`` is a hard block of 1,776 x 1,184 um in IHP SG13G2, built flat
 with six of the kit's SRAM macros and clocked at 133 MHz. It is delivered
 in two revisions with the same outline, pins, supplies and function. This
-is release 1.2, which adds the STATUS flag LOCK_LOST in the metal and via
-layers of both revisions (section 11). Its base layers are those of release
-1.1: the consumer routed database that passed sign-off in run
-``release11-record`` (``runs/signoff_release_1_1.rst``, final DEF sha256
-``5cc7d352040f``), and the automotive ECO on it to tighter hold and
-transition limits (section 9, DEF ``7bba2a86778c``). The layouts of release
-1.2 passed sign-off in run ``release12-record``
-(``runs/signoff_release_1_2.rst``). Figures below name the run that made
-them, as recorded in ``runs/``.
+is release 2.0, a new stepping with every mask new, which takes 66.87 mW at
+full load against 79.45 mW in release 1.2 (section 11). The consumer
+layout is built from the RTL, and the automotive revision is an ECO of hold
+and slew cells on it to tighter hold and transition limits (section 9).
+Both passed sign-off in run ``release20-record``
+(``runs/signoff_release_2_0.rst``; final DEFs ``8410db5f007a`` and
+``575f14aba2e5``). Figures below name the run that made them, as recorded
+in ``runs/``.
 
 2 Hand-off views
 ================
@@ -28,8 +27,8 @@ and are never committed. The targets are listed below.
 =====================  ==========================  ================================  ===============================  ==============================
 Target                 Layout folder               Constraints                       Sign-off run                     Views
 =====================  ==========================  ================================  ===============================  ==============================
-``make views``         ``build/lock_lost``         ``constraints/npdfe.sdc``         ``build/signoff/npdfe/``         ``build/views/consumer/``
-``make views_auto``    ``build/lock_lost_auto``    ``constraints/npdfe_auto.sdc``    ``build/signoff/npdfe_auto/``    ``build/views/automotive/``
+``make views``         ``build/pnr``               ``constraints/npdfe.sdc``         ``build/signoff/npdfe/``         ``build/views/consumer/``
+``make views_auto``    ``build/eco``               ``constraints/npdfe_auto.sdc``    ``build/signoff/npdfe_auto/``    ``build/views/automotive/``
 =====================  ==========================  ================================  ===============================  ==============================
 
 The folders and SDC can be given on the command line (``VIEW_PNR_DIR``,
@@ -147,7 +146,7 @@ VSS  TopMetal1  19      2.20        75.44 to 1708.40   90.72       10.71 to 1172
 The chip's TopMetal2 straps must cross the TopMetal1 pins and connect to
 them at every crossing of the same net. The static IR drop of the block was
 checked with the straps assumed below, each crossing with a pin of the same
-net being a feed point. It was 0.10 % in run ``release11-record``, against the
+net being a feed point. It was 0.12 % in run ``release20-record``, against the
 block's limit of 3 % per rail, which covers the drop from the TopMetal1 pins
 to the cells. The drop of the chip's grid down to the pins adds to it.
 
@@ -167,13 +166,13 @@ checked again with its own feed points.
 The two clocks are asynchronous to each other. The chip must declare them
 so, because every path between them inside the block is a handshake through
 two-flop synchronizers. The clocks are listed below with the trees of run
-``release11-record`` (own check, slow corner).
+``release20-record`` (own check, slow corner).
 
 ========  =======================  ========  ======  =========  ========
 Clock     Pin                      Function  Shift   Insertion  Skew
 ========  =======================  ========  ======  =========  ========
-``clk``   west edge, y = 591.36    7.5 ns    40 ns   1.826 ns   0.386 ns
-``hclk``  north edge, x = 1587.36  10 ns     40 ns   0.666 ns   0.032 ns
+``clk``   west edge, y = 591.36    7.5 ns    40 ns   1.909 ns   0.355 ns
+``hclk``  north edge, x = 1587.36  10 ns     40 ns   0.901 ns   0.053 ns
 ========  =======================  ========  ======  =========  ========
 
 The sample and soft-symbol ports are timed against the mean clock arrival
@@ -213,34 +212,33 @@ less three ``hclk`` periods (one ``hclk`` cycle at the nominal clocks).
 6 Scan
 ======
 
-Scan is full, with every flop a scan flop except the 30 spare flops
-(section 10), which are on no chain. Three of them hold LOCK_LOST in
-release 1.2 (section 11), so 3 functional flops of the 5,466 are not
-scanned, and the other 27 are held in reset. In shift, ``test_mode`` is held
-at 1, which opens every clock gate and takes both resets straight to the
-registers, and ``scan_en`` at 1 selects the chains. Both clocks run at
-25 MHz, and ``rst_n`` and ``hresetn`` are held high. ``scan_en`` is timed as
-data against both clocks, with 10 ns outside the block. The chains are
-listed below as stitched in the placement stage of run ``release11-record``
-and flushed by the own scan check of the same run. Each chain stays in
-one clock domain and runs from ``scan_in[i]`` to ``scan_out[i]``.
+Scan is full, with every flop a scan flop except the 28 spare flops
+(section 10), which are on no chain and held in reset. In shift,
+``test_mode`` is held at 1, which opens every clock gate and takes both
+resets straight to the registers, and ``scan_en`` at 1 selects the chains.
+Both clocks run at 25 MHz, and ``rst_n`` and ``hresetn`` are held high.
+``scan_en`` is timed as data against both clocks, with 10 ns outside the
+block. The chains are listed below as stitched in the placement stage of
+run ``release20-record`` and flushed by the own scan check of the same run.
+Each chain stays in one clock domain and runs from ``scan_in[i]`` to
+``scan_out[i]``.
 
 =====  ========  =====
 Chain  Clock     Flops
 =====  ========  =====
-0      ``clk``   741
-1      ``clk``   741
-2      ``clk``   741
-3      ``clk``   740
-4      ``clk``   741
-5      ``clk``   742
-6      ``clk``   745
-7      ``hclk``  272
+0      ``clk``   580
+1      ``clk``   580
+2      ``clk``   580
+3      ``clk``   580
+4      ``clk``   580
+5      ``clk``   580
+6      ``clk``   587
+7      ``hclk``  275
 =====  ========  =====
 
-The 5,463 chained flops need 745 shift cycles a pattern, 29.8 us at 25 MHz. The
-shift constraints hold both resets at 1, so nothing times a reset that
-the tester pulses during the shift.
+The 4,342 chained flops need 587 shift cycles a pattern, 23.5 us at
+25 MHz. The shift constraints hold both resets at 1, so nothing times a
+reset that the tester pulses during the shift.
 
 7 SRAM test and delay pins
 ==========================
@@ -288,20 +286,19 @@ The fast models of the SRAMs in the kit are characterized at -55 C. The
 block's fast model uses them as they are, with the cells at -40 C. No model
 is written at the typical corner.
 
-The models written from sign-off's SPEF were compared port by port with
-sign-off's flat timing of the layouts of run ``release12-record`` (run
-record of the hand-off views, sections 2, 3 and 8), with each model in a
-wrapper under the block's SDC. The worst port slacks in mode ``func`` are
-given below, in ns. Every port agreed within 5.8 ps in setup and 3.9 ps in
-hold. The worst setup port is ``haddr[8]``, whose path to ``hrdata[4]``
-runs through the spare cells of LOCK_LOST (+1.867 ns in release 1.1).
+The models, written from sign-off's SPEF, were compared port by port with
+sign-off's flat timing of the layouts of run ``release20-record`` (run
+record of the hand-off views), with each model in a wrapper under the
+block's SDC. The worst port slacks in mode ``func`` are given below, in ns.
+Every port agreed within 6.9 ps in setup and 4.5 ps in hold (consumer) and
+within 7.2 ps and 5.0 ps (automotive).
 
 =======================  ==========  ========  ==========  ========
 Check                    Consumer    Sign-off  Automotive  Sign-off
                          model                 model
 =======================  ==========  ========  ==========  ========
-setup at ports, slow     +1.4361     +1.4333   +1.4358     +1.4327
-hold at ports, fast      +0.1558     +0.1581   +0.1356     +0.1381
+setup at ports, slow     +1.8407     +1.8360   +1.8408     +1.8360
+hold at ports, fast      +0.1474     +0.1484   +0.1273     +0.1284
 =======================  ==========  ========  ==========  ========
 
 Up to release 1.2 the views carried the router's own extraction, which
@@ -331,20 +328,19 @@ Maximum transition      1.0 ns                             0.75 ns
 Setup uncertainty       0.23 ns                            0.23 ns
 Constraints             ``constraints/npdfe.sdc``          ``constraints/npdfe_auto.sdc``
 Sign-off settings       ``signoff/npdfe.toml``             ``signoff/npdfe_auto.toml``
-Base layout             routed database ``build/pnr``      ECO on it, ``build/eco``
-Layout of release 1.2   ``build/lock_lost``                ``build/lock_lost_auto``
-ECO cells               none                               12 hold buffers at SRAM address
-                                                           pins, 2 cells resized
+Layout                  routed database ``build/pnr``      ECO on it, ``build/eco``
+ECO cells               none                               15 hold and slew cells added,
+                                                           1 cell resized
 Views                   ``build/views/consumer/``          ``build/views/automotive/``
 ======================  =================================  =================================
 
-The consumer layout has no hold endpoint at 60 ps of uncertainty and no net
-over 0.75 ns (own check of run ``release11-record``), with a worst hold
-slack of +0.047 ns at 60 ps by the ECO stage's extraction. The ECO added 12
-buffers and resized two cells (0.04 % of the instances), and its layout
-passed its own sign-off in the same run at +1.069 ns of setup slack and
-+0.086 ns of hold slack at 60 ps (``runs/eco_auto.rst``). It left the
-spare cells as they were, so both revisions carry the same spares. Chips of both revisions use
+In run ``release20-record`` the consumer layout had no hold endpoint at
+60 ps of uncertainty and one net over 0.75 ns (own check). The ECO added 15
+cells and resized one (16 of 37,088 instances, 0.04 %; hold cells 1.19 % of
+the cell area), and its layout passed its own sign-off in the same run at
++0.796 ns of setup slack and +0.074 ns of hold slack at 60 ps, with the
+frozen check against the consumer layout. It left the spare cells as they
+were, so both revisions carry the same spares. Chips of both revisions use
 the views of their own revision. The automotive models must not be
 replaced by the consumer's, because they hold the ECO's cells and the
 tighter transition limit.
@@ -352,24 +348,25 @@ tighter transition limit.
 10 Spare cells
 ==============
 
-The consumer base layers hold 30 islands of spare cells, which the
+The consumer base layers hold 28 islands of spare cells, which the
 automotive revision inherits unchanged. A change of function after the
 masks are made can use them with new metal and via masks only. The
 contents, the placement rules and the reasons are in the specification's
 floorplan section. The islands are outlined on ``doc/spares.png``, drawn by
-``make spares_picture`` from the final DEF of run ``release11-record``.
+``make spares_picture`` from the final DEF of run ``release20-record``.
 
 =================================  ============================================
 Item                               Value
 =================================  ============================================
-Islands                            30: three around each of ``u_training``,
+Islands                            28: three around each of ``u_training``,
                                    ``u_sequencer``, ``u_ahb`` and ``u_cdc``,
-                                   18 on a grid over the band
-Cells                              510, 6,260 um2, 0.92 % of the standard cells
+                                   16 on a grid over the band where it has
+                                   logic
+Cells                              476, 5,842 um2, 0.97 % of the standard cells
 Per island                         1 scan flop with reset, 2 inverters, 1 buffer,
                                    2 NAND2, 2 NOR2, 1 AND-OR-invert, 1 OR-AND-
                                    invert, 1 XOR2, 1 2:1 mux, 4 tie-low, 1 tie-high
-Spare flops                        26 on ``clk``, 4 on ``hclk``, each on a leaf
+Spare flops                        24 on ``clk``, 4 on ``hclk``, each on a leaf
                                    of its tree, held in reset, on no scan chain
 Names                              ``spare_<island>_<type>_<n>``, tie nets
                                    ``spare_<island>_tie_<n>``
@@ -401,74 +398,61 @@ A metal-only change is made and signed off as follows.
    spares used alike in both revisions and fails on any difference, and
    ``make gds_xor`` lists the masks that changed.
 
-A change that ships is made in ``rtl/``, as LOCK_LOST is, and the base
-layers are rebuilt from ``rtl/`` with its patch taken out. A trial that does
-not ship (``eco/trial``) applies its patch to a copy of the base RTL and is
-signed off by ``make spare_eco_signoff SPARE_CHANGE=trial`` with six checks
-of sign-off (``runs/spare_eco_trial.rst``).
+A change applies its patch to a copy of ``rtl/`` and is signed off by
+``make spare_eco_signoff SPARE_CHANGE=<change>`` with six checks of
+sign-off. The trial that does not ship (``eco/trial``) is recorded on the
+layout of release 2.0 in ``runs/spare_eco_trial.rst``. A change that ships
+is then made in ``rtl/``, and ``make signoff`` signs off the changed layouts
+whole. Release 1.2 made LOCK_LOST this way and rebuilt its base layers from
+``rtl/`` with the change's patch taken out (tag ``v1.2``). In release 2.0
+LOCK_LOST is ordinary RTL.
 
 A used spare flop keeps its clock leaf. Its ``RESET_B`` goes to a branch of
 its domain's reset tree and its ``D`` to the change. It is on no scan
 chain, so the change's record lists it as not scanned.
 
-11 Release 1.2 change
-=====================
+11 Power
+========
 
-STATUS gains LOCK_LOST in bit 4, a flag that is set when LOCK falls and
-stays set until software writes 1 to it (interface document, section 6.1).
-Its reset value is 0, and a write to STATUS changes nothing else. It is held
-in the AHB-Lite slave on ``hclk`` (specification, section 8.2). Software
-that polls STATUS reads LOCK_LOST with LOCK and clears it by writing
-``0x10`` to STATUS.
+Power is sign-off's figure of the testbench's workload at the typical
+corner, with the final netlist and its extracted parasitics, at the
+signed-off period (run ``release20-record``). Idle power is the own check's
+figure for the idle window of the same run. Release 1.2's figures are those
+of runs ``power-1.2`` and ``release12-record``.
 
-The change is made on 14 spare cells of both revisions, listed with their
-functions in ``eco/lock_lost/README.rst``: the ``hclk`` flops
-``spare_19_flop_0``, ``spare_21_flop_0`` and ``spare_26_flop_0`` and eleven
-gates of islands 21, 26 and 29. Pin ``B1`` of ``u_ahb._467_``, the gate that
-takes bit 4 of the read value into the ``hrdata[4]`` register, moves to the
-output of the cells. The stage changed the same 38 nets in both revisions
-(15 new ones), and no cell was added, removed, moved or resized. The masks
-that differ from release 1.1 are the same in both revisions, and are listed
-below as the layer-by-layer comparison of the GDS files of run
-``release12-record`` found them. The foundry needs new masks for these
-layers only.
+=============================  ===========  ===========  ===========
+Figure                         Release 1.2  Consumer     Automotive
+=============================  ===========  ===========  ===========
+Full load, total               79.45 mW     66.87 mW     66.87 mW
+Standard cells                 55.33 mW     42.75 mW     42.76 mW
+Six SRAM macros                24.12 mW     24.11 mW     24.11 mW
+Clock tree, gates and nets     12.51 mW     9.72 mW      9.72 mW
+Idle, standard cells           6.81 mW      4.45 mW      4.45 mW
+Idle against full load         12.3 %       10.5 %       10.5 %
+=============================  ===========  ===========  ===========
 
-=========  ======  ==============================  ==============================
-Layer      GDS     Consumer, polygons and um2      Automotive, polygons and um2
-=========  ======  ==============================  ==============================
-Metal2     10/0    122, 102.3                      122, 106.3
-Via1       19/0    24, 0.8                         24, 0.8
-Metal3     30/0    99, 98.7                        99, 98.8
-Via2       29/0    131, 4.7                        131, 4.7
-Metal4     50/0    48, 321.1                       48, 317.3
-Via3       49/0    60, 2.2                         60, 2.2
-Metal5     67/0    16, 148.9                       16, 148.7
-Via4       66/0    32, 1.2                         32, 1.2
-=========  ======  ==============================  ==============================
+The full-load figure must be scaled for a workload other than one symbol
+every 12 cycles, because the banks, updates and accumulators are gated off
+between passes. Leakage is 8 uW at the typical corner. The changes that
+gave the recovery and the power of each unit are in ``runs/power.rst``.
 
-The figures are the polygons and the area of the XOR of each layer with
-the release 1.1 GDS of the same revision. Metal1, TopVia1, TopMetal1,
-TopVia2 and TopMetal2 are unchanged, as is every base layer (active, poly,
-contact, implants and wells) and every pin and text layer. The base DEFs that the change started from were rebuilt in
-the same run and equal those of release 1.1.
-
-The three flops taken are on no scan chain (section 6). The timing models
-and other views of release 1.2 are written from its layouts, and the chip
-must use them in place of those of release 1.1, because the ``hrdata[4]``
-path and the AHB-Lite inputs ``haddr[4:2]`` and ``hwdata[4]`` have new
-loads.
+LOCK_LOST, bit 4 of STATUS (interface document, section 6.1), which
+release 1.2 made on spare cells, is part of the RTL of release 2.0 with the
+same function. Its three flops are on the ``hclk`` chain.
 
 12 Open items
 =============
 
 The items below are open at this hand-off.
 
+* The copy of LOCK that ``rst_n`` clears asynchronously is sampled by one
+  register in the AHB-Lite slave, whose output enters the set of LOCK_LOST
+  in the same cycle. The ``hclk`` period leaves it 7.965 ns to resolve at
+  the slow corner (specification, section 10.3).
 * The static IR drop rests on the TopMetal2 straps assumed in section 4,
   which the chip's grid must confirm.
 * No timing model is written at the typical corner, and no model of the
   shift mode.
 * No BIST pin of the SRAMs is brought out (section 7).
-* Two survivors of the mutation check, 32 and 99, are argued equivalent
+* Two survivors of the mutation check, 11 and 97, are argued equivalent
   but are not proved (``runs/mutants.rst``).
-* The three flops of LOCK_LOST are not scanned (section 11), so the
-  tester's patterns do not reach them.
