@@ -12,8 +12,9 @@ SDC      := constraints/npdfe.sdc
 SYNTH_DIR := $(BUILD)/synth
 EQ_DIR    ?= $(BUILD)/eq
 
-# The layouts are built from rtl/ and its synthesis.
-SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+# The layouts are built from the synthesis of rtl/, also in the sub-makes
+# that synthesize or prove a changed copy under another SYNTH_DIR.
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 
 include tools/tools.mk
 include tools/mutant_proof.mk
