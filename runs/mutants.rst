@@ -465,6 +465,42 @@ CPU times are the least of six runs of each testbench on a shared machine,
 where single figures varied by up to a third. The added part of ``rst_h``
 simulates 16 us.
 
+6.6 Release 2.0
+---------------
+
+The RTL of release 2.0 changes the FFE bank, the memory wrappers, the
+crossing and the watchdog, so the check draws from another pool. In runs
+``dev20-1`` and ``release20-record`` it caught 28 of 30 mutants and 18 of
+20 in control logic on both revisions, above the bars of 85 % and 70 %.
+The survivors are listed below.
+
+========  ==============================================  ================================
+Survivor  Mutation                                        Status
+========  ==============================================  ================================
+11        ``men`` stuck at 1 in ``men && !wen``, the      argued equivalent at the ports;
+          load enable of a delay-line copy's read         caught by the unit test of the
+          register                                        read registers
+28        ``u_predictor.tap_next[149]`` inverted          survivor 29 of the first run,
+                                                          proved (section 5)
+90        ``err_valid`` stuck at 1 as the condition of    the same mutation as survivor 90,
+          the ring of update signs                        proved (section 5)
+97        ``ptap_we`` never reset                         survivor 99 (section 6.4), argued
+========  ==============================================  ================================
+
+Survivor 11 loads the read register of a single-port memory in every cycle
+without a write, where the RTL loads it only after a read. The macro's
+output changes only in a cycle that reads, so the register reloads the word
+that it holds and nothing differs at any port; only its clock power is
+lost. ``tests/unit/sram_read_tb.sv`` checks each read register's load
+enable in every cycle, and fails on this mutant with its first idle cycle.
+Sign-off's check runs the top-level testbench alone, which cannot see it.
+
+``make mutant_proofs`` was run again on the RTL of release 2.0 on
+2026-12-22, and both proofs passed: the patch of survivor 29 (28 now) by
+sequential equivalence of the predictor in 340 s, and survivor 90 by
+k-induction over the top in 10 s. The arguments for survivors 97 and 11
+are not proved.
+
 7 Not checked
 =============
 
