@@ -617,6 +617,30 @@ Read as 0                                           ``rst_clk``, ``backpressure`
 Read in bit 2 instead of bit 4                      all twelve
 ==================================================  =========================================
 
+5.2 Release 2.0
+---------------
+
+Release 2.0 changes the RTL for power and leaves the function as it was,
+so the testbench stays as released and runs unchanged. All twelve runs
+passed on the RTL of release 2.0 (``tb/run.sh`` on 2026-12-22), and sign-off's bench
+check, its gate-level simulations of the synthesized and final netlists
+and its coverage passed on both revisions in run ``release20-record``.
+The new logic is tested by unit tests of its own, which the testbench does
+not replace.
+
+======================================  ===============================================
+Unit test                               What it checks
+======================================  ===============================================
+``tests/unit/ffe_retime_tb.sv``         the retimed FFE bank against the bank of
+                                        release 1.2 at every edge, with a gated clock
+                                        and resets at random times
+``tests/unit/sram_read_tb.sv``          each memory read register's value and load
+                                        enable in every cycle of random reads, writes
+                                        and idle cycles
+crossing and AHB-Lite unit tests        the crossing with its leaf clock gates
+training control unit test              the watchdog with its count split in two
+======================================  ===============================================
+
 6 Not checked
 =============
 
