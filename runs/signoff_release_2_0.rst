@@ -150,7 +150,25 @@ both sign-offs, each timing model in a session of its own.
 5 Release bars
 ==============
 
-Filled in below once run ``release20-bars`` has ended.
+``signoff run --release`` was applied to both configurations in the same
+clone, on the same layouts, at commit ``5353d8f``, which holds the figures
+of ``30a673f`` and changes nothing that the layouts are built from (run
+``release20-bars``). The two runs went side by side on 7 threads each and
+ended after 2,033 s with the lines below.
+
+::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS npdfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS npdfe_auto: 31 passed; not applicable: rebuilt, levels, faults
+
+Every figure of the record was within 2 % of the recorded one; power,
+setup slack and hold slack came out as in the record run (66.867 and
+66.872 mW, +0.796 ns, +0.076 and +0.074 ns).
 
 6 Not run or open
 =================
