@@ -77,4 +77,4 @@ release20-record,2026-12-22,642efab,sign-off,0.796,0,0.076,0,0,599790,30343,make
 release20-record-auto,2026-12-22,642efab,sign-off,0.796,0,0.074,0,0,599901,30343,same run: automotive SIGNOFF PASS (30 checks; record written); frozen against consumer PASS (15 added; 1 resized; 0 moved); power 66.872 mW; DEF 575f14aba2e5; own checks PASS (change count 16 of 1113; hold cells 1.19 %); views within 7.2 ps setup and 5.0 ps hold
 release20-bars,2026-12-22,5353d8f,sign-off,0.796,0,0.076,0,0,599790,30343,signoff run --release on the release20-record consumer layout: SIGNOFF PASS (30 checks; record 20 of 20 compared); 2033 s beside the automotive run
 release20-bars-auto,2026-12-22,5353d8f,sign-off,0.796,0,0.074,0,0,599901,30343,signoff run --release on the release20-record automotive layout: SIGNOFF PASS (31 checks; record 20 of 20 compared)
-mutant-proofs-2.0,2026-12-22,a6858dc,proof,,,,,,,,make mutant_proofs on the RTL of release 2.0: survivor 29 (28 in the present draw) PASS 340 s; survivor 90 PASS 10 s
+mutant-proofs-2.0,2026-12-22,642efab,proof,,,,,,,,make mutant_proofs on the RTL of release 2.0 (unchanged since 642efab): survivor 29 (28 in the present draw) PASS 340 s; survivor 90 PASS 10 s
