@@ -12,9 +12,8 @@ is release 2.0, a new stepping with every mask new, which takes 66.87 mW at
 full load against 79.45 mW in release 1.2 (section 11). The consumer
 layout is built from the RTL, and the automotive revision is an ECO of hold
 and slew cells on it to tighter hold and transition limits (section 9).
-Both passed sign-off in run ``release20-record``
-(``runs/signoff_release_2_0.rst``; final DEFs ``8410db5f007a`` and
-``575f14aba2e5``). Figures below name the run that made them, as recorded
+Both passed sign-off in run ``release20-record`` (run record of the
+release 2.0 sign-off; final DEFs ``8410db5f007a`` and ``575f14aba2e5``). Figures below name the run that made them, as recorded
 in ``runs/``.
 
 2 Hand-off views
@@ -401,7 +400,7 @@ A metal-only change is made and signed off as follows.
 A change applies its patch to a copy of ``rtl/`` and is signed off by
 ``make spare_eco_signoff SPARE_CHANGE=<change>`` with six checks of
 sign-off. The trial that does not ship (``eco/trial``) is recorded on the
-layout of release 2.0 in ``runs/spare_eco_trial.rst``. A change that ships
+layout of release 2.0 in the run record of the spare-cell ECO trial. A change that ships
 is then made in ``rtl/``, and ``make signoff`` signs off the changed layouts
 whole. Release 1.2 made LOCK_LOST this way and rebuilt its base layers from
 ``rtl/`` with the change's patch taken out (tag ``v1.2``). In release 2.0
@@ -434,7 +433,8 @@ Idle against full load         12.3 %       10.5 %       10.5 %
 The full-load figure must be scaled for a workload other than one symbol
 every 12 cycles, because the banks, updates and accumulators are gated off
 between passes. Leakage is 8 uW at the typical corner. The changes that
-gave the recovery and the power of each unit are in ``runs/power.rst``.
+gave the recovery and the power of each unit are in the run record of the
+power recovery.
 
 LOCK_LOST, bit 4 of STATUS (interface document, section 6.1), which
 release 1.2 made on spare cells, is part of the RTL of release 2.0 with the
@@ -455,4 +455,4 @@ The items below are open at this hand-off.
   shift mode.
 * No BIST pin of the SRAMs is brought out (section 7).
 * Two survivors of the mutation check, 11 and 97, are argued equivalent
-  but are not proved (``runs/mutants.rst``).
+  but are not proved (run record of the mutants).

@@ -151,7 +151,8 @@ one cycle. Every path from an input to a product passes three registers in
 both forms, so the products are the same at every edge of the bank's
 clock, gated or not. The unit test of the retimed bank compares it with
 the bank of release 1.2 at every edge, and the equivalence checker proves
-the two synthesized banks equal from reset (``runs/ffe_retime.rst``).
+the two synthesized banks equal from reset (run record of the retimed
+bank).
 
 The one-cycle product is the bank's longest path now: synthesis estimated
 the whole design at 0.11 ns to spare at 7.5 ns, from the lane's

@@ -6,7 +6,7 @@ npdfe release 2.0 sign-off
 ======
 
 Release 2.0 is a new stepping of the block, with every mask new, whose job
-is power (``runs/power.rst``). Both revisions were built and signed off in
+is power (run record of the power recovery). Both revisions were built and signed off in
 one run of ``make signoff`` on 2026-12-22, from a clean clone of commit
 ``642efab`` with an empty build folder and an empty home folder, on 14
 threads (``make signoff THREADS=14 SIGNOFF_FLAGS=--record``). The run is
@@ -30,7 +30,7 @@ One earlier run of the same target in the working copy at ``6b0958c``
 macros' 64 fF output limit at the slow corner, because the read registers,
 now behind clock gates of their own, had been placed up to 540 um from
 their macro. The flow now places them in front of their pins (``fdd1b1f``,
-``runs/power.rst`` section 4.3).
+run record of the power recovery, section 4.3).
 
 2 Sign-off
 ==========
@@ -101,7 +101,7 @@ The worst transition is that of the electrical check's report at the slow
 corner: ``u_predictor._06416_/D`` in the consumer layout and
 ``u_predictor._10738_/D`` in the automotive one, both in mode ``func`` and
 alike in ``shift``. The survivors of the mutation check are discussed in
-``runs/mutants.rst``, section 6.6.
+the run record of the mutants, section 6.6.
 
 3 Own checks
 ============
@@ -134,7 +134,8 @@ The idle-power checks printed the wall time of each simulation, each on
 one thread: the workload run took 12 and 11 s, the load activity runs 94
 and 104 s and the idle activity runs 84 and 95 s (consumer and automotive),
 at most 104 s of the 900 s limit, where run ``release12-record`` had taken
-886 s and twice more than 900 s (``runs/idle_power_runtime.rst``).
+886 s and twice more than 900 s (run record of the idle-power check's run
+time).
 
 4 Views
 =======
@@ -174,5 +175,5 @@ setup slack and hold slack came out as in the record run (66.867 and
 =================
 
 The trial change on spare cells was run on the consumer layout of this run
-afterwards (``runs/spare_eco_trial.rst``). The items that stay open are
+afterwards (run record of the spare-cell ECO trial, section 11). The items that stay open are
 listed in the README.
