@@ -248,3 +248,64 @@ The other sign-off checks (bench, gatesim, coverage, mutants, structure,
 crossings, placement, routing, antenna, grid, power, ir and the rest) and
 the project's own checks (scan shift, unknown outputs, clock tree, idle
 power) were not run on the trial layout, and no hand-off view was written.
+
+11 Release 2.0 base
+===================
+
+The trial was made again on the consumer layout of release 2.0, in a clone
+of ``7a9e2f4`` with the layout folder of run ``release20-record`` copied in
+(final DEF ``8410db5f007a``), on 2026-12-22. ``make spare_eco spare_eco_synth
+spare_eco_design spare_eco_equiv THREADS=14`` took 140 s, and the stage's
+lines were as follows.
+
+::
+
+    spare_eco: 476 spare cells in the database, 364 of them free
+    spare_eco: island 01, 1390.2 um in all from the 4 places of the change
+    spare_eco: field_last/RESET_B on net3248 of the tree of u_writer.smp_field*/RESET_B, 5 loads before, driver 14.6 um away
+    spare_eco: 11 nets touched, 5 of them new, wires of 6 removed
+    spare_eco: 0 router violations, 0 antenna violations, 0 wiring faults
+    spare_eco: 0 cells added, removed, moved or resized, 0 pins rewired beyond the edits
+    spare_eco: worst slack through the new cells, ns: setup slow +2.346, setup fast +3.538, hold slow +0.565, hold fast +0.199
+    spare_eco: setup WNS 0.701 ns, hold WNS 0.082 ns over both modes and corners, fanout violations 0 before and 0 after
+
+The stage took ``spare_01_flop_0`` (on ``clk``), ``spare_01_mux2_0``,
+``spare_01_nand2_0`` and ``spare_01_inv_0``, all of one island. The
+equivalence checker proved the changed netlist equal to the patched RTL
+(EQUIVALENT, mode replace), and the own spare check passed with the four
+cells taken: ``28 islands, 476 cells, 5,842 um2, 0.97 % of the
+standard-cell area ... 4 free to rewire``.
+
+The first attempt at ``7a9e2f4``'s parent rebuilt the base layout from the
+changed netlist inside ``make spare_eco_equiv``, because the layout's
+netlist followed the ``SYNTH_DIR`` of the sub-make; it was stopped in
+placement, the layout folder was copied in again, and ``7a9e2f4`` fixed the
+Makefile.
+
+Sign-off then ran the six checks of a metal-only change with the trial
+configuration (``signoff run signoff/npdfe_trial.toml --only
+frozen,equiv,rtl,timing,drc,lvs``):
+
+::
+
+    PASS  equiv        6 of 6 items passed, 134 s
+    PASS  parasitics   3 of 3 items passed, 173 s
+    PASS  electrical   19 of 19 items passed, 174 s
+    PASS  slack        36 of 36 items passed, 180 s
+    PASS  corners      12 of 12 items passed, 186 s
+    PASS  frozen       9 of 9 items passed, 198 s
+    PASS  exceptions   3 of 3 items passed, 272 s
+    PASS  constrained  19 of 19 items passed, 273 s
+    PASS  clocks       16 of 16 items passed, 273 s
+    PASS  sdc          23 of 23 items passed, 274 s
+    PASS  lvs          11 of 11 items passed, 1090 s
+    PASS  rtl          7 of 7 items passed, 2258 s
+    PASS  drc          3 of 3 items passed, 2331 s
+    SIGNOFF PARTIAL npdfe_trial (not signed off): 13 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, placement, macros, grid, routing, antenna, power, ir, rebuilt, levels, goals, faults, record
+
+The frozen check kept base layers, placement, clock tree, netlist, ports,
+pins, their order and the outline of the release 2.0 layout apart from the
+spare cells and ``u_writer.smp_field``, whose ``D`` moved (5 changes). The
+run took 39 minutes on 4 threads beside the release bars. As in section
+10, the other checks and the project's own checks were not run on the trial
+layout, and the trial does not ship.

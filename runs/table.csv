@@ -78,3 +78,4 @@ release20-record-auto,2026-12-22,642efab,sign-off,0.796,0,0.074,0,0,599901,30343
 release20-bars,2026-12-22,5353d8f,sign-off,0.796,0,0.076,0,0,599790,30343,signoff run --release on the release20-record consumer layout: SIGNOFF PASS (30 checks; record 20 of 20 compared); 2033 s beside the automotive run
 release20-bars-auto,2026-12-22,5353d8f,sign-off,0.796,0,0.074,0,0,599901,30343,signoff run --release on the release20-record automotive layout: SIGNOFF PASS (31 checks; record 20 of 20 compared)
 mutant-proofs-2.0,2026-12-22,642efab,proof,,,,,,,,make mutant_proofs on the RTL of release 2.0 (unchanged since 642efab): survivor 29 (28 in the present draw) PASS 340 s; survivor 90 PASS 10 s
+spare-trial-2.0,2026-12-22,7a9e2f4,spare-cell ECO,0.701,0,0.082,0,0,,,trial change of eco/trial on the release20-record consumer layout: 4 spares of island 01; 0 cells added moved or resized; changed netlist EQUIVALENT; signoff npdfe_trial --only frozen equiv rtl timing drc lvs: 13 passed (PARTIAL as intended); 2331 s
