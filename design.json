@@ -5,6 +5,7 @@
     "rtl/npdfe_sync.sv",
     "rtl/npdfe_reset_sync.sv",
     "rtl/npdfe_clock_gate.sv",
+    "rtl/npdfe_mbist_pattern.sv",
     "rtl/npdfe_sram_sp.sv",
     "rtl/npdfe_sram_tp.sv",
     "rtl/npdfe_writer.sv",
@@ -17,6 +18,7 @@
     "rtl/npdfe_output.sv",
     "rtl/npdfe_ahb.sv",
     "rtl/npdfe_cdc.sv",
+    "rtl/npdfe_mbist.sv",
     "rtl/npdfe.sv"
   ],
   "inc": [],

@@ -2,6 +2,7 @@ rtl/npdfe_pkg.sv
 rtl/npdfe_sync.sv
 rtl/npdfe_reset_sync.sv
 rtl/npdfe_clock_gate.sv
+rtl/npdfe_mbist_pattern.sv
 rtl/npdfe_sram_sp.sv
 rtl/npdfe_sram_tp.sv
 rtl/npdfe_writer.sv
@@ -14,4 +15,5 @@ rtl/npdfe_training.sv
 rtl/npdfe_output.sv
 rtl/npdfe_ahb.sv
 rtl/npdfe_cdc.sv
+rtl/npdfe_mbist.sv
 rtl/npdfe.sv

@@ -41,6 +41,7 @@ module npdfe
 
   // Resets and gated clocks
   logic                          rst_clk_n;
+  logic                          rst_dp_n;
   logic                          rst_h_n;
   logic                          rst_xh_n;
   logic                          rst_both_n;
@@ -182,7 +183,7 @@ module npdfe
   logic [23:0]                   h_tap_wdata;
   logic                          h_tap_done;
   logic                          h_tap_error;
-  logic [23:0]                   h_tap_rdata;
+  logic [31:0]                   h_tap_rdata;
   logic                          h_clk_ready;
   logic                          h_st_halted;
   logic                          h_st_lock;
@@ -190,6 +191,25 @@ module npdfe
   logic [3:0]                    h_st_pass_count;
   logic [19:0]                   h_st_mse;
   logic [15:0]                   h_st_fields;
+
+  // Memory self-test
+  logic                          mbist_start;
+  logic [5:0]                    mbist_mask;
+  logic                          mbist_busy;
+  logic [1:0]                    mbist_index;
+  logic [31:0]                   mbist_rdata;
+  logic                          dp_run;
+  logic [5:0]                    ram_clock_enable;
+  logic [5:0]                    ram_bist_en;
+  logic                          op_enable;
+  logic                          op_write;
+  logic [ADDR_W-1:0]             op_addr;
+  logic [2:0]                    op_background;
+  logic                          op_polarity;
+  logic                          compare_enable;
+  logic [2:0]                    compare_background;
+  logic                          compare_polarity;
+  logic [5:0][WORD_W-1:0]        ram_compare;
 
   // Scan chains are stitched after placement
   assign scan_out = '0;
@@ -220,6 +240,17 @@ module npdfe
     .test_mode (test_mode),
     .rst_out_n (rst_xh_n)
   );
+
+  // The self-test holds the data path in reset from its start until the
+  // memories run on their functional ports again. The output queue, the
+  // memory wrappers and the crossing unit stay on rst_clk_n, and scan sees
+  // rst_clk_n alone.
+  //
+  // Synthesis warns that two clk registers meet in this reset. They never
+  // change on one edge: dp_run is held at 1 while rst_clk_n is low, so it
+  // can fall only on an edge at which rst_clk_n stays high, and rst_clk_n
+  // falls only asynchronously.
+  assign rst_dp_n = rst_clk_n && (dp_run || test_mode);
 
   // -------------------------------------------------------------------------
   // Root clock gates
@@ -273,7 +304,7 @@ module npdfe
 
   npdfe_writer u_writer (
     .clk            (clk),
-    .rst_n          (rst_clk_n),
+    .rst_n          (rst_dp_n),
     .in_valid       (in_valid),
     .in_ready       (in_ready),
     .in_data        (in_data),
@@ -300,7 +331,7 @@ module npdfe
 
   npdfe_sequencer u_sequencer (
     .clk             (clk),
-    .rst_n           (rst_clk_n),
+    .rst_n           (rst_dp_n),
     .h_run           (h_run),
     .cfg_mode        (cfg_mode),
     .cfg_mode_change (cfg_mode_change),
@@ -371,65 +402,166 @@ module npdfe
   // -------------------------------------------------------------------------
 
   npdfe_sram_sp u_dly_f0 (
-    .clk   (clk),
-    .rst_n (rst_clk_n),
-    .men   (dly_men),
-    .wen   (dly_wen),
-    .addr  (dly_addr_f0),
-    .wdata (dly_wdata),
-    .rdata (dly_rdata_f0)
+    .clk                (clk),
+    .rst_n              (rst_clk_n),
+    .test_mode          (test_mode),
+    .men                (dly_men),
+    .wen                (dly_wen),
+    .addr               (dly_addr_f0),
+    .wdata              (dly_wdata),
+    .rdata              (dly_rdata_f0),
+    .clock_enable       (ram_clock_enable[0]),
+    .bist_en            (ram_bist_en[0]),
+    .op_enable          (op_enable),
+    .op_write           (op_write),
+    .op_addr            (op_addr),
+    .op_background      (op_background),
+    .op_polarity        (op_polarity),
+    .compare_enable     (compare_enable),
+    .compare_background (compare_background),
+    .compare_polarity   (compare_polarity),
+    .compare_bits       (ram_compare[0])
   );
 
   npdfe_sram_sp u_dly_f1 (
-    .clk   (clk),
-    .rst_n (rst_clk_n),
-    .men   (dly_men),
-    .wen   (dly_wen),
-    .addr  (dly_addr_f1),
-    .wdata (dly_wdata),
-    .rdata (dly_rdata_f1)
+    .clk                (clk),
+    .rst_n              (rst_clk_n),
+    .test_mode          (test_mode),
+    .men                (dly_men),
+    .wen                (dly_wen),
+    .addr               (dly_addr_f1),
+    .wdata              (dly_wdata),
+    .rdata              (dly_rdata_f1),
+    .clock_enable       (ram_clock_enable[1]),
+    .bist_en            (ram_bist_en[1]),
+    .op_enable          (op_enable),
+    .op_write           (op_write),
+    .op_addr            (op_addr),
+    .op_background      (op_background),
+    .op_polarity        (op_polarity),
+    .compare_enable     (compare_enable),
+    .compare_background (compare_background),
+    .compare_polarity   (compare_polarity),
+    .compare_bits       (ram_compare[1])
   );
 
   npdfe_sram_sp u_dly_u0 (
-    .clk   (clk),
-    .rst_n (rst_clk_n),
-    .men   (dly_men),
-    .wen   (dly_wen),
-    .addr  (dly_addr_u0),
-    .wdata (dly_wdata),
-    .rdata (dly_rdata_u0)
+    .clk                (clk),
+    .rst_n              (rst_clk_n),
+    .test_mode          (test_mode),
+    .men                (dly_men),
+    .wen                (dly_wen),
+    .addr               (dly_addr_u0),
+    .wdata              (dly_wdata),
+    .rdata              (dly_rdata_u0),
+    .clock_enable       (ram_clock_enable[2]),
+    .bist_en            (ram_bist_en[2]),
+    .op_enable          (op_enable),
+    .op_write           (op_write),
+    .op_addr            (op_addr),
+    .op_background      (op_background),
+    .op_polarity        (op_polarity),
+    .compare_enable     (compare_enable),
+    .compare_background (compare_background),
+    .compare_polarity   (compare_polarity),
+    .compare_bits       (ram_compare[2])
   );
 
   npdfe_sram_sp u_dly_u1 (
-    .clk   (clk),
-    .rst_n (rst_clk_n),
-    .men   (dly_men),
-    .wen   (dly_wen),
-    .addr  (dly_addr_u1),
-    .wdata (dly_wdata),
-    .rdata (dly_rdata_u1)
+    .clk                (clk),
+    .rst_n              (rst_clk_n),
+    .test_mode          (test_mode),
+    .men                (dly_men),
+    .wen                (dly_wen),
+    .addr               (dly_addr_u1),
+    .wdata              (dly_wdata),
+    .rdata              (dly_rdata_u1),
+    .clock_enable       (ram_clock_enable[3]),
+    .bist_en            (ram_bist_en[3]),
+    .op_enable          (op_enable),
+    .op_write           (op_write),
+    .op_addr            (op_addr),
+    .op_background      (op_background),
+    .op_polarity        (op_polarity),
+    .compare_enable     (compare_enable),
+    .compare_background (compare_background),
+    .compare_polarity   (compare_polarity),
+    .compare_bits       (ram_compare[3])
   );
 
   npdfe_sram_tp u_coef0 (
-    .clk     (clk),
-    .rst_n   (rst_clk_n),
-    .a_men   (coef_men[0]),
-    .a_addr  (coef_addr),
-    .a_rdata (coef_word0),
-    .b_men   (coef_b_men0),
-    .b_addr  (coef_b_addr0),
-    .b_wdata (coef_b_wdata0)
+    .clk                (clk),
+    .rst_n              (rst_clk_n),
+    .test_mode          (test_mode),
+    .a_men              (coef_men[0]),
+    .a_addr             (coef_addr),
+    .a_rdata            (coef_word0),
+    .b_men              (coef_b_men0),
+    .b_addr             (coef_b_addr0),
+    .b_wdata            (coef_b_wdata0),
+    .clock_enable       (ram_clock_enable[4]),
+    .bist_en            (ram_bist_en[4]),
+    .op_enable          (op_enable),
+    .op_write           (op_write),
+    .op_addr            (op_addr),
+    .op_background      (op_background),
+    .op_polarity        (op_polarity),
+    .compare_enable     (compare_enable),
+    .compare_background (compare_background),
+    .compare_polarity   (compare_polarity),
+    .compare_bits       (ram_compare[4])
   );
 
   npdfe_sram_tp u_coef1 (
-    .clk     (clk),
-    .rst_n   (rst_clk_n),
-    .a_men   (coef_men[1]),
-    .a_addr  (coef_addr),
-    .a_rdata (coef_word1),
-    .b_men   (coef_b_men1),
-    .b_addr  (coef_b_addr1),
-    .b_wdata (coef_b_wdata1)
+    .clk                (clk),
+    .rst_n              (rst_clk_n),
+    .test_mode          (test_mode),
+    .a_men              (coef_men[1]),
+    .a_addr             (coef_addr),
+    .a_rdata            (coef_word1),
+    .b_men              (coef_b_men1),
+    .b_addr             (coef_b_addr1),
+    .b_wdata            (coef_b_wdata1),
+    .clock_enable       (ram_clock_enable[5]),
+    .bist_en            (ram_bist_en[5]),
+    .op_enable          (op_enable),
+    .op_write           (op_write),
+    .op_addr            (op_addr),
+    .op_background      (op_background),
+    .op_polarity        (op_polarity),
+    .compare_enable     (compare_enable),
+    .compare_background (compare_background),
+    .compare_polarity   (compare_polarity),
+    .compare_bits       (ram_compare[5])
+  );
+
+  // -------------------------------------------------------------------------
+  // Memory self-test
+  // -------------------------------------------------------------------------
+
+  npdfe_mbist u_mbist (
+    .clk                (clk),
+    .rst_n              (rst_clk_n),
+    .test_mode          (test_mode),
+    .scan_en            (scan_en),
+    .h_run              (h_run),
+    .start              (mbist_start),
+    .start_mask         (mbist_mask),
+    .busy               (mbist_busy),
+    .reg_index          (mbist_index),
+    .reg_rdata          (mbist_rdata),
+    .dp_run             (dp_run),
+    .ram_clock_enable   (ram_clock_enable),
+    .ram_bist_en        (ram_bist_en),
+    .op_enable          (op_enable),
+    .op_write           (op_write),
+    .op_addr            (op_addr),
+    .op_background      (op_background),
+    .op_polarity        (op_polarity),
+    .compare_enable     (compare_enable),
+    .compare_background (compare_background),
+    .compare_polarity   (compare_polarity),
+    .ram_compare        (ram_compare)
   );
 
   // -------------------------------------------------------------------------
@@ -438,7 +570,7 @@ module npdfe
 
   npdfe_ffe_bank u_bank0 (
     .clk          (bank0_clk),
-    .rst_n        (rst_clk_n),
+    .rst_n        (rst_dp_n),
     .sample_word  (dly_rdata_f0),
     .next_load    (next_load),
     .next_index   (next_index),
@@ -451,7 +583,7 @@ module npdfe
 
   npdfe_ffe_bank u_bank1 (
     .clk          (bank1_clk),
-    .rst_n        (rst_clk_n),
+    .rst_n        (rst_dp_n),
     .sample_word  (dly_rdata_f1),
     .next_load    (next_load),
     .next_index   (next_index),
@@ -464,7 +596,7 @@ module npdfe
 
   npdfe_ffe_acc u_acc (
     .clk       (acc_clk),
-    .rst_n     (rst_clk_n),
+    .rst_n     (rst_dp_n),
     .product0  (product0),
     .product1  (product1),
     .acc_valid (acc_valid),
@@ -480,7 +612,7 @@ module npdfe
 
   npdfe_tap_update u_update0 (
     .clk          (update0_clk),
-    .rst_n        (rst_clk_n),
+    .rst_n        (rst_dp_n),
     .sample_word  (dly_rdata_u0),
     .next_load    (next_load),
     .next_index   (next_index),
@@ -503,7 +635,7 @@ module npdfe
 
   npdfe_tap_update u_update1 (
     .clk          (update1_clk),
-    .rst_n        (rst_clk_n),
+    .rst_n        (rst_dp_n),
     .sample_word  (dly_rdata_u1),
     .next_load    (next_load),
     .next_index   (next_index),
@@ -530,7 +662,7 @@ module npdfe
 
   npdfe_predictor u_predictor (
     .clk           (pred_clk),
-    .rst_n         (rst_clk_n),
+    .rst_n         (rst_dp_n),
     .cfg_mu_p      (cfg_mu_p),
     .sym_valid     (sym_valid),
     .sym_y         (sym_y),
@@ -556,7 +688,7 @@ module npdfe
 
   npdfe_training u_training (
     .clk             (clk),
-    .rst_n           (rst_clk_n),
+    .rst_n           (rst_dp_n),
     .cfg_mode        (cfg_mode),
     .cfg_mse_thresh  (cfg_mse_thresh),
     .cfg_lock_count  (cfg_lock_count),
@@ -681,7 +813,12 @@ module npdfe
     .st_dd_active     (st_dd_active),
     .st_pass_count    (st_pass_count),
     .st_mse           (st_mse),
-    .st_fields        (st_fields)
+    .st_fields        (st_fields),
+    .mbist_start      (mbist_start),
+    .mbist_mask       (mbist_mask),
+    .mbist_busy       (mbist_busy),
+    .mbist_index      (mbist_index),
+    .mbist_rdata      (mbist_rdata)
   );
 
 endmodule

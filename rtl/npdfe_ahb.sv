@@ -37,7 +37,7 @@ module npdfe_ahb
   output logic [23:0] h_tap_wdata,
   input  logic        h_tap_done,
   input  logic        h_tap_error,
-  input  logic [23:0] h_tap_rdata,
+  input  logic [31:0] h_tap_rdata,
 
   // Status
   input  logic        h_clk_ready,
@@ -74,6 +74,8 @@ module npdfe_ahb
 
   localparam logic [7:0]  TAP_WORDS       = 8'(BANK_TAPS);
   localparam logic [7:0]  PREDICTOR_WORDS  = 8'd16;
+  localparam logic [1:0]  SEL_PREDICTOR    = 2'd2;
+  localparam logic [1:0]  SEL_MBIST        = 2'd3;
 
   // -------------------------------------------------------------------------
   // Declarations
@@ -84,6 +86,7 @@ module npdfe_ahb
   logic [7:0]  word;
   logic        register_hit;
   logic        tap_hit;
+  logic        mbist_hit;
   logic        refused;
 
   logic        tap_wait;
@@ -104,6 +107,7 @@ module npdfe_ahb
   logic [31:0] read_value;
   logic [31:0] tap_value;
 
+  logic        lock_sync;
   logic        lock_seen;
   logic        lock_before;
   logic        lock_fell;
@@ -121,6 +125,10 @@ module npdfe_ahb
 
   assign register_hit = (page == 2'd0) && (haddr[9:5] == 5'd0);
 
+  // The self-test registers live in the clk domain and go through the tap
+  // channel
+  assign mbist_hit = (page == 2'd0) && (haddr[9:4] == 6'b000100);
+
   always_comb begin
     case (page)
       2'd1,
@@ -132,7 +140,7 @@ module npdfe_ahb
 
   // A word transfer must be aligned, so low address bits other than zero
   // are refused like an unmapped address.
-  assign refused = (hsize != 3'd2) || (haddr[1:0] != 2'd0) || !(register_hit || tap_hit);
+  assign refused = (hsize != 3'd2) || (haddr[1:0] != 2'd0) || !(register_hit || tap_hit || mbist_hit);
 
   // -------------------------------------------------------------------------
   // Register writes
@@ -176,19 +184,22 @@ module npdfe_ahb
   // Loss of lock
   // -------------------------------------------------------------------------
 
-  // h_st_lock falls asynchronously when rst_n resets the crossing, so only
-  // lock_seen samples it and the fall is taken from the two later stages.
+  // h_st_lock falls asynchronously when rst_n resets the crossing, so it is
+  // taken through two stages before lock_seen, and the fall is found from
+  // the two stages after it.
   assign lock_fell = lock_before && !lock_seen;
   assign lock_lost_clear = write_pending && (write_index == INDEX_STATUS) && hwdata[LOCK_LOST_BIT];
   assign lock_lost_next = lock_fell || (lock_lost && !lock_lost_clear);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      lock_sync <= 1'b0;
       lock_seen <= 1'b0;
       lock_before <= 1'b0;
       lock_lost <= 1'b0;
     end else begin
-      lock_seen <= h_st_lock;
+      lock_sync <= h_st_lock;
+      lock_seen <= lock_sync;
       lock_before <= lock_seen;
       lock_lost <= lock_lost_next;
     end
@@ -225,9 +236,15 @@ module npdfe_ahb
     endcase
   end
 
-  // Coefficients are 24 bits wide, predictor taps 16
-  assign tap_value = (h_tap_sel == 2'd2) ? {{16{h_tap_rdata[15]}}, h_tap_rdata[15:0]}
-                                         : {{8{h_tap_rdata[23]}}, h_tap_rdata};
+  // Coefficients are 24 bits wide, predictor taps 16, and the self-test
+  // registers are read as they are
+  always_comb begin
+    case (h_tap_sel)
+      SEL_PREDICTOR: tap_value = {{16{h_tap_rdata[15]}}, h_tap_rdata[15:0]};
+      SEL_MBIST:     tap_value = h_tap_rdata;
+      default:       tap_value = {{8{h_tap_rdata[23]}}, h_tap_rdata[23:0]};
+    endcase
+  end
 
   // -------------------------------------------------------------------------
   // Transfer control
@@ -278,13 +295,13 @@ module npdfe_ahb
           error_first <= 1'b1;
           hreadyout <= 1'b0;
           hresp <= 1'b1;
-        end else if (tap_hit) begin
+        end else if (tap_hit || mbist_hit) begin
           tap_wait <= 1'b1;
           hreadyout <= 1'b0;
           hresp <= 1'b0;
           h_tap_start <= 1'b1;
           h_tap_write <= hwrite;
-          h_tap_sel <= page - 2'd1;
+          h_tap_sel <= mbist_hit ? SEL_MBIST : page - 2'd1;
           h_tap_addr <= word;
         end else begin
           hreadyout <= 1'b1;

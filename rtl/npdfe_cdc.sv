@@ -26,7 +26,7 @@ module npdfe_cdc (
   input  logic [23:0] h_tap_wdata,
   output logic        h_tap_done,
   output logic        h_tap_error,
-  output logic [23:0] h_tap_rdata,
+  output logic [31:0] h_tap_rdata,
   output logic        h_clk_ready,
   output logic        h_st_halted,
   output logic        h_st_lock,
@@ -56,7 +56,14 @@ module npdfe_cdc (
   input  logic        st_dd_active,
   input  logic [3:0]  st_pass_count,
   input  logic [19:0] st_mse,
-  input  logic [15:0] st_fields
+  input  logic [15:0] st_fields,
+
+  // Self-test controller
+  output logic        mbist_start,
+  output logic [5:0]  mbist_mask,
+  input  logic        mbist_busy,
+  output logic [1:0]  mbist_index,
+  input  logic [31:0] mbist_rdata
 );
 
   // -------------------------------------------------------------------------
@@ -64,6 +71,7 @@ module npdfe_cdc (
   // -------------------------------------------------------------------------
 
   localparam logic [1:0]  MODE_HALT          = 2'd0;
+  localparam logic [1:0]  SEL_MBIST          = 2'd3;
   localparam logic [2:0]  RESET_MU_F         = 3'd2;
   localparam logic [3:0]  RESET_MU_P         = 4'd10;
   localparam logic [19:0] RESET_MSE_THRESH   = 20'h01A00;
@@ -84,9 +92,15 @@ module npdfe_cdc (
   logic        tap_seen;
   logic        tap_new;
   logic        tap_active;
+  logic        tap_begin;
+  logic        tap_local;
+  logic        local_answer;
+  logic        local_error;
+  logic [31:0] local_rdata;
+  logic        start_allowed;
   logic        tap_ack;
   logic        tap_response_error;
-  logic [23:0] tap_response_rdata;
+  logic [31:0] tap_response_rdata;
   logic        status_ack_sync;
   logic        status_request;
   logic        status_send;
@@ -232,7 +246,7 @@ module npdfe_cdc (
   always_ff @(posedge clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       tap_seen <= 1'b0;
-      tap_start <= 1'b0;
+      tap_begin <= 1'b0;
       tap_active <= 1'b0;
       tap_write <= 1'b0;
       tap_sel <= 2'd0;
@@ -240,7 +254,7 @@ module npdfe_cdc (
       tap_wdata <= 24'd0;
     end else if (!h_run) begin
       tap_seen <= 1'b0;
-      tap_start <= 1'b0;
+      tap_begin <= 1'b0;
       tap_active <= 1'b0;
       tap_write <= 1'b0;
       tap_sel <= 2'd0;
@@ -248,32 +262,53 @@ module npdfe_cdc (
       tap_wdata <= 24'd0;
     end else begin
       tap_seen <= tap_request_sync;
-      tap_start <= tap_new;
+      tap_begin <= tap_new;
       if (tap_new) begin
         tap_active <= 1'b1;
         tap_write <= tap_hold_write;
         tap_sel <= tap_hold_sel;
         tap_addr <= tap_hold_addr;
         tap_wdata <= tap_hold_wdata;
-      end else if (tap_done) begin
+      end else if (tap_done || local_answer) begin
         tap_active <= 1'b0;
       end
     end
   end
 
+  // The self-test registers are answered here and never reach the
+  // sequencer, and so is every tap access while a test runs, because the
+  // data path is then held in reset.
+  assign tap_local = (tap_sel == SEL_MBIST) || mbist_busy;
+  assign local_answer = tap_begin && tap_local;
+  assign tap_start = tap_begin && !tap_local;
+
+  assign start_allowed = (cfg_mode == MODE_HALT) && st_halted && !mbist_busy && (tap_wdata[5:0] != 6'd0);
+  assign mbist_start = h_run && local_answer && tap_write && (tap_sel == SEL_MBIST) && (tap_addr[1:0] == 2'd0)
+                    && start_allowed;
+  assign mbist_mask = tap_wdata[5:0];
+  assign mbist_index = tap_addr[1:0];
+
+  assign local_error = (tap_sel != SEL_MBIST)
+                    || (tap_write && (tap_addr[1:0] == 2'd0) && !start_allowed);
+  assign local_rdata = (tap_sel == SEL_MBIST && !tap_write) ? mbist_rdata : 32'd0;
+
   always_ff @(posedge clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       tap_ack <= 1'b0;
       tap_response_error <= 1'b0;
-      tap_response_rdata <= 24'd0;
+      tap_response_rdata <= 32'd0;
     end else if (!h_run) begin
       tap_ack <= 1'b0;
       tap_response_error <= 1'b0;
-      tap_response_rdata <= 24'd0;
+      tap_response_rdata <= 32'd0;
+    end else if (local_answer) begin
+      tap_ack <= !tap_ack;
+      tap_response_error <= local_error;
+      tap_response_rdata <= local_rdata;
     end else if (tap_active && tap_done) begin
       tap_ack <= !tap_ack;
       tap_response_error <= tap_error;
-      tap_response_rdata <= tap_rdata;
+      tap_response_rdata <= {8'd0, tap_rdata};
     end
   end
 
@@ -465,13 +500,13 @@ module npdfe_cdc (
   always_ff @(posedge tap_take_clk or negedge rst_h_n) begin
     if (!rst_h_n) begin
       h_tap_error <= 1'b0;
-      h_tap_rdata <= 24'd0;
+      h_tap_rdata <= 32'd0;
     end else if (tap_open && tap_answer) begin
       h_tap_error <= tap_response_error;
       h_tap_rdata <= tap_response_rdata;
     end else begin
       h_tap_error <= 1'b1;
-      h_tap_rdata <= 24'd0;
+      h_tap_rdata <= 32'd0;
     end
   end
 
