@@ -6,11 +6,19 @@
 # Macros
 # ---------------------------------------------------------------------------
 
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+# The kit's behavioural models, with the testbench's fault and BIST enable
+# checks bound into them, so that the self-test runs find the same faults
+# and the same checks in the RTL and in both netlists.
 
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v",
+         "tb/npdfe_tb_sram.sv"]
+
+[[macro]]
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
+         "tb/npdfe_tb_sram.sv"]
 
 # ---------------------------------------------------------------------------
 # Scan
