@@ -30,7 +30,7 @@ include tools/mutant_proof.mk
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 
 .DEFAULT_GOAL := synth
-.PHONY: synth equiv lint ci signoff mutant_proofs mutant_proof mutant_induction FORCE
+.PHONY: synth equiv lint ci signoff mutant_proofs mutant_proof mutant_induction unit_reset_copies unit_mbist_copies FORCE
 .DELETE_ON_ERROR:
 
 # ---------------------------------------------------------------------------
@@ -131,6 +131,20 @@ mutant_induction:
 	cd $(MUTANT_WORK) && for trace in proof/engine_*/trace*.vcd; do \
 	  test -f $$trace && echo "$$trace:" && python3 $(CURDIR)/tests/mutants/harness.py failed $$trace; \
 	done; grep -q "DONE (PASS, rc=0)" sby.log
+
+# ---------------------------------------------------------------------------
+# Unit test checks
+# ---------------------------------------------------------------------------
+
+# Copies of the FFE bank without the reset of an input register, each of
+# which the retimed bank's unit test must fail.
+unit_reset_copies:
+	bash tests/unit/run_reset_copies.sh $(BUILD)/unit_reset_copies
+
+# Copies of the self-test logic in which a macro's BIST enable can change
+# while its clock runs, each of which the self-test unit test must fail.
+unit_mbist_copies:
+	bash tests/unit/run_mbist_copies.sh $(BUILD)/unit_mbist_copies
 
 # ---------------------------------------------------------------------------
 # Lint

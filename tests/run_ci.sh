@@ -42,8 +42,11 @@ signoff_step() {
 
 step model_tests python3 -m pytest -q -p no:cacheprovider tests/model
 step unit_datapath bash tests/unit/run_data_path.sh
+step unit_reset_copies make unit_reset_copies
 step unit_predictor bash tests/unit/run_group_b.sh
 step unit_host bash tests/unit/run_group_c.sh
+step unit_mbist bash tests/unit/run_mbist.sh
+step unit_mbist_copies make unit_mbist_copies
 
 # ---------------------------------------------------------------------------
 # Function: lock, design, bench, coverage, mutants

@@ -87,7 +87,7 @@ module ahb_tb;
   logic [23:0] h_tap_wdata;
   logic        h_tap_done;
   logic        h_tap_error;
-  logic [23:0] h_tap_rdata;
+  logic [31:0] h_tap_rdata;
   logic        h_clk_ready;
   logic        h_st_halted;
   logic        h_st_lock;
@@ -116,6 +116,15 @@ module ahb_tb;
   logic [3:0]  st_pass_count;
   logic [19:0] st_mse;
   logic [15:0] st_fields;
+  logic        mbist_start;
+  logic [5:0]  mbist_mask;
+  logic        mbist_busy;
+  logic [1:0]  mbist_index;
+  logic [31:0] mbist_rdata;
+
+  // No self-test runs here
+  assign mbist_busy = 1'b0;
+  assign mbist_rdata = 32'd0;
 
   // A single slave on the bus, and a hold that stands for another slave's wait
   assign hready = hreadyout && !hready_hold;

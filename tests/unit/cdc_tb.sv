@@ -75,7 +75,7 @@ module cdc_tb;
   logic [23:0] h_tap_wdata;
   logic        h_tap_done;
   logic        h_tap_error;
-  logic [23:0] h_tap_rdata;
+  logic [31:0] h_tap_rdata;
   logic        h_clk_ready;
   logic        h_st_halted;
   logic        h_st_lock;
@@ -104,6 +104,15 @@ module cdc_tb;
   logic [3:0]  st_pass_count;
   logic [19:0] st_mse;
   logic [15:0] st_fields;
+  logic        mbist_start;
+  logic [5:0]  mbist_mask;
+  logic        mbist_busy;
+  logic [1:0]  mbist_index;
+  logic [31:0] mbist_rdata;
+
+  // No self-test runs here, and the bench uses channels 0 to 2 only
+  assign mbist_busy = 1'b0;
+  assign mbist_rdata = 32'd0;
 
   npdfe_cdc dut (.*);
 

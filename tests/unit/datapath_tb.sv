@@ -146,13 +146,19 @@ module datapath_tb;
   npdfe_clock_gate u_cg_acc (.clk (clk), .enable (cg_acc), .test_enable (1'b0), .gclk (acc_clk));
   npdfe_clock_gate u_cg_pred (.clk (clk), .enable (cg_pred), .test_enable (1'b0), .gclk (pred_clk));
 
-  npdfe_sram_sp u_dly_f0 (.clk (clk), .rst_n (rst_n), .men (dly_men), .wen (dly_wen), .addr (dly_addr_f0), .wdata (dly_wdata), .rdata (dly_rdata_f0));
-  npdfe_sram_sp u_dly_f1 (.clk (clk), .rst_n (rst_n), .men (dly_men), .wen (dly_wen), .addr (dly_addr_f1), .wdata (dly_wdata), .rdata (dly_rdata_f1));
-  npdfe_sram_sp u_dly_u0 (.clk (clk), .rst_n (rst_n), .men (dly_men), .wen (dly_wen), .addr (dly_addr_u0), .wdata (dly_wdata), .rdata (dly_rdata_u0));
-  npdfe_sram_sp u_dly_u1 (.clk (clk), .rst_n (rst_n), .men (dly_men), .wen (dly_wen), .addr (dly_addr_u1), .wdata (dly_wdata), .rdata (dly_rdata_u1));
+  npdfe_sram_sp u_dly_f0 (.clk (clk), .rst_n (rst_n), .men (dly_men), .wen (dly_wen), .addr (dly_addr_f0), .wdata (dly_wdata), .rdata (dly_rdata_f0),
+    .test_mode (1'b0), .clock_enable (1'b1), .bist_en (1'b0), .op_enable (1'b0), .op_write (1'b0), .op_addr (8'd0), .op_background (3'd0), .op_polarity (1'b0), .compare_enable (1'b0), .compare_background (3'd0), .compare_polarity (1'b0), .compare_bits ());
+  npdfe_sram_sp u_dly_f1 (.clk (clk), .rst_n (rst_n), .men (dly_men), .wen (dly_wen), .addr (dly_addr_f1), .wdata (dly_wdata), .rdata (dly_rdata_f1),
+    .test_mode (1'b0), .clock_enable (1'b1), .bist_en (1'b0), .op_enable (1'b0), .op_write (1'b0), .op_addr (8'd0), .op_background (3'd0), .op_polarity (1'b0), .compare_enable (1'b0), .compare_background (3'd0), .compare_polarity (1'b0), .compare_bits ());
+  npdfe_sram_sp u_dly_u0 (.clk (clk), .rst_n (rst_n), .men (dly_men), .wen (dly_wen), .addr (dly_addr_u0), .wdata (dly_wdata), .rdata (dly_rdata_u0),
+    .test_mode (1'b0), .clock_enable (1'b1), .bist_en (1'b0), .op_enable (1'b0), .op_write (1'b0), .op_addr (8'd0), .op_background (3'd0), .op_polarity (1'b0), .compare_enable (1'b0), .compare_background (3'd0), .compare_polarity (1'b0), .compare_bits ());
+  npdfe_sram_sp u_dly_u1 (.clk (clk), .rst_n (rst_n), .men (dly_men), .wen (dly_wen), .addr (dly_addr_u1), .wdata (dly_wdata), .rdata (dly_rdata_u1),
+    .test_mode (1'b0), .clock_enable (1'b1), .bist_en (1'b0), .op_enable (1'b0), .op_write (1'b0), .op_addr (8'd0), .op_background (3'd0), .op_polarity (1'b0), .compare_enable (1'b0), .compare_background (3'd0), .compare_polarity (1'b0), .compare_bits ());
 
-  npdfe_sram_tp u_coef0 (.clk (clk), .rst_n (rst_n), .a_men (coef_men[0]), .a_addr (coef_addr), .a_rdata (coef_word0), .b_men (b_men0), .b_addr (b_addr0), .b_wdata (b_wdata0));
-  npdfe_sram_tp u_coef1 (.clk (clk), .rst_n (rst_n), .a_men (coef_men[1]), .a_addr (coef_addr), .a_rdata (coef_word1), .b_men (b_men1), .b_addr (b_addr1), .b_wdata (b_wdata1));
+  npdfe_sram_tp u_coef0 (.clk (clk), .rst_n (rst_n), .a_men (coef_men[0]), .a_addr (coef_addr), .a_rdata (coef_word0), .b_men (b_men0), .b_addr (b_addr0), .b_wdata (b_wdata0),
+    .test_mode (1'b0), .clock_enable (1'b1), .bist_en (1'b0), .op_enable (1'b0), .op_write (1'b0), .op_addr (8'd0), .op_background (3'd0), .op_polarity (1'b0), .compare_enable (1'b0), .compare_background (3'd0), .compare_polarity (1'b0), .compare_bits ());
+  npdfe_sram_tp u_coef1 (.clk (clk), .rst_n (rst_n), .a_men (coef_men[1]), .a_addr (coef_addr), .a_rdata (coef_word1), .b_men (b_men1), .b_addr (b_addr1), .b_wdata (b_wdata1),
+    .test_mode (1'b0), .clock_enable (1'b1), .bist_en (1'b0), .op_enable (1'b0), .op_write (1'b0), .op_addr (8'd0), .op_background (3'd0), .op_polarity (1'b0), .compare_enable (1'b0), .compare_background (3'd0), .compare_polarity (1'b0), .compare_bits ());
 
   npdfe_ffe_bank u_bank0 (
     .clk (bank0_clk), .rst_n (rst_n), .sample_word (dly_rdata_f0), .next_load (next_load),

@@ -48,7 +48,15 @@ module ffe_retime_tb;
   int                                 passes;
   int                                 nonzero;
   int                                 extremes;
+  int                                 state_checks;
+  int                                 state_errors;
+  int                                 resets_loading;
+  int                                 resets_with_coef;
+  int                                 resets_with_samples;
   logic                               in_pass;
+  logic                               shadow_load;
+  logic [MULT_COEF_W-1:0]             shadow_coef;
+  logic [2*SAMPLE_W-1:0]              shadow_samples;
 
   // -------------------------------------------------------------------------
   // Clock and root gate
@@ -267,6 +275,37 @@ module ffe_retime_tb;
     end
   endtask
 
+  // A register without a reset keeps its value through the reset, but the
+  // bank clears every register that reads it, so the products cannot show
+  // it. The bank's own registers are therefore checked against zero while
+  // the reset is asserted.
+  task automatic expect_cleared(input string name, input logic [255:0] value);
+    state_checks++;
+    if (value !== '0) begin
+      errors++;
+      state_errors++;
+      if (state_errors <= 10) begin
+        $display("%t %s is %0h during reset", $realtime, name, value);
+      end
+    end
+  endtask
+
+  task automatic check_reset_state();
+    expect_cleared("sample_low", 256'(dut.sample_low));
+    expect_cleared("sample_high", 256'(dut.sample_high));
+    expect_cleared("load_q", 256'(dut.load_q));
+    expect_cleared("index_q", 256'(dut.index_q));
+    expect_cleared("window_load_q", 256'(dut.window_load_q));
+    expect_cleared("window_shift_q", 256'(dut.window_shift_q));
+    expect_cleared("window_odd_q", 256'(dut.window_odd_q));
+    expect_cleared("held_sample", 256'(dut.held_sample));
+    expect_cleared("next_window", 256'(dut.next_window));
+    expect_cleared("window", 256'(dut.window));
+    expect_cleared("coef_q", 256'(dut.coef_q));
+    expect_cleared("lane_coef", 256'(dut.lane_coef));
+    expect_cleared("product", 256'(dut.product));
+  endtask
+
   // Right after every edge of clk, in mid-cycle, and right after each reset
   // is asserted, none of which meets an input change or a reset edge.
   always @(posedge clk) begin
@@ -282,6 +321,36 @@ module ffe_retime_tb;
   always @(negedge rst_n) begin
     #0.1;
     compare();
+  end
+
+  always @(posedge clk or negedge clk or negedge rst_n) begin
+    #0.1;
+    if (!rst_n) begin
+      check_reset_state();
+    end
+  end
+
+  // Input registers as the bank holds them, to count the resets that meet
+  // a pending load, a nonzero coefficient or nonzero samples
+  always @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      if (shadow_load) begin
+        resets_loading++;
+      end
+      if (shadow_coef != '0) begin
+        resets_with_coef++;
+      end
+      if (shadow_samples != '0) begin
+        resets_with_samples++;
+      end
+      shadow_load <= 1'b0;
+      shadow_coef <= '0;
+      shadow_samples <= '0;
+    end else begin
+      shadow_load <= next_load;
+      shadow_coef <= coef_word[COEF_W-1 -: MULT_COEF_W];
+      shadow_samples <= {sample_word[16 +: SAMPLE_W], sample_word[SAMPLE_W-1:0]};
+    end
   end
 
   always @(posedge clk) begin
@@ -346,6 +415,11 @@ module ffe_retime_tb;
     passes = 0;
     nonzero = 0;
     extremes = 0;
+    state_checks = 0;
+    state_errors = 0;
+    resets_loading = 0;
+    resets_with_coef = 0;
+    resets_with_samples = 0;
     in_pass = 1'b0;
     enable = 1'b0;
     sample_word = '0;
@@ -406,15 +480,21 @@ module ffe_retime_tb;
     $display("FIGURE passes %0d", passes);
     $display("FIGURE nonzero_products %0d", nonzero);
     $display("FIGURE largest_products %0d", extremes);
+    $display("FIGURE reset_state_checks %0d", state_checks);
+    $display("FIGURE resets_loading %0d", resets_loading);
+    $display("FIGURE resets_with_coef %0d", resets_with_coef);
+    $display("FIGURE resets_with_samples %0d", resets_with_samples);
 
     // A run that never reached a case proves nothing about it.
     if (edges == 0 || skipped_edges == 0 || resets == 0 || resets_in_pass == 0
-        || passes == 0 || nonzero == 0 || extremes == 0) begin
+        || passes == 0 || nonzero == 0 || extremes == 0 || state_checks == 0
+        || resets_loading == 0 || resets_with_coef == 0 || resets_with_samples == 0) begin
       $display("FAIL ffe_retime_tb: a case was never reached");
     end else if (errors == 0) begin
       $display("PASS ffe_retime_tb");
     end else begin
-      $display("FAIL ffe_retime_tb: %0d mismatches", errors);
+      $display("FAIL ffe_retime_tb: %0d mismatches, %0d of them in the state during reset", errors,
+               state_errors);
     end
     $finish;
   end

@@ -23,7 +23,7 @@ kit="$cells/sg13g2_stdcell.v $cells/sg13g2_udp.v \
   $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
   $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
 
-data_path="rtl/npdfe_pkg.sv rtl/npdfe_clock_gate.sv rtl/npdfe_sram_sp.sv rtl/npdfe_sram_tp.sv \
+data_path="rtl/npdfe_pkg.sv rtl/npdfe_clock_gate.sv rtl/npdfe_mbist_pattern.sv rtl/npdfe_sram_sp.sv rtl/npdfe_sram_tp.sv \
   rtl/npdfe_writer.sv rtl/npdfe_sequencer.sv rtl/npdfe_ffe_bank.sv rtl/npdfe_ffe_acc.sv \
   rtl/npdfe_tap_update.sv"
 
@@ -35,7 +35,7 @@ benches=(
   "ffe_retime ffe_retime_tb rtl/npdfe_pkg.sv rtl/npdfe_ffe_bank.sv tests/unit/npdfe_ffe_bank_release1_2.sv tests/unit/ffe_retime_tb.sv"
   "acc acc_tb rtl/npdfe_pkg.sv rtl/npdfe_ffe_acc.sv tests/unit/acc_tb.sv"
   "update update_tb rtl/npdfe_pkg.sv rtl/npdfe_tap_update.sv tests/unit/update_tb.sv"
-  "sram_read sram_read_tb rtl/npdfe_sram_sp.sv rtl/npdfe_sram_tp.sv tests/unit/sram_read_tb.sv $kit"
+  "sram_read sram_read_tb rtl/npdfe_clock_gate.sv rtl/npdfe_mbist_pattern.sv rtl/npdfe_sram_sp.sv rtl/npdfe_sram_tp.sv tests/unit/sram_read_tb.sv $kit"
   "datapath datapath_tb $data_path tests/unit/datapath_tb.sv $kit"
   "hreset hreset_tb $(echo $design) tests/unit/hreset_tb.sv $kit"
 )

@@ -29,7 +29,19 @@ module sram_read_tb;
     .wen   (wen),
     .addr  (addr),
     .wdata (wdata),
-    .rdata (rdata)
+    .rdata (rdata),
+    .test_mode          (1'b0),
+    .clock_enable       (1'b1),
+    .bist_en            (1'b0),
+    .op_enable          (1'b0),
+    .op_write           (1'b0),
+    .op_addr            (8'd0),
+    .op_background      (3'd0),
+    .op_polarity        (1'b0),
+    .compare_enable     (1'b0),
+    .compare_background (3'd0),
+    .compare_polarity   (1'b0),
+    .compare_bits       ()
   );
 
   npdfe_sram_tp dual (
@@ -40,7 +52,19 @@ module sram_read_tb;
     .a_rdata (a_rdata),
     .b_men   (b_men),
     .b_addr  (b_addr),
-    .b_wdata (b_wdata)
+    .b_wdata (b_wdata),
+    .test_mode          (1'b0),
+    .clock_enable       (1'b1),
+    .bist_en            (1'b0),
+    .op_enable          (1'b0),
+    .op_write           (1'b0),
+    .op_addr            (8'd0),
+    .op_background      (3'd0),
+    .op_polarity        (1'b0),
+    .compare_enable     (1'b0),
+    .compare_background (3'd0),
+    .compare_polarity   (1'b0),
+    .compare_bits       ()
   );
 
   // Reference contents, what each macro output holds, and what each read
