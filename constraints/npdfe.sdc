@@ -44,6 +44,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Every clock pin of a macro, the BIST clocks included, takes one gated
+# clock from the macro's own gate, so a self-test read is timed as a
+# functional one: the kit's views relate the read data only to the
+# functional clock pin. The BIST enables have no timing arc in the views,
+# so no check reaches them. The self-test changes an enable only while its
+# macro's clock is stopped, with a stopped edge before and after it, and the
+# testbench asserts that order.
+
 # ---------------------------------------------------------------------------
 # Case analysis
 # ---------------------------------------------------------------------------

@@ -104,9 +104,9 @@ ECO_OWN_PNR_DIR ?= $(ECO_DIR)
 
 own_checks_auto:
 	@status=0; \
-	for check in scan_shift xcheck utilization clock_tree idle_power auto_count spares; do \
+	for check in scan_shift xcheck utilization clock_tree clock_gates idle_power auto_count spares; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check OWN_PNR_DIR=$(ECO_OWN_PNR_DIR) \
-	    OWN_DIR=$(ECO_OWN_DIR) SDC=$(ECO_SDC) SDC_FILE=$(ECO_SDC) \
+	    OWN_DIR=$(ECO_OWN_DIR) OWN_REVISION=automotive SDC=$(ECO_SDC) SDC_FILE=$(ECO_SDC) \
 	    OWN_SIGNOFF_DIRS=$(ECO_SIGNOFF_OUT) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco_count || status=1; \

@@ -62,6 +62,18 @@ source flow/spares.tcl
 # Memory read registers
 # ---------------------------------------------------------------------------
 
+proc driver_inst {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 # Each read register goes just beyond the hold room, in front of the
 # macro's output pin that it takes, and is held there through the
 # timing-driven placement.  Behind a clock gate of their own, the registers
@@ -101,6 +113,40 @@ foreach register $read_registers {
   $register setPlacementStatus FIRM
 }
 puts "place: [llength $read_registers] memory read registers in front of their pins"
+
+# ---------------------------------------------------------------------------
+# Memory clock gates
+# ---------------------------------------------------------------------------
+
+# Each macro's clock pins are driven by a gate of their own, which stops the
+# clock while the self-test switches the macro's port. The gate goes in
+# front of the macro's clock pin, beside its read registers, so that the
+# gated net stays a short stub and the tree reaches the gate like a sink.
+set memory_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set clock_iterm [$inst findITerm A_CLK]
+  set gate [driver_inst [$clock_iterm getNet]]
+  if {$gate eq "NULL" || ![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} {
+    error "place: the clock of macro [$inst getName] comes from no clock gate"
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set y [expr {[$box yMax] + $reach + $row_height}]
+  } else {
+    set y [expr {[$box yMin] - $reach - 2 * $row_height}]
+  }
+  lassign [$clock_iterm getAvgXY] found pin_x pin_y
+  $gate setLocation [expr {$pin_x - [[$gate getMaster] getWidth] / 2}] $y
+  lappend memory_gates $gate
+}
+detailed_placement
+foreach gate $memory_gates {
+  $gate setPlacementStatus FIRM
+}
+puts "place: [llength $memory_gates] memory clock gates in front of their macros"
 
 # ---------------------------------------------------------------------------
 # Root clock gates
@@ -166,7 +212,7 @@ if {$::env(ROOT_GATE_PLACE) eq "registers"} {
 # ---------------------------------------------------------------------------
 
 global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
-foreach inst [concat $root_gates $read_registers] {
+foreach inst [concat $root_gates $read_registers $memory_gates] {
   $inst setPlacementStatus PLACED
 }
 

@@ -327,9 +327,9 @@ power_sources: $(PNR_DIR)/6_final.def
 # parasitics of the sign-off run of that layout (VIEW_SIGNOFF_DIR and
 # AUTO_SIGNOFF_DIR), so that the models are those of the signed-off layout,
 # and are written after it.  They build neither.  The timing models take
-# one session a corner, so that each holds its own corner's delays, and the
-# constraints one session a mode.  The automotive SDC reads the consumer's,
-# so a change to either writes the automotive views again.
+# one session a mode and corner, so that each holds its own corner's
+# delays, and the constraints one session a mode.  The automotive SDC reads
+# the consumer's, so a change to either writes the automotive views again.
 VIEW_REVISION    ?= consumer
 VIEW_PNR_DIR     ?= $(PNR_DIR)
 VIEW_SIGNOFF_DIR ?= $(BUILD)/signoff/npdfe
@@ -347,7 +347,13 @@ FAST_CORNER = fast_1p32V_m40C
 SLOW_SPEF   = $(VIEW_SIGNOFF_DIR)/parasitics/$(SLOW_CORNER).spef
 FAST_SPEF   = $(VIEW_SIGNOFF_DIR)/parasitics/$(FAST_CORNER).spef
 
-VIEW_FILES  = npdfe.gds npdfe.lef npdfe.v npdfe_$(SLOW_CORNER).lib npdfe_$(FAST_CORNER).lib \
+# A timing model for each mode and corner. Those of mode func keep the names
+# of the first releases.
+view_model  = npdfe_$(if $(filter func,$(1)),,$(1)_)$(2).lib
+VIEW_MODELS = $(foreach mode,func shift,$(call view_model,$(mode),$(SLOW_CORNER)) \
+                $(call view_model,$(mode),$(FAST_CORNER)))
+
+VIEW_FILES  = npdfe.gds npdfe.lef npdfe.v $(VIEW_MODELS) \
               npdfe_rcmax.spef npdfe_rcmin.spef npdfe_func.sdc npdfe_shift.sdc
 VIEW_INPUTS = $(VIEW_PNR_DIR)/6_final.odb $(VIEW_PNR_DIR)/6_final.def $(VIEW_PNR_DIR)/6_final.v \
               $(VIEW_PNR_DIR)/6_final.gds $(VIEW_SIGNOFF_DIR)/report.json $(SLOW_SPEF) $(FAST_SPEF) \
@@ -386,10 +392,18 @@ $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) &: $(VIEW_WORK)/inputs.sum
 	    --spef $(SLOW_SPEF) --spef $(FAST_SPEF)
 	cp $(SLOW_SPEF) $(VIEW_DIR)/npdfe_rcmax.spef
 	cp $(FAST_SPEF) $(VIEW_DIR)/npdfe_rcmin.spef
-	$(VIEW_ENV) VIEW_CORNER=$(SLOW_CORNER) VIEW_LIBS="$(SLOW_LIBS)" VIEW_SPEF=$(VIEW_DIR)/npdfe_rcmax.spef \
-	    VIEW_ABSTRACT=1 $(call view_run,flow/views.tcl,$(VIEW_WORK)/$(SLOW_CORNER).log)
-	$(VIEW_ENV) VIEW_CORNER=$(FAST_CORNER) VIEW_LIBS="$(FAST_LIBS)" VIEW_SPEF=$(VIEW_DIR)/npdfe_rcmin.spef \
-	    VIEW_ABSTRACT=0 $(call view_run,flow/views.tcl,$(VIEW_WORK)/$(FAST_CORNER).log)
+	$(VIEW_ENV) VIEW_MODE=func VIEW_MODEL=$(call view_model,func,$(SLOW_CORNER)) VIEW_LIBS="$(SLOW_LIBS)" \
+	    VIEW_SPEF=$(VIEW_DIR)/npdfe_rcmax.spef VIEW_ABSTRACT=1 \
+	    $(call view_run,flow/views.tcl,$(VIEW_WORK)/func_$(SLOW_CORNER).log)
+	$(VIEW_ENV) VIEW_MODE=func VIEW_MODEL=$(call view_model,func,$(FAST_CORNER)) VIEW_LIBS="$(FAST_LIBS)" \
+	    VIEW_SPEF=$(VIEW_DIR)/npdfe_rcmin.spef VIEW_ABSTRACT=0 \
+	    $(call view_run,flow/views.tcl,$(VIEW_WORK)/func_$(FAST_CORNER).log)
+	$(VIEW_ENV) VIEW_MODE=shift VIEW_MODEL=$(call view_model,shift,$(SLOW_CORNER)) VIEW_LIBS="$(SLOW_LIBS)" \
+	    VIEW_SPEF=$(VIEW_DIR)/npdfe_rcmax.spef VIEW_ABSTRACT=0 \
+	    $(call view_run,flow/views.tcl,$(VIEW_WORK)/shift_$(SLOW_CORNER).log)
+	$(VIEW_ENV) VIEW_MODE=shift VIEW_MODEL=$(call view_model,shift,$(FAST_CORNER)) VIEW_LIBS="$(FAST_LIBS)" \
+	    VIEW_SPEF=$(VIEW_DIR)/npdfe_rcmin.spef VIEW_ABSTRACT=0 \
+	    $(call view_run,flow/views.tcl,$(VIEW_WORK)/shift_$(FAST_CORNER).log)
 	$(VIEW_ENV) VIEW_MODE=func VIEW_LIBS="$(SLOW_LIBS)" \
 	    $(call view_run,flow/views_sdc.tcl,$(VIEW_WORK)/func.log)
 	$(VIEW_ENV) VIEW_MODE=shift VIEW_LIBS="$(SLOW_LIBS)" \
@@ -445,3 +459,19 @@ floorplan_check: $(FLOORPLAN_CHECK_DEF)
 	    --utilization-band $(UTILIZATION_BAND) --halo $(MACRO_HALO_X) $(MACRO_HALO_Y) \
 	    --hold-room $(HOLD_ROOM_DEPTH) --chains $(SCAN_CHAINS) --hclk-chain $(SCAN_HCLK_CHAIN) \
 	    --max-routing-layer $(MAX_ROUTING_LAYER)
+
+# ---------------------------------------------------------------------------
+# Slack of the self-test paths
+# ---------------------------------------------------------------------------
+
+# A report for judging the self-test's placement: the database of any stage,
+# at each corner in a session of its own.
+MBIST_DB ?= $(PNR_DIR)/4_grt_trial.odb
+
+mbist_paths:
+	@for corner in slow fast; do \
+	    libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
+	    MBIST_DB=$(MBIST_DB) MBIST_CORNER=$$corner MBIST_LIBS="$$libs" \
+	        $(call pnr_run,flow/mbist_paths.tcl,$(PNR_LOGS)/mbist_paths_$$corner.log) > /dev/null || exit 1; \
+	    grep -v -e '^read ' -e '^wrote ' -e '^generated-by' -e '^\[' $(PNR_LOGS)/mbist_paths_$$corner.log; \
+	done

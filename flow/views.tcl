@@ -1,10 +1,10 @@
 # ---------------------------------------------------------------------------
-# views.tcl   abstract and timing model of one corner
+# views.tcl   abstract and timing model of one mode and corner
 # ---------------------------------------------------------------------------
 
 set layout $::env(PNR_DIR)
 set views  $::env(VIEW_DIR)
-set corner $::env(VIEW_CORNER)
+set model  $::env(VIEW_MODEL)
 
 # ---------------------------------------------------------------------------
 # Design at one corner
@@ -36,7 +36,7 @@ if {![regexp {Found 0 partially unannotated} $annotation]} {
 
 # The port drivers are left out, because the model would count the clock
 # port's driver into every arc.
-set ::SIGNOFF_MODE func
+set ::SIGNOFF_MODE $::env(VIEW_MODE)
 set ::npdfe_view_model 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -45,7 +45,7 @@ read_sdc $::env(SDC_FILE)
 # Views
 # ---------------------------------------------------------------------------
 
-write_timing_model -library_name npdfe_$corner $views/npdfe_$corner.lib
+write_timing_model -library_name [file rootname $model] $views/$model
 if {$::env(VIEW_ABSTRACT) eq "1"} {
   write_abstract_lef -bloat_occupied_layers $views/npdfe.lef
 }
