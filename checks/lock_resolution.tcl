@@ -4,7 +4,7 @@
 
 # The copy of LOCK is cleared asynchronously by rst_n, so the register that
 # samples it can go metastable. Whatever setup slack its paths have at the
-# slow corner is the time left for it to resolve within one hclk cycle.
+# slow corner is the time left for it to resolve before the next stage.
 foreach lib $::env(LOCK_LIBS) {
   read_liberty $lib
 }

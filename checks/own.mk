@@ -22,11 +22,12 @@ OWN_DB        = $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts 2_p
 OWN_ROUTED_DB = $(firstword $(wildcard $(OWN_PNR_DIR)/6_final.odb $(OWN_PNR_DIR)/5_route.odb) \
                   $(OWN_PNR_DIR)/6_final.odb)
 
-.PHONY: own_checks scan_shift xcheck utilization clock_tree idle_power auto_count spares gds_xor gds_xor_auto
+.PHONY: own_checks scan_shift xcheck utilization clock_tree clock_gates idle_power auto_count spares gds_xor \
+        gds_xor_auto
 
 own_checks:
 	@status=0; \
-	for check in scan_shift xcheck utilization clock_tree idle_power auto_count spares; do \
+	for check in scan_shift xcheck utilization clock_tree clock_gates idle_power auto_count spares; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -81,6 +82,30 @@ clock_tree:
 	OWN_INSERTION_LIMIT=$(OWN_INSERTION_LIMIT) \
 	    $(call pnr_run,checks/clock_tree.tcl,$(OWN_DIR)/clock_tree.log) > /dev/null; \
 	status=$$?; $(OWN_LOG_LINES) $(OWN_DIR)/clock_tree.log; exit $$status
+
+# ---------------------------------------------------------------------------
+# Clock-gate enables
+# ---------------------------------------------------------------------------
+
+# Setup and hold at the enable and test pin of every clock gate of the final
+# netlist, in both modes at both corners, as sign-off timed them: the netlist
+# that it exported, its SPEF of the corner and the revision's SDC, one
+# session a mode and corner. The newest run among OWN_SIGNOFF_DIRS that read
+# this layout's DEF is taken. A negative slack, an enable that nothing times
+# or a gate without a row fails.
+OWN_REVISION    ?= consumer
+OWN_GATES_MODES  = func shift
+OWN_GATES_JOBS   = $(shell echo $$(( $(THREADS) < 4 ? $(THREADS) : 4 )))
+OWN_GATES_TOOL   = sta -no_init -no_splash -threads 1 -exit {script}
+OWN_GATES_DIR    = $(OWN_DIR)/clock_gates
+
+clock_gates:
+	python3 checks/clock_gates.py --revision $(OWN_REVISION) --netlist $(OWN_PNR_DIR)/6_final.v \
+	    --def $(OWN_PNR_DIR)/6_final.def --signoff $(or $(OWN_SIGNOFF_DIRS),$(BUILD)/signoff/npdfe) \
+	    --sdc $(SDC) --modes $(OWN_GATES_MODES) --slow-corner $(SLOW_CORNER) --fast-corner $(FAST_CORNER) \
+	    --slow-libs '$(SLOW_LIBS)' --fast-libs '$(FAST_LIBS)' \
+	    --tool '$(OWN_GATES_TOOL)' --script checks/clock_gates.tcl --jobs $(OWN_GATES_JOBS) \
+	    --work $(OWN_GATES_DIR) --table $(OWN_GATES_DIR)/table.txt --excerpt $(OWN_GATES_DIR)/excerpt.txt
 
 # ---------------------------------------------------------------------------
 # Idle power

@@ -35,7 +35,7 @@ LOCK_SIGNOFF ?= $(BUILD)/signoff/npdfe
 lock_resolution:
 	LOCK_LIBS='$(SLOW_LIBS)' LOCK_NETLIST=$(LOCK_SIGNOFF)/layout/final.v \
 	LOCK_SPEF=$(LOCK_SIGNOFF)/parasitics/$(SLOW_CORNER).spef LOCK_SDC=$(SDC) \
-	LOCK_REGISTER='u_ahb.lock_seen*' \
+	LOCK_REGISTER='u_ahb.lock_sync*' \
 	    sta -no_init -no_splash checks/lock_resolution.tcl > $(LOCK_SIGNOFF)/lock_resolution.log 2>&1 \
 	    || { tail -n 5 $(LOCK_SIGNOFF)/lock_resolution.log; exit 1; }
 	grep "^LOCK" $(LOCK_SIGNOFF)/lock_resolution.log

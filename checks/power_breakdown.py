@@ -22,6 +22,7 @@ UNITS = [
     ("u_output", "output"),
     ("u_coef", "coefficient memories"),
     ("u_dly", "delay-line memories"),
+    ("u_mbist", "self-test controller"),
     ("spare_", "spare cells"),
     ("clkbuf", "clock tree"),
     ("clkload", "clock tree"),

@@ -21,7 +21,23 @@ VIEWS_CHECK_HOLD_PS  = 10
 # rst_n is bounded by set_max_delay alone, which the model cannot hold.
 VIEWS_CHECK_SKIP = rst_n
 
-VIEWS_CHECK_TOOL = sta -no_init -no_splash -threads 1 -exit {script}
+# Each mode's models are compared in a run of their own, whose four
+# sessions (flat and model at each corner) take a thread each.
+VIEWS_CHECK_MODES ?= func shift
+VIEWS_CHECK_JOBS   = $(shell echo $$(( $(THREADS) < 4 ? $(THREADS) : 4 )))
+VIEWS_CHECK_TOOL   = sta -no_init -no_splash -threads 1 -exit {script}
+
+# $(call views_check_run,MODE)
+views_check_run = \
+	python3 checks/views_check.py --revision $(VIEWS_CHECK_REVISION) --mode $(1) --views $(VIEWS_CHECK_VIEWS) \
+	    --slow-model $(call view_model,$(1),$(SLOW_CORNER)) --fast-model $(call view_model,$(1),$(FAST_CORNER)) \
+	    --signoff $(VIEWS_CHECK_SIGNOFF) --netlist $(VIEWS_CHECK_NETLIST) --sdc $(VIEWS_CHECK_SDC) \
+	    --slow-corner $(SLOW_CORNER) --fast-corner $(FAST_CORNER) \
+	    --slow-libs '$(SLOW_LIBS)' --fast-libs '$(FAST_LIBS)' \
+	    --setup-tolerance-ps $(VIEWS_CHECK_SETUP_PS) --hold-tolerance-ps $(VIEWS_CHECK_HOLD_PS) \
+	    --skip $(VIEWS_CHECK_SKIP) --jobs $(VIEWS_CHECK_JOBS) \
+	    --tool '$(VIEWS_CHECK_TOOL)' --script checks/views_check.tcl \
+	    --work $(VIEWS_CHECK_DIR)/$(1) --report $(VIEWS_CHECK_DIR)/$(1)/report.txt
 
 .PHONY: views_check views_check_auto
 
@@ -29,14 +45,9 @@ views_check: VIEW_REVISION = $(VIEWS_CHECK_REVISION)
 views_check: VIEW_DIR = $(VIEWS_CHECK_VIEWS)
 views_check:
 	@$(check_views)
-	python3 checks/views_check.py --revision $(VIEWS_CHECK_REVISION) --views $(VIEWS_CHECK_VIEWS) \
-	    --signoff $(VIEWS_CHECK_SIGNOFF) --netlist $(VIEWS_CHECK_NETLIST) --sdc $(VIEWS_CHECK_SDC) \
-	    --slow-corner $(SLOW_CORNER) --fast-corner $(FAST_CORNER) \
-	    --slow-libs '$(SLOW_LIBS)' --fast-libs '$(FAST_LIBS)' \
-	    --setup-tolerance-ps $(VIEWS_CHECK_SETUP_PS) --hold-tolerance-ps $(VIEWS_CHECK_HOLD_PS) \
-	    --skip $(VIEWS_CHECK_SKIP) \
-	    --tool '$(VIEWS_CHECK_TOOL)' --script checks/views_check.tcl \
-	    --work $(VIEWS_CHECK_DIR) --report $(VIEWS_CHECK_DIR)/report.txt
+	@status=0; \
+	$(foreach mode,$(VIEWS_CHECK_MODES),$(call views_check_run,$(mode)) || status=1; ) \
+	exit $$status
 
 VIEWS_CHECK_AUTO_SIGNOFF ?= $(BUILD)/signoff/npdfe_auto
 

@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import concurrent.futures
 import fnmatch
 import hashlib
 import os
@@ -95,7 +96,10 @@ def group_of(port):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--revision", required=True)
+    parser.add_argument("--mode", required=True)
     parser.add_argument("--views", required=True, help="folder of the revision's views")
+    parser.add_argument("--slow-model", required=True, help="the mode's model at the slow corner, in --views")
+    parser.add_argument("--fast-model", required=True, help="the mode's model at the fast corner, in --views")
     parser.add_argument("--signoff", required=True, help="output folder of the revision's sign-off run")
     parser.add_argument("--netlist", required=True, help="flat netlist that sign-off timed")
     parser.add_argument("--sdc", required=True)
@@ -108,18 +112,19 @@ def main():
     parser.add_argument("--skip", nargs="*", default=[], help="ports timed only by an exception")
     parser.add_argument("--tool", required=True, help="timer command with {script}")
     parser.add_argument("--script", required=True)
+    parser.add_argument("--jobs", type=int, default=1, help="sessions side by side")
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--work", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
     # Inputs
-    checks = [("setup", arguments.slow_corner, arguments.slow_libs),
-              ("hold", arguments.fast_corner, arguments.fast_libs)]
+    checks = [("setup", arguments.slow_corner, arguments.slow_libs, arguments.slow_model),
+              ("hold", arguments.fast_corner, arguments.fast_libs, arguments.fast_model)]
     tolerances = {"setup": arguments.setup_tolerance_ps, "hold": arguments.hold_tolerance_ps}
     needed = [arguments.netlist, arguments.sdc, os.path.join(arguments.views, "npdfe.v")]
-    for _, corner, _ in checks:
-        needed.append(os.path.join(arguments.views, f"npdfe_{corner}.lib"))
+    for _, corner, _, model in checks:
+        needed.append(os.path.join(arguments.views, model))
         needed.append(os.path.join(arguments.signoff, "parasitics", f"{corner}.spef"))
     for path in needed:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
@@ -129,18 +134,26 @@ def main():
     ports = write_wrapper(os.path.join(arguments.views, "npdfe.v"), wrapper)
 
     # Sessions: setup at the slow corner, hold at the fast one
+    sessions = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, min(arguments.jobs, 4))) as pool:
+        for check, corner, libs, model in checks:
+            spef = os.path.join(arguments.signoff, "parasitics", f"{corner}.spef")
+            common = {"VIEWS_LIBS": libs, "VIEWS_SDC": arguments.sdc, "VIEWS_MODE": arguments.mode}
+            sessions[("flat", corner)] = pool.submit(
+                session, arguments, f"flat_{corner}",
+                dict(common, VIEWS_SIDE="flat", VIEWS_NETLIST=arguments.netlist, VIEWS_SPEF=spef))
+            sessions[("view", corner)] = pool.submit(
+                session, arguments, f"view_{corner}",
+                dict(common, VIEWS_SIDE="view", VIEWS_MODEL=os.path.join(arguments.views, model),
+                     VIEWS_WRAPPER=wrapper))
+        sessions = {key: future.result() for key, future in sessions.items()}
+
     rows = []
     faults = []
     timed = set()
-    for check, corner, libs in checks:
-        model = os.path.join(arguments.views, f"npdfe_{corner}.lib")
-        spef = os.path.join(arguments.signoff, "parasitics", f"{corner}.spef")
-        common = {"VIEWS_LIBS": libs, "VIEWS_SDC": arguments.sdc}
-        flat, references = session(arguments, f"flat_{corner}",
-                                   dict(common, VIEWS_SIDE="flat", VIEWS_NETLIST=arguments.netlist,
-                                        VIEWS_SPEF=spef))
-        view, _ = session(arguments, f"view_{corner}",
-                          dict(common, VIEWS_SIDE="view", VIEWS_MODEL=model, VIEWS_WRAPPER=wrapper))
+    for check, corner, _, _ in checks:
+        flat, references = sessions[("flat", corner)]
+        view, _ = sessions[("view", corner)]
 
         # The flat block's budgets count from a register's clock pin, late
         # for setup and early for hold, and the model's from the ideal edge.
@@ -172,7 +185,7 @@ def main():
                 continue
             view_slack += offset
             difference = (view_slack - flat_slack) * 1000
-            rows.append((check, corner, port, group_of(port), flat_slack, view_slack, difference))
+            rows.append((check, corner, port, group_of(port), flat_slack, view_slack, difference, clock))
             if abs(difference) > tolerances[check]:
                 faults.append(f"{port} {check}: model {view_slack:+.4f} ns, flat {flat_slack:+.4f} ns, "
                               f"{difference:+.1f} ps")
@@ -180,8 +193,8 @@ def main():
             print(f"{corner}: {clock} budgets count from {pin}, early {early:.4f} ns, late {late:.4f} ns")
 
     # Report
-    models = [digest(os.path.join(arguments.views, f"npdfe_{corner}.lib")) for _, corner, _ in checks]
-    lines = [f"Views of the {arguments.revision} revision against sign-off, mode func",
+    models = [digest(os.path.join(arguments.views, model)) for _, _, _, model in checks]
+    lines = [f"Views of the {arguments.revision} revision against sign-off, mode {arguments.mode}",
              f"  views   {arguments.views} (slow model {models[0]}, fast model {models[1]})",
              f"  flat    {arguments.netlist} ({digest(arguments.netlist)}) with the SPEF of {arguments.signoff}",
              f"  sdc     {arguments.sdc}",
@@ -199,7 +212,8 @@ def main():
             flat_worst = min(row[4] for row in members)
             view_worst = min(row[5] for row in members)
             largest = max(members, key=lambda row: abs(row[6]))
-            lines.append(f"  {check:<6} {group:<7} {len(members):>5} {flat_worst:>+11.4f} {view_worst:>+12.4f} "
+            count = len({row[2] for row in members})
+            lines.append(f"  {check:<6} {group:<7} {count:>5} {flat_worst:>+11.4f} {view_worst:>+12.4f} "
                          f"{(view_worst - flat_worst) * 1000:>+8.1f} ps {largest[6]:>+8.1f} ps {largest[2]:>20}")
     others = sorted({row[2] for row in rows if row[3] is None})
     if others:
@@ -209,9 +223,10 @@ def main():
     untimed = [port for port in ports if port not in timed]
     if untimed:
         lines.append(f"  no path within one clock on either side (clocks, constants, unread): {' '.join(untimed)}")
-    port_lines = ["", f"  {'check':<6} {'port':<14} {'flat':>9} {'model':>9} {'difference':>11}"]
-    for check, _, port, _, flat_slack, view_slack, difference in rows:
-        port_lines.append(f"  {check:<6} {port:<14} {flat_slack:>+9.4f} {view_slack:>+9.4f} {difference:>+8.1f} ps")
+    port_lines = ["", f"  {'check':<6} {'port':<14} {'clock':<6} {'flat':>9} {'model':>9} {'difference':>11}"]
+    for check, _, port, _, flat_slack, view_slack, difference, clock in rows:
+        port_lines.append(f"  {check:<6} {port:<14} {clock:<6} {flat_slack:>+9.4f} {view_slack:>+9.4f} "
+                          f"{difference:>+8.1f} ps")
 
     # Verdict
     if not rows:
@@ -220,7 +235,8 @@ def main():
     largest = {check: max((abs(row[6]) for row in rows if row[0] == check), default=0.0)
                for check in tolerances}
     ending = [""] + [f"fault: {fault}" for fault in faults]
-    ending.append(f"OWN {'FAIL' if faults else 'PASS'} views_check {arguments.revision}: {compared} ports, "
+    ending.append(f"OWN {'FAIL' if faults else 'PASS'} views_check {arguments.revision} {arguments.mode}: "
+                  f"{compared} ports, "
                   f"largest difference {largest['setup']:.1f} ps in setup and {largest['hold']:.1f} ps in hold "
                   f"(tolerance {tolerances['setup']:g} and {tolerances['hold']:g} ps)"
                   + (f", {len(faults)} fault{'s' if len(faults) > 1 else ''}" if faults else ""))

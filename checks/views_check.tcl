@@ -32,7 +32,27 @@ if {$side eq "flat"} {
 # Constraints
 # ---------------------------------------------------------------------------
 
-set ::SIGNOFF_MODE func
+# In shift the crossing bounds start at all_registers of a clock, which in
+# the wrapper is the model itself. It launches on both clocks, so those
+# bounds would cover its paths within one clock too. The wrapper drops the
+# bounds that start at an instance, which leaves every path that the
+# comparison counts as the block has it.
+if {$side eq "view"} {
+  foreach command {set_max_delay set_false_path} {
+    rename $command sdc_$command
+    proc $command {args} [format {
+      set from [lsearch -exact $args -from]
+      if {$from >= 0 && [lsearch -exact [lmap object [lindex $args $from+1] {sta::object_type $object}] \
+                           Instance] >= 0} {
+        puts "VIEWS dropped %1$s from [get_full_name [lindex $args $from+1]]"
+        return
+      }
+      eval [linsert $args 0 sdc_%1$s]
+    } $command]
+  }
+}
+
+set ::SIGNOFF_MODE $::env(VIEWS_MODE)
 read_sdc $::env(VIEWS_SDC)
 
 # The model has no registers, so its port budgets count from the ideal clock
@@ -58,12 +78,14 @@ if {$side eq "flat"} {
 
 # Paths between clk and hclk carry the crossing bounds, which the model
 # writer turns into ordinary checks, so only paths that start and end on one
-# clock count.
+# clock count. In shift scan_en is launched on both clocks, and at an
+# endpoint the path from the other clock can be the worst, so four paths an
+# endpoint are read (two clocks, each edge of the data).
 proc port_slacks {direction port} {
   set worst [dict create]
   set through [expr {$direction eq "input" ? [list -from $port] : [list -to $port]}]
   foreach delay {max min} {
-    foreach path [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 \
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 4 \
                     {*}$through] {
       set launch  [get_property $path startpoint_clock]
       set capture [get_property $path endpoint_clock]
