@@ -30,7 +30,7 @@ Configuration ack     clk to hclk   synchronizer  ``config_ack``
 Tap request           hclk to clk   synchronizer  ``tap_request``
 Tap fields            hclk to clk   qualified     ``tap_hold_*`` (35)       ``tap_request``
 Tap answer            clk to hclk   synchronizer  ``tap_ack``
-Tap response          clk to hclk   qualified     ``tap_response_*`` (25)   ``tap_ack``
+Tap response          clk to hclk   qualified     ``tap_response_*`` (33)   ``tap_ack``
 Status toggle         clk to hclk   synchronizer  ``status_request``
 Status data           clk to hclk   qualified     ``status_hold_*`` (43)    ``status_request``
 Status ack            hclk to clk   synchronizer  ``status_ack``
@@ -70,6 +70,10 @@ configuration written during an access is sent after the answer. On the
 ``clk`` side the fields are registered and ``tap_start`` is raised for one
 cycle. ``tap_done`` captures ``tap_error`` and ``tap_rdata`` and toggles the
 answer, and the ``hclk`` side raises ``h_tap_done`` with the response.
+Channel 3 (the self-test registers), and every access while a self-test
+runs, is answered in the cycle after the fields are registered by the
+crossing unit itself, which never raises ``tap_start`` for it. The answer
+carries 32 bits of read data, of which a coefficient uses 24.
 
 Status. The ``clk`` side takes a snapshot of ``st_*`` whenever the previous
 one has been acknowledged, so the ``hclk`` copy is refreshed continuously
@@ -150,15 +154,30 @@ check does not judge.
 
 The status copy of lock (``h_st_lock``) is cleared by ``rst_xh_n`` as well,
 so an assertion of ``rst_n`` drops it at any time in the ``hclk`` cycle. The
-AHB-Lite slave samples it in ``lock_seen``, and the output of that register
-enters the set of LOCK_LOST and the read value of STATUS in the same cycle:
-one stage of resolution for a reset-domain crossing. The ``hclk`` period
-leaves ``lock_seen`` the setup slack of its paths as resolution time: 7.965
-ns of the 10 ns at the slow corner, on the path to ``hrdata[4]``, in the
-consumer layout of run ``release20-record`` (``make lock_resolution``). A
-second stage would move the set of LOCK_LOST one ``hclk`` cycle later, which
-the released testbench fixes, so the crossing stays as it is and is listed
-as open.
+AHB-Lite slave samples it in ``lock_sync``, whose only functional load is
+``lock_seen`` (the scan chain also takes it to the scan input of the next
+register), and the output of ``lock_seen`` enters the set of LOCK_LOST and
+the read value of STATUS. This reset-domain crossing therefore has two
+stages of resolution, and ``lock_sync`` has nearly a whole ``hclk`` period
+to resolve: ``make lock_resolution`` on run ``release30-record`` reports
+9.024 ns of slack after it at the slow corner, on its path to the scan
+input.
+LOCK_LOST is set one ``hclk`` cycle later than in release 2.0, where
+``lock_seen`` sampled the copy directly and had 7.965 ns of the 10 ns at the
+slow corner as resolution time.
+
+
+The memory self-test adds one reset-domain crossing. ``rst_clk_n`` clears
+the controller's request registers asynchronously, and each memory clock
+gate's enable is formed from them, so an assertion just before a ``clk``
+edge can reach a gate's latch inside its setup window and pass a short
+pulse to the macro while its BIST port is still selected. The two
+registers that drive the BIST enables have no reset and follow the request
+on the next two ``clk`` edges, while the gate is closed, so the enables
+themselves never change with the clock running. The pulse can disturb at
+most the word then addressed, and the fill after the reset writes every
+word of all six memories, so no later read depends on it (specification,
+section 11.8).
 
 10.4 Latency
 ------------

@@ -15,7 +15,14 @@ a review of the specification and the interface document alone added R3-1
 to R3-10. The row LOCK_LOST is a later change of function, made in metal
 only in release 1.2 and part of the RTL since release 2.0. The rows P-1 to
 P-4 are the RTL changes of release 2.0, which cut power and leave the
-function as it was, with the power that each recovers as the case. The table gives the failing case, its
+function as it was, with the power that each recovers as the case. The
+rows M-1 to M-11 come from a review of the memory self-test's plan
+(specification, section 11, and interface document, section 6.2), held
+before its RTL was integrated, by a reviewer who looked for faults in
+ordinary operation, at limits, in errors and mode changes and against the
+budgets. The rows G-2 and G-3 answer findings of the release 2.0 review,
+and T-1 and T-2 name the changes to released testbench runs that this
+release needed. The table gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers
 it. Test names are runs of the top-level testbench (``+test=NAME``) unless
 another file is named.
@@ -295,3 +302,146 @@ another file is named.
      - change
      - The upper 24 bits count on the carry of the lower four.
      - ``watchdog``; training unit test
+   * - M-1
+     - The tap answer crossed in 24 bits and the slave sign-extended bit 23,
+       so ``MBIST_FAIL.VALID`` (bit 31) always read 0, a stuck bit 24 read
+       ``MBIST_BITS`` 0 and a stuck bit 23 read 0xFF800000.
+     - high
+     - The answer crosses in 32 bits. Only the tap pages sign-extend theirs
+       (specification, section 11.4; crossings, section 10.1).
+     - ``freeze`` (stuck bits 31, 24 and 23 in ``u_coef1``, each read back
+       alone with ``VALID`` set); ``regs`` (every register after a fault in
+       all six memories); crossing unit test
+   * - M-2
+     - The self-test registers need tap select code 3, which the sequencer
+       decoded as a predictor access: an accepted start in halt also wrote
+       predictor tap ``b[1]``, and two units answered it.
+     - medium
+     - The crossing unit answers code 3 itself and passes no such request to
+       the sequencer, so one unit answers each request.
+     - ``taps`` (every self-test register read and written at idle, then all
+       256 taps read back unchanged); ``regs``; crossing and AHB-Lite unit
+       tests
+   * - M-3
+     - The controller's registers sit behind a clock gate that is open only
+       during a test. An answer formed on that clock would never come for a
+       read after ``DONE``, and ``hreadyout`` would stay low.
+     - high
+     - The crossing unit forms the answer from the controller's registers,
+       which hold their values while its clock is stopped. Every self-test
+       access is bounded by 24 wait states (interface document, section 7).
+     - ``taps`` (accesses at idle before and after a test); ``regs``
+       (accesses from the first cycle after ``rst_n``); every self-test
+       access in every run held to 24 wait states (at most 12 seen)
+   * - M-4
+     - Samples accepted in halt are lost when the data path is held in reset
+       for a test, against "one output for each accepted sample", and
+       ``in_ready`` is low for the whole test; neither was specified.
+     - medium
+     - Specified: ``in_ready`` is low from the start until the fill after the
+       test has ended, and waiting samples are discarded (interface
+       document, sections 2, 3 and 7; specification, section 11.7). The test
+       program stops the sample source first.
+     - ``train`` (15 samples accepted in halt before a start give no
+       symbol, and the training case then matches from sample 0);
+       ``in_ready`` low through every test in every run; ``rst_h``
+   * - M-5
+     - Every March C- write changes every bit of the word, so a coupling
+       between two bits of one word is not seen where the simultaneous
+       write of the victim wins. The plan claimed it covered.
+     - medium
+     - The claim is corrected: such a coupling is found where its effect
+       follows the write, the model that the tests plant (specification,
+       section 11.11). Any test that writes whole words misses the other.
+     - unit test of the controller (couplings between bits, both orders);
+       ``backpressure`` and ``freeze``
+   * - M-6
+     - After scan the request and enable registers hold shifted values, and
+       a BIST enable could rise with the clock running when ``test_mode``
+       falls.
+     - medium
+     - ``rst_n`` must be asserted when ``test_mode`` falls, as for every
+       ``clk`` register (specification, section 11.6). The requests then
+       clear at once and the enables follow on stopped edges.
+     - unit test of the controller (scan and test mode case, with the
+       enable assertion)
+   * - M-7
+     - ``rst_n`` clears the requests asynchronously. Just before an edge it
+       can pass a short pulse to a macro whose BIST port is still selected.
+     - low
+     - Listed as a reset-domain crossing (crossings, section 10.3). The
+       enables change only on stopped edges, and the fill after the reset
+       writes every word, so no later read depends on the pulse.
+     - ``rst_clk`` (``rst_n`` twice during a test, then a passing test and
+       training); unit test of the controller (``rst_n`` at seven points)
+   * - M-8
+     - The plan left the one-stage crossing into ``lock_seen`` (finding G2)
+       out.
+     - medium
+     - See row G-2.
+     - see row G-2
+   * - M-9
+     - The plan left the controller's place to the placer without a reason,
+       with 192 compare bits from both macro strips and 284 new driven
+       macro inputs that need hold cells at the pin edges.
+     - medium
+     - The comparison stands behind each read register, the broadcast forms
+       the data and the expected word at each memory, and the controller is
+       left to the placer with the reason stated (specification, section
+       11.9). Judged at placement and global routing.
+     - run record of the self-test's layout (congestion map, overflow and
+       slack of the self-test paths at both corners)
+   * - M-10
+     - No budgets: the automotive hold uncertainty on the new macro inputs,
+       the enable timing of the seven new clock gates, and compare logic
+       that would toggle with every functional read.
+     - medium
+     - The compare output is held at zero outside a comparison. The
+       consumer flow keeps its hold margin. The enables of every clock gate
+       are reported at both corners in both modes.
+     - sign-off's power check and the own idle-power check; the own
+       change-count check of the automotive ECO; ``make clock_gates``
+   * - M-11
+     - The broadcast was given as 20 bits (it is 19), the crossing time of a
+       test as about 2 us (about 0.3 us), and the interface document gave
+       every register transfer no wait state.
+     - low
+     - Corrected (specification, sections 11.5 and 11.9; interface
+       document, sections 4 and 6).
+     - none needed
+   * - G-2
+     - The crossing's copy of LOCK, cleared asynchronously by ``rst_n``, was
+       sampled by one register that fed the set of LOCK_LOST: one stage of
+       resolution for a reset-domain crossing.
+     - medium
+     - A second stage, ``lock_sync``, stands in front of ``lock_seen``.
+       LOCK_LOST is set one ``hclk`` cycle later, so the testbench's
+       expected delay from the first read of LOCK 0 goes from 1 to 2
+       cycles (the burst checks of ``rst_clk`` and ``watchdog``, and the
+       port checker's window from +2/+1 to +3/+2). No other expected value
+       changes.
+     - ``rst_clk``, ``watchdog`` and the port checker in every run, which
+       fail on the release 2.0 RTL; ``make lock_resolution``
+   * - G-3
+     - The retimed bank's unit test did not fail on a copy that drops the
+       reset of ``load_q``, ``coef_q`` or the sample registers.
+     - low
+     - The test checks every register of the bank during each reset.
+     - ``make unit_reset_copies`` (the three copies fail, the bank passes)
+   * - T-1
+     - Sign-off's simulation check allows at most 12 testbench runs, and
+       release 2.0 has 12, so the self-test cannot have runs of its own.
+     - change
+     - The self-test sequences are appended at the end of ten released
+       runs, after every released check. The released checks and expected
+       values are unchanged, and ``workload`` (the power activity) and
+       ``watchdog`` are left as released.
+     - every run of the testbench, at RTL and gate level
+   * - T-2
+     - The testbench's fault modules must be bound into the macro models,
+       and sign-off's design check refuses a ``bind`` in testbench files.
+     - change
+     - The modules stand in a file of their own that sign-off reads as part
+       of each macro's model. A build without it fails every self-test
+       sequence.
+     - every self-test sequence

@@ -45,7 +45,8 @@ A sample is transferred in a cycle of ``clk`` in which ``in_valid`` and
 ``in_ready`` are both high. ``in_ready`` is high in at most one cycle of any
 12 consecutive cycles, and only while fewer than 20 accepted samples wait for
 their pass. It does not depend on ``in_valid`` in the same cycle. It is low
-while ``rst_n`` is asserted and for the 256-cycle zero fill after release.
+while ``rst_n`` is asserted and for the 256-cycle zero fill after release,
+and from the start of a memory self-test until the fill after it has ended.
 ``in_data[11]`` marks the first symbol of a field-sync segment and
 ``in_data[10]`` the first symbol of every segment.
 
@@ -57,6 +58,9 @@ A symbol is transferred in a cycle of ``clk`` in which ``out_valid`` and
 until taken. Output symbols come in order, one for each accepted sample,
 once the 10 samples (``LANES``) of its block have arrived. ``out_valid`` is low while
 ``rst_n`` is asserted, and symbols not yet taken at the assertion are lost.
+A memory self-test discards samples accepted in halt whose block has not
+started (specification, section 11.7); symbols already in the output queue
+are still delivered.
 Across a sustained stream the block delivers one symbol every 12 cycles.
 A direct tap read at the full input rate of one sample in 12 cycles delays
 the next pass by one cycle, which the stream makes up only at the line rate
@@ -70,9 +74,9 @@ taken in its address phase when ``hsel``, ``hready`` and ``htrans[1]`` are
 high. ``hsize`` other than word, an address that is not word-aligned, an
 unmapped address or a refused tap access ends with the two-cycle ERROR
 response (``hresp`` high, ``hreadyout`` low in the first cycle and high in
-the second). Register transfers complete with no
-wait state. Tap transfers insert wait states until the ``clk`` domain has
-answered. While ``hresetn`` is asserted ``hreadyout`` is high and
+the second). Transfers to the registers at 0x000 to 0x01F complete with no
+wait state. Tap and self-test transfers insert wait states until the
+``clk`` domain has answered. While ``hresetn`` is asserted ``hreadyout`` is high and
 ``hresp`` low, and no transfer is taken.
 
 5 Address map
@@ -85,6 +89,7 @@ below.
 Byte address     Contents
 ===============  ==========================================
 0x000 - 0x01F    registers (section 6)
+0x040 - 0x04F    memory self-test registers (section 6.2)
 0x400 - 0x5DF    bank 0 taps 0 to 119, one per word
 0x800 - 0x9DF    bank 1 taps 120 to 239, one per word
 0xC00 - 0xC3F    predictor taps ``b[1]`` to ``b[16]``
@@ -98,7 +103,7 @@ its 16 bits sign-extended. A write takes ``hwdata[23:0]`` or
 6 Registers
 ===========
 
-The registers live in the ``hclk`` domain. Writes to read-only registers and
+The registers at 0x000 to 0x01F live in the ``hclk`` domain. Writes to read-only registers and
 to read-only fields are ignored and end with OKAY.
 
 =======  ========  ======  ==========  =========================================
@@ -135,9 +140,9 @@ rules are given in the table below.
 Event                               LOCK_LOST
 ==================================  ==================================================
 ``hresetn`` asserted                cleared, and held at 0 while asserted (reset value 0)
-LOCK falls from 1 to 0              set: a read in the first ``hclk`` cycle in which
-                                    LOCK reads 0 still returns 0, and every read from
-                                    the next cycle on returns 1
+LOCK falls from 1 to 0              set: reads in the first two ``hclk`` cycles in which
+                                    LOCK reads 0 still return 0, and every read from
+                                    the third cycle on returns 1
 ``rst_n`` asserted while LOCK is 1  set, because LOCK then reads 0
 Write to STATUS, ``hwdata[4]`` 1    cleared at the end of the write's data phase
 Write to STATUS, ``hwdata[4]`` 0    no change
@@ -156,6 +161,44 @@ comes 736 symbols after the field sync that starts its sequence, and the
 watchdog expires only after ``WDOG * 4096`` cycles without one, so a loss and
 its regain are at least 640 ``clk`` cycles apart (``WDOG`` = 2). STATUS takes a
 new copy of LOCK within 10 cycles of ``clk``, so every loss reaches LOCK_LOST.
+
+6.2 Memory self-test
+--------------------
+
+The memory self-test of section 11 of the specification has the four
+registers below. They live in the ``clk`` domain and are reached like a
+tap page: each access inserts wait states until the ``clk`` domain has
+answered, and ends with ERROR while the ``clk`` domain is not ready. The
+address range 0x020 to 0x03F stays unmapped. Memory indexes are those of
+the specification, section 11.1 (0 to 3 the delay-line copies ``f0``,
+``f1``, ``u0``, ``u1``, 4 and 5 the coefficient memories of banks 0 and 1).
+
+=======  ============  ======  ==========  =========================================
+Address  Name          Access  Reset       Fields
+=======  ============  ======  ==========  =========================================
+0x040    MBIST_CTRL    RW      0x00000000  ``[5:0]`` MASK. A write is a start request
+                                           with this mask; a read returns the mask of
+                                           the last accepted start
+0x044    MBIST_STATUS  RO      0x00000000  ``[0]`` BUSY, ``[1]`` DONE, ``[2]`` FAIL,
+                                           ``[13:8]`` FAILED (one bit per memory),
+                                           ``[21:16]`` MASK
+0x048    MBIST_FAIL    RO      0x00000000  first failure: ``[2:0]`` MEMORY,
+                                           ``[3]`` WRITE_PORT (0 A, 1 B), ``[6:4]``
+                                           BACKGROUND, ``[10:8]`` ELEMENT,
+                                           ``[23:16]`` ADDRESS, ``[31]`` VALID
+0x04C    MBIST_BITS    RO      0x00000000  ``[31:0]`` failing bits of the first
+                                           failure (read word XOR expected word)
+=======  ============  ======  ==========  =========================================
+
+A start request is accepted when the mode in force is halt, ``HALTED`` is
+set, no test is running and the mask is not zero. It then ends with OKAY,
+sets BUSY and MASK and clears DONE, FAIL, FAILED, MBIST_FAIL and
+MBIST_BITS. Otherwise it ends with ERROR and changes nothing. DONE is set
+when a test ends normally. FAIL is the OR of FAILED. WRITE_PORT is 0 for
+the delay-line copies, which are written and read on port A, and 1 for the
+coefficient memories, which are written on port B and read on port A. The
+upper bits of every register read 0, and writes to MBIST_STATUS,
+MBIST_FAIL and MBIST_BITS end with OKAY and change nothing.
 
 7 Outcomes where requests meet
 ==============================
@@ -230,4 +273,22 @@ Sample offered in the first cycle after            waits: ``in_ready`` stays low
                                                    nothing is lost
 Input stops after a whole block                    every symbol of every whole block is delivered
 Input stops inside a block                         the partial block waits for its remaining samples
+Self-test start, halt in force and HALTED set      OKAY; BUSY set, results cleared
+Self-test start in another mode, before HALTED,    ERROR; nothing changes, the last results are kept
+during a test or with a zero mask
+Tap access during a self-test                      ERROR; no tap changes
+Self-test start while samples wait in halt         accepted; the waiting samples are discarded and
+                                                   give no output; ``in_ready`` low until the fill
+                                                   after the test has ended
+Self-test register access, any time the ``clk``    answered by the crossing unit, at most 24 wait
+domain is ready                                    states; no tap changes
+Configuration written during a self-test           taken; a new mode acts once the test and its
+                                                   fill have ended
+``rst_n`` during a self-test                       test ends; all self-test registers read 0; the
+                                                   ``clk`` domain fills as after reset
+``hresetn`` during a self-test                     the requests fall at the first ``clk`` edge at which
+                                                   ``h_run`` is low, then the fill; DONE, MASK and
+                                                   every result read 0, BUSY until the fill ends
+Self-test register access while ``clk`` domain     ERROR
+not ready
 =================================================  =====================================================

@@ -387,34 +387,40 @@ has its test enable on ``test_mode``.
 The design is one module per file under the top ``npdfe``. The table lists
 each unit with its function.
 
-=====================  ======================================================
-Module                 Function
-=====================  ======================================================
-``npdfe``              top: instances, reset synchronizers, root clock gates
-``npdfe_writer``       input handshake, zero fill and coefficient reset fill,
-                       packs two samples a word, writes the four copies
-``npdfe_sequencer``    pass start and cycle count, delay-line and coefficient
-                       addressing, tap access, root clock-gate enables,
-                       ``HALTED``
-``npdfe_ffe_bank``     sample window, coefficient broadcast, ``LANES``
-                       10 x 14-bit multipliers, product registers (2 copies)
-``npdfe_ffe_acc``      ``LANES`` shared accumulators, block output buffer
-``npdfe_tap_update``   update window, ternary gradient tree, 24-bit
-                       read-modify-write (2 copies)
-``npdfe_predictor``    16 taps in flops, three shared multipliers, slicer,
-                       residual and error, predictor LMS
-``npdfe_training``     reference generator, field-sync alignment, adaptation
-                       state, MSE test, lock and watchdog
-``npdfe_output``       two-entry output queue and handshake
-``npdfe_ahb``          AHB-Lite slave, registers and tap page decoding,
-                       loss-of-lock flag
-``npdfe_cdc``          configuration, status and tap-access crossings
-``npdfe_sram_sp``      wrapper of ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-``npdfe_sram_tp``      wrapper of ``RM_IHPSG13_2P_256x32_c2_bm_bist``
-``npdfe_clock_gate``   wrapper of ``sg13g2_slgcp_1``
-``npdfe_sync``         two-flop synchronizer
-``npdfe_reset_sync``   reset synchronizer with ``test_mode`` bypass
-=====================  ======================================================
+=========================  ======================================================
+Module                     Function
+=========================  ======================================================
+``npdfe``                  top: instances, reset synchronizers, root clock gates
+``npdfe_writer``           input handshake, zero fill and coefficient reset fill,
+                           packs two samples a word, writes the four copies
+``npdfe_sequencer``        pass start and cycle count, delay-line and coefficient
+                           addressing, tap access, root clock-gate enables,
+                           ``HALTED``
+``npdfe_ffe_bank``         sample window, coefficient broadcast, ``LANES``
+                           10 x 14-bit multipliers, product registers (2 copies)
+``npdfe_ffe_acc``          ``LANES`` shared accumulators, block output buffer
+``npdfe_tap_update``       update window, ternary gradient tree, 24-bit
+                           read-modify-write (2 copies)
+``npdfe_predictor``        16 taps in flops, three shared multipliers, slicer,
+                           residual and error, predictor LMS
+``npdfe_training``         reference generator, field-sync alignment, adaptation
+                           state, MSE test, lock and watchdog
+``npdfe_output``           two-entry output queue and handshake
+``npdfe_ahb``              AHB-Lite slave, registers and tap page decoding,
+                           loss-of-lock flag
+``npdfe_cdc``              configuration, status and tap-access crossings,
+                           answers to the self-test registers
+``npdfe_mbist``            memory self-test controller (section 11): March C-
+                           sequence, memory clock and BIST enables, results
+``npdfe_mbist_pattern``    self-test data word of a background and polarity
+``npdfe_sram_sp``          wrapper of ``RM_IHPSG13_1P_256x32_c2_bm_bist``, with
+                           its clock gate and self-test compare
+``npdfe_sram_tp``          wrapper of ``RM_IHPSG13_2P_256x32_c2_bm_bist``, with
+                           its clock gate and self-test compare
+``npdfe_clock_gate``       wrapper of ``sg13g2_slgcp_1``
+``npdfe_sync``             two-flop synchronizer
+``npdfe_reset_sync``       reset synchronizer with ``test_mode`` bypass
+=========================  ======================================================
 
 7.1 Internal interfaces
 -----------------------
@@ -481,8 +487,44 @@ Signal               Width  Meaning
 ``tap_rdata``        24     with ``tap_done``: read data
 ===================  =====  ==============================================================
 
+The crossing unit answers tap accesses of channel 3 itself, and while a
+self-test runs every tap access, so the sequencer sees ``tap_sel`` 0 to 2
+only. Crossing unit and self-test controller (``npdfe_mbist``):
+
+=======================  =====  ==========================================================
+Signal                   Width  Meaning
+=======================  =====  ==========================================================
+``mbist_start``          1      one-cycle pulse: a start request is accepted at this edge
+``mbist_mask``           6      with ``mbist_start``: the memories to test
+``mbist_busy``           1      from the controller: a test or its fill is running
+``mbist_index``          2      register read by the access (0 to 3)
+``mbist_rdata``          32     from the controller: that register, combinational
+=======================  =====  ==========================================================
+
+Self-test controller to the memory wrappers. The operation fields go to all
+six wrappers and are taken by the macros, and the comparison fields follow
+the operation by two edges:
+
+=======================  =====  ==========================================================
+Signal                   Width  Meaning
+=======================  =====  ==========================================================
+``ram_clock_enable``     6      enable of each memory's clock gate ``u_cg_ram``
+``ram_bist_en``          6      BIST enable of each memory, low in ``test_mode`` or scan
+``op_enable``            1      a self-test operation is taken at the next edge
+``op_write``             1      write, else read
+``op_addr``              8      word address
+``op_background``        3      background of the write data (section 11.2)
+``op_polarity``          1      write data is the complement of the background
+``compare_enable``       1      the read register holds a self-test read to compare
+``compare_background``   3      background of the expected word
+``compare_polarity``     1      expected word is the complement of the background
+``ram_compare``          6x32   from each wrapper: read register XOR expected word,
+                                zero while ``compare_enable`` is low
+``dp_run``               1      to the top: low holds the data path in reset
+=======================  =====  ==========================================================
+
 Status to the crossing unit: ``st_halted`` (sequencer), ``st_lock``,
-``st_dd_active``, `  `st_pass_count[3:0]``, ``st_mse[19:0]`` and
+``st_dd_active``, ``st_pass_count[3:0]``, ``st_mse[19:0]`` and
 ``st_fields[15:0]``  (training), and ``clk_ready`` (crossing unit, ``clk``
 side). ``st_halted`` is high when the mode in force is halt, no pass is
 running, every write-back has landed, the block output buffer is empty and
@@ -504,6 +546,20 @@ synchronizer on ``clk``, reset by ``rst_clk_n``, samples it, and its output
 the sequencer's tap access state are held in their reset state by a
 synchronous clear, so every input of the coefficient memories and of the
 predictor taps changes only on a ``clk`` edge.
+
+The data path has a reset of its own, ``rst_dp_n = rst_clk_n & (dp_run |
+test_mode)``, where ``dp_run`` is a register of the self-test controller
+that ``rst_clk_n`` sets. It resets the writer, the sequencer, both banks,
+the accumulators, both tap updates, the predictor and training control.
+The self-test clears ``dp_run`` at its start and sets it again once the
+memories run on their functional ports (section 11.7), so the reset is
+asserted and released on ``clk`` edges. The output queue, the memory
+wrappers, the crossing unit and the controller itself stay on
+``rst_clk_n``. In ``test_mode`` the data path sees ``rst_clk_n`` alone, as
+scan requires.
+
+The controller's BIST requests are cleared by ``rst_clk_n``, and its two
+enable registers of each memory have no reset (section 11.6).
 
 8 Floorplan
 ===========
@@ -621,10 +677,12 @@ the RTL and of the base layers, with the same function. It lives in the
   for far longer than the copy takes to follow it (section 4.6).
 
 The copy of lock falls asynchronously when ``rst_n`` resets the crossing,
-so one flop samples it and the flag is formed from two flops behind it.
-That flop is the only new reader of the copy, which is an ``hclk`` register,
-so the flag adds no crossing between the clocks. Its reset-domain crossing
-is described in section 10.3. The three flops are ordinary registers of the
+so it passes two flops in turn before the flag is formed from two flops
+behind them. From release 3.0 the second of these stages is new, and it
+sets LOCK_LOST one ``hclk`` cycle later than release 2.0 did. The first flop
+is the only new reader of the copy, which is an ``hclk`` register, so the
+flag adds no crossing between the clocks. Its reset-domain crossing is
+described in section 10.3. The four flops are ordinary registers of the
 slave and are on the scan chains.
 
 9 Clocking
@@ -633,8 +691,9 @@ slave and are on the scan chains.
 ``clk`` enters on the west edge at mid height. A trunk of ``sg13g2_buf_16``
 about 230 um apart carries it to the middle of the band, and the tree
 builder drives the root clock gates and their subtrees from there, with at
-most 8 sinks a buffer because of the library's fanout limit. The SRAM clock
-pins hang on the register tree. Skew must stay within 0.6 ns and insertion
+most 8 sinks a buffer because of the library's fanout limit. Each SRAM's
+clock pins, its BIST clock pins included, are driven by a clock gate of its
+own in front of the macro (section 11.6), which hangs on the register tree. Skew must stay within 0.6 ns and insertion
 delay within 2.7 ns at the slow corner. The budget is about 0.7 ns for the
 trunk, 0.2 ns for a root gate and 1.1 ns for a subtree. ``hclk`` enters on
 the north edge and has a tree of its own.

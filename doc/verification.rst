@@ -11,6 +11,11 @@ was written from the specification and the interface document, and the
 reference model supplies the expected soft symbols, taps and status. One
 build serves every run, and a run is chosen by plusargs.
 
+The memory self-test also needs faults inside the memories and a check of
+the macros' BIST enables, which the ports cannot give. Both are modules
+bound into the kit's macro models (section 6.1). The bench reaches them
+only through variables of its package.
+
 ``clk`` takes its period from ``+period_ns`` (7.5 ns) and ``hclk`` runs at
 10 ns unless a run sets ``+hclk_ns`` and a phase of its own. Both resets are
 asserted from time zero, and nothing is judged until they have been low for
@@ -37,6 +42,8 @@ AHB-Lite master        one process drives the bus. Callers post lists of
                        address and data phases, and it records the response,
                        read data and wait states of each.
 Protocol checkers      ``npdfe_tb_checks`` on the ports (section 3).
+Macro modules          fault and BIST enable modules in every macro model
+                       (section 6.1).
 Watchdog               ends a run that exceeds its time limit. A data phase of
                        2000 wait states counts as a hung bus.
 =====================  ==========================================================
@@ -65,7 +72,9 @@ and prints one verdict per run and the totals.
 The twelve runs are given in the table below with the case each one
 streams and what it checks beyond the bit-exact comparison of every symbol.
 The sign-off command takes at most twelve runs, so the drain checks run at
-the end of ``backpressure``.
+the end of ``backpressure``. For the same reason the self-test sequences
+of section 6 are appended to ten of the runs, after all that the table
+gives, which is as released.
 
 ================  ================  ===========================================================
 Run               Case              Checks
@@ -231,8 +240,8 @@ Input stalled, output held                                 a whole number of blo
                                                            symbols inside the block
 Loss of lock after the last field sync                     not before ``WDOG`` x 4096 cycles,
                                                            within 300 cycles after
-``LOCK_LOST``, back-to-back reads across a loss of lock    0 in the first read of ``LOCK`` 0,
-                                                           1 from the next read on
+``LOCK_LOST``, back-to-back reads across a loss of lock    0 in the first two reads of ``LOCK``
+                                                           0, 1 from the third read on
 Clear in the cycle before ``LOCK_LOST`` shows a set        1 in the next cycle
 Clear in the cycle the set shows, or while set             0 in the next cycle
 STATUS write with ``hwdata[4]`` 0                          OKAY, no field changes
@@ -258,7 +267,7 @@ run:
   while ``rst_n`` is asserted, or whose response is not yet on the bus
   when ``rst_n`` is asserted,
 * ``LOCK_LOST`` as the STATUS transfers give it: 0 after ``hresetn``, set
-  from the next ``hclk`` cycle after a read of ``LOCK`` 0 that follows a
+  from the second ``hclk`` cycle after a read of ``LOCK`` 0 that follows a
   read of ``LOCK`` 1 (or earlier, when the two reads were further apart),
   cleared in the cycle after a write of bit 4 unless a set shows in that
   cycle, and never cleared otherwise.
@@ -347,6 +356,7 @@ R3-3       ``rst_h``, ``rst_taps``, ``rst_clk``
 R3-4       ``rst_taps``
 R3-5       ``halt`` (``halt_train`` case)
 LOCK_LOST  ``watchdog``, ``rst_clk``, ``backpressure``
+G2         ``rst_clk``, ``watchdog`` (``LOCK_LOST`` one ``hclk`` cycle later)
 =========  ======================================================================
 
 Every case of section 7 of the interface document is exercised. The table
@@ -378,6 +388,21 @@ Sample offered in the first cycle after            ``rst_clk``
 ``rst_n`` release
 ``out_ready`` low for long                         ``backpressure``, ``taps``
 Input stops after a whole block or inside one      ``backpressure``
+Self-test start, halt in force and HALTED set      ``regs``, ``train``, ``taps``,
+                                                   ``halt``, ``rst_clk``, ``rst_h``,
+                                                   ``backpressure``, ``rst_taps``,
+                                                   ``phase``, ``freeze``
+Self-test start in another mode, before HALTED,    ``regs``, ``halt``
+during a test or with a zero mask
+Tap access during a self-test                      ``regs``
+Self-test start while samples wait in halt         ``train``
+Self-test register access, any time the ``clk``    every run but ``workload`` and
+domain is ready                                    ``watchdog``
+Configuration written during a self-test           ``regs``, ``train``
+``rst_n`` during a self-test                       ``rst_clk``
+``hresetn`` during a self-test                     ``rst_h``
+Self-test register access while ``clk`` domain     ``regs``, ``rst_clk``, ``rst_h``
+not ready
 =================================================  ============================
 
 The rules of ``LOCK_LOST`` in section 6.1 of the interface document are
@@ -633,7 +658,8 @@ Unit test                               What it checks
 ======================================  ===============================================
 ``tests/unit/ffe_retime_tb.sv``         the retimed FFE bank against the bank of
                                         release 1.2 at every edge, with a gated clock
-                                        and resets at random times
+                                        and resets at random times, and every register
+                                        of the bank at zero during reset
 ``tests/unit/sram_read_tb.sv``          each memory read register's value and load
                                         enable in every cycle of random reads, writes
                                         and idle cycles
@@ -641,7 +667,694 @@ crossing and AHB-Lite unit tests        the crossing with its leaf clock gates
 training control unit test              the watchdog with its count split in two
 ======================================  ===============================================
 
-6 Not checked
+A register that keeps its value through a reset cannot be seen at the
+bank's products, because every register that reads it is cleared with it.
+``make unit_reset_copies`` therefore runs the retimed bank's test on three
+copies of the bank, without the reset of ``load_q``, of ``coef_q`` and of
+the sample registers, and fails unless the bank passes and each copy fails
+on the register it changed. It runs with every landing, and its output is
+kept in the run record of the retimed bank (section 3.1).
+
+5.3 Memory self-test controller
+-------------------------------
+
+The unit test ``tests/unit/mbist_tb.sv`` runs the self-test controller
+with the six memory wrappers of the design (four single-port, two
+two-port) and the kit's clock-gate cell. The macros are replaced by the
+bench's own models under the kit's names and pins
+(``tests/unit/mbist_ram_1p.sv``, ``tests/unit/mbist_ram_2p.sv``). Like the
+kit's models they select the BIST port, clock included, with the BIST
+enable, and each holds its words in an object that takes one planted fault.
+The functional ports of the wrappers stay idle, as the data path is held in
+reset during a test, and ``h_run`` comes from a two-flop synchronizer of
+``hresetn`` cleared by ``rst_n``, as in the top. ``start`` is driven for one
+cycle, as the crossing gives an accepted start, so the refusal of a start
+is left to the testbench.
+
+The fault kinds are defined in the table below. A cell is one bit of one
+word, and a coupling acts after the write that makes the aggressor's
+transition.
+
+=============================  ==================================================
+Fault                          Behaviour of the model
+=============================  ==================================================
+Stuck-at 0 or 1                the cell always holds the value
+Transition up or down          the cell does not make that transition on a write
+Inversion coupling             a transition (up or down) of the aggressor cell
+                               inverts the victim cell
+Idempotent coupling            a transition (up or down) of the aggressor cell
+                               sets the victim cell to 0 or 1
+Address on no word             a write is lost, a read returns a fixed word
+Two addresses on one word      a second address reaches the word, and its own
+                               word is reached by none
+One address on two words       a write reaches both words, a read returns
+                               their AND
+=============================  ==================================================
+
+Couplings are planted between two words, with the aggressor at the lower
+or the higher address, and between two bits of one word, with the
+aggressor at the lower or the higher bit. For every test the bench runs
+March C- at the six backgrounds itself, in the order of the specification,
+on a copy of each faulty memory, and takes the first failing read and the
+failing bits. All four registers are then compared after the test: the
+mask, DONE and FAIL, ``FAILED`` of every memory, and the first failure
+(memory, write port, background, element, address and bits, the lowest
+memory when two fail on one read). They must also read BUSY and the mask
+with every result cleared right after the start.
+
+Each edge of a test is checked against the sequence table: BUSY, the
+data-path hold, each selected macro's BIST enable, the edges at which its
+clock is held back (``A + 1``, ``A + 2`` and the two after the requests
+fall), and each of the 15,360 operations at the macros' pins (read or
+write, address, data, and port A or B). Outside a test no BIST access is
+made, and every macro's clock runs once its enable has been low for three
+edges. The clock pins of each macro must carry one clock at all times.
+
+A BIST enable may change only at an edge that its macro's clock gate held
+back, and the next edge must be held back too. The check reads each
+macro's enable pin and counts the edges of its clock pin, and also fails on
+an enable that changes between two edges. It is left out while
+``test_mode`` or ``scan_en`` is high, which force the enables low with the
+clocks open.
+
+The fixed cases are run on memories cleared to zero, so that the failing
+read can be worked out by hand, and each is found at that read. They are
+listed in the table below with the first failure recorded (memory,
+background, element, address and failing bits). The address is that of
+the failing read, and ``w.b`` names bit ``b`` of word ``w``.
+
+================================================  ===  ==  ==  =======  ==========
+Fault                                             Mem  Bg  El  Address  Bits
+================================================  ===  ==  ==  =======  ==========
+Stuck-at 0, 17.5                                  0    0   2   17       0x00000020
+Stuck-at 1, 200.30                                1    0   1   200      0x40000000
+Transition up, 0.0                                2    0   2   0        0x00000001
+Transition down, 255.31                           3    0   3   255      0x80000000
+Inversion, 10.3 up to 20.3                        4    0   1   20       0x00000008
+Inversion, 100.7 down to 50.12                    5    0   3   50       0x00001000
+Idempotent, 30.0 up to 31.0, sets 0               0    0   4   31       0x00000001
+Idempotent, 60.9 down to 61.9, sets 1             1    0   5   61       0x00000200
+Idempotent, 9.20 up to 8.20, sets 1               2    0   3   8        0x00100000
+Idempotent, 201.15 down to 3.15, sets 0           3    0   4   3        0x00008000
+Inversion, 77.2 up to 77.9                        4    0   2   77       0x00000200
+Inversion, 140.25 down to 140.4                   5    0   3   140      0x00000010
+Idempotent, 5.0 up to 5.1, sets 0                 0    0   2   5        0x00000002
+Idempotent, 250.16 down to 250.31, sets 1         1    0   3   250      0x80000000
+Idempotent, 128.31 up to 128.0, sets 1            2    1   2   128      0x00000001
+Idempotent, 64.8 down to 64.7, sets 0             3    1   2   64       0x00000080
+Address 33 on no word (reads 0)                   4    0   2   33       0xFFFFFFFF
+Address 90 on word 12                             5    0   1   90       0xFFFFFFFF
+Address 12 on word 90                             0    0   1   90       0xFFFFFFFF
+Address 40 on words 40 and 41                     1    0   1   41       0xFFFFFFFF
+Address 41 on words 41 and 40                     2    0   2   41       0xFFFFFFFF
+================================================  ===  ==  ==  =======  ==========
+
+The last two intra-word idempotent couplings are first found at background
+1, because their victim is written to the forced value whenever both bits
+are written alike, as at the solid background. Memories 4 and 5 report
+write port B.
+
+The other cases are the following.
+
+* Good memories with the masks 0x3F, 0x01, 0x30 and 0x2A, random contents
+  except the last. No failure may be reported.
+* 24 random faults of every kind, each in a random memory with random
+  contents and a random mask that includes it.
+* Six tests with faults in several memories. In the first the same bit of
+  word 70 is stuck in memories 1 and 3, so that both fail on one read and
+  memory 1 is recorded. The second has a fault in every memory and the
+  mask 0x15, and the faults of memories 1, 3 and 5 must not be reported.
+  The others take random masks.
+* A stuck bit planted in memory 4 between the last two reads, found at the
+  last read (background 5, element 5, address 255), whose comparison is
+  recorded after the requests have fallen.
+* ``rst_n`` at ``A``, ``A + 1``, ``A + 2``, in the march, at the fall of
+  the requests, at the fall of the enables and in the fill. The clocks of
+  the enabled macros must stay stopped for two edges, the enables must be
+  low after the first and the clocks must run at the third. Every register
+  reads 0 during and after the reset, and a test after the resets finds a
+  stuck bit.
+* ``hresetn`` at the start, in the march, at its end and in the fill, five
+  times held for 1 to 40 cycles and three times for one ``clk`` period, so
+  that ``h_run`` is low at one edge alone. Each test has a random fault in
+  one memory. One short pulse is placed so
+  that its edge takes the write after a failing read, and that failure
+  must not be recorded. The sequence check follows the test to its end
+  from the first edge that sees ``h_run`` low, and every register must
+  read 0 afterwards.
+* ``scan_en`` and then ``test_mode`` raised during a test. The enables at
+  the macros must fall and the clocks must run.
+* The controller's own clock must not run in 200 idle cycles after a test.
+
+The runner ``tests/unit/run_mbist.sh`` builds the test once and runs it
+twice side by side, with registers without a reset starting at zero and at
+random values. The second run checks that an enable set at power-up falls
+on a stopped edge. Both runs passed on the RTL, each in 12 to 19 s, and the
+runner took under a minute with the build on four threads. The figures of both runs are given in
+the table below.
+
+==============================================  ==========  ===============
+Figure                                          Zero start  Random start
+==============================================  ==========  ===============
+Tests                                                   74               74
+Faults found                                            45               45
+Operations checked at the macros                   983,243          993,612
+Enable changes checked                                 688              699
+Edges with a macro's clock held back                 1,358            1,381
+``rst_n`` during a test                                  7                7
+``hresetn`` during a test                                8                8
+Enables set at power-up                                  0                1
+==============================================  ==========  ===============
+
+``make unit_mbist_copies`` shows the check of the enables failing. It
+makes three copies of ``rtl/`` in the build folder: one whose controller
+never closes the memory clock gates, one that drives the BIST enables from
+the requests instead of ``e1``, and one whose single-port wrapper clocks the
+macro with the ungated clock. The runner fails on each with the check's
+message, and the script fails if a copy does not change the lines it names
+or is not caught. Its output is given below.
+
+.. code-block:: text
+
+   gates_open         fails, as expected
+                      93.8 ns FAIL memory 0: BIST enable changed at edge 13 while its clock ran
+                      93.8 ns FAIL memory 1: BIST enable changed at edge 13 while its clock ran
+   enable_on_request  fails, as expected
+                      86.3 ns FAIL memory 0: BIST enable changed at edge 12 while its clock ran
+                      86.3 ns FAIL memory 1: BIST enable changed at edge 12 while its clock ran
+   ungated_macro      fails, as expected
+                      93.8 ns FAIL memory 0: BIST enable changed at edge 13 while its clock ran
+                      93.8 ns FAIL memory 1: BIST enable changed at edge 13 while its clock ran
+   0 of 3 copies not as expected
+
+Both ``tests/unit/run_mbist.sh`` and ``make unit_mbist_copies`` run with
+every landing. The unit test leaves the following to the testbench and
+the other unit tests: the refusal of a start by the crossing, the
+registers over AHB-Lite, the fill of the data path after a test, and the
+kit's memory models.
+
+6 Memory self-test
+==================
+
+The self-test of section 11 of the specification is tested by sequences
+at the end of ten runs. A sequence starts from halt with the input stopped
+unless stated otherwise. Every test is judged by its four registers, by
+the time that ``BUSY`` is seen set, by ``in_ready`` and by what each macro
+saw.
+
+6.1 Faults and checks in the macros
+-----------------------------------
+
+The file ``tb/npdfe_tb_sram.sv`` holds a fault module and an enable check,
+bound to the macro types ``RM_IHPSG13_1P_256x32_c2_bm_bist`` and
+``RM_IHPSG13_2P_256x32_c2_bm_bist``. One copy therefore sits in each of the
+six macros of the RTL and of a flat netlist. The file is built with the
+kit's behavioural models, by ``tb/run.sh`` and through the model of each
+macro entry in the sign-off settings, and not as a file of the bench. Each
+copy takes its memory index from its instance name (``u_dly_f0`` to
+``u_coef1``). The modules read the planted faults and write their counts
+through variables of ``npdfe_tb_pkg``, and report failures as the bench
+does.
+
+The fault module changes the kit's array (``memory`` in the single-port
+model, ``mem_arr`` in the two-port one) at each falling edge of the array's
+clock. At the rising edge before, it notes which of the fault's words the
+macro wrote and the old value of the first. A fault acts only while the
+macro's BIST enable is high, so the fill after a test leaves a good
+memory and the run can go on with it. The kinds of fault are given in the
+table below.
+
+=================  ==========================================================
+Kind               Effect
+=================  ==========================================================
+Stuck bit          the bit keeps its value whatever is written
+Coupling           a write that raises the aggressor bit forces the victim
+                   bit to a given value. Aggressor and victim lie in two
+                   words, or in one word.
+Alias              two addresses reach one word, so a write to either is
+                   copied to the other
+=================  ==========================================================
+
+The expected registers come from a reference in the package. It runs March
+C- at the six backgrounds of section 11.2 on a 256-word array with the same
+fault, one operation at a time in the order of that section. The first
+failing read of each selected memory gives its operation number, and the
+earliest of these, the lowest memory on a tie, gives ``MBIST_FAIL`` and
+``MBIST_BITS``. Every fault of the runs was first checked against the
+reference on the kit's models alone, driven by a March sequence of the
+bench's own, and the first failures agreed for all twelve.
+
+The fault module also counts the reads and writes that its macro takes on
+its BIST ports, and the enable check the time for which the enable was
+high. Each copy also counts itself into the package. A build without the
+file therefore fails every self-test sequence (``taps`` reported 13
+failures, among them no module bound to any macro, no enable change and a
+fault that never acted), while the workload run, which the idle-power check
+builds without it, still passes.
+
+6.2 BIST enable check
+---------------------
+
+Each BIST enable (``A_BIST_EN``, and ``B_BIST_EN`` of a two-port macro) may
+change only at a ``clk`` edge at which neither clock pin of its port
+(``A_CLK`` and ``A_BIST_CLK``, or ``B_CLK`` and ``B_BIST_CLK``) rises, and
+neither pin may rise at the next ``clk`` edge. The simulations have no
+delays, so a clock pin rises in the time step of a ``clk`` edge. The check
+therefore fails a rising edge of either pin in the time step in which the
+enable changes, or less than 1.5 ``clk`` periods after it. It is armed
+with the bench, after both resets have been low for several cycles of both
+clocks, and holds in every run from then on, the resets during a test
+included.
+
+The check was seen to fail on two copies of the RTL. In the first, the
+BIST enables follow the request ``r`` directly. Both tests of ``regs``
+still gave the right results, and only the check failed, at both changes
+of the enable of each of the eight ports in each test (32 failures):
+
+.. code-block:: text
+
+   BENCH FAIL 52931.2 ns BIST enable of npdfe_tb.dut.u_dly_f0.u_ram.u_tb_enable_a
+     changes to 1 at a rising edge of its clock pin
+
+``freeze`` failed in the same way. In the second copy the memory clock gate
+ignores ``e2``, so the clock runs again at the edge after the change:
+
+.. code-block:: text
+
+   BENCH FAIL 52946.2 ns BIST enable: clock pin of npdfe_tb.dut.u_dly_f0.u_ram.u_tb_enable_a
+     rises 7.50 ns after its enable changed
+
+6.3 Sequences
+-------------
+
+The sequences appended to the runs are given in the table below. The
+workload run is left as released, because it gives the activity for power,
+and ``watchdog`` is already the longest run.
+
+================  ===========================================================
+Run               Self-test sequence
+================  ===========================================================
+``regs``          The four registers after reset, writes to the three
+                  read-only ones, a size other than word, unaligned
+                  addresses and the unmapped words beside them. Starts with
+                  a zero mask and in train, decision-directed and freeze,
+                  refused. All six memories good, with during the test
+                  ``MBIST_STATUS`` and ``MBIST_CTRL`` read, a second start
+                  refused, a tap read, a tap write and a predictor tap write
+                  refused, STEP and CTRL (freeze) written and the mode in
+                  force after the test. Every tap at its reset value after
+                  the test. All six memories faulty at once. Writes to the
+                  read-only registers and starts with a zero mask and in
+                  decision-directed mode, which keep the results. Then
+                  ``rst_n``: a start and a read refused with the ``clk``
+                  domain in reset, reads and writes back to back from the
+                  first cycle after the release (section 6.5), a start
+                  refused in the fill while ``HALTED`` is 0, and all
+                  registers 0.
+``train``         After the case, halt, 15 samples of the case accepted in
+                  halt and a test of all six memories. The waiting samples
+                  give no symbol. The case's configuration is written
+                  during the test and its samples are offered again from
+                  sample 0, so the stream begins when the fill after the
+                  test has ended. ``LOCK`` is 0 and ``LOCK_LOST`` records
+                  the loss. The whole case then matches symbol for symbol,
+                  with its final taps and status.
+``taps``          Reads and writes of the four registers back to back at
+                  idle after the preload, with every tap read back
+                  (section 6.5). A stuck bit in ``u_dly_f0``, which alone
+                  is selected. Then the taps preloaded again and the same
+                  accesses and read-back.
+``halt``          A coupling between words in ``u_dly_f1``, all six
+                  selected. Then from the state after that test the
+                  freeze_unity case for 600 symbols: a start in freeze with
+                  traffic refused, then a halt written mid-pass with a start
+                  right behind it, refused before ``HALTED``. The results of
+                  the fault test are kept, and the stream goes on unchanged.
+``rst_clk``       ``rst_n`` 6000 cycles into a test and just after a start
+                  is answered. Accesses refused in the reset and in the
+                  first cycle after it, the registers 0, the halt kept, and
+                  both changes of every enable seen. Then a test that must
+                  pass and the first 1700 symbols of the training case.
+``rst_h``         ``hresetn`` 5000 cycles into a test with samples offered.
+                  A read in the first cycle after the release refused, the
+                  registers 0, halt in force, the first sample timed. Then
+                  a test that must pass, ``hresetn`` after it, which must
+                  clear the results as well, and the first 1700 symbols of
+                  the training case.
+``backpressure``  A coupling between two bits of one word in ``u_dly_u0``,
+                  with a stuck bit in ``u_coef1``, which the mask leaves
+                  out.
+``rst_taps``      Two addresses on one word in ``u_dly_u1``, which alone is
+                  selected.
+``phase``         Two addresses on one word in ``u_coef0``, all six
+                  selected.
+``freeze``        A coupling between two bits of one word in ``u_coef1``,
+                  which alone is selected. Then bits 31, 24 and 23 stuck in
+                  ``u_coef1``, one test for each.
+================  ===========================================================
+
+6.4 Faults planted
+------------------
+
+The faults and the first failure that each must give are listed in the
+table below, as ``MBIST_FAIL`` and ``MBIST_BITS``. Elements and
+backgrounds are numbered as in section 11.2 of the specification.
+
+================  ============  ==========================================  ======  ============
+Run               Memory        Fault                                       Mask    First
+                                                                                    failure
+================  ============  ==========================================  ======  ============
+``taps``          ``u_dly_f0``  bit 17 of word 0x5A stuck at 1              0x01    0x805A0100,
+                                                                                    0x00020000
+``halt``          ``u_dly_f1``  a rise of bit 3 of word 0x21 sets bit 30    0x3F    0x80C40101,
+                                of word 0xC4                                        0x40000000
+``backpressure``  ``u_dly_u0``  a rise of bit 4 of word 0x77 sets bit 12    0x1F    0x80770142,
+                                                                                    0x00001000
+``rst_taps``      ``u_dly_u1``  addresses 0x10 and 0x90 on one word         0x08    0x80900103,
+                                                                                    0xFFFFFFFF
+``phase``         ``u_coef0``   addresses 0x3C and 0x3D on one word         0x3F    0x803D010C,
+                                                                                    0xFFFFFFFF
+``freeze``        ``u_coef1``   a rise of bit 31 of word 0x9B sets bit 30   0x20    0x809B021D,
+                                                                                    0x40000000
+``freeze``        ``u_coef1``   bit 31 of word 0xC3 stuck at 1              0x20    0x80C3010D,
+                                                                                    0x80000000
+``freeze``        ``u_coef1``   bit 24 of word 0x81 stuck at 0              0x20    0x8081020D,
+                                                                                    0x01000000
+``freeze``        ``u_coef1``   bit 23 of word 0xFE stuck at 1              0x20    0x80FE010D,
+                                                                                    0x00800000
+================  ============  ==========================================  ======  ============
+
+The coupling within a word of ``u_dly_u0`` is reached only at background
+4, where bits 4 and 12 differ, and the one of ``u_coef1`` at background 1,
+read in element 2. The failure of ``backpressure`` must leave ``FAILED``
+at 0x04, although ``u_coef1`` is faulty too.
+
+The three stuck bits of ``freeze`` lie where a coefficient's answer is
+cut to 24 bits and sign-extended from bit 23. ``MBIST_BITS`` carries its
+32 bits unsigned, so it must read exactly the one bit, and ``MBIST_FAIL``
+must read ``VALID`` 1 at the faulty word. Each word has address bit 7 set,
+which is bit 23 of ``MBIST_FAIL``. Both registers are read once more after
+the comparison with the reference and checked against these values
+directly.
+
+In ``regs`` all six memories are faulty at once, with the faults below.
+``FAILED`` must read 0x3F. The stuck bit of ``u_dly_u0`` is read first, so
+``MBIST_FAIL`` must read 0x80000102 and ``MBIST_BITS`` 0x00000001.
+
+============  ===============================================  ==========================
+Memory        Fault                                            Its own first failure
+============  ===============================================  ==========================
+``u_dly_f0``  bit 9 of word 0xA5 stuck at 0                    background 0, element 2
+``u_dly_f1``  a rise of bit 1 of word 0xF0 sets bit 2 of       background 0, element 3,
+              word 0x0F                                        word 0x0F
+``u_dly_u0``  bit 0 of word 0x00 stuck at 1                    background 0, element 1
+``u_dly_u1``  a rise of bit 7 of word 0x42 clears bit 8        background 0, element 2
+``u_coef0``   bit 31 of word 0xFF stuck at 1                   background 0, element 1
+``u_coef1``   a rise of bit 0 of word 0x01 sets bit 0 of       background 0, element 1,
+              word 0x02                                        word 0x02
+============  ===============================================  ==========================
+
+Each kind of fault is therefore found in the single-port memories, and in
+the two-port ones an alias and a coupling within a word are reported in
+full, and a stuck bit and a coupling between words through ``FAILED``.
+After every test the bench also checks that each planted fault in a
+selected memory acted at least once.
+
+6.5 Register accesses and the sample input
+------------------------------------------
+
+Every self-test register access of every run is held to 24 wait states,
+the bound of section 11.4 of the specification, whatever bound the
+sequence that posted it gives. The bus master applies it to each transfer
+from 0x040 to 0x04F when it ends, the first cycle of an ERROR response not
+counted, and each run prints the number of these accesses and the fewest
+and most wait states seen. The start in the fill after ``rst_n`` and the
+start right behind a halt were held to 300 wait states before, and are now
+held to 24 like the others.
+
+In ``taps`` the four registers are accessed back to back at idle, halted
+with no test running, twice: after the preload and again after the test,
+with the taps preloaded once more. Each burst reads the four registers,
+writes all four with 0xFFFFFFC0, reads them, writes them with 0x5A5AA580
+and reads them again. Both values hold a zero mask in ``hwdata[5:0]``, so
+the write to ``MBIST_CTRL`` must end with ERROR and every other access
+with OKAY. The reads must return the registers of the last test. All 256
+taps are then read back and must hold the preloaded values. A self-test
+request passed on to the sequencer as a tap access would write a
+coefficient or a predictor tap here.
+
+In ``regs`` the accesses start in the first ``hclk`` cycle after the
+release of ``rst_n``. There are two rounds of a read of each register and a
+write to each of the three read-only ones, each access followed by a STATUS
+read. The accesses must end with ERROR after exactly 2 wait states while
+the ``clk`` domain is not ready, and with OKAY, reading 0, from then on.
+An ERROR after an OKAY, or after a STATUS read with ``CLK_READY`` 1,
+fails. So does a burst with no refusal, or with refusals that last past
+the 258 cycles of the synchronizer and the fill.
+
+Every whole test also checks ``in_ready``, with the input offered or not.
+It must stay low from the end of the start's response until ``A`` +
+15,623, when the fill after the test has ended. In ``train`` 15 samples of
+the training case, one block and half of the next, are accepted in halt
+before the start. The test must discard them. Once the start has been
+answered the case is offered again from sample 0. No symbol may leave
+before the first sample after the test, and the scoreboard fails a symbol
+whose block has not been accepted. Every symbol of the case must then
+match, so a symbol from a discarded sample would show as a mismatch.
+
+Each of these checks was seen to fail on a copy of the RTL in the build
+folder with one change, chosen by a plusarg, so that one build served all
+five. The changes and the first failure of the new check are given in the
+table below.
+
+==========================================  ==========  ======================================
+Change                                      Run         First failure of the check
+==========================================  ==========  ======================================
+Self-test answer sign-extended from bit 23  ``freeze``  bit 23 stuck: ``MBIST_BITS``
+                                                        0xFF800000, expected 0x00800000
+Self-test writes also passed to the         ``taps``    b[1] to b[4] read 0xFFFFA580 after
+sequencer as tap writes                                 the burst before a test
+Self-test accesses refused in halt until    ``regs``    reads and writes after the release
+``HALTED`` is set                                       end with ERROR after ``CLK_READY``
+                                                        was read 1
+Delay-line writer not reset by a test       ``train``   ``in_ready`` high 21.8 cycles after
+                                                        the start was sent
+Self-test answers held 20 more ``hclk``     ``regs``    every self-test access, 27 wait
+cycles                                                  states against the bound of 24
+==========================================  ==========  ======================================
+
+Some lines of these runs are given below.
+
+.. code-block:: text
+
+   BENCH FAIL 791543.3 ns bit 23 stuck at 1 in u_coef1: MBIST_BITS: 0xff800000,
+     expected 0x00800000 under mask 0xffffffff
+   BENCH FAIL 98920.0 ns self-test registers at idle before a test, taps after:
+     b[1] (0xc00) reads 0xffffa580, expected 0x00007fff
+   BENCH FAIL 325240.0 ns self-test access after rst_n, clk domain ready: read 0x044
+     (sent 324080.0 ns) ended with ERROR, expected OKAY
+   BENCH FAIL 1061450.0 ns test with samples waiting: in_ready high 21.8 cycles after
+     the start was sent, before the fill after the test ended
+   BENCH FAIL 49075.0 ns self-test register access: read 0x040 (sent 48790.0 ns)
+     ended with OKAY after 27 wait states, bound 24
+
+The copy without any change passed ``regs``, ``taps`` and ``freeze``.
+
+6.6 Limits
+----------
+
+The limits that the self-test sequences apply are given in the table
+below. Edge ``A`` is the edge at which a start is accepted. The ports give
+it only as lying between the address phase of the start and the end of its
+response.
+
+==============================================  ==========================================
+Check                                           Limit
+==============================================  ==========================================
+Every self-test register access                 at most 24 wait states
+Self-test access, ``clk`` domain not ready      ERROR after exactly 2 wait states
+Self-test accesses after the ``rst_n`` release  ERROR until the ``clk`` domain is
+                                                ready, then OKAY, the change within
+                                                258 cycles of the release
+Self-test read or write at idle                 OKAY, a write to ``MBIST_CTRL`` with a
+                                                zero mask ERROR, every tap unchanged
+Tap access during a test                        ERROR within 150 wait states
+Configuration write during a test               OKAY, no wait state
+``BUSY`` read 1                                 from a read sent no later than 15,626
+                                                cycles after the start ended
+``BUSY`` read 0                                 from a read that ended no earlier than
+                                                15,624 cycles after the start was sent
+``in_ready`` after an accepted start            low from the end of the start's
+                                                response to ``A`` + 15,623
+First sample after a test, input offered        not before ``A`` + 15,623, by ``A`` +
+                                                15,686
+Samples waiting in halt at a start              no symbol
+First sample after ``hresetn`` during a test    256 to 320 cycles after the assertion
+Each selected memory at its BIST ports          7,680 writes, 7,680 reads, enable high
+                                                for 15,363 cycles
+Each memory left out of the mask                no operation, no enable change
+Registers after a test                          as the reference gives them, ``MBIST_CTRL``
+                                                the mask
+Registers after a refused start                 unchanged
+Registers after ``rst_n`` or ``hresetn``        all four 0
+during a test, or ``hresetn`` after one
+==============================================  ==========================================
+
+The bounds of the first sample follow from section 11.5. The fill starts
+at ``A`` + 15,367 and lasts 256 cycles, and ``in_ready`` must rise within
+the 320 cycles that the checker allows after a reset, counted from the
+release of the data path at ``A`` + 15,366.
+
+6.7 Results
+-----------
+
+All twelve runs passed on the self-test RTL, and again in a four-state
+simulation of it with the simulator of the own checks. The CPU time of
+each run, by
+``tb/run.sh`` on the RTL of release 2.0 with the released bench and on the
+self-test RTL with this bench, is given in the table below. The machine
+was shared, so single figures vary by up to a quarter.
+
+================  ============  ============
+Run               Release 2.0   Self-test
+================  ============  ============
+``workload``      0.7 s         0.7 s
+``train``         0.9 s         2.5 s
+``regs``          0.1 s         0.4 s
+``taps``          0.5 s         1.1 s
+``halt``          1.0 s         1.4 s
+``rst_clk``       1.5 s         1.7 s
+``rst_h``         0.3 s         0.9 s
+``backpressure``  1.2 s         1.4 s
+``rst_taps``      1.1 s         2.4 s
+``watchdog``      3.0 s         3.5 s
+``phase``         0.5 s         0.9 s
+``freeze``        0.3 s         0.6 s
+All twelve        11.1 s        17.5 s
+================  ============  ============
+
+In every whole test the reads placed the fall of ``BUSY`` between 15,603
+and 15,647 cycles after the start, which holds 15,625. After the test of ``train`` the first
+sample came 15,629.5 to 15,640.8 cycles after ``A``, and after ``hresetn``
+in ``rst_h`` 274.6 cycles after the assertion. Each selected memory took
+7,680 writes and 7,680 reads with its enable high for 15,363 cycles.
+
+Sign-off's design, bench, coverage and mutation checks passed with the
+macro models that carry the two modules. The runs took 20.0 s of CPU time
+in all there. Coverage reached 99.3 % of lines and 98.4 % of branches, and
+in the self-test logic only an idle cycle with the controller's clock
+running and neither a start nor ``hresetn``, and the default arm of its
+phase, were not reached. The first mutation run caught 29 of 30 and 18 of
+20. Its one survivor in the self-test logic inverted the mask term of the
+controller's clock enable, so that the results outlive an ``hresetn``
+after a test. ``rst_h`` now pulses ``hresetn`` after a passing test and
+expects every register at 0. It fails on a copy of the RTL with that
+mutant:
+
+.. code-block:: text
+
+   BENCH FAIL 400470.0 ns self-test registers after hresetn after a test: MBIST_CTRL:
+     0x0000003f, expected 0x00000000 under mask 0xffffffff
+
+The next mutation run caught 30 of 30 and 18 of 20, with the two survivors
+of release 2.0 in the sequencer left.
+
+The layout of the self-test RTL did not exist yet, so sign-off's
+gate-level check was not run on it. The synthesized netlist was flattened
+instead, with each cell's function taken from the Liberty file and the
+clock gate modelled as in ``tb/run.sh``, and simulated with every run of
+the bench from a random start and from all ones, as sign-off starts it.
+All twelve runs passed from both, in 0.8 s (``regs``) to 12.6 s
+(``watchdog``) of CPU time. The
+layout netlist of release 2.0 was built with the bench in the same way. The
+fault modules bound to all six macros there, and its self-test runs fail,
+because its BIST pins are tied off.
+
+The checks of section 6.5 and the three stuck bits of ``freeze`` passed
+in every run. The CPU time of each run by ``tb/run.sh``, before and after
+they were added, is given in the table below, both measured on the same
+day on the shared machine. ``freeze`` gained three whole tests, ``taps``
+two bursts, two preloads and two read-backs of every tap. The other
+runs changed by the machine's load alone, as ``rst_taps`` shows, whose
+sequence is unchanged.
+
+================  ============  ============
+Run               Before        After
+================  ============  ============
+``workload``      0.9 s         0.9 s
+``train``         3.2 s         4.0 s
+``regs``          0.4 s         0.4 s
+``taps``          0.8 s         1.3 s
+``halt``          1.1 s         1.5 s
+``rst_clk``       2.3 s         2.3 s
+``rst_h``         0.9 s         1.1 s
+``backpressure``  1.5 s         1.6 s
+``rst_taps``      1.9 s         3.2 s
+``watchdog``      2.7 s         3.6 s
+``phase``         1.0 s         0.9 s
+``freeze``        0.7 s         1.2 s
+All twelve        17.5 s        22.0 s
+================  ============  ============
+
+Sign-off's bench check ran the same bench in 23.2 s of CPU time, below
+its aim of 40 s. The self-test register accesses of each run and the wait
+states seen are given in the table below. None took more than 12, so no
+access exceeded the bound of 24.
+
+================  ========  ===========
+Run               Accesses  Wait states
+================  ========  ===========
+``train``         79        7
+``regs``          229       0 to 12
+``taps``          119       7
+``halt``          89        7 to 11
+``rst_clk``       93        2 to 7
+``rst_h``         90        2 to 7
+``backpressure``  79        7
+``rst_taps``      79        7
+``phase``         76        7
+``freeze``        334       7 to 8
+================  ========  ===========
+
+The 0 of ``regs`` is an unaligned or byte access, refused in the address
+phase, and the 2 an access refused while the ``clk`` domain was not ready.
+From the release of ``rst_n`` in ``regs`` two accesses were refused, and
+the next, sent 12.0 ``clk`` cycles after the release, was answered. STATUS
+first read ``CLK_READY`` 1 at 6.7 cycles. ``BUSY`` was measured in 14 whole
+tests. The reads bracketed its fall between 15,602.0 and 15,647.3 cycles
+after the start, which holds the 15,625 of section 11.5 of the
+specification.
+
+The checks of section 6.5 have not yet been through sign-off's coverage,
+mutation and gate-level checks.
+
+6.8 LOCK_LOST one cycle later
+-----------------------------
+
+Release 3.0 puts two stages of resolution in front of ``lock_seen``
+(interface document, section 6.1), so ``LOCK_LOST`` is set one ``hclk``
+cycle later than in release 2.0. The bench's expected cycle changes with
+it, and nothing else. The delay moved from ``npdfe_tb.sv`` to the package
+as ``LOSS_DELAY`` and changed from 1 to 2 ``hclk`` cycles after the first
+read of ``LOCK`` 0. It sets the burst check of ``rst_clk`` and
+``watchdog``, and the window of the checker, whose earliest and latest
+edge of the set were the last read of ``LOCK`` 1 plus 2 and the first read
+of ``LOCK`` 0 plus 1, and are now plus 3 and plus 2. The two rounds of
+``rst_clk`` that put a clear against the set take the delay that the first
+round measures, so their clear moves with it. On the RTL of release 2.0
+the changed bench fails both runs, as it should:
+
+.. code-block:: text
+
+   BENCH FAIL 615435.0 ns rst_n while locked, round 0: read 7, 1 hclk cycles after the
+     first read of LOCK 0, returns 0x00000010, expected LOCK_LOST 0
+   BENCH FAIL 1640250.0 ns reads across the expiry: read 29, 1 hclk cycles after the
+     first read of LOCK 0, returns 0x00000018, expected LOCK_LOST 0
+
+On the self-test RTL both pass, and the first round of ``rst_clk`` reports
+``LOCK_LOST reads 1 2 hclk cycles after the first read of LOCK 0``.
+
+7 Not checked
 =============
 
 The bench does not see the following.
@@ -682,3 +1395,30 @@ The bench does not see the following.
   of ``rst_clk`` use it.
 * ``LOCK_LOST`` while ``hresetn`` is asserted, which no transfer can read.
   Only its value after the release is checked.
+* The edges of ``BUSY`` to the cycle. The reads bracket its fall within
+  about 36 cycles, and the macros' counts pin the enable window instead.
+* The order of the operations inside a test, beyond the counts at each
+  macro and the first failure that each fault gives.
+* Faults on the functional ports of the macros, and faults outside a test.
+  The fault module acts only while the BIST enable is high.
+* ``FAIL`` and ``FAILED`` while a test runs, a start in flight when
+  ``hresetn`` is asserted, ``rst_n`` and ``hresetn`` together during a
+  test, and a test with ``test_mode`` or ``scan_en`` high.
+* The self-test registers after ``hresetn`` with no test run since
+  ``rst_n``, when they already read 0.
+* Whether a tap write refused during a test would have landed. The fill
+  after the test rewrites every coefficient and the data-path reset clears
+  the predictor taps, so only the ERROR response shows.
+* ``in_ready`` between the address phase of a start and the end of its
+  response, where edge ``A`` lies. The window of section 6.5 opens at the
+  end of the response.
+* The cycle at which the ``clk`` domain becomes ready after ``rst_n``. The
+  accesses after the release give only the order of refusals and answers,
+  against the STATUS reads between them.
+* The taps after self-test register writes during traffic or in a mode
+  other than halt. They are read back only after the accesses at idle in
+  halt.
+* The bound of 24 wait states away from the nominal clocks. The runs take
+  ``hclk`` from 9.97 to 10.03 ns and ``clk`` at 7.5 ns.
+* ``MBIST_BITS`` with a single bit at every position. The faults give bits
+  0, 12, 17, 23, 24, 30 and 31 alone, and all 32 bits at once.
