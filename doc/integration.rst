@@ -8,20 +8,22 @@ npdfe integration notes
 ``npdfe`` is a hard block of 1,776 x 1,184 um in IHP SG13G2, built flat
 with six of the kit's SRAM macros and clocked at 133 MHz. It is delivered
 in two revisions with the same outline, pins, supplies and function. This
-is release 2.0, a new stepping with every mask new, which takes 66.87 mW at
-full load against 79.45 mW in release 1.2 (section 11). The consumer
+is release 3.0, a new stepping with every mask new, which adds a built-in
+self-test of the six memories (section 7) and takes 68.49 mW at full load
+(section 11). The consumer
 layout is built from the RTL, and the automotive revision is an ECO of hold
 and slew cells on it to tighter hold and transition limits (section 9).
-Both passed sign-off in run ``release20-record`` (run record of the
-release 2.0 sign-off; final DEFs ``8410db5f007a`` and ``575f14aba2e5``). Figures below name the run that made them, as recorded
+Both passed sign-off in run ``release30-record`` (run record of the
+release 3.0 sign-off; final DEFs ``6f069055e1e9`` and ``68eb81c91b08``). Figures below name the run that made them, as recorded
 in ``runs/``.
 
 2 Hand-off views
 ================
 
-Each revision is handed over as nine views in a folder of its own. They are
-built from the layout folder, the SDC and the sign-off run of the revision
-and are never committed. The targets are listed below.
+Each revision is handed over as eleven views in a folder of its own. They
+are built from the layout folder, the SDC and the sign-off run of the
+revision and are never committed. Release 3.0 adds the two models of the
+scan shift to the nine views of release 2.0. The targets are listed below.
 
 =====================  ==========================  ================================  ===============================  ==============================
 Target                 Layout folder               Constraints                       Sign-off run                     Views
@@ -40,25 +42,27 @@ changes. Both targets fail when the sign-off run did not read the layout's
 DEF, when its SPEF does not hold the nets and pins of the layout's netlist,
 and when any view is missing or empty. The logs are in
 ``build/views/work/``. ``make views_check`` and ``make views_check_auto``
-compare each revision's timing models port by port with the flat timing of
-its sign-off run, and fail on a difference of more than 15 ps in setup or
-10 ps in hold (run record of the hand-off views, sections 2 and 3). Each
-folder holds the files below.
+compare each revision's timing models of both modes port by port with the
+flat timing of its sign-off run, and fail on a difference of more than
+15 ps in setup or 10 ps in hold (run record of the hand-off views, sections
+2, 3 and 9). Each folder holds the files below.
 
-=================================  ==============================================================
-File                               Contents
-=================================  ==============================================================
-``npdfe.gds``                      layout, with the kit's cells and SRAMs merged, top cell ``npdfe``
-``npdfe.lef``                      abstract, pins with antenna figures, obstructions on Metal1 to
-                                   TopMetal1
-``npdfe.v``                        netlist of the routed block, without fill
-``npdfe_slow_1p08V_125C.lib``      timing model at the slow corner, with max RC
-``npdfe_fast_1p32V_m40C.lib``      timing model at the fast corner, with min RC
-``npdfe_rcmax.spef``               sign-off's parasitics, capacitance scaled by 1.12
-``npdfe_rcmin.spef``               sign-off's parasitics, capacitance scaled by 0.88
-``npdfe_func.sdc``                 constraints of the functional mode
-``npdfe_shift.sdc``                constraints of the scan shift mode
-=================================  ==============================================================
+====================================  ==============================================================
+File                                  Contents
+====================================  ==============================================================
+``npdfe.gds``                         layout, with the kit's cells and SRAMs merged, top cell ``npdfe``
+``npdfe.lef``                         abstract, pins with antenna figures, obstructions on Metal1 to
+                                      TopMetal1
+``npdfe.v``                           netlist of the routed block, without fill
+``npdfe_slow_1p08V_125C.lib``         timing model at the slow corner, with max RC
+``npdfe_fast_1p32V_m40C.lib``         timing model at the fast corner, with min RC
+``npdfe_shift_slow_1p08V_125C.lib``   timing model of the scan shift at the slow corner
+``npdfe_shift_fast_1p32V_m40C.lib``   timing model of the scan shift at the fast corner
+``npdfe_rcmax.spef``                  sign-off's parasitics, capacitance scaled by 1.12
+``npdfe_rcmin.spef``                  sign-off's parasitics, capacitance scaled by 0.88
+``npdfe_func.sdc``                    constraints of the functional mode
+``npdfe_shift.sdc``                   constraints of the scan shift mode
+====================================  ==============================================================
 
 The SPEF files are those of the revision's sign-off run. Sign-off extracts
 with the kit's nominal rules and the cut resistances of the technology LEF,
@@ -67,13 +71,13 @@ fast one through the SPEF's capacitance unit. Resistance is left nominal.
 Each timing model is written from the SPEF of its corner, in a session of
 its own with one corner loaded, so that it holds the parasitics of the
 signed-off layout and the fast model holds the fast clock-to-output. The
-models are written from the revision's SDC in mode ``func`` without the
-port drivers, because a model would count the clock port's driver into
-every arc. The SDC files are the revision's constraints as sign-off reads
-them, drivers and loads included, written out flat. The port budgets count
-from a register clock pin near the mean clock arrival, which was chosen at
-the slow corner, so the files need none of the project's variables or
-procedures.
+models are written from the revision's SDC, in mode ``func`` and in mode
+``shift``, without the port drivers, because a model would count the clock
+port's driver into every arc. The SDC files are the revision's constraints
+as sign-off reads them, drivers and loads included, written out flat. The
+port budgets count from a register clock pin near the mean clock arrival,
+which was chosen at the slow corner, so the files need none of the
+project's variables or procedures.
 
 3 Pin plan
 ==========
@@ -145,7 +149,7 @@ VSS  TopMetal1  19      2.20        75.44 to 1708.40   90.72       10.71 to 1172
 The chip's TopMetal2 straps must cross the TopMetal1 pins and connect to
 them at every crossing of the same net. The static IR drop of the block was
 checked with the straps assumed below, each crossing with a pin of the same
-net being a feed point. It was 0.12 % in run ``release20-record``, against the
+net being a feed point. It was 0.09 % in run ``release30-record``, against the
 block's limit of 3 % per rail, which covers the drop from the TopMetal1 pins
 to the cells. The drop of the chip's grid down to the pins adds to it.
 
@@ -165,13 +169,13 @@ checked again with its own feed points.
 The two clocks are asynchronous to each other. The chip must declare them
 so, because every path between them inside the block is a handshake through
 two-flop synchronizers. The clocks are listed below with the trees of run
-``release20-record`` (own check, slow corner).
+``release30-record`` (own check, slow corner).
 
 ========  =======================  ========  ======  =========  ========
 Clock     Pin                      Function  Shift   Insertion  Skew
 ========  =======================  ========  ======  =========  ========
-``clk``   west edge, y = 591.36    7.5 ns    40 ns   1.909 ns   0.355 ns
-``hclk``  north edge, x = 1587.36  10 ns     40 ns   0.901 ns   0.053 ns
+``clk``   west edge, y = 591.36    7.5 ns    40 ns   1.760 ns   0.321 ns
+``hclk``  north edge, x = 1587.36  10 ns     40 ns   0.906 ns   0.051 ns
 ========  =======================  ========  ======  =========  ========
 
 The sample and soft-symbol ports are timed against the mean clock arrival
@@ -218,95 +222,143 @@ resets straight to the registers, and ``scan_en`` at 1 selects the chains.
 Both clocks run at 25 MHz, and ``rst_n`` and ``hresetn`` are held high.
 ``scan_en`` is timed as data against both clocks, with 10 ns outside the
 block. The chains are listed below as stitched in the placement stage of
-run ``release20-record`` and flushed by the own scan check of the same run.
+run ``release30-record`` and flushed by the own scan check of the same run.
+The self-test controller's registers are on the ``clk`` chains like every
+other register, and its BIST enables are held low while ``test_mode`` or
+``scan_en`` is high.
 Each chain stays in one clock domain and runs from ``scan_in[i]`` to
 ``scan_out[i]``.
 
 =====  ========  =====
 Chain  Clock     Flops
 =====  ========  =====
-0      ``clk``   580
-1      ``clk``   580
-2      ``clk``   580
-3      ``clk``   580
-4      ``clk``   580
-5      ``clk``   580
-6      ``clk``   587
-7      ``hclk``  275
+0      ``clk``   613
+1      ``clk``   614
+2      ``clk``   613
+3      ``clk``   613
+4      ``clk``   615
+5      ``clk``   614
+6      ``clk``   618
+7      ``hclk``  284
 =====  ========  =====
 
-The 4,342 chained flops need 587 shift cycles a pattern, 23.5 us at
+The 4,584 chained flops need 618 shift cycles a pattern, 24.7 us at
 25 MHz. The shift constraints hold both resets at 1, so nothing times a
 reset that the tester pulses during the shift.
 
-7 SRAM test and delay pins
-==========================
+7 Memory self-test
+==================
 
 The six macros are the kit's ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (four
 delay-line copies) and ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (two coefficient
-memories). Their wrappers (``rtl/npdfe_sram_sp.sv`` and
-``rtl/npdfe_sram_tp.sv``) tie the pins that the function does not use as
-listed below, where ``*`` stands for both ports of the two-port macro. No
-BIST pin of a macro reaches a pin of the block.
+memories). From release 3.0 a self-test controller in the block tests them
+at the ``clk`` rate through their BIST ports (specification, section 11).
+It is run and read over AHB-Lite through four registers at 0x040 to 0x04C
+(interface document, section 6.2), so the chip needs no new pin. The
+macros' pins are connected as listed below, where ``*`` stands for both
+ports of the two-port macro.
 
-=====================  =====================  =====================
-Macro pins             Single-port            Two-port
-=====================  =====================  =====================
-``*_DLY``              1                      1
-``*_BM``               all ones               all ones
-``*_BIST_*``           0                      0
-``A_REN``              inverse of ``A_WEN``   1
-``A_WEN``              write strobe           0
-``A_DIN``              write data             0
-``B_REN``              --                     0
-``B_WEN``              --                     1
-``B_DOUT``             --                     open
-=====================  =====================  =====================
+=====================  ==========================  ==========================
+Macro pins             Single-port                 Two-port
+=====================  ==========================  ==========================
+``*_DLY``              1                           1
+``*_BM``               all ones                    all ones
+``*_CLK``,             own gated clock             own gated clock
+``*_BIST_CLK``
+``A_BIST_EN``          self-test                   self-test
+``B_BIST_EN``          --                          self-test
+``A_BIST_*`` others    self-test (read and write)  self-test (read); WEN, DIN
+                                                   and BM tied low
+``B_BIST_*`` others    --                          self-test (write); REN tied
+                                                   low, BM all ones
+``A_REN``              inverse of ``A_WEN``        1
+``A_WEN``              write strobe                0
+``A_DIN``              write data                  0
+``B_REN``              --                          0
+``B_WEN``              --                          1
+``B_DOUT``             --                          open
+=====================  ==========================  ==========================
 
-``A_DLY`` and ``B_DLY`` are tied to 1 as the kit's datasheet requires. The
-memories can be tested only through the function, and the delay-line
-copies not at all from the bus.
+The chip's test program runs the test as follows, at any time after reset
+(the automotive part at start-up, once ``HALTED`` has risen after the fill
+that follows reset).
+
+1. Stop the sample source, write ``CTRL.MODE`` = 0 (halt) and poll
+   ``STATUS`` until ``HALTED`` reads 1.
+2. Write ``MBIST_CTRL`` with the mask of memories, 0x3F for all six. OKAY
+   means the test has started and ERROR that it was refused: the mode in
+   force was not halt, ``HALTED`` was 0, a test was running or the mask
+   was zero.
+3. Poll ``MBIST_STATUS`` until ``BUSY`` reads 0, then check ``DONE`` = 1
+   and ``FAIL`` = 0. ``FAILED`` names each memory that failed,
+   ``MBIST_FAIL`` and ``MBIST_BITS`` the first failure: memory, write port,
+   background, march element, address and the failing bits.
+4. Load the taps if needed, since the test leaves them at their reset
+   values, and write the mode to resume.
+
+A test of all six memories in parallel keeps ``BUSY`` for 15,625 ``clk``
+cycles, 117.2 us at 133.33 MHz, of which 15,360 cycles are memory
+operations (March C- at six data backgrounds) and 256 the fill of the
+delay lines and coefficient memories after it. Each self-test register
+access takes at most 24 wait states. The test covers the cell arrays and
+everything inside the macros that the BIST ports reach, for stuck-at,
+transition and address decoder faults and couplings between words, and
+couplings between bits of a word whose effect follows the triggering
+write. It does not reach the functional inputs of the macros and their
+selection inside the macro, the wiring to them, retention, or the
+``*_DLY`` pins, which are tied to 1 as the kit's datasheet requires. The
+logic around the memories is tested by scan.
+
+``rst_n`` must be asserted when ``test_mode`` falls after scan, so that the
+controller's requests clear before any BIST enable can rise. ``rst_n`` or
+``hresetn`` during a test ends it: the memories return to their functional
+ports, the block fills them as after reset, and the self-test registers
+read 0.
 
 8 Timing models and corners
 ===========================
 
-A chip-level analysis uses the files below at each corner. Flat timing
-with the netlist and the SPEF is needed for shift, because the models are
-of the functional mode only.
+A chip-level analysis uses the files below at each corner, with the
+functional model in the functional mode and the shift model in the scan
+shift.
 
-=====================  ==============================  ====================  ==================
-Corner                 Timing model                    Parasitics            Checks
-=====================  ==============================  ====================  ==================
-slow, 1.08 V, 125 C    ``npdfe_slow_1p08V_125C.lib``   ``npdfe_rcmax.spef``  setup, transition
-fast, 1.32 V, -40 C    ``npdfe_fast_1p32V_m40C.lib``   ``npdfe_rcmin.spef``  hold
-=====================  ==============================  ====================  ==================
+=====================  ==============================  ====================================  ====================  ==================
+Corner                 Functional model                Shift model                           Parasitics            Checks
+=====================  ==============================  ====================================  ====================  ==================
+slow, 1.08 V, 125 C    ``npdfe_slow_1p08V_125C.lib``   ``npdfe_shift_slow_1p08V_125C.lib``   ``npdfe_rcmax.spef``  setup, transition
+fast, 1.32 V, -40 C    ``npdfe_fast_1p32V_m40C.lib``   ``npdfe_shift_fast_1p32V_m40C.lib``   ``npdfe_rcmin.spef``  hold
+=====================  ==============================  ====================================  ====================  ==================
 
 The fast models of the SRAMs in the kit are characterized at -55 C. The
 block's fast model uses them as they are, with the cells at -40 C. No model
 is written at the typical corner.
 
 The models, written from sign-off's SPEF, were compared port by port with
-sign-off's flat timing of the layouts of run ``release20-record`` (run
+sign-off's flat timing of the layouts of run ``release30-record`` (run
 record of the hand-off views), with each model in a wrapper under the
-block's SDC. The worst port slacks in mode ``func`` are given below, in ns.
-Every port agreed within 6.9 ps in setup and 4.5 ps in hold (consumer) and
-within 7.2 ps and 5.0 ps (automotive).
+block's SDC of its mode, in the same run. The worst port slacks are given
+below, in ns. In both modes every port agreed within 7.7 ps in setup and
+5.5 ps in hold (consumer) and within 8.1 ps and 5.9 ps (automotive).
 
-=======================  ==========  ========  ==========  ========
-Check                    Consumer    Sign-off  Automotive  Sign-off
-                         model                 model
-=======================  ==========  ========  ==========  ========
-setup at ports, slow     +1.8407     +1.8360   +1.8408     +1.8360
-hold at ports, fast      +0.1474     +0.1484   +0.1273     +0.1284
-=======================  ==========  ========  ==========  ========
+=============================  ==========  ========  ==========  ========
+Check                          Consumer    Sign-off  Automotive  Sign-off
+                               model                 model
+=============================  ==========  ========  ==========  ========
+setup at ports, slow, func     +2.0639     +2.0584   +2.0639     +2.0584
+hold at ports, fast, func      +0.1429     +0.1448   +0.1229     +0.1248
+setup at ports, slow, shift    +23.5350    +23.5350  +23.5350    +23.5350
+hold at ports, fast, shift     +0.1429     +0.1448   +0.1229     +0.1248
+=============================  ==========  ========  ==========  ========
 
 Up to release 1.2 the views carried the router's own extraction, which
 holds 4.0 % more capacitance than sign-off's, and their slow models were up
 to 47.2 ps slower than sign-off at the AHB address inputs.
 
 The models hold no drivers on the inputs, so the chip's own drivers count.
-``scan_en`` and ``test_mode`` have no arcs in them, because mode ``func``
-holds both at 0. ``rst_n`` and ``hresetn`` have checks against ``clk`` and
+``scan_en`` and ``test_mode`` have no arcs in the functional models,
+because mode ``func`` holds both at 0. In the shift models ``scan_en`` has
+setup and hold arcs against both clocks, and ``test_mode``, ``rst_n`` and
+``hresetn`` have none, because the shift holds them at 1. ``rst_n`` and ``hresetn`` have checks against ``clk`` and
 ``hclk``. Those against the other domain's clock are the releases into the
 block's synchronizers, which its SDC bounds to 7.5 ns with no hold check.
 The model writer leaves out bounds that end at a clock, so these show as
@@ -328,16 +380,16 @@ Setup uncertainty       0.23 ns                            0.23 ns
 Constraints             ``constraints/npdfe.sdc``          ``constraints/npdfe_auto.sdc``
 Sign-off settings       ``signoff/npdfe.toml``             ``signoff/npdfe_auto.toml``
 Layout                  routed database ``build/pnr``      ECO on it, ``build/eco``
-ECO cells               none                               15 hold and slew cells added,
-                                                           1 cell resized
+ECO cells               none                               14 hold and slew cells added,
+                                                           2 cells resized
 Views                   ``build/views/consumer/``          ``build/views/automotive/``
 ======================  =================================  =================================
 
-In run ``release20-record`` the consumer layout had no hold endpoint at
-60 ps of uncertainty and one net over 0.75 ns (own check). The ECO added 15
-cells and resized one (16 of 37,088 instances, 0.04 %; hold cells 1.19 % of
+In run ``release30-record`` the consumer layout had no hold endpoint at
+60 ps of uncertainty and no net over 0.75 ns (own check). The ECO added 14
+cells and resized two (16 of 38,778 instances, 0.04 %; hold cells 1.02 % of
 the cell area), and its layout passed its own sign-off in the same run at
-+0.796 ns of setup slack and +0.074 ns of hold slack at 60 ps, with the
++0.776 ns of setup slack and +0.094 ns of hold slack at 60 ps, with the
 frozen check against the consumer layout. It left the spare cells as they
 were, so both revisions carry the same spares. Chips of both revisions use
 the views of their own revision. The automotive models must not be
@@ -400,11 +452,13 @@ A metal-only change is made and signed off as follows.
 A change applies its patch to a copy of ``rtl/`` and is signed off by
 ``make spare_eco_signoff SPARE_CHANGE=<change>`` with six checks of
 sign-off. The trial that does not ship (``eco/trial``) is recorded on the
-layout of release 2.0 in the run record of the spare-cell ECO trial. A change that ships
+layout of release 3.0 in the run record of the spare-cell ECO trial,
+section 12: four cells of island 02, no cell moved, the changed netlist
+proved equivalent and six sign-off checks passed. A change that ships
 is then made in ``rtl/``, and ``make signoff`` signs off the changed layouts
 whole. Release 1.2 made LOCK_LOST this way and rebuilt its base layers from
-``rtl/`` with the change's patch taken out (tag ``v1.2``). In release 2.0
-LOCK_LOST is ordinary RTL.
+``rtl/`` with the change's patch taken out (commit ``333903f``). From
+release 2.0 LOCK_LOST is ordinary RTL.
 
 A used spare flop keeps its clock leaf. Its ``RESET_B`` goes to a branch of
 its domain's reset tree and its ``D`` to the change. It is on no scan
@@ -415,26 +469,27 @@ chain, so the change's record lists it as not scanned.
 
 Power is sign-off's figure of the testbench's workload at the typical
 corner, with the final netlist and its extracted parasitics, at the
-signed-off period (run ``release20-record``). Idle power is the own check's
-figure for the idle window of the same run. Release 1.2's figures are those
-of runs ``power-1.2`` and ``release12-record``.
+signed-off period (run ``release30-record``). Idle power is the own check's
+figure for the idle window of the same run. Release 2.0's figures are those
+of run ``release20-record``. The self-test's controller is clocked only
+during a test, so neither figure holds a test.
 
 =============================  ===========  ===========  ===========
-Figure                         Release 1.2  Consumer     Automotive
+Figure                         Release 2.0  Consumer     Automotive
 =============================  ===========  ===========  ===========
-Full load, total               79.45 mW     66.87 mW     66.87 mW
-Standard cells                 55.33 mW     42.75 mW     42.76 mW
-Six SRAM macros                24.12 mW     24.11 mW     24.11 mW
-Clock tree, gates and nets     12.51 mW     9.72 mW      9.72 mW
-Idle, standard cells           6.81 mW      4.45 mW      4.45 mW
-Idle against full load         12.3 %       10.5 %       10.5 %
+Full load, total               66.87 mW     68.49 mW     68.50 mW
+Standard cells                 42.75 mW     44.00 mW     44.01 mW
+Six SRAM macros                24.11 mW     24.49 mW     24.49 mW
+Clock tree, gates and nets     9.72 mW      10.00 mW     10.00 mW
+Idle, standard cells           4.45 mW      4.39 mW      4.39 mW
+Idle against full load         10.5 %       10.0 %       10.0 %
 =============================  ===========  ===========  ===========
 
 The full-load figure must be scaled for a workload other than one symbol
 every 12 cycles, because the banks, updates and accumulators are gated off
-between passes. Leakage is 8 uW at the typical corner. The changes that
-gave the recovery and the power of each unit are in the run record of the
-power recovery.
+between passes. Leakage is 9 uW at the typical corner. The power of each
+unit against release 2.0 is in the run record of the release 3.0
+sign-off, section 5.
 
 LOCK_LOST, bit 4 of STATUS (interface document, section 6.1), which
 release 1.2 made on spare cells, is part of the RTL of release 2.0 with the
@@ -445,14 +500,13 @@ same function. Its three flops are on the ``hclk`` chain.
 
 The items below are open at this hand-off.
 
-* The copy of LOCK that ``rst_n`` clears asynchronously is sampled by one
-  register in the AHB-Lite slave, whose output enters the set of LOCK_LOST
-  in the same cycle. The ``hclk`` period leaves it 7.965 ns to resolve at
-  the slow corner (specification, section 10.3).
 * The static IR drop rests on the TopMetal2 straps assumed in section 4,
   which the chip's grid must confirm.
-* No timing model is written at the typical corner, and no model of the
-  shift mode.
-* No BIST pin of the SRAMs is brought out (section 7).
-* Two survivors of the mutation check, 11 and 97, are argued equivalent
-  but are not proved (run record of the mutants).
+* No timing model is written at the typical corner or for scan capture.
+* The memory self-test does not reach the functional inputs of the
+  macros, the wiring to them, retention or the ``*_DLY`` pins, and misses a
+  coupling between bits of one word that the simultaneous write overrides
+  (section 7).
+* ``rst_n`` must be asserted when ``test_mode`` falls (section 7).
+* Two survivors of the mutation check, 90 and 97, are those of release
+  2.0; 97 is argued equivalent but not proved (run record of the mutants).

@@ -77,9 +77,13 @@ state of the gate.
 
 All ten products are compared 0.5 ns after every rising edge of ``clk``,
 1 ns after every falling edge and 0.1 ns after every reset assertion, and an
-unknown bit counts as a mismatch. The run fails when a mismatch is found or
-when any case in the table below was never reached. The figures are those of
-the default seed, in one million cycles.
+unknown bit counts as a mismatch. While the reset is asserted, every
+register of the retimed bank is also checked against zero, 0.1 ns after the
+assertion and after each edge of ``clk``. The products cannot show a missing
+reset of an input register (section 3), so the state is read inside the
+bank by name. The run fails when a mismatch is found or when any case in the
+table below was never reached. The figures are those of the default seed,
+in one million cycles.
 
 =======================================  ===========
 Figure                                   Value
@@ -92,13 +96,23 @@ Resets during a pass                             246
 Passes                                         3,022
 Nonzero products compared                 16,212,491
 Products of -512 x -8,192                    271,844
+Register checks during reset                  44,369
+Resets with a load pending                        93
+Resets with a nonzero coefficient                585
+Resets with nonzero samples                      624
 =======================================  ===========
+
+A reset with a load pending is one asserted after an edge that registered
+``next_load`` at 1, and the coefficient and samples are counted in the same
+way, from the values that the bank's input registers took at the last edge.
 
 The test is run by ``tests/unit/run_data_path.sh`` as ``ffe_retime``. It
 passed in 5.4 s of simulation, and the whole script (six tests, builds
 included) took 99 s on three cores, about 20 s more than before. It also
 passed when run by hand in the simulator with four-state values, with a
-draw of its own (3,148 passes, 643 resets).
+draw of its own (3,148 passes, 643 resets). With the check of the state
+during reset it passed in 4.3 s, and the whole script (seven tests) in 71 s
+on four threads.
 
 3 Bad inputs
 ============
@@ -119,9 +133,9 @@ Coefficient one stage early        fail, 12,344,182  fail        not equivalent
 ``next_index`` not registered      fail, 3,675,086   not run     not run
 Sample word not registered         fail, 15,126,543  not run     not run
 ``held_sample`` not reset          fail, 15,107      pass        not equivalent
-``load_q`` not reset               pass              not run     not equivalent
-``coef_q`` not reset               pass              not run     not equivalent
-Sample word not reset              pass              not run     not run
+``load_q`` not reset               fail, 447         not run     not equivalent
+``coef_q`` not reset               fail, 3,183       not run     not equivalent
+Sample word not reset              fail, 6,118       not run     not run
 =================================  ================  ==========  ==============
 
 The figure after each failure is the count of mismatching lane comparisons.
@@ -132,14 +146,42 @@ of the RTL in a copy of the repository, and ``run_data_path.sh`` reported
 
 The copy without the reset of ``held_sample`` is caught only by the new
 test, because the bank test releases the reset once at the start. The three
-copies that drop the reset of an input register pass the simulation. Every
-register that they feed is cleared with them, and the window stays zero
-until their first value after the reset has been replaced, so their
-products are those of the release bank in every cycle. The equivalence
-checker rejects the two that were run, with traces in which the reset ends
-at an edge of ``clk``. It lets such an edge count for some registers and not
-for others, and synthesis loads a register without a reset only while
-``rst_n`` is high. The retimed RTL resets every register.
+copies that drop the reset of an input register give the products of the
+release bank in every cycle. Every register that they feed is cleared with
+them, and the window stays zero until their first value after the reset has
+been replaced. They passed the test as first written and are now caught
+only by the check of the bank's registers during reset, which gives every
+mismatch counted in the table. The equivalence checker rejects the two that
+were run, with traces in which the reset ends at an edge of ``clk``. It lets
+such an edge count for some registers and not for others, and synthesis
+loads a register without a reset only while ``rst_n`` is high. The retimed
+RTL resets every register.
+
+3.1 Copies without a reset
+--------------------------
+
+The three copies of the last rows are made again by
+``tests/unit/run_reset_copies.sh`` (``make unit_reset_copies``), which runs
+with every landing. It deletes the lines of the named registers from the
+reset branch of a copy of the bank in the build folder, so that they keep
+their value through a reset, and fails unless exactly those lines were
+removed. The test is built and run on the bank itself, which must pass,
+and on each copy, which must fail with a mismatch of each named register.
+The output of the last run, in 70 s on four threads, is given below.
+
+.. code-block:: text
+
+   bank     pass, as expected
+   load_q   fails, as expected: 447 mismatches, 447 of them in the state during reset
+            307.3 ns load_q is 1 during reset
+            310.1 ns load_q is 1 during reset
+   coef_q   fails, as expected: 3183 mismatches, 3183 of them in the state during reset
+            307.3 ns coef_q is 31ee during reset
+            310.1 ns coef_q is 31ee during reset
+   samples  fails, as expected: 6118 mismatches, 6118 of them in the state during reset
+            307.3 ns sample_low is 2ab during reset
+            307.3 ns sample_high is 148 during reset
+   0 of 4 runs not as expected
 
 4 Equivalence proof
 ===================

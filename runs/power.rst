@@ -27,7 +27,7 @@ the same way; both figures are relative only.
 =============
 
 Release 1.2 was taken through sign-off's power check alone
-(``signoff run signoff/npdfe.toml --only power`` at tag ``v1.2`` on the
+(``signoff run signoff/npdfe.toml --only power`` at commit ``333903f`` (release 1.2) on the
 consumer layout of run ``release12-record``, run ``power-1.2``): 79.447 mW,
 the figure that the release recorded. The groups are given in the table
 below.

@@ -123,7 +123,7 @@ except the wall time of the RTL simulation. ``signoff/pending`` is empty for
 both configurations.
 
 6 Repeat from the release commit
-===============================
+================================
 
 The whole run was repeated later on 2026-12-21,
 from a clean clone of the release commit ``7f3bdbf`` with an empty

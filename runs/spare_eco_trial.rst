@@ -309,3 +309,56 @@ spare cells and ``u_writer.smp_field``, whose ``D`` moved (5 changes). The
 run took 39 minutes on 4 threads beside the release bars. As in section
 10, the other checks and the project's own checks were not run on the trial
 layout, and the trial does not ship.
+
+12 Release 3.0 base
+===================
+
+The trial was made again on the consumer layout of release 3.0, in a clone
+of ``e938a1f`` with the layout folder of run ``release30-record`` copied in
+(final DEF ``6f069055e1e9``), on 2026-12-22, by ``make spare_eco_signoff
+THREADS=14`` beside the release bars (run ``spare-trial-3.0``, 2,841 s in
+all). The stage's lines were as follows.
+
+::
+
+    spare_eco: 476 spare cells in the database, 364 of them free
+    spare_eco: island 02, 1932.0 um in all from the 4 places of the change
+    spare_eco: field_last/RESET_B on net4266 of the tree of u_writer.smp_field*/RESET_B, 5 loads before, driver 49.2 um away
+    spare_eco: 11 nets touched, 5 of them new, wires of 6 removed
+    spare_eco: 0 router violations, 0 antenna violations, 0 wiring faults
+    spare_eco: 0 cells added, removed, moved or resized, 0 pins rewired beyond the edits
+    spare_eco: worst slack through the new cells, ns: setup slow +2.148, setup fast +3.480, hold slow +0.652, hold fast +0.243
+    spare_eco: setup WNS 0.705 ns, hold WNS 0.093 ns over both modes and corners, fanout violations 0 before and 0 after
+
+The stage took ``spare_02_flop_0`` (on ``clk``), ``spare_02_mux2_0``,
+``spare_02_nand2_0`` and ``spare_02_inv_0``, all of island 02 (island 01 in
+release 2.0). The equivalence
+checker proved the changed netlist equal to the patched RTL (EQUIVALENT,
+mode replace), and the own spare check passed with the four cells taken:
+``28 islands, 476 cells, 5,842 um2, 0.92 % of the standard-cell area ... 4
+free to rewire``. Sign-off then ran the six checks of a metal-only change
+with the trial configuration:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 127 s
+    PASS  parasitics   3 of 3 items passed, 147 s
+    PASS  electrical   19 of 19 items passed, 148 s
+    PASS  corners      12 of 12 items passed, 153 s
+    PASS  slack        36 of 36 items passed, 154 s
+    PASS  frozen       9 of 9 items passed, 272 s
+    PASS  constrained  19 of 19 items passed, 312 s
+    PASS  clocks       16 of 16 items passed, 312 s
+    PASS  exceptions   3 of 3 items passed, 312 s
+    PASS  sdc          23 of 23 items passed, 313 s
+    PASS  lvs          11 of 11 items passed, 783 s
+    PASS  rtl          7 of 7 items passed, 1537 s
+    PASS  drc          3 of 3 items passed, 2649 s
+    SIGNOFF PARTIAL npdfe_trial (not signed off): 13 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, placement, macros, grid, routing, antenna, power, ir, rebuilt, levels, goals, faults, record
+
+The frozen check kept base layers, placement, clock tree, netlist, ports,
+pins, their order and the outline of the release 3.0 layout apart from the
+spare cells and ``u_writer.smp_field``, whose ``D`` moved (5 changes), with
+no cell added, removed, resized or moved. The other checks and the
+project's own checks were not run on the trial layout, and the trial does
+not ship.

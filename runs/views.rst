@@ -352,3 +352,162 @@ covered net::
 yet been followed by the views in one go, and the figures above rest on
 copies of the folders of run ``release12-record``. The typical SPEF of
 sign-off is not used, because no model is written at the typical corner.
+
+9 Models of the shift mode
+==========================
+
+A chip that takes the block times its scan shift through it, which the
+functional models cannot serve (review finding G4 of release 2.0). Each
+revision's views now hold two more timing models,
+``npdfe_shift_slow_1p08V_125C.lib`` and ``npdfe_shift_fast_1p32V_m40C.lib``
+(libraries ``npdfe_shift_slow_1p08V_125C`` and ``npdfe_shift_fast_1p32V_m40C``),
+so a folder holds eleven views. They are written like the functional
+models: from sign-off's SPEF of the corner, each in a session of its own
+with only that corner's libraries read, from the revision's SDC without the
+port drivers, but with ``SIGNOFF_MODE`` set to ``shift``. The four model
+sessions of a revision run one after another.
+
+In shift both clocks run at 40 ns, ``test_mode`` and both resets are held
+at 1, every port has a budget of 10 ns, and ``scan_en`` is timed as data
+against both clocks. The shift models therefore hold setup and hold arcs of
+``scan_en`` against ``clk`` and ``hclk``, and none of ``test_mode``,
+``rst_n`` or ``hresetn``. Every value of their other pins is that of the
+functional model within 0.6 ps. The functional models came out
+byte-identical to those of run ``release20-record``, and the shift models
+the same when written again.
+
+9.1 Comparison
+--------------
+
+``make views_check`` and ``make views_check_auto`` now compare both modes,
+each in a run of ``checks/views_check.py`` of its own at the tolerances of
+section 3, with the report in ``build/views_check/REVISION/MODE/report.txt``.
+The four sessions of a run go side by side on one thread each, on up to
+four threads. The shift mode needed two changes to the comparison.
+
+* In shift the crossing bounds (``set_max_delay -ignore_clock_latency`` and
+  ``set_false_path -hold``) start at the registers of each clock. In the
+  wrapper the one register is the model, which launches on both clocks, so
+  the bounds took in its paths within one clock. ``hrdata[0]`` then read
+  -3.1458 ns against +29.0385 ns flat, and 123 ports failed. The wrapper
+  now drops bounds that start at an instance. The flat side keeps them, and
+  the comparison counts no path between the clocks.
+* ``scan_en`` is launched on both clocks, and with one path for each
+  endpoint the path from the other clock hid the one compared, so that
+  ``scan_en`` seemed timed on one clock only on each side. Four paths an
+  endpoint are read now, two clocks with each edge of the data.
+
+The functional figures did not change with either.
+
+9.2 Result
+----------
+
+The views of both revisions were written and compared on copies of the
+layouts and sign-off output folders of run ``release20-record``, at commit
+``b4afd58`` with 4 threads. All four comparisons passed::
+
+    OWN PASS views_check consumer func: 129 ports, largest difference 6.9 ps in setup and 4.5 ps in hold (tolerance 15 and 10 ps)
+    OWN PASS views_check consumer shift: 129 ports, largest difference 6.9 ps in setup and 4.5 ps in hold (tolerance 15 and 10 ps)
+    OWN PASS views_check automotive func: 129 ports, largest difference 7.2 ps in setup and 5.0 ps in hold (tolerance 15 and 10 ps)
+    OWN PASS views_check automotive shift: 129 ports, largest difference 7.2 ps in setup and 5.0 ps in hold (tolerance 15 and 10 ps)
+
+The table gives the worst port slack in ns of the flat block and of the
+shift models, with the largest difference of a single port in ps (model
+minus flat).
+
+==========  =====  ==========  ========  ========  =======  ===============
+Revision    Check  Group       Flat      Model     Largest  Port
+==========  =====  ==========  ========  ========  =======  ===============
+consumer    setup  ``h*``      +26.8360  +26.8408  -6.8     ``hrdata[5]``
+consumer    setup  ``in_*``    +28.4229  +28.4236  -2.6     ``in_ready``
+consumer    setup  ``out_*``   +28.3315  +28.3327  -3.2     ``out_data[13]``
+consumer    setup  ``scan_*``  +24.0416  +24.0468  -6.9     ``scan_out[7]``
+consumer    hold   ``h*``      +0.1555   +0.1512   -4.4     ``hwdata[1]``
+consumer    hold   ``in_*``    +0.1576   +0.1568   -1.0     ``in_data[11]``
+consumer    hold   ``out_*``   +0.1639   +0.1630   +1.0     ``out_valid``
+consumer    hold   ``scan_*``  +0.1484   +0.1474   -4.5     ``scan_in[7]``
+automotive  setup  ``h*``      +26.8360  +26.8408  -7.2     ``hrdata[4]``
+automotive  setup  ``in_*``    +28.4229  +28.4237  -2.6     ``in_ready``
+automotive  setup  ``out_*``   +28.3315  +28.3327  -3.2     ``out_data[12]``
+automotive  setup  ``scan_*``  +24.0416  +24.0468  -7.2     ``scan_out[7]``
+automotive  hold   ``h*``      +0.1355   +0.1308   -4.8     ``haddr[3]``
+automotive  hold   ``in_*``    +0.1376   +0.1368   -1.0     ``in_data[11]``
+automotive  hold   ``out_*``   +0.1439   +0.1429   -1.0     ``out_ready``
+automotive  hold   ``scan_*``  +0.1284   +0.1273   -5.0     ``scan_in[7]``
+==========  =====  ==========  ========  ========  =======  ===============
+
+The groups count 81 (``h*``, without ``hresetn``, which shift holds), 13,
+18 and 17 ports (``scan_*`` with ``scan_en``). The worst setup slack of
+``scan_*`` is that of ``scan_en`` on ``hclk``. The flat side is sign-off's
+shift timing: at ``scan_out[7]`` it reads +28.6060 ns in setup at the slow
+corner and +0.3459 ns in hold at the fast one, and sign-off's own report of
+the consumer run +28.6060 and +0.3459 ns. Hold in shift equals hold in
+``func`` on both sides, because shift keeps the uncertainty and the minimum
+budgets.
+
+The run times with 4 threads are given below, before and after the change.
+
+============================  ======================  ======================
+Target                        Mode ``func`` only      Both modes
+============================  ======================  ======================
+``make views``                22 s                    24 s
+``make views_auto``           --                      28 s
+``make views_check``          83 s, one session at    71 s, four sessions
+                              a time                  side by side
+``make views_check_auto``     --                      58 s
+============================  ======================  ======================
+
+About 15 s of each views target is the net comparison of
+``flow/spef_match.py``.
+
+9.3 Check of the check
+----------------------
+
+Each of the bad inputs below made the shift comparison fail. A fast shift
+model written with the slow corner's libraries and the fast SPEF, in a
+copy of the consumer views (``build/views_check/bad_corner``), failed in
+hold on 124 ports::
+
+    fault: in_ready hold: model +1.7010 ns, flat +0.3275 ns, +1373.5 ps
+    OWN FAIL views_check consumer shift: 129 ports, largest difference 6.9 ps in setup and 1373.5 ps in hold (tolerance 15 and 10 ps), 124 faults
+
+The functional models copied under the names of the shift models
+(``build/views_check/bad_mode``) failed on ``scan_en``, which they hold no
+arc of, while every other port passed::
+
+    fault: scan_en is timed on clk in the flat block only, at slow_1p08V_125C
+    OWN FAIL views_check consumer shift: 128 ports, largest difference 6.9 ps in setup and 4.5 ps in hold (tolerance 15 and 10 ps), 4 faults
+
+A model of the wrong mode is therefore seen only at ``scan_en``, because
+the two modes share every other arc.
+
+9.4 Not checked
+---------------
+
+``make signoff`` was not run with the new targets, and the figures rest on
+copies of the folders of run ``release20-record``. The views of release
+2.0 stay as released, without shift models. The comparison counts no path
+between ``clk`` and ``hclk``, so a ``scan_en`` path from one clock into the
+other domain's flops is not compared (sign-off's worst ``scan_en`` setup
+slack, +23.0887 ns at the slow corner, is such a path). The crossing bounds
+are not in the models, and the chip's declaration of the two clocks as
+asynchronous must replace them, as in ``func``. No model is written for
+scan capture or at the typical corner.
+
+10 Release 3.0
+==============
+
+Run ``release30-record`` wrote the views of both release 3.0 revisions,
+eleven each with the shift models, from its two sign-off runs, each model
+in a session of its own, and compared both modes of each revision with its
+sign-off in the same make. The result lines were as follows.
+
+::
+
+    OWN PASS views_check consumer func: 129 ports, largest difference 7.7 ps in setup and 5.5 ps in hold (tolerance 15 and 10 ps)
+    OWN PASS views_check consumer shift: 129 ports, largest difference 7.7 ps in setup and 5.5 ps in hold (tolerance 15 and 10 ps)
+    OWN PASS views_check automotive func: 129 ports, largest difference 8.1 ps in setup and 5.9 ps in hold (tolerance 15 and 10 ps)
+    OWN PASS views_check automotive shift: 129 ports, largest difference 8.1 ps in setup and 5.9 ps in hold (tolerance 15 and 10 ps)
+
+The worst port slacks of the models against sign-off's flat timing are
+given in the integration notes, section 8.
