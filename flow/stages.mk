@@ -475,3 +475,22 @@ mbist_paths:
 	        $(call pnr_run,flow/mbist_paths.tcl,$(PNR_LOGS)/mbist_paths_$$corner.log) > /dev/null || exit 1; \
 	    grep -v -e '^read ' -e '^wrote ' -e '^generated-by' -e '^\[' $(PNR_LOGS)/mbist_paths_$$corner.log; \
 	done
+
+# ---------------------------------------------------------------------------
+# Location of the first global routes' overflow
+# ---------------------------------------------------------------------------
+
+# The router's first routes of a database before routing (OVERFLOW_DB,
+# the final tree by default), without its extra iterations, in a folder of
+# their own (OVERFLOW_DIR); nothing of the layout is written.
+OVERFLOW_DB  ?= $(PNR_DIR)/4_cts.odb
+OVERFLOW_DIR ?= $(BUILD)/grt_overflow
+
+.PHONY: grt_overflow
+
+grt_overflow:
+	@mkdir -p $(OVERFLOW_DIR)
+	OVERFLOW_DB=$(OVERFLOW_DB) OVERFLOW_REPORT=$(OVERFLOW_DIR)/congestion.rpt \
+	    $(call pnr_run,flow/grt_overflow.tcl,$(OVERFLOW_DIR)/grt_overflow.log) > /dev/null
+	grep "GRT-9038" $(OVERFLOW_DIR)/grt_overflow.log
+	python3 flow/overflow_map.py $(OVERFLOW_DIR)/congestion.rpt $(OVERFLOW_DIR)/grt_overflow.log

@@ -52,8 +52,8 @@ Setup WNS on the trial global route    +1.241 ns          +0.640 ns
 
 The first routes overflow about 18 times as many tracks. The router's
 later passes clear them to one track, less than release 2.0 left, and no
-tile of the map is fuller than 47 %. The location of the first overflow
-was not read, so its cause is not shown here. The added demand in the map
+tile of the map is fuller than 47 %. Where the overflow lies when the
+router's extra passes begin is read in section 6. The added demand in the map
 is largest in the rows of the macro strips, where the BIST inputs are now
 driven nets instead of tie cells beside each pin. The worst setup path at
 the trial global route is the port path of ``hresetn`` into its
@@ -157,3 +157,76 @@ Clock gates (own check)             620, no negative      620, no negative
 
 Nothing was changed between this run and the release run for layout
 reasons.
+
+6 Where the first routes overflow
+=================================
+
+``make grt_overflow`` routes a database before routing globally, with the
+layers and adjustments of the route stage but without the router's extra
+passes, writes the gcell edges still over capacity and places them on the
+floorplan (``flow/grt_overflow.tcl``, ``flow/overflow_map.py``, which stops
+on an entry it cannot read and was seen to do so on a cut report). It was
+run on 2026-12-22 on a copy of the final tree database ``4_cts.odb`` of
+run ``release30b-record`` (run ``grt-overflow-3.0``, 2 threads, under a
+second). It loads the slow corner only and no constraints, and its first
+routes overflow 4,457 tracks on 882 gcell edges against the route stage's
+4,408 on 850. The router does not report the first routes' overflow by
+location; what is left of it when the extra passes begin, 69 tracks on 68
+edges (the route stage: 68 on 66), is, and reads as follows.
+
+::
+
+    OVERFLOW 69 tracks on 68 gcell edges
+    REGION band between the strips  horizontal  19
+    REGION band between the strips  vertical    37
+    REGION bottom strip mouth       horizontal   4
+    REGION bottom strip mouth       vertical     4
+    REGION top strip mouth          horizontal   3
+    REGION top strip mouth          vertical     2
+    TILE x 1332-1443 um y  592- 710 um  13
+    TILE x  777- 888 um y  710- 829 um   7
+    TILE x 1221-1332 um y  474- 592 um   6
+    TILE x 1332-1443 um y  474- 592 um   5
+    TILE x  444- 555 um y  118- 237 um   4
+    TILE x 1221-1332 um y  592- 710 um   4
+    TILE x 1221-1332 um y  355- 474 um   3
+    TILE x  333- 444 um y  947-1066 um   3
+    NETS u_predictor                           394 crossings of an edge over capacity
+    NETS top level (buffered or port nets)     355 crossings of an edge over capacity
+    NETS u_bank0                                48 crossings of an edge over capacity
+    NETS u_bank1                                21 crossings of an edge over capacity
+    NETS clock tree                             18 crossings of an edge over capacity
+    NETS u_acc                                   8 crossings of an edge over capacity
+    NETS u_update0                              8 crossings of an edge over capacity
+    NETS u_mbist                                 4 crossings of an edge over capacity
+
+Four fifths of it lies in the band between the strips, and the busiest
+tiles (x = 1,221 to 1,443 um, y = 355 to 710 um) are those of the
+predictor, whose cells lie between x = 1,245 and 1,517 um and y = 359 and
+650 um (tenth to ninetieth percentile in that database); its nets cross
+an overflowed edge most often. The mouths of the macro strips, where the
+BIST inputs are driven, hold 13 tracks, and the controller's nets cross an
+overflowed edge 4 times.
+
+For comparison the same report was made on the final tree database of
+release 2.0, rebuilt by ``make synth cts THREADS=4`` from a clean clone of
+its commit ``642efab`` (run ``grt-overflow-2.0``): its first routes
+overflow 708 tracks on 409 edges, and 48 tracks on 47 edges are left when
+the extra passes begin, 43 of them in the band (the same predictor tiles)
+and 5 at the mouth of the top strip, none at the bottom one.
+
+===========================================  ===========  ===========
+Overflow when the extra passes begin         Release 2.0  Release 3.0
+===========================================  ===========  ===========
+band between the strips                      43           56
+bottom strip mouth                           0            8
+top strip mouth                              5            5
+total                                        48           69
+first routes (not located)                   708          4,457
+===========================================  ===========  ===========
+
+The self-test adds 8 tracks at the mouth of the bottom strip, where its
+BIST inputs are driven, and 13 in the band, where the first routes are
+already tightest in both releases, at the predictor. The sixfold first
+routes' overflow stays unplaced, since the router reports it by count
+only; the router's passes clear all of it in both releases (section 2).
