@@ -159,7 +159,7 @@ AHB-Lite slave samples it in ``lock_sync``, whose only functional load is
 register), and the output of ``lock_seen`` enters the set of LOCK_LOST and
 the read value of STATUS. This reset-domain crossing therefore has two
 stages of resolution, and ``lock_sync`` has nearly a whole ``hclk`` period
-to resolve: ``make lock_resolution`` on run ``release30-record`` reports
+to resolve: ``make lock_resolution`` on run ``release30b-record`` reports
 9.024 ns of slack after it at the slow corner, on its path to the scan
 input.
 LOCK_LOST is set one ``hclk`` cycle later than in release 2.0, where

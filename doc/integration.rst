@@ -13,7 +13,7 @@ self-test of the six memories (section 7) and takes 68.49 mW at full load
 (section 11). The consumer
 layout is built from the RTL, and the automotive revision is an ECO of hold
 and slew cells on it to tighter hold and transition limits (section 9).
-Both passed sign-off in run ``release30-record`` (run record of the
+Both passed sign-off in run ``release30b-record`` (run record of the
 release 3.0 sign-off; final DEFs ``6f069055e1e9`` and ``68eb81c91b08``). Figures below name the run that made them, as recorded
 in ``runs/``.
 
@@ -149,7 +149,7 @@ VSS  TopMetal1  19      2.20        75.44 to 1708.40   90.72       10.71 to 1172
 The chip's TopMetal2 straps must cross the TopMetal1 pins and connect to
 them at every crossing of the same net. The static IR drop of the block was
 checked with the straps assumed below, each crossing with a pin of the same
-net being a feed point. It was 0.09 % in run ``release30-record``, against the
+net being a feed point. It was 0.09 % in run ``release30b-record``, against the
 block's limit of 3 % per rail, which covers the drop from the TopMetal1 pins
 to the cells. The drop of the chip's grid down to the pins adds to it.
 
@@ -169,7 +169,7 @@ checked again with its own feed points.
 The two clocks are asynchronous to each other. The chip must declare them
 so, because every path between them inside the block is a handshake through
 two-flop synchronizers. The clocks are listed below with the trees of run
-``release30-record`` (own check, slow corner).
+``release30b-record`` (own check, slow corner).
 
 ========  =======================  ========  ======  =========  ========
 Clock     Pin                      Function  Shift   Insertion  Skew
@@ -222,7 +222,7 @@ resets straight to the registers, and ``scan_en`` at 1 selects the chains.
 Both clocks run at 25 MHz, and ``rst_n`` and ``hresetn`` are held high.
 ``scan_en`` is timed as data against both clocks, with 10 ns outside the
 block. The chains are listed below as stitched in the placement stage of
-run ``release30-record`` and flushed by the own scan check of the same run.
+run ``release30b-record`` and flushed by the own scan check of the same run.
 The self-test controller's registers are on the ``clk`` chains like every
 other register, and its BIST enables are held low while ``test_mode`` or
 ``scan_en`` is high.
@@ -334,7 +334,7 @@ block's fast model uses them as they are, with the cells at -40 C. No model
 is written at the typical corner.
 
 The models, written from sign-off's SPEF, were compared port by port with
-sign-off's flat timing of the layouts of run ``release30-record`` (run
+sign-off's flat timing of the layouts of run ``release30b-record`` (run
 record of the hand-off views), with each model in a wrapper under the
 block's SDC of its mode, in the same run. The worst port slacks are given
 below, in ns. In both modes every port agreed within 7.7 ps in setup and
@@ -385,7 +385,7 @@ ECO cells               none                               14 hold and slew cell
 Views                   ``build/views/consumer/``          ``build/views/automotive/``
 ======================  =================================  =================================
 
-In run ``release30-record`` the consumer layout had no hold endpoint at
+In run ``release30b-record`` the consumer layout had no hold endpoint at
 60 ps of uncertainty and no net over 0.75 ns (own check). The ECO added 14
 cells and resized two (16 of 38,778 instances, 0.04 %; hold cells 1.02 % of
 the cell area), and its layout passed its own sign-off in the same run at
@@ -469,7 +469,7 @@ chain, so the change's record lists it as not scanned.
 
 Power is sign-off's figure of the testbench's workload at the typical
 corner, with the final netlist and its extracted parasitics, at the
-signed-off period (run ``release30-record``). Idle power is the own check's
+signed-off period (run ``release30b-record``). Idle power is the own check's
 figure for the idle window of the same run. Release 2.0's figures are those
 of run ``release20-record``. The self-test's controller is clocked only
 during a test, so neither figure holds a test.

@@ -501,6 +501,15 @@ sequential equivalence of the predictor in 340 s, and survivor 90 by
 k-induction over the top in 10 s. The arguments for survivors 97 and 11
 are not proved.
 
+In release 3.0 the check caught 30 of 30 mutants and 18 of 20 in control
+logic on both revisions (run ``release30b-record``); its survivors are 90
+and 97 of the table above, in the unchanged sequencer. ``make
+mutant_proofs MUTANTS="90 90_block" THREADS=2`` was run on the RTL of
+commit ``f71ebd5`` on 2026-12-22 (run ``mutant-90-3.0``): survivor 90 was
+proved by k-induction over the top in 9 s, with the self-test controller
+in the model as RTL, and the variant ``90_block``, which must fail, failed
+its base case at step 2. Survivor 97 stays argued, not proved.
+
 7 Not checked
 =============
 

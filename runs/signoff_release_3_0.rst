@@ -9,29 +9,36 @@ Release 3.0 is a new stepping of the block, with every mask new, that adds
 the memory self-test (specification, section 11; run record of the
 self-test's layout). Both revisions were built and signed off in one run
 of ``make signoff`` on 2026-12-22, from a clean clone of commit
-``8a70233`` with an empty build folder and an empty home folder, on 14
+``f71ebd5`` with an empty build folder and an empty home folder, on 14
 threads (``make signoff THREADS=14 SIGNOFF_FLAGS=--record``). The run is
-called ``release30-record`` in the run table. It synthesized the RTL, laid
+called ``release30b-record`` in the run table. It synthesized the RTL, laid
 out the consumer revision to GDS, drew its picture and ran the automotive
 ECO on it. It then ran the two whole sign-offs side by side on 7 threads
 each with ``--record``, the frozen check of the automotive layout against
 the consumer one, the own checks of each layout, the views of each revision
 from its sign-off run's parasitics and the comparison of each revision's
-views, of both modes, with its sign-off. It took 3,581 s and ended with
+views, of both modes, with its sign-off. It took 3,458 s and ended with
 exit status 0: every sign-off check, the power goal and every own check
 passed in one go. A continuous-integration run of ``.ci/run`` from a clean
-clone of the same commit passed 13 of 13 steps beside it.
+clone of the same commit passed 13 of 13 steps beside it (run ``ci30c``,
+969 s).
 
-The figures that it wrote to ``runs/signoff.csv`` were committed as
-``e938a1f``, which changed nothing that the layouts are built from. The
-release bars were then applied to both configurations in the same clone,
-on the same layouts (run ``release30-bars``, section 5).
+The figures that it wrote to ``runs/signoff.csv`` were equal, figure for
+figure, to those that the commit already held, so the clone's working tree
+stayed clean and no record commit followed. The release bars were then
+applied to both configurations in the same clone, on the same layouts
+(run ``release30b-bars``, section 6).
 
-An earlier run of the same flow, ``dev30-1`` at ``73d79ee``, with the
-release 2.0 testbench, gave the same final DEFs and the same figures
-(run record of the self-test's layout, section 5). Its two testbench runs
-that fix the set cycle of LOCK_LOST failed, as they must after the second
-stage in front of ``lock_seen``.
+The same flow had been run before at commits that are not in this
+repository's history: ``dev30-1`` (with the release 2.0 testbench),
+``release30-record``, ``release30-bars`` and ``ci30`` and ``ci30b`` (run
+table). The work of those commits is held by the commits from ``e587933``
+to ``f71ebd5``. Run ``release30b-record`` gave the same final DEFs
+(``6f069055e1e9`` and ``68eb81c91b08``), the same recorded figures and the
+same own-check and views lines as ``release30-record``, and it is the run
+that every release 3.0 figure of the README names. Of ``dev30-1``'s
+testbench runs, the two that fix the set cycle of LOCK_LOST failed, as they
+must after the second stage in front of ``lock_seen``.
 
 2 Sign-off
 ==========
@@ -42,33 +49,33 @@ start.
 ::
 
     PASS  lock         2 of 2 items passed, 2 s
-    PASS  design       14 of 14 items passed, 6 s
-    PASS  size         2 of 2 items passed, 21 s
-    PASS  structure    7 of 7 items passed, 68 s
-    PASS  antenna      1 of 1 items passed, 172 s
-    PASS  crossings    9 of 9 items passed, 176 s
-    PASS  placement    3 of 3 items passed, 185 s
-    PASS  equiv        6 of 6 items passed, 209 s
-    PASS  parasitics   3 of 3 items passed, 301 s
-    PASS  electrical   19 of 19 items passed, 301 s
-    PASS  slack        36 of 36 items passed, 304 s
-    PASS  corners      12 of 12 items passed, 304 s
-    PASS  bench        16 of 16 items passed, 358 s
-    PASS  grid         7 of 7 items passed, 370 s
-    PASS  clocks       16 of 16 items passed, 444 s
-    PASS  constrained  19 of 19 items passed, 444 s
-    PASS  exceptions   3 of 3 items passed, 444 s
-    PASS  sdc          23 of 23 items passed, 445 s
-    PASS  routing      6 of 6 items passed, 552 s
-    PASS  lvs          11 of 11 items passed, 797 s
-    PASS  coverage     3 of 3 items passed, 991 s
-    PASS  macros       11 of 11 items passed, 1067 s
-    PASS  power        4 of 4 items passed, 1724 s
-    PASS  gatesim      24 of 24 items passed, 2095 s
-    PASS  ir           2 of 2 items passed, 2128 s
-    PASS  mutants      2 of 2 items passed, 2377 s
-    PASS  drc          3 of 3 items passed, 2442 s
-    PASS  rtl          7 of 7 items passed, 2681 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 15 s
+    PASS  structure    7 of 7 items passed, 62 s
+    PASS  placement    3 of 3 items passed, 93 s
+    PASS  grid         7 of 7 items passed, 127 s
+    PASS  equiv        6 of 6 items passed, 134 s
+    PASS  crossings    9 of 9 items passed, 149 s
+    PASS  antenna      1 of 1 items passed, 164 s
+    PASS  bench        16 of 16 items passed, 227 s
+    PASS  electrical   19 of 19 items passed, 240 s
+    PASS  parasitics   3 of 3 items passed, 240 s
+    PASS  macros       11 of 11 items passed, 243 s
+    PASS  slack        36 of 36 items passed, 257 s
+    PASS  corners      12 of 12 items passed, 260 s
+    PASS  coverage     3 of 3 items passed, 268 s
+    PASS  clocks       16 of 16 items passed, 410 s
+    PASS  constrained  19 of 19 items passed, 411 s
+    PASS  exceptions   3 of 3 items passed, 412 s
+    PASS  sdc          23 of 23 items passed, 415 s
+    PASS  routing      6 of 6 items passed, 636 s
+    PASS  lvs          11 of 11 items passed, 952 s
+    PASS  power        4 of 4 items passed, 1018 s
+    PASS  ir           2 of 2 items passed, 2096 s
+    PASS  gatesim      24 of 24 items passed, 2310 s
+    PASS  rtl          7 of 7 items passed, 2473 s
+    PASS  mutants      2 of 2 items passed, 2567 s
+    PASS  drc          3 of 3 items passed, 2638 s
     PASS  goals        3 of 3 items passed, 0 s
     N/A   record       18 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS npdfe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -203,11 +210,11 @@ release 2.0, 10.0 % of full load.
 ==============
 
 ``signoff run --release`` was applied to both configurations in the same
-clone, on the same layouts, at commit ``e938a1f``, which holds the figures
-of the record run and changes nothing that the layouts are built from (run
-``release30-bars``). The two runs went side by side on 7 threads each,
-beside the trial change on spare cells, and ended after 2,278 s with the
-lines below.
+clone of ``f71ebd5``, on the same layouts, each with an output folder of
+its own so that the record run's folders stayed for the own reports (run
+``release30b-bars``). The two runs went side by side on 4 threads each,
+beside the trial change on spare cells, and ended after 3,086 s and
+3,035 s with the lines below.
 
 ::
 
@@ -220,7 +227,10 @@ lines below.
     SIGNOFF PASS npdfe_auto: 31 passed; not applicable: rebuilt, levels, faults
 
 Power, setup slack and hold slack came out as in the record run (68.491
-and 68.496 mW, +0.776 ns, +0.093 and +0.094 ns).
+and 68.496 mW, +0.776 ns, +0.093 and +0.094 ns). ``make power_breakdown``
+and ``make lock_resolution`` on the record run's consumer sign-off gave the
+figures of section 5 and 9.024 ns after ``u_ahb.lock_sync`` (runs
+``power-3.0b`` and ``lock-resolution-3.0b``).
 
 7 Not run or open
 =================

@@ -79,19 +79,29 @@ release20-bars,2026-12-22,5353d8f,sign-off,0.796,0,0.076,0,0,599790,30343,signof
 release20-bars-auto,2026-12-22,5353d8f,sign-off,0.796,0,0.074,0,0,599901,30343,signoff run --release on the release20-record automotive layout: SIGNOFF PASS (31 checks; record 20 of 20 compared)
 mutant-proofs-2.0,2026-12-22,642efab,proof,,,,,,,,make mutant_proofs on the RTL of release 2.0 (unchanged since 642efab): survivor 29 (28 in the present draw) PASS 340 s; survivor 90 PASS 10 s
 spare-trial-2.0,2026-12-22,7a9e2f4,spare-cell ECO,0.701,0,0.082,0,0,,,trial change of eco/trial on the release20-record consumer layout: 4 spares of island 01; 0 cells added moved or resized; changed netlist EQUIVALENT; signoff npdfe_trial --only frozen equiv rtl timing drc lvs: 13 passed (PARTIAL as intended); 2331 s
-views-shift-r20,2026-12-22,b4afd58,hand-off views,1.841,0,0.147,,,,,make views and views_check THREADS=4 on copies of the release20-record consumer layout and sign-off run; shift models added: func PASS 6.9 ps setup and 4.5 ps hold; shift PASS 6.9 ps setup (scan_out[7]) and 4.5 ps hold (scan_in[7]); wrong-corner and wrong-mode shift models FAIL; model's worst port slacks (func; slow setup; fast hold)
-views-shift-r20-auto,2026-12-22,b4afd58,hand-off views,1.841,0,0.127,,,,,same for the automotive revision: func and shift PASS; 129 ports; largest difference 7.2 ps setup (scan_out[7]) and 5.0 ps hold (scan_in[7])
-clock-gates-r20,2026-12-22,b4afd58,own check,2.432,0,0.164,,,,,make clock_gates THREADS=4 on copies of the release20-record consumer layout and sign-off run: PASS; 586 gates (6 root; 4 crossing; 576 inferred); func and shift at slow and fast; least setup +2.432 ns and hold +0.164 ns at u_output gates; 35 s
-clock-gates-r20-auto,2026-12-22,b4afd58,own check,2.432,0,0.144,,,,,same for the automotive revision: PASS; 586 gates; least hold +0.144 ns at u_output.clockgate$_3; 37 s
+views-shift-r20,2026-12-22,b4afd58,hand-off views,1.841,0,0.147,,,,,make views and views_check THREADS=4 on copies of the release20-record consumer layout and sign-off run; shift models added: func PASS 6.9 ps setup and 4.5 ps hold; shift PASS 6.9 ps setup (scan_out[7]) and 4.5 ps hold (scan_in[7]); wrong-corner and wrong-mode shift models FAIL; model's worst port slacks (func; slow setup; fast hold); commit not in this history (the work stands in e587933 to f71ebd5)
+views-shift-r20-auto,2026-12-22,b4afd58,hand-off views,1.841,0,0.127,,,,,same for the automotive revision: func and shift PASS; 129 ports; largest difference 7.2 ps setup (scan_out[7]) and 5.0 ps hold (scan_in[7]); commit not in this history (the work stands in e587933 to f71ebd5)
+clock-gates-r20,2026-12-22,b4afd58,own check,2.432,0,0.164,,,,,make clock_gates THREADS=4 on copies of the release20-record consumer layout and sign-off run: PASS; 586 gates (6 root; 4 crossing; 576 inferred); func and shift at slow and fast; least setup +2.432 ns and hold +0.164 ns at u_output gates; 35 s; commit not in this history (the work stands in e587933 to f71ebd5)
+clock-gates-r20-auto,2026-12-22,b4afd58,own check,2.432,0,0.144,,,,,same for the automotive revision: PASS; 586 gates; least hold +0.144 ns at u_output.clockgate$_3; 37 s; commit not in this history (the work stands in e587933 to f71ebd5)
 trial20,2026-12-22,642efab,global route (trial),1.241,0,-0.083,6,,574189,,release 2.0 through placement and the trial global route for the self-test's comparison: first routes 194 tracks over; busiest tile 55 %
-trial30,2026-12-22,f0cb7fa,global route (trial),0.640,0,-0.010,1,,606839,32012,self-test RTL through placement and the trial global route: first routes 3410 tracks over; busiest tile 47 %; self-test paths at least +1.001 ns setup (slow)
-dev30-1,2026-12-22,73d79ee,sign-off,0.776,0,0.093,1,0,,32006,whole flow and both sign-offs with the release 2.0 testbench: every check but bench coverage mutants gatesim (LOCK_LOST cycle) and record PASS for both; power 68.49 mW; utilization 50.25 %; ECO 14 added 2 resized
-ci30,2026-12-22,8a70233,continuous integration,,,,,,,,.ci/run from a clean clone with an empty HOME: 13 of 13 steps passed in 1709 s beside run release30-record (unit_mbist 125 s; unit_mbist_copies 249 s; signoff_function 815 s)
-release30-record,2026-12-22,8a70233,sign-off,0.776,0,0.093,1,0,633349,32006,make signoff THREADS=14 SIGNOFF_FLAGS=--record from a clean clone with empty build and home: exit 0 in 3581 s; consumer SIGNOFF PASS (29 checks); power 68.491 mW; DEF 6f069055e1e9; own checks PASS (idle 10.0 %; 620 clock gates no negative slack); views both modes within 7.7 ps setup and 5.5 ps hold
-release30-record-auto,2026-12-22,8a70233,sign-off,0.776,0,0.094,1,0,633452,32006,same run: automotive SIGNOFF PASS (30 checks); frozen against consumer PASS (14 added; 2 resized; 0 moved); power 68.496 mW; DEF 68eb81c91b08; own checks PASS (change count 16 of 1163; hold cells 1.02 %); views within 8.1 ps setup and 5.9 ps hold
-release30-bars,2026-12-22,e938a1f,sign-off,0.776,0,0.093,1,0,633349,32006,signoff run --release on the release30-record consumer layout: SIGNOFF PASS (30 checks; record 20 of 20 compared); 2278 s beside the automotive run and the spare-cell trial
-release30-bars-auto,2026-12-22,e938a1f,sign-off,0.776,0,0.094,1,0,633452,32006,signoff run --release on the release30-record automotive layout: SIGNOFF PASS (31 checks; record 20 of 20 compared)
-power-3.0,2026-12-22,e938a1f,power,,,,,,,,make power_breakdown on run release30-record: 68.49 mW against 66.87 (macros 24.49; flops 20.23; combinational 13.80; clock tree 7.76; gates 2.09); self-test controller 0.01 mW; idle window 5.14 mW with the macros (standard cells 4.39)
-lock-resolution-3.0,2026-12-22,e938a1f,timing,,,,,,,,make lock_resolution on run release30-record: 9.024 ns after u_ahb.lock_sync at the slow corner (path to the next scan input)
-spare-trial-3.0,2026-12-22,e938a1f,spare-cell ECO,0.705,0,0.093,0,0,,,trial change of eco/trial on the release30-record consumer layout: 4 spares of island 02; 0 cells added moved or resized; changed netlist EQUIVALENT; signoff npdfe_trial --only frozen equiv rtl timing drc lvs: 13 passed (PARTIAL as intended); 2841 s
-ci30b,2026-12-22,33a96db,continuous integration,,,,,,,,.ci/run from a clean clone with an empty HOME on an idle machine: 13 of 13 steps passed in 713 s
+trial30,2026-12-22,f0cb7fa,global route (trial),0.640,0,-0.010,1,,606839,32012,self-test RTL through placement and the trial global route: first routes 3410 tracks over; busiest tile 47 %; self-test paths at least +1.001 ns setup (slow); commit not in this history (the work stands in e587933 to f71ebd5)
+dev30-1,2026-12-22,73d79ee,sign-off,0.776,0,0.093,1,0,,32006,whole flow and both sign-offs with the release 2.0 testbench: every check but bench coverage mutants gatesim (LOCK_LOST cycle) and record PASS for both; power 68.49 mW; utilization 50.25 %; ECO 14 added 2 resized; commit not in this history (the work stands in e587933 to f71ebd5)
+ci30,2026-12-22,8a70233,continuous integration,,,,,,,,.ci/run from a clean clone with an empty HOME: 13 of 13 steps passed in 1709 s beside run release30-record (unit_mbist 125 s; unit_mbist_copies 249 s; signoff_function 815 s); commit not in this history (the work stands in e587933 to f71ebd5)
+release30-record,2026-12-22,8a70233,sign-off,0.776,0,0.093,1,0,633349,32006,make signoff THREADS=14 SIGNOFF_FLAGS=--record from a clean clone with empty build and home: exit 0 in 3581 s; consumer SIGNOFF PASS (29 checks); power 68.491 mW; DEF 6f069055e1e9; own checks PASS (idle 10.0 %; 620 clock gates no negative slack); views both modes within 7.7 ps setup and 5.5 ps hold; commit not in this history (the work stands in e587933 to f71ebd5)
+release30-record-auto,2026-12-22,8a70233,sign-off,0.776,0,0.094,1,0,633452,32006,same run: automotive SIGNOFF PASS (30 checks); frozen against consumer PASS (14 added; 2 resized; 0 moved); power 68.496 mW; DEF 68eb81c91b08; own checks PASS (change count 16 of 1163; hold cells 1.02 %); views within 8.1 ps setup and 5.9 ps hold; commit not in this history (the work stands in e587933 to f71ebd5)
+release30-bars,2026-12-22,e938a1f,sign-off,0.776,0,0.093,1,0,633349,32006,signoff run --release on the release30-record consumer layout: SIGNOFF PASS (30 checks; record 20 of 20 compared); 2278 s beside the automotive run and the spare-cell trial; commit not in this history (the work stands in e587933 to f71ebd5)
+release30-bars-auto,2026-12-22,e938a1f,sign-off,0.776,0,0.094,1,0,633452,32006,signoff run --release on the release30-record automotive layout: SIGNOFF PASS (31 checks; record 20 of 20 compared); commit not in this history (the work stands in e587933 to f71ebd5)
+power-3.0,2026-12-22,e938a1f,power,,,,,,,,make power_breakdown on run release30-record: 68.49 mW against 66.87 (macros 24.49; flops 20.23; combinational 13.80; clock tree 7.76; gates 2.09); self-test controller 0.01 mW; idle window 5.14 mW with the macros (standard cells 4.39); commit not in this history (the work stands in e587933 to f71ebd5)
+lock-resolution-3.0,2026-12-22,e938a1f,timing,,,,,,,,make lock_resolution on run release30-record: 9.024 ns after u_ahb.lock_sync at the slow corner (path to the next scan input); commit not in this history (the work stands in e587933 to f71ebd5)
+spare-trial-3.0,2026-12-22,e938a1f,spare-cell ECO,0.705,0,0.093,0,0,,,trial change of eco/trial on the release30-record consumer layout: 4 spares of island 02; 0 cells added moved or resized; changed netlist EQUIVALENT; signoff npdfe_trial --only frozen equiv rtl timing drc lvs: 13 passed (PARTIAL as intended); 2841 s; commit not in this history (the work stands in e587933 to f71ebd5)
+ci30b,2026-12-22,33a96db,continuous integration,,,,,,,,.ci/run from a clean clone with an empty HOME on an idle machine: 13 of 13 steps passed in 713 s; commit not in this history (the work stands in e587933 to f71ebd5)
+ci30c,2026-12-22,f71ebd5,continuous integration,,,,,,,,.ci/run from a clean clone with an empty HOME beside run release30b-record: 13 of 13 steps passed in 969 s
+release30b-record,2026-12-22,f71ebd5,sign-off,0.776,0,0.093,1,0,633349,32006,make signoff THREADS=14 SIGNOFF_FLAGS=--record from a clean clone with empty build and home: exit 0 in 3458 s; consumer SIGNOFF PASS (29 checks); power 68.491 mW; DEF 6f069055e1e9 (as release30-record); recorded figures equal to those committed; own checks PASS (idle 10.0 %; clock gates 620; views func and shift within 7.7/5.5 ps)
+release30b-record-auto,2026-12-22,f71ebd5,sign-off,0.776,0,0.094,1,0,633452,32006,same run: automotive SIGNOFF PASS (30 checks); frozen against consumer PASS (14 added; 2 resized; 0 moved); power 68.496 mW; DEF 68eb81c91b08; own checks PASS (change count 16 of 1163; hold cells 1.02 %; views within 8.1/5.9 ps)
+mutant-90-3.0,2026-12-22,f71ebd5,mutant proof,,,,,,,,make mutant_proofs MUTANTS=90 90_block THREADS=2: survivor 90 proved by k-induction over the top in 9 s; 90_block failed its base case at step 2 as it must
+grt-overflow-3.0,2026-12-22,8dcecf0,global route (report),,,,69,,,,make grt_overflow THREADS=2 on a copy of the release30b-record 4_cts.odb: first routes 4457 tracks on 882 edges (not located); 69 tracks on 68 edges left before the extra passes: 56 in the band at the predictor; 8 bottom strip mouth; 5 top
+grt-overflow-2.0,2026-12-22,8dcecf0,global route (report),,,,48,,,,make synth cts THREADS=4 from a clean clone of 642efab then make grt_overflow on its 4_cts.odb: first routes 708 tracks on 409 edges; 48 tracks on 47 edges left: 43 in the band at the predictor; 0 bottom; 5 top
+release30b-bars,2026-12-22,f71ebd5,sign-off,0.776,0,0.093,1,0,633349,32006,signoff run --release -j 4 on the release30b-record consumer layout in its own output folder: SIGNOFF PASS (30 checks; record 20 of 20 compared); 3086 s beside the automotive run and the spare-cell trial
+release30b-bars-auto,2026-12-22,f71ebd5,sign-off,0.776,0,0.094,1,0,633452,32006,signoff run --release -j 4 on the release30b-record automotive layout: SIGNOFF PASS (31 checks; record 20 of 20 compared); 3035 s
+power-3.0b,2026-12-22,f71ebd5,power,,,,,,,,make power_breakdown on run release30b-record: 68.49 mW (macros 24.49); self-test controller 0.01 mW; idle window 5.14 mW with the macros; as power-3.0
+lock-resolution-3.0b,2026-12-22,f71ebd5,timing,,,,,,,,make lock_resolution on run release30b-record: 9.024 ns after u_ahb.lock_sync at the slow corner

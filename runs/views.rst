@@ -497,7 +497,7 @@ scan capture or at the typical corner.
 10 Release 3.0
 ==============
 
-Run ``release30-record`` wrote the views of both release 3.0 revisions,
+Run ``release30b-record`` wrote the views of both release 3.0 revisions,
 eleven each with the shift models, from its two sign-off runs, each model
 in a session of its own, and compared both modes of each revision with its
 sign-off in the same make. The result lines were as follows.
