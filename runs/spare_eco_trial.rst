@@ -313,11 +313,16 @@ layout, and the trial does not ship.
 12 Release 3.0 base
 ===================
 
-The trial was made again on the consumer layout of release 3.0, in a clone
-of ``e938a1f`` with the layout folder of run ``release30-record`` copied in
-(final DEF ``6f069055e1e9``), on 2026-12-22, by ``make spare_eco_signoff
-THREADS=14`` beside the release bars (run ``spare-trial-3.0``, 2,841 s in
-all). The stage's lines were as follows.
+The trial was made again on the consumer layout of release 3.0 on
+2026-12-22, in a clone of ``8dcecf0`` with the synthesis and layout
+folders of run ``release30b-record`` copied in, by ``make
+spare_eco_signoff THREADS=4`` beside the release bars (run
+``spare-trial-3.0b``, 2,849 s in all). The thread count is part of each
+layout stage's stamp, so the clone laid the consumer revision out again
+on 4 threads before the change, and gave the same final DEF
+(``6f069055e1e9``). A first trial at a commit that is not in this
+repository's history (``spare-trial-3.0``) gave the same lines. The
+stage's lines were as follows.
 
 ::
 
@@ -341,19 +346,19 @@ with the trial configuration:
 
 ::
 
-    PASS  equiv        6 of 6 items passed, 127 s
-    PASS  parasitics   3 of 3 items passed, 147 s
-    PASS  electrical   19 of 19 items passed, 148 s
-    PASS  corners      12 of 12 items passed, 153 s
-    PASS  slack        36 of 36 items passed, 154 s
-    PASS  frozen       9 of 9 items passed, 272 s
-    PASS  constrained  19 of 19 items passed, 312 s
-    PASS  clocks       16 of 16 items passed, 312 s
-    PASS  exceptions   3 of 3 items passed, 312 s
-    PASS  sdc          23 of 23 items passed, 313 s
-    PASS  lvs          11 of 11 items passed, 783 s
-    PASS  rtl          7 of 7 items passed, 1537 s
-    PASS  drc          3 of 3 items passed, 2649 s
+    PASS  equiv        6 of 6 items passed, 100 s
+    PASS  parasitics   3 of 3 items passed, 166 s
+    PASS  electrical   19 of 19 items passed, 167 s
+    PASS  slack        36 of 36 items passed, 169 s
+    PASS  corners      12 of 12 items passed, 169 s
+    PASS  frozen       9 of 9 items passed, 183 s
+    PASS  clocks       16 of 16 items passed, 292 s
+    PASS  exceptions   3 of 3 items passed, 292 s
+    PASS  constrained  19 of 19 items passed, 292 s
+    PASS  sdc          23 of 23 items passed, 294 s
+    PASS  lvs          11 of 11 items passed, 1108 s
+    PASS  drc          3 of 3 items passed, 2509 s
+    PASS  rtl          7 of 7 items passed, 2578 s
     SIGNOFF PARTIAL npdfe_trial (not signed off): 13 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, placement, macros, grid, routing, antenna, power, ir, rebuilt, levels, goals, faults, record
 
 The frozen check kept base layers, placement, clock tree, netlist, ports,

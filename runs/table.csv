@@ -105,3 +105,5 @@ release30b-bars,2026-12-22,f71ebd5,sign-off,0.776,0,0.093,1,0,633349,32006,signo
 release30b-bars-auto,2026-12-22,f71ebd5,sign-off,0.776,0,0.094,1,0,633452,32006,signoff run --release -j 4 on the release30b-record automotive layout: SIGNOFF PASS (31 checks; record 20 of 20 compared); 3035 s
 power-3.0b,2026-12-22,f71ebd5,power,,,,,,,,make power_breakdown on run release30b-record: 68.49 mW (macros 24.49); self-test controller 0.01 mW; idle window 5.14 mW with the macros; as power-3.0
 lock-resolution-3.0b,2026-12-22,f71ebd5,timing,,,,,,,,make lock_resolution on run release30b-record: 9.024 ns after u_ahb.lock_sync at the slow corner
+spare-trial-3.0b,2026-12-22,8dcecf0,spare-cell ECO,0.705,0,0.093,0,0,,,trial change of eco/trial on a copy of the release30b-record consumer layout (relaid out on 4 threads: same DEF 6f069055e1e9): 4 spares of island 02; 0 cells added moved or resized; changed netlist EQUIVALENT; signoff npdfe_trial --only frozen equiv rtl timing drc lvs: 13 passed; 2849 s
+ci30d,2026-12-22,1562791,continuous integration,,,,,,,,.ci/run from a clean clone with an empty HOME beside the spare-cell trial: 13 of 13 steps passed in 795 s
