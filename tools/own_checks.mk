@@ -10,7 +10,7 @@
 # Simulator
 # ---------------------------------------------------------------------------
 
-OWN_SIM_MODELS = -nospecify $(KIT_CELL_MODEL) $(KIT_SRAM_MODEL)
+OWN_SIM_MODELS = -nospecify $(foreach define,$(BENCH_DEFINES),-D$(define)) $(KIT_CELL_MODEL) $(KIT_SRAM_MODEL)
 
 # Four states, every register and memory unknown at the start
 OWN_SIM_UNKNOWN = poppy sim --threads $(THREADS) $(OWN_SIM_MODELS) {sources} --top {top} --seed {seed}
