@@ -2,10 +2,33 @@
 # Makefile   build and check entry points of npdfe
 # ---------------------------------------------------------------------------
 
-TOP      := npdfe
 THREADS  ?= 8
-BUILD    := build
-RTL_LIST := rtl/files.f
+
+# ---------------------------------------------------------------------------
+# Blocks
+# ---------------------------------------------------------------------------
+
+# The released block, or with TOP=npdfe_long the long-echo derivative. The
+# derivative builds in a folder of its own below build/, from the file list
+# whose package and top rtl/derive_long.py writes.
+TOP ?= npdfe
+
+ifeq ($(TOP),npdfe)
+BUILD         := build
+RTL_LIST      := rtl/files.f
+DESIGN_JSON   := design.json
+BENCH_DEFINES :=
+else ifeq ($(TOP),npdfe_long)
+BUILD         := build/npdfe_long
+RTL_LIST      := rtl/files_long.f
+DESIGN_JSON   := design_long.json
+BENCH_DEFINES := NPDFE_LONG
+else
+$(error TOP is $(TOP), expected npdfe or npdfe_long)
+endif
+
+DESIGN_NAME := $(TOP)
+export DESIGN_NAME
 RTL      := $(shell sed -e 's@//.*@@' -e 's/#.*//' $(RTL_LIST) 2>/dev/null)
 SDC      := constraints/npdfe.sdc
 
@@ -172,9 +195,9 @@ ci:
 # and compared with that run's timing. Each stage is redone only when its
 # inputs changed, so on a clean checkout this rebuilds everything.
 # SIGNOFF_FLAGS passes --release or --record.
-SIGNOFF_OUT      ?= $(BUILD)/signoff/npdfe
-SIGNOFF_AUTO_OUT ?= $(BUILD)/signoff/npdfe_auto
-SIGNOFF_ECO_OUT  ?= $(BUILD)/signoff/npdfe_auto_eco
+SIGNOFF_OUT      ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF_AUTO_OUT ?= $(BUILD)/signoff/$(TOP)_auto
+SIGNOFF_ECO_OUT  ?= $(BUILD)/signoff/$(TOP)_auto_eco
 SIGNOFF_JOBS     ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 SIGNOFF_FLAGS    ?=
 
@@ -182,11 +205,11 @@ signoff:
 	$(MAKE) synth gds final_picture eco THREADS=$(THREADS)
 	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(SIGNOFF_AUTO_OUT))
 	@status=0; \
-	signoff run signoff/npdfe.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	    > $(SIGNOFF_OUT).log 2>&1 & consumer=$$!; \
-	signoff run signoff/npdfe_auto.toml --out $(SIGNOFF_AUTO_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	signoff run signoff/$(TOP)_auto.toml --out $(SIGNOFF_AUTO_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	    > $(SIGNOFF_AUTO_OUT).log 2>&1 & automotive=$$!; \
-	signoff run signoff/npdfe_auto_eco.toml --only frozen --out $(SIGNOFF_ECO_OUT) -j 1 \
+	signoff run signoff/$(TOP)_auto_eco.toml --only frozen --out $(SIGNOFF_ECO_OUT) -j 1 \
 	    > $(SIGNOFF_ECO_OUT).log 2>&1 || status=1; \
 	wait $$consumer || status=1; \
 	wait $$automotive || status=1; \

@@ -9,7 +9,7 @@ foreach lib $::env(LOCK_LIBS) {
   read_liberty $lib
 }
 read_verilog $::env(LOCK_NETLIST)
-link_design npdfe
+link_design $::env(DESIGN_NAME)
 read_spef $::env(LOCK_SPEF)
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE func

@@ -57,12 +57,16 @@ xcheck:
 # Utilization and clock tree
 # ---------------------------------------------------------------------------
 
-# The outline was sized for 52 % at the final cell area of the first full
-# pass and frozen with the RTL. Two points above leave room for the spread
-# of the growth estimate. A design with fewer cells keeps the frozen
-# outline, so utilization below the target does not fail.
-OWN_UTILIZATION           = 52
-OWN_UTILIZATION_TOLERANCE = 2
+# Each outline was sized for 52 % at the final cell area of the block's
+# first full pass and frozen with its RTL. Two points above leave room for
+# the spread of the growth estimate. The released block keeps its frozen
+# outline with fewer cells, so only the derivative, sized at its own RTL
+# freeze, is also held two points below.
+OWN_UTILIZATION                  = 52
+OWN_UTILIZATION_TOLERANCE        = 2
+OWN_UTILIZATION_FLOOR_npdfe      =
+OWN_UTILIZATION_FLOOR_npdfe_long = 2
+OWN_UTILIZATION_FLOOR            = $(OWN_UTILIZATION_FLOOR_$(TOP))
 OWN_SKEW_LIMIT            = 0.6
 OWN_INSERTION_LIMIT       = 2.7
 
@@ -72,7 +76,7 @@ OWN_LOG_LINES = grep -v -e '^read ' -e '^wrote ' -e '^generated-by' -e '^\[INFO'
 utilization:
 	@mkdir -p $(OWN_DIR)
 	@OWN_DB=$(OWN_DB) OWN_UTILIZATION=$(OWN_UTILIZATION) \
-	OWN_UTILIZATION_TOLERANCE=$(OWN_UTILIZATION_TOLERANCE) \
+	OWN_UTILIZATION_TOLERANCE=$(OWN_UTILIZATION_TOLERANCE) OWN_UTILIZATION_FLOOR='$(OWN_UTILIZATION_FLOOR)' \
 	    $(call pnr_run,checks/utilization.tcl,$(OWN_DIR)/utilization.log) > /dev/null; \
 	status=$$?; $(OWN_LOG_LINES) $(OWN_DIR)/utilization.log; exit $$status
 
@@ -100,8 +104,8 @@ OWN_GATES_TOOL   = sta -no_init -no_splash -threads 1 -exit {script}
 OWN_GATES_DIR    = $(OWN_DIR)/clock_gates
 
 clock_gates:
-	python3 checks/clock_gates.py --revision $(OWN_REVISION) --netlist $(OWN_PNR_DIR)/6_final.v \
-	    --def $(OWN_PNR_DIR)/6_final.def --signoff $(or $(OWN_SIGNOFF_DIRS),$(BUILD)/signoff/npdfe) \
+	python3 checks/clock_gates.py --top $(TOP) --revision $(OWN_REVISION) --netlist $(OWN_PNR_DIR)/6_final.v \
+	    --def $(OWN_PNR_DIR)/6_final.def --signoff $(or $(OWN_SIGNOFF_DIRS),$(BUILD)/signoff/$(TOP)) \
 	    --sdc $(SDC) --modes $(OWN_GATES_MODES) --slow-corner $(SLOW_CORNER) --fast-corner $(FAST_CORNER) \
 	    --slow-libs '$(SLOW_LIBS)' --fast-libs '$(FAST_LIBS)' \
 	    --tool '$(OWN_GATES_TOOL)' --script checks/clock_gates.tcl --jobs $(OWN_GATES_JOBS) \
@@ -123,7 +127,7 @@ OWN_IDLE_LIMIT  = 15
 OWN_BENCH       = tb/npdfe_tb_pkg.sv tb/npdfe_tb_checks.sv tb/npdfe_tb.sv
 
 idle_power:
-	python3 checks/idle_power.py \
+	python3 checks/idle_power.py --top $(TOP) \
 	    $(if $(OWN_FINAL),--netlist $(OWN_PNR_DIR)/6_final.v --spef '$(call OWN_SPEF,typ)' \
 	        --label 'final netlist', \
 	      --netlist $(SYNTH_DIR)/$(TOP).v --label 'estimate on the synthesized netlist') \

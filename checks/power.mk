@@ -4,7 +4,7 @@
 
 # Full load from a sign-off run's power check and its activity; idle from
 # the idle window of the own idle-power check on the same layout.
-POWER_SIGNOFF   ?= $(BUILD)/signoff/npdfe
+POWER_SIGNOFF   ?= $(BUILD)/signoff/$(TOP)
 POWER_IDLE_WORK ?= $(OWN_DIR)/idle_power
 POWER_OUT       ?= $(OWN_DIR)/power
 
@@ -30,7 +30,7 @@ power_breakdown:
 # Resolution time behind the sampled lock copy
 # ---------------------------------------------------------------------------
 
-LOCK_SIGNOFF ?= $(BUILD)/signoff/npdfe
+LOCK_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 
 lock_resolution:
 	LOCK_LIBS='$(SLOW_LIBS)' LOCK_NETLIST=$(LOCK_SIGNOFF)/layout/final.v \

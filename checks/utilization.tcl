@@ -5,6 +5,7 @@
 set database  $::env(OWN_DB)
 set target    $::env(OWN_UTILIZATION)
 set tolerance $::env(OWN_UTILIZATION_TOLERANCE)
+set floor     $::env(OWN_UTILIZATION_FLOOR)
 
 if {![file isfile $database]} {
   puts "OWN FAIL utilization database $database is missing"
@@ -60,11 +61,19 @@ puts [format "  %-32s %12.0f um2 (%.2f x %.2f um)" "core" $core_area \
         [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
 
 # The outline is frozen at the size that put the first full pass at the
-# target. A design that needs less area leaves the outline as it is, so only
-# a utilization above the target and its tolerance fails.
-set summary [format "%.2f %% of the core (at most %g + %g %% of the frozen outline), %s" \
-               $utilization $target $tolerance [file tail $database]]
-if {$utilization > $target + $tolerance} {
+# target. For a block whose floor is empty, a design that needs less area
+# leaves the outline as it is, so only a utilization above the target and
+# its tolerance fails. A floor holds the block to the band from below too.
+if {$floor eq ""} {
+  set band [format "at most %g + %g %%" $target $tolerance]
+  set low 0.0
+} else {
+  set band [format "between %g - %g and %g + %g %%" $target $floor $target $tolerance]
+  set low [expr {$target - $floor}]
+}
+set summary [format "%.2f %% of the core (%s of the frozen outline), %s" \
+               $utilization $band [file tail $database]]
+if {$utilization > $target + $tolerance || $utilization < $low} {
   puts "OWN FAIL utilization $summary"
   exit 1
 }

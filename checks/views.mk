@@ -7,7 +7,7 @@
 # automotive target only changes the defaults.
 VIEWS_CHECK_REVISION ?= consumer
 VIEWS_CHECK_VIEWS    ?= $(BUILD)/views/$(VIEWS_CHECK_REVISION)
-VIEWS_CHECK_SIGNOFF  ?= $(BUILD)/signoff/npdfe
+VIEWS_CHECK_SIGNOFF  ?= $(BUILD)/signoff/$(TOP)
 VIEWS_CHECK_NETLIST  ?= $(VIEWS_CHECK_SIGNOFF)/layout/final.v
 VIEWS_CHECK_SDC      ?= constraints/npdfe.sdc
 VIEWS_CHECK_DIR      ?= $(BUILD)/views_check/$(VIEWS_CHECK_REVISION)
@@ -29,7 +29,7 @@ VIEWS_CHECK_TOOL   = sta -no_init -no_splash -threads 1 -exit {script}
 
 # $(call views_check_run,MODE)
 views_check_run = \
-	python3 checks/views_check.py --revision $(VIEWS_CHECK_REVISION) --mode $(1) --views $(VIEWS_CHECK_VIEWS) \
+	python3 checks/views_check.py --top $(TOP) --revision $(VIEWS_CHECK_REVISION) --mode $(1) --views $(VIEWS_CHECK_VIEWS) \
 	    --slow-model $(call view_model,$(1),$(SLOW_CORNER)) --fast-model $(call view_model,$(1),$(FAST_CORNER)) \
 	    --signoff $(VIEWS_CHECK_SIGNOFF) --netlist $(VIEWS_CHECK_NETLIST) --sdc $(VIEWS_CHECK_SDC) \
 	    --slow-corner $(SLOW_CORNER) --fast-corner $(FAST_CORNER) \
@@ -49,7 +49,7 @@ views_check:
 	$(foreach mode,$(VIEWS_CHECK_MODES),$(call views_check_run,$(mode)) || status=1; ) \
 	exit $$status
 
-VIEWS_CHECK_AUTO_SIGNOFF ?= $(BUILD)/signoff/npdfe_auto
+VIEWS_CHECK_AUTO_SIGNOFF ?= $(BUILD)/signoff/$(TOP)_auto
 
 views_check_auto:
 	$(MAKE) --no-print-directory views_check VIEWS_CHECK_REVISION=automotive \

@@ -26,14 +26,14 @@ def digest(path):
         return hashlib.sha256(stream.read()).hexdigest()[:12]
 
 
-def write_wrapper(netlist, path):
+def write_wrapper(netlist, path, top):
     """A top with the block's ports and the model as its one instance."""
     with open(netlist) as stream:
         text = stream.read(400000)
-    header = re.search(r"^module\s+npdfe\s*\((.*?)\);(.*?)(?=^\s*(?:wire|assign|sg13g2|RM_|endmodule)\b)",
+    header = re.search(rf"^module\s+{top}\s*\((.*?)\);(.*?)(?=^\s*(?:wire|assign|sg13g2|RM_|endmodule)\b)",
                        text, re.S | re.M)
     if not header:
-        fail(f"no module npdfe with its port declarations in {netlist}")
+        fail(f"no module {top} with its port declarations in {netlist}")
     declarations = re.findall(r"^\s*(input|output)\s*(\[\d+:\d+\])?\s*([\w$]+)\s*;", header.group(2), re.M)
     if not declarations:
         fail(f"no port declarations in {netlist}")
@@ -45,9 +45,9 @@ def write_wrapper(netlist, path):
             bits += [f"{name}[{index}]" for index in range(min(high, low), max(high, low) + 1)]
         else:
             bits.append(name)
-    lines = [f"module npdfe_view_top ({', '.join(names)});"]
+    lines = [f"module {top}_view_top ({', '.join(names)});"]
     lines += [f"  {direction} {width + ' ' if width else ''}{name};" for direction, width, name in declarations]
-    lines.append(f"  npdfe u_view ({', '.join(f'.{name}({name})' for name in names)});")
+    lines.append(f"  {top} u_view ({', '.join(f'.{name}({name})' for name in names)});")
     lines.append("endmodule")
     with open(path, "w") as stream:
         stream.write("\n".join(lines) + "\n")
@@ -112,6 +112,7 @@ def main():
     parser.add_argument("--skip", nargs="*", default=[], help="ports timed only by an exception")
     parser.add_argument("--tool", required=True, help="timer command with {script}")
     parser.add_argument("--script", required=True)
+    parser.add_argument("--top", default="npdfe")
     parser.add_argument("--jobs", type=int, default=1, help="sessions side by side")
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--work", required=True)
@@ -122,7 +123,7 @@ def main():
     checks = [("setup", arguments.slow_corner, arguments.slow_libs, arguments.slow_model),
               ("hold", arguments.fast_corner, arguments.fast_libs, arguments.fast_model)]
     tolerances = {"setup": arguments.setup_tolerance_ps, "hold": arguments.hold_tolerance_ps}
-    needed = [arguments.netlist, arguments.sdc, os.path.join(arguments.views, "npdfe.v")]
+    needed = [arguments.netlist, arguments.sdc, os.path.join(arguments.views, f"{arguments.top}.v")]
     for _, corner, _, model in checks:
         needed.append(os.path.join(arguments.views, model))
         needed.append(os.path.join(arguments.signoff, "parasitics", f"{corner}.spef"))
@@ -130,8 +131,8 @@ def main():
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             fail(f"{path} is missing or empty")
     os.makedirs(arguments.work, exist_ok=True)
-    wrapper = os.path.join(arguments.work, "npdfe_view_top.v")
-    ports = write_wrapper(os.path.join(arguments.views, "npdfe.v"), wrapper)
+    wrapper = os.path.join(arguments.work, f"{arguments.top}_view_top.v")
+    ports = write_wrapper(os.path.join(arguments.views, f"{arguments.top}.v"), wrapper, arguments.top)
 
     # Sessions: setup at the slow corner, hold at the fast one
     sessions = {}

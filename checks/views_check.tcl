@@ -17,7 +17,7 @@ foreach lib $::env(VIEWS_LIBS) {
 # block's ports, so that the block's SDC names the same ports.
 if {$side eq "flat"} {
   read_verilog $::env(VIEWS_NETLIST)
-  link_design npdfe
+  link_design $::env(DESIGN_NAME)
   read_spef $::env(VIEWS_SPEF)
   sta::with_output_to_variable text report_parasitic_annotation
   puts "VIEWS annotation [regsub -all {\s+} [string trim $text] { }]"
@@ -25,7 +25,7 @@ if {$side eq "flat"} {
 } else {
   read_liberty $::env(VIEWS_MODEL)
   read_verilog $::env(VIEWS_WRAPPER)
-  link_design npdfe_view_top
+  link_design $::env(DESIGN_NAME)_view_top
 }
 
 # ---------------------------------------------------------------------------

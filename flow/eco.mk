@@ -67,7 +67,7 @@ $(ECO_DIR)/6_final_gds.sum: $(ECO_DIR)/6_final.def flow/gds.py $(LAYOUT_GDS) pnr
 
 # The same merge as the consumer GDS
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final_gds.sum
-	python3 flow/gds.py --def $(ECO_DIR)/6_final.def --top npdfe \
+	python3 flow/gds.py --def $(ECO_DIR)/6_final.def --top $(TOP) \
 	    --tech $(LAYOUT_TECH) --map $(LAYER_MAP) \
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
 	    $(foreach gds,$(LAYOUT_GDS),--gds $(gds)) --out $@.new > $(ECO_LOGS)/6_final_gds.log 2>&1 \
@@ -98,7 +98,7 @@ eco_count:
 # The checks of own.mk, run on an automotive layout folder with the
 # automotive constraints and the extraction of the automotive sign-off, then
 # the change count.
-ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/npdfe_auto
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)_auto
 ECO_OWN_DIR     ?= $(BUILD)/own_checks_auto
 ECO_OWN_PNR_DIR ?= $(ECO_DIR)
 

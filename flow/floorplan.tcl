@@ -18,7 +18,7 @@ foreach lib $::env(SLOW_LIBS) {
   read_liberty $lib
 }
 read_verilog $::env(SYNTH_NETLIST)
-link_design npdfe
+link_design $::env(DESIGN_NAME)
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]

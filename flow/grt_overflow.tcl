@@ -24,9 +24,11 @@ foreach setting $::env(ROUTE_ADJUSTMENT) {
 global_route -congestion_iterations 0 -allow_congestion \
   -congestion_report_file $::env(OVERFLOW_REPORT) -verbose
 
-# The macros, for the map
+# The die and the macros, for the map
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+puts [format "DIE %.2f %.2f" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
     set box [$inst getBBox]

@@ -18,6 +18,7 @@ ENTRY = re.compile(
     r"\tcomment: capacity:(\d+) usage:(\d+) congestion:(\d+)\n"
     r"\tbbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer .*\n")
 MACRO = re.compile(r"^MACRO (\S+) ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)$", re.M)
+DIE = re.compile(r"^DIE ([\d.]+) ([\d.]+)$", re.M)
 
 
 def unit(net):
@@ -33,7 +34,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
     parser.add_argument("log")
-    parser.add_argument("--die", nargs=2, type=float, default=(1776.0, 1184.0))
     parser.add_argument("--reach", type=float, default=60.0,
                         help="depth in um beyond a strip's macros counted as its mouth")
     args = parser.parse_args()
@@ -42,7 +42,12 @@ def main():
     entries = ENTRY.findall(text)
     if text.count("violation type:") != len(entries):
         sys.exit("overflow_map: %d entries, %d read" % (text.count("violation type:"), len(entries)))
-    macros = MACRO.findall(open(args.log).read())
+    log = open(args.log).read()
+    die = DIE.findall(log)
+    if len(die) != 1:
+        sys.exit("overflow_map: %d die lines in the log, 1 expected" % len(die))
+    args.die = tuple(float(size) for size in die[0])
+    macros = MACRO.findall(log)
     if len(macros) != 6:
         sys.exit("overflow_map: %d macros in the log, 6 expected" % len(macros))
     bottom = max(float(m[4]) for m in macros if float(m[2]) < args.die[1] / 2)

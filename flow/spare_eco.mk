@@ -34,16 +34,16 @@ spare_eco_rtl: $(SPARE_RTL_LIST)
 
 # The sub-makes name the copy as RTL_LIST, so the RTL is named here by its
 # path.
-$(SPARE_RTL_LIST): rtl/files.f $(wildcard rtl/*.sv) $(SPARE_PATCH)
+$(SPARE_RTL_LIST): $(RTL_LIST) $(wildcard rtl/*.sv) $(SPARE_PATCH)
 	rm -rf $(SPARE_RTL_DIR)
 	mkdir -p $(SPARE_RTL_DIR)
 	cp rtl/*.sv $(SPARE_RTL_DIR)/
 	patch --no-backup-if-mismatch --forward -s -p1 -d $(SPARE_ECO_DIR) -i $(abspath $(SPARE_PATCH))
-	sed -e 's@^rtl/@$(SPARE_RTL_DIR)/@' rtl/files.f > $@.new
+	sed -e 's@^rtl/@$(SPARE_RTL_DIR)/@' $(RTL_LIST) > $@.new
 	mv -f $@.new $@
 
-$(SPARE_DESIGN): design.json $(SPARE_RTL_LIST)
-	sed -e 's@"rtl/@"$(SPARE_RTL_DIR)/@' design.json > $@.new
+$(SPARE_DESIGN): $(DESIGN_JSON) $(SPARE_RTL_LIST)
+	sed -e 's@"rtl/@"$(SPARE_RTL_DIR)/@' $(DESIGN_JSON) > $@.new
 	mv -f $@.new $@
 
 # The same synthesis as the release, on the changed RTL
@@ -96,7 +96,7 @@ $(SPARE_ECO_DIR)/6_final_gds.sum: $(SPARE_ECO_DIR)/6_final.def flow/gds.py $(LAY
 
 # The same merge as the consumer GDS
 $(SPARE_ECO_DIR)/6_final.gds: $(SPARE_ECO_DIR)/6_final_gds.sum
-	python3 flow/gds.py --def $(SPARE_ECO_DIR)/6_final.def --top npdfe \
+	python3 flow/gds.py --def $(SPARE_ECO_DIR)/6_final.def --top $(TOP) \
 	    --tech $(LAYOUT_TECH) --map $(LAYER_MAP) \
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
 	    $(foreach gds,$(LAYOUT_GDS),--gds $(gds)) --out $@.new > $(SPARE_LOGS)/6_final_gds.log 2>&1 \
@@ -129,7 +129,7 @@ spare_eco_equiv: $(SPARE_RTL_LIST)
 # The stage, the changed synthesis and the proof, then the checks that a
 # metal-only change must pass, and the spare-cell check with the spares
 # that the stage took.
-SPARE_SIGNOFF_OUT    ?= $(BUILD)/signoff/npdfe_$(SPARE_CHANGE)
+SPARE_SIGNOFF_OUT    ?= $(BUILD)/signoff/$(TOP)_$(SPARE_CHANGE)
 SPARE_SIGNOFF_CHECKS ?= frozen,equiv,rtl,timing,drc,lvs
 SPARE_USED            = $(shell awk 'NR > 1 {print $$4}' $(1)/reports/spare_choice.txt 2>/dev/null)
 
@@ -138,6 +138,6 @@ spare_eco_signoff:
 	$(MAKE) --no-print-directory spares OWN_SPARES_FINAL=$(SPARE_ECO_DIR)/6_final.def \
 	    OWN_SPARES_USED="$$(awk 'NR > 1 {print $$4}' $(SPARE_REPORTS)/spare_choice.txt | tr '\n' ' ')"
 	@mkdir -p $(dir $(SPARE_SIGNOFF_OUT))
-	signoff run signoff/npdfe_$(SPARE_CHANGE).toml --only $(SPARE_SIGNOFF_CHECKS) --out $(SPARE_SIGNOFF_OUT) \
+	signoff run signoff/$(TOP)_$(SPARE_CHANGE).toml --only $(SPARE_SIGNOFF_CHECKS) --out $(SPARE_SIGNOFF_OUT) \
 	    -j $(THREADS) > $(SPARE_SIGNOFF_OUT).log 2>&1 || { grep "^FAIL\|^SIGNOFF" $(SPARE_SIGNOFF_OUT).log; exit 1; }
 	grep "^PASS\|^FAIL\|^SIGNOFF" $(SPARE_SIGNOFF_OUT).log

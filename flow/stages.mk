@@ -3,8 +3,10 @@
 # ---------------------------------------------------------------------------
 
 THREADS       ?= 8
-PNR_DIR       ?= build/pnr
-SYNTH_NETLIST ?= build/synth/npdfe.v
+TOP           ?= npdfe
+BUILD         ?= build
+PNR_DIR       ?= $(BUILD)/pnr
+SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
 SDC_FILE      ?= constraints/npdfe.sdc
 CONSUMER_SDC   = constraints/npdfe.sdc
 
@@ -41,12 +43,16 @@ DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# A height of 0 derives the outline from the netlist.  The outline was frozen
-# with the RTL: 1,776 x 1,184 um puts the routed cells of the first full pass
-# (676,171 um2) and the macros at 52 % of the core.  The width follows at 3:2.
-CORE_UTILIZATION  = 0.52
-AREA_GROWTH       = 0.15
-DIE_HEIGHT        = 1184
+# A height of 0 derives the outline from the netlist.  Each block's outline
+# was frozen with its RTL.  For npdfe, 1,776 x 1,184 um puts the routed cells
+# of the first full pass (676,171 um2) and the macros at 52 % of the core,
+# and for npdfe_long 1,796.76 x 1,197.84 um does so for its own first pass
+# (695,478 um2).  The width follows at 3:2.
+CORE_UTILIZATION       = 0.52
+AREA_GROWTH            = 0.15
+DIE_HEIGHT_npdfe       = 1184
+DIE_HEIGHT_npdfe_long  = 1197.84
+DIE_HEIGHT             = $(DIE_HEIGHT_$(TOP))
 CORE_MARGIN       = 10
 MACRO_GAP         = 10
 MACRO_HALO_X      = 10
@@ -211,7 +217,7 @@ ROUTE_INPUTS     = $(PNR_DIR)/4_cts.odb flow/route.tcl tools/pnr.mk $(SDC_FILE)
 FINISH_INPUTS    = $(PNR_DIR)/5_route.odb flow/finish.tcl tools/pnr.mk
 GDS_INPUTS       = $(PNR_DIR)/6_final.def flow/gds.py $(LAYOUT_GDS)
 
-export THREADS PNR_DIR PNR_REPORTS SYNTH_NETLIST SDC_FILE
+export THREADS PNR_DIR PNR_REPORTS SYNTH_NETLIST SDC_FILE DESIGN_NAME
 export $(sort $(FLOORPLAN_VARS) $(PLACE_VARS) $(CTS_FINAL_VARS) $(GRT_VARS) $(ROUTE_VARS) \
                $(FINISH_VARS))
 
@@ -271,7 +277,7 @@ finish: $(PNR_DIR)/6_final.odb
 gds: $(PNR_DIR)/6_final.gds
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sum
-	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) \
+	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --top $(TOP) \
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
 	    --utilization $(CORE_UTILIZATION) --growth $(AREA_GROWTH) --die-height $(DIE_HEIGHT) \
 	    --margin $(CORE_MARGIN) --macro-gap $(MACRO_GAP) --pin-pitch $(PIN_PITCH) \
@@ -303,7 +309,7 @@ $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.odb
 # The GDS is streamed from the final DEF with the layouts of the kit's cells
 # and macros in place of their abstracts.
 $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final_gds.sum
-	python3 flow/gds.py --def $(PNR_DIR)/6_final.def --top npdfe \
+	python3 flow/gds.py --def $(PNR_DIR)/6_final.def --top $(TOP) \
 	    --tech $(LAYOUT_TECH) --map $(LAYER_MAP) \
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
 	    $(foreach gds,$(LAYOUT_GDS),--gds $(gds)) --out $@.new > $(PNR_LOGS)/6_final_gds.log 2>&1 \
@@ -315,7 +321,7 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final_gds.sum
 # block's supply pins.
 power_sources: $(PNR_DIR)/6_final.def
 	python3 flow/power_sources.py --def $(PNR_DIR)/6_final.def --pitch 100 \
-	    --offset VDD=50 --offset VSS=100 --out signoff/npdfe_sources.toml
+	    --offset VDD=50 --offset VSS=100 --out signoff/$(TOP)_sources.toml
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -332,12 +338,12 @@ power_sources: $(PNR_DIR)/6_final.def
 # the consumer's, so a change to either writes the automotive views again.
 VIEW_REVISION    ?= consumer
 VIEW_PNR_DIR     ?= $(PNR_DIR)
-VIEW_SIGNOFF_DIR ?= $(BUILD)/signoff/npdfe
+VIEW_SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
 VIEW_DIR          = $(BUILD)/views/$(VIEW_REVISION)
 VIEW_WORK         = $(BUILD)/views/work/$(VIEW_REVISION)
-AUTO_PNR_DIR     ?= build/eco
+AUTO_PNR_DIR     ?= $(BUILD)/eco
 AUTO_SDC_FILE    ?= constraints/npdfe_auto.sdc
-AUTO_SIGNOFF_DIR ?= $(BUILD)/signoff/npdfe_auto
+AUTO_SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)_auto
 
 # Sign-off extracts at nominal and scales every capacitance by 1.12 at its
 # slow corner (max RC) and by 0.88 at its fast one (min RC), through each
@@ -349,12 +355,12 @@ FAST_SPEF   = $(VIEW_SIGNOFF_DIR)/parasitics/$(FAST_CORNER).spef
 
 # A timing model for each mode and corner. Those of mode func keep the names
 # of the first releases.
-view_model  = npdfe_$(if $(filter func,$(1)),,$(1)_)$(2).lib
+view_model  = $(TOP)_$(if $(filter func,$(1)),,$(1)_)$(2).lib
 VIEW_MODELS = $(foreach mode,func shift,$(call view_model,$(mode),$(SLOW_CORNER)) \
                 $(call view_model,$(mode),$(FAST_CORNER)))
 
-VIEW_FILES  = npdfe.gds npdfe.lef npdfe.v $(VIEW_MODELS) \
-              npdfe_rcmax.spef npdfe_rcmin.spef npdfe_func.sdc npdfe_shift.sdc
+VIEW_FILES  = $(TOP).gds $(TOP).lef $(TOP).v $(VIEW_MODELS) \
+              $(TOP)_rcmax.spef $(TOP)_rcmin.spef $(TOP)_func.sdc $(TOP)_shift.sdc
 VIEW_INPUTS = $(VIEW_PNR_DIR)/6_final.odb $(VIEW_PNR_DIR)/6_final.def $(VIEW_PNR_DIR)/6_final.v \
               $(VIEW_PNR_DIR)/6_final.gds $(VIEW_SIGNOFF_DIR)/report.json $(SLOW_SPEF) $(FAST_SPEF) \
               $(sort $(SDC_FILE) $(CONSUMER_SDC)) flow/views.tcl flow/views_sdc.tcl flow/spef_match.py
@@ -387,29 +393,29 @@ $(VIEW_WORK)/inputs.sum: pnr_force
 $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) &: $(VIEW_WORK)/inputs.sum
 	rm -f $(addprefix $(VIEW_DIR)/,$(VIEW_FILES))
 	mkdir -p $(VIEW_DIR)
-	python3 flow/spef_match.py --top npdfe --def $(VIEW_PNR_DIR)/6_final.def \
+	python3 flow/spef_match.py --top $(TOP) --def $(VIEW_PNR_DIR)/6_final.def \
 	    --netlist $(VIEW_PNR_DIR)/6_final.v --report $(VIEW_SIGNOFF_DIR)/report.json \
 	    --spef $(SLOW_SPEF) --spef $(FAST_SPEF)
-	cp $(SLOW_SPEF) $(VIEW_DIR)/npdfe_rcmax.spef
-	cp $(FAST_SPEF) $(VIEW_DIR)/npdfe_rcmin.spef
+	cp $(SLOW_SPEF) $(VIEW_DIR)/$(TOP)_rcmax.spef
+	cp $(FAST_SPEF) $(VIEW_DIR)/$(TOP)_rcmin.spef
 	$(VIEW_ENV) VIEW_MODE=func VIEW_MODEL=$(call view_model,func,$(SLOW_CORNER)) VIEW_LIBS="$(SLOW_LIBS)" \
-	    VIEW_SPEF=$(VIEW_DIR)/npdfe_rcmax.spef VIEW_ABSTRACT=1 \
+	    VIEW_SPEF=$(VIEW_DIR)/$(TOP)_rcmax.spef VIEW_ABSTRACT=1 \
 	    $(call view_run,flow/views.tcl,$(VIEW_WORK)/func_$(SLOW_CORNER).log)
 	$(VIEW_ENV) VIEW_MODE=func VIEW_MODEL=$(call view_model,func,$(FAST_CORNER)) VIEW_LIBS="$(FAST_LIBS)" \
-	    VIEW_SPEF=$(VIEW_DIR)/npdfe_rcmin.spef VIEW_ABSTRACT=0 \
+	    VIEW_SPEF=$(VIEW_DIR)/$(TOP)_rcmin.spef VIEW_ABSTRACT=0 \
 	    $(call view_run,flow/views.tcl,$(VIEW_WORK)/func_$(FAST_CORNER).log)
 	$(VIEW_ENV) VIEW_MODE=shift VIEW_MODEL=$(call view_model,shift,$(SLOW_CORNER)) VIEW_LIBS="$(SLOW_LIBS)" \
-	    VIEW_SPEF=$(VIEW_DIR)/npdfe_rcmax.spef VIEW_ABSTRACT=0 \
+	    VIEW_SPEF=$(VIEW_DIR)/$(TOP)_rcmax.spef VIEW_ABSTRACT=0 \
 	    $(call view_run,flow/views.tcl,$(VIEW_WORK)/shift_$(SLOW_CORNER).log)
 	$(VIEW_ENV) VIEW_MODE=shift VIEW_MODEL=$(call view_model,shift,$(FAST_CORNER)) VIEW_LIBS="$(FAST_LIBS)" \
-	    VIEW_SPEF=$(VIEW_DIR)/npdfe_rcmin.spef VIEW_ABSTRACT=0 \
+	    VIEW_SPEF=$(VIEW_DIR)/$(TOP)_rcmin.spef VIEW_ABSTRACT=0 \
 	    $(call view_run,flow/views.tcl,$(VIEW_WORK)/shift_$(FAST_CORNER).log)
 	$(VIEW_ENV) VIEW_MODE=func VIEW_LIBS="$(SLOW_LIBS)" \
 	    $(call view_run,flow/views_sdc.tcl,$(VIEW_WORK)/func.log)
 	$(VIEW_ENV) VIEW_MODE=shift VIEW_LIBS="$(SLOW_LIBS)" \
 	    $(call view_run,flow/views_sdc.tcl,$(VIEW_WORK)/shift.log)
-	cp $(VIEW_PNR_DIR)/6_final.gds $(VIEW_DIR)/npdfe.gds
-	cp $(VIEW_PNR_DIR)/6_final.v $(VIEW_DIR)/npdfe.v
+	cp $(VIEW_PNR_DIR)/6_final.gds $(VIEW_DIR)/$(TOP).gds
+	cp $(VIEW_PNR_DIR)/6_final.v $(VIEW_DIR)/$(TOP).v
 
 views: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES))
 	@$(check_views)

@@ -20,7 +20,11 @@ module scan_shift_tb;
 
   // Functional inputs are held at 0 and the resets released, so the start
   // state of every flop is left as the simulator drew it.
+`ifdef NPDFE_LONG
+  npdfe_long dut (
+`else
   npdfe dut (
+`endif
     .clk       (clk),
     .rst_n     (1'b1),
     .in_valid  (1'b0),

@@ -46,7 +46,11 @@ module npdfe_xcheck_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
+`ifdef NPDFE_LONG
+  npdfe_long dut (
+`else
   npdfe dut (
+`endif
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (in_valid),
