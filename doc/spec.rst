@@ -715,3 +715,242 @@ Sample inputs                     3.0 ns outside
 Soft symbol outputs               3.4 ns outside, driven from registers
 AHB-Lite inputs and outputs       5.0 ns outside on ``hclk``, registered
 ================================  ================================================
+
+12 Long-echo derivative
+=======================
+
+``npdfe_long`` is the equalizer of sections 1 to 11 built with
+``LANES = 12``. Its FFE reaches echoes up to 255 symbols (23.7 us) behind the
+main path, where ``npdfe`` reaches 207 symbols (19.2 us), for receivers in
+single-frequency networks and in vehicles. The RTL is that of ``npdfe`` with
+``LANES`` set to 12 in the package and the top module named ``npdfe_long``.
+Both files are written by ``rtl/derive_long.py`` from those of ``npdfe``,
+and every other unit is shared. The ports with their order and edges, the
+clocks, the modes, the constraints, the six SRAM macros, the memory
+self-test and the registers are those of ``npdfe``, and the block still
+accepts one sample every 12 cycles, because a block of 12 samples arrives in
+the 144 cycles of its pass. The rules of sections 4 to 11 hold with
+``LANES = 12`` as written. This section gives every figure that changes.
+
+The two blocks share the package name ``npdfe_pkg`` and the module names of
+every unit below the top, so one RTL compile holds only one of them. Every
+hand-off view carries the cell name ``npdfe_long``, so one library can hold
+both blocks.
+
+12.1 Sizes
+----------
+
+The sizes that follow ``LANES`` are given in the table below. The span and
+the reach are counted at the line rate of 10.762 MBd.
+
+=========================  ============  ============  ============================
+Quantity                   npdfe         npdfe_long    Rule
+=========================  ============  ============  ============================
+``LANES``                  10            12            symbols per block
+MAC lanes                  20            24            ``LANES`` multipliers a bank
+Shared accumulators        10            12            ``LANES``
+``BANK_TAPS``              120           144           ``12 * LANES``
+``TAPS``                   240           288           ``2 * BANK_TAPS``
+Span                       22.3 us       26.8 us       ``TAPS`` symbols
+Reach behind the main tap  207 symbols   255 symbols   ``TAPS - 1 - MAIN_TAP``
+Reach ahead of it          32 symbols    32 symbols    ``MAIN_TAP``
+Pass                       120 cycles    144 cycles    ``BANK_TAPS``
+Waiting samples            at most 20    at most 24    ``2 * LANES``
+``BLOCK_WORDS``            5             6             ``LANES / 2``
+``BANK_WORDS``             60            72            ``BANK_TAPS / 2``
+``UPDATE_WORDS``           15            18            ``UPDATE_DELAY * LANES / 2``
+=========================  ============  ============  ============================
+
+The widths that the package derives from ``LANES`` do not change. The word
+index stays at 3 bits, the lane index and the lane counts of the
+accumulators and tap updates at 4 bits, the count of waiting samples
+(``WAITING_W``) at 5 bits, which holds 24, and the gradient (``GRADIENT_W``)
+at 14 bits, which holds the sum of 12 terms of at most 512. The
+accumulator stays at 28 bits and holds 512 plus the 288 products modulo
+``2**28``, with the wrap of section 4.2.
+
+12.2 Function
+-------------
+
+The sum of section 4.2 runs over the 288 taps:
+
+``acc[n] = 512 + sum over k = 0 .. 287 of x[n - k] * C_p[k][23:10]``
+(modulo 2**28).
+
+Bank 0 holds taps 0 to 143 and bank 1 taps 144 to 287, each in words 0 to
+143 of its coefficient memory (tap ``144 + i`` in word ``i`` of bank 1). The
+gradient of section 4.3 sums ``j = 0 .. 11``, and the update of pass ``p``
+uses block ``p - 3``, 36 samples older than block ``p``. A symbol leaves
+once the 12 samples of its block have arrived. The main tap stays at 32 in
+bank 0, so the reset values of section 5 are unchanged.
+
+The cycle figures of the data-path schedule (section 8 of that document)
+that follow ``LANES`` are given below at 12 lanes. ``S`` is the first cycle
+of a pass and ``W = 6p mod 256`` the first delay-line word of block ``p``.
+
+==================================================  =================  =========================
+Event                                               npdfe_long         Rule
+==================================================  =================  =========================
+Steps of a pass                                     ``k = 0 .. 143``   ``BANK_TAPS``
+Earliest start of the next pass                     ``S + 144``        ``S + BANK_TAPS``
+Window base of bank ``b``                           ``12p - 144b``     ``LANES p - BANK_TAPS b``
+Last products added                                 ``S + 148``        ``S + BANK_TAPS + 4``
+Block handed to the output buffer                   ``S + 150``        ``S + BANK_TAPS + 6``
+First ``y`` of a block after its last sample        174 cycles         ``24 + BANK_TAPS + 6``
+Output buffer empty after ``sym_valid``             137 cycles         ``4 + 12 (LANES - 1) + 1``
+Bank gate open                                      ``S + 1 .. 147``   ``S + BANK_TAPS + 3``
+Update gate open                                    ``S + 1 .. 149``   ``S + BANK_TAPS + 5``
+Accumulator gate open                               ``S + 1 .. 151``   ``S + BANK_TAPS + 7``
+Update sign ring entry                              12 + 12 bits       ``2 * LANES``
+==================================================  =================  =========================
+
+12.3 Tap access and registers
+-----------------------------
+
+The tap pages hold 144 words each. The address map of section 5 of the
+interface document becomes the one below, and the other pages are
+unchanged.
+
+===============  ==========================================
+Byte address     Contents
+===============  ==========================================
+0x400 - 0x63F    bank 0 taps 0 to 143, one per word
+0x640 - 0x7FF    unmapped, ERROR
+0x800 - 0xA3F    bank 1 taps 144 to 287, one per word
+0xA40 - 0xBFF    unmapped, ERROR
+0xC00 - 0xC3F    predictor taps ``b[1]`` to ``b[16]``
+===============  ==========================================
+
+The tap address to the sequencer (``tap_addr``) runs from 0 to 143 within a
+bank. No register field, width or reset value depends on ``LANES``, so the
+registers of sections 6 and 6.2 of the interface document, ``ID``
+included, are those of ``npdfe``. Software tells the blocks apart by a read
+of 0x5E0 (bank 0, word 120), which ends with ERROR on ``npdfe`` and with
+OKAY on ``npdfe_long``.
+
+The wait-state bounds of section 7 of the interface document hold
+unchanged. The longest tap read is one of the last word of a bank that
+arrives as a pass starts. It waits for the whole pass, 144 cycles of
+``clk`` or 108 of ``hclk``, besides the 10 wait states of the access itself
+(crossings, section 10.5), so it ends after about 118 wait states, within
+the bound of 150. A tap write behind a halt waits for the pass and its
+write-backs, 151 cycles of ``clk``, and ends within about 130 wait states,
+against the bound of 300.
+
+12.4 Memories
+-------------
+
+The six macros are those of ``npdfe``. The accesses of each delay-line
+copy in a pass are given below.
+
+========================  ===================================  =======================================
+Access                    Cycle                                Words of f0, f1, u0, u1
+========================  ===================================  =======================================
+Stream read ``i``         ``S + 2i - 1``, ``i = 1 .. 72``      ``W - i``, ``W - 72 - i``,
+                                                               ``W - 18 - i``, ``W - 90 - i``
+First-window read ``i``   a free cycle after block ``p + 1``   ``W + 6 + i``, ``W - 66 + i``,
+                          is stored, ``i = 0 .. 5``            ``W - 12 + i``, ``W - 84 + i``
+Sample write              as in ``npdfe``                      word ``m >> 1`` in all four copies
+Zero fill                 the 256 cycles after reset           words 0 to 255
+========================  ===================================  =======================================
+
+Every copy holds the same 256 words, a ring of 512 samples. The oldest word
+that pass ``p`` reads is ``W - 162`` in u1, which holds the oldest sample of
+its update, ``x[12 (p - 3) - 287]``. While the pass runs the writer can
+store the two following blocks, up to word ``W + 17``, because it holds at
+most 24 waiting samples. So 180 consecutive words are in use, and the other
+76 are free before a write could reach a word that a pass still reads. The
+same count gives 150 words at 10 lanes and 240 at 16.
+
+Each coefficient memory uses words 0 to 143. Port A reads word ``k`` in step
+``k`` of every pass, and port B writes it back six cycles later in a pass
+that applies an update, 138 cycles before the next pass reads it. Words 144
+to 255 have no tap address. They are written with zeros by the fill after
+reset and after a self-test, and only the self-test reads them.
+
+12.5 Memory self-test
+---------------------
+
+The self-test is unchanged. March C- runs over all 256 words of each
+macro, used or not, and the fill after the test writes 256 words, so a test
+keeps ``BUSY`` for 15,625 cycles (117.2 us at 133.33 MHz), of which 15,360
+are memory operations, as in section 11.5. A start can discard up to 24
+waiting samples, two blocks, where ``npdfe`` discards up to 20.
+
+12.6 Size
+---------
+
+The derivative is estimated at about 36,300 cells: the 32,006 synthesized
+cells of release 3.0 and two lanes at about 2,150 cells each, from the lanes
+table of the synthesis record, where 12 lanes took 4,278 cells more than
+10. The first synthesis of ``npdfe_long`` gave 35,729 cells, 4,940 of them
+registers, and 551,554 um2 of cell area: 3,723 cells more than release 3.0,
+or about 1,860 for each added lane, so the estimate was 1.6 % high. The
+sign-off ceiling of 72,000 cells is twice the estimate of about 36,000 that
+was set before the first synthesis.
+
+12.7 Outline
+------------
+
+The outline of ``npdfe_long`` is derived as that of ``npdfe`` (section 8)
+from its own first full pass, and was frozen with its RTL. A first pass on
+the outline that the netlist gives (1,814.40 x 1,209.60 um, 15 % growth
+over the synthesized and scan cells) routed 695,478 um2 of standard cells
+at 51.0 %. With the 390,487 um2 of the six macros this needs a core of
+2,088,394 um2 at 52 %. The die height is the smallest multiple of twice the
+horizontal track pitch (0.84 um) that gives this core, and the width
+follows at 3:2. The table gives the frozen outline.
+
+======================  ==========================================
+Quantity                Value
+======================  ==========================================
+Die                     1,796.76 x 1,197.84 um (2.152 mm2)
+Core                    1,776.48 x 1,175.58 um (2.088 mm2)
+Rows                    311 rows of 3,701 sites
+Band between strips     901.64 um
+North-east pin window   190.21 um for 88 ports
+Utilization band        50 % to 54 %
+======================  ==========================================
+
+The die area of 2,152,231 um2 is a goal of both sign-off configurations of
+the derivative. The own utilization check holds the derivative two points
+on either side of 52 %, while ``npdfe`` keeps only the upper bound.
+Macros, strips, pin sides, rows cut around the macros, the hold-cell rooms
+and the power grid are those of section 8, found by the same scripts from
+the derivative's netlist. The band is 15 um taller than that of ``npdfe``
+and the core 20.6 um wider.
+
+12.8 Long-echo training
+-----------------------
+
+A training case (``long_echo``) shows an echo that only the span of
+``npdfe_long`` reaches. The channel has a pre-echo of 0.05 at 3 symbols, an
+echo of 0.1 at 8 symbols and an echo of 0.2 at 246 symbols (22.9 us), which
+needs tap 278. Colored noise (pole 0.8) gives 28 dB SNR. The stream holds
+10,008 samples with a field sync every second segment (seed 29), in mode
+train with ``MU_F`` 3, ``MU_P`` 6, ``MSE_THRESH`` 0x1C00 (7,168),
+``LOCK_COUNT`` 2 and ``WDOG`` 0. The reference model gives the results
+below at both sizes on the same stream. Decision errors are counted from
+symbol 6,000.
+
+==========================  ========================  ========================
+Result                      npdfe_long                npdfe (10 lanes)
+==========================  ========================  ========================
+MSE of the six tests        8,296  5,204  2,563       9,711  11,893  11,364
+                            1,186  1,073  1,053       11,876  10,997  11,142
+Lock                        symbol 4,063, the third   never
+                            field sync
+Decision-directed from      symbol 4,064              never
+Final MSE                   1,053 (0x41D)             11,142 (0x2B86)
+Final STATUS                LOCK 1, DD_ACTIVE 1,      LOCK 0, DD_ACTIVE 0,
+                            PASS_COUNT 5, FIELDS 6    PASS_COUNT 0, FIELDS 6
+Tap 278 at the end          about -0.19               no such tap
+Decision errors             5 of 4,008                1,595 of 4,000
+==========================  ========================  ========================
+
+The first test fails at both sizes. ``npdfe_long`` passes from the second
+field on and locks with the third field sync, 377.5 us of signal at the line
+rate, as in the training case of ``npdfe``. The MSE of ``npdfe`` stays
+above the threshold, because the uncancelled echo alone adds about 9,000.
+With the long echo moved to 200 symbols, within the reach of ``npdfe``,
+both sizes lock at symbol 4,063.

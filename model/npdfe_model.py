@@ -40,6 +40,33 @@ FIELD_SPAN = 704
 MSE_SUM_MAX = (1 << 28) - 1
 PASS_COUNT_MAX = 15
 
+TAP_PAGE = (0x400, 0x800)
+PREDICTOR_PAGE = 0xC00
+
+
+# ---------------------------------------------------------------------
+# Sizes that follow the lanes
+# ---------------------------------------------------------------------
+def sizes(lanes=LANES):
+    bank_taps = 12 * lanes
+    return {"lanes": lanes, "mac_lanes": 2 * lanes, "bank_taps": bank_taps,
+            "taps": 2 * bank_taps, "block_words": lanes // 2,
+            "bank_words": bank_taps // 2,
+            "update_words": UPDATE_DELAY * lanes // 2,
+            "waiting_max": 2 * lanes}
+
+
+def tap_address(index, lanes=LANES):
+    """Byte address of FFE tap ``index``, or of predictor tap
+    ``b[index - TAPS + 1]`` for the indexes after the FFE taps."""
+    bank_taps = 12 * lanes
+    if 0 <= index < 2 * bank_taps:
+        bank, word = divmod(index, bank_taps)
+        return TAP_PAGE[bank] + 4 * word
+    if 0 <= index - 2 * bank_taps < PRED_TAPS:
+        return PREDICTOR_PAGE + 4 * (index - 2 * bank_taps)
+    raise ValueError("no tap %d at %d lanes" % (index, lanes))
+
 
 # ---------------------------------------------------------------------
 # Number formats

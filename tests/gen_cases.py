@@ -5,6 +5,7 @@
 # =====================================================================
 
 import argparse
+import copy
 import os
 import sys
 
@@ -102,13 +103,61 @@ CASES = {
 
 
 # ---------------------------------------------------------------------
+# Cases of the long-echo derivative
+# ---------------------------------------------------------------------
+LONG_LANES = 12
+
+
+def long_case(name, **changes):
+    case = copy.deepcopy(CASES[name])
+    case["lanes"] = LONG_LANES
+    for key, value in changes.items():
+        if isinstance(value, dict):
+            case[key].update(value)
+        else:
+            case[key] = value
+    return case
+
+
+# Each released case on the same channel, with the sample counts and the
+# halt points moved to whole blocks of 12.
+LONG_CASES = {
+    "long_workload": long_case("workload"),
+    "long_train": long_case("train", samples=10008),
+    "long_freeze_unity": long_case("freeze_unity"),
+    "long_preload": long_case("preload"),
+    "long_dd_sat": long_case("dd_sat"),
+    "long_channel_change": long_case("channel_change",
+                                     change=dict(samples=3336)),
+    "long_flush": long_case("flush"),
+    "long_predictor_write": long_case("predictor_write"),
+    # halted 560 symbols into the second field sync
+    "long_halt_train": long_case(
+        "halt_train", samples=2808,
+        write=dict(samples=2256,
+                   coefficients=model.reset_coefficients(LONG_LANES))),
+    # The echo 246 symbols (22.9 us) behind the main path needs tap 278,
+    # beyond the 240 taps of the released block. The threshold passes from
+    # the second field on, so lock comes with the third field sync.
+    "long_echo": dict(
+        lanes=LONG_LANES, mode=model.MODE_TRAIN, mu_f=3, mu_p=6,
+        mse_thresh=0x1C00, lock_count=2, samples=10008, settle=6000,
+        channel=dict(seed=29, echoes=((-3, 0.05), (8, 0.1), (246, 0.2)),
+                     snr_db=28.0, noise_pole=0.8)),
+}
+
+BLOCKS = {"npdfe": CASES, "npdfe_long": LONG_CASES}
+ALL_CASES = {**CASES, **LONG_CASES}
+
+
+# ---------------------------------------------------------------------
 # Preload values
 # ---------------------------------------------------------------------
-def preload_coefficients(seed):
+def preload_coefficients(seed, taps=model.TAPS):
     """Large positive taps first, then full-range and small taps, with the
     extreme and truncation values at fixed places."""
     rng = np.random.Generator(np.random.PCG64(seed))
-    third = model.TAPS // 3
+    third = taps // 3
     values = list(rng.integers(0x500000, 0x800000, size=third))
     values += list(rng.integers(-0x800000, 0x800000, size=third))
     values += list(rng.integers(-0x3000, 0x3000, size=third))
@@ -142,7 +191,8 @@ def preload_samples(samples, seed):
 # Case generation
 # ---------------------------------------------------------------------
 def build_case(name):
-    case = CASES[name]
+    case = ALL_CASES[name]
+    lanes = case.get("lanes", model.LANES)
     source = channel.Channel(**case["channel"])
     sent = source.transmit(case["samples"])
     if case.get("change"):
@@ -152,12 +202,12 @@ def build_case(name):
     if case.get("preload"):
         sent.samples = preload_samples(sent.samples, source.seed)
 
-    settings = dict(mode=case["mode"], mu_f=case["mu_f"], mu_p=case["mu_p"],
-                    mse_thresh=case["mse_thresh"],
+    settings = dict(lanes=lanes, mode=case["mode"], mu_f=case["mu_f"],
+                    mu_p=case["mu_p"], mse_thresh=case["mse_thresh"],
                     lock_count=case["lock_count"])
     coefficients = predictor_taps = None
     if case.get("preload"):
-        coefficients = preload_coefficients(source.seed)
+        coefficients = preload_coefficients(source.seed, 24 * lanes)
         predictor_taps = PRELOAD_PREDICTOR
         settings.update(coefficients=coefficients,
                         predictor_taps=predictor_taps)
@@ -218,6 +268,8 @@ def build_case(name):
             ("channel", source.describe()),
             ("lock_symbol", none_or(equalizer.lock_symbol)),
             ("dd_symbol", none_or(equalizer.dd_symbol))]
+    if "lanes" in case:
+        info.insert(0, ("lanes", lanes))
     files["info.txt"] = ["%s=%s" % pair for pair in info]
 
     before = channel.symbol_errors(equalizer.trace["d"], sent.symbols,
@@ -261,13 +313,13 @@ def ratio(pair):
 
 def generate(directory, names=None, quiet=False):
     summaries = {}
-    for name in names or CASES:
+    for name in names or ALL_CASES:
         files, summary, _, _ = build_case(name)
         write_case(directory, name, files)
         summaries[name] = summary
         if not quiet:
             status = summary["status"]
-            print("%-13s symbols %5d  SER before %-10s after %-10s "
+            print("%-20s symbols %5d  SER before %-10s after %-10s "
                   "MSE %6d  fields %2d  lock %s at %s  dd from %s"
                   % (name, summary["symbols"], ratio(summary["before"]),
                      ratio(summary["after"]), status["MSE"],
@@ -275,20 +327,27 @@ def generate(directory, names=None, quiet=False):
                      summary["dd"]))
             active = {key: value for key, value in summary["stats"].items()
                       if value}
-            print("%-13s saturation and wrap counts %s" % ("", active))
+            print("%-20s saturation and wrap counts %s" % ("", active))
     return summaries
 
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Write the test vectors of every case.")
+        description="Write the test vectors of every case of both blocks.")
     parser.add_argument("--out", default=os.path.join(HERE, "cases"),
                         help="output folder (default tests/cases)")
-    parser.add_argument("--case", action="append", choices=sorted(CASES),
+    parser.add_argument("--block", action="append", choices=sorted(BLOCKS),
+                        help="generate only the cases of this block "
+                             "(repeatable, default both)")
+    parser.add_argument("--case", action="append",
+                        choices=sorted(ALL_CASES),
                         help="generate only this case (repeatable)")
     parser.add_argument("--quiet", action="store_true")
     arguments = parser.parse_args()
-    generate(arguments.out, arguments.case, arguments.quiet)
+    names = list(arguments.case or [])
+    for block in arguments.block or []:
+        names += [name for name in BLOCKS[block] if name not in names]
+    generate(arguments.out, names, arguments.quiet)
 
 
 if __name__ == "__main__":

@@ -34,10 +34,10 @@ def smallest_period(bits):
     return None
 
 
-@pytest.fixture(scope="module")
-def train_case():
-    files, summary, equalizer, sent = gen_cases.build_case("train")
-    return summary, equalizer, sent
+@pytest.fixture(scope="module", params=["train", "long_train"])
+def train_case(request):
+    files, summary, equalizer, sent = gen_cases.build_case(request.param)
+    return summary, equalizer, sent, gen_cases.ALL_CASES[request.param]
 
 
 # ---------------------------------------------------------------------
@@ -71,10 +71,11 @@ def test_reference_offsets():
 # ---------------------------------------------------------------------
 # FFE arithmetic
 # ---------------------------------------------------------------------
-def test_reset_taps_give_delayed_input():
+@pytest.mark.parametrize("lanes", [10, 12])
+def test_reset_taps_give_delayed_input(lanes):
     rng = np.random.Generator(np.random.PCG64(21))
     samples = rng.integers(-512, 512, size=600)
-    equalizer, outputs = model.run_stream(flat_words(samples),
+    equalizer, outputs = model.run_stream(flat_words(samples), lanes=lanes,
                                           mode=model.MODE_FREEZE)
     delayed = np.concatenate([np.zeros(32, dtype=np.int64), samples[:-32]])
     assert equalizer.trace["y"] == list(4 * delayed)
@@ -89,13 +90,15 @@ def test_reset_taps_give_delayed_input():
     ([-0x800000], -512, 2047),
     ([0x7FFFFF] * 32 + [545 << 10], 511, -2048),
 ])
-def test_accumulator_wrap_and_saturation(coefficients, sample, expected):
+@pytest.mark.parametrize("lanes", [10, 12])
+def test_accumulator_wrap_and_saturation(coefficients, sample, expected,
+                                         lanes):
     # 66 * 500 * 8191 = 270303000, less 2**28 leaves 1867544, so 1824.
     # 33 * 500 * 8191 = 135151500 wraps to -133283956, so -2048.
     # 32 * 511 * 8191 + 545 * 511 = 2**27 - 1, and the rounding half is
     # added inside the 28-bit wrap, so -2048.
-    coefficients = coefficients + [0] * (model.TAPS - len(coefficients))
-    equalizer, _ = model.run_stream(flat_words([sample] * 300),
+    coefficients = coefficients + [0] * (24 * lanes - len(coefficients))
+    equalizer, _ = model.run_stream(flat_words([sample] * 300), lanes=lanes,
                                     mode=model.MODE_FREEZE,
                                     coefficients=coefficients,
                                     predictor_taps=[0] * 16)
@@ -111,16 +114,18 @@ def test_coefficient_truncation():
     assert equalizer.trace["y"][29] == -1
 
 
-def test_pass_matches_scalar_sum():
+@pytest.mark.parametrize("lanes", [10, 12])
+def test_pass_matches_scalar_sum(lanes):
     rng = np.random.Generator(np.random.PCG64(22))
-    coefficients = [int(c) for c in rng.integers(-2**23, 2**23, size=model.TAPS)]
+    taps = 24 * lanes
+    coefficients = [int(c) for c in rng.integers(-2**23, 2**23, size=taps)]
     samples = [int(x) for x in rng.integers(-512, 512, size=360)]
-    equalizer, _ = model.run_stream(flat_words(samples),
+    equalizer, _ = model.run_stream(flat_words(samples), lanes=lanes,
                                     mode=model.MODE_FREEZE,
                                     coefficients=coefficients)
     for n in (0, 5, 100, 287, 300, 359):
         total = sum(samples[n - k] * (coefficients[k] >> 10)
-                    for k in range(model.TAPS) if n - k >= 0)
+                    for k in range(taps) if n - k >= 0)
         wrapped = (total + 512 + 2**27) % 2**28 - 2**27
         y = max(-2048, min(2047, wrapped >> 10))
         assert equalizer.trace["y"][n] == y
@@ -152,14 +157,16 @@ def test_sign_update_by_hand():
     assert equalizer.predictor_taps == [0] * 16
 
 
-def test_no_update_in_first_passes_of_a_run():
+@pytest.mark.parametrize("lanes", [10, 12])
+def test_no_update_in_first_passes_of_a_run(lanes):
     rng = np.random.Generator(np.random.PCG64(23))
     words = flat_words(rng.integers(-300, 300, size=240))
-    equalizer = model.NpdfeModel(mode=model.MODE_DD, keep_history=True)
+    equalizer = model.NpdfeModel(lanes=lanes, mode=model.MODE_DD,
+                                 keep_history=True)
     equalizer.push(words[:120])
-    blocks = 120 // model.LANES
+    blocks = 120 // lanes
     assert equalizer.update_applied == [False] * 3 + [True] * (blocks - 3)
-    reset = model.reset_coefficients()
+    reset = model.reset_coefficients(lanes)
     assert all(history == reset for history in equalizer.coef_history[:3])
     assert equalizer.coef_history[3] != reset
 
@@ -205,8 +212,7 @@ def test_predictor_update_is_one_symbol_late():
 # Training control
 # ---------------------------------------------------------------------
 def test_training_case_converges(train_case):
-    summary, equalizer, sent = train_case
-    case = gen_cases.CASES["train"]
+    summary, equalizer, sent, case = train_case
     status = equalizer.status()
     assert status["LOCK"] == 1 and status["DD_ACTIVE"] == 1
     assert status["MSE"] < case["mse_thresh"]
@@ -273,15 +279,16 @@ def test_lock_lost_is_set_by_a_fall_of_lock_alone():
     assert equalizer.status()["LOCK_LOST"] == 0
 
 
-def test_channel_change_vectors_show_the_loss():
-    summary = gen_cases.build_case("channel_change")[1]
+@pytest.mark.parametrize("name", ["channel_change", "long_channel_change"])
+def test_channel_change_vectors_show_the_loss(name):
+    summary = gen_cases.build_case(name)[1]
     assert summary["lock"] is not None
     assert summary["status"]["LOCK"] == 0
     assert summary["status"]["LOCK_LOST"] == 1
 
 
 def test_middle_pn63_is_not_a_reference(train_case):
-    summary, equalizer, sent = train_case
+    summary, equalizer, sent, _ = train_case
     trace = equalizer.trace
     starts = [n for n, flag in enumerate(trace["flag"]) if flag]
     spans = list(range(4, 578)) + list(range(641, 704))
@@ -326,9 +333,10 @@ def adapts_on_references_only(trace, first, last):
                for n in range(first, last))
 
 
-def test_halt_returns_adaptation_to_training():
-    _, summary, equalizer, _ = gen_cases.build_case("halt_train")
-    write = gen_cases.CASES["halt_train"]["write"]
+@pytest.mark.parametrize("name", ["halt_train", "long_halt_train"])
+def test_halt_returns_adaptation_to_training(name):
+    _, summary, equalizer, _ = gen_cases.build_case(name)
+    write = gen_cases.ALL_CASES[name]["write"]
     boundary = write["samples"]
     halt = summary["halt"]
     trace = equalizer.trace
@@ -398,6 +406,132 @@ def test_adaptation_state_across_mode_writes(steps, keeps):
 
 
 # ---------------------------------------------------------------------
+# Long-echo derivative
+# ---------------------------------------------------------------------
+def test_sizes_follow_the_lanes():
+    assert model.sizes(10) == {
+        "lanes": 10, "mac_lanes": 20, "bank_taps": 120, "taps": 240,
+        "block_words": 5, "bank_words": 60, "update_words": 15,
+        "waiting_max": 20}
+    assert model.sizes(12) == {
+        "lanes": 12, "mac_lanes": 24, "bank_taps": 144, "taps": 288,
+        "block_words": 6, "bank_words": 72, "update_words": 18,
+        "waiting_max": 24}
+    equalizer = model.NpdfeModel(lanes=12)
+    assert equalizer.taps == 288
+    reset = model.reset_coefficients(12)
+    assert len(reset) == 288 and reset[model.MAIN_TAP] == model.COEF_UNITY
+    assert sum(reset) == model.COEF_UNITY
+    with pytest.raises(ValueError):
+        model.NpdfeModel(lanes=10, coefficients=reset)
+
+
+@pytest.mark.parametrize("lanes, last0, last1", [(10, 0x5DC, 0x9DC),
+                                                 (12, 0x63C, 0xA3C)])
+def test_tap_address_ranges(lanes, last0, last1):
+    bank_taps = 12 * lanes
+    addresses = [model.tap_address(i, lanes)
+                 for i in range(2 * bank_taps + 16)]
+    assert len(set(addresses)) == len(addresses)
+    assert addresses[0] == 0x400 and addresses[bank_taps - 1] == last0
+    assert addresses[bank_taps] == 0x800
+    assert addresses[2 * bank_taps - 1] == last1
+    assert addresses[2 * bank_taps:] == list(range(0xC00, 0xC40, 4))
+
+    # every bank fits its page of 256 words
+    assert last0 < 0x800 and last1 < 0xC00
+    with pytest.raises(ValueError):
+        model.tap_address(2 * bank_taps + 16, lanes)
+
+
+@pytest.mark.parametrize("lanes, live", [(8, 120), (10, 150), (12, 180),
+                                         (14, 210), (16, 240)])
+def test_delay_line_span_fits_the_copies(lanes, live):
+    # Pass p reads u1 down to word W - UPDATE_WORDS - 2 * BANK_WORDS, with
+    # W the first word of block p, while the writer may store blocks p + 1
+    # and p + 2. Every word in between must still be unwritten.
+    size = model.sizes(lanes)
+    oldest = -(size["update_words"] + 2 * size["bank_words"])
+    newest = 3 * size["block_words"] - 1
+    assert newest - oldest + 1 == live <= 256
+
+    # the oldest word holds the oldest sample of the update of pass p
+    p = 40
+    first_word = p * size["block_words"]
+    oldest_sample = (p - model.UPDATE_DELAY) * lanes - (size["taps"] - 1)
+    assert oldest_sample >> 1 == first_word + oldest
+
+
+def test_last_tap_of_the_long_span():
+    rng = np.random.Generator(np.random.PCG64(26))
+    samples = rng.integers(-512, 512, size=600)
+    coefficients = [0] * 287 + [model.COEF_UNITY]
+    equalizer, _ = model.run_stream(flat_words(samples), lanes=12,
+                                    mode=model.MODE_FREEZE,
+                                    coefficients=coefficients)
+    delayed = np.concatenate([np.zeros(287, dtype=np.int64), samples[:-287]])
+    assert equalizer.trace["y"] == list(4 * delayed)
+
+
+def equalize(words, case, lanes):
+    equalizer = model.NpdfeModel(
+        lanes=lanes, mode=case["mode"], mu_f=case["mu_f"], mu_p=case["mu_p"],
+        mse_thresh=case["mse_thresh"], lock_count=case["lock_count"])
+    equalizer.push(words)
+    return equalizer
+
+
+def test_long_echo_needs_the_288_tap_span():
+    _, summary, long_span, sent = gen_cases.build_case("long_echo")
+    case = gen_cases.LONG_CASES["long_echo"]
+    threshold = case["mse_thresh"]
+    delay = max(delay for delay, _ in case["channel"]["echoes"])
+    assert 240 - model.MAIN_TAP <= delay < 288 - model.MAIN_TAP
+
+    # 12 lanes: the first test fails, the next two give lock
+    tests = [mse for _, mse in long_span.mse_tests]
+    assert tests == [8296, 5204, 2563, 1186, 1073, 1053]
+    assert tests[0] >= threshold > tests[1]
+    assert long_span.lock_symbol == 4063
+    assert long_span.dd_symbol == 4064
+    assert long_span.status()["LOCK"] == 1
+    echo_tap = long_span.coefficients[model.MAIN_TAP + delay]
+    assert -0.21 < echo_tap / 2**22 < -0.17
+    errors, count = summary["after"]
+    assert (errors, count) == (5, 4008)
+
+    # 10 lanes on the same stream never lock
+    released = equalize(sent.words, case, 10)
+    tests = [mse for _, mse in released.mse_tests]
+    assert tests == [9711, 11893, 11364, 11876, 10997, 11142]
+    assert min(tests) >= threshold
+    assert released.lock_symbol is None
+    errors, count = channel.symbol_errors(released.trace["d"], sent.symbols,
+                                          case["settle"])
+    assert errors / count > 0.3
+
+    # with the echo inside the released span both sizes lock
+    near = dict(case["channel"])
+    near["echoes"] = ((-3, 0.05), (8, 0.1), (200, 0.2))
+    words = channel.Channel(**near).transmit(case["samples"]).words
+    assert equalize(words, case, 10).lock_symbol == 4063
+    assert equalize(words, case, 12).lock_symbol == 4063
+
+
+@pytest.mark.parametrize("name", ["workload", "long_workload"])
+def test_last_workload_pass_changes_bank_0(name):
+    # The testbench reads a bank 0 tap across the last pass.
+    _, _, equalizer, sent = gen_cases.build_case(name)
+    case = gen_cases.ALL_CASES[name]
+    lanes = equalizer.lanes
+    blocks = len(equalizer.trace["y"]) // lanes
+    before_last = equalize(sent.words[:(blocks - 1) * lanes], case, lanes)
+    bank_taps = 12 * lanes
+    assert (before_last.coefficients[:bank_taps]
+            != equalizer.coefficients[:bank_taps])
+
+
+# ---------------------------------------------------------------------
 # Committed vectors
 # ---------------------------------------------------------------------
 def read_hex(path):
@@ -407,11 +541,13 @@ def read_hex(path):
     return [int(line, 16) for line in lines[1:]]
 
 
-def test_freeze_unity_vectors_are_delayed_input():
-    folder = os.path.join(CASES_DIR, "freeze_unity")
+@pytest.mark.parametrize("name, lanes", [("freeze_unity", 10),
+                                         ("long_freeze_unity", 12)])
+def test_freeze_unity_vectors_are_delayed_input(name, lanes):
+    folder = os.path.join(CASES_DIR, name)
     stim = read_hex(os.path.join(folder, "stim.hex"))
     expect = read_hex(os.path.join(folder, "expect.hex"))
-    assert len(expect) == len(stim) // 12 * 12
+    assert len(expect) == len(stim) // lanes * lanes
     for n, word in enumerate(expect):
         sample = model.unpack_input(stim[n - 32])[0] if n >= 32 else 0
         assert model.unpack_output(word)[0] == 4 * sample
@@ -420,8 +556,8 @@ def test_freeze_unity_vectors_are_delayed_input():
 def test_vectors_match_generator(tmp_path):
     assert os.path.isdir(CASES_DIR), "tests/cases is missing"
     gen_cases.generate(str(tmp_path), quiet=True)
-    assert sorted(os.listdir(CASES_DIR)) == sorted(gen_cases.CASES)
-    for name in gen_cases.CASES:
+    assert sorted(os.listdir(CASES_DIR)) == sorted(gen_cases.ALL_CASES)
+    for name in gen_cases.ALL_CASES:
         committed = os.path.join(CASES_DIR, name)
         fresh = os.path.join(str(tmp_path), name)
         assert sorted(os.listdir(committed)) == sorted(os.listdir(fresh)), \
@@ -429,3 +565,25 @@ def test_vectors_match_generator(tmp_path):
         _, mismatch, errors = filecmp.cmpfiles(
             committed, fresh, sorted(os.listdir(fresh)), shallow=False)
         assert not mismatch and not errors, (name, mismatch, errors)
+
+
+def test_long_case_files():
+    for name, case in gen_cases.LONG_CASES.items():
+        folder = os.path.join(CASES_DIR, name)
+        stim = read_hex(os.path.join(folder, "stim.hex"))
+        expect = read_hex(os.path.join(folder, "expect.hex"))
+        taps = read_hex(os.path.join(folder, "taps.hex"))
+        assert len(stim) % 12 == 0 and len(expect) == len(stim), name
+        assert len(taps) == 288 + 16, name
+        with open(os.path.join(folder, "info.txt")) as handle:
+            assert handle.read().splitlines()[1] == "lanes=12", name
+        if case.get("preload"):
+            assert len(read_hex(os.path.join(folder, "preload.hex"))) == 304
+        if case.get("write"):
+            write = read_hex(os.path.join(folder, "write.hex"))
+            halted = read_hex(os.path.join(folder, "halted.hex"))
+            assert write[0] % 12 == 0 and len(write) in (2 + 16, 2 + 304)
+            assert len(halted) == 304 + 3
+            # STATUS is read two blocks after the resume and two blocks
+            # ahead of the next MSE test
+            assert write[0] + 4 * 12 <= halted[-1], name
