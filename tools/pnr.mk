@@ -10,3 +10,6 @@ pnr_run     = $(PNR) -log $(2) -exit $(1)
 # stage's DEF, without a display: $(call picture_run,SCRIPT,LOG)
 PICTURE     = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS)
 picture_run = $(PICTURE) -log $(2) -exit $(1)
+
+# The router's line with the overflow of its first routes and of each pass
+PNR_OVERFLOW_LINE = GRT-9038
