@@ -8,7 +8,7 @@ POWER_SIGNOFF   ?= $(BUILD)/signoff/$(TOP)
 POWER_IDLE_WORK ?= $(OWN_DIR)/idle_power
 POWER_OUT       ?= $(OWN_DIR)/power
 
-.PHONY: power_breakdown lock_resolution
+.PHONY: power_breakdown lock_resolution macro_power
 
 power_breakdown:
 	@mkdir -p $(POWER_OUT)
@@ -39,3 +39,15 @@ lock_resolution:
 	    sta -no_init -no_splash checks/lock_resolution.tcl > $(LOCK_SIGNOFF)/lock_resolution.log 2>&1 \
 	    || { tail -n 5 $(LOCK_SIGNOFF)/lock_resolution.log; exit 1; }
 	grep "^LOCK" $(LOCK_SIGNOFF)/lock_resolution.log
+
+# ---------------------------------------------------------------------------
+# Macro power by pin
+# ---------------------------------------------------------------------------
+
+# Internal power of each macro by pin, from the typical Liberty and the
+# activity of one or more sign-off power runs, given as NAME=FOLDER.
+MACRO_POWER_RUNS ?= $(TOP)=$(POWER_SIGNOFF)
+
+macro_power:
+	python3 checks/macro_power.py $(foreach cell,$(SRAM_CELLS),--lib $(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib) \
+	    $(MACRO_POWER_RUNS)

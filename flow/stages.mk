@@ -498,5 +498,21 @@ grt_overflow:
 	@mkdir -p $(OVERFLOW_DIR)
 	OVERFLOW_DB=$(OVERFLOW_DB) OVERFLOW_REPORT=$(OVERFLOW_DIR)/congestion.rpt \
 	    $(call pnr_run,flow/grt_overflow.tcl,$(OVERFLOW_DIR)/grt_overflow.log) > /dev/null
-	grep "GRT-9038" $(OVERFLOW_DIR)/grt_overflow.log
+	grep "$(PNR_OVERFLOW_LINE)" $(OVERFLOW_DIR)/grt_overflow.log
 	python3 flow/overflow_map.py $(OVERFLOW_DIR)/congestion.rpt $(OVERFLOW_DIR)/grt_overflow.log
+
+# The same database's first-routes count with each layer's capacity
+# adjustment left out in turn, and the demand of the shortest routes, which
+# the router takes with unlimited capacity, against the free tracks of every
+# gcell edge, by region and layer direction.
+FIRST_ROUTES_DB  ?= $(PNR_DIR)/4_cts.odb
+FIRST_ROUTES_DIR ?= $(BUILD)/grt_first_routes
+
+.PHONY: grt_first_routes
+
+grt_first_routes:
+	@mkdir -p $(FIRST_ROUTES_DIR)
+	FIRST_ROUTES_DB=$(FIRST_ROUTES_DB) FIRST_ROUTES_DIR=$(FIRST_ROUTES_DIR) \
+	    $(call pnr_run,flow/grt_first_routes.tcl,$(FIRST_ROUTES_DIR)/grt_first_routes.log) > /dev/null
+	grep -e "$(PNR_OVERFLOW_LINE)" -e "^RELIEF" -e "^SUBSET" $(FIRST_ROUTES_DIR)/grt_first_routes.log
+	python3 flow/first_routes_map.py $(FIRST_ROUTES_DIR)

@@ -227,6 +227,175 @@ first routes (not located)                   708          4,457
 
 The self-test adds 8 tracks at the mouth of the bottom strip, where its
 BIST inputs are driven, and 13 in the band, where the first routes are
-already tightest in both releases, at the predictor. The sixfold first
-routes' overflow stays unplaced, since the router reports it by count
-only; the router's passes clear all of it in both releases (section 2).
+already tightest in both releases, at the predictor. The router reports
+the sixfold first routes' overflow by count only, and its passes clear all
+of it in both releases (section 2). Section 7 places it by layer and
+region.
+
+7 Where the first routes overflow
+=================================
+
+The router gives the overflow of its first routes as a count only. Its
+congestion report holds the routes at the end or after each of its extra
+passes, never the first routes, so their overflow was placed in two other
+ways, on the final tree databases and with the layers and adjustments of the
+route stage (``flow/grt_first_routes.tcl``, ``flow/first_routes_map.py``).
+
+* The router's own count, taken again with the adjustment of one layer
+  removed in turn and of all layers, and for the macros' nets alone. These
+  are the router's own figures, but they locate by layer and by nets, not by
+  place.
+* A map of the shortest routes. The router routes once with unlimited
+  capacity, which leaves every net on its shortest route, and twice with
+  every net left out, with and without the adjustments, which leaves the
+  tracks that blockages and adjustments take. For each gcell edge the demand
+  of the shortest routes on the layers of its direction (Metal3 and Metal5
+  horizontal, Metal2 and Metal4 vertical) is set against the tracks left
+  free on those layers. Read the same way after a normal route, the grid
+  gives exactly the router's 69 tracks on 68 edges of section 6, layer by
+  layer.
+
+The map measures where the nets' shortest routes exceed the free tracks of a
+direction. It does not reconcile with the router's count, and cannot. It
+finds 6,159 tracks on 773 edges in release 3.0 against the router's 4,457 on
+882, 1,491 on 438 against 708 on 409 in release 2.0, and 5,039 on 968
+against 3,054 on 1,033 for the derivative. For any one set of routes the
+overflow counted layer by layer is never below that of the layers' sum, so
+first routes that the router counts at 4,457 tracks are not the shortest
+routes, whose sum alone exceeds the free tracks by 6,159. The first routes
+already give way on part of the excess and spread the rest over more edges.
+With unlimited capacity the router also puts nearly every route on Metal2
+and Metal3, so the map gives the direction and the layer comes from the
+router's counts. Of the edges short of tracks even without adjustments, the
+map finds 256 where the router counts 296.
+
+The router's counts are given below in tracks, on the final tree databases
+of release 2.0, release 3.0 and the derivative.
+
+==============================================  ===========  ===========  ===========
+First routes, as counted by the router          Release 2.0  Release 3.0  Derivative
+==============================================  ===========  ===========  ===========
+as routed (tracks on gcell edges)               708 on 409   4,457 on     3,054 on
+                                                             882          1,033
+edges short of tracks                           48           296          190
+Metal2 adjustment removed                       504          4,338        2,903
+Metal3 adjustment removed                       435          2,881        1,348
+Metal4 adjustment removed                       620          4,415        2,942
+Metal5 adjustment removed                       558          3,928        2,534
+every adjustment removed                        61           2,303        737
+nets at the macros' BIST pins alone             0 (616       1,056 (535   372 (552
+                                                nets)        nets)        nets)
+every net at a macro pin alone                  235 (1,457)  3,115        1,176
+                                                             (1,358)      (1,394)
+left when the extra passes begin                48           69           122
+left after the extra passes                     0 after 4    0 after 3    0 after 4
+==============================================  ===========  ===========  ===========
+
+The map divides the excess of the shortest routes as below, in tracks. The
+pin row is the gcell row (7.2 um) that holds the pin edge of a strip's
+macros, and the mouth reaches 60 um in front of it, across the read
+registers about 40 um in front of the pins.
+
+==============================================  ===========  ===========  ===========
+Region                                          Release 2.0  Release 3.0  Derivative
+==============================================  ===========  ===========  ===========
+bottom strip, pin row                           1            1,423        1,161
+bottom strip, mouth                             23           729          853
+band between the strips                         899          817          1,117
+top strip, mouth                                0            709          1,171
+top strip, pin row                              461          2,353        579
+elsewhere (over a macro, beside a strip)        107          128          158
+total                                           1,491        6,159        5,039
+horizontal edges (Metal3, Metal5)               652          5,683        4,282
+vertical edges (Metal2, Metal4)                 839          476          757
+at the four delay-line copies                   437          5,056        3,715
+at the two coefficient memories                 48           158          49
+==============================================  ===========  ===========  ===========
+
+Each edge's excess is shared among the nets that cross it, by the unit of
+the cells or the macro pins that each net reaches through buffers and hold
+cells, as below.
+
+==============================================  ===========  ===========  ===========
+Nets                                            Release 2.0  Release 3.0  Derivative
+==============================================  ===========  ===========  ===========
+BIST inputs of the delay-line copies            26           2,500        1,590
+functional inputs of the delay-line copies      407          1,952        996
+BIST inputs of both kinds of memory             0            267          264
+BIST inputs of the coefficient memories         11           59           41
+delay-line wrappers (read registers,            1            279          380
+comparison)
+read data and other macro nets                  25           54           58
+``u_predictor``                                 569          464          452
+``u_bank0`` and ``u_bank1``                     132          197          709
+other units, clock tree and ports               317          388          549
+==============================================  ===========  ===========  ===========
+
+In release 3.0 the first routes overflow along the pin edges of the four
+delay-line copies, on horizontal edges, where the two copies of a bank share
+their input nets. One driver feeds the same pin of both copies, so such a
+net runs along the pin edge from one copy to the other. In release 2.0 only
+the write nets did (31 nets reach both copies of a bank without a buffer
+between, 41 in release 3.0). In release 3.0 most BIST address, data and
+enable inputs of the two copies are shared in the same way (61 more nets,
+for example ``_1356_`` to ``A_BIST_DIN[28]`` of ``u_dly_f1`` and
+``u_dly_u1``). The macro covers 75 % of the top strip's pin row and 7 % of
+the bottom strip's, which leaves that row 11 free horizontal tracks at the
+top strip (Metal3 1, Metal5 10) and 17 at the bottom (Metal3 7, Metal5 10),
+where the shortest routes ask for up to 36. In the row of the read registers
+and their new comparison logic they ask for up to 33 where 20 to 22 are
+free. The router's counts agree: the nets at the macro pins alone overflow
+3,115 tracks (235 in release 2.0), the self-test's alone 1,056 (none in
+release 2.0, whose BIST inputs were two-pin nets to tie cells), and 2,303
+tracks on 292 edges exceed even the unadjusted tracks. Removing the
+adjustment of Metal3 takes 1,576 tracks away and that of Metal5 529, against
+119 for Metal2 and 42 for Metal4, so the first routes overflow on Metal3 and
+Metal5. The band between the strips holds no more than in release 2.0 (817
+against 899 tracks in the map), and the router's own passes leave 69 tracks
+before its extra passes and none after three. The self-test's sixfold first
+overflow therefore costs router effort at the delay-line strips, not routing
+room in the band.
+
+The derivative's first routes overflow 3,054 tracks, a third less than
+release 3.0, on more edges (1,033). At the delay-line copies the same shared
+nets ask for 3,715 tracks, more of them in the row of the read registers and
+fewer in the top strip's pin row, and the BIST nets alone overflow 372
+tracks. The band, where the two added lanes widen the buses, rises from 817
+to 1,117 tracks in the map, and the nets of ``u_bank0`` and ``u_bank1`` from
+197 to 709. When the extra passes begin, 122 tracks on 115 edges are left
+(69 in release 3.0), 97 of them in the band, in the predictor's tiles and in
+the middle of the band (x = 786 to 898 um), and the nets of ``u_bank0``
+cross an overflowed edge 315 times (48 in release 3.0). The router clears
+all of it in four extra passes, with the tightest area at 92 % of what
+detailed routing can fill (97 % in release 3.0). The derivative's floorplan
+thus carries the self-test's overflow at the strips as release 3.0 does, and
+the cost of the two lanes appears in the band at bank 0, which is where its
+detailed routing is to be watched. No change of the floorplan is needed for
+the global route.
+
+The runs are listed below. Each took 2 to 3 s on one thread. The scripts ran
+with the route stage's variables, as ``make grt_overflow`` runs its own.
+What is left when the extra passes begin is taken from section 6 for both
+releases and from ``flow/grt_overflow.tcl`` for the derivative.
+
+====================  ===========  =================================================
+Run                   Commit       Database
+====================  ===========  =================================================
+``grt-first-2.0``     ``642efab``  final tree of ``make gds THREADS=4`` in a clean
+                                   clone (final DEF ``8410db5f007a``, that of run
+                                   ``release20-record``)
+``grt-first-3.0``     ``56422da``  final tree of release 3.0 (final DEF
+                                   ``6f069055e1e9``)
+``grt-first-long``    --           a copy of the derivative's final tree on its
+                                   frozen outline, file sha256 ``ffc13c53b139``
+====================  ===========  =================================================
+
+``first_routes_map.py`` was seen to stop on a grid file cut short::
+
+    first_routes_map: fr/free.txt line 78431 cannot be read
+
+and the Tcl script stops when its database is missing. The first routes
+themselves were not written out, which the router offers no way to do, so
+the map places the shortest routes, not the first ones. The trial global
+route of section 2 (3,410 tracks against 194) was not mapped, and no layout
+was changed.

@@ -107,3 +107,7 @@ power-3.0b,2026-12-22,f71ebd5,power,,,,,,,,make power_breakdown on run release30
 lock-resolution-3.0b,2026-12-22,f71ebd5,timing,,,,,,,,make lock_resolution on run release30b-record: 9.024 ns after u_ahb.lock_sync at the slow corner
 spare-trial-3.0b,2026-12-22,8dcecf0,spare-cell ECO,0.705,0,0.093,0,0,,,trial change of eco/trial on a copy of the release30b-record consumer layout (relaid out on 4 threads: same DEF 6f069055e1e9): 4 spares of island 02; 0 cells added moved or resized; changed netlist EQUIVALENT; signoff npdfe_trial --only frozen equiv rtl timing drc lvs: 13 passed; 2849 s
 ci30d,2026-12-22,1562791,continuous integration,,,,,,,,.ci/run from a clean clone with an empty HOME beside the spare-cell trial: 13 of 13 steps passed in 795 s
+power-2.0-macros,2026-12-22,642efab,power,,,,,,,,signoff npdfe --only power on a layout rebuilt from 642efab (same DEF 8410db5f007a as release20-record): 66.867 mW; macros 24.112 mW; BIST clock pins tied low
+power-3.0-macros,2026-12-22,56422da,power,,,,,,,,signoff npdfe --only power on a layout rebuilt from 56422da (same DEF 6f069055e1e9 as release30b-record): 68.491 mW; macros 24.489 mW; +0.376 mW at the BIST clock pins (make macro_power)
+grt-first-2.0,2026-12-22,642efab,global route,,,,708,,,,first routes of the final tree database (make grt_first_routes): router count 708 tracks on 409 edges; shortest-route map 1491 tracks
+grt-first-3.0,2026-12-22,56422da,global route,,,,4457,,,,first routes of the final tree database (make grt_first_routes): router count 4457 tracks on 882 edges; shortest-route map 6159 tracks of which 5056 at the delay-line copies
