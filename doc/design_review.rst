@@ -22,10 +22,14 @@ before its RTL was integrated, by a reviewer who looked for faults in
 ordinary operation, at limits, in errors and mode changes and against the
 budgets. The rows G-2 and G-3 answer findings of the release 2.0 review,
 and T-1 and T-2 name the changes to released testbench runs that this
-release needed. The table gives the failing case, its
-severity, the fix or the reason for none, and the test or run that covers
-it. Test names are runs of the top-level testbench (``+test=NAME``) unless
-another file is named.
+release needed. The rows L-1 to L-18 come from a review of the long-echo
+derivative's plan (specification, section 12), held before its build was
+signed off, that looked for faults in ordinary operation, at limits, in
+errors and mode changes and against the budgets, where a row of severity
+none records a risk that was checked and holds. The table gives the
+failing case, its severity, the fix or the reason for none, and the test
+or run that covers it. Test names are runs of the top-level testbench
+(``+test=NAME``) unless another file is named.
 
 .. list-table::
    :header-rows: 1
@@ -445,3 +449,248 @@ another file is named.
        of each macro's model. A build without it fails every self-test
        sequence.
      - every self-test sequence
+   * - L-1
+     - At 12 lanes the band between the strips carries the sample and
+       coefficient buses of both strips to the banks, now with 576 product
+       bits into the accumulators (2 x 12 x 24, 480 at 10 lanes) and a
+       14-bit coefficient broadcast over 12 lanes, so it could run out of
+       tracks.
+     - none
+     - Holds. The band is 901.64 um high (886.52 um in ``npdfe``), about
+       2,150 Metal3 and 2,030 Metal5 tracks on every north-south cut, with
+       208 tracks per 100 um on each of Metal2 and Metal4. The memory buses
+       do not widen with ``LANES``. On the first layout the busiest
+       111 x 118 um tile uses 54 % (47 % in release 3.0). The first routes
+       overflow 3,748 tracks on the trial tree and 3,011 on the final tree
+       (3,410 and 4,408 in release 3.0), 12 and 110 are left when the
+       extra passes begin, none after them, and detailed routing ends with
+       no violation. What is left before the extra passes lies mostly in
+       the band, at the predictor and at bank 0 in the band's middle
+       (x = 786 to 898 um), which is where the two lanes cost room (run
+       record of the self-test's layout, section 7).
+     - derivative placement and global-route run record (congestion map,
+       overflow by layer and region before and after the extra passes);
+       derivative detailed route (router violations)
+   * - L-2
+     - Each sample-window register was planned to feed twelve multipliers.
+     - none
+     - Holds. In the RTL a window register feeds only its own lane's Booth
+       recoder and the next register (3 to 29 sinks on the first layout).
+       The 12-way broadcast is the 14-bit coefficient register
+       ``lane_coef`` of each bank, whose bits reach 121 to 135 sinks through
+       3 to 8 buffer levels (101 to 113 in release 3.0). Synthesis saw
+       -1.13 ns on the lane products before placement, with wires by
+       fanout (-1.08 ns in release 3.0), and the routed product endpoints
+       keep 0.82 ns of setup slack at the slow corner.
+     - derivative sign-off, slack and fanout, slew and capacitance checks
+       at both corners
+   * - L-3
+     - Twelve shared accumulators add both banks' products in one cycle (a
+       28-bit three-input add), and ``add_first`` selects the rounding
+       constant for all 12 x 28 bits, so the accumulators' paths could miss
+       7.5 ns once they are spread between the banks.
+     - none
+     - Holds. On the first layout the accumulators span 1,160 um of the
+       band and ``add_first`` reaches 343 sinks through 10 buffer levels
+       (285 and 8 in release 3.0). After routing the worst setup slack is
+       0.818 ns at the slow corner, on ``u_acc.acc[167]`` (0.810 ns in
+       release 3.0), and the worst hold slack 0.216 ns (slow) and 0.080 ns
+       (fast).
+     - derivative sign-off, slack check at both corners in both modes;
+       the derivative's ``workload`` (bit-exact at full rate)
+   * - L-4
+     - The macro inputs need delay cells for hold, the derivative's
+       placement moves the update units and their port B wires, and the
+       automotive 60 ps lands on the same pins.
+     - none
+     - Holds. The driven macro inputs are those of ``npdfe``. The first
+       layout holds 247 delay cells (191 in release 3.0), and the worst hold
+       slack at the fast corner is 0.080 ns at ``u_coef0`` ``A_ADDR[0]``
+       (0.111 ns in release 3.0). No endpoint is within the 0.020 ns that
+       60 ps adds, and the trial automotive ECO changed 11 cells of the
+       1,285 allowed, with 0.094 ns hold and 0.714 ns setup WNS.
+     - derivative sign-off of both revisions, hold at both corners; own
+       change-count and hold-cell checks of the derivative's ECO
+   * - L-5
+     - The 88 AHB-Lite ports must fit the north-east window that the north
+       strip leaves. In ``npdfe`` they fill its 169.57 um at the minimum
+       pitch of 1.92 um.
+     - none
+     - Holds. The derivative's window is 190.21 um, and its ports stand from
+       1,587.36 to 1,775.52 um, 2.16 um apart on average, 21 um more than
+       the minimum pitch needs. The 34 west ports (202 to 995 um) and the 18
+       east ports (around 595 um) stand beside the band, which runs from 148
+       to 1,050 um.
+     - floorplan check in CI on the derivative (pin sides and windows);
+       derivative sign-off, ports check
+   * - L-6
+     - The own check holds the derivative to 52 % from both sides, and the
+       floorplan's log estimates 53.0 % from the netlist, so a layout could
+       leave the band.
+     - none
+     - Holds. The first layout on the frozen outline routed 691,490 um2 of
+       cells, 51.8 % of the 2,088,404 um2 core (50.6 % at placement). The
+       band of 50 % to 54 % leaves 37,800 um2 (5.5 %) of cells below and
+       45,800 um2 (6.6 %) above. The 53.0 % is the netlist with 15 % growth,
+       not the check's figure.
+     - own utilization check on the routed databases of both derivative
+       revisions; the die-area goal of both configurations
+   * - L-7
+     - Section 12.7 gives the macros, pins and rows but no place for the
+       banks, updates and accumulators. On the first layout update 0 stands
+       at 762 um north with its memories in the south strip, and bank 1 at
+       573 um with its memories in the north strip, so the path from
+       ``u_coef0`` to update 0 and back to its port B is about 1,150 um each
+       way (about 560 um in release 3.0).
+     - low
+     - Open. Section 12.7 is to give each bank, update and the accumulators
+       a place from the data flow, or to leave them to the placer with the
+       reason, as section 11.9 does for the self-test controller, and the
+       layout record gives the units' centres. This layout closes timing
+       and routes, so the floorplan needs no change for it.
+     - derivative placement run record (unit centres, congestion map, slack
+       at both corners)
+   * - L-8
+     - Section 8.1 gives 30 spare islands of 510 cells (6,260 um2), and
+       section 12 gives the derivative no figure of its own. The placement
+       of both the derivative and release 3.0 puts 28 islands of 476 cells
+       (5,842 um2), 0.84 % of the derivative's 691,490 um2 of cells.
+     - low
+     - Open. The specification is to give the island count that the grid
+       yields (28 in both blocks) and each block's share, or the flow places
+       the two missing islands. The share stays near 1 %, so the layout
+       needs no change.
+     - own spares check on both derivative revisions (islands, cells,
+       share); the trial metal-only edit on the derivative's consumer base
+   * - L-9
+     - Widths derived by ``$clog2`` from ``LANES`` could stop one short at
+       12: the waiting count, the lane and word indexes, the lane counts of
+       the accumulators and tap updates, the gradient and the step.
+     - none
+     - Holds, elaborated at both sizes. ``WAITING_W`` is 5 bits for at most
+       24, ``LANE_INDEX_W`` 4 for 11 (writer and error positions),
+       ``WORD_INDEX_W`` 3 for 5 (prefetch count, window indexes up to 11),
+       the lane counts 4 for 12, ``GRADIENT_W`` 14 for 6,144 in magnitude,
+       ``STEP_W`` 21 for 6,144 x 2**7, the due count 5 for 20, ``pass_k`` 8
+       for 143, and ``blocks_due`` and ``blocks_stored`` 2 for the two
+       blocks that 24 waiting samples make. A lint of both tops with every
+       warning on gives no width warning.
+     - the derivative's ``backpressure`` and ``halt`` (24 samples waiting,
+       two blocks due); unit tests of the data path, accumulators and tap
+       update at 12 lanes
+   * - L-10
+     - A block is 6 words, and 256 words hold no whole number of blocks, so
+       the word ``W = 6p`` and the stream offsets wrap at a new place on
+       each turn of the ring, and a write of a waiting block could reach a
+       word that a running pass still reads.
+     - none
+     - Holds. Writer and sequencer both count words modulo 256, and the
+       offsets of f1, u0 and u1 are 184, 238 and 166 (-72, -18 and -90). A
+       pass reads down to ``W - 162`` in u1 while the writer stores up to
+       ``W + 17``, so 180 words are in use and 76 free (150 in use at 10
+       lanes). The six first-window reads end by the 18th cycle after the
+       last sample, before the pass start in the 24th.
+     - the derivative's ``workload`` and ``backpressure`` (bit-exact over
+       about nine turns of the ring); derivative gate-level runs from
+       random and all-ones starts
+   * - L-11
+     - 288 taps need 144 words a bank, and the tap pages, ``tap_addr`` and
+       the tap numbering 0 to 287 must follow, with words 144 to 255 out of
+       reach.
+     - none
+     - Holds. The slave decodes 144 words a page, so 0x400 to 0x63F and
+       0x800 to 0xA3F are taps and 0x640 to 0x7FF and 0xA40 to 0xBFF end
+       with ERROR. ``tap_addr`` runs to 143 in 8 bits, the unity tap stays at
+       word 32 of bank 0, each write-back lands 138 cycles before the next
+       read of its word, and words 144 to 255 are written by the fill and
+       read only by the self-test. No register field or reset value depends
+       on ``LANES``.
+     - the derivative's ``taps`` (every word read at the end of a pass) and
+       ``regs``; unit test of the AHB-Lite slave at 12 lanes
+   * - L-12
+     - A pass of 144 cycles lengthens every tap access that waits for one,
+       against the bounds of 150 and 300 wait states of the interface
+       document, section 7.
+     - none
+     - Holds. The longest read (word 143 as a pass starts, or word 0 in the
+       cycle after the pass read it) ends 146 ``clk`` cycles after
+       ``tap_start``, about 119 wait states, and the derivative's testbench
+       saw at most 117 in its pass-start sweep. A write behind a halt waits
+       151 cycles, about 130 wait states. The bound of 150 would not hold at
+       16 lanes (about 155).
+     - the derivative's ``taps`` (pass-start and pass-end sweeps) and
+       ``halt``, each access held to the bounds of section 7
+   * - L-13
+     - A self-test start in halt discards the waiting samples, now up to 24,
+       and the test time and the fill after it must not follow ``LANES``.
+     - none
+     - Holds. The controller and its march over 256 words do not depend on
+       ``LANES``: ``BUSY`` for 15,625 cycles, 15,360 of them operations, then
+       the fill as after reset. The derivative's testbench accepts 18
+       samples in halt before a start and expects no symbol from them.
+     - the derivative's self-test sequences in its runs; unit test of the
+       self-test controller
+   * - L-14
+     - With 12 symbols a block the predictor must empty the block output
+       buffer within a pass, or the next pass starts late and a symbol
+       takes more than 12 cycles.
+     - none
+     - Holds. The buffer must be empty 137 cycles after ``sym_valid`` rises
+       (113 at 10 lanes), which leaves the first take the same 5 cycles at
+       any ``LANES``, and the predictor's slot, refresh and tap timing do not
+       depend on ``LANES``. The derivative's ``workload`` gives
+       ``FIGURE cycles_per_symbol`` 12.0000.
+     - the derivative's ``workload``; predictor unit test
+   * - L-15
+     - More samples in flight move a pending field-sync flag further ahead
+       of the symbol count, against the 10-bit indexes of training control
+       and the 96-sample rule of section 4.6.
+     - none
+     - Holds. At most 36 accepted samples are not yet taken as symbols (one
+       block and 24 waiting), so a flag leads by at most 68 symbols (62 at
+       10 lanes), far inside the wrap at 512, and flags 68 or more samples
+       apart never interact, inside the rule's 96. The watchdog counts
+       ``clk`` cycles, so its figures do not depend on ``LANES``.
+     - the derivative's ``train`` (with the ``long_echo`` case) and
+       ``watchdog``; training unit test
+   * - L-16
+     - Section 12.3 tells the blocks apart by a read of 0x5E0. On
+       ``npdfe_long`` that read also ends with ERROR while the ``clk`` domain
+       is not ready and during a self-test. A driver that probes at power-up
+       takes the derivative for ``npdfe`` and writes tap ``120 + i`` to word
+       ``i`` of bank 1, which the derivative holds as tap ``144 + i``.
+     - medium
+     - Open. Section 12.3 and the integration notes are to make the probe
+       with ``STATUS.CLK_READY`` at 1 and ``MBIST_STATUS.BUSY`` at 0.
+       ``npdfe`` refuses 0x5E0 in the address phase whatever the ``clk``
+       domain does, so the answer is then unambiguous. The hardware does
+       not change.
+     - the derivative's ``regs`` (0x5E0 OKAY at idle, ERROR before
+       ``CLK_READY`` and during a self-test); the released ``regs`` (ERROR)
+   * - L-17
+     - The data-path schedule, written for ``LANES = 10``, gives 12-lane
+       figures in two places: 174 cycles from the last sample to the first
+       ``y`` (section 8.2, 150 at 10 lanes) and the delay-line table of
+       section 8.3 (``W = 6p``, 72 stream reads, six first-window reads,
+       offsets 72, 18 and 90, where the RTL at 10 lanes has ``5p``, 60,
+       five, 60, 15 and 75). Section 12 then seems to change nothing there.
+       Section 1 gives 37,345 and 33,051 cells at 12 and 10 lanes, where
+       the synthesis record's lanes table, which section 12.6 uses, has
+       37,323 and 33,045.
+     - low
+     - Open. The schedule is to give its 10-lane figures, and section 1 the
+       figures of the lanes table. Sections 12.2 and 12.4 keep the 12-lane
+       figures.
+     - none needed
+   * - L-18
+     - One library holds both blocks, while the units below the top share
+       their module and package names, so hierarchical views or generated
+       layout cells of one name could differ between the blocks.
+     - none
+     - Holds for the hand-off views. Both final netlists are flat, with the
+       top as their only module, and no cell of the 345 in each final GDS
+       has the name of a cell of the other block with other contents, the
+       top cells apart. The RTL of both cannot be compiled together, which
+       section 12 states.
+     - views check of both derivative revisions against their sign-off
+       runs; a merge of both blocks' views into one library

@@ -20,7 +20,7 @@ per cycle and applies it to the whole block, so a pass over a block takes
 ``12 * LANES`` cycles, exactly the time in which the block's samples can
 arrive. ``LANES`` is 10, which gives 20 multiply-accumulate lanes and
 240 taps (22.3 us). The plan allowed 8 to 16 lanes. The first full synthesis
-counted 37,345 cells at 12 lanes, 33,051 at 10 and 28,741 at 8, and 10 is the
+counted 37,323 cells at 12 lanes, 33,045 at 10 and 28,735 at 8, and 10 is the
 even value nearest the specified 31,000 cells. ``LANES`` must be even,
 because two samples share a delay-line word and a block must end on a
 whole word.
@@ -635,8 +635,9 @@ Tie low            ``sg13g2_tielo``        4      ties the inputs, at most 8 eac
 Tie high           ``sg13g2_tiehi``        1      constant for a fix
 =================  ======================  =====  =========================================
 
-Thirty islands give 510 spare cells of 6,260 um2, about 0.9% of the
-standard-cell area, which the outline absorbs at 52.5% utilization. Three
+The layouts of both blocks hold 28 islands with 476 spare cells of
+5,842 um2, about 0.9% of the standard-cell area, which the outline
+absorbs. Three
 islands stand around the cell centre of each control unit (``u_training``,
 ``u_sequencer``, ``u_ahb`` and ``u_cdc``), and the others on a 6 x 4 grid
 over the band wherever the band has logic. No island stands within 60 um of
@@ -826,7 +827,10 @@ bank. No register field, width or reset value depends on ``LANES``, so the
 registers of sections 6 and 6.2 of the interface document, ``ID``
 included, are those of ``npdfe``. Software tells the blocks apart by a read
 of 0x5E0 (bank 0, word 120), which ends with ERROR on ``npdfe`` and with
-OKAY on ``npdfe_long``.
+OKAY on ``npdfe_long``. The read must be made with ``STATUS.CLK_READY`` at 1
+and ``MBIST_STATUS.BUSY`` at 0, because ``npdfe_long`` also ends a tap
+access with ERROR while its ``clk`` domain is not ready and during a
+self-test, whereas ``npdfe`` refuses 0x5E0 whatever its ``clk`` domain does.
 
 The wait-state bounds of section 7 of the interface document hold
 unchanged. The longest tap read is one of the last word of a bank that
