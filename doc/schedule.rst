@@ -67,7 +67,7 @@ finish before it. The first pass after an idle time therefore starts 24
 cycles after its last sample, as every pass of a sustained stream does. With
 samples at the full rate of one every 12 cycles, passes follow each other
 with no gap and the output delivers exactly one symbol every 12 cycles.
-``y`` of the first symbol of a block is in the output buffer 174 cycles
+``y`` of the first symbol of a block is in the output buffer 150 cycles
 after the transfer of the last sample of the block.
 
 The first pass that starts after a halt has taken effect, that is after
@@ -87,18 +87,18 @@ that time, so tap reads during a throughput measurement must be avoided.
 The four delay-line copies share one enable and one write word, and each has
 its own address. Within a pass the streams read all four copies in the odd
 steps. Writes and the reads of the next pass's first windows use the other
-cycles. Reads always come first. The write of a word waits at most 12
+cycles. Reads always come first. The write of a word waits at most 11
 cycles, while the first windows are read, against at least 24 cycles
 between words. The accesses are given in the table below, where
-``W = 6p mod 256`` is the first word of block ``p``.
+``W = 5p mod 256`` is the first word of block ``p``.
 
 ========================  ===================================  =======================================
 Access                    Cycle                                Words of f0, f1, u0, u1
 ========================  ===================================  =======================================
-Stream read ``i``         ``S + 2i - 1``, ``i = 1 .. 72``      ``W - i``, ``W - 72 - i``,
-                                                               ``W - 18 - i``, ``W - 90 - i``
-First-window read ``i``   a free cycle after the block is      ``W + i``, ``W - 72 + i``,
-                          stored, ``i = 0 .. 5``               ``W - 18 + i``, ``W - 90 + i``
+Stream read ``i``         ``S + 2i - 1``, ``i = 1 .. 60``      ``W - i``, ``W - 60 - i``,
+                                                               ``W - 15 - i``, ``W - 75 - i``
+First-window read ``i``   a free cycle after the block is      ``W + i``, ``W - 60 + i``,
+                          stored, ``i = 0 .. 4``               ``W - 15 + i``, ``W - 75 + i``
 Sample write              the first cycle with no read after   word ``m >> 1`` in all four copies
                           the odd sample ``m`` is registered
 Zero fill                 the 256 cycles after reset           words 0 to 255

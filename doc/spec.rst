@@ -803,6 +803,7 @@ Bank gate open                                      ``S + 1 .. 147``   ``S + BAN
 Update gate open                                    ``S + 1 .. 149``   ``S + BANK_TAPS + 5``
 Accumulator gate open                               ``S + 1 .. 151``   ``S + BANK_TAPS + 7``
 Update sign ring entry                              12 + 12 bits       ``2 * LANES``
+Longest wait of a delay-line write                  13 cycles          ``2 * BLOCK_WORDS + 1``
 ==================================================  =================  =========================
 
 12.3 Tap access and registers
