@@ -221,3 +221,22 @@ signoff:
 	$(MAKE) views_check VIEWS_CHECK_SIGNOFF=$(SIGNOFF_OUT) THREADS=$(THREADS) || status=1; \
 	$(MAKE) views_check_auto VIEWS_CHECK_AUTO_SIGNOFF=$(SIGNOFF_AUTO_OUT) THREADS=$(THREADS) || status=1; \
 	exit $$status
+
+# Both blocks side by side, each with half of the threads: the released
+# block in build/ and the derivative in build/npdfe_long/. Each one's log
+# holds its own make signoff.
+BLOCK_THREADS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+
+.PHONY: signoff_blocks
+
+signoff_blocks:
+	@mkdir -p build/npdfe_long
+	@status=0; \
+	$(MAKE) --no-print-directory signoff TOP=npdfe THREADS=$(BLOCK_THREADS) SIGNOFF_FLAGS=$(SIGNOFF_FLAGS) \
+	    > build/signoff_npdfe.log 2>&1 & released=$$!; \
+	$(MAKE) --no-print-directory signoff TOP=npdfe_long THREADS=$(BLOCK_THREADS) SIGNOFF_FLAGS=$(SIGNOFF_FLAGS) \
+	    > build/npdfe_long/signoff_npdfe_long.log 2>&1 & derivative=$$!; \
+	wait $$released || status=1; \
+	wait $$derivative || status=1; \
+	grep -h "^SIGNOFF\|^OWN\|^views" build/signoff_npdfe.log build/npdfe_long/signoff_npdfe_long.log; \
+	exit $$status
