@@ -200,6 +200,23 @@ coefficient memories, which are written on port B and read on port A. The
 upper bits of every register read 0, and writes to MBIST_STATUS,
 MBIST_FAIL and MBIST_BITS end with OKAY and change nothing.
 
+While a test runs, from the accepted start until BUSY reads 0, the crossing
+unit answers every tap access itself with ERROR, and the sequencer never
+sees it. The request crosses to ``clk`` through two synchronizer stages and
+is registered and answered in the next two ``clk`` cycles, and the answer
+crosses back through two ``hclk`` stages. Such an access ends with ERROR
+after
+
+``W = 5 + floor((phi + 3 * Tclk) / Thclk)``
+
+wait states, where ``phi`` is the time from the first ``hclk`` edge of its
+data phase to the next rising edge of ``clk`` (0 < ``phi`` <= ``Tclk``). At
+the nominal clocks ``phi + 3 * Tclk`` lies between 22.5 and 30 ns, so ``W``
+is 7. Only a ``clk`` edge on that ``hclk`` edge gives 30 ns, and ``W`` is
+then 7 or 8 as the synchronizers resolve. The count holds when no
+configuration is still in transfer, because a configuration written before
+a tap access is sent first.
+
 7 Outcomes where requests meet
 ==============================
 
@@ -276,7 +293,8 @@ Input stops inside a block                         the partial block waits for i
 Self-test start, halt in force and HALTED set      OKAY; BUSY set, results cleared
 Self-test start in another mode, before HALTED,    ERROR; nothing changes, the last results are kept
 during a test or with a zero mask
-Tap access during a self-test                      ERROR; no tap changes
+Tap access during a self-test                      ERROR after the wait states of section 6.2;
+                                                   no tap changes
 Self-test start while samples wait in halt         accepted; the waiting samples are discarded and
                                                    give no output; ``in_ready`` low until the fill
                                                    after the test has ended

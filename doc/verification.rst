@@ -9,7 +9,9 @@ The top-level testbench ``npdfe_tb`` drives ``npdfe`` through its ports
 alone. It overrides no parameter and reads no signal inside the block. It
 was written from the specification and the interface document, and the
 reference model supplies the expected soft symbols, taps and status. One
-build serves every run, and a run is chosen by plusargs.
+build serves every run, and a run is chosen by plusargs. Built with the
+define ``NPDFE_LONG`` the same bench drives the long-echo derivative
+``npdfe_long`` instead (section 7).
 
 The memory self-test also needs faults inside the memories and a check of
 the macros' BIST enables, which the ports cannot give. Both are modules
@@ -111,7 +113,7 @@ Run               Case              Checks
 ``halt``          preload,          Halt written at six points of a pass with three tap
                   predictor_write,  writes right behind it (one ahead of the pass, one
                   halt_train        behind, one predictor tap). Read-back, untouched taps,
-                                    24 samples waiting once halted, restore, resume. A tap
+                                    20 samples waiting once halted, restore, resume. A tap
                                     write right after the resume and in decision-directed
                                     mode ends with ERROR and changes nothing. Then two cases
                                     from ``rst_n``, each halted on a block boundary with its
@@ -143,7 +145,7 @@ Run               Case              Checks
 ``rst_h``         freeze_unity,     ``hresetn`` alone with a tap read open, with a tap write
                   workload          waiting for halt and with a configuration written just
                                     ahead of it and the output held. Registers at reset
-                                    values, halt in force, 24 samples waiting, a tap write
+                                    values, halt in force, 20 samples waiting, a tap write
                                     completes, the case reprogrammed and continued with no
                                     symbol lost. A transfer waits in the first cycle after
                                     each release. Then ``hresetn`` held over four blocks,
@@ -234,9 +236,9 @@ LOCKCFG sent under 2 ``clk`` cycles before an MSE test     not used by that test
 Word being written when ``hresetn`` is asserted            its old or its new value
 Every other tap, after ``hresetn`` during a tap access     unchanged
 Symbols in four blocks with ``hresetn`` held, traffic on    at least 30
-Input stalled, halted, output free                         accepted minus delivered is 24
+Input stalled, halted, output free                         accepted minus delivered is 20
 Input stalled, output held                                 a whole number of blocks accepted,
-                                                           24 waiting, between 3 and 26
+                                                           20 waiting, between 3 and 22
                                                            symbols inside the block
 Loss of lock after the last field sync                     not before ``WDOG`` x 4096 cycles,
                                                            within 300 cycles after
@@ -1178,7 +1180,8 @@ Self-test accesses after the ``rst_n`` release  ERROR until the ``clk`` domain i
                                                 258 cycles of the release
 Self-test read or write at idle                 OKAY, a write to ``MBIST_CTRL`` with a
                                                 zero mask ERROR, every tap unchanged
-Tap access during a test                        ERROR within 150 wait states
+Tap access during a test                        ERROR after exactly ``W`` wait states
+                                                (interface document, section 6.2)
 Configuration write during a test               OKAY, no wait state
 ``BUSY`` read 1                                 from a read sent no later than 15,626
                                                 cycles after the start ended
@@ -1354,7 +1357,228 @@ the changed bench fails both runs, as it should:
 On the self-test RTL both pass, and the first round of ``rst_clk`` reports
 ``LOCK_LOST reads 1 2 hclk cycles after the first read of LOCK 0``.
 
-7 Not checked
+6.9 Tap access during a test
+----------------------------
+
+While a test runs, the crossing unit refuses every tap access with ERROR
+after ``W = 5 + floor((phi + 3 * Tclk) / Thclk)`` wait states, where ``phi``
+runs from the first ``hclk`` edge of the data phase to the next ``clk``
+edge (interface document, section 6.2). At the nominal clocks ``W`` is 7.
+The bench held these accesses to 150 wait states before, and now holds
+every one of them to ``W`` exactly, in both blocks and whatever sequence
+posted it.
+
+The bus master counts a test as running from a start that ends with OKAY
+until a read of ``MBIST_STATUS`` returns ``BUSY`` 0, and not after the
+assertion of either reset. Every access to a tap page that ends in that
+time is judged when it ends. The bench keeps the times of the last 64
+rising edges of ``clk`` in ps and takes ``phi`` from the first ``hclk``
+edge of the data phase to the first of them that lies after it, so a ``clk``
+edge in the same time step counts as later, as it does for the
+synchronizer. The access must end with ERROR, and its wait states, the
+first ERROR cycle not counted, must equal ``W``. The figure does not hold
+behind a configuration that is still in transfer, so an access sent less
+than 12 ``hclk`` cycles after a configuration write fails as well. No run
+sends one. Each run prints the number of these accesses and the fewest and
+most wait states. The sequence that makes them also fails unless the master
+has judged each one.
+
+``regs`` makes three such accesses during its test of six good memories, a
+tap read, a tap write and a predictor tap write. In both blocks each ended
+with ERROR after 7 wait states, with ``phi`` at 3.0, 6.0 and 1.0 ns. The
+check was run on copies of the package in the build folder with the
+constant 5 of the figure set to 4, on both blocks, and set to 6, on
+``npdfe``. ``regs`` failed on all three accesses each time, here with 4 on
+``npdfe``:
+
+.. code-block:: text
+
+   BENCH FAIL 53495.0 ns tap access during a test:  read 0x480 (sent 53400.0 ns) ended
+     with ERROR after 7 wait states, expected ERROR after 6 (clk edge 3000 ps into the
+     data phase)
+   BENCH FAIL regs with 3 failures
+
+With 6 each access was reported with 8 expected.
+
+The self-test registers are answered on the same path. Their accesses
+with no configuration in transfer took 7 wait states at 10 ns, and 7 or 8
+in ``freeze`` at 9.97 ns, where ``phi + 3 * Tclk`` reaches 29.91 ns, as
+``W`` gives (section 6.7). They stay held to the bound of 24 of section
+11.4 of the specification, because some of them follow a configuration,
+which gave up to 12.
+
+7 Long-echo derivative
+======================
+
+``npdfe_long`` is the RTL of ``npdfe`` with ``LANES`` at 12 (specification,
+section 12). Built with the define ``NPDFE_LONG``, the bench instantiates
+``npdfe_long``, sets its own ``LANES`` to 12 and reads its cases from
+``tests/cases/long_CASE/``. The case generator writes these from the
+reference model at 12 lanes in the formats of section 1, with 304
+preloaded and final taps. ``BLOCK=npdfe_long tb/run.sh`` builds the bench
+with ``rtl/files_long.f`` and runs ``tb/runs_long.txt``, which holds the
+runs of the derivative's sign-off settings, and ``TB_WORK`` chooses the
+build folder of either block. The bench reads no package of the RTL, so it
+builds on a netlist of either block as well.
+
+7.1 Sizes
+---------
+
+Every size of the bench that follows the lanes is derived from its
+``LANES``, as the table below gives. Without the define each keeps its
+released value.
+
+==================================  ============  ============  ================================
+Quantity                            npdfe         npdfe_long    Rule
+==================================  ============  ============  ================================
+``LANES``                           10            12            define ``NPDFE_LONG``
+``BANK_TAPS``, ``TAPS``             120, 240      144, 288      ``12 * LANES``, twice that
+Taps in ``preload.hex``,            256           304           ``TAPS + 16``
+``taps.hex`` and ``halted.hex``
+First unmapped word of each bank    0x5E0, 0x9E0  0x640, 0xA40  page + ``4 * BANK_TAPS``
+Waiting samples, input stalled      20            24            ``2 * LANES``
+Symbols inside the block, output    3 to 22       3 to 26       3 to ``2 * LANES + 2``
+held
+Symbols in four blocks with         30            36            ``3 * LANES``
+``hresetn`` held, at least
+Throughput window, symbols          40 to 4,789   48 to 4,787   from block 4 to the last
+                                                                block but one
+Samples waiting in halt at a test   15            18            ``LANES + LANES / 2``
+Training prefix after a test        1700          1692          whole blocks of at most 1700
+Read offset of the last-word and    99            123           ``BANK_TAPS - 21`` cycles after
+``hresetn`` read sweeps                                         the first symbol of a block
+==================================  ============  ============  ================================
+
+The wait-state bounds, the self-test's timing and the throughput limit are
+those of sections 3 and 6.6, because sections 12.3 and 12.5 of the
+specification keep them. The pass start sweeps count their offsets from the
+last sample but one of a block, which the lanes do not move. The training
+prefix was first left at 1700 symbols, which ends 8 samples into a block of
+12, and ``rst_clk`` and ``rst_h`` then failed, waiting for symbols that the
+partial block cannot give:
+
+.. code-block:: text
+
+   BENCH FAIL 1862133.8 ns training after rst_n during a test: 1692 of 1700 symbols
+     after 72000 cycles (1700 samples accepted)
+
+7.2 Runs
+--------
+
+The derivative has the twelve runs of section 2 with the same plusargs,
+each on the ``long_`` case of the same name. The long-echo training of
+section 12.8 of the specification would be a thirteenth run, and sign-off
+takes twelve, so it runs at the end of ``train``, after the self-test
+sequence of section 6.3. The released block leaves it out, as its span
+cannot reach the echo.
+
+The sequence starts from ``rst_n`` with the configuration of the
+``long_echo`` case and streams the whole case at full rate, with STATUS
+read every 200 ``hclk`` cycles. Every symbol, the final taps and the final
+status must match the case, as in every run. The figures of the
+specification are checked as well, so that a fault shared by the model
+and its cases would still show. They are given in the table below. The MSE
+test of symbol 4,063 is made one cycle after that symbol's handshake, and
+STATUS follows it within two symbols. The reads come about 22 symbols
+apart, so they place the rise of ``LOCK`` only to that spacing.
+
+===========================================  ==========================
+Check                                        Limit
+===========================================  ==========================
+Soft symbols, final taps and status          as the ``long_echo`` case
+``LOCK`` with at most 4,063 symbols taken    0
+``LOCK`` with 4,066 or more symbols taken    1
+Final ``LOCK``, ``DD_ACTIVE``, PASS_COUNT    1, 1, 5
+Final ``MSE``                                1,053 (0x41D)
+Final ``FIELDS``                             6
+===========================================  ==========================
+
+7.3 Results
+-----------
+
+Every run passed on both blocks, with the CPU time of each given in the
+table below (``tb/run.sh``, four build threads, on a shared machine). Both
+blocks also passed all twelve runs in a four-state simulation with the
+simulator of the own checks, from the same sources. So did the routed
+netlist of the derivative's layout in progress (SHA-256 beginning
+8c2c60c5139a), built with the kit's cell and macro models and no delays,
+in 3 to 28 s a run, and a routed netlist of ``npdfe`` (SHA-256 beginning
+34c24fb4965a) with the released runs.
+
+================  ============  ============
+Run               npdfe         npdfe_long
+================  ============  ============
+``workload``      0.4 s         0.4 s
+``train``         1.3 s         2.1 s
+``regs``          0.2 s         0.2 s
+``taps``          0.6 s         0.7 s
+``halt``          0.7 s         0.8 s
+``rst_clk``       1.0 s         1.1 s
+``rst_h``         0.4 s         0.4 s
+``backpressure``  0.6 s         0.8 s
+``rst_taps``      1.0 s         1.3 s
+``watchdog``      1.5 s         1.6 s
+``phase``         0.4 s         0.4 s
+``freeze``        0.6 s         0.6 s
+All twelve        8.7 s         10.4 s
+================  ============  ============
+
+The workload gives 12.0000 cycles per symbol on the derivative, as on the
+released block. Sign-off reads the line ``FIGURE cycles_per_symbol`` of the
+workload run as ``bench_cycles_per_symbol``, and ``load_from_ns`` and
+``load_to_ns`` as the window of its power, which covers 9,049 to 435,559
+ns on the derivative.
+
+In the long-echo sequence ``LOCK`` read 0 up to 4,061 symbols taken and 1
+from 4,083 on. At the end STATUS read 0x0000051B (``LOCK``,
+``DD_ACTIVE``, ``CLK_READY``, ``LOCK_LOST`` from the ``rst_n`` that ended
+the locked training before it, PASS_COUNT 5), ``MSE`` 1,053 and ``FIELDS``
+6. On a copy of the package with the lock at symbol 2,399 and the MSE at
+0x41C, ``train`` failed with 75 failures, the first of them:
+
+.. code-block:: text
+
+   BENCH FAIL 2236190.0 ns long echo: LOCK 0 with 2423 symbols delivered, after the
+     test of symbol 2399
+
+Other figures of the derivative against the released block are given in
+the table below.
+
+==================================================  ============  ============
+Figure                                              npdfe         npdfe_long
+==================================================  ============  ============
+Longest tap read, pass start sweep of the last      99            117
+word of bank 0 (wait states, bound 150)
+Pass end sweep (wait states)                        10 to 15      10 to 15
+Input stalled, output held from the first symbol    40 samples    48 samples
+Last symbol of 24 blocks after the last sample      262 cycles    310 cycles
+Samples of ``preload`` used by the ``rst_taps``     1,331         1,610
+sweeps, of 1,800
+Tap accesses during a test, wait states             7             7
+Self-test register accesses, wait states            0 to 12       0 to 12
+==================================================  ============  ============
+
+The longest read agrees with the 118 wait states that section 12.3 of the
+specification estimates.
+
+7.4 Unit tests at 12 lanes
+--------------------------
+
+The unit tests whose subject follows ``LANES`` also run with
+``rtl/npdfe_long_pkg.sv`` in place of the released package. It keeps the
+package name, so each bench builds unchanged. These are the FFE bank, the
+retimed bank against the bank of release 1.2, the accumulators, the tap
+update, the data path, the top-level ``hresetn`` test and the AHB-Lite
+slave, whose tap pages follow ``BANK_TAPS``. The ``hresetn`` test builds
+``rtl/npdfe.sv`` with the derivative's package, which is the RTL of
+``npdfe_long`` under the released name. ``tests/unit/run_data_path.sh`` and
+``tests/unit/run_group_c.sh`` run both sizes, so every landing tests both.
+The predictor, training, output, crossing, memory read and self-test units
+do not depend on the lanes. Every unit test passed at both sizes. At 12
+lanes the data-path test delivered 72 symbols in its six blocks, where it
+delivers 60 at 10, and its halt write waited 131 cycles, against 107.
+
+8 Not checked
 =============
 
 The bench does not see the following.
@@ -1422,3 +1646,13 @@ The bench does not see the following.
   ``hclk`` from 9.97 to 10.03 ns and ``clk`` at 7.5 ns.
 * ``MBIST_BITS`` with a single bit at every position. The faults give bits
   0, 12, 17, 23, 24, 30 and 31 alone, and all 32 bits at once.
+* A tap access during a test behind a configuration still in transfer,
+  for which the interface document gives no exact figure. No run sends
+  one, and the bench fails one that is sent.
+* A tap access during the fill after ``hresetn`` in a test, while ``BUSY``
+  is still 1. The bench stops counting a test at either reset.
+* The derivative's netlists from random and all-ones starts, as sign-off's
+  gate-level check runs them. Only one routed netlist of the layout in
+  progress was run, from unknown state (section 7.3).
+* The copies of the retimed bank without resets at 12 lanes. That check
+  runs at 10 lanes only.

@@ -23,22 +23,38 @@ kit="$cells/sg13g2_stdcell.v $cells/sg13g2_udp.v \
   $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
   $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
 
-data_path="rtl/npdfe_pkg.sv rtl/npdfe_clock_gate.sv rtl/npdfe_mbist_pattern.sv rtl/npdfe_sram_sp.sv rtl/npdfe_sram_tp.sv \
+data_path="rtl/npdfe_clock_gate.sv rtl/npdfe_mbist_pattern.sv rtl/npdfe_sram_sp.sv rtl/npdfe_sram_tp.sv \
   rtl/npdfe_writer.sv rtl/npdfe_sequencer.sv rtl/npdfe_ffe_bank.sv rtl/npdfe_ffe_acc.sv \
   rtl/npdfe_tap_update.sv"
 
-design=$(sed -e 's@//.*@@' -e 's/#.*//' rtl/files.f)
+design=$(sed -e 's@//.*@@' -e 's/#.*//' -e '/npdfe_pkg\.sv/d' rtl/files.f)
 
 # name, top, sources
 benches=(
-  "ffe ffe_tb rtl/npdfe_pkg.sv rtl/npdfe_ffe_bank.sv tests/unit/ffe_tb.sv"
-  "ffe_retime ffe_retime_tb rtl/npdfe_pkg.sv rtl/npdfe_ffe_bank.sv tests/unit/npdfe_ffe_bank_release1_2.sv tests/unit/ffe_retime_tb.sv"
-  "acc acc_tb rtl/npdfe_pkg.sv rtl/npdfe_ffe_acc.sv tests/unit/acc_tb.sv"
-  "update update_tb rtl/npdfe_pkg.sv rtl/npdfe_tap_update.sv tests/unit/update_tb.sv"
   "sram_read sram_read_tb rtl/npdfe_clock_gate.sv rtl/npdfe_mbist_pattern.sv rtl/npdfe_sram_sp.sv rtl/npdfe_sram_tp.sv tests/unit/sram_read_tb.sv $kit"
-  "datapath datapath_tb $data_path tests/unit/datapath_tb.sv $kit"
-  "hreset hreset_tb $(echo $design) tests/unit/hreset_tb.sv $kit"
 )
+
+# Every bench whose subject follows LANES runs with the released package and
+# with the derivative's, which differs in LANES alone and keeps the package
+# name. The top-level bench then takes the derivative's RTL under the
+# released top's name.
+for size in released long; do
+  if [ "$size" = released ]; then
+    package=rtl/npdfe_pkg.sv
+    suffix=
+  else
+    package=rtl/npdfe_long_pkg.sv
+    suffix=_long
+  fi
+  benches+=(
+    "ffe$suffix ffe_tb $package rtl/npdfe_ffe_bank.sv tests/unit/ffe_tb.sv"
+    "ffe_retime$suffix ffe_retime_tb $package rtl/npdfe_ffe_bank.sv tests/unit/npdfe_ffe_bank_release1_2.sv tests/unit/ffe_retime_tb.sv"
+    "acc$suffix acc_tb $package rtl/npdfe_ffe_acc.sv tests/unit/acc_tb.sv"
+    "update$suffix update_tb $package rtl/npdfe_tap_update.sv tests/unit/update_tb.sv"
+    "datapath$suffix datapath_tb $package $data_path tests/unit/datapath_tb.sv $kit"
+    "hreset$suffix hreset_tb $package $(echo $design) tests/unit/hreset_tb.sv $kit"
+  )
+done
 
 passed=0
 failed=0
@@ -74,14 +90,14 @@ for entry in "${benches[@]}"; do
   status=$?
   milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
   if [ "$status" -eq 0 ] && grep -q "^PASS $top" "$log" && ! grep -q 'FAIL\|%Error' "$log"; then
-    printf '%-10s pass  %6d ms\n' "$name" "$milliseconds"
+    printf '%-16s pass  %6d ms\n' "$name" "$milliseconds"
     passed=$((passed + 1))
   else
-    printf '%-10s FAIL  %6d ms, see %s\n' "$name" "$milliseconds" "$log"
+    printf '%-16s FAIL  %6d ms, see %s\n' "$name" "$milliseconds" "$log"
     grep -m 5 'FAIL\|%Error' "$log"
     failed=$((failed + 1))
   fi
-  grep '^FIGURE ' "$log" | sed 's/^/           /'
+  grep '^FIGURE ' "$log" | sed 's/^/                 /'
 done
 
 echo "$passed passed, $failed failed"

@@ -24,20 +24,26 @@ rtl_cdc=("$rtl/npdfe_sync.sv" "$rtl/npdfe_reset_sync.sv" "$rtl/npdfe_clock_gate.
          "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v")
 rtl_ahb=("$rtl/npdfe_pkg.sv" "${rtl_cdc[@]}" "$rtl/npdfe_ahb.sv")
 
+# The slave's tap pages follow LANES, so its bench also runs with the
+# derivative's package, which keeps the package name.
+rtl_ahb_long=("$rtl/npdfe_long_pkg.sv" "${rtl_cdc[@]}" "$rtl/npdfe_ahb.sv")
+
 # Build
 build_bench() {
-  local top=$1
-  shift
+  local name=$1
+  local top=$2
+  shift 2
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --assert -DFUNCTIONAL \
-    -j "$(nproc)" --top-module "$top" -Mdir "$build/$top" -o "$top" \
-    "$@" "$root/tests/unit/$top.sv" > "$build/$top.build.log" 2>&1 || {
-    echo "UNIT FAIL: $top does not build, see $build/$top.build.log"
+    -j "$(nproc)" --top-module "$top" -Mdir "$build/$name" -o "$name" \
+    "$@" "$root/tests/unit/$top.sv" > "$build/$name.build.log" 2>&1 || {
+    echo "UNIT FAIL: $name does not build, see $build/$name.build.log"
     exit 1
   }
 }
 
-build_bench cdc_tb "${rtl_cdc[@]}"
-build_bench ahb_tb "${rtl_ahb[@]}"
+build_bench cdc_tb cdc_tb "${rtl_cdc[@]}"
+build_bench ahb_tb ahb_tb "${rtl_ahb[@]}"
+build_bench ahb_tb_long ahb_tb "${rtl_ahb_long[@]}"
 
 # Runs: nominal clocks, shifted phases, and other clock ratios
 runs=(
@@ -50,6 +56,8 @@ runs=(
   "ahb_tb +seed=2 +clk_phase_ps=2500 +hclk_phase_ps=700"
   "ahb_tb +seed=3 +clk_phase_ps=5100 +hclk_phase_ps=9300"
   "ahb_tb +seed=4 +clk_period_ps=7490 +hclk_period_ps=10030"
+  "ahb_tb_long +seed=1"
+  "ahb_tb_long +seed=3 +clk_phase_ps=5100 +hclk_phase_ps=9300"
 )
 
 failed=0
