@@ -19,27 +19,29 @@ step() {
     local begin=$SECONDS
     if "$@" > "$logs/$name.log" 2>&1; then
         passed=$((passed + 1))
-        printf 'PASS  %-16s %4d s\n' "$name" $((SECONDS - begin))
+        printf 'PASS  %-24s %4d s\n' "$name" $((SECONDS - begin))
     else
         failed=$((failed + 1))
         failures+=("$name")
-        printf 'FAIL  %-16s %4d s  (see %s)\n' "$name" $((SECONDS - begin)) "$logs/$name.log"
+        printf 'FAIL  %-24s %4d s  (see %s)\n' "$name" $((SECONDS - begin)) "$logs/$name.log"
         tail -n 15 "$logs/$name.log" | sed 's/^/      /'
     fi
 }
 
 # A sign-off run passes when its verdict is PARTIAL or better.
 signoff_step() {
-    local out=$1
-    shift
-    signoff run signoff/npdfe.toml "$@" --out "$out" -j "$threads" || return 1
+    local config=$1 out=$2
+    shift 2
+    signoff run "$config" "$@" --out "$out" -j "$jobs" || return 1
     grep -q '"verdict": *"\(PASS\|PARTIAL\|OPEN\)"' "$out/report.json"
 }
 
 # ---------------------------------------------------------------------------
-# Model and units
+# Generated sources, model and units
 # ---------------------------------------------------------------------------
 
+jobs=$threads
+step derived_rtl python3 rtl/derive_long.py --check
 step model_tests python3 -m pytest -q -p no:cacheprovider tests/model
 step unit_datapath bash tests/unit/run_data_path.sh
 step unit_reset_copies make unit_reset_copies
@@ -49,20 +51,47 @@ step unit_mbist bash tests/unit/run_mbist.sh
 step unit_mbist_copies make unit_mbist_copies
 
 # ---------------------------------------------------------------------------
-# Function: lock, design, bench, coverage, mutants
+# Each block: function, synthesis and the flow through placement
 # ---------------------------------------------------------------------------
 
-step signoff_function signoff_step build/ci/signoff_function --only lock,design,bench,coverage,mutants
+# The two blocks run side by side, each on half of the threads, and their
+# lines are printed once both have ended.
+block_steps() {
+    local top=$1 build=$2
+    local config=signoff/$top.toml
+    step "${top}_function" signoff_step "$config" "$logs/$top/signoff_function" \
+        --only lock,design,bench,coverage,mutants
+    step "${top}_synthesis" make synth TOP="$top" THREADS="$jobs"
+    step "${top}_placement" make place TOP="$top" THREADS="$jobs"
+    step "${top}_equivalence" make equiv TOP="$top" THREADS="$jobs" NETLIST="$build/pnr/2_place.v"
+    step "${top}_early" signoff_step "$config" "$logs/$top/signoff_early" --early "$build/pnr/2_place.def"
+    step "${top}_floorplan" make floorplan_check TOP="$top" THREADS="$jobs"
+    echo "$passed $failed ${failures[*]}" > "$logs/$top.count"
+}
 
-# ---------------------------------------------------------------------------
-# Synthesis, and the flow through placement
-# ---------------------------------------------------------------------------
-
-step synthesis make synth THREADS="$threads"
-step placement make place THREADS="$threads"
-step equivalence make equiv THREADS="$threads" NETLIST=build/pnr/2_place.v
-step signoff_early signoff_step build/ci/signoff_early --early build/pnr/2_place.def
-step floorplan_check make floorplan_check THREADS="$threads"
+jobs=$(( (threads + 1) / 2 ))
+mkdir -p "$logs/npdfe" "$logs/npdfe_long"
+( passed=0; failed=0; failures=(); block_steps npdfe build ) > "$logs/npdfe.steps" 2>&1 &
+released=$!
+( passed=0; failed=0; failures=(); block_steps npdfe_long build/npdfe_long ) > "$logs/npdfe_long.steps" 2>&1 &
+derivative=$!
+wait $released
+wait $derivative
+for top in npdfe npdfe_long; do
+    cat "$logs/$top.steps"
+    if [ -f "$logs/$top.count" ]; then
+        read -r block_passed block_failed block_failures < "$logs/$top.count"
+        passed=$((passed + block_passed))
+        failed=$((failed + block_failed))
+        if [ -n "$block_failures" ]; then
+            failures+=($block_failures)
+        fi
+    else
+        failed=$((failed + 1))
+        failures+=("$top")
+        echo "FAIL  $top: its steps ended without a count"
+    fi
+done
 
 # ---------------------------------------------------------------------------
 # Verdict
