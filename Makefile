@@ -224,7 +224,13 @@ signoff:
 
 # Both blocks side by side, each with half of the threads: the released
 # block in build/ and the derivative in build/npdfe_long/. Each one's log
-# holds its own make signoff.
+# holds its own make signoff. The folders and netlists that the includes
+# export would reach both sub-makes through the environment and override
+# their own, so no variable of the makefiles is exported to them.
+ifeq ($(MAKECMDGOALS),signoff_blocks)
+unexport $(foreach variable,$(.VARIABLES),$(if $(filter file,$(origin $(variable))),$(variable)))
+endif
+
 BLOCK_THREADS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
 .PHONY: signoff_blocks
