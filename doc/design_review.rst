@@ -543,11 +543,11 @@ or run that covers it. Test names are runs of the top-level testbench
        ``u_coef0`` to update 0 and back to its port B is about 1,150 um each
        way (about 560 um in release 3.0).
      - low
-     - Open. Section 12.7 is to give each bank, update and the accumulators
-       a place from the data flow, or to leave them to the placer with the
-       reason, as section 11.9 does for the self-test controller, and the
-       layout record gives the units' centres. This layout closes timing
-       and routes, so the floorplan needs no change for it.
+     - Fixed in the document. Section 12.7 leaves the banks, updates and
+       accumulators to the placer and gives the reason: the paths between
+       the south strip and update 0 keep more than 5 ns, and the layout's
+       worst paths 0.82 ns. The layout record gives the units' centres.
+       The floorplan is unchanged.
      - derivative placement run record (unit centres, congestion map, slack
        at both corners)
    * - L-8
@@ -556,10 +556,9 @@ or run that covers it. Test names are runs of the top-level testbench
        of both the derivative and release 3.0 puts 28 islands of 476 cells
        (5,842 um2), 0.84 % of the derivative's 691,490 um2 of cells.
      - low
-     - Open. The specification is to give the island count that the grid
-       yields (28 in both blocks) and each block's share, or the flow places
-       the two missing islands. The share stays near 1 %, so the layout
-       needs no change.
+     - Fixed in the document. Section 8.1 gives the 28 islands and 476
+       cells that both layouts hold. The share stays near 1 %, so the
+       layout is unchanged.
      - own spares check on both derivative revisions (islands, cells,
        share); the trial metal-only edit on the derivative's consumer base
    * - L-9
@@ -660,8 +659,8 @@ or run that covers it. Test names are runs of the top-level testbench
        takes the derivative for ``npdfe`` and writes tap ``120 + i`` to word
        ``i`` of bank 1, which the derivative holds as tap ``144 + i``.
      - medium
-     - Open. Section 12.3 and the integration notes are to make the probe
-       with ``STATUS.CLK_READY`` at 1 and ``MBIST_STATUS.BUSY`` at 0.
+     - Fixed in the document. Section 12.3 makes the probe with
+       ``STATUS.CLK_READY`` at 1 and ``MBIST_STATUS.BUSY`` at 0.
        ``npdfe`` refuses 0x5E0 in the address phase whatever the ``clk``
        domain does, so the answer is then unambiguous. The hardware does
        not change.
@@ -678,9 +677,11 @@ or run that covers it. Test names are runs of the top-level testbench
        the synthesis record's lanes table, which section 12.6 uses, has
        37,323 and 33,045.
      - low
-     - Open. The schedule is to give its 10-lane figures, and section 1 the
-       figures of the lanes table. Sections 12.2 and 12.4 keep the 12-lane
-       figures.
+     - Fixed in the documents. The schedule gives its 10-lane figures (150
+       cycles, ``5p``, 60 stream reads, five first-window reads, offsets
+       60, 15 and 75, and a write wait of at most 11 cycles, each checked
+       in simulation), section 1 gives the figures of the lanes table, and
+       section 12.2 gives the derivative's, with its write wait of 13.
      - none needed
    * - L-18
      - One library holds both blocks, while the units below the top share

@@ -925,6 +925,18 @@ and the power grid are those of section 8, found by the same scripts from
 the derivative's netlist. The band is 15 um taller than that of ``npdfe``
 and the core 20.6 um wider.
 
+The banks, tap updates and accumulators get no region, as in ``npdfe``, and
+are placed by the timing-driven placer from their nets. In the derivative's
+layout bank 0 lies in the south half of the band and bank 1 in its middle,
+with the accumulators between them, and the tap updates lie in the north
+half, so the wires from the south strip's memories to update 0 run about
+1,150 um each way (about 560 um in ``npdfe``). The paths from the
+coefficient and delay-line memories to update 0 and back keep more than
+5 ns of setup slack at the slow corner after routing, and the worst paths
+of the layout, at the accumulators and product registers, keep 0.82 ns, so
+no region was set. The unit centres are given in the run record of the derivative's
+layout.
+
 12.8 Long-echo training
 -----------------------
 

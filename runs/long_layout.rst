@@ -178,6 +178,27 @@ No group has a negative slack at either corner on the trial route, and the
 tree stage's repair of the final flow then holds hold at 0.1 ns or more at
 both corners before routing.
 
+The units' centres in the final layout of ``long-dev1`` (median cell
+position) and those of release 3.0 are given below in um. The placer keeps
+the two banks and the accumulators in the band's west half, as in release
+3.0, but stacks them from south to north and moves the tap updates to the
+north half, so the wires from the south strip to update 0 lengthen. A
+timing report on the routed database of ``long-dev1`` (the flow's
+extraction, slow corner) gives +5.35 ns from ``u_coef0`` to update 0,
++5.13 ns back to its port B and +5.14 ns from ``u_dly_u0`` to update 0, so
+no region was set (review table, row L-7).
+
+===============  ==================  ==================
+Unit             ``long-dev1``       ``base30``
+===============  ==================  ==================
+``u_bank0``      x 638, y 272        x 588, y 563
+``u_bank1``      x 694, y 571        x 276, y 548
+``u_acc``        x 705, y 427        x 417, y 552
+``u_update0``    x 568, y 756        x 946, y 469
+``u_update1``    x 670, y 956        x 957, y 658
+``u_predictor``  x 1,466, y 567      x 1,379, y 514
+===============  ==================  ==================
+
 6 Judgement
 ===========
 
