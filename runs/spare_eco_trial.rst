@@ -367,3 +367,59 @@ spare cells and ``u_writer.smp_field``, whose ``D`` moved (5 changes), with
 no cell added, removed, resized or moved. The other checks and the
 project's own checks were not run on the trial layout, and the trial does
 not ship.
+
+13 Derivative base
+==================
+
+The trial was made on the consumer layout of the long-echo derivative
+``npdfe_long`` on 2026-12-22 by ``make TOP=npdfe_long synth gds eco
+spare_eco_signoff THREADS=4`` from a clean clone of ``8f3140d`` with an
+empty build folder (run ``spare-trial-long1``, 1,893 s). Its consumer
+layout was the same as that of run ``long-dev1`` (final DEF
+``d0b4315773ef``, laid out on 4 threads there and on 8 in ``long-dev1``).
+The change is the same patch and edit list, applied to the units that
+both blocks share. The stage's lines were as follows.
+
+::
+
+    spare_eco: 476 spare cells in the database, 364 of them free
+    spare_eco: island 02, 1385.0 um in all from the 4 places of the change
+    spare_eco: field_last/RESET_B on net7168 of the tree of u_writer.smp_field*/RESET_B, 5 loads before, driver 26.9 um away
+    spare_eco: 11 nets touched, 5 of them new, wires of 6 removed
+    spare_eco: 0 router violations, 0 antenna violations, 0 wiring faults
+    spare_eco: 0 cells added, removed, moved or resized, 0 pins rewired beyond the edits
+    spare_eco: worst slack through the new cells, ns: setup slow +1.852, setup fast +3.368, hold slow +0.542, hold fast +0.181
+    spare_eco: setup WNS 0.714 ns, hold WNS 0.058 ns over both modes and corners, fanout violations 0 before and 0 after
+
+The stage took ``spare_02_flop_0`` (on ``clk``), ``spare_02_mux2_0``,
+``spare_02_nand2_0`` and ``spare_02_inv_0`` of island 02, as on the
+release 3.0 base. The equivalence checker proved the changed netlist equal
+to the patched RTL of the derivative (EQUIVALENT, mode replace), and the
+own spare check passed with the four cells taken: ``28 islands, 476 cells,
+5,842 um2, 0.84 % of the standard-cell area ... 4 free to rewire``.
+Sign-off then ran the six checks of a metal-only change with the
+derivative's trial configuration:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 52 s
+    PASS  parasitics   3 of 3 items passed, 86 s
+    PASS  electrical   19 of 19 items passed, 87 s
+    PASS  corners      12 of 12 items passed, 87 s
+    PASS  slack        36 of 36 items passed, 90 s
+    PASS  frozen       9 of 9 items passed, 100 s
+    PASS  clocks       16 of 16 items passed, 153 s
+    PASS  constrained  19 of 19 items passed, 154 s
+    PASS  exceptions   3 of 3 items passed, 155 s
+    PASS  sdc          23 of 23 items passed, 157 s
+    PASS  lvs          11 of 11 items passed, 574 s
+    PASS  drc          3 of 3 items passed, 1524 s
+    PASS  rtl          7 of 7 items passed, 1704 s
+    figures: period_ns=7.5 setup_slack_ns=0.79202 hold_slack_ns=0.069133 timed_endpoints=32016 ...
+    SIGNOFF PARTIAL npdfe_long_trial (not signed off): 13 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, placement, macros, grid, routing, antenna, power, ir, rebuilt, levels, goals, faults, record
+
+The figures are sign-off's on the changed layout. The flow's own timing of
+the change gives 0.058 ns of hold at the fast corner, 0.011 ns below
+sign-off's figure, as the flow's extraction reads hold a little lower. The
+other checks and the project's own checks were not run on the trial
+layout, and the trial does not ship.

@@ -111,3 +111,7 @@ power-2.0-macros,2026-12-22,642efab,power,,,,,,,,signoff npdfe --only power on a
 power-3.0-macros,2026-12-22,56422da,power,,,,,,,,signoff npdfe --only power on a layout rebuilt from 56422da (same DEF 6f069055e1e9 as release30b-record): 68.491 mW; macros 24.489 mW; +0.376 mW at the BIST clock pins (make macro_power)
 grt-first-2.0,2026-12-22,642efab,global route,,,,708,,,,first routes of the final tree database (make grt_first_routes): router count 708 tracks on 409 edges; shortest-route map 1491 tracks
 grt-first-3.0,2026-12-22,56422da,global route,,,,4457,,,,first routes of the final tree database (make grt_first_routes): router count 4457 tracks on 882 edges; shortest-route map 6159 tracks of which 5056 at the delay-line copies
+long-first,2026-12-22,e208209,layout,0.921,0,0.102,0,0,695478,42871,first full pass of npdfe_long with DIE_HEIGHT_npdfe_long = 0 (outline 1814.40 x 1209.60 um from the netlist); utilization 51.0 %; sets the frozen outline
+long-dev1,2026-12-22,7260343,layout,0.818,0,0.080,0,0,691490,42845,make TOP=npdfe_long synth place grt_trial gds eco on 8 threads from a clean clone; frozen outline 1796.76 x 1197.84 um; final DEF d0b4315773ef; trial route first-routes overflow 3748; 122 tracks left before the extra passes (make grt_overflow)
+grt-first-long,2026-12-22,7260343,global route,,,,3054,,,,first routes of the long-dev1 final tree database (make grt_first_routes): router count 3054 tracks on 1033 edges; shortest-route map 5039 tracks
+spare-trial-long1,2026-12-22,8f3140d,spare-cell ECO,0.792,0,0.069,0,0,,,trial change of eco/trial on the npdfe_long consumer layout (final DEF d0b4315773ef on 4 threads): 4 spares of island 02; 0 cells added moved or resized; changed netlist EQUIVALENT; signoff npdfe_long_trial --only frozen equiv rtl timing drc lvs: 13 passed; 1893 s
