@@ -103,6 +103,7 @@ Run               Case              Checks
                                     train, decision-directed and freeze, two configurations
                                     in a row, a configuration behind a tap read, ``hresetn``
                                     with a transfer open, first access after each reset.
+                                    The block probe at 0x5E0 (section 7.5).
 ``taps``          preload           Preload of all 256 taps and read-back. Reads of the last
                                     24 words of each bank, the predictor and a stride of the
                                     rest during traffic. Reads with the input stopped and with
@@ -963,16 +964,17 @@ Run               Self-test sequence
                   refused. All six memories good, with during the test
                   ``MBIST_STATUS`` and ``MBIST_CTRL`` read, a second start
                   refused, a tap read, a tap write and a predictor tap write
-                  refused, STEP and CTRL (freeze) written and the mode in
-                  force after the test. Every tap at its reset value after
-                  the test. All six memories faulty at once. Writes to the
-                  read-only registers and starts with a zero mask and in
+                  refused, the block probe, STEP and CTRL (freeze) written
+                  and the mode in force after the test. Every tap at its
+                  reset value after the test, and the block probe. All six
+                  memories faulty at once. Writes to the read-only
+                  registers and starts with a zero mask and in
                   decision-directed mode, which keep the results. Then
-                  ``rst_n``: a start and a read refused with the ``clk``
-                  domain in reset, reads and writes back to back from the
-                  first cycle after the release (section 6.5), a start
-                  refused in the fill while ``HALTED`` is 0, and all
-                  registers 0.
+                  ``rst_n``: a start, a read and the block probe refused
+                  with the ``clk`` domain in reset, reads and writes back
+                  to back from the first cycle after the release (section
+                  6.5), a start refused in the fill while ``HALTED`` is 0,
+                  and all registers 0.
 ``train``         After the case, halt, 15 samples of the case accepted in
                   halt and a test of all six memories. The waiting samples
                   give no symbol. The case's configuration is written
@@ -1385,10 +1387,11 @@ has judged each one.
 
 ``regs`` makes three such accesses during its test of six good memories, a
 tap read, a tap write and a predictor tap write. In both blocks each ended
-with ERROR after 7 wait states, with ``phi`` at 3.0, 6.0 and 1.0 ns. The
-check was run on copies of the package in the build folder with the
-constant 5 of the figure set to 4, on both blocks, and set to 6, on
-``npdfe``. ``regs`` failed on all three accesses each time, here with 4 on
+with ERROR after 7 wait states, with ``phi`` at 3.0, 6.0 and 1.0 ns. On
+``npdfe_long`` the block probe of section 7.5 is a fourth, which also
+ended after 7. The check was run on copies of the package in the build
+folder with the constant 5 of the figure set to 4, on both blocks, and set
+to 6, on ``npdfe``. ``regs`` failed on all three accesses each time, here with 4 on
 ``npdfe``:
 
 .. code-block:: text
@@ -1578,6 +1581,104 @@ do not depend on the lanes. Every unit test passed at both sizes. At 12
 lanes the data-path test delivered 72 symbols in its six blocks, where it
 delivers 60 at 10, and its halt write waited 131 cycles, against 107.
 
+``make unit_reset_copies`` runs the retimed bank's test on the bank and on
+its three copies without the reset of an input register (section 5.2),
+with each package. The bank must pass at both sizes, and each copy must
+fail at both on the register it changed. The outcome is given in the
+table below, each failure with the first register that the test saw
+holding a value during reset. The script fails when a package is missing.
+It was seen to fail on a copy of the sources whose bank lacks the reset of
+``load_q``: the bank failed at both sizes, and the ``load_q`` copy, which
+then removes nothing, was reported at both.
+
+=====================================  ==========================  ==========================
+Bank                                   10 lanes                    12 lanes
+=====================================  ==========================  ==========================
+Unchanged                              passes                      passes
+Without the reset of ``load_q``        fails, 447 mismatches,      fails, 338 mismatches,
+                                       ``load_q`` 1                ``load_q`` 1
+Without the reset of ``coef_q``        fails, 3,183 mismatches,    fails, 2,727 mismatches,
+                                       ``coef_q`` 0x31EE           ``coef_q`` 0x31EE
+Without the reset of ``sample_low``    fails, 6,118 mismatches,    fails, 5,419 mismatches,
+and ``sample_high``                    ``sample_low`` 0x2AB        ``sample_low`` 0x2AB
+=====================================  ==========================  ==========================
+
+7.5 Telling the blocks apart
+----------------------------
+
+Software tells the blocks apart by a read of 0x5E0, word 120 of bank 0,
+which is a tap of ``npdfe_long`` and unmapped on ``npdfe`` (specification,
+section 12.3). The answer is unambiguous only with ``STATUS.CLK_READY`` at
+1 and ``MBIST_STATUS.BUSY`` at 0, because the derivative refuses the read
+like any tap access while its ``clk`` domain is not ready and during a
+self-test, whereas ``npdfe`` refuses it in the address phase whatever its
+``clk`` domain does. ``regs`` makes this read, the block probe, in the six
+states of the table below. Each probe first reads STATUS, and with the
+``clk`` domain ready ``MBIST_STATUS``, as a driver would, and these reads
+must show the state of the row. The bench takes the expected outcome from
+its own ``LANES``, as word 120 is a tap where it lies below ``BANK_TAPS``.
+A refusal in the address phase is the two-cycle ERROR response with no
+wait state.
+
+===================================  ==============  ======================================
+State and place in ``regs``          npdfe           npdfe_long
+===================================  ==============  ======================================
+``rst_n`` held after the release of  ERROR, no wait  ERROR after exactly 2 wait states
+``hresetn``                          state
+Halted after ``rst_n``, every tap    ERROR, no wait  OKAY within 24 wait states, the reset
+read back at its reset value         state           value of tap 120 (0)
+Halted, 0x00C0FFEE written to        ERROR, no wait  OKAY within 24 wait states,
+0x5E0, which ``npdfe`` refuses       state           0xFFC0FFEE
+During the test of six good          ERROR, no wait  ERROR after exactly ``W`` wait states
+memories                             state           (section 6.9)
+Halted after that test, every tap    ERROR, no wait  OKAY within 24 wait states, 0
+read back at its reset value         state
+``rst_n`` asserted in halt, before   ERROR, no wait  ERROR after exactly 2 wait states
+the accesses of section 6.5          state
+===================================  ==============  ======================================
+
+Every probe gave the outcome of its row in both blocks, and all twelve
+runs of each block passed with the probes in ``regs``. ``regs`` passed
+with them in a four-state simulation as well, with the simulator of the
+own checks, on both blocks. On ``npdfe_long``
+the three probes with the ``clk`` domain ready ended with OKAY after 10
+wait states and read 0, 0xFFC0FFEE and 0, the two in ``rst_n`` ended with
+ERROR after 2, and the one during the test with ERROR after 7, the ``W``
+of its phase.
+
+Each check was seen to fail on a copy of the AHB-Lite slave in the build
+folder with one change, given in the table below with the probes that
+failed.
+
+=========================================  ==============  ==================================
+Change                                     Block           Probes that failed
+=========================================  ==============  ==================================
+Bank pages decoded to 128 words, so that   ``npdfe``       all six, besides the released
+0x5E0 is word 120 of bank 0                                checks of 0x5E0 and 0x9E0 as
+                                                           unmapped words
+Word 120 of bank 0 unmapped                ``npdfe_long``  all six, besides the read-back of
+                                                           tap 120 after reset and after the
+                                                           test
+Reads of word 120 of bank 0 answered       ``npdfe_long``  the probe of the written tap alone
+with 0
+=========================================  ==============  ==================================
+
+Some lines of these runs are given below, the first from the first copy,
+the next three from the second and the last from the third.
+
+.. code-block:: text
+
+   BENCH FAIL 400.0 ns block probe with rst_n held: probe:  read 0x5e0 (sent 350.0 ns)
+     ended with ERROR after 2 wait states, expected ERROR in the address phase
+   BENCH FAIL 380.0 ns block probe with rst_n held: probe:  read 0x5e0 (sent 350.0 ns)
+     refused after 0 wait states, expected exactly 2
+   BENCH FAIL 42060.0 ns block probe after reset: probe:  read 0x5e0 (sent 42030.0 ns)
+     ended with ERROR, expected  OKAY
+   BENCH FAIL 60550.0 ns six good memories: block probe during the test: probe:  read
+     0x5e0 (sent 60520.0 ns) ended with ERROR after 0 wait states, expected ERROR after 7
+   BENCH FAIL 49570.0 ns block probe of a written tap: probe:  read 0x5e0 (sent
+     49450.0 ns) reads 0x00000000, expected 0xffc0ffee
+
 8 Not checked
 =============
 
@@ -1654,5 +1755,6 @@ The bench does not see the following.
 * The derivative's netlists from random and all-ones starts, as sign-off's
   gate-level check runs them. Only one routed netlist of the layout in
   progress was run, from unknown state (section 7.3).
-* The copies of the retimed bank without resets at 12 lanes. That check
-  runs at 10 lanes only.
+* The block probe in the fill after ``rst_n``, where ``CLK_READY`` is
+  already 1 and the derivative makes the read wait for the fill, and in
+  the fill after a test while ``BUSY`` is still 1.

@@ -26,61 +26,82 @@ copies=(
   "samples|sample_low sample_high|/^ *sample_\\(low\\|high\\) <= '0;\$/d"
 )
 
+# The bank follows LANES, so every copy runs with the released package and
+# with the derivative's, which keeps the package name.
+sizes=(
+  "10|rtl/npdfe_pkg.sv|"
+  "12|rtl/npdfe_long_pkg.sv|_long"
+)
+
+runs=0
 failed=0
 
-for entry in "${copies[@]}"; do
-  IFS='|' read -r name registers script <<< "$entry"
-  directory="$build/$name"
-  mkdir -p "$directory"
-
-  # Copy
-  copy="$directory/npdfe_ffe_bank.sv"
-  sed -e "$script" "$bank" > "$copy"
-  removed=$(( $(wc -l < "$bank") - $(wc -l < "$copy") ))
-  expected=$(echo $registers | wc -w)
-  if [ "$removed" -ne "$expected" ]; then
-    echo "$name: the copy lost $removed lines, $expected expected"
-    failed=$((failed + 1))
+for size in "${sizes[@]}"; do
+  IFS='|' read -r lanes package suffix <<< "$size"
+  if [ ! -f "$package" ]; then
+    echo "missing package $package"
+    failed=$((failed + ${#copies[@]}))
+    runs=$((runs + ${#copies[@]}))
     continue
   fi
 
-  # Build and run
-  if ! verilator --binary --timing --assert -DFUNCTIONAL \
-       -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-       --build-jobs 4 --top-module "$top" --Mdir "$directory/obj" -o "$top" \
-       rtl/npdfe_pkg.sv "$copy" tests/unit/npdfe_ffe_bank_release1_2.sv tests/unit/ffe_retime_tb.sv \
-       > "$directory/build.log" 2>&1; then
-    echo "$name: build failed, see $directory/build.log"
-    failed=$((failed + 1))
-    continue
-  fi
-  log="$directory/run.log"
-  "$directory/obj/$top" > "$log" 2>&1
-  status=$?
+  for entry in "${copies[@]}"; do
+    IFS='|' read -r name registers script <<< "$entry"
+    label="$name$suffix"
+    directory="$build/$label"
+    mkdir -p "$directory"
+    runs=$((runs + 1))
 
-  # Verdict
-  if [ -z "$registers" ]; then
-    if [ "$status" -eq 0 ] && grep -q "^PASS $top" "$log" && ! grep -q 'FAIL\|%Error' "$log"; then
-      printf '%-8s pass, as expected\n' "$name"
+    # Copy
+    copy="$directory/npdfe_ffe_bank.sv"
+    sed -e "$script" "$bank" > "$copy"
+    removed=$(( $(wc -l < "$bank") - $(wc -l < "$copy") ))
+    expected=$(echo $registers | wc -w)
+    if [ "$removed" -ne "$expected" ]; then
+      echo "$label: the copy lost $removed lines, $expected expected"
+      failed=$((failed + 1))
+      continue
+    fi
+
+    # Build and run
+    if ! verilator --binary --timing --assert -DFUNCTIONAL \
+         -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+         --build-jobs 4 --top-module "$top" --Mdir "$directory/obj" -o "$top" \
+         "$package" "$copy" tests/unit/npdfe_ffe_bank_release1_2.sv tests/unit/ffe_retime_tb.sv \
+         > "$directory/build.log" 2>&1; then
+      echo "$label: build failed, see $directory/build.log"
+      failed=$((failed + 1))
+      continue
+    fi
+    log="$directory/run.log"
+    "$directory/obj/$top" > "$log" 2>&1
+    status=$?
+
+    # Verdict
+    if [ -z "$registers" ]; then
+      if [ "$status" -eq 0 ] && grep -q "^PASS $top" "$log" && ! grep -q 'FAIL\|%Error' "$log"; then
+        printf '%-13s %2s lanes  pass, as expected\n' "$label" "$lanes"
+      else
+        printf '%-13s %2s lanes  FAIL, see %s\n' "$label" "$lanes" "$log"
+        failed=$((failed + 1))
+      fi
+      continue
+    fi
+    caught=1
+    grep -q "^FAIL $top" "$log" || caught=0
+    for register in $registers; do
+      grep -q " $register is [0-9a-fx]* during reset" "$log" || caught=0
+    done
+    if [ "$caught" -eq 1 ]; then
+      printf '%-13s %2s lanes  fails, as expected: %s\n' "$label" "$lanes" \
+        "$(grep "^FAIL $top" "$log" | sed "s/^FAIL $top: //")"
+      grep -m 2 ' during reset' "$log" | sed 's/^/              /'
     else
-      printf '%-8s FAIL, see %s\n' "$name" "$log"
+      printf '%-13s %2s lanes  NOT CAUGHT, see %s\n' "$label" "$lanes" "$log"
       failed=$((failed + 1))
     fi
-    continue
-  fi
-  caught=1
-  grep -q "^FAIL $top" "$log" || caught=0
-  for register in $registers; do
-    grep -q " $register is [0-9a-fx]* during reset" "$log" || caught=0
   done
-  if [ "$caught" -eq 1 ]; then
-    printf '%-8s fails, as expected: %s\n' "$name" "$(grep "^FAIL $top" "$log" | sed "s/^FAIL $top: //")"
-    grep -m 2 ' during reset' "$log" | sed 's/^/         /'
-  else
-    printf '%-8s NOT CAUGHT, see %s\n' "$name" "$log"
-    failed=$((failed + 1))
-  fi
 done
 
-echo "$failed of ${#copies[@]} runs not as expected"
-[ "$failed" -eq 0 ]
+echo "$failed of $runs runs not as expected"
+[ "$failed" -eq 0 ] && [ "$runs" -eq $((2 * ${#copies[@]})) ]
