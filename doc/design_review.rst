@@ -664,8 +664,10 @@ or run that covers it. Test names are runs of the top-level testbench
        ``npdfe`` refuses 0x5E0 in the address phase whatever the ``clk``
        domain does, so the answer is then unambiguous. The hardware does
        not change.
-     - the derivative's ``regs`` (0x5E0 OKAY at idle, ERROR before
-       ``CLK_READY`` and during a self-test); the released ``regs`` (ERROR)
+     - the derivative's ``regs`` (0x5E0 OKAY with the ``clk`` domain ready,
+       ERROR while ``rst_n`` is held and during a self-test, each with its
+       exact wait states); the released ``regs`` (ERROR in the address
+       phase in all six states)
    * - L-17
      - The data-path schedule, written for ``LANES = 10``, gives 12-lane
        figures in two places: 174 cycles from the last sample to the first
