@@ -510,6 +510,19 @@ proved by k-induction over the top in 9 s, with the self-test controller
 in the model as RTL, and the variant ``90_block``, which must fail, failed
 its base case at step 2. Survivor 97 stays argued, not proved.
 
+The derivative ``npdfe_long`` draws the same mutants, and its check caught
+30 of 30 and 18 of 20 in control logic on both revisions (run
+``dev40-2``); its survivors are again 90 and 97, and mutant 95 was proved
+equivalent by sign-off. The invariants of survivor 90 were moved out of
+their bind, so that ``tests/mutants/90_bind.sv`` binds them into ``npdfe``
+and ``tests/mutants/90_long_bind.sv`` into ``npdfe_long``. ``make
+mutant_proofs TOP=npdfe_long MUTANTS="90_long 90_long_block"`` was run on
+2026-12-22 on the RTL of the derivative (run ``mutant-90-long``): survivor
+90 was proved by k-induction over the derivative's top in 7 s, and
+``90_long_block`` failed, as it must. The same run on ``npdfe`` (``90`` and
+``90_block``) gave the same outcome in 9 and 8 s. Survivor 97 stays argued,
+not proved, in both blocks.
+
 7 Not checked
 =============
 

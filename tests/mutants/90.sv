@@ -120,5 +120,3 @@ module npdfe_survivor_90
   assign check_phase = $countones(u_predictor.phase[11:1]) <= 1;
 
 endmodule
-
-bind npdfe npdfe_survivor_90 u_survivor (.clk(clk), .rst_n(rst_n));
