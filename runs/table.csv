@@ -115,4 +115,4 @@ long-first,2026-12-22,e208209,layout,0.921,0,0.102,0,0,695478,42871,first full p
 long-dev1,2026-12-22,7260343,layout,0.818,0,0.080,0,0,691490,42845,make TOP=npdfe_long synth place grt_trial gds eco on 8 threads from a clean clone; frozen outline 1796.76 x 1197.84 um; final DEF d0b4315773ef; trial route first-routes overflow 3748; 122 tracks left before the extra passes (make grt_overflow)
 grt-first-long,2026-12-22,7260343,global route,,,,3054,,,,first routes of the long-dev1 final tree database (make grt_first_routes): router count 3054 tracks on 1033 edges; shortest-route map 5039 tracks
 spare-trial-long1,2026-12-22,8f3140d,spare-cell ECO,0.792,0,0.069,0,0,,,trial change of eco/trial on the npdfe_long consumer layout (final DEF d0b4315773ef on 4 threads): 4 spares of island 02; 0 cells added moved or resized; changed netlist EQUIVALENT; signoff npdfe_long_trial --only frozen equiv rtl timing drc lvs: 13 passed; 1893 s
-mutant-90-long,2026-12-22,9f619d4,mutant proof,,,,,,,,make mutant_proofs TOP=npdfe_long MUTANTS="90_long 90_long_block" with the invariants' bind split out: survivor 90 proved by k-induction over npdfe_long in 7 s; 90_long_block failed as it must; 90 and 90_block on npdfe the same (9 s and 8 s)
+mutant-90-long,2026-12-22,0ba143f,mutant proof,,,,,,,,make mutant_proofs TOP=npdfe_long MUTANTS="90_long 90_long_block" with the invariants' bind split out: survivor 90 proved by k-induction over npdfe_long in 7 s; 90_long_block failed as it must; 90 and 90_block on npdfe the same (9 s and 8 s)
