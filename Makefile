@@ -226,8 +226,9 @@ signoff:
 # block in build/ and the derivative in build/npdfe_long/. Each one's log
 # holds its own make signoff. The folders and netlists that the includes
 # export would reach both sub-makes through the environment and override
-# their own, so no variable of the makefiles is exported to them.
-ifeq ($(MAKECMDGOALS),signoff_blocks)
+# their own, so no variable of the makefiles is exported to them, here and
+# in make ci, which also runs both blocks.
+ifneq ($(filter signoff_blocks ci,$(MAKECMDGOALS)),)
 unexport $(foreach variable,$(.VARIABLES),$(if $(filter file,$(origin $(variable))),$(variable)))
 endif
 
