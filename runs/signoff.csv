@@ -35,3 +35,39 @@ npdfe_auto,setup_slack_ns,0.775841
 npdfe_auto,synth_cells,32006
 npdfe_auto,timed_endpoints,29779
 npdfe_auto,wire_length_um,2.0199e+06
+npdfe_long,bench_cycles_per_symbol,12
+npdfe_long,bench_idle_from_ns,478654
+npdfe_long,bench_idle_to_ns,516154
+npdfe_long,bench_load_from_ns,9048.8
+npdfe_long,bench_load_to_ns,435559
+npdfe_long,cell_area_um2,691490
+npdfe_long,core_area_um2,2.08839e+06
+npdfe_long,die_area_um2,2.15223e+06
+npdfe_long,excepted_endpoints,686
+npdfe_long,exceptions,10
+npdfe_long,hold_slack_ns,0.069133
+npdfe_long,max_delays_ns,7.5
+npdfe_long,period_ns,7.5
+npdfe_long,power_mw,73.4922
+npdfe_long,setup_slack_ns,0.792024
+npdfe_long,synth_cells,35729
+npdfe_long,timed_endpoints,32013
+npdfe_long,wire_length_um,2.17315e+06
+npdfe_long_auto,bench_cycles_per_symbol,12
+npdfe_long_auto,bench_idle_from_ns,478654
+npdfe_long_auto,bench_idle_to_ns,516154
+npdfe_long_auto,bench_load_from_ns,9048.8
+npdfe_long_auto,bench_load_to_ns,435559
+npdfe_long_auto,cell_area_um2,691535
+npdfe_long_auto,core_area_um2,2.08839e+06
+npdfe_long_auto,die_area_um2,2.15223e+06
+npdfe_long_auto,excepted_endpoints,686
+npdfe_long_auto,exceptions,10
+npdfe_long_auto,hold_slack_ns,0.077765
+npdfe_long_auto,max_delays_ns,7.5
+npdfe_long_auto,period_ns,7.5
+npdfe_long_auto,power_mw,73.4951
+npdfe_long_auto,setup_slack_ns,0.792024
+npdfe_long_auto,synth_cells,35729
+npdfe_long_auto,timed_endpoints,32013
+npdfe_long_auto,wire_length_um,2.17322e+06
