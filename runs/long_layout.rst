@@ -171,10 +171,11 @@ Memory clock-gate enables       6      +4.878 / +0.879     +6.270 / +0.351
 Controller registers            162    +1.057 / +0.453     +4.716 / +0.164
                                        (+1.001 / +0.449)   (+4.683 / +0.160)
 Every register                  21072  +0.396 / +0.004     +1.679 / +0.016
-                                (19648)(+0.640 / -0.010)   (+1.717 / +0.003)
+                                       (+0.640 / -0.010)   (+1.717 / +0.003)
 ==============================  =====  ==================  ==================
 
-No group has a negative slack at either corner on the trial route, and the
+Release 3.0 has 19,648 registers against the derivative's 21,072. No
+group has a negative slack at either corner on the trial route, and the
 tree stage's repair of the final flow then holds hold at 0.1 ns or more at
 both corners before routing.
 

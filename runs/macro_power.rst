@@ -137,7 +137,10 @@ which the internal power of ``u_coef0`` had been raised by 1 mW::
 
     macro_power: u_coef0.u_ram in so: 8.1350 mW from the pins against 9.1350 mW reported
 
-The derivative's power was not run, because its sign-off run did not exist
-yet. Neither the idle window nor the automotive revision was run for this
-record. The change of the select pins was tried only in the timing tool,
+The derivative was read later from the power check of its consumer
+sign-off in run ``release40-record`` (commit ``9f619d4``), with ``make
+TOP=npdfe_long macro_power``. Its BIST clock pins take the same power,
+0.1075 mW at each coefficient memory and 0.0403 mW at each delay-line
+copy, 0.376 mW in all, of its 24.476 mW of macro power. Neither the idle
+window nor the automotive revision was run for this record. The change of the select pins was tried only in the timing tool,
 not in the RTL, the bench or the layout.

@@ -116,3 +116,8 @@ long-dev1,2026-12-22,7260343,layout,0.818,0,0.080,0,0,691490,42845,make TOP=npdf
 grt-first-long,2026-12-22,7260343,global route,,,,3054,,,,first routes of the long-dev1 final tree database (make grt_first_routes): router count 3054 tracks on 1033 edges; shortest-route map 5039 tracks
 spare-trial-long1,2026-12-22,8f3140d,spare-cell ECO,0.792,0,0.069,0,0,,,trial change of eco/trial on the npdfe_long consumer layout (final DEF d0b4315773ef on 4 threads): 4 spares of island 02; 0 cells added moved or resized; changed netlist EQUIVALENT; signoff npdfe_long_trial --only frozen equiv rtl timing drc lvs: 13 passed; 1893 s
 mutant-90-long,2026-12-22,0ba143f,mutant proof,,,,,,,,make mutant_proofs TOP=npdfe_long MUTANTS="90_long 90_long_block" with the invariants' bind split out: survivor 90 proved by k-induction over npdfe_long in 7 s; 90_long_block failed as it must; 90 and 90_block on npdfe the same (9 s and 8 s)
+dev40-1,2026-12-22,69d0c53,sign-off,,,,,,,,make signoff_blocks THREADS=14: the derivative's sub-make inherited the released block's exported layout folder and collided with it; stopped
+dev40-2,2026-12-22,ceabac7,sign-off,0.792,0,0.069,0,0,691490,35729,make signoff_blocks THREADS=14 without --record: npdfe and npdfe_auto SIGNOFF PASS; npdfe_long and npdfe_long_auto every check passed but record (no rows yet); every own check and views check passed; 4093 s
+release40-record,2026-12-22,9f619d4,sign-off,0.776,0,0.093,0,0,633349,32006,make signoff_blocks THREADS=14 SIGNOFF_FLAGS=--record from a clean clone with empty build and home: SIGNOFF PASS npdfe (29) npdfe_auto (30) npdfe_long (29) npdfe_long_auto (30); frozen PASS both; every own check and views check passed; DEFs 6f069055e1e9 68eb81c91b08 d0b4315773ef 5f9cdd113617; 3848 s; this row gives npdfe's figures
+release40-record-long,2026-12-22,9f619d4,sign-off,0.792,0,0.069,0,0,691490,35729,the npdfe_long consumer figures of run release40-record: 73.492 mW; idle 9.1 %; utilization 51.81 %; automotive 73.495 mW hold +0.078 ns at 60 ps; ECO 11 cells (0.03 %)
+macro-power-long,2026-12-22,9f619d4,power,,,,,,,,make TOP=npdfe_long macro_power on run release40-record: BIST clock pins 0.1075 mW per coefficient memory and 0.0403 mW per delay-line copy (0.376 mW) of 24.476 mW
