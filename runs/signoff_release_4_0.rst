@@ -157,9 +157,28 @@ The power groups are those of sign-off's power check. The leakage and the
 few other cells are left out of the rows, so they do not add up to the
 total exactly.
 
-5 Not run
+5 Release bars and continuous integration
+=========================================
+
+The release bars were then applied to all four configurations in the same
+clone, on the same layouts, four runs side by side on 4 jobs each (run
+``release40-bars``). Each gave SIGNOFF PASS with every recorded figure
+compared.
+
+::
+
+    SIGNOFF PASS npdfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS npdfe_auto: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS npdfe_long: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS npdfe_long_auto: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s     (each of the four)
+
+Their last checks ended after 2,251, 2,282, 2,552 and 2,504 s. ``.ci/run``
+from a clean clone of ``e7df6f9`` with an empty home passed 20 of 20 steps
+in 883 s beside them (run ``ci40``), both blocks' steps side by side.
+
+6 Not run
 =========
 
 Neither block was run at a typical-corner timing model or for scan
-capture. The release bars and continuous integration are recorded in the
-run table (``release40-bars``, ``ci40``).
+capture, and no flat timing of both blocks in one library was made.

@@ -121,3 +121,6 @@ dev40-2,2026-12-22,ceabac7,sign-off,0.792,0,0.069,0,0,691490,35729,make signoff_
 release40-record,2026-12-22,9f619d4,sign-off,0.776,0,0.093,0,0,633349,32006,make signoff_blocks THREADS=14 SIGNOFF_FLAGS=--record from a clean clone with empty build and home: SIGNOFF PASS npdfe (29) npdfe_auto (30) npdfe_long (29) npdfe_long_auto (30); frozen PASS both; every own check and views check passed; DEFs 6f069055e1e9 68eb81c91b08 d0b4315773ef 5f9cdd113617; 3848 s; this row gives npdfe's figures
 release40-record-long,2026-12-22,9f619d4,sign-off,0.792,0,0.069,0,0,691490,35729,the npdfe_long consumer figures of run release40-record: 73.492 mW; idle 9.1 %; utilization 51.81 %; automotive 73.495 mW hold +0.078 ns at 60 ps; ECO 11 cells (0.03 %)
 macro-power-long,2026-12-22,9f619d4,power,,,,,,,,make TOP=npdfe_long macro_power on run release40-record: BIST clock pins 0.1075 mW per coefficient memory and 0.0403 mW per delay-line copy (0.376 mW) of 24.476 mW
+release40-bars,2026-12-22,9f619d4,sign-off,0.776,0,0.093,0,0,633349,32006,signoff run --release -j 4 on all four configurations on the release40-record layouts side by side: SIGNOFF PASS npdfe (30) npdfe_auto (31) npdfe_long (30) npdfe_long_auto (31); record 20 of 20 each; 2251 2282 2552 2504 s
+ci40,2026-12-22,e7df6f9,continuous integration,,,,,,,,.ci/run from a clean clone with an empty HOME beside the release bars: 20 of 20 steps passed in 883 s (both blocks side by side)
+citest2,2026-12-22,6fbaed8,continuous integration,,,,,,,,make ci THREADS=6 from a clean clone beside run release40-record: 20 of 20 passed in 923 s; a first try at 69d0c53 failed the derivative's equivalence and early sign-off (its steps took the released block's exported layout folder)
