@@ -14,7 +14,9 @@ self-test of the six memories (section 7) and takes 68.49 mW at full load
 layout is built from the RTL, and the automotive revision is an ECO of hold
 and slew cells on it to tighter hold and transition limits (section 9).
 Both passed sign-off in run ``release30b-record`` (run record of the
-release 3.0 sign-off; final DEFs ``6f069055e1e9`` and ``68eb81c91b08``). Figures below name the run that made them, as recorded
+release 3.0 sign-off; final DEFs ``6f069055e1e9`` and ``68eb81c91b08``),
+and again with the same DEFs in run ``release40-record`` of release 4.0,
+which adds the long-echo derivative ``npdfe_long`` (section 13). Figures below name the run that made them, as recorded
 in ``runs/``.
 
 2 Hand-off views
@@ -510,3 +512,33 @@ The items below are open at this hand-off.
 * ``rst_n`` must be asserted when ``test_mode`` falls (section 7).
 * Two survivors of the mutation check, 90 and 97, are those of release
   2.0; 97 is argued equivalent but not proved (run record of the mutants).
+
+13 Long-echo derivative
+=======================
+
+``npdfe_long`` is a hard block of 1,796.76 x 1,197.84 um with 288 taps
+(specification, section 12). Its ports, their order and sides, supplies,
+clocks, constraints and registers are those of ``npdfe``. Its pins stand
+in the same windows, placed by the same scripts on its own outline, so
+their coordinates differ and are read from its LEF. All of its views
+carry the cell name ``npdfe_long`` and no generated cell shares a name
+with a cell of ``npdfe`` of other contents, so one library can hold both
+blocks. The RTL of the two blocks cannot be compiled into one simulation,
+because their units and package share names. Software tells the blocks
+apart by a read of 0x5E0 with ``STATUS.CLK_READY`` at 1 and
+``MBIST_STATUS.BUSY`` at 0 (OKAY on ``npdfe_long``, ERROR on ``npdfe``).
+
+Both revisions were signed off in run ``release40-record`` (final DEFs
+``d0b4315773ef`` and ``5f9cdd113617``). The figures of both are given in
+the table below.
+
+=============================  ==================  ==================
+Figure                         Consumer            Automotive
+=============================  ==================  ==================
+Power at full load             73.49 mW            73.50 mW
+Setup slack, slow corner       +0.792 ns           +0.792 ns
+Hold slack, fast corner        +0.069 ns at 40 ps  +0.078 ns at 60 ps
+Clock insertion, skew          1.970, 0.274 ns     1.970, 0.274 ns
+Static IR drop                 0.12 %              0.12 %
+ECO cells                      --                  11 (0.03 %)
+=============================  ==================  ==================
