@@ -124,3 +124,4 @@ macro-power-long,2026-12-22,9f619d4,power,,,,,,,,make TOP=npdfe_long macro_power
 release40-bars,2026-12-22,9f619d4,sign-off,0.776,0,0.093,0,0,633349,32006,signoff run --release -j 4 on all four configurations on the release40-record layouts side by side: SIGNOFF PASS npdfe (30) npdfe_auto (31) npdfe_long (30) npdfe_long_auto (31); record 20 of 20 each; 2251 2282 2552 2504 s
 ci40,2026-12-22,e7df6f9,continuous integration,,,,,,,,.ci/run from a clean clone with an empty HOME beside the release bars: 20 of 20 steps passed in 883 s (both blocks side by side)
 citest2,2026-12-22,6fbaed8,continuous integration,,,,,,,,make ci THREADS=6 from a clean clone beside run release40-record: 20 of 20 passed in 923 s; a first try at 9f619d4 failed the derivative's equivalence and early sign-off (its steps took the released block's exported layout folder)
+ci40b,2026-12-22,e82c865,continuous integration,,,,,,,,.ci/run from a clean clone with an empty HOME: 20 of 20 steps passed in 552 s (both blocks side by side)
