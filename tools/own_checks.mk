@@ -36,5 +36,5 @@ OWN_SIM_WORKLOAD = poppy sim --threads $(OWN_SIM_POWER_THREADS) $(OWN_SIM_MODELS
 # is cut at {to_tick}, so the bench does not reach its verdict.
 OWN_SIM_TICK_NS  = 0.01
 OWN_SIM_ACTIVITY = poppy sim --threads $(OWN_SIM_POWER_THREADS) $(OWN_SIM_MODELS) {sources} --top {top} \
-                   --seed {seed} --activity {activity} --activity-scope {top}.dut \
+                   --seed {seed} --activity {activity} --activity-scope {scope} \
                    --activity-from {from_tick} -timeout {to_tick}
