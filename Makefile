@@ -8,9 +8,11 @@ THREADS  ?= 8
 # Blocks
 # ---------------------------------------------------------------------------
 
-# The released block, or with TOP=npdfe_long the long-echo derivative. The
-# derivative builds in a folder of its own below build/, from the file list
-# whose package and top rtl/derive_long.py writes.
+# The released block, with TOP=npdfe_long the long-echo derivative, or with
+# TOP=npdfe_fast the 160 MHz speed grade. The other blocks build in folders
+# of their own below build/, from the file lists whose generated files
+# rtl/derive_long.py and rtl/derive_fast.py write. The released testbench
+# instantiates npdfe, so the speed grade's runs add a wrapper of that name.
 TOP ?= npdfe
 
 ifeq ($(TOP),npdfe)
@@ -18,19 +20,39 @@ BUILD         := build
 RTL_LIST      := rtl/files.f
 DESIGN_JSON   := design.json
 BENCH_DEFINES :=
+BENCH_WRAPPER :=
+CLOCK_PERIOD  := 7.5
+SDC           := constraints/npdfe.sdc
+AUTO_SDC      := constraints/npdfe_auto.sdc
 else ifeq ($(TOP),npdfe_long)
 BUILD         := build/npdfe_long
 RTL_LIST      := rtl/files_long.f
 DESIGN_JSON   := design_long.json
 BENCH_DEFINES := NPDFE_LONG
+BENCH_WRAPPER :=
+CLOCK_PERIOD  := 7.5
+SDC           := constraints/npdfe.sdc
+AUTO_SDC      := constraints/npdfe_auto.sdc
+else ifeq ($(TOP),npdfe_fast)
+BUILD         := build/npdfe_fast
+RTL_LIST      := rtl/files_fast.f
+DESIGN_JSON   := design_fast.json
+BENCH_DEFINES := NPDFE_FAST
+BENCH_WRAPPER := tests/bench/npdfe_fast_wrapper.sv
+CLOCK_PERIOD  := 6.25
+SDC           := constraints/npdfe_fast.sdc
+AUTO_SDC      := constraints/npdfe_fast_auto.sdc
 else
-$(error TOP is $(TOP), expected npdfe or npdfe_long)
+$(error TOP is $(TOP), expected npdfe, npdfe_long or npdfe_fast)
 endif
+
+# Every block's constraints read the released file, so it counts as an
+# input wherever the block's own file does.
+SDC_READS := $(sort $(SDC) constraints/npdfe.sdc)
 
 DESIGN_NAME := $(TOP)
 export DESIGN_NAME
 RTL      := $(shell sed -e 's@//.*@@' -e 's/#.*//' $(RTL_LIST) 2>/dev/null)
-SDC      := constraints/npdfe.sdc
 
 SYNTH_DIR := $(BUILD)/synth
 EQ_DIR    ?= $(BUILD)/eq
@@ -76,7 +98,7 @@ endef
 synth: $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(RTL_LIST) $(RTL) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_VIEWS),$(SYNTH_TOOL_VERSION))
+	$(call stamp,$(RTL_LIST) $(RTL) $(SDC_READS) $(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_VIEWS),$(SYNTH_TOOL_VERSION))
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $@ $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints

@@ -53,7 +53,7 @@ def saif_escape(name):
     return re.sub(r"([\[\]\\/])", r"\\\1", name)
 
 
-def pin_activity(net_saif, netlist, top, pin_saif):
+def pin_activity(net_saif, netlist, top, dut, pin_saif):
     """Rewrites a SAIF of nets as one of cell pins.
 
     The timer matches only names of pins, and inside a flat netlist a net is
@@ -69,7 +69,8 @@ def pin_activity(net_saif, netlist, top, pin_saif):
 
     with open(pin_saif, "w") as out:
         out.write(header)
-        out.write(f"(INSTANCE {top}\n(INSTANCE dut\n(NET\n")
+        scopes = [top] + dut.split(".")
+        out.write("".join(f"(INSTANCE {scope}\n" for scope in scopes) + "(NET\n")
         for port, (_direction, _width) in netlist.ports.items():
             for bit in netlist.port_bits(port):
                 if bit in durations:
@@ -82,7 +83,7 @@ def pin_activity(net_saif, netlist, top, pin_saif):
                     lines.append(f"({pin} {durations[nets[0]]})")
             if lines:
                 out.write(f"(INSTANCE {saif_escape(name)}\n(NET\n" + "\n".join(lines) + "\n)\n)\n")
-        out.write(")\n)\n)\n")
+        out.write(")\n" * (len(scopes) + 1))
     return duration * int(timescale.group(1)) * unit_ns
 
 
@@ -97,6 +98,7 @@ def main():
     parser.add_argument("--label", required=True, help="what the figure rests on")
     parser.add_argument("--bench", required=True, help="bench sources")
     parser.add_argument("--bench-top", default="npdfe_tb")
+    parser.add_argument("--dut", default="dut", help="the block's instance path in the bench, dotted")
     parser.add_argument("--plusargs", required=True)
     parser.add_argument("--simulator", required=True, help="command with {sources}, {top}, {seed}")
     parser.add_argument("--activity", required=True,
@@ -157,6 +159,7 @@ def main():
             os.remove(activity)
         command = shlex.split(arguments.activity.format(
             sources=sources, top=arguments.bench_top, seed=arguments.seed, activity=activity,
+            scope=f"{arguments.bench_top}.{arguments.dut}",
             from_tick=round(start_ns / arguments.tick_ns), to_tick=round(end_ns / arguments.tick_ns)))
         log = open(os.path.join(arguments.work, f"{window}.activity.log"), "w")
         processes[window] = (subprocess.Popen(command + plusargs, stdout=log, stderr=subprocess.STDOUT),
@@ -185,7 +188,7 @@ def main():
         if not os.path.isfile(activity):
             fail(f"the {window} activity run wrote no dump (exit {process.returncode})")
         pin_saif = os.path.join(arguments.work, f"{window}.pins.saif")
-        length_ns = pin_activity(activity, netlist, arguments.bench_top, pin_saif)
+        length_ns = pin_activity(activity, netlist, arguments.bench_top, arguments.dut, pin_saif)
         if abs(length_ns - (end_ns - start_ns)) > 1.0:
             fail(f"the {window} dump covers {length_ns:.1f} ns, not {end_ns - start_ns:.1f} ns")
 
@@ -197,7 +200,7 @@ def main():
                                OWN_POWER_NETLIST=netlist_path, OWN_POWER_TOP=arguments.top,
                                OWN_POWER_SDC=arguments.sdc, OWN_POWER_SPEF=arguments.spef,
                                OWN_POWER_SAIF=pin_saif,
-                               OWN_POWER_SCOPE=f"{arguments.bench_top}/dut")
+                               OWN_POWER_SCOPE="/".join([arguments.bench_top] + arguments.dut.split(".")))
             command = shlex.split(arguments.power.format(script=arguments.script))
             code, text = run(command, os.path.join(arguments.work, f"{window}.power.log"),
                              environment=environment)

@@ -124,14 +124,15 @@ OWN_POWER_TOOL  = sta -no_init -no_splash {script}
 OWN_POWER_LIBS  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                   $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib)
 OWN_IDLE_LIMIT  = 15
-OWN_BENCH       = tb/npdfe_tb_pkg.sv tb/npdfe_tb_checks.sv tb/npdfe_tb.sv
+OWN_BENCH       = $(BENCH_WRAPPER) tb/npdfe_tb_pkg.sv tb/npdfe_tb_checks.sv tb/npdfe_tb.sv
+OWN_BENCH_DUT   = dut$(if $(BENCH_WRAPPER),.u_fast)
 
 idle_power:
 	python3 checks/idle_power.py --top $(TOP) \
 	    $(if $(OWN_FINAL),--netlist $(OWN_PNR_DIR)/6_final.v --spef '$(call OWN_SPEF,typ)' \
 	        --label 'final netlist', \
 	      --netlist $(SYNTH_DIR)/$(TOP).v --label 'estimate on the synthesized netlist') \
-	    --bench '$(OWN_BENCH)' --plusargs '+test=workload +period_ns=7.5' \
+	    --bench '$(OWN_BENCH)' --plusargs '+test=workload +period_ns=$(CLOCK_PERIOD)' --dut $(OWN_BENCH_DUT) \
 	    --simulator '$(OWN_SIM_WORKLOAD)' --activity '$(OWN_SIM_ACTIVITY)' --tick-ns $(OWN_SIM_TICK_NS) \
 	    --power '$(OWN_POWER_TOOL)' --script checks/idle_power.tcl --sdc $(SDC) \
 	    --libs '$(OWN_POWER_LIBS)' --limit-pct $(OWN_IDLE_LIMIT) --work $(OWN_DIR)/idle_power

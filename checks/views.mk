@@ -9,7 +9,7 @@ VIEWS_CHECK_REVISION ?= consumer
 VIEWS_CHECK_VIEWS    ?= $(BUILD)/views/$(VIEWS_CHECK_REVISION)
 VIEWS_CHECK_SIGNOFF  ?= $(BUILD)/signoff/$(TOP)
 VIEWS_CHECK_NETLIST  ?= $(VIEWS_CHECK_SIGNOFF)/layout/final.v
-VIEWS_CHECK_SDC      ?= constraints/npdfe.sdc
+VIEWS_CHECK_SDC      ?= $(SDC)
 VIEWS_CHECK_DIR      ?= $(BUILD)/views_check/$(VIEWS_CHECK_REVISION)
 
 # Every port's setup slack at the slow corner and hold slack at the fast one
@@ -53,4 +53,4 @@ VIEWS_CHECK_AUTO_SIGNOFF ?= $(BUILD)/signoff/$(TOP)_auto
 
 views_check_auto:
 	$(MAKE) --no-print-directory views_check VIEWS_CHECK_REVISION=automotive \
-	    VIEWS_CHECK_SIGNOFF=$(VIEWS_CHECK_AUTO_SIGNOFF) VIEWS_CHECK_SDC=constraints/npdfe_auto.sdc
+	    VIEWS_CHECK_SIGNOFF=$(VIEWS_CHECK_AUTO_SIGNOFF) VIEWS_CHECK_SDC=$(AUTO_SDC)

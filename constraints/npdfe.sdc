@@ -31,7 +31,13 @@ if {[info commands at_mean_arrival] eq ""} {
 # Clocks
 # ---------------------------------------------------------------------------
 
-set clk_period  [dict get {func 7.5  shift 40.0} $mode]
+# The speed grade sets npdfe_clk_period before it reads this file.
+if {[info exists ::npdfe_clk_period]} {
+    set clk_func_period $::npdfe_clk_period
+} else {
+    set clk_func_period 7.5
+}
+set clk_period  [dict get [list func $clk_func_period shift 40.0] $mode]
 set hclk_period [dict get {func 10.0 shift 40.0} $mode]
 
 create_clock -name clk  -period $clk_period  [get_ports clk]
@@ -181,7 +187,7 @@ if {$mode eq "func"} {
 
     # rst_n is asserted asynchronously and released through its synchronizers.
     # Bound its wires to one clk period.
-    set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n]
+    set_max_delay $clk_func_period -ignore_clock_latency -from [get_ports rst_n]
     # No hold or removal check applies to the asynchronous assertion of rst_n.
     set_false_path -hold -from [get_ports rst_n]
 
@@ -208,9 +214,9 @@ if {$mode eq "func"} {
     set hclk_launch [all_registers -clock hclk]
 }
 # Bound of the crossings from clk to hclk.
-set_max_delay 7.5 -ignore_clock_latency -from $clk_launch -to [get_clocks hclk]
+set_max_delay $clk_func_period -ignore_clock_latency -from $clk_launch -to [get_clocks hclk]
 # The same bound on crossings from the hclk side.
-set_max_delay 7.5 -ignore_clock_latency -from $hclk_launch -to [get_clocks clk]
+set_max_delay $clk_func_period -ignore_clock_latency -from $hclk_launch -to [get_clocks clk]
 # Hold has no meaning between unrelated edges. The synchronizers and the
 # handshake keep the data stable while it is sampled.
 set_false_path -hold -from $clk_launch -to [get_clocks hclk]

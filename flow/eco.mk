@@ -7,7 +7,7 @@ include tools/eco.mk
 ECO_DIR     ?= $(BUILD)/eco
 ECO_REPORTS  = $(ECO_DIR)/reports
 ECO_LOGS     = $(ECO_DIR)/logs
-ECO_SDC      = constraints/npdfe_auto.sdc
+ECO_SDC      = $(AUTO_SDC)
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -44,7 +44,8 @@ ECO_FILL           = sg13g2_fill* sg13g2_decap*
 ECO_VARS   = $(KIT_VARS) ROUTE_ADJUSTMENT ROUTE_TIME_LIMIT ANTENNA_DIODE ANTENNA_MARGIN RCX_RULES \
              FILL_CELLS ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_REPORT \
              ECO_HOLD_OPTIONS ECO_SETUP_OPTIONS
-ECO_INPUTS = $(PNR_DIR)/6_final.odb flow/eco.tcl tools/pnr.mk tools/eco.mk $(ECO_SDC) $(CONSUMER_SDC)
+ECO_INPUTS = $(PNR_DIR)/6_final.odb flow/eco.tcl tools/pnr.mk tools/eco.mk $(ECO_SDC) $(CONSUMER_SDC) \
+             $(filter-out $(ECO_SDC) $(CONSUMER_SDC),constraints/npdfe_auto.sdc constraints/npdfe.sdc)
 
 export ECO_DIR ECO_REPORTS ECO_SDC ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_REPORT \
        ECO_HOLD_OPTIONS ECO_SETUP_OPTIONS

@@ -17,6 +17,18 @@ def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
 
 # ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/npdfe_auto.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/npdfe_auto.sdc"]
+
+# ---------------------------------------------------------------------------
 # Frozen since the consumer revision
 # ---------------------------------------------------------------------------
 

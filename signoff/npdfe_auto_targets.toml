@@ -1,21 +1,5 @@
 # ---------------------------------------------------------------------------
-# npdfe_auto_targets.toml   automotive constraints and clock targets
-# ---------------------------------------------------------------------------
-
-# ---------------------------------------------------------------------------
-# Modes
-# ---------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/npdfe_auto.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/npdfe_auto.sdc"]
-
-# ---------------------------------------------------------------------------
-# Automotive clock targets
+# npdfe_auto_targets.toml   automotive clock targets
 # ---------------------------------------------------------------------------
 
 # 60 ps of hold uncertainty on both clocks in both modes. The 0.75 ns

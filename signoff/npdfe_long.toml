@@ -2,8 +2,7 @@
 # npdfe_long.toml   sign-off of the derivative's consumer revision
 # ---------------------------------------------------------------------------
 
-include = ["signoff/npdfe_long.limits.toml", "signoff/npdfe_long_sources.toml", "signoff/npdfe_design.toml",
-           "signoff/npdfe_long_outline.toml"]
+include = ["signoff/npdfe_long.limits.toml", "signoff/npdfe_long_sources.toml", "signoff/npdfe_design.toml"]
 design  = "design_long.json"
 patience = 4
 

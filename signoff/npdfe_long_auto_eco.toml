@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 include = ["signoff/npdfe_long.limits.toml", "signoff/npdfe_long_sources.toml", "signoff/npdfe_design.toml",
-           "signoff/npdfe_long_outline.toml", "signoff/npdfe_auto_targets.toml"]
+           "signoff/npdfe_auto_targets.toml"]
 design  = "design_long.json"
 patience = 4
 
@@ -16,6 +16,18 @@ consumer = "build/npdfe_long/pnr"
 synth = "build/npdfe_long/synth/npdfe_long.v"
 def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/npdfe_auto.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/npdfe_auto.sdc"]
 
 # ---------------------------------------------------------------------------
 # Frozen since the consumer revision

@@ -42,6 +42,7 @@ signoff_step() {
 
 jobs=$threads
 step derived_rtl python3 rtl/derive_long.py --check
+step derived_fast python3 rtl/derive_fast.py --check
 step model_tests python3 -m pytest -q -p no:cacheprovider tests/model
 step unit_datapath bash tests/unit/run_data_path.sh
 step unit_reset_copies make unit_reset_copies
@@ -54,8 +55,8 @@ step unit_mbist_copies make unit_mbist_copies
 # Each block: function, synthesis and the flow through placement
 # ---------------------------------------------------------------------------
 
-# The two blocks run side by side, each on half of the threads, and their
-# lines are printed once both have ended.
+# The three blocks run side by side, each on a third of the threads, and
+# their lines are printed once all have ended.
 block_steps() {
     local top=$1 build=$2
     local config=signoff/$top.toml
@@ -69,15 +70,20 @@ block_steps() {
     echo "$passed $failed ${failures[*]}" > "$logs/$top.count"
 }
 
-jobs=$(( (threads + 1) / 2 ))
-mkdir -p "$logs/npdfe" "$logs/npdfe_long"
-( passed=0; failed=0; failures=(); block_steps npdfe build ) > "$logs/npdfe.steps" 2>&1 &
-released=$!
-( passed=0; failed=0; failures=(); block_steps npdfe_long build/npdfe_long ) > "$logs/npdfe_long.steps" 2>&1 &
-derivative=$!
-wait $released
-wait $derivative
-for top in npdfe npdfe_long; do
+blocks=(npdfe npdfe_long npdfe_fast)
+builds=(build build/npdfe_long build/npdfe_fast)
+jobs=$(( (threads + ${#blocks[@]} - 1) / ${#blocks[@]} ))
+pids=()
+for index in "${!blocks[@]}"; do
+    top=${blocks[$index]}
+    mkdir -p "$logs/$top"
+    ( passed=0; failed=0; failures=(); block_steps "$top" "${builds[$index]}" ) > "$logs/$top.steps" 2>&1 &
+    pids+=($!)
+done
+for pid in "${pids[@]}"; do
+    wait "$pid"
+done
+for top in "${blocks[@]}"; do
     cat "$logs/$top.steps"
     if [ -f "$logs/$top.count" ]; then
         read -r block_passed block_failed block_failures < "$logs/$top.count"

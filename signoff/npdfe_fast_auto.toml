@@ -1,0 +1,41 @@
+# ---------------------------------------------------------------------------
+# npdfe_fast_auto.toml   sign-off of the speed grade's automotive revision
+# ---------------------------------------------------------------------------
+
+include = ["signoff/npdfe_fast.limits.toml", "signoff/npdfe_fast_sources.toml", "signoff/npdfe_design.toml",
+           "signoff/npdfe_auto_targets.toml"]
+design  = "design_fast.json"
+patience = 4
+
+[vars]
+layout   = "build/npdfe_fast/eco"
+consumer = "build/npdfe_fast/pnr"
+
+[files]
+synth = "build/npdfe_fast/synth/npdfe_fast.v"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/npdfe_fast_auto.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/npdfe_fast_auto.sdc"]
+
+# ---------------------------------------------------------------------------
+# Frozen since the consumer revision
+# ---------------------------------------------------------------------------
+
+# Cells may be added or resized and moved to legal sites, so placement and
+# the netlist are free. Ports, the outline, the clock tree and the logic
+# function stay as routed for the consumer part.
+[frozen]
+start  = "$consumer/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
+reason = "the automotive revision is an ECO of hold and slew cells on the consumer routed database"
