@@ -159,15 +159,30 @@ foreach {port pattern} $::env(RESET_CROSSINGS) {
       odb::dbNet_destroy $old_net
     }
   }
+  # With the synchronizer beside the pin, its buffer takes the port's own
+  # net beside the port buffer, which saves the port buffer's delay.
+  if {$::env(RESET_CROSSING_AT_PIN)} {
+    set port_net [get_nets [[$bterm getNet] getName]]
+    unset_dont_touch $port_net
+    foreach load $loads {
+      set iterm [$block findITerm $load]
+      $iterm disconnect
+      $iterm connect [$bterm getNet]
+    }
+    set source [$bterm getNet]
+  }
   set box [$bterm getBBox]
-  set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -load_pins $loads \
+  set buffer [insert_buffer -buffer_cell $::env(CROSSING_BUFFER) -load_pins $loads \
                 -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
                                 [um [expr {([$box yMin] + [$box yMax]) / 2}]]] \
                 -buffer_name ${port}_crossing -net_name ${port}_crossing]
   set inst [$block findInst [get_full_name $buffer]]
   set_dont_touch [get_cells [$inst getName]]
   set_dont_touch [get_nets [[[$inst getFirstOutput] getNet] getName]]
-  puts "cts: [llength $loads] synchronizer input of $port on [$inst getName]"
+  if {$::env(RESET_CROSSING_AT_PIN)} {
+    set_dont_touch [get_nets [$source getName]]
+  }
+  puts "cts: [llength $loads] synchronizer input of $port on [$inst getName], fed from [$source getName]"
 }
 
 # The nets into the reset synchronizers are kept from repair, so that the
@@ -224,6 +239,36 @@ puts [format "cts: trunk of %d %s from x %.0f to %.0f um at y %.0f um" [llength 
         $::env(TRUNK_BUFFER) $trunk_start $trunk_end $trunk_y]
 
 # ---------------------------------------------------------------------------
+# Clock branches
+# ---------------------------------------------------------------------------
+
+# CLOCK_BRANCHES pairs a clock port with a pattern of registers far from the
+# rest of its domain.  Their clock pins are taken off the tree and get a
+# chain of their own from the pin afterwards, because the tree builder
+# would otherwise balance the whole domain to their branch.  The clock then
+# gets a root buffer beside its pin.  The hclk
+# synchronizer of rst_n must sit by rst_n on the west edge, and with it in
+# the tree every hclk register arrived 0.2 ns later, which the bound of
+# hresetn into its clk synchronizer cannot take at 160 MHz.
+set branches {}
+foreach {port pattern} $::env(CLOCK_BRANCHES) {
+  set clock_net [[$block findBTerm $port] getNet]
+  set pins {}
+  foreach iterm [$clock_net getITerms] {
+    if {[string match $pattern [[$iterm getInst] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "cts: no clock pin of $port matches '$pattern'"
+  }
+  foreach iterm $pins {
+    $iterm disconnect
+  }
+  lappend branches $port $pins
+}
+
+# ---------------------------------------------------------------------------
 # Trees
 # ---------------------------------------------------------------------------
 
@@ -236,6 +281,61 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) \
 
 detailed_placement
 check_placement
+
+# Each branch runs from the clock pin in steps of TRUNK_SPACING to the
+# centre of its registers, on the trunk's buffer.
+foreach {port pins} $branches {
+  set box [[$block findBTerm $port] getBBox]
+  set start_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set start_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set start_x [expr {min(max($start_x, [um [$core xMin]] + 10.0), [um [$core xMax]] - 10.0)}]
+  set start_y [expr {min(max($start_y, [um [$core yMin]] + 10.0), [um [$core yMax]] - 10.0)}]
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads {}
+  foreach iterm $pins {
+    $iterm connect [[$block findBTerm $port] getNet]
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + [um $x]}]
+    set sum_y [expr {$sum_y + [um $y]}]
+    lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set end_x [expr {$sum_x / [llength $pins]}]
+  set end_y [expr {$sum_y / [llength $pins]}]
+  set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+  set segments [expr {max(1, round($length / $::env(TRUNK_SPACING)))}]
+  set chain {}
+  for {set index $segments} {$index >= 0} {incr index -1} {
+    set fraction [expr {double($index) / $segments}]
+    set buffer [insert_buffer -buffer_cell $::env(TRUNK_BUFFER) -load_pins $loads \
+                  -location [list [expr {$start_x + $fraction * ($end_x - $start_x)}] \
+                                  [expr {$start_y + $fraction * ($end_y - $start_y)}]] \
+                  -buffer_name ${port}_branch_$index -net_name ${port}_branch_$index]
+    set inst [$block findInst [get_full_name $buffer]]
+    lappend chain $inst
+    set loads [list "[$inst getName]/A"]
+  }
+  detailed_placement
+  foreach inst $chain {
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst getFirstOutput] getNet] getName]]
+  }
+  puts [format "cts: branch of %s to %d registers, %d %s over %.0f um" $port [llength $pins] \
+          [llength $chain] $::env(TRUNK_BUFFER) $length]
+
+  # The tree left the pin driving the tops of its branches over about
+  # 90 fF, so their buffers saw a slow edge.  One buffer beside the pin now
+  # drives them all.
+  set net [[$block findBTerm $port] getNet]
+  set buffer [insert_buffer -buffer_cell $::env(TRUNK_BUFFER) -net [$net getName] \
+                -location [list $start_x $start_y] -buffer_name ${port}_root -net_name ${port}_root]
+  set inst [$block findInst [get_full_name $buffer]]
+  detailed_placement
+  $inst setPlacementStatus FIRM
+  set_dont_touch [get_cells [$inst getName]]
+  puts "cts: [$inst getName] beside the $port pin drives [llength [[[$inst getFirstOutput] getNet] getITerms]] pins"
+}
 
 # Port budgets count from the mean clock arrival once the tree is built, so
 # the constraints are read again before any repair.

@@ -46,6 +46,56 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch [get_nets $read_nets]
 
+# ---------------------------------------------------------------------------
+# Synchronizer flops
+# ---------------------------------------------------------------------------
+
+# SYNC_CELLS gives, as PATTERN:CELL, synchronizer stages that take another
+# scan flop, with its asynchronous set held inactive.  hresetn must reach
+# the first stage of its clk synchronizer within the 6.25 ns crossing bound
+# after its 5.0 ns bus budget and the hclk tree's 0.9 ns, and the D setup of
+# sg13g2_sdfbbp_1 is 0.21 ns at the slow corner against 0.32 ns for
+# sg13g2_sdfrbpq_1.
+set db [ord::get_db]
+foreach entry $::env(SYNC_CELLS) {
+  lassign [split $entry :] pattern cell
+  set master [$db findMaster $cell]
+  if {$master eq "NULL" || [$master findMTerm SET_B] eq "NULL"} {
+    error "place: $cell is no flop with an asynchronous set"
+  }
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match $pattern $name]} {
+      continue
+    }
+    set location [$inst getLocation]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation {*}$location
+    foreach {pin net} $connections {
+      [$inst findITerm $pin] connect $net
+    }
+    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${name}_set_tie]
+    $tie setLocation {*}$location
+    set high [odb::dbNet_create $block ${name}_set_high]
+    [$tie findITerm L_HI] connect $high
+    [$inst findITerm SET_B] connect $high
+    incr swapped
+  }
+  if {$swapped == 0} {
+    error "place: no instance matches '$pattern' for SYNC_CELLS"
+  }
+  global_connect
+  puts "place: $swapped synchronizer stages on $cell"
+}
+
 # The chains are stitched by location, so the flops are placed once without
 # them.  This placement only needs to be close: the next one starts from it.
 global_placement -density $::env(PLACE_DENSITY)
@@ -149,6 +199,80 @@ foreach gate $memory_gates {
 puts "place: [llength $memory_gates] memory clock gates in front of their macros"
 
 # ---------------------------------------------------------------------------
+# Reset synchronizers at their pins
+# ---------------------------------------------------------------------------
+
+# SYNC_AT_PINS gives each reset pin, as PIN:PATTERN,PATTERN, the registers
+# that go beside the pin.  The cells on the pin's net go with them when it
+# has at most four loads, and so do the gates on any net of at most four
+# loads that these cells drive.  All are held there through the
+# timing-driven placement.  At 160 MHz the reset bounds leave no time for a
+# wire across the band: rst_n reached its synchronizer, 900 um away, 0.28 ns
+# late, and hresetn its synchronizer's first stage 0.47 ns late.
+proc small_net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return [expr {[llength $loads] <= 4 ? $loads : {}}]
+}
+
+proc is_register {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set pin_cells {}
+foreach entry $::env(SYNC_AT_PINS) {
+  lassign [split $entry :] port patterns
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "place: no pin $port for SYNC_AT_PINS"
+  }
+  set cells [small_net_loads [$bterm getNet]]
+  foreach pattern [split $patterns ,] {
+    set matched [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $pattern]
+    if {[llength $matched] == 0} {
+      error "place: no cell matches '$pattern' for the pin $port"
+    }
+    lappend cells {*}[lmap name $matched {$block findInst $name}]
+  }
+  foreach inst $cells {
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        foreach load [small_net_loads [$output getNet]] {
+          if {![is_register $load]} {
+            lappend cells $load
+          }
+        }
+      }
+    }
+  }
+  set cells [lsort -unique $cells]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 5 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $row_height)}]
+  foreach inst $cells {
+    $inst setLocation $x $y
+    lappend pin_cells $inst
+  }
+  puts "place: [llength $cells] cells beside $port: [join [lsort [lmap inst $cells {$inst getName}]] {, }]"
+}
+if {[llength $pin_cells] > 0} {
+  detailed_placement
+  foreach inst $pin_cells {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Root clock gates
 # ---------------------------------------------------------------------------
 
@@ -212,7 +336,7 @@ if {$::env(ROOT_GATE_PLACE) eq "registers"} {
 # ---------------------------------------------------------------------------
 
 global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
-foreach inst [concat $root_gates $read_registers $memory_gates] {
+foreach inst [concat $root_gates $read_registers $memory_gates $pin_cells] {
   $inst setPlacementStatus PLACED
 }
 

@@ -7,8 +7,12 @@ TOP           ?= npdfe
 BUILD         ?= build
 PNR_DIR       ?= $(BUILD)/pnr
 SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
-SDC_FILE      ?= constraints/npdfe.sdc
-CONSUMER_SDC   = constraints/npdfe.sdc
+CLOCK_PERIOD  ?= 7.5
+SDC           ?= constraints/npdfe.sdc
+AUTO_SDC      ?= constraints/npdfe_auto.sdc
+SDC_FILE      ?= $(SDC)
+CONSUMER_SDC   = $(SDC)
+SDC_FILE_READS = $(sort $(SDC_FILE) constraints/npdfe.sdc)
 
 # The last netlist of the flow through placement, for the equivalence check
 NETLIST ?= $(PNR_DIR)/2_place.v
@@ -47,11 +51,13 @@ DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13
 # was frozen with its RTL.  For npdfe, 1,776 x 1,184 um puts the routed cells
 # of the first full pass (676,171 um2) and the macros at 52 % of the core,
 # and for npdfe_long 1,796.76 x 1,197.84 um does so for its own first pass
-# (695,478 um2).  The width follows at 3:2.
+# (695,478 um2).  The speed grade keeps the released outline.  The width
+# follows at 3:2.
 CORE_UTILIZATION       = 0.52
 AREA_GROWTH            = 0.15
 DIE_HEIGHT_npdfe       = 1184
 DIE_HEIGHT_npdfe_long  = 1197.84
+DIE_HEIGHT_npdfe_fast  = 1184
 DIE_HEIGHT             = $(DIE_HEIGHT_$(TOP))
 CORE_MARGIN       = 10
 MACRO_GAP         = 10
@@ -87,7 +93,13 @@ SCAN_CHAINS        = 8
 SCAN_HCLK_CHAIN    = 7
 RESET_PORTS        = rst_n hresetn
 SETUP_SLACK_MARGIN = 0.0
-WNS_LIMIT          = -0.375
+SYNC_AT_PINS_npdfe_fast = rst_n:u_rst_clk.*,u_rst_xh.* hresetn:u_cdc.u_hresetn_sync.*
+SYNC_AT_PINS       = $(SYNC_AT_PINS_$(TOP))
+SYNC_CELLS_npdfe_fast   = u_cdc.u_hresetn_sync.first_stage*:sg13g2_sdfbbp_1
+SYNC_CELLS         = $(SYNC_CELLS_$(TOP))
+WNS_LIMIT_7.5      = -0.375
+WNS_LIMIT_6.25     = -0.3125
+WNS_LIMIT          = $(WNS_LIMIT_$(CLOCK_PERIOD))
 
 # Spare islands: SPARE_UNIT_ISLANDS around the centre of each control unit,
 # SPARE_UNIT_RING apart, and one at each point of a grid over the band
@@ -147,6 +159,16 @@ PORT_BUFFER  = sg13g2_buf_4
 RESET_CROSSINGS = hresetn u_cdc.u_hresetn_sync.first_stage*/D
 RESET_SYNC_PINS = u_rst_*.*_stage*/RESET_B
 
+# The speed grade's synchronizers sit beside their pins, so the crossing of
+# hresetn takes the port's net, and the hclk synchronizer of rst_n gets a
+# clock branch of its own.
+RESET_CROSSING_AT_PIN_npdfe_fast = 1
+RESET_CROSSING_AT_PIN            = $(or $(RESET_CROSSING_AT_PIN_$(TOP)),0)
+CROSSING_BUFFER_npdfe_fast       = sg13g2_buf_1
+CROSSING_BUFFER                  = $(or $(CROSSING_BUFFER_$(TOP)),$(PORT_BUFFER))
+CLOCK_BRANCHES_npdfe_fast        = hclk u_rst_xh.*
+CLOCK_BRANCHES                   = $(CLOCK_BRANCHES_$(TOP))
+
 # ---------------------------------------------------------------------------
 # Route
 # ---------------------------------------------------------------------------
@@ -193,13 +215,15 @@ FLOORPLAN_VARS = $(KIT_VARS) CORE_UTILIZATION AREA_GROWTH DIE_HEIGHT CORE_MARGIN
                  PIN_WINDOW_GAP RAIL_WIDTH M5_STRAP_WIDTH M5_STRAP_PITCH TM1_STRAP_WIDTH \
                  TM1_STRAP_PITCH TM1_STRAP_OFFSET
 PLACE_VARS     = $(KIT_VARS) PLACE_DENSITY ROOT_GATES ROOT_GATE_PLACE SCAN_CHAINS SCAN_HCLK_CHAIN RESET_PORTS \
+                 $(if $(SYNC_AT_PINS),SYNC_AT_PINS SYNC_CELLS) \
                  MACRO_HALO_Y HOLD_ROOM_DEPTH READ_REGISTER_GAP \
                  SETUP_SLACK_MARGIN WNS_LIMIT SPARE_UNITS SPARE_UNIT_ISLANDS SPARE_UNIT_RING SPARE_GRID \
                  SPARE_DENSITY_RADIUS SPARE_MIN_CELLS SPARE_KEEPOUT SPARE_EDGE SPARE_SPACING SPARE_STEP \
                  SPARE_TIE_LOADS SPARE_DOMAIN_VOTES
 CTS_VARS       = $(KIT_VARS) ROOT_GATES TRUNK_BUFFER TRUNK_SPACING CTS_BUFFERS CTS_CLUSTER_SIZE CTS_LEAF_BUFFERS \
                  CTS_MAX_SKEW HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
-CTS_FINAL_VARS = $(CTS_VARS) SLEW_MARGIN PORT_BUFFER RESET_CROSSINGS RESET_SYNC_PINS
+CTS_FINAL_VARS = $(CTS_VARS) SLEW_MARGIN PORT_BUFFER CROSSING_BUFFER RESET_CROSSINGS RESET_SYNC_PINS \
+                 $(if $(CLOCK_BRANCHES),RESET_CROSSING_AT_PIN CLOCK_BRANCHES)
 GRT_VARS       = $(KIT_VARS) ROUTING_ADJUSTMENT
 ROUTE_VARS     = $(KIT_VARS) ROUTE_ADJUSTMENT ROUTE_WNS_LIMIT ROUTE_HOLD_MARGIN ROUTE_SETUP_MARGIN \
                  ROUTE_TIME_LIMIT ANTENNA_DIODE ANTENNA_MARGIN RCX_RULES SLEW_MARGIN
@@ -207,17 +231,18 @@ FINISH_VARS    = $(KIT_VARS) FILL_CELLS
 GDS_VARS       = TECH_LEF CELL_LEF MACRO_LEFS LAYOUT_TECH LAYER_MAP LAYOUT_GDS
 
 FLOORPLAN_INPUTS = flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl \
-                   tools/pnr.mk $(SYNTH_NETLIST) $(SDC_FILE)
+                   tools/pnr.mk $(SYNTH_NETLIST) $(SDC_FILE_READS)
 PLACE_INPUTS     = $(PNR_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
-                   tools/pnr.mk $(SDC_FILE)
-CTS_INPUTS       = $(PNR_DIR)/2_place.odb flow/cts_trial.tcl tools/pnr.mk $(SDC_FILE)
-GRT_INPUTS       = $(PNR_DIR)/3_cts_trial.odb flow/grt_trial.tcl tools/pnr.mk $(SDC_FILE)
-CTS_FINAL_INPUTS = $(PNR_DIR)/2_place.odb flow/cts.tcl tools/pnr.mk $(SDC_FILE)
-ROUTE_INPUTS     = $(PNR_DIR)/4_cts.odb flow/route.tcl tools/pnr.mk $(SDC_FILE)
+                   tools/pnr.mk $(SDC_FILE_READS)
+CTS_INPUTS       = $(PNR_DIR)/2_place.odb flow/cts_trial.tcl tools/pnr.mk $(SDC_FILE_READS)
+GRT_INPUTS       = $(PNR_DIR)/3_cts_trial.odb flow/grt_trial.tcl tools/pnr.mk $(SDC_FILE_READS)
+CTS_FINAL_INPUTS = $(PNR_DIR)/2_place.odb flow/cts.tcl tools/pnr.mk $(SDC_FILE_READS)
+ROUTE_INPUTS     = $(PNR_DIR)/4_cts.odb flow/route.tcl tools/pnr.mk $(SDC_FILE_READS)
 FINISH_INPUTS    = $(PNR_DIR)/5_route.odb flow/finish.tcl tools/pnr.mk
 GDS_INPUTS       = $(PNR_DIR)/6_final.def flow/gds.py $(LAYOUT_GDS)
 
-export THREADS PNR_DIR PNR_REPORTS SYNTH_NETLIST SDC_FILE DESIGN_NAME
+export THREADS PNR_DIR PNR_REPORTS SYNTH_NETLIST SDC_FILE DESIGN_NAME SYNC_AT_PINS SYNC_CELLS \
+       RESET_CROSSING_AT_PIN CLOCK_BRANCHES
 export $(sort $(FLOORPLAN_VARS) $(PLACE_VARS) $(CTS_FINAL_VARS) $(GRT_VARS) $(ROUTE_VARS) \
                $(FINISH_VARS))
 
@@ -342,7 +367,7 @@ VIEW_SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
 VIEW_DIR          = $(BUILD)/views/$(VIEW_REVISION)
 VIEW_WORK         = $(BUILD)/views/work/$(VIEW_REVISION)
 AUTO_PNR_DIR     ?= $(BUILD)/eco
-AUTO_SDC_FILE    ?= constraints/npdfe_auto.sdc
+AUTO_SDC_FILE    ?= $(AUTO_SDC)
 AUTO_SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)_auto
 
 # Sign-off extracts at nominal and scales every capacitance by 1.12 at its
@@ -363,7 +388,8 @@ VIEW_FILES  = $(TOP).gds $(TOP).lef $(TOP).v $(VIEW_MODELS) \
               $(TOP)_rcmax.spef $(TOP)_rcmin.spef $(TOP)_func.sdc $(TOP)_shift.sdc
 VIEW_INPUTS = $(VIEW_PNR_DIR)/6_final.odb $(VIEW_PNR_DIR)/6_final.def $(VIEW_PNR_DIR)/6_final.v \
               $(VIEW_PNR_DIR)/6_final.gds $(VIEW_SIGNOFF_DIR)/report.json $(SLOW_SPEF) $(FAST_SPEF) \
-              $(sort $(SDC_FILE) $(CONSUMER_SDC)) flow/views.tcl flow/views_sdc.tcl flow/spef_match.py
+              $(sort $(SDC_FILE) $(CONSUMER_SDC) constraints/npdfe.sdc \
+                $(if $(filter %auto.sdc,$(SDC_FILE)),constraints/npdfe_auto.sdc)) flow/views.tcl flow/views_sdc.tcl flow/spef_match.py
 VIEW_VARS   = VIEW_REVISION SLOW_CORNER FAST_CORNER SLOW_LIBS FAST_LIBS
 VIEW_ENV    = PNR_DIR=$(VIEW_PNR_DIR) SDC_FILE=$(SDC_FILE) VIEW_DIR=$(VIEW_DIR)
 
