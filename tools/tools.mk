@@ -37,7 +37,7 @@ SYNTH_VIEWS        := $(KIT_CELL_SLOW) $(KIT_SRAM_SLOW) $(KIT_TECH_LEF) $(KIT_CE
 
 # $(1): output folder
 SYNTH_RUN = \
-	SYNTH_OUT=$(1) SYNTH_TOP=$(TOP) SYNTH_FILES=$(RTL_LIST) SYNTH_SDC=$(SDC) \
+	SYNTH_OUT=$(1) SYNTH_TOP=$(MODULE) SYNTH_FILES=$(RTL_LIST) SYNTH_SDC=$(SDC) \
 	SYNTH_CELL_LIB="$(KIT_CELL_SLOW)" SYNTH_MACRO_LIBS="$(KIT_SRAM_SLOW)" \
 	SYNTH_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEF)" THREADS=$(THREADS) \
 	gatesyn --run-record $(1)/run.json $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 \
@@ -55,7 +55,7 @@ LINT_RUN = \
 	mkdir -p $(BUILD)/lint \
 	&& printf 'module sg13g2_slgcp_1 (input GATE, input SCE, input CLK, output GCLK);\nendmodule\n' \
 	   > $(BUILD)/lint/cells.v \
-	&& gatesyn lint --top $(TOP) --rules chip --threads $(THREADS) --empty-blackboxes \
+	&& gatesyn lint --top $(MODULE) --rules chip --threads $(THREADS) --empty-blackboxes \
 	   --ours $(BUILD)/lint/cells.v $(foreach model,$(KIT_SRAM_MODEL),--ours $(model)) \
 	   -f $(RTL_LIST)
 
@@ -68,13 +68,13 @@ EQUIV_JOB          := tools/eqcheck.yml
 
 # $(1): reference file
 EQUIV_REFERENCE = \
-	gatesyn ref --top $(TOP) --lib $(KIT_CELL_SLOW) $(foreach lib,$(KIT_SRAM_SLOW),--lib $(lib)) \
+	gatesyn ref --top $(MODULE) --lib $(KIT_CELL_SLOW) $(foreach lib,$(KIT_SRAM_SLOW),--lib $(lib)) \
 	--remove-port scan_out --threads $(THREADS) -o $(1) -f $(RTL_LIST)
 
 # Scan outputs are not compared: the netlist's own copy keeps them as wires.
 # $(1): netlist, $(2): copy
 EQUIV_NETLIST = \
-	perl -0pe 's/(\bmodule\s+$(TOP)\s*\([^;]*?)\s*,?\s*\bscan_out\b\s*(,?)/$$1$$2/s; \
+	perl -0pe 's/(\bmodule\s+$(MODULE)\s*\([^;]*?)\s*,?\s*\bscan_out\b\s*(,?)/$$1$$2/s; \
 	           s/^(\s*)output(\s+\[7:0\]\s*scan_out\s*;)/$$1wire$$2/m' $(1) > $(2)
 
 comma := ,
@@ -86,7 +86,7 @@ EQUIV_LIBS := $(subst $(space),$(comma)$(space),$(foreach lib,$(KIT_CELL_SLOW) $
 # the physical folder, with its inputs in in/ below it.
 # $(1): run folder
 EQUIV_RUN = \
-	sed -e "s|@LIBS@|$(EQUIV_LIBS)|" -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' \
+	sed -e "s|@LIBS@|$(EQUIV_LIBS)|" -e 's|@TOP@|$(MODULE)|g' -e 's|@THREADS@|$(THREADS)|' \
 	    $(EQUIV_JOB) > $(1)/job.yml \
 	&& cd -P $(1) && { eqcheck --config job.yml > eqcheck.out 2>&1; status=$$?; \
 	tail -n 20 eqcheck.out; exit $$status; }
