@@ -423,10 +423,11 @@ first edge ``cg_pred`` rises in the mutant only, so its predictor takes a
 symbol that the RTL's misses, and ``pred_busy`` differed in frame 10. The
 synchronizer rules this out because it holds ``rst_clk_n`` low over at
 least one edge. The second run had found neither a proof nor a difference
-after 1,860 s of its 3,600 s budget, when it was stopped, so
-survivor 99 stays undecided. Neither the run that must fail
-(``99_set``, ``ptap_we`` reset to 1) nor the sequencer alone
-(``99_sequencer``) was run.
+after 1,860 s of its 3,600 s budget, when it was stopped. Neither the run
+that must fail at this level (``99_set``, ``ptap_we`` reset to 1) nor the
+sequencer alone (``99_sequencer``) was run. The two runs of this level are
+now the rows ``99_pair`` and ``99_pair_set`` of ``tests/mutants/proofs.txt``,
+and the survivor was later proved at the top (section 6.7).
 
 6.5 Fourth run
 --------------
@@ -523,6 +524,76 @@ mutant_proofs TOP=npdfe_long MUTANTS="90_long 90_long_block"`` was run on
 ``90_block``) gave the same outcome in 9 and 8 s. Survivor 97 stays argued,
 not proved, in both blocks.
 
+6.7 Survivor 97 proved and caught
+---------------------------------
+
+Survivor 97 of releases 2.0 to 4.0 is survivor 99 of section 6.4, the same
+change to ``ptap_we``, and it is now closed twice: by k-induction over the
+top, as survivor 90 is, and by a unit test of the sequencer.
+
+The proof places the mutated sequencer beside the RTL's inside ``npdfe``
+on the same inputs, with ``ptap_we`` as the changed register, and requires
+the outputs and registers of the two to agree in every cycle apart from
+``ptap_we``. ``tests/mutants/99_invariants.sv`` adds one check: the two
+write enables may differ only in a cycle in which the predictor, their
+only reader, is held in reset. No counting invariant is needed, because in
+every cycle in reset the mutant's data input is zero (``tap_state`` reads
+``TAP_IDLE``), so after one edge in reset both registers hold zero.
+``cg_pred`` is among the registers compared. Beyond the predictor's pin the
+argument rests on the model that the proof reads. There every register on
+the predictor's clock (64 register cells) is loaded asynchronously by
+``rst_dp_n``, the net that also resets the sequencer, and no predictor
+output reads ``ptap_we`` through logic alone.
+
+The runs were made on 2026-12-22 on the RTL of commit ``246caaa``, with
+``make mutant_proofs MUTANTS="99 99_set" THREADS=4`` and the same with
+``TOP=npdfe_long MUTANTS="99_long 99_long_set"``. The table gives the
+results.
+
+===============  ============  =============================  =========================  ========
+Row              Top           Patch                          Result                     Run time
+===============  ============  =============================  =========================  ========
+``99``           npdfe         ``99``, reset removed          proved                     4 s
+``99_set``       npdfe         ``99_set``, reset value 1      base case fails at step 1  4 s
+``99_long``      npdfe_long    ``99``                         proved                     4 s
+``99_long_set``  npdfe_long    ``99_set``                     base case fails at step 1  4 s
+===============  ============  =============================  =========================  ========
+
+In both failing runs ``check_write_enable`` is false in the first cycle
+after the release, where the variant's ``ptap_we`` is still 1. Two stronger
+forms were tried and dropped. A second predictor on the mutant's write
+enable, compared register by register, left the induction step without an
+answer after 30 minutes, because the solver has to equate the two copies'
+multipliers. An equivalence run of the predictor alone, with its write
+enable forced high while ``rst_n`` is low, reported a difference at
+``ptap_rdata[14]`` in a trace in which ``rst_n`` rises at the instant of a
+``clk`` edge. That trace was not analysed further.
+
+The unit test ``tests/unit/sequencer_reset_tb.sv`` drives the sequencer
+alone. Because ``rst_n`` is asserted asynchronously (section 5 of the
+specification), the outputs of the tap access must hold their reset values
+from the assertion on. The test halts the sequencer, makes one predictor
+tap write and checks its word, data and single-cycle pulse. A second write
+follows, and ``rst_n`` is asserted 2 ns after the edge that raises
+``ptap_we``. The test checks that ``ptap_we``, ``tap_done``, ``tap_error``,
+``cg_pred`` and ``host_write`` are low 0.1 ns after the assertion, before
+the next edge and at each edge in reset, and then that a write made as
+soon as HALTED returns after the release lands.
+``tests/unit/run_sequencer_reset.sh`` runs it with both packages on the
+RTL, which must pass, and on copies
+patched with ``99`` and ``99_set``, which must fail on ``ptap_we``. The
+script fails if a copy passes, and it was seen to fail with a copy whose
+change leaves the reset of ``ptap_we`` in place. It reported these lines::
+
+    sequencer      10 lanes  pass, as expected     4 ms
+    99             10 lanes  fails, as expected     4 ms
+                   ERROR 80.85 ns: ptap_we is 1 0.1 ns after the assertion of rst_n
+    99_set         10 lanes  fails, as expected     4 ms
+                   ERROR 19.75 ns: ptap_we is 1 during the first reset
+    0 of 6 runs not as expected
+
+The six builds and runs took 32 s.
+
 7 Not checked
 =============
 
@@ -544,9 +615,21 @@ On the present RTL the kill of survivor 97 rests on the send edge, which
 the testbench derives from the address phase of the STEP write, and on the
 clock periods of ``rst_h``. The check fails if ``hresetn`` falls within
 0.2 ns of a ``clk`` edge, but it does not see whether the ``clk`` side
-captured the request before the assertion. The arguments for survivors 32
-and 99 were read from the RTL, and that of 32 was simulated. Neither is
-proved. Survivor 32 has a patch but no proof yet, and needs the
-assumptions of section 6.3. The proof of survivor 99 behind the reset synchronizer has
-no answer yet (section 6.4), and the run of ``99_set`` that must fail has
-not been made.
+captured the request before the assertion. The argument for survivor 32
+was read from the RTL and simulated, and is not proved. It has a patch but
+no proof yet, and needs the assumptions of section 6.3.
+
+The proof of survivor 99 (97 in the later runs) is made on the same model
+in clock cycles as that of survivor 90, so a reset always holds over at
+least one edge. A pulse of ``rst_n`` that holds no ``clk`` edge cannot be
+expressed in it. In functional mode ``u_rst_clk`` rules that out, but in
+scan mode it is bypassed, and there the mutant can leave ``ptap_we`` high
+at the first edge after the release (section 6.4). The proof covers
+``ptap_we`` up to the predictor's pin. That the predictor ignores it while
+in reset rests on the reading of the model in section 6.7 and is not a
+check of its own. The unit test of section 6.7 runs outside the mutation
+check of sign-off, which still lists the survivor, and it is not yet a
+step of continuous integration. The equivalence runs at the level of the
+sequencer and predictor (``99_pair``, ``99_pair_set``) and of the
+sequencer alone (``99_sequencer``) have not been made on the present
+RTL.
