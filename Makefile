@@ -10,35 +10,36 @@ THREADS  ?= 8
 
 # The released block, with TOP=npdfe_long the long-echo derivative, or with
 # TOP=npdfe_fast the 160 MHz speed grade. The other blocks build in folders
-# of their own below build/, from the file lists whose generated files
-# rtl/derive_long.py and rtl/derive_fast.py write. The released testbench
-# instantiates npdfe, so the speed grade's runs add a wrapper of that name.
+# of their own below build/. The derivative's package and top are written
+# by rtl/derive_long.py. The speed grade is the released RTL, module npdfe,
+# under its own constraints, and only its hand-off views carry the cell
+# name npdfe_fast, because the released testbench instantiates npdfe.
 TOP ?= npdfe
 
 ifeq ($(TOP),npdfe)
 BUILD         := build
+MODULE        := npdfe
 RTL_LIST      := rtl/files.f
 DESIGN_JSON   := design.json
 BENCH_DEFINES :=
-BENCH_WRAPPER :=
 CLOCK_PERIOD  := 7.5
 SDC           := constraints/npdfe.sdc
 AUTO_SDC      := constraints/npdfe_auto.sdc
 else ifeq ($(TOP),npdfe_long)
 BUILD         := build/npdfe_long
+MODULE        := npdfe_long
 RTL_LIST      := rtl/files_long.f
 DESIGN_JSON   := design_long.json
 BENCH_DEFINES := NPDFE_LONG
-BENCH_WRAPPER :=
 CLOCK_PERIOD  := 7.5
 SDC           := constraints/npdfe.sdc
 AUTO_SDC      := constraints/npdfe_auto.sdc
 else ifeq ($(TOP),npdfe_fast)
 BUILD         := build/npdfe_fast
-RTL_LIST      := rtl/files_fast.f
+MODULE        := npdfe
+RTL_LIST      := rtl/files.f
 DESIGN_JSON   := design_fast.json
-BENCH_DEFINES := NPDFE_FAST
-BENCH_WRAPPER := tests/bench/npdfe_fast_wrapper.sv
+BENCH_DEFINES :=
 CLOCK_PERIOD  := 6.25
 SDC           := constraints/npdfe_fast.sdc
 AUTO_SDC      := constraints/npdfe_fast_auto.sdc
@@ -50,7 +51,7 @@ endif
 # input wherever the block's own file does.
 SDC_READS := $(sort $(SDC) constraints/npdfe.sdc)
 
-DESIGN_NAME := $(TOP)
+DESIGN_NAME := $(MODULE)
 export DESIGN_NAME
 RTL      := $(shell sed -e 's@//.*@@' -e 's/#.*//' $(RTL_LIST) 2>/dev/null)
 
@@ -59,7 +60,7 @@ EQ_DIR    ?= $(BUILD)/eq
 
 # The layouts are built from the synthesis of rtl/, also in the sub-makes
 # that synthesize or prove a changed copy under another SYNTH_DIR.
-SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+SYNTH_NETLIST := $(BUILD)/synth/$(MODULE).v
 
 include tools/tools.mk
 include tools/mutant_proof.mk
@@ -72,7 +73,7 @@ include tools/mutant_proof.mk
 -include checks/power.mk
 
 # The flow's include may name its last netlist first.
-NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+NETLIST ?= $(SYNTH_DIR)/$(MODULE).v
 
 .DEFAULT_GOAL := synth
 .PHONY: synth equiv lint ci signoff mutant_proofs mutant_proof mutant_induction unit_reset_copies unit_mbist_copies FORCE
@@ -95,12 +96,12 @@ endef
 # Synthesis
 # ---------------------------------------------------------------------------
 
-synth: $(SYNTH_DIR)/$(TOP).v
+synth: $(SYNTH_DIR)/$(MODULE).v
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call stamp,$(RTL_LIST) $(RTL) $(SDC_READS) $(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_VIEWS),$(SYNTH_TOOL_VERSION))
 
-$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
+$(SYNTH_DIR)/$(MODULE).v: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $@ $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	$(call SYNTH_RUN,$(SYNTH_DIR))
 
@@ -110,8 +111,8 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 
 equiv: $(EQ_DIR)/pass
 
-$(EQ_DIR)/inputs.sha256: $(NETLIST) $(SYNTH_DIR)/$(TOP).v FORCE
-	$(call stamp,$(RTL_LIST) $(RTL) $(NETLIST) $(SYNTH_DIR)/$(TOP).v $(EQUIV_JOB) tools/tools.mk,$(EQUIV_TOOL_VERSION) $(SYNTH_TOOL_VERSION))
+$(EQ_DIR)/inputs.sha256: $(NETLIST) $(SYNTH_DIR)/$(MODULE).v FORCE
+	$(call stamp,$(RTL_LIST) $(RTL) $(NETLIST) $(SYNTH_DIR)/$(MODULE).v $(EQUIV_JOB) tools/tools.mk,$(EQUIV_TOOL_VERSION) $(SYNTH_TOOL_VERSION))
 
 $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 	rm -rf $@ $(EQ_DIR)/in
@@ -130,7 +131,7 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 # Survivors of the mutation check, each a patch in tests/mutants, proved
 # equal to the RTL from reset on a patched copy. Anything short of a full
 # proof fails.
-MUTANTS    ?= 29 90
+MUTANTS    ?= 29 90 99
 MUTANT_DIR := $(BUILD)/mutants
 
 mutant_proofs:

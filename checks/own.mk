@@ -49,7 +49,7 @@ scan_shift:
 # ---------------------------------------------------------------------------
 
 xcheck:
-	python3 checks/xcheck.py --design 'rtl=-f $(RTL_LIST)' --design synthesized=$(SYNTH_DIR)/$(TOP).v \
+	python3 checks/xcheck.py --design 'rtl=-f $(RTL_LIST)' --design synthesized=$(SYNTH_DIR)/$(MODULE).v \
 	    --design layout=$(OWN_LAYOUT_NETLIST) --bench tests/xcheck/npdfe_xcheck_tb.sv \
 	    --simulator '$(OWN_SIM_UNKNOWN)' --seeds 1 2 3 --work $(OWN_DIR)/xcheck
 
@@ -104,7 +104,7 @@ OWN_GATES_TOOL   = sta -no_init -no_splash -threads 1 -exit {script}
 OWN_GATES_DIR    = $(OWN_DIR)/clock_gates
 
 clock_gates:
-	python3 checks/clock_gates.py --top $(TOP) --revision $(OWN_REVISION) --netlist $(OWN_PNR_DIR)/6_final.v \
+	python3 checks/clock_gates.py --top $(MODULE) --revision $(OWN_REVISION) --netlist $(OWN_PNR_DIR)/6_final.v \
 	    --def $(OWN_PNR_DIR)/6_final.def --signoff $(or $(OWN_SIGNOFF_DIRS),$(BUILD)/signoff/$(TOP)) \
 	    --sdc $(SDC) --modes $(OWN_GATES_MODES) --slow-corner $(SLOW_CORNER) --fast-corner $(FAST_CORNER) \
 	    --slow-libs '$(SLOW_LIBS)' --fast-libs '$(FAST_LIBS)' \
@@ -124,15 +124,14 @@ OWN_POWER_TOOL  = sta -no_init -no_splash {script}
 OWN_POWER_LIBS  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                   $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib)
 OWN_IDLE_LIMIT  = 15
-OWN_BENCH       = $(BENCH_WRAPPER) tb/npdfe_tb_pkg.sv tb/npdfe_tb_checks.sv tb/npdfe_tb.sv
-OWN_BENCH_DUT   = dut$(if $(BENCH_WRAPPER),.u_fast)
+OWN_BENCH       = tb/npdfe_tb_pkg.sv tb/npdfe_tb_checks.sv tb/npdfe_tb.sv
 
 idle_power:
-	python3 checks/idle_power.py --top $(TOP) \
+	python3 checks/idle_power.py --top $(MODULE) \
 	    $(if $(OWN_FINAL),--netlist $(OWN_PNR_DIR)/6_final.v --spef '$(call OWN_SPEF,typ)' \
 	        --label 'final netlist', \
-	      --netlist $(SYNTH_DIR)/$(TOP).v --label 'estimate on the synthesized netlist') \
-	    --bench '$(OWN_BENCH)' --plusargs '+test=workload +period_ns=$(CLOCK_PERIOD)' --dut $(OWN_BENCH_DUT) \
+	      --netlist $(SYNTH_DIR)/$(MODULE).v --label 'estimate on the synthesized netlist') \
+	    --bench '$(OWN_BENCH)' --plusargs '+test=workload +period_ns=$(CLOCK_PERIOD)' \
 	    --simulator '$(OWN_SIM_WORKLOAD)' --activity '$(OWN_SIM_ACTIVITY)' --tick-ns $(OWN_SIM_TICK_NS) \
 	    --power '$(OWN_POWER_TOOL)' --script checks/idle_power.tcl --sdc $(SDC) \
 	    --libs '$(OWN_POWER_LIBS)' --limit-pct $(OWN_IDLE_LIMIT) --work $(OWN_DIR)/idle_power
@@ -188,7 +187,7 @@ GDS_XOR_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 GDS_XOR_THREADS ?= 4
 
 gds_xor:
-	$(GDS_XOR_PYTHON) checks/gds_xor.py --base $(GDS_XOR_BASE) --new $(GDS_XOR_NEW) --top $(TOP) \
+	$(GDS_XOR_PYTHON) checks/gds_xor.py --base $(GDS_XOR_BASE) --new $(GDS_XOR_NEW) --top $(MODULE) \
 	    --layers $(GDS_XOR_LAYERS) --report $(GDS_XOR_REPORT) --threads $(GDS_XOR_THREADS)
 
 gds_xor_auto:

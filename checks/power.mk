@@ -15,7 +15,7 @@ power_breakdown:
 	python3 checks/power_breakdown.py $(POWER_SIGNOFF)/power/instances.tsv \
 	    --activity $(POWER_SIGNOFF)/activity/activity.tcl \
 	    --title "Full load, sign-off power check of $(POWER_SIGNOFF)" > $(POWER_OUT)/load.txt
-	OWN_POWER_LIBS='$(OWN_POWER_LIBS)' OWN_POWER_TOP=$(TOP) OWN_POWER_SDC=$(SDC) \
+	OWN_POWER_LIBS='$(OWN_POWER_LIBS)' OWN_POWER_TOP=$(MODULE) OWN_POWER_SDC=$(SDC) \
 	OWN_POWER_NETLIST=$(POWER_IDLE_WORK)/netlist.v \
 	OWN_POWER_SPEF=$(firstword $(wildcard $(POWER_IDLE_WORK)/typ*.spef) missing.spef) \
 	OWN_POWER_SAIF=$(POWER_IDLE_WORK)/idle.pins.saif OWN_POWER_SCOPE=npdfe_tb/dut \

@@ -139,7 +139,8 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, min(arguments.jobs, 4))) as pool:
         for check, corner, libs, model in checks:
             spef = os.path.join(arguments.signoff, "parasitics", f"{corner}.spef")
-            common = {"VIEWS_LIBS": libs, "VIEWS_SDC": arguments.sdc, "VIEWS_MODE": arguments.mode}
+            common = {"VIEWS_LIBS": libs, "VIEWS_SDC": arguments.sdc, "VIEWS_MODE": arguments.mode,
+                      "VIEWS_CELL": arguments.top}
             sessions[("flat", corner)] = pool.submit(
                 session, arguments, f"flat_{corner}",
                 dict(common, VIEWS_SIDE="flat", VIEWS_NETLIST=arguments.netlist, VIEWS_SPEF=spef))

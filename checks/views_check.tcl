@@ -25,7 +25,7 @@ if {$side eq "flat"} {
 } else {
   read_liberty $::env(VIEWS_MODEL)
   read_verilog $::env(VIEWS_WRAPPER)
-  link_design $::env(DESIGN_NAME)_view_top
+  link_design $::env(VIEWS_CELL)_view_top
 }
 
 # ---------------------------------------------------------------------------

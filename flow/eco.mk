@@ -68,7 +68,7 @@ $(ECO_DIR)/6_final_gds.sum: $(ECO_DIR)/6_final.def flow/gds.py $(LAYOUT_GDS) pnr
 
 # The same merge as the consumer GDS
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final_gds.sum
-	python3 flow/gds.py --def $(ECO_DIR)/6_final.def --top $(TOP) \
+	python3 flow/gds.py --def $(ECO_DIR)/6_final.def --top $(MODULE) \
 	    --tech $(LAYOUT_TECH) --map $(LAYER_MAP) \
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
 	    $(foreach gds,$(LAYOUT_GDS),--gds $(gds)) --out $@.new > $(ECO_LOGS)/6_final_gds.log 2>&1 \

@@ -96,7 +96,7 @@ $(SPARE_ECO_DIR)/6_final_gds.sum: $(SPARE_ECO_DIR)/6_final.def flow/gds.py $(LAY
 
 # The same merge as the consumer GDS
 $(SPARE_ECO_DIR)/6_final.gds: $(SPARE_ECO_DIR)/6_final_gds.sum
-	python3 flow/gds.py --def $(SPARE_ECO_DIR)/6_final.def --top $(TOP) \
+	python3 flow/gds.py --def $(SPARE_ECO_DIR)/6_final.def --top $(MODULE) \
 	    --tech $(LAYOUT_TECH) --map $(LAYER_MAP) \
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
 	    $(foreach gds,$(LAYOUT_GDS),--gds $(gds)) --out $@.new > $(SPARE_LOGS)/6_final_gds.log 2>&1 \

@@ -4,9 +4,10 @@
 
 THREADS       ?= 8
 TOP           ?= npdfe
+MODULE        ?= $(TOP)
 BUILD         ?= build
 PNR_DIR       ?= $(BUILD)/pnr
-SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
+SYNTH_NETLIST ?= $(BUILD)/synth/$(MODULE).v
 CLOCK_PERIOD  ?= 7.5
 SDC           ?= constraints/npdfe.sdc
 AUTO_SDC      ?= constraints/npdfe_auto.sdc
@@ -302,7 +303,7 @@ finish: $(PNR_DIR)/6_final.odb
 gds: $(PNR_DIR)/6_final.gds
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sum
-	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --top $(TOP) \
+	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --top $(MODULE) \
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
 	    --utilization $(CORE_UTILIZATION) --growth $(AREA_GROWTH) --die-height $(DIE_HEIGHT) \
 	    --margin $(CORE_MARGIN) --macro-gap $(MACRO_GAP) --pin-pitch $(PIN_PITCH) \
@@ -334,7 +335,7 @@ $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.odb
 # The GDS is streamed from the final DEF with the layouts of the kit's cells
 # and macros in place of their abstracts.
 $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final_gds.sum
-	python3 flow/gds.py --def $(PNR_DIR)/6_final.def --top $(TOP) \
+	python3 flow/gds.py --def $(PNR_DIR)/6_final.def --top $(MODULE) \
 	    --tech $(LAYOUT_TECH) --map $(LAYER_MAP) \
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
 	    $(foreach gds,$(LAYOUT_GDS),--gds $(gds)) --out $@.new > $(PNR_LOGS)/6_final_gds.log 2>&1 \
@@ -352,6 +353,9 @@ power_sources: $(PNR_DIR)/6_final.def
 # Hand-off views
 # ---------------------------------------------------------------------------
 
+# The views carry the block's name, TOP, which for the speed grade differs
+# from the module that it is laid out and signed off as.
+#
 # Each revision's views are written from its own layout folder and SDC into
 # a folder of their own, the consumer's from VIEW_PNR_DIR and SDC_FILE and
 # the automotive one's from AUTO_PNR_DIR and AUTO_SDC_FILE.  They take the
@@ -389,9 +393,10 @@ VIEW_FILES  = $(TOP).gds $(TOP).lef $(TOP).v $(VIEW_MODELS) \
 VIEW_INPUTS = $(VIEW_PNR_DIR)/6_final.odb $(VIEW_PNR_DIR)/6_final.def $(VIEW_PNR_DIR)/6_final.v \
               $(VIEW_PNR_DIR)/6_final.gds $(VIEW_SIGNOFF_DIR)/report.json $(SLOW_SPEF) $(FAST_SPEF) \
               $(sort $(SDC_FILE) $(CONSUMER_SDC) constraints/npdfe.sdc \
-                $(if $(filter %auto.sdc,$(SDC_FILE)),constraints/npdfe_auto.sdc)) flow/views.tcl flow/views_sdc.tcl flow/spef_match.py
+                $(if $(filter %auto.sdc,$(SDC_FILE)),constraints/npdfe_auto.sdc)) flow/views.tcl flow/views_sdc.tcl flow/spef_match.py \
+              $(if $(filter-out $(MODULE),$(TOP)),flow/view_rename.py)
 VIEW_VARS   = VIEW_REVISION SLOW_CORNER FAST_CORNER SLOW_LIBS FAST_LIBS
-VIEW_ENV    = PNR_DIR=$(VIEW_PNR_DIR) SDC_FILE=$(SDC_FILE) VIEW_DIR=$(VIEW_DIR)
+VIEW_ENV    = PNR_DIR=$(VIEW_PNR_DIR) SDC_FILE=$(SDC_FILE) VIEW_DIR=$(VIEW_DIR) VIEW_CELL=$(TOP)
 
 # $(call view_run,SCRIPT,LOG): one session, quiet unless it fails
 view_run = $(call pnr_run,$(1),$(2)) > /dev/null || { tail -n 20 $(2); exit 1; }
@@ -419,7 +424,7 @@ $(VIEW_WORK)/inputs.sum: pnr_force
 $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) &: $(VIEW_WORK)/inputs.sum
 	rm -f $(addprefix $(VIEW_DIR)/,$(VIEW_FILES))
 	mkdir -p $(VIEW_DIR)
-	python3 flow/spef_match.py --top $(TOP) --def $(VIEW_PNR_DIR)/6_final.def \
+	python3 flow/spef_match.py --top $(MODULE) --def $(VIEW_PNR_DIR)/6_final.def \
 	    --netlist $(VIEW_PNR_DIR)/6_final.v --report $(VIEW_SIGNOFF_DIR)/report.json \
 	    --spef $(SLOW_SPEF) --spef $(FAST_SPEF)
 	cp $(SLOW_SPEF) $(VIEW_DIR)/$(TOP)_rcmax.spef
@@ -442,6 +447,8 @@ $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) &: $(VIEW_WORK)/inputs.sum
 	    $(call view_run,flow/views_sdc.tcl,$(VIEW_WORK)/shift.log)
 	cp $(VIEW_PNR_DIR)/6_final.gds $(VIEW_DIR)/$(TOP).gds
 	cp $(VIEW_PNR_DIR)/6_final.v $(VIEW_DIR)/$(TOP).v
+	$(if $(filter-out $(MODULE),$(TOP)),python3 flow/view_rename.py --old $(MODULE) --new $(TOP) \
+	    $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)))
 
 views: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES))
 	@$(check_views)

@@ -47,7 +47,7 @@ read_sdc $::env(SDC_FILE)
 
 write_timing_model -library_name [file rootname $model] $views/$model
 if {$::env(VIEW_ABSTRACT) eq "1"} {
-  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $views/$::env(VIEW_CELL).lef
 }
 report_checks -path_delay max -format end -group_path_count 1
 report_checks -path_delay min -format end -group_path_count 1

@@ -13,7 +13,7 @@ foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(PNR_DIR)/6_final.odb
-read_spef $views/$::env(DESIGN_NAME)_rcmax.spef
+read_spef $views/$::env(VIEW_CELL)_rcmax.spef
 
 # ---------------------------------------------------------------------------
 # Constraints
@@ -26,4 +26,4 @@ read_spef $views/$::env(DESIGN_NAME)_rcmax.spef
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-write_sdc -map_hpins $views/$::env(DESIGN_NAME)_$mode.sdc
+write_sdc -map_hpins $views/$::env(VIEW_CELL)_$mode.sdc

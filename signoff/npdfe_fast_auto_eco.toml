@@ -13,7 +13,7 @@ layout   = "build/npdfe_fast/eco"
 consumer = "build/npdfe_fast/pnr"
 
 [files]
-synth = "build/npdfe_fast/synth/npdfe_fast.v"
+synth = "build/npdfe_fast/synth/npdfe.v"
 def   = "$layout/6_final.def"
 gds   = "$layout/6_final.gds"
 

@@ -42,7 +42,7 @@ signoff_step() {
 
 jobs=$threads
 step derived_rtl python3 rtl/derive_long.py --check
-step derived_fast python3 rtl/derive_fast.py --check
+step unit_sequencer_reset bash tests/unit/run_sequencer_reset.sh build/unit_sequencer_reset
 step model_tests python3 -m pytest -q -p no:cacheprovider tests/model
 step unit_datapath bash tests/unit/run_data_path.sh
 step unit_reset_copies make unit_reset_copies

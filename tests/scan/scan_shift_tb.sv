@@ -22,8 +22,6 @@ module scan_shift_tb;
   // state of every flop is left as the simulator drew it.
 `ifdef NPDFE_LONG
   npdfe_long dut (
-`elsif NPDFE_FAST
-  npdfe_fast dut (
 `else
   npdfe dut (
 `endif

@@ -48,8 +48,6 @@ module npdfe_xcheck_tb;
 
 `ifdef NPDFE_LONG
   npdfe_long dut (
-`elsif NPDFE_FAST
-  npdfe_fast dut (
 `else
   npdfe dut (
 `endif
