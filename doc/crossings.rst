@@ -48,7 +48,9 @@ A receiving register loads held data no earlier than the third edge of its
 own clock after the launch, which is more than two of its periods later.
 The 7.5 ns maximum delay on every crossing path therefore leaves at least
 one ``clk`` period of margin, and these paths need no hold check. The
-sending side changes held data only when its acknowledge has returned.
+160 MHz speed grade bounds them to its own ``clk`` period of 6.25 ns, which
+leaves the same margin (specification, section 13). The sending side
+changes held data only when its acknowledge has returned.
 
 10.2 Transfers
 --------------
@@ -133,8 +135,8 @@ cleared before the ``hclk`` side, released two ``hclk`` edges after
 ``hresetn``, samples the ready flag on its third edge. The assertion must
 therefore last more than one ``clk`` period and more than four ``clk``
 periods less three ``hclk`` periods. At the nominal clocks one ``hclk`` cycle
-is enough. A shorter pulse can pass unseen by ``u_hresetn_sync`` and leave
-the handshakes out of step.
+is enough, and so it is with ``clk`` at 6.25 ns. A shorter pulse can pass
+unseen by ``u_hresetn_sync`` and leave the handshakes out of step.
 
 The ready flag is set on the first ``clk`` edge after ``h_run`` rises and
 reaches ``hclk`` as ``h_clk_ready``. No transfer starts on the ``hclk`` side
@@ -202,17 +204,20 @@ Status copy                   snapshot edge                   3 to 4 hclk
 Status age                    snapshot edge                   at most 4 clk and 8 hclk (110 ns)
 ============================  ==============================  ====================================
 
+With ``clk`` at 6.25 ns the status age is at most 105 ns. The other
+latencies are counted in edges and do not change.
+
 10.5 Tap-access wait states
 ---------------------------
 
 The table gives the wait states of a tap access on the AHB-Lite bus when
 the ``clk`` side raises ``tap_done`` in the cycle after ``tap_start``. Each
-further cycle that the ``clk`` side takes adds 0.75 ``hclk`` cycles,
-rounded up over the access. The measured figures come from the unit
-testbench, 400 reads in each of four runs with shifted clock phases and
-with periods of 7.49 ns and 10.03 ns. The bound adds one late synchronizer
-stage on each side. An ERROR response counts its first cycle as a wait
-state.
+further cycle that the ``clk`` side takes adds 0.75 ``hclk`` cycles, or
+0.625 with ``clk`` at 6.25 ns, rounded up over the access. The measured
+figures come from the unit testbench, 400 reads in each of four runs with
+shifted clock phases and with periods of 7.49 ns and 10.03 ns. The bound
+adds one late synchronizer stage on each side. An ERROR response counts
+its first cycle as a wait state.
 
 ================================================  ========  =====
 Access                                            Measured  Bound
@@ -224,5 +229,5 @@ Tap access while ``clk`` is in reset (ERROR)      3         3
 
 The bound of 24 wait states for a direct read, which the interface
 document sets in section 7, leaves the ``clk`` side 19 cycles from
-``tap_start`` to ``tap_done``. With that latency the testbench measured 21
-to 22 wait states.
+``tap_start`` to ``tap_done``, or 23 with ``clk`` at 6.25 ns. With a
+latency of 19 cycles the testbench measured 21 to 22 wait states.

@@ -26,8 +26,10 @@ release needed. The rows L-1 to L-18 come from a review of the long-echo
 derivative's plan (specification, section 12), held before its build was
 signed off, that looked for faults in ordinary operation, at limits, in
 errors and mode changes and against the budgets, where a row of severity
-none records a risk that was checked and holds. The table gives the
-failing case, its severity, the fix or the reason for none, and the test
+none records a risk that was checked and holds. The rows F-1 to F-10 come
+from a review of the plan of the 160 MHz speed grade (specification,
+section 13) and from the closure of its layout, in the same form. The
+table gives the failing case, its severity, the fix or the reason for none, and the test
 or run that covers it. Test names are runs of the top-level testbench
 (``+test=NAME``) unless another file is named.
 
@@ -697,3 +699,168 @@ or run that covers it. Test names are runs of the top-level testbench
        section 12 states.
      - views check of both derivative revisions against their sign-off
        runs; a merge of both blocks' views into one library
+   * - F-1
+     - At 6.25 ns ``hresetn`` must reach the first stage of
+       ``u_hresetn_sync`` within the crossing bound, and its input delay
+       counts from the mean ``hclk`` arrival (5.0 + 0.87 ns). On the
+       released layout the flop stands in the band, about 570 um of route
+       from the pin behind the port buffer and a crossing buffer, and the
+       path misses by 0.474 ns.
+     - high
+     - Listed miss after three attempts in the layout (specification, section
+       13.4). The synchronizer was placed beside the pin and fed by an
+       ``sg13g2_buf_1`` of its own on the port net. Its first stage was changed
+       to ``sg13g2_sdfbbp_1``, with the set held inactive, for a lower D setup.
+       ``u_rst_xh`` was taken off the ``hclk`` tree and a root buffer placed at
+       the pin, which brought the mean ``hclk`` arrival to 0.91 ns. The path
+       went from -0.48 ns after the first clock tree to -0.021 ns at sign-off.
+       The budget leaves 0.34 ns, and the first stage's setup of 0.25 ns and
+       the buffer of 0.10 ns that sign-off's electrical check needs at the port
+       leave nothing. A rebuild of ``hclk`` without balancing gained 0.02 ns
+       but spread the ``hclk`` arrivals over 0.88 ns, against the skew target
+       of 0.6 ns. The bound is the longest maximum delay that the
+       specification's limits allow. A register of ``hresetn`` on ``hclk`` in
+       front of the synchronizer would add one ``hclk`` cycle to the clear of
+       the ``clk`` side and change the RTL, which the speed grade keeps as
+       released. The miss only delays the ``clk`` side's view of ``hresetn`` by
+       up to 0.021 ns.
+     - sign-off timing at the slow corner, where this is the only failing
+       endpoint; ``rst_h`` at 6.25 ns
+   * - F-2
+     - The ``rst_n`` budget of 3.4 ns from the mean ``clk`` arrival and the
+       6.25 ns bound leave about 0.95 ns on chip. On the released placement
+       ``u_rst_clk``, ``u_rst_xh`` and the gates on their nets stand about
+       1.7 mm of route from the pin, and ten buffers and the AND take 1.09
+       to 1.29 ns: ``u_rst_xh`` misses by 0.321 ns, the bypass multiplexer
+       by 0.130 ns and ``u_rst_clk`` by 0.108 ns.
+     - medium
+     - Fixed in the layout. Both synchronizers and the gates on their nets
+       are placed beside ``rst_n`` on the west edge, and ``u_rst_xh`` gets
+       an ``hclk`` branch of its own (row F-9). The ``rst_n`` paths keep
+       more than 0.5 ns at sign-off. The recovery paths from ``u_rst_clk``
+       to the east end of the band, which the move lengthens, are timed
+       with the rest and meet.
+     - sign-off timing at the slow corner (the ``rst_n`` bound and the
+       recovery checks); ``rst_clk`` at 6.25 ns with
+       ``+hclk_phase_ns=0.625`` (row F-4)
+   * - F-3
+     - ``regs`` fails at 6.25 ns: "tap access during a test ... ended with
+       ERROR after 6 wait states, expected ERROR after 7". The testbench
+       stamps ``clk`` edges through an expression that the simulator of
+       sign-off evaluates with the time cut to whole ns, so a ``clk`` edge
+       less than 1 ns after an ``hclk`` edge gets that edge's stamp and is
+       skipped. The true ``phi`` is 0.625 ns, and the design's 6 wait
+       states are right. At 7.5 ns the ``clk`` edges lie 1.25 + 2.5k ns
+       after ``hclk`` edges, which hid the fault.
+     - high
+     - None in the design. The interface document, section 6.2, gives ``W``
+       at 6.25 ns, and the RTL gives ``5 + floor((phi + 3 Tclk) / Thclk)``
+       exactly at both periods. The testbench is locked, so ``regs`` stays
+       a listed miss at 6.25 ns. With the stamp taken through a realtime
+       variable, in a copy of the testbench that is not committed, every
+       access matched the formula for ``phi`` from 25 to 6,250 ps at both
+       periods.
+     - ``regs`` at 6.25 ns with ``+hclk_phase_ns=0.625``, which passes
+   * - F-4
+     - ``rst_clk`` and ``rst_taps`` fail at 6.25 ns: "no hclk edge 1.25 ns
+       after a clk edge". The testbench looks for an ``hclk`` edge 1.25 ns
+       +- 0.3 ns after a ``clk`` edge, and at 6.25 and 10 ns with the
+       default phase the gaps are 0.625 + 1.25k ns. Behind it, the
+       tap-read sweep of ``rst_taps`` starts its read ``BANK_TAPS`` - 21
+       ``clk`` cycles after an output, which at 7.5 ns reaches the pass's
+       own read of word 119 with no margin and at 6.25 ns arrives two steps
+       into the next pass: "the access took 134 clk cycles, so it did not
+       meet its pass".
+     - high
+     - None in the design. That read is answered after about 84 ``hclk``
+       cycles with the right data, the outcome "Tap read during a pass,
+       word still ahead" within its bound of 150 wait states. The
+       testbench is locked, so both runs stay listed misses at 6.25 ns.
+     - ``rst_clk`` at 6.25 ns with ``+hclk_phase_ns`` of 0.5 to 0.8, which
+       passes (18 cycles of a tap read swept, 13 refused and 5 answered,
+       against 17, 12 and 5 at 7.5 ns); ``rst_taps`` at phases of 0.4 to
+       0.9 ns, whose write and predictor sweeps pass, and with
+       ``+hclk_ns=9.9``, where it passes in full
+   * - F-5
+     - On the released layout timed at 6.25 ns, 178 register endpoints of
+       ``clk`` fail besides the resets: 88 in the predictor, 30 in the
+       accumulators, 26 and 20 in the banks, 7 in the self-test comparison
+       (-0.058 ns) and 1 in the MSE sum (-0.001 ns). The worst misses by
+       0.463 ns.
+     - low
+     - Fixed in the layout. The speed grade's own synthesis and placement
+       at 6.25 ns close these paths with no change to the RTL, and after
+       routing every path but the one of row F-1 meets at sign-off (run
+       record of the speed grade's closure).
+     - sign-off setup at the slow corner; the self-test sequences of
+       ``taps`` and ``halt`` at gate level at 6.25 ns
+   * - F-6
+     - ``WDOG`` resets to 0x640, 6,553,600 ``clk`` cycles: 49.15 ms at
+       7.5 ns and 40.96 ms at 6.25 ns. One missed field-sync flag leaves
+       48.40 ms between accepted flags, so ``npdfe`` keeps lock and
+       ``npdfe_fast`` clears it and returns to training.
+     - low
+     - Fixed in the documents. The reset value stays, because the
+       registers are those of ``npdfe``. The specification, section 13.2,
+       and the integration notes, section 14.4, give the time of each
+       grade and the setting for the speed grade: ``WDOG`` of 1,891 or
+       more, 1,920 for the 49.15 ms of ``npdfe``, written again after every
+       ``hresetn``.
+     - ``watchdog`` at 6.25 ns (expiry in ``clk`` cycles); no run masks
+       one field-sync flag at the reset value
+   * - F-7
+     - Figures tied to 7.5 ns are wrong for the speed grade: "W is 7" in
+       section 6.2 and the bounds "with clk at 7.5 ns" in section 7 of the
+       interface document, 0.75 ``hclk`` cycles for each further ``clk``
+       cycle in section 10.5 of the crossings, and the self-test time of
+       117.2 us.
+     - low
+     - Fixed in the documents. Section 13 of the specification gives every
+       figure that follows the ``clk`` period. The interface document gives
+       ``W`` of 6 or 7 (section 6.2) and states that the bounds of section
+       7 hold. The crossings give the 6.25 ns figures in sections 10.1,
+       10.3, 10.4 and 10.5.
+     - wait states during a self-test in ``taps`` at 6.25 ns and in
+       ``regs`` with the shifted phase of row F-3
+   * - F-8
+     - A layout change for 6.25 ns could move a pin or a macro, which
+       would change the chip's floorplan and the pin table of the
+       integration notes.
+     - none
+     - Holds. The die of 1,776 x 1,184 um, the 141 signal pins, the supply
+       pins and the six macros with their orientations are the same in the
+       speed grade's final DEF as in that of release 4.0. Only cells around
+       the two reset pins and the ``hclk`` tree differ.
+     - a comparison of both final DEFs (die, pins, supply pins, macro
+       origins and orientations); floorplan check in CI on the speed grade
+   * - F-9
+     - With ``u_rst_xh`` beside ``rst_n`` on the west edge, the tree
+       builder balanced every ``hclk`` register to it, and ``hclk``
+       insertion went from 1.03 to 1.23 ns, time that the path of row F-1
+       does not have. Moving ``u_rst_clk`` to the west edge lengthens its
+       reset tree to the east end of the band, whose recovery kept only
+       0.260 ns at 6.25 ns on the released layout.
+     - low
+     - Fixed in the layout. The two flops of ``u_rst_xh`` are taken off
+       the tree and driven by ten ``sg13g2_buf_16`` from the ``hclk`` pin,
+       over about 2,140 um, and an ``sg13g2_buf_16`` beside the pin drives
+       the tree and the branch (specification, section 13.4). After the
+       tree ``hclk`` has 1.353 ns of insertion and 0.459 ns of spread. The
+       recovery paths meet at sign-off.
+     - the clock tree stage's report of insertion and spread; sign-off
+       timing of the recovery checks
+   * - F-10
+     - The longest buses of the band, from the south strip's memories to
+       tap update 0 and the coefficient, delay-line read and
+       bank-to-accumulator buses, could limit timing at 6.25 ns or add
+       power, unless the placement follows the data flow.
+     - none
+     - Holds. As in ``npdfe``, the banks, updates and accumulators are
+       placed by the timing-driven placer from their nets, with the read
+       registers and memory clock gates held in front of the macros. None
+       of these buses limits timing at 6.25 ns, where the worst ``clk``
+       path at sign-off is a macro read. Their lengths, wire delays and
+       share of power are in the run record of the speed grade's closure.
+       The derivative's layout is not changed.
+     - sign-off timing of the speed grade; the run record of the speed
+       grade's closure (bus lengths, delays and power)

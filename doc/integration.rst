@@ -542,3 +542,128 @@ Clock insertion, skew          1.970, 0.274 ns     1.970, 0.274 ns
 Static IR drop                 0.12 %              0.12 %
 ECO cells                      --                  11 (0.03 %)
 =============================  ==================  ==================
+
+14 160 MHz speed grade
+======================
+
+``npdfe_fast`` is a hard block of 1,776 x 1,184 um that runs ``clk`` at
+160 MHz (specification, section 13). Function, registers, ports, supplies,
+macros and the RTL below the top are those of ``npdfe``, and its pins and
+supply straps stand where sections 3 and 4 give them, which a comparison
+of both final DEFs confirms. ``ID`` reads the same on both blocks, so
+software takes the grade from the chip and not from a register. Every view
+carries the cell name ``npdfe_fast``. The GDS was not checked for cells
+that share a name with cells of ``npdfe`` of other contents, as was done
+for the derivative, so a library that holds both blocks must be checked
+for them.
+
+14.1 Build and views
+--------------------
+
+``make TOP=npdfe_fast signoff`` builds the speed grade in
+``build/npdfe_fast/``. It runs synthesis, layout and GDS, the automotive
+ECO, both sign-off runs side by side with the frozen check of the
+automotive layout against the consumer one, the own checks and the views.
+The view targets and their folders are listed below.
+
+==================================  ========================  ===================================  =============================================  ======================================
+Target                              Layout folder             Constraints                          Sign-off run                                   Views
+==================================  ========================  ===================================  =============================================  ======================================
+``make TOP=npdfe_fast views``       ``build/npdfe_fast/pnr``  ``constraints/npdfe_fast.sdc``       ``build/npdfe_fast/signoff/npdfe_fast/``       ``build/npdfe_fast/views/consumer/``
+``make TOP=npdfe_fast views_auto``  ``build/npdfe_fast/eco``  ``constraints/npdfe_fast_auto.sdc``  ``build/npdfe_fast/signoff/npdfe_fast_auto/``  ``build/npdfe_fast/views/automotive/``
+==================================  ========================  ===================================  =============================================  ======================================
+
+The sign-off settings are ``signoff/npdfe_fast.toml`` and
+``signoff/npdfe_fast_auto.toml``, with the frozen check in
+``signoff/npdfe_fast_auto_eco.toml``. Each folder holds the eleven files of
+section 2 with ``npdfe_fast`` in place of ``npdfe`` (``npdfe_fast.gds``,
+``npdfe_fast_slow_1p08V_125C.lib``, ``npdfe_fast_fast_1p32V_m40C.lib`` and
+so on). The models are written and compared with sign-off as sections 2
+and 8 describe.
+
+14.2 Clocks and resets
+----------------------
+
+The clocks are listed below. The insertion delay and skew of both trees
+are in the run record of the speed grade's closure, against the targets of
+2.7 ns and 0.6 ns.
+
+========  =======================  ========  ======
+Clock     Pin                      Function  Shift
+========  =======================  ========  ======
+``clk``   west edge, y = 591.36    6.25 ns   40 ns
+``hclk``  north edge, x = 1587.36  10 ns     40 ns
+========  =======================  ========  ======
+
+``hclk`` drives one buffer beside its pin, which feeds the tree and a
+branch of its own to the ``rst_n`` synchronizer on the west edge. The
+sample, soft-symbol and AHB-Lite budgets are those of section 5 in ns
+(3.0, 3.4 and 5.0 ns), counted from the mean clock arrival at the block's
+registers, so at 160 MHz the chip's side of each port keeps the same time
+and the block's side has less. The reset rules of section 5 hold, and one
+``hclk`` cycle of ``hresetn`` is still enough.
+
+The block bounds its crossings and the releases of ``rst_n`` and
+``hresetn`` into the other domain's synchronizers to 6.25 ns, one period of
+its ``clk``, where section 8 gives 7.5 ns. In the timing models these
+releases show as ordinary setup and hold checks against the other clock,
+which the chip's declaration of ``clk`` and ``hclk`` as asynchronous
+removes, as section 8 describes.
+
+14.3 Conditions on the chip
+---------------------------
+
+A chip that uses ``npdfe_fast`` must meet the conditions below, in addition
+to those of sections 3 to 8.
+
+* ``clk`` has a period of 6.25 ns or more at the slow corner, with no more
+  than the 0.23 ns of setup uncertainty that the block was closed with.
+* ``clk`` and ``hclk`` are declared asynchronous to each other.
+* ``hresetn`` is released on an ``hclk`` edge within the 5.0 ns bus budget.
+  The block's path from ``hresetn`` into its ``clk`` synchronizer misses its
+  6.25 ns bound by 0.021 ns at sign-off with that budget. A chip that keeps
+  ``hresetn`` within 4.97 ns, counted as the budget is, removes the miss.
+  With the full 5.0 ns the ``clk`` side sees ``hresetn`` up to 0.021 ns
+  later, and one ``hclk`` cycle of ``hresetn`` still exceeds the ``clk``
+  period by 3.75 ns.
+* Software that must keep lock through one missed field sync writes
+  ``WDOG`` after every ``hresetn``, as section 14.4 gives.
+* The scan shift runs at 25 MHz, as for ``npdfe``. The eight chains hold
+  the same 4,584 flops, stitched in the speed grade's own placement, and
+  the longest holds 620, so a pattern needs 620 shift cycles (24.8 us).
+* A memory self-test keeps ``BUSY`` for 97.7 us.
+
+14.4 Watchdog
+-------------
+
+The watchdog counts ``clk`` cycles, so its time at the reset value of
+``WDOG`` is shorter at 160 MHz than the 48.40 ms between two accepted
+field-sync flags when one flag is missed. ``npdfe_fast`` then clears lock
+and returns automatic decision-directed adaptation to training, where
+``npdfe`` keeps lock. The reset value is that of ``npdfe`` and does not
+change. The times of three settings are given below.
+
+=====================  ==========  ===========  ===================================
+``WDOG``               133 MHz     160 MHz      Lock over one missed field sync
+=====================  ==========  ===========  ===================================
+0x640 (1,600, reset)   49.15 ms    40.96 ms     kept on ``npdfe`` only
+0x763 (1,891)          58.09 ms    48.41 ms     kept on both
+0x780 (1,920)          58.98 ms    49.15 ms     kept on both
+=====================  ==========  ===========  ===================================
+
+Software on ``npdfe_fast`` that must ride through one missed field sync
+writes ``WDOG`` with 1,891 or more. 1,920 gives the time of the reset value
+on ``npdfe``. ``hresetn`` returns ``WDOG`` to its reset value, so the value
+must be written again after every ``hresetn``. ``rst_n`` alone keeps it.
+
+14.5 Status
+-----------
+
+The speed grade is not signed off. The path from ``hresetn`` into its
+``clk`` synchronizer misses by 0.021 ns, and three runs of the released
+testbench (``regs``, ``rst_clk`` and ``rst_taps``) fail at 6.25 ns on
+assumptions of the testbench that hold only at 7.5 ns. Both are listed
+misses, with their causes in section 13.6 of the specification and in the
+design review, rows F-1, F-3 and F-4. Power at full load is estimated at
+82.2 mW by scaling that of ``npdfe`` with the clock. The measured figures
+of both revisions are in the README's targets table.

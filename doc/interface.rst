@@ -217,12 +217,21 @@ then 7 or 8 as the synchronizers resolve. The count holds when no
 configuration is still in transfer, because a configuration written before
 a tap access is sent first.
 
+The 160 MHz speed grade ``npdfe_fast`` (specification, section 13) runs
+``clk`` at 6.25 ns, so ``phi + 3 * Tclk`` lies between 18.75 and 25 ns.
+``W`` is 6 for ``phi`` below 1.25 ns and 7 for ``phi`` from 1.25 ns up. Two
+coincidences give 6 or 7 as the synchronizers resolve: ``phi`` of exactly
+1.25 ns, which puts the toggle of ``tap_ack`` on an ``hclk`` edge, and a
+``clk`` edge on that first ``hclk`` edge of the data phase.
+
 7 Outcomes where requests meet
 ==============================
 
 The cases below cover every point where two requests can meet on one
 address, resource or state. Wait-state bounds count ``hclk`` cycles with
-``hclk`` at 10 ns and ``clk`` at 7.5 ns.
+``hclk`` at 10 ns and ``clk`` at 7.5 ns. They hold unchanged for the speed
+grade with ``clk`` at 6.25 ns (specification, section 13), because a faster
+``clk`` only shortens the ``clk`` side of an access.
 
 =================================================  =====================================================
 Case                                               Outcome

@@ -971,3 +971,228 @@ rate, as in the training case of ``npdfe``. The MSE of ``npdfe`` stays
 above the threshold, because the uncancelled echo alone adds about 9,000.
 With the long echo moved to 200 symbols, within the reach of ``npdfe``,
 both sizes lock at symbol 4,063.
+
+13 160 MHz speed grade
+======================
+
+``npdfe_fast`` is the equalizer of sections 1 to 11 with ``clk`` at 6.25 ns
+(160 MHz) at the slow corner. Its RTL is that of ``npdfe``, file for file,
+module name included, and only its constraints differ. Function,
+registers, ports with their names, order, sides and widths, the six SRAM
+macros, the memory self-test, the modes and the 12-cycle schedule are those
+of ``npdfe``. At one sample every 12 cycles the block takes up to 13.3 MBd.
+The outline, the macro strips and the pins are those of section 8, and no
+pin or macro stands elsewhere. This section gives every figure that follows
+the ``clk`` period and the changes to the layout.
+
+The block is synthesized, laid out and signed off as module ``npdfe``,
+because the released testbench instantiates that name, and its hand-off
+views carry the cell name ``npdfe_fast``. The step that writes the views
+renames the cell in each of them, so that one library can hold both blocks.
+
+13.1 Clocks and constraints
+---------------------------
+
+The constraints of the speed grade set the ``clk`` period to 6.25 ns and
+then read those of ``npdfe``, so the bounds that follow the period change
+with it and nothing else does. The table compares both blocks in mode
+``func``.
+
+==================================  ==========================  ==========================
+Item                                ``npdfe``                   ``npdfe_fast``
+==================================  ==========================  ==========================
+``clk``                             7.5 ns (133 MHz)            6.25 ns (160 MHz)
+``hclk``                            10 ns                       10 ns
+Setup uncertainty                   0.23 ns                     0.23 ns
+Hold uncertainty                    40 ps, automotive 60 ps     40 ps, automotive 60 ps
+Maximum transition                  1.0 ns, automotive 0.75 ns  1.0 ns, automotive 0.75 ns
+Early and late derates              5 %                         5 %
+Sample ports                        3.0 ns outside              3.0 ns outside
+Soft-symbol ports                   3.4 ns outside              3.4 ns outside
+AHB-Lite ports, on ``hclk``         5.0 ns outside              5.0 ns outside
+``rst_n``                           3.4 ns outside,             3.4 ns outside,
+                                    7.5 ns bound                6.25 ns bound
+Crossings in both directions        7.5 ns bound                6.25 ns bound
+Scan shift, both clocks             40 ns (25 MHz)              40 ns (25 MHz)
+==================================  ==========================  ==========================
+
+The port budgets are given in ns, so the block keeps less of the period
+inside: 3.25 ns after the samples and 2.85 ns before the soft symbols. The
+crossing bound of 6.25 ns is the longest maximum delay that the
+specification's limits allow, so it cannot be raised for a single path.
+
+13.2 Figures that follow the clock
+----------------------------------
+
+The figures of sections 4 to 11 that depend on the ``clk`` period are
+given below. Figures counted in cycles are unchanged. The two resolution
+times are the setup slack after the first stage of a synchronizer, taken on
+the layout of ``npdfe`` timed at each period. They are estimates, and
+because the kit's Liberty gives no time constant for its flops, no failure
+rate is derived from them.
+
+================================================  ==============  ==============  ====================================
+Figure                                            npdfe           npdfe_fast      Rule
+================================================  ==============  ==============  ====================================
+Highest symbol rate                               11.1 MBd        13.3 MBd        one symbol in 12 ``clk`` cycles
+Self-test, time with ``BUSY`` set                 117.2 us        97.7 us         15,625 ``clk`` cycles
+Watchdog at the reset value of ``WDOG``           49.15 ms        40.96 ms        1,600 x 4,096 ``clk`` cycles
+Smallest ``WDOG`` for one missed field sync       1,576           1,891           48.40 ms over 4,096 ``clk`` cycles
+Wait states of a tap access during a self-test    7               6 or 7          interface document, section 6.2
+Cost of each further ``clk`` cycle of an access   0.75 ``hclk``   0.625 ``hclk``  ``Tclk / Thclk``
+Age of the status copy                            110 ns          105 ns          4 ``clk`` and 8 ``hclk`` cycles
+Shortest assertion of ``hresetn``                 1 ``hclk``      1 ``hclk``      more than ``Tclk`` and more than
+                                                  cycle           cycle           ``4 Tclk - 3 Thclk``
+Resolution time, ``clk`` synchronizers            6.5 ns          5.24 ns         estimate
+Resolution time, ``hclk`` synchronizers           9.05 ns         9.05 ns         estimate
+================================================  ==============  ==============  ====================================
+
+Watchdog. A field of 313 segments of 832 symbols lasts 24.20 ms at the line
+rate, so a missed field-sync flag leaves 48.40 ms between two accepted
+flags. At the reset value ``npdfe`` keeps lock over that gap, while
+``npdfe_fast`` clears lock and returns automatic decision-directed
+adaptation to training. The reset value is that of ``npdfe`` and does not
+change. Software that must ride through one missed field sync writes
+``WDOG`` with 1,891 or more, and 1,920 (0x780) gives the 49.15 ms of
+``npdfe``.
+
+Tap access. The wait-state bounds of section 7 of the interface document
+hold as written, because a faster ``clk`` only shortens the ``clk`` side of
+an access. The longest read waits for a pass of 120 ``clk`` cycles, which
+is 75 ``hclk`` cycles at 6.25 ns against 90 at 7.5 ns.
+
+Resets and lock. With ``Tclk`` at 6.25 ns, ``4 Tclk - 3 Thclk`` is -5 ns and
+``Tclk`` is less than one ``hclk`` cycle, so an ``hresetn`` pulse of one
+``hclk`` cycle is still enough (section 5). A loss of lock and its regain
+stay at least 640 ``clk`` cycles (4.0 us) apart, far longer than the status
+copy takes, so the loss-of-lock flag of section 4.6 still needs no crossing
+of its own. Its resolution stage ``lock_sync`` is timed on ``hclk``, so its
+resolution time does not follow the ``clk`` period.
+
+13.3 Timing budgets
+-------------------
+
+The rows of section 9 that change at 6.25 ns are given below, at the slow
+corner with the same derates and uncertainty, together with the two reset
+paths that the shorter bound makes tight.
+
+================================  ================================================
+Path                              Budget
+================================  ================================================
+SRAM read to its register         5.36 ns x 1.05 + 0.23 ns + 0.34 ns setup leaves
+                                  about 0.05 ns for wire and skew
+Sample inputs                     3.0 ns outside, 3.25 ns inside
+Soft symbol outputs               3.4 ns outside, 2.85 ns inside
+``rst_n`` to its synchronizers    3.4 ns outside from the mean ``clk`` arrival
+                                  (about 1.7 ns) and 0.2 ns of recovery leave
+                                  about 0.95 ns of the 6.25 ns bound for the wire
+``hresetn`` to its synchronizer   5.0 ns outside from the mean ``hclk`` arrival
+                                  (0.91 ns) leaves 0.34 ns of the 6.25 ns bound
+                                  for a buffer and the first stage's setup
+Crossing data                     6.25 ns from the launching register
+================================  ================================================
+
+The SRAM read budget takes the worst clock-to-output of the macros' tables.
+The macros' own clock gates (section 11.6) drive their clock pins with a
+sharp edge, at which the two-port table gives 5.26 to 5.34 ns, and the read
+registers stand in front of the macro pins as in ``npdfe``. The routed
+layout meets the budget by a small margin. On the layout of ``npdfe`` timed
+at 6.25 ns both reset paths missed (``rst_n`` by 0.32 ns and ``hresetn`` by
+0.47 ns), and so did 178 register endpoints of the predictor, the
+accumulators, the banks, the self-test comparison and the MSE sum, by up to
+0.46 ns. The speed grade's own synthesis and placement at 6.25 ns close the
+register paths with no change to the RTL, and the layout of section 13.4
+closes the ``rst_n`` paths. The routed figures are in the run record of the
+speed grade's closure.
+
+13.4 Floorplan and clocking
+---------------------------
+
+Outline, rows, macros, strips, pin positions, power grid and spare islands
+follow section 8 on the same die of 1,776 x 1,184 um. The ``clk`` trunk and
+tree follow section 9. The banks, updates and accumulators are left to the
+timing-driven placer, as in ``npdfe``. The layout differs only around the
+two reset pins and in the ``hclk`` tree, as listed below.
+
+====================================  ================================  ==================================
+Item                                  ``npdfe``                         ``npdfe_fast``
+====================================  ================================  ==================================
+``u_rst_clk``, ``u_rst_xh``, gates    placed by the placer, about       beside ``rst_n`` on the west edge
+                                      x = 1,370 to 1,415 um,
+                                      y = 820 to 860 um
+``u_cdc.u_hresetn_sync``              beside ``u_cdc``, about           beside ``hresetn`` at the
+                                      (1,383, 820) um                   north-east corner
+First stage of ``u_hresetn_sync``     ``sg13g2_sdfrbpq_1``              ``sg13g2_sdfbbp_1``, set held
+                                                                        inactive
+Input of that stage                   a buffer behind the port buffer   an ``sg13g2_buf_1`` of its own on
+                                                                        the port net
+Clock of ``u_rst_xh``                 a leaf of the ``hclk`` tree       a branch of its own from the
+                                                                        ``hclk`` pin
+``hclk`` root                         the pin drives the tree           an ``sg13g2_buf_16`` beside the pin
+====================================  ================================  ==================================
+
+Reset synchronizers at their pins. With the 6.25 ns bound, ``rst_n`` cannot
+cross the band to synchronizers in its middle, about 1.7 mm of route away,
+so ``u_rst_clk``, ``u_rst_xh`` and the small gates on their nets (the AND
+of ``rst_n`` and ``hresetn`` and the ``test_mode`` bypass multiplexers) are
+placed beside ``rst_n`` and held there through the timing-driven
+placement. The reset tree from ``u_rst_clk`` to the east end of the band is
+then longer than in ``npdfe``, and its recovery paths are timed with the
+rest. Both stages of ``u_hresetn_sync`` stand beside ``hresetn`` for the
+same reason.
+
+The ``hresetn`` crossing. The bus budget counts from the mean ``hclk``
+arrival, so only 6.25 - 5.0 - 0.91 = 0.34 ns are left for a buffer and the
+first stage's setup. The first stage is therefore ``sg13g2_sdfbbp_1`` with
+its set tied inactive, because its D setup is 0.21 ns at the slow corner
+against 0.32 ns for ``sg13g2_sdfrbpq_1``. It takes ``hresetn`` through an
+``sg13g2_buf_1`` of its own on the port net, beside the port buffer, so the
+port buffer's delay is not in the path. The flop is still a scan flop on a
+``clk`` chain.
+
+The ``hclk`` branch. ``u_rst_xh`` is clocked by ``hclk`` and now stands on
+the west edge, far from every other ``hclk`` register. In the tree it made
+the whole ``hclk`` domain arrive 0.2 ns later, because the tree builder
+balances every sink to the farthest one, and that is time the ``hresetn``
+crossing does not have. Its two flops are therefore taken off the tree and
+driven by a chain of ten ``sg13g2_buf_16`` from the ``hclk`` pin, over
+about 2,140 um. An ``sg13g2_buf_16`` beside the pin drives the tree and the
+branch, so the pin sees one load. The two flops take ``hclk`` later than
+the rest of the domain, and their paths into it, the recovery of the
+crossing's ``hclk`` registers and the scan chain, are timed with that clock.
+
+13.5 Power
+----------
+
+Full-load power scales with the clock. ``npdfe`` takes 68.49 mW at
+133.33 MHz, which gives an estimate of 82.2 mW at 160 MHz, 3.6 mW under the
+power goal of 85.8 mW. The ratio of idle to full-load power is taken to be
+that of ``npdfe``, because both parts scale with the clock. Both figures are
+estimates, and the measured ones are in the README's targets table.
+
+13.6 Known misses
+-----------------
+
+Two misses remain, and neither comes from the function of the RTL.
+
+* ``hresetn`` into the first stage of ``u_hresetn_sync`` misses its 6.25 ns
+  bound by 0.021 ns at sign-off, after three attempts in the layout (design
+  review, row F-1). A register of ``hresetn`` on ``hclk`` in front of the
+  synchronizer would start the crossing at a register, but it would delay
+  the clear of the ``clk`` side by one ``hclk`` cycle and change the RTL,
+  which this speed grade keeps as released. Because ``hresetn`` is
+  asynchronous to ``clk`` and ends at a synchronizer, the miss only delays
+  the ``clk`` side's view of it by up to 0.021 ns. An assertion of one
+  ``hclk`` cycle still exceeds the ``clk`` period by 3.75 ns.
+* Three runs of the released testbench fail at 6.25 ns (``regs``,
+  ``rst_clk`` and ``rst_taps``) on assumptions of the testbench that hold
+  only at 7.5 ns. In ``regs`` the testbench stamps ``clk`` edges in whole ns
+  in the simulator of sign-off and misjudges the phase of an edge less than
+  1 ns after an ``hclk`` edge, while the design gives the wait states of
+  section 13.2. ``rst_clk`` and ``rst_taps``
+  look for an ``hclk`` edge 1.25 ns after a ``clk`` edge, which never comes
+  at 6.25 and 10 ns with the default phase, and the tap-read sweep of
+  ``rst_taps`` starts its read at an offset that fits only the ratio of
+  7.5 to 10 ns. The same runs at a shifted ``hclk`` phase show the design's
+  behaviour (design review, rows F-3 and F-4). The testbench is locked, so
+  these runs stay listed misses.

@@ -125,3 +125,24 @@ release40-bars,2026-12-22,9f619d4,sign-off,0.776,0,0.093,0,0,633349,32006,signof
 ci40,2026-12-22,e7df6f9,continuous integration,,,,,,,,.ci/run from a clean clone with an empty HOME beside the release bars: 20 of 20 steps passed in 883 s (both blocks side by side)
 citest2,2026-12-22,6fbaed8,continuous integration,,,,,,,,make ci THREADS=6 from a clean clone beside run release40-record: 20 of 20 passed in 923 s; a first try at 9f619d4 failed the derivative's equivalence and early sign-off (its steps took the released block's exported layout folder)
 ci40b,2026-12-22,e82c865,continuous integration,,,,,,,,.ci/run from a clean clone with an empty HOME: 20 of 20 steps passed in 552 s (both blocks side by side)
+fast-probe,2026-12-22,9f619d4,timing probe,-0.47,-27.63,,,,,,the released block's routed layout of run release40-record timed with clk at 6.25 ns and its bounds at 6.25 ns: clk WNS -0.46 ns (predictor product and partial sum; bank products; accumulators) and the hresetn crossing -0.47 ns
+fast-synth1,2026-12-22,ba28066,synthesis,0.02,,,,,502039,32458,the speed grade synthesized at 6.25 ns; 32458 cells against 32085 at 7.5 ns; met with 0.02 ns by the estimate of the layout
+fast-place1,2026-12-22,ba28066,placement,0.138,0,,,,605496,,first placement at 6.25 ns with the released scripts; utilization 48.9 %; ideal clocks
+fast-flow1,2026-12-22,ba28066,global route,-0.417,-0.417,,0,,,,first pass at 6.25 ns: clock tree -0.484 ns (hresetn into its synchronizer -0.48 ns; rst_n to its synchronizer -0.26 ns; rst_n to the bypass multiplexers -0.13 ns); stopped at the global route's bar
+fast-flow3,2026-12-22,ec2d784,detailed route,0.033,0,0.093,0,0,,,reset synchronizers beside their pins and an hclk branch for u_rst_xh; hclk insertion 1.23 ns without the branch; ECO setup +0.015 ns; the synchronizer's D on the port net
+fast-t1,2026-12-22,ec2d784,sign-off timing,0.011,0,0.065,,,,,signoff --only slack electrical clocks constrained sdc exceptions on fast-flow3: slack passed; electrical failed port_buffers (hresetn meets logic with no buffer)
+fast-flow6,2026-12-22,ec2d784,clock tree,-0.122,-0.207,0.100,,,,,the hresetn synchronizer's own sg13g2_buf_4 fed from the port net: hresetn -0.111 ns at a mean hclk arrival of 0.91 ns
+fast-cts-buffers,2026-12-22,ec2d784,clock tree,-0.149,-0.149,0.104,,,,,clock tree without sg13g2_buf_2 (-0.149 ns) and with sg13g2_buf_4 and buf_8 leaves (-0.102 ns): no gain on the hresetn path; dropped
+fast-cts-clknets,2026-12-22,ec2d784,clock tree,-8.214,-123.064,,,,,,hclk tree built alone first with -clk_nets and clk on its trunk's net: the clk tree was left unbuilt behind its gates (insertion 11.8 ns); dropped
+fast-flow7,2026-12-22,ec2d784,clock tree,-0.044,-0.420,0.100,,,,,the hresetn synchronizer's first stage on sg13g2_sdfbbp_1: hresetn -0.032 ns; a macro read -0.04 ns before routing
+fast-crossing-buffer,2026-12-22,ec2d784,clock tree,-0.038,-0.408,0.100,,,,,the synchronizer's buffer as sg13g2_buf_1 (-0.038 ns) sg13g2_buf_2 (-0.047 ns) sg13g2_buf_8 (-0.057 ns); buf_1 kept
+fast-cts-noinsertion,2026-12-22,ec2d784,clock tree,-0.038,-0.392,0.100,,,,,hclk rebuilt without balancing against its gates: hresetn -0.02 ns but hclk spread 0.88 ns over the 0.6 ns skew target; dropped
+fast-flow8,2026-12-22,ec2d784,eco,-0.021,,0.096,,0,,,routed setup -0.001 ns (hresetn); the automotive ECO stopped on its setup rule; which now stops only on a miss worse than the consumer's
+fast-t2,2026-12-22,ec2d784,sign-off timing,-0.024,-0.024,0.061,,,,,signoff --only slack on fast-flow8: 1 of 10296 endpoints misses; hresetn into its synchronizer
+fast-t3,2026-12-22,ec2d784,sign-off timing,-0.021,-0.021,0.052,,,,,hclk root buffer beside the pin: hresetn -0.021 ns at sign-off (listed miss after three attempts); every other path meets
+dev50-1,2026-12-22,ec2d784,sign-off,-0.021,-0.021,0.052,0,0,,,make signoff TOP=npdfe_fast from a clean clone on 10 threads: same DEFs as the local build on 8 (8ce79068b454 and 9e0c4c719059); the bench check failed its item dut (npdfe_fast under a wrapper); so the speed grade is now built as module npdfe; stopped
+fast-fn2,2026-12-22,cfb1057,sign-off function,,,,,,,,signoff --only lock design bench coverage mutants: bench 13 of 16 items with three runs open; coverage and mutants stop at the first failing run; open with the rows of tb/pending
+fast-views1,2026-12-22,8f15a5d,views,,,,,,,,views of the consumer revision named npdfe_fast from a sign-off run of the layout: views_check within 4.6 ps setup and 1.9 ps hold in both modes
+mutant-97,2026-12-22,52ac654,mutant proof,,,,,,,,make mutant_proofs MUTANTS=99 99_set and the derivative's pair: survivor 97 proved by induction over each top in 4 s; the must-fail copies fail; the sequencer reset unit test fails on both mutant copies
+bench-fast-phase,2026-12-22,ec2d784,testbench,,,,,,,,the released bench at 6.25 ns with other hclk phases and periods: rst_clk passes at 0.5 to 0.8 ns; rst_taps passes with hclk at 9.9 ns; all 12 runs at phase 0.8 pass but rst_taps (read sweep)
+rebuild-released,2026-12-22,ec2d784,detailed route,,,,,,,,npdfe and npdfe_long rebuilt with the speed grade's scripts and constraints: DEFs 6f069055e1e9 68eb81c91b08 d0b4315773ef 5f9cdd113617 as released
