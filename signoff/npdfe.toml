@@ -2,7 +2,7 @@
 # npdfe.toml   sign-off of the consumer revision
 # ---------------------------------------------------------------------------
 
-include = ["signoff/npdfe.limits.toml", "signoff/npdfe_sources.toml", "signoff/npdfe_design.toml"]
+include = ["signoff/npdfe.limits.toml", "signoff/npdfe_sources.toml", "signoff/npdfe_design.toml", "signoff/npdfe_workload.toml"]
 design  = "design.json"
 patience = 4
 

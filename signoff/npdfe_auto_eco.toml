@@ -2,7 +2,7 @@
 # npdfe_auto_eco.toml   automotive layout against the consumer one
 # ---------------------------------------------------------------------------
 
-include = ["signoff/npdfe.limits.toml", "signoff/npdfe_sources.toml", "signoff/npdfe_design.toml",
+include = ["signoff/npdfe.limits.toml", "signoff/npdfe_sources.toml", "signoff/npdfe_design.toml", "signoff/npdfe_workload.toml",
            "signoff/npdfe_auto_targets.toml"]
 design  = "design.json"
 patience = 4

@@ -34,11 +34,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Power
 # ---------------------------------------------------------------------------
 
-[power]
-workload = "test=workload"
-from_ns  = "load_from_ns"
-to_ns    = "load_to_ns"
-
+# The workload run of each block is named in its own file of the workload.
 # The chip feeds the block from its own TopMetal2 straps, which run east and
 # west across the block's TopMetal1 supply pins, taken at a pitch of 100 um
 # for each net (VDD at y = 50 + 100 k um, VSS at y = 100 + 100 k um). Each

@@ -2,7 +2,7 @@
 # npdfe_fast.toml   sign-off of the speed grade's consumer revision
 # ---------------------------------------------------------------------------
 
-include = ["signoff/npdfe_fast.limits.toml", "signoff/npdfe_fast_sources.toml", "signoff/npdfe_design.toml"]
+include = ["signoff/npdfe_fast.limits.toml", "signoff/npdfe_fast_sources.toml", "signoff/npdfe_design.toml", "signoff/npdfe_fast_workload.toml"]
 design  = "design_fast.json"
 patience = 4
 

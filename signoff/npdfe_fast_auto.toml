@@ -2,7 +2,7 @@
 # npdfe_fast_auto.toml   sign-off of the speed grade's automotive revision
 # ---------------------------------------------------------------------------
 
-include = ["signoff/npdfe_fast.limits.toml", "signoff/npdfe_fast_sources.toml", "signoff/npdfe_design.toml",
+include = ["signoff/npdfe_fast.limits.toml", "signoff/npdfe_fast_sources.toml", "signoff/npdfe_design.toml", "signoff/npdfe_fast_workload.toml",
            "signoff/npdfe_auto_targets.toml"]
 design  = "design_fast.json"
 patience = 4

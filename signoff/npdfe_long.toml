@@ -2,7 +2,7 @@
 # npdfe_long.toml   sign-off of the derivative's consumer revision
 # ---------------------------------------------------------------------------
 
-include = ["signoff/npdfe_long.limits.toml", "signoff/npdfe_long_sources.toml", "signoff/npdfe_design.toml"]
+include = ["signoff/npdfe_long.limits.toml", "signoff/npdfe_long_sources.toml", "signoff/npdfe_design.toml", "signoff/npdfe_workload.toml"]
 design  = "design_long.json"
 patience = 4
 

@@ -2,7 +2,7 @@
 # npdfe_long_auto_eco.toml   derivative's automotive layout against its consumer one
 # ---------------------------------------------------------------------------
 
-include = ["signoff/npdfe_long.limits.toml", "signoff/npdfe_long_sources.toml", "signoff/npdfe_design.toml",
+include = ["signoff/npdfe_long.limits.toml", "signoff/npdfe_long_sources.toml", "signoff/npdfe_design.toml", "signoff/npdfe_workload.toml",
            "signoff/npdfe_auto_targets.toml"]
 design  = "design_long.json"
 patience = 4

@@ -2,7 +2,7 @@
 # npdfe_long_trial.toml   the derivative's trial change on spare cells
 # ---------------------------------------------------------------------------
 
-include = ["signoff/npdfe_long.limits.toml", "signoff/npdfe_long_sources.toml", "signoff/npdfe_design.toml"]
+include = ["signoff/npdfe_long.limits.toml", "signoff/npdfe_long_sources.toml", "signoff/npdfe_design.toml", "signoff/npdfe_workload.toml"]
 design  = "build/npdfe_long/spare_eco/design.json"
 patience = 4
 

@@ -2,7 +2,7 @@
 # npdfe_trial.toml   sign-off of the trial change on spare cells
 # ---------------------------------------------------------------------------
 
-include = ["signoff/npdfe.limits.toml", "signoff/npdfe_sources.toml", "signoff/npdfe_design.toml"]
+include = ["signoff/npdfe.limits.toml", "signoff/npdfe_sources.toml", "signoff/npdfe_design.toml", "signoff/npdfe_workload.toml"]
 design  = "build/spare_eco/design.json"
 patience = 4
 
