@@ -61,11 +61,13 @@ xcheck:
 # first full pass and frozen with its RTL. Two points above leave room for
 # the spread of the growth estimate. The released block keeps its frozen
 # outline with fewer cells, so only the derivative, sized at its own RTL
-# freeze, is also held two points below.
+# freeze, and the speed grade, which fills the released outline with its
+# own cells, are also held two points below.
 OWN_UTILIZATION                  = 52
 OWN_UTILIZATION_TOLERANCE        = 2
 OWN_UTILIZATION_FLOOR_npdfe      =
 OWN_UTILIZATION_FLOOR_npdfe_long = 2
+OWN_UTILIZATION_FLOOR_npdfe_fast = 2
 OWN_UTILIZATION_FLOOR            = $(OWN_UTILIZATION_FLOOR_$(TOP))
 OWN_SKEW_LIMIT            = 0.6
 OWN_INSERTION_LIMIT       = 2.7
