@@ -16,8 +16,10 @@ and slew cells on it to tighter hold and transition limits (section 9).
 Both passed sign-off in run ``release30b-record`` (run record of the
 release 3.0 sign-off; final DEFs ``6f069055e1e9`` and ``68eb81c91b08``),
 and again with the same DEFs in run ``release40-record`` of release 4.0,
-which adds the long-echo derivative ``npdfe_long`` (section 13). Figures below name the run that made them, as recorded
-in ``runs/``.
+which adds the long-echo derivative ``npdfe_long`` (section 13). Release
+5.0 adds the 160 MHz speed grade ``npdfe_fast`` of the same block, which is
+not signed off (section 14), and leaves both other blocks' layouts as they
+were. Figures below name the run that made them, as recorded in ``runs/``.
 
 2 Hand-off views
 ================

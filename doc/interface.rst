@@ -12,7 +12,7 @@ inside the block except the clocks, resets and the scan path.
 ==========  =====  ==========  ======  ===================================================
 Port        Dir    Width       Edge    Function
 ==========  =====  ==========  ======  ===================================================
-clk         in     1           west    equalizer clock, 133 MHz
+clk         in     1           west    equalizer clock, 133 MHz (160 MHz in ``npdfe_fast``)
 rst_n       in     1           west    asynchronous reset of the ``clk`` domain, low active
 in_valid    in     1           west    sample valid
 in_ready    out    1           west    sample accepted when high with ``in_valid``
