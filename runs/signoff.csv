@@ -35,6 +35,42 @@ npdfe_auto,setup_slack_ns,0.775841
 npdfe_auto,synth_cells,32006
 npdfe_auto,timed_endpoints,29779
 npdfe_auto,wire_length_um,2.0199e+06
+npdfe_fast,bench_cycles_per_symbol,12
+npdfe_fast,bench_idle_from_ns,396647
+npdfe_fast,bench_idle_to_ns,427897
+npdfe_fast,bench_load_from_ns,6790.6
+npdfe_fast,bench_load_to_ns,362966
+npdfe_fast,cell_area_um2,634550
+npdfe_fast,core_area_um2,2.03758e+06
+npdfe_fast,die_area_um2,2.10278e+06
+npdfe_fast,excepted_endpoints,688
+npdfe_fast,exceptions,10
+npdfe_fast,hold_slack_ns,0.051726
+npdfe_fast,max_delays_ns,6.25
+npdfe_fast,period_ns,6.25
+npdfe_fast,power_mw,82.2604
+npdfe_fast,setup_slack_ns,-0.020577
+npdfe_fast,synth_cells,32379
+npdfe_fast,timed_endpoints,29780
+npdfe_fast,wire_length_um,2.00053e+06
+npdfe_fast_auto,bench_cycles_per_symbol,12
+npdfe_fast_auto,bench_idle_from_ns,396647
+npdfe_fast_auto,bench_idle_to_ns,427897
+npdfe_fast_auto,bench_load_from_ns,6790.6
+npdfe_fast_auto,bench_load_to_ns,362966
+npdfe_fast_auto,cell_area_um2,634719
+npdfe_fast_auto,core_area_um2,2.03758e+06
+npdfe_fast_auto,die_area_um2,2.10278e+06
+npdfe_fast_auto,excepted_endpoints,688
+npdfe_fast_auto,exceptions,10
+npdfe_fast_auto,hold_slack_ns,0.092472
+npdfe_fast_auto,max_delays_ns,6.25
+npdfe_fast_auto,period_ns,6.25
+npdfe_fast_auto,power_mw,82.2724
+npdfe_fast_auto,setup_slack_ns,-0.020577
+npdfe_fast_auto,synth_cells,32379
+npdfe_fast_auto,timed_endpoints,29780
+npdfe_fast_auto,wire_length_um,2.0009e+06
 npdfe_long,bench_cycles_per_symbol,12
 npdfe_long,bench_idle_from_ns,478654
 npdfe_long,bench_idle_to_ns,516154
