@@ -17,7 +17,12 @@ the ``hresetn`` crossing, which misses by 0.021 ns at sign-off and stays a
 listed miss (specification, section 13.6).
 
 The runs are listed below. Every figure in this record names the run it
-comes from.
+comes from. The release run ``release50-record`` (commit ``362b44c``) built
+the same layout as module ``npdfe``, since the released testbench
+instantiates that name, and only the design's name in its DEFs differs
+(``f4c73e718545`` consumer, ``23250de14043`` automotive). Its sign-off
+figures equal those of ``fast-t3`` (run record of the release 5.0
+sign-off).
 
 ====================  ===========  ===============================================
 Run                   Commit       Content

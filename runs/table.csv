@@ -146,3 +146,5 @@ fast-views1,2026-12-22,8f15a5d,views,,,,,,,,views of the consumer revision named
 mutant-97,2026-12-22,52ac654,mutant proof,,,,,,,,make mutant_proofs MUTANTS=99 99_set and the derivative's pair: survivor 97 proved by induction over each top in 4 s; the must-fail copies fail; the sequencer reset unit test fails on both mutant copies
 bench-fast-phase,2026-12-22,ec2d784,testbench,,,,,,,,the released bench at 6.25 ns with other hclk phases and periods: rst_clk passes at 0.5 to 0.8 ns; rst_taps passes with hclk at 9.9 ns; all 12 runs at phase 0.8 pass but rst_taps (read sweep)
 rebuild-released,2026-12-22,ec2d784,detailed route,,,,,,,,npdfe and npdfe_long rebuilt with the speed grade's scripts and constraints: DEFs 6f069055e1e9 68eb81c91b08 d0b4315773ef 5f9cdd113617 as released
+dev50-2,2026-12-22,cfb1057,sign-off,-0.021,-0.021,0.052,0,0,,,make signoff TOP=npdfe_fast from a clean clone as the release run: power and IR could not find the workload run named test=workload (the speed grade's is test=workload with period_ns=6.25); stopped; every other check as in release50-record
+release50-record,2026-12-22,362b44c,sign-off,-0.021,-0.021,0.052,0,0,634550,32379,make TOP=npdfe gds eco; make TOP=npdfe_long gds eco; make signoff TOP=npdfe_fast SIGNOFF_FLAGS=--record from a clean clone on 14 threads; 1976 s; released DEFs 6f069055e1e9 68eb81c91b08 d0b4315773ef 5f9cdd113617; speed grade f4c73e718545 23250de14043; SIGNOFF OPEN npdfe_fast (24 passed) and npdfe_fast_auto (25 passed) with the rows of tb/pending; 82.26 mW; own checks and views passed
