@@ -163,7 +163,23 @@ power at full load times 12 cycles.
 5 Release bars and continuous integration
 =========================================
 
-@BARS@
+``signoff run --release`` was then run on both of the speed grade's
+configurations in the same clone, on the same layouts, side by side on 3
+jobs each (run ``release50-bars``). The release bars allow nothing open, so
+both fail on the items of ``tb/pending``, as expected, and every other
+check passes, the comparison of all 20 recorded figures included.
+
+::
+
+    SIGNOFF FAIL npdfe_fast (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, slack; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL npdfe_fast_auto (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim, slack; not applicable: rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s     (each of the two)
+
+Both ended about 2,200 s after their start. ``.ci/run`` from a clean clone
+of ``bfa6d13`` with an empty home passed 27 of 27 steps in 642 s beside
+them (run ``ci50``), the three blocks' steps side by side, each on a third
+of the threads, so every step of every block runs in CI. The speed grade's
+function step passes with its verdict OPEN.
 
 6 Not run
 =========
