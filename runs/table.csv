@@ -150,3 +150,4 @@ dev50-2,2026-12-22,cfb1057,sign-off,-0.021,-0.021,0.052,0,0,,,make signoff TOP=n
 release50-record,2026-12-22,362b44c,sign-off,-0.021,-0.021,0.052,0,0,634550,32379,make TOP=npdfe gds eco; make TOP=npdfe_long gds eco; make signoff TOP=npdfe_fast SIGNOFF_FLAGS=--record from a clean clone on 14 threads; 1976 s; released DEFs 6f069055e1e9 68eb81c91b08 d0b4315773ef 5f9cdd113617; speed grade f4c73e718545 23250de14043; SIGNOFF OPEN npdfe_fast (24 passed) and npdfe_fast_auto (25 passed) with the rows of tb/pending; 82.26 mW; own checks and views passed
 ci50,2026-12-22,bfa6d13,continuous integration,,,,,,,,.ci/run from a clean clone with an empty HOME beside the release bars: 27 of 27 steps passed in 642 s (three blocks side by side; the speed grade's function check OPEN with its listed items)
 release50-bars,2026-12-22,362b44c,sign-off,-0.021,-0.021,0.052,0,0,634550,32379,signoff run --release -j 3 on npdfe_fast and npdfe_fast_auto on the release50-record layouts side by side: SIGNOFF FAIL on the open items alone (bench coverage mutants gatesim slack); 25 and 26 passed; record 20 of 20 each; about 2200 s
+ci50b,2026-12-22,9df8e4f,continuous integration,,,,,,,,.ci/run from a clean clone with an empty HOME: 27 of 27 steps passed in 648 s (three blocks side by side)
