@@ -187,9 +187,12 @@ Run               Case              Checks
                                     a passing MSE test between two reads of STATUS. Last,
                                     ``hresetn`` alone with the flag set and lock kept, and
                                     ``hresetn`` held over a failed MSE test.
-``phase``         dd_sat            ``hclk`` at 10.03 ns with a random phase, random gaps on
-                                    both sides, register reads, tap reads and the
+``phase``         dd_sat,           ``hclk`` at 10.03 ns with a random phase, random gaps on
+                  mu_p_change       both sides, register reads, tap reads and the
                                     configuration written again with its own values.
+                                    Then from ``rst_n`` a decision-directed stream at full
+                                    rate with 44 STEP writes of a new ``MU_P``, each loaded
+                                    at a chosen cycle of a slot (section 3).
 ``freeze``        freeze_unity      ``hclk`` at 9.97 ns with a random phase, reset taps read
                                     back. A read swept 35 times around a lone pass start.
                                     At full rate, 32 reads of the last word of each bank
@@ -330,6 +333,22 @@ and a request from ``hclk`` then reaches the ``clk`` domain in only three of
 every four ``clk`` cycles of that pattern. The sweeps that must meet one
 given cycle therefore run in ``freeze``, whose ``hclk`` drifts against
 ``clk``.
+
+The ``MU_P`` in force at the take of a symbol serves its whole predictor
+update (specification, section 4.4). The ``mu_p_change`` case gives each
+STEP write the symbol from which the model uses the new value and a slot
+cycle from 0 to 10, in four sweeps. The bench sends the write so that the
+third ``clk`` edge after the send ends that cycle of the slot before the
+symbol, or, where no ``hclk`` edge 1 ns clear of a ``clk`` edge gives it,
+the cycle of that slot met least so far. The fourth edge then still comes
+ahead of the next take. The take is placed four edges ahead of the
+handshake of its symbol, since the word is queued in slot cycle 3 and
+``out_ready`` is high. The bench counts the load edge from the send edge
+and fails a load outside cycles 0 to 10, handshakes around the write that
+are not 12 cycles apart, and a run in which one of cycles 1 to 5 was never
+met, because loads there fall among the products of one update. Like the
+sweeps of ``freeze`` it needs an ``hclk`` that drifts against ``clk``, so
+it runs in ``phase``.
 
 4 Coverage of the review and the interface
 ==========================================

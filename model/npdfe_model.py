@@ -171,11 +171,17 @@ class NpdfeModel:
 
     A preload is applied while the mode is still halt and the mode is then
     written, so the first pass begins a run.
+
+    ``mu_p_changes`` maps a symbol index to the MU_P that serves the
+    predictor update after that symbol and every later one, which stands for
+    a STEP write that reaches the ``clk`` domain after the take of the symbol
+    before it and ahead of its own take.
     """
 
     def __init__(self, lanes=LANES, mode=MODE_HALT, mu_f=2, mu_p=10,
                  mse_thresh=0x1A00, lock_count=2, coefficients=None,
-                 predictor_taps=None, keep_history=False):
+                 predictor_taps=None, keep_history=False,
+                 mu_p_changes=None):
         if lanes < 1 or 24 * lanes <= MAIN_TAP:
             raise ValueError("LANES too small for the main tap")
         self.lanes = lanes
@@ -185,6 +191,8 @@ class NpdfeModel:
         self.mse_thresh = mse_thresh & 0xFFFFF
         self.lock_count = lock_count & 0xF
         self.keep_history = keep_history
+        self.mu_p_changes = {int(n): value & 0xF for n, value
+                             in dict(mu_p_changes or {}).items()}
 
         # reset state
         self.mode = MODE_HALT
@@ -409,7 +417,10 @@ class NpdfeModel:
         if adapt:
             sign = 1 if y - a >= 0 else -1
 
-        # predictor update with the previous symbol's error
+        # predictor update with the previous symbol's error, at the step in
+        # force when this symbol is taken
+        if n in self.mu_p_changes:
+            self.mu_p = self.mu_p_changes[n]
         if self.last_adapt:
             last_error = self.last_error
             mu_p = self.mu_p

@@ -318,6 +318,7 @@ module npdfe_predictor
   // in cycle 6, and all 16 change together at the end of cycle 6.
   // b + rshr(v, s) is computed as ((2b + 1) + ((2v) >>> s)) >>> 1, which
   // needs one adder. Update products are 20 bits wide (10 x 10).
+  logic [3:0]         update_mu_p;
   logic signed [15:0] update_base [MULTIPLIERS];
   logic signed [16:0] update_twice [MULTIPLIERS];
   logic signed [20:0] update_product [MULTIPLIERS];
@@ -340,9 +341,20 @@ module npdfe_predictor
     for (int j = 0; j < MULTIPLIERS; j++) begin
       update_twice[j] = {update_base[j], 1'b1};
       update_product[j] = {product[j][19:0], 1'b0};
-      update_step[j] = update_product[j] >>> cfg_mu_p;
+      update_step[j] = update_product[j] >>> update_mu_p;
       update_sum[j] = 22'(update_twice[j]) + 22'(update_step[j]);
       update_result[j] = limit_16(update_sum[j][21:1]);
+    end
+  end
+
+  // MU_P is taken with the symbol and held for the slot, so that the 16
+  // updates formed in cycles 1 to 6 use one step size when the
+  // configuration changes during the slot.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_mu_p <= '0;
+    end else if (sym_take) begin
+      update_mu_p <= cfg_mu_p;
     end
   end
 

@@ -99,6 +99,16 @@ CASES = {
                    predictor_taps=[0] * model.PRED_TAPS),
         channel=dict(seed=23, echoes=((-3, 0.05), (10, 0.15)),
                      snr_db=28.0, noise_pole=0.9)),
+    # MU_P is written every 36 symbols during a decision-directed stream.
+    # Each write is aimed at one cycle of the slot before its symbol, and the
+    # four sweeps over cycles 0 to 10 meet every cycle in which the 16
+    # updates of one symbol are formed.
+    "mu_p_change": dict(
+        mode=model.MODE_DD, mu_f=2, mu_p=6, mse_thresh=0x1A00, lock_count=2,
+        samples=1920, settle=960,
+        steps=dict(first=100, spacing=36, values=(7, 5, 8, 6), sweeps=4),
+        channel=dict(seed=31, echoes=((3, 0.2),), snr_db=22.0,
+                     noise_pole=0.8)),
 }
 
 
@@ -131,6 +141,7 @@ LONG_CASES = {
                                      change=dict(samples=3336)),
     "long_flush": long_case("flush"),
     "long_predictor_write": long_case("predictor_write"),
+    "long_mu_p_change": long_case("mu_p_change"),
     # halted 560 symbols into the second field sync
     "long_halt_train": long_case(
         "halt_train", samples=2808,
@@ -188,6 +199,30 @@ def preload_samples(samples, seed):
 
 
 # ---------------------------------------------------------------------
+# MU_P schedule
+# ---------------------------------------------------------------------
+# Slot cycles at which a STEP write may reach the clk domain. The crossing
+# loads on the third or fourth clk edge after the send, and both must fall
+# between the take of the slot's symbol and the take of the next one.
+STEP_CYCLES = 11
+
+
+def step_schedule(steps):
+    """(symbol, MU_P, slot cycle) of each write. The symbol is the first
+    whose update uses the new MU_P, and the write is aimed at the given
+    cycle of the slot of the symbol before it."""
+    values = steps["values"]
+    count = steps["sweeps"] * STEP_CYCLES
+    return [(steps["first"] + k * steps["spacing"], values[k % len(values)],
+             k % STEP_CYCLES) for k in range(count)]
+
+
+# A line of steps.hex: symbol [31:16], slot cycle [15:12], STEP [11:0]
+def step_word(symbol, mu_p, cycle, mu_f):
+    return (symbol << 16) | (cycle << 12) | (mu_p << 8) | mu_f
+
+
+# ---------------------------------------------------------------------
 # Case generation
 # ---------------------------------------------------------------------
 def build_case(name):
@@ -211,6 +246,11 @@ def build_case(name):
         predictor_taps = PRELOAD_PREDICTOR
         settings.update(coefficients=coefficients,
                         predictor_taps=predictor_taps)
+    schedule = []
+    if case.get("steps"):
+        schedule = step_schedule(case["steps"])
+        settings["mu_p_changes"] = {symbol: mu_p
+                                    for symbol, mu_p, _ in schedule}
     words = sent.words
     write = case.get("write")
     halt = None
@@ -250,6 +290,10 @@ def build_case(name):
     if coefficients is not None:
         files["preload.hex"] = [word32(value) for value in
                                 coefficients + predictor_taps]
+    if schedule:
+        files["steps.hex"] = ["%08x" % step_word(symbol, mu_p, cycle,
+                                                 case["mu_f"])
+                              for symbol, mu_p, cycle in schedule]
     if write:
         written = write["predictor_taps"]
         if write.get("coefficients") is not None:

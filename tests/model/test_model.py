@@ -208,6 +208,48 @@ def test_predictor_update_is_one_symbol_late():
     assert taps == equalizer.predictor_taps
 
 
+def test_mu_p_change_applies_from_its_symbol():
+    # The whole update after symbol n takes the MU_P of the last change at
+    # or before n. Symbols up to the first changed update are those of the
+    # unchanged run, and a change to the value in force changes nothing.
+    sent = channel.Channel(seed=25, snr_db=18.0).transmit(600)
+    changes = {200: 8, 201: 3, 350: 6}
+    equalizer = model.NpdfeModel(mode=model.MODE_DD, mu_p=5,
+                                 mu_p_changes=changes)
+    outputs = equalizer.push(sent.words)
+    _, unchanged = model.run_stream(sent.words, mode=model.MODE_DD, mu_p=5)
+    _, same = model.run_stream(sent.words, mode=model.MODE_DD, mu_p=5,
+                               mu_p_changes={300: 5})
+    assert outputs[:201] == unchanged[:201]
+    assert outputs[201:] != unchanged[201:]
+    assert same == unchanged
+
+    trace = equalizer.trace
+    taps = [0] * 16
+    step = 5
+    for n in range(1, len(trace["y"])):
+        step = changes.get(n, step)
+        for i in range(1, 17):
+            older = trace["w"][n - 1 - i] if n - 1 - i >= 0 else 0
+            delta = model.rshr(trace["ep"][n - 1] * older, step)
+            taps[i - 1] = model.sat(taps[i - 1] + delta, 16)
+    assert taps == equalizer.predictor_taps
+
+
+@pytest.mark.parametrize("name", ["mu_p_change", "long_mu_p_change"])
+def test_mu_p_schedule_vectors(name):
+    # Each line of steps.hex holds the symbol, the slot cycle and the STEP
+    # value, and the sweeps meet every cycle 0 to 10 alike.
+    steps = read_hex(os.path.join(CASES_DIR, name, "steps.hex"))
+    symbols = [word >> 16 for word in steps]
+    cycles = [(word >> 12) & 0xF for word in steps]
+    assert symbols == sorted(set(symbols)) and symbols[0] > 4 * 12
+    assert all(cycles.count(cycle) == len(steps) // 11
+               for cycle in range(11))
+    assert all(word & 0xFF == 0x02 for word in steps)
+    assert len({(word >> 8) & 0xF for word in steps}) > 1
+
+
 # ---------------------------------------------------------------------
 # Training control
 # ---------------------------------------------------------------------
