@@ -63,7 +63,7 @@ started (specification, section 11.7); symbols already in the output queue
 are still delivered.
 Across a sustained stream the block delivers one symbol every 12 cycles.
 A direct tap read at the full input rate of one sample in 12 cycles delays
-the next pass by one cycle, which the stream makes up only at the line rate
+the next pass by one to seven cycles, which the stream makes up only at the line rate
 of 10.762 MBd.
 
 4 AHB-Lite slave
@@ -71,10 +71,11 @@ of 10.762 MBd.
 
 The slave follows AMBA 3 AHB-Lite for 32-bit word transfers. A transfer is
 taken in its address phase when ``hsel``, ``hready`` and ``htrans[1]`` are
-high. ``hsize`` other than word, an address that is not word-aligned, an
-unmapped address or a refused tap access ends with the two-cycle ERROR
-response (``hresp`` high, ``hreadyout`` low in the first cycle and high in
-the second). Transfers to the registers at 0x000 to 0x01F complete with no
+high. ``hsize`` other than word, an address that is not word-aligned or an
+unmapped address ends with the two-cycle ERROR response (``hresp`` high,
+``hreadyout`` low in the first cycle and high in the second) with no wait
+state. A refused tap access ends with the same response after its wait
+states. Transfers to the registers at 0x000 to 0x01F complete with no
 wait state. Tap and self-test transfers insert wait states until the
 ``clk`` domain has answered. While ``hresetn`` is asserted ``hreadyout`` is high and
 ``hresp`` low, and no transfer is taken.
@@ -104,7 +105,8 @@ its 16 bits sign-extended. A write takes ``hwdata[23:0]`` or
 ===========
 
 The registers at 0x000 to 0x01F live in the ``hclk`` domain. Writes to read-only registers and
-to read-only fields are ignored and end with OKAY.
+to read-only fields are ignored and end with OKAY. Bits outside the fields
+read 0, and writes to them are ignored.
 
 =======  ========  ======  ==========  =========================================
 Address  Name      Access  Reset       Fields
@@ -209,8 +211,10 @@ after
 
 ``W = 5 + floor((phi + 3 * Tclk) / Thclk)``
 
-wait states, where ``phi`` is the time from the first ``hclk`` edge of its
-data phase to the next rising edge of ``clk`` (0 < ``phi`` <= ``Tclk``). At
+wait states, where ``phi`` is the time from the ``hclk`` edge that ends the
+first cycle of its data phase to the next rising edge of ``clk``
+(0 < ``phi`` <= ``Tclk``). The ``W`` wait states come before the two-cycle
+ERROR response. At
 the nominal clocks ``phi + 3 * Tclk`` lies between 22.5 and 30 ns, so ``W``
 is 7. Only a ``clk`` edge on that ``hclk`` edge gives 30 ns, and ``W`` is
 then 7 or 8 as the synchronizers resolve. The count holds when no
@@ -222,7 +226,8 @@ The 160 MHz speed grade ``npdfe_fast`` (specification, section 13) runs
 ``W`` is 6 for ``phi`` below 1.25 ns and 7 for ``phi`` from 1.25 ns up. Two
 coincidences give 6 or 7 as the synchronizers resolve: ``phi`` of exactly
 1.25 ns, which puts the toggle of ``tap_ack`` on an ``hclk`` edge, and a
-``clk`` edge on that first ``hclk`` edge of the data phase.
+``clk`` edge on the ``hclk`` edge that ends the first cycle of the data
+phase.
 
 7 Outcomes where requests meet
 ==============================
@@ -288,9 +293,12 @@ Mode written after a halt has taken effect         the first symbol of the next 
                                                    adaptation state to training (DD_ACTIVE 0 in
                                                    train); LOCK and PASS_COUNT kept
 Other configuration written during traffic         MU_F applies from the first pass that starts after
-                                                   it arrives, MU_P, MSE_THRESH and LOCK_COUNT from
-                                                   the next symbol or test; which one is not seen at
-                                                   the ports
+                                                   it arrives, MU_P from the update of the next symbol
+                                                   taken, with one MU_P for all 16 taps of an update,
+                                                   MSE_THRESH and LOCK_COUNT from the next test,
+                                                   WDOG at once against the count already running;
+                                                   which symbol, pass or test follows from the
+                                                   crossing's latency (crossings document, 10.4)
 Sample offered in the first cycle after            waits: ``in_ready`` stays low for the two
 ``rst_n`` release                                  synchronizer cycles and the 256-cycle fill, then
                                                    the sample is taken as sample 0

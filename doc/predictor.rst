@@ -68,7 +68,8 @@ up to cycle 5.
 
 A tap update ``sat_16(b + rshr(v, MU_P))`` is computed with one adder as
 ``((2b + 1) + ((2v) >>> MU_P)) >>> 1`` before the saturation. The update
-products are at most 20 bits wide.
+products are at most 20 bits wide. ``MU_P`` is registered at the take and
+held for the slot, so all 16 updates use the same step size.
 
 9.4 Predictor outputs
 ---------------------
@@ -147,9 +148,11 @@ watchdog                           restarts at the end of a cycle with an accept
                                    cycle in which the count has reached ``WDOG * 4096`` and
                                    then restarts, so without flags it fires every
                                    ``WDOG * 4096 + 1`` cycles.
-mode change                        ``cfg_mode_change`` returns the adaptation state to
-                                   training at the end of its cycle and wins over a test
-                                   in the same cycle
+mode change                        the adaptation state returns to training at the take
+                                   of the first symbol of a block whose mode differs from
+                                   the previous symbol's, or of the first block after a
+                                   halt has taken effect. ``cfg_mode_change`` only restarts
+                                   the run of the FFE update.
 =================================  ===========================================================
 
 A watchdog firing wins over a test in the same cycle, and a flag accepted in

@@ -74,8 +74,9 @@ The first pass that starts after a halt has taken effect, that is after
 the mode in force was halt in a cycle with no pass, tail or fill running,
 raises ``pass_after_halt`` for one cycle, together with ``pass_start`` in
 cycle ``S``. Training control returns to training at the first symbol of its
-block. The output buffer and the accumulators are empty when a pass starts,
-so every symbol of an earlier block has been taken by then.
+block. The output buffer and the accumulators hold no finished block when a pass
+starts. The previous block may still be in the pipeline's tail, when the
+pass starts in the last step of the one before.
 
 Each direct tap read after a pass (section 8.7) delays the following pass
 by one to seven cycles. A sustained stream at the full rate never recovers

@@ -105,9 +105,9 @@ Bank 0 holds taps 0 to 119 and bank 1 taps 120 to 239, each in the low 24
 bits of words 0 to 119 of its coefficient memory (tap ``120 + i`` in word
 ``i`` of bank 1). Words 120 to 255 are not used and stay zero.
 
-A pass starts once all samples of its block are stored, the accumulators
-hold no finished block that still waits for room in the block output
-buffer, and the mode is not halt. A pass that has started always runs to its
+A pass starts once all samples of its block are stored, the block output
+buffer is empty, the accumulators hold no finished block, and the mode is
+not halt. A pass that has started always runs to its
 end, and its block always reaches the output. A block keeps the mode in
 force when its pass started, and its symbols are processed in that mode
 even if the mode has changed since.
@@ -157,7 +157,9 @@ The predictor update is delayed by one symbol. After symbol ``n``:
 
 ``b^(n+1)[i] = sat_16(b^(n)[i] + rshr(ep[n-1] * w[n-1-i], MU_P))`` for
 ``i = 1 .. 16``, if adaptation is on for symbol ``n - 1``, else
-``b^(n+1) = b^(n)``.
+``b^(n+1) = b^(n)``. All 16 taps use the ``MU_P`` in force when symbol ``n``
+is taken (slot cycle 0, section 4.5), so a ``MU_P`` written during traffic
+applies to whole updates.
 
 The taps that predict symbol ``n + 1`` therefore include the updates with
 errors up to ``n - 1``. A tap written over the bus is in force from the next
@@ -690,7 +692,9 @@ slave and are on the scan chains.
 ==========
 
 ``clk`` enters on the west edge at mid height. A trunk of ``sg13g2_buf_16``
-about 230 um apart carries it to the middle of the band, and the tree
+carries it to the middle of the band in whole segments of about 250 um,
+about 290 um apart on the released outline and about 220 um on that of
+``npdfe_long``, and the tree
 builder drives the root clock gates and their subtrees from there, with at
 most 8 sinks a buffer because of the library's fanout limit. Each SRAM's
 clock pins, its BIST clock pins included, are driven by a clock gate of its
