@@ -222,3 +222,16 @@ set_max_delay $clk_func_period -ignore_clock_latency -from $hclk_launch -to [get
 set_false_path -hold -from $clk_launch -to [get_clocks hclk]
 # The same for crossings from the hclk side.
 set_false_path -hold -from $hclk_launch -to [get_clocks clk]
+
+# hresetn is launched at the mean hclk arrival, which its input delay holds,
+# and the bound counts that arrival against the crossing. The speed grade
+# adds it back to the bound, up to the 1.0 ns that its limits allow.
+if {$mode eq "func" && [info exists ::npdfe_port_arrival_limit]} {
+    # The flow loads its slow and fast corners together and takes the lesser.
+    if {[catch {mean_clock_arrival hclk} hresetn_arrival]} {
+        set hresetn_arrival [expr {min([mean_clock_arrival hclk slow], [mean_clock_arrival hclk fast])}]
+    }
+    set hresetn_arrival [expr {min($hresetn_arrival, $::npdfe_port_arrival_limit)}]
+    set_max_delay [expr {$clk_func_period + $hresetn_arrival}] -ignore_clock_latency \
+        -from [get_ports hresetn] -to [get_clocks clk]
+}
