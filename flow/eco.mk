@@ -77,6 +77,36 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final_gds.sum
 	tail -n 1 $(ECO_LOGS)/6_final_gds.log
 
 # ---------------------------------------------------------------------------
+# Stop on a negative endpoint
+# ---------------------------------------------------------------------------
+
+# The stage keeps its database only with setup WNS at zero or above. This
+# target runs it once more with one output bounded far below its path, and
+# passes only when the stage stops on that endpoint.
+ECO_SEED_DIR ?= $(BUILD)/eco_seed
+
+.PHONY: eco_stop_check
+
+eco_stop_check: $(PNR_DIR)/6_final.odb
+	@rm -rf $(ECO_SEED_DIR)
+	@mkdir -p $(ECO_SEED_DIR)
+	@printf '%s\n' 'source $(AUTO_SDC)' \
+	    '# Seeded miss: out_data[0] bounded to 1.0 ns against its 3.4 ns output delay' \
+	    'if {$$::SIGNOFF_MODE eq "func"} { set_max_delay 1.0 -to [get_ports {out_data[0]}] }' \
+	    > $(ECO_SEED_DIR)/seed.sdc
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_SEED_DIR)/6_final.odb \
+	    ECO_DIR=$(ECO_SEED_DIR) ECO_SDC=$(ECO_SEED_DIR)/seed.sdc > $(ECO_SEED_DIR)/make.log 2>&1; then \
+	  echo "eco_stop_check: FAIL, the stage kept a database with the seeded negative endpoint"; exit 1; \
+	fi
+	@grep -h "eco: setup WNS" $(ECO_SEED_DIR)/logs/6_eco.log
+	@if grep -q "eco: .*setup WNS is -" $(ECO_SEED_DIR)/logs/6_eco.log \
+	    && [ ! -f $(ECO_SEED_DIR)/6_final.odb ]; then \
+	  echo "eco_stop_check: PASS, the stage stopped on the seeded negative endpoint"; \
+	else \
+	  echo "eco_stop_check: FAIL, the stage did not stop on setup"; tail -n 5 $(ECO_SEED_DIR)/logs/6_eco.log; exit 1; \
+	fi
+
+# ---------------------------------------------------------------------------
 # Change count
 # ---------------------------------------------------------------------------
 

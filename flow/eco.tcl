@@ -115,7 +115,6 @@ file mkdir $results $reports
 annotate consumer
 timing_report consumer
 hold_ends consumer
-set consumer_setup_wns [tcl::mathfunc::min {*}[lmap scene $scenes {worst_slack -max -scene $scene}]]
 
 # ---------------------------------------------------------------------------
 # Frozen cells and nets
@@ -319,12 +318,8 @@ if {$open_supplies > 0} {
 if {$router_violations > 0 || $antennas > 0} {
   lappend faults "$router_violations router and $antennas antenna violations remain"
 }
-# A setup miss that the consumer layout already had is reported, and only
-# a worse one stops the stage: the ECO touches no cell of such a path.
-if {$setup_wns < 0 && $setup_wns < $consumer_setup_wns} {
-  lappend faults "setup WNS is [format %.3f $setup_wns] ns, below the consumer's [format %.3f $consumer_setup_wns] ns"
-} elseif {$setup_wns < 0} {
-  puts [format "eco: setup WNS %.3f ns is the consumer's own miss, not made worse" $setup_wns]
+if {$setup_wns < 0} {
+  lappend faults "setup WNS is [format %.3f $setup_wns] ns"
 }
 if {$hold_wns < 0} {
   lappend faults "hold WNS is [format %.3f $hold_wns] ns"
