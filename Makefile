@@ -245,28 +245,33 @@ signoff:
 	$(MAKE) views_check_auto VIEWS_CHECK_AUTO_SIGNOFF=$(SIGNOFF_AUTO_OUT) THREADS=$(THREADS) || status=1; \
 	exit $$status
 
-# Both blocks side by side, each with half of the threads: the released
-# block in build/ and the derivative in build/npdfe_long/. Each one's log
-# holds its own make signoff. The folders and netlists that the includes
-# export would reach both sub-makes through the environment and override
-# their own, so no variable of the makefiles is exported to them, here and
-# in make ci, which also runs both blocks.
+# The three blocks side by side, each with a third of the threads: the
+# released block in build/, the derivative in build/npdfe_long/ and the
+# speed grade in build/npdfe_fast/. Each one's log holds its own make
+# signoff. The folders and netlists that the includes export would reach
+# the sub-makes through the environment and override their own, so no
+# variable of the makefiles is exported to them, here and in make ci,
+# which also runs every block.
 ifneq ($(filter signoff_blocks ci,$(MAKECMDGOALS)),)
 unexport $(foreach variable,$(.VARIABLES),$(if $(filter file,$(origin $(variable))),$(variable)))
 endif
 
-BLOCK_THREADS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+BLOCK_THREADS ?= $(shell echo $$(( ($(THREADS) + 2) / 3 )))
 
 .PHONY: signoff_blocks
 
 signoff_blocks:
-	@mkdir -p build/npdfe_long
+	@mkdir -p build/npdfe_long build/npdfe_fast
 	@status=0; \
 	$(MAKE) --no-print-directory signoff TOP=npdfe THREADS=$(BLOCK_THREADS) SIGNOFF_FLAGS=$(SIGNOFF_FLAGS) \
 	    > build/signoff_npdfe.log 2>&1 & released=$$!; \
 	$(MAKE) --no-print-directory signoff TOP=npdfe_long THREADS=$(BLOCK_THREADS) SIGNOFF_FLAGS=$(SIGNOFF_FLAGS) \
 	    > build/npdfe_long/signoff_npdfe_long.log 2>&1 & derivative=$$!; \
+	$(MAKE) --no-print-directory signoff TOP=npdfe_fast THREADS=$(BLOCK_THREADS) SIGNOFF_FLAGS=$(SIGNOFF_FLAGS) \
+	    > build/npdfe_fast/signoff_npdfe_fast.log 2>&1 & speed_grade=$$!; \
 	wait $$released || status=1; \
 	wait $$derivative || status=1; \
-	grep -h "^SIGNOFF\|^OWN\|^views" build/signoff_npdfe.log build/npdfe_long/signoff_npdfe_long.log; \
+	wait $$speed_grade || status=1; \
+	grep -h "^SIGNOFF\|^OWN\|^views" build/signoff_npdfe.log build/npdfe_long/signoff_npdfe_long.log \
+	    build/npdfe_fast/signoff_npdfe_fast.log; \
 	exit $$status
