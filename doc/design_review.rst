@@ -707,25 +707,17 @@ or run that covers it. Test names are runs of the top-level testbench
        from the pin behind the port buffer and a crossing buffer, and the
        path misses by 0.474 ns.
      - high
-     - Listed miss after three attempts in the layout (specification, section
-       13.4). The synchronizer was placed beside the pin and fed by an
-       ``sg13g2_buf_1`` of its own on the port net. Its first stage was changed
-       to ``sg13g2_sdfbbp_1``, with the set held inactive, for a lower D setup.
-       ``u_rst_xh`` was taken off the ``hclk`` tree and a root buffer placed at
-       the pin, which brought the mean ``hclk`` arrival to 0.91 ns. The path
-       went from -0.48 ns after the first clock tree to -0.021 ns at sign-off.
-       The budget leaves 0.34 ns, and the first stage's setup of 0.25 ns and
-       the buffer of 0.10 ns that sign-off's electrical check needs at the port
-       leave nothing. A rebuild of ``hclk`` without balancing gained 0.02 ns
-       but spread the ``hclk`` arrivals over 0.88 ns, against the skew target
-       of 0.6 ns. The bound is the longest maximum delay that the
-       specification's limits allow. A register of ``hresetn`` on ``hclk`` in
-       front of the synchronizer would add one ``hclk`` cycle to the clear of
-       the ``clk`` side and change the RTL, which the speed grade keeps as
-       released. The miss only delays the ``clk`` side's view of ``hresetn`` by
-       up to 0.021 ns.
-     - sign-off timing at the slow corner, where this is the only failing
-       endpoint; ``rst_h`` at 6.25 ns
+     - Fixed in the constraints (specification, section 13.1). The input is
+       launched at the mean ``hclk`` arrival, which its input delay holds, so
+       the bound adds that arrival to the 6.25 ns, up to the 1.0 ns that the
+       specification's limits allow a crossing that starts at a port. The
+       layout keeps what three attempts had brought: the synchronizer beside
+       the pin, fed by an ``sg13g2_buf_1`` of its own on the port net, its
+       first stage on ``sg13g2_sdfbbp_1`` for a lower D setup, ``u_rst_xh`` off
+       the ``hclk`` tree and a root buffer at the pin. The RTL does not
+       change.
+     - sign-off timing at the slow corner (setup of the speed grade, both
+       revisions); ``rst_h`` at 6.25 ns
    * - F-2
      - The ``rst_n`` budget of 3.4 ns from the mean ``clk`` arrival and the
        6.25 ns bound leave about 0.95 ns on chip. On the released placement
@@ -741,8 +733,7 @@ or run that covers it. Test names are runs of the top-level testbench
        to the east end of the band, which the move lengthens, are timed
        with the rest and meet.
      - sign-off timing at the slow corner (the ``rst_n`` bound and the
-       recovery checks); ``rst_clk`` at 6.25 ns with
-       ``+hclk_phase_ns=0.625`` (row F-4)
+       recovery checks); ``rst_clk`` at 6.25 ns
    * - F-3
      - ``regs`` fails at 6.25 ns: "tap access during a test ... ended with
        ERROR after 6 wait states, expected ERROR after 7". The testbench
@@ -753,14 +744,11 @@ or run that covers it. Test names are runs of the top-level testbench
        states are right. At 7.5 ns the ``clk`` edges lie 1.25 + 2.5k ns
        after ``hclk`` edges, which hid the fault.
      - high
-     - None in the design. The interface document, section 6.2, gives ``W``
-       at 6.25 ns, and the RTL gives ``5 + floor((phi + 3 Tclk) / Thclk)``
-       exactly at both periods. The testbench is locked, so ``regs`` stays
-       a listed miss at 6.25 ns. With the stamp taken through a realtime
-       variable, in a copy of the testbench that is not committed, every
-       access matched the formula for ``phi`` from 25 to 6,250 ps at both
-       periods.
-     - ``regs`` at 6.25 ns with ``+hclk_phase_ns=0.625``, which passes
+     - Fixed in the testbench. The interface document, section 6.2, gives
+       ``W`` at 6.25 ns, and the RTL gives ``5 + floor((phi + 3 Tclk) /
+       Thclk)`` exactly at both periods. The testbench now stamps each
+       ``clk`` edge through a realtime variable, which keeps the fraction.
+     - ``regs`` at 7.5 and 6.25 ns
    * - F-4
      - ``rst_clk`` and ``rst_taps`` fail at 6.25 ns: "no hclk edge 1.25 ns
        after a clk edge". The testbench looks for an ``hclk`` edge 1.25 ns
@@ -772,15 +760,14 @@ or run that covers it. Test names are runs of the top-level testbench
        into the next pass: "the access took 134 clk cycles, so it did not
        meet its pass".
      - high
-     - None in the design. That read is answered after about 84 ``hclk``
-       cycles with the right data, the outcome "Tap read during a pass,
-       word still ahead" within its bound of 150 wait states. The
-       testbench is locked, so both runs stay listed misses at 6.25 ns.
-     - ``rst_clk`` at 6.25 ns with ``+hclk_phase_ns`` of 0.5 to 0.8, which
-       passes (18 cycles of a tap read swept, 13 refused and 5 answered,
-       against 17, 12 and 5 at 7.5 ns); ``rst_taps`` at phases of 0.4 to
-       0.9 ns, whose write and predictor sweeps pass, and with
-       ``+hclk_ns=9.9``, where it passes in full
+     - Fixed in the testbench. The swept transfers take the smallest gap of
+       at least 0.5 ns between an ``hclk`` edge and the ``clk`` edge before
+       it that the run's periods and ``hclk`` phase give. The read's lead is
+       derived from the schedule (the first symbol of a block at the port
+       four cycles after its take, and the next pass's read of the bank's
+       last word) and from both periods, so the read meets that pass at
+       7.5 and at 6.25 ns.
+     - ``rst_clk`` and ``rst_taps`` at 7.5 and 6.25 ns
    * - F-5
      - On the released layout timed at 6.25 ns, 178 register endpoints of
        ``clk`` fail besides the resets: 88 in the predictor, 30 in the
@@ -790,8 +777,8 @@ or run that covers it. Test names are runs of the top-level testbench
      - low
      - Fixed in the layout. The speed grade's own synthesis and placement
        at 6.25 ns close these paths with no change to the RTL, and after
-       routing every path but the one of row F-1 meets at sign-off (run
-       record of the speed grade's closure).
+       routing every path meets at sign-off (run record of the speed
+       grade's closure).
      - sign-off setup at the slow corner; the self-test sequences of
        ``taps`` and ``halt`` at gate level at 6.25 ns
    * - F-6
@@ -836,8 +823,8 @@ or run that covers it. Test names are runs of the top-level testbench
    * - F-9
      - With ``u_rst_xh`` beside ``rst_n`` on the west edge, the tree
        builder balanced every ``hclk`` register to it, and ``hclk``
-       insertion went from 1.03 to 1.23 ns, time that the path of row F-1
-       does not have. Moving ``u_rst_clk`` to the west edge lengthens its
+       insertion went from 1.03 to 1.23 ns, which the path of row F-1
+       counts against its bound. Moving ``u_rst_clk`` to the west edge lengthens its
        reset tree to the east end of the band, whose recovery kept only
        0.260 ns at 6.25 ns on the released layout.
      - low

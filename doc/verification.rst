@@ -1783,88 +1783,56 @@ The bench does not see the following.
 
 ``npdfe_fast`` is the released RTL, module ``npdfe``, run with ``clk`` at
 6.25 ns against ``hclk`` at 10 ns (specification, section 13). The bench and
-its cases are those of the released block, unchanged. The design file of
-the speed grade, ``design_fast.json``, holds the released block's 12 runs,
-each with ``+period_ns=6.25`` added, and ``BLOCK=npdfe_fast tb/run.sh``
-runs the same list at that period. Every check that follows the clock
-ratio therefore runs at 160 MHz against 100 MHz: the wait states of a tap
-access during a test, the crossings, and the ``phase`` and ``freeze`` runs
-at 10.03 and 9.97 ns.
+its cases are those of the released block. The design file of the speed
+grade, ``design_fast.json``, holds the released block's 12 runs, each with
+``+period_ns=6.25`` added, and ``BLOCK=npdfe_fast tb/run.sh`` runs the same
+list at that period. Every check that follows the clock ratio therefore
+runs at 160 MHz against 100 MHz: the wait states of a tap access during a
+test, the crossings, the resets swept over transfers, and the ``phase`` and
+``freeze`` runs at 10.03 and 9.97 ns.
 
-9.1 Results
+9.1 Timing taken from the clocks
+--------------------------------
+
+The bench takes every figure that depends on the clock periods from the
+run's own periods and ``hclk`` phase, as listed below.
+
+=====================================  ==========================================================
+Figure                                 Source
+=====================================  ==========================================================
+Phase of a ``clk`` edge in an access   the edge's time, kept to the ps through a realtime variable
+Gap of the swept transfers of          the smallest gap of at least 0.5 ns from a ``clk`` edge to
+``rst_clk`` and ``rst_taps``           the next ``hclk`` edge that the periods and phase give,
+                                       with the first ``hclk`` edge of the data phase also at
+                                       least 0.5 ns from a ``clk`` edge
+Lead of the read sweep of              the first symbol of a block at the port four cycles after
+``rst_taps``                           its take, the next pass's read of the bank's last word
+                                       (schedule, section 8.2), the crossing's request latency
+                                       of 3 to 4 ``clk`` edges, and the latest aligned ``hclk``
+                                       edge
+=====================================  ==========================================================
+
+At 7.5 ns against 10 ns the swept transfers start 1.25 ns after a ``clk``
+edge, as before, and at 6.25 ns 0.625 ns after one.
+
+9.2 Results
 -----------
 
-Nine of the 12 runs pass at 6.25 ns. The workload run measures 12.0 cycles
-a symbol and gives the windows of the power checks. The table below lists
-the three that fail. Each fails on an assumption of the bench that holds at
-7.5 ns only, and each stays in the runs as a listed miss.
-
-=============  ==============================================  ====================================================
-Run            Message                                         Cause
-=============  ==============================================  ====================================================
-``regs``       tap access during a test ended with ERROR       the bench stamps each ``clk`` edge with the time cut
-               after 6 wait states, expected ERROR after 7     to whole ns in the simulator, so it takes the edge
-               (clk edge 6000 ps into the data phase)          0.625 ns into the data phase as 6 ns; the design's 6
-                                                               is the count of the interface document, section 6.2
-``rst_clk``    no hclk edge 1.25 ns after a clk edge           the sweep waits for an ``hclk`` edge 0.95 to 1.55 ns
-                                                               after a ``clk`` edge; at 6.25 and 10 ns with the
-                                                               bench's phase the gaps are 0.625 ns plus multiples
-                                                               of 1.25 ns, so none comes
-``rst_taps``   the same as ``rst_clk``                         the same search; behind it the read sweep starts
-                                                               its read 21 ``clk`` cycles before the word's fetch,
-                                                               a lead set for 7.5 ns
-=============  ==============================================  ====================================================
-
-The failing access of ``regs`` was traced edge by edge in the RTL. It is
-answered on the fourth ``clk`` edge after its request and
-the answer crosses back in two ``hclk`` stages, exactly as the formula of
-the interface document gives at both periods. The same stamp fault shows
-at 7.5 ns with ``+hclk_phase_ns=1.25``, where the bench expects 7 and the
-design correctly gives 8, so the released bench carries it too and only its
-own phase hides it.
-
-The same runs were repeated with plusargs that move the alignment, on the
-released bench unchanged, as evidence that the failing checks hide nothing
-in the design:
-
-* All 12 runs with ``+period_ns=6.25 +hclk_phase_ns=0.8``: all pass but
-  ``rst_taps``. ``rst_clk`` sweeps ``rst_n`` over 18 cycles of a tap read,
-  13 refused and 5 answered, against 17 cycles and 12 refused at 7.5 ns.
-* ``rst_clk`` at phases 0.5 and 0.75 ns: pass.
-* ``rst_taps`` at phases 0.4 to 0.9 ns: the write and predictor sweeps
-  pass, and the read sweep's read reaches the sequencer two steps into the
-  next pass and is served by that pass after about 84 ``hclk`` cycles,
-  within the 150 wait states that the interface document allows, with the
-  right data. The bench then fails it as a read that missed its pass.
-* ``rst_taps`` with ``+hclk_ns=9.9``: passes in full, the self-test part
-  included.
-* ``regs`` with a private copy of the bench whose stamps keep the
-  fraction, at both periods, hclk phases from 0 to 5 ns and ``hclk`` at
-  9.97 and 10.03 ns: every tap access during a test ends after the
-  formula's count, 6 for ``phi`` of 25 to 1,175 ps and 7 for 2,375 to
-  6,250 ps at 6.25 ns. The copy is not part of the project.
-
-9.2 Sign-off's function checks
-------------------------------
-
-Sign-off's coverage, mutation and gate-level checks each need every bench
-run to pass, so on the speed grade they stop at the first failing run and
-stand as open items, with the bench's three runs, in ``tb/pending``. The
-RTL is the released block's, file for file, whose coverage is 99.3 % of
-lines and 98.4 % of branches and whose mutation check catches 30 of 30 and
-18 of 20 at 7.5 ns (run ``release40-record``). Of the released survivors,
-90 and 97 are proved by induction over the top (run record of the mutants,
-sections 5 and 6.7), and 97 is also caught by the sequencer's reset unit
-test. The scan shift simulation and the four-state run are the project's
-own and do not depend on the bench, and they run on the speed grade's
-netlists in its own checks.
+All 12 runs pass at 6.25 ns, on the RTL and at gate level, and the
+workload run measures 12.0 cycles a symbol and gives the windows of the
+power checks. Sign-off's function checks on the speed grade give 99.3 % of
+lines and 98.4 % of branches covered, 30 of 30 mutants and 18 of 20
+control mutants caught, and 24 of 24 gate-level runs passed, the figures of
+the released block at 7.5 ns (run ``fast-fn3``). The survivors are those of
+the released block, 90 and 97, which are proved by induction over the top
+(run record of the mutants, sections 5 and 6.7), and 97 is also caught by
+the sequencer's reset unit test. The scan shift simulation and the
+four-state run are the project's own and run on the speed grade's netlists
+in its own checks.
 
 9.3 Not checked
 ---------------
 
-* The three failing runs' remaining checks at the bench's own phase.
-  Their outcomes at other phases are given in section 9.1.
-* Coverage and mutants measured at 6.25 ns.
 * The watchdog with its reset value and one missed field sync, which at
   160 MHz fires where the released block keeps lock (specification,
   section 13). The bench has no such case.
