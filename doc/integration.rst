@@ -18,8 +18,8 @@ release 3.0 sign-off; final DEFs ``6f069055e1e9`` and ``68eb81c91b08``),
 and again with the same DEFs in run ``release40-record`` of release 4.0,
 which adds the long-echo derivative ``npdfe_long`` (section 13). Release
 5.0 adds the 160 MHz speed grade ``npdfe_fast`` of the same block, which is
-not signed off (section 14), and leaves both other blocks' layouts as they
-were. Figures below name the run that made them, as recorded in ``runs/``.
+not signed off in that release (section 14). Release 5.1 holds ``MU_P`` for
+the predictor's slot in every block and rebuilds all six layouts. Figures below name the run that made them, as recorded in ``runs/``.
 
 2 Hand-off views
 ================
@@ -658,11 +658,8 @@ must be written again after every ``hresetn``. ``rst_n`` alone keeps it.
 14.5 Status
 -----------
 
-The speed grade is not signed off. The path from ``hresetn`` into its
-``clk`` synchronizer misses by 0.021 ns, and three runs of the released
-testbench (``regs``, ``rst_clk`` and ``rst_taps``) fail at 6.25 ns on
-assumptions of the testbench that hold only at 7.5 ns. Both are listed
-misses, with their causes in section 13.6 of the specification and in the
-design review, rows F-1, F-3 and F-4. Power at full load is estimated at
-82.2 mW by scaling that of ``npdfe`` with the clock. The measured figures
-of both revisions are in the README's targets table.
+Both revisions of the speed grade passed sign-off in run
+``release51-record`` (final DEFs ``0fbcced4a4b6`` and ``acb196914d0a``).
+Their timing models differ from sign-off by up to 21.1 ps in setup, more
+than the 15 ps that the project's views check allows, so the views check
+of both revisions fails. The measured figures are in the README.

@@ -151,3 +151,8 @@ release50-record,2026-12-22,362b44c,sign-off,-0.021,-0.021,0.052,0,0,634550,3237
 ci50,2026-12-22,bfa6d13,continuous integration,,,,,,,,.ci/run from a clean clone with an empty HOME beside the release bars: 27 of 27 steps passed in 642 s (three blocks side by side; the speed grade's function check OPEN with its listed items)
 release50-bars,2026-12-22,362b44c,sign-off,-0.021,-0.021,0.052,0,0,634550,32379,signoff run --release -j 3 on npdfe_fast and npdfe_fast_auto on the release50-record layouts side by side: SIGNOFF FAIL on the open items alone (bench coverage mutants gatesim slack); 25 and 26 passed; record 20 of 20 each; about 2200 s
 ci50b,2026-12-22,9df8e4f,continuous integration,,,,,,,,.ci/run from a clean clone with an empty HOME: 27 of 27 steps passed in 648 s (three blocks side by side)
+dev51-1,2026-12-23,4dd90a3,sign-off,0.040,0,0.052,0,,,,make signoff of the three blocks on 4 threads each with MU_P held for the slot and the hresetn bound with the mean hclk arrival: every slack item passed (the speed grade's listed slack row then had nothing under it); a dry run of make signoff_blocks started second sign-off runs into the same folders (recursive make lines run under -n) and overwrote the derivative's automotive run; stopped
+mu-p-old,2026-12-23,a7d4cbc,testbench,,,,,,,,phase run with the mu_p_change case on the predictor of release 5.0: fails at symbol 103 (expected 0x50fc got 0x50fb) after a MU_P load at the end of slot cycle 1; same on npdfe_long and at 6.25 ns; passes with the held MU_P on all three blocks
+fast-fn3,2026-12-23,6adda16,sign-off function,,,,,,,,signoff --only lock design bench coverage mutants gatesim on npdfe_fast with the testbench's clock-derived timing: bench 16 of 16; coverage 99.3 % lines 98.4 % branches; mutants 30 of 30 and 18 of 20; gatesim 24 of 24
+eco-stop,2026-12-23,129ea36,ECO,-4.973,,0.106,,,,,make TOP=npdfe eco_stop_check: out_data[0] bounded to 1.0 ns; the stage stopped with setup WNS -4.973 ns; on a copy of eco.tcl without the setup stop the check failed (the stage kept its database); the release 5.0 rule also stopped here because the ECO left the path a fraction worse than the consumer's
+release51-record,2026-12-23,6adda16,sign-off,0.040,0,0.063,0,0,633516,32458,make signoff_blocks THREADS=15 SIGNOFF_FLAGS=--record from a clean clone: SIGNOFF PASS npdfe npdfe_auto npdfe_long npdfe_fast npdfe_fast_auto; npdfe_long_auto ended by out of memory after 1305 s (not signed off); DEFs 7192c0fa2eef 1c41eaeffee7 122238ccd9e5 58bcb65d27de 0fbcced4a4b6 acb196914d0a; views check of npdfe_fast fails (21.1 ps setup against 15 ps)
