@@ -84,13 +84,25 @@ buffer_ports
 repair_limits -placement
 
 # Repair may split a port net that already had a buffer and hang logic on
-# it, as it did on hresetn. Such an input gets one more buffer at the pin,
-# and every port net is then kept from later repairs.
-proc sole_buffer {iterms} {
+# it, as it did on hresetn, or move the port's one buffer far from the pin,
+# as it did on a scan input of the speed grade (a buffer 700 um inside, the
+# port's wire then loading the outside driver and breaking the lumped pin
+# of the timing model). Such an input gets one more buffer at the pin, and
+# every port net is then kept from later repairs. The buffers that
+# buffer_ports places stand within 25 um of their pins.
+proc sole_buffer {bterm iterms} {
   if {[llength $iterms] != 1} {
     return 0
   }
-  return [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]
+  set inst [[lindex $iterms 0] getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set pin [$bterm getBBox]
+  set cell [$inst getBBox]
+  set distance [expr {abs(([$cell xMin] + [$cell xMax]) - ([$pin xMin] + [$pin xMax])) / 2 +
+                      abs(([$cell yMin] + [$cell yMax]) - ([$pin yMin] + [$pin yMax])) / 2}]
+  return [expr {[um $distance] <= $::env(PORT_BUFFER_REACH)}]
 }
 
 set added 0
@@ -103,7 +115,7 @@ foreach bterm [$block getBTerms] {
   if {[llength $iterms] == 0} {
     continue
   }
-  if {[$bterm getIoType] eq "INPUT" && ![sole_buffer $iterms]} {
+  if {[$bterm getIoType] eq "INPUT" && ![sole_buffer $bterm $iterms]} {
     set box [$bterm getBBox]
     insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] \
       -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
