@@ -1810,6 +1810,9 @@ Lead of the read sweep of              the first symbol of a block at the port f
                                        (schedule, section 8.2), the crossing's request latency
                                        of 3 to 4 ``clk`` edges, and the latest aligned ``hclk``
                                        edge
+Cycles swept by the read sweep of      the reference access's length, its start after the
+``rst_taps``                           earliest aligned one, and one ``hclk`` period in ``clk``
+                                       cycles, rounded up, for the answer's crossing back
 =====================================  ==========================================================
 
 At 7.5 ns against 10 ns the swept transfers start 1.25 ns after a ``clk``
