@@ -223,14 +223,17 @@ SIGNOFF_AUTO_OUT ?= $(BUILD)/signoff/$(TOP)_auto
 SIGNOFF_ECO_OUT  ?= $(BUILD)/signoff/$(TOP)_auto_eco
 SIGNOFF_JOBS     ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 SIGNOFF_FLAGS    ?=
+# A prefix that each of the two sign-off runs waits behind, empty here;
+# make signoff_blocks sets it to share a few slots among all blocks.
+SIGNOFF_SLOT     ?=
 
 signoff:
 	$(MAKE) synth gds final_picture eco THREADS=$(THREADS)
 	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(SIGNOFF_AUTO_OUT))
 	@status=0; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	$(SIGNOFF_SLOT) signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	    > $(SIGNOFF_OUT).log 2>&1 & consumer=$$!; \
-	signoff run signoff/$(TOP)_auto.toml --out $(SIGNOFF_AUTO_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	$(SIGNOFF_SLOT) signoff run signoff/$(TOP)_auto.toml --out $(SIGNOFF_AUTO_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	    > $(SIGNOFF_AUTO_OUT).log 2>&1 & automotive=$$!; \
 	signoff run signoff/$(TOP)_auto_eco.toml --only frozen --out $(SIGNOFF_ECO_OUT) -j 1 \
 	    > $(SIGNOFF_ECO_OUT).log 2>&1 || status=1; \
@@ -258,17 +261,25 @@ endif
 
 BLOCK_THREADS ?= $(shell echo $$(( ($(THREADS) + 2) / 3 )))
 
+# Six sign-off runs side by side took more memory than 47 GB (run
+# release51-record, where one was ended by the kernel); one run holds up to
+# about 10 GB. So at most SIGNOFF_SLOTS of them run at once, each on its
+# share of the threads, and the others wait for a slot.
+SIGNOFF_SLOTS      ?= 3
+BLOCK_SLOT          = flow/with_slot.sh build/signoff_slots $(SIGNOFF_SLOTS)
+BLOCK_SIGNOFF_JOBS  = $(shell echo $$(( $(THREADS) / $(SIGNOFF_SLOTS) > 1 ? $(THREADS) / $(SIGNOFF_SLOTS) : 1 )))
+
 .PHONY: signoff_blocks
 
 signoff_blocks:
 	@mkdir -p build/npdfe_long build/npdfe_fast
 	@status=0; \
 	$(MAKE) --no-print-directory signoff TOP=npdfe THREADS=$(BLOCK_THREADS) SIGNOFF_FLAGS=$(SIGNOFF_FLAGS) \
-	    > build/signoff_npdfe.log 2>&1 & released=$$!; \
+	    SIGNOFF_SLOT="$(BLOCK_SLOT)" SIGNOFF_JOBS=$(BLOCK_SIGNOFF_JOBS) > build/signoff_npdfe.log 2>&1 & released=$$!; \
 	$(MAKE) --no-print-directory signoff TOP=npdfe_long THREADS=$(BLOCK_THREADS) SIGNOFF_FLAGS=$(SIGNOFF_FLAGS) \
-	    > build/npdfe_long/signoff_npdfe_long.log 2>&1 & derivative=$$!; \
+	    SIGNOFF_SLOT="$(BLOCK_SLOT)" SIGNOFF_JOBS=$(BLOCK_SIGNOFF_JOBS) > build/npdfe_long/signoff_npdfe_long.log 2>&1 & derivative=$$!; \
 	$(MAKE) --no-print-directory signoff TOP=npdfe_fast THREADS=$(BLOCK_THREADS) SIGNOFF_FLAGS=$(SIGNOFF_FLAGS) \
-	    > build/npdfe_fast/signoff_npdfe_fast.log 2>&1 & speed_grade=$$!; \
+	    SIGNOFF_SLOT="$(BLOCK_SLOT)" SIGNOFF_JOBS=$(BLOCK_SIGNOFF_JOBS) > build/npdfe_fast/signoff_npdfe_fast.log 2>&1 & speed_grade=$$!; \
 	wait $$released || status=1; \
 	wait $$derivative || status=1; \
 	wait $$speed_grade || status=1; \
