@@ -359,6 +359,9 @@ holds 4.0 % more capacitance than sign-off's, and their slow models were up
 to 47.2 ps slower than sign-off at the AHB address inputs.
 
 The models hold no drivers on the inputs, so the chip's own drivers count.
+Each input that switches drives one buffer within 50 um of its pin, so a
+driver outside sees that buffer's pin and a short wire, which is what the
+models' lumped input capacitance describes.
 ``scan_en`` and ``test_mode`` have no arcs in the functional models,
 because mode ``func`` holds both at 0. In the shift models ``scan_en`` has
 setup and hold arcs against both clocks, and ``test_mode``, ``rst_n`` and

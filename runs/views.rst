@@ -511,3 +511,46 @@ sign-off in the same make. The result lines were as follows.
 
 The worst port slacks of the models against sign-off's flat timing are
 given in the integration notes, section 8.
+
+11 A port buffer far from its pin
+=================================
+
+In run ``release51-record`` the views check of the speed grade failed on
+both revisions at one port, ``scan_in[7]``, the scan input of the ``hclk``
+chain, and passed on every other port and on both other blocks::
+
+    fault: scan_in[7] setup: model +5.2848 ns, flat +5.3059 ns, -21.1 ps
+    OWN FAIL views_check consumer func: 129 ports, largest difference 21.1 ps in setup and 9.9 ps in hold (tolerance 15 and 10 ps), 1 fault
+    fault: scan_in[7] hold: model +0.2018 ns, flat +0.1903 ns, +11.5 ps
+    OWN FAIL views_check automotive func: 129 ports, largest difference 21.0 ps in setup and 11.5 ps in hold (tolerance 15 and 10 ps), 2 faults
+
+Each model was written in a session of its own, one mode and corner a
+session, so the fast model did not take the slow delays. The path reports
+of both sides at the slow corner, read by hand, gave the cause. The port's
+only load was a buffer that timing repair in placement had put 700 um
+inside the die (``rebuffer4493``, ``sg13g2_buf_2``), which drove another
+650 um to the chain's first flop. The port buffer step of the clock-tree
+stage takes an input's one buffer as its port buffer and had kept it. The
+port net thus held 94 fF of wire: flat timing gave the outside driver a
+delay of 0.140 ns into that wire and the buffer an input slew of 0.176 ns,
+where the model, whose input pin is one lumped capacitance, gave 0.126 ns,
+and its setup arc, tabled by input slew, was 35 ps longer than the flat
+path's equivalent. Every other input drove a buffer 15 to 24 um from its
+pin; ``hresetn`` on ``npdfe`` drove one 94 um away.
+
+Mend (flow): an input's one buffer counts as its port buffer only within
+50 um of the pin (``PORT_BUFFER_REACH``), centre to centre; otherwise a
+buffer of its own goes at the pin. It changes ``scan_in[7]`` on the speed
+grade and ``hresetn`` on ``npdfe``, and no port of ``npdfe_long``.
+
+Trial (run ``fast-views52``): the speed grade laid out again from the
+clock-tree stage with the mend, its parasitics extracted by ``signoff run
+--only parasitics``, and its consumer views written and compared in mode
+``func``::
+
+    OWN PASS views_check consumer func: 129 ports, largest difference 4.3 ps in setup and 2.0 ps in hold (tolerance 15 and 10 ps)
+
+``scan_in[7]`` then agreed within 2.0 ps in hold. The trial's layout had
++0.175 ns of setup slack at the router's own timing, against +0.162 ns at
+sign-off of the release 5.1 layout. The check of the check is that of
+sections 5, 8.2 and 9.3, and the failure above.
