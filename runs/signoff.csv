@@ -94,16 +94,16 @@ npdfe_long_auto,bench_idle_from_ns,478654
 npdfe_long_auto,bench_idle_to_ns,516154
 npdfe_long_auto,bench_load_from_ns,9048.8
 npdfe_long_auto,bench_load_to_ns,435559
-npdfe_long_auto,cell_area_um2,691535
+npdfe_long_auto,cell_area_um2,696494
 npdfe_long_auto,core_area_um2,2.08839e+06
 npdfe_long_auto,die_area_um2,2.15223e+06
 npdfe_long_auto,excepted_endpoints,686
 npdfe_long_auto,exceptions,10
-npdfe_long_auto,hold_slack_ns,0.077765
+npdfe_long_auto,hold_slack_ns,0.082929
 npdfe_long_auto,max_delays_ns,7.5
 npdfe_long_auto,period_ns,7.5
-npdfe_long_auto,power_mw,73.4951
-npdfe_long_auto,setup_slack_ns,0.792024
-npdfe_long_auto,synth_cells,35729
-npdfe_long_auto,timed_endpoints,32013
-npdfe_long_auto,wire_length_um,2.17322e+06
+npdfe_long_auto,power_mw,74.0639
+npdfe_long_auto,setup_slack_ns,0.426484
+npdfe_long_auto,synth_cells,35924
+npdfe_long_auto,timed_endpoints,32039
+npdfe_long_auto,wire_length_um,2.23209e+06

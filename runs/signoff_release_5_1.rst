@@ -51,7 +51,7 @@ Revision           Setup, before / after   Hold, before / after    Verdict after
 npdfe              +0.776 / +0.726 ns      +0.093 / +0.072 ns      PASS (29)               --
 npdfe_auto         +0.776 / +0.726 ns      +0.094 / +0.080 ns      PASS (30)               16 / 11
 npdfe_long         +0.792 / +0.426 ns      +0.069 / +0.063 ns      PASS (29)               --
-npdfe_long_auto    +0.792 / not run        +0.078 / not run        not run                 11 / 15
+npdfe_long_auto    +0.792 / +0.426 ns      +0.078 / +0.083 ns      PASS (30), rerun        11 / 15
 npdfe_fast         -0.021 / +0.162 ns      +0.052 / +0.095 ns      PASS (29)               --
 npdfe_fast_auto    -0.021 / +0.040 ns      +0.092 / +0.085 ns      PASS (30)               32 / 4
 =================  ======================  ======================  ======================  ==============
@@ -67,10 +67,19 @@ runs (24 of 24) are measured there (run ``fast-fn3``).
 
 * ``npdfe_long_auto``: its sign-off run was ended by the machine running
   out of memory after 1,305 s, with six sign-off runs and three own-check
-  sets side by side. It is not signed off, and its clock-gate check and
-  views were not made.
+  sets side by side. Run ``long51-rerun`` then ran ``make signoff
+  TOP=npdfe_long THREADS=5 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record`` alone in
+  the same clean clone of ``6adda16``, on the layouts of
+  ``release51-record`` (DEFs ``122238ccd9e5`` and ``58bcb65d27de``, not
+  laid out again): SIGNOFF PASS on ``npdfe_long`` (29) and
+  ``npdfe_long_auto`` (30), setup +0.426 ns, hold +0.083 ns, 74.06 mW, and
+  every own check passed on both revisions, with the views check within
+  6.6 ps in setup and 3.3 ps in hold. Its figures replaced the release
+  4.0 rows of ``runs/signoff.csv``. The run took 4,511 s, with up to 34 GB
+  in use while the next release's layouts ran beside it.
 * The views check of ``npdfe_fast`` fails on both revisions: 21.1 ps and
-  21.0 ps in setup against 15 ps.
+  21.0 ps in setup against 15 ps. The cause is a port buffer 700 um from
+  its pin (run record of the hand-off views, section 11).
 * Run ``dev51-1``: a dry run of ``make signoff_blocks`` started real
   sign-off runs, because make runs recursive lines under ``-n``; they
   overwrote that run's folders, and it was stopped.

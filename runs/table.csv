@@ -156,3 +156,6 @@ mu-p-old,2026-12-23,a7d4cbc,testbench,,,,,,,,phase run with the mu_p_change case
 fast-fn3,2026-12-23,6adda16,sign-off function,,,,,,,,signoff --only lock design bench coverage mutants gatesim on npdfe_fast with the testbench's clock-derived timing: bench 16 of 16; coverage 99.3 % lines 98.4 % branches; mutants 30 of 30 and 18 of 20; gatesim 24 of 24
 eco-stop,2026-12-23,129ea36,ECO,-4.973,,0.106,,,,,make TOP=npdfe eco_stop_check: out_data[0] bounded to 1.0 ns; the stage stopped with setup WNS -4.973 ns; on a copy of eco.tcl without the setup stop the check failed (the stage kept its database); the release 5.0 rule also stopped here because the ECO left the path a fraction worse than the consumer's
 release51-record,2026-12-23,6adda16,sign-off,0.040,0,0.063,0,0,633516,32458,make signoff_blocks THREADS=15 SIGNOFF_FLAGS=--record from a clean clone: SIGNOFF PASS npdfe npdfe_auto npdfe_long npdfe_fast npdfe_fast_auto; npdfe_long_auto ended by out of memory after 1305 s (not signed off); DEFs 7192c0fa2eef 1c41eaeffee7 122238ccd9e5 58bcb65d27de 0fbcced4a4b6 acb196914d0a; views check of npdfe_fast fails (21.1 ps setup against 15 ps)
+fast-views52,2026-12-23,42e0790,route,0.175,0,,0,,,,npdfe_fast laid out again from the clock-tree stage with the port buffer at scan_in[7] (THREADS=5 as each block of the release); signoff --only parasitics and make views views_check (func): largest difference 4.3 ps setup 2.0 ps hold (tolerance 15 and 10); npdfe from the clock-tree stage with a port buffer at hresetn: route WNS +0.825 ns
+rst-taps52,2026-12-23,0def8dc,testbench,,,,,,,,rst_taps with the read sweep one hclk period longer: passes on npdfe (21 rounds) npdfe_long (21) and npdfe_fast (28)
+long51-rerun,2026-12-23,6adda16,sign-off,0.426,0,0.063,0,0,696494,35924,make signoff TOP=npdfe_long THREADS=5 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record alone in the clean clone of release51-record on its layouts (DEFs 122238ccd9e5 58bcb65d27de): SIGNOFF PASS npdfe_long (29) and npdfe_long_auto (30; hold +0.083); every own check passed; views check within 6.6 ps setup 3.3 ps hold; 4511 s
