@@ -19,7 +19,11 @@ and again with the same DEFs in run ``release40-record`` of release 4.0,
 which adds the long-echo derivative ``npdfe_long`` (section 13). Release
 5.0 adds the 160 MHz speed grade ``npdfe_fast`` of the same block, which is
 not signed off in that release (section 14). Release 5.1 holds ``MU_P`` for
-the predictor's slot in every block and rebuilds all six layouts. Figures below name the run that made them, as recorded in ``runs/``.
+the predictor's slot in every block and rebuilds all six layouts. Release
+5.2 puts a buffer at each input pin whose one buffer stood far from it,
+which gives ``npdfe`` and the speed grade new layouts, and all six
+revisions passed sign-off in run ``release52-record``. Figures below name
+the run that made them, as recorded in ``runs/``.
 
 2 Hand-off views
 ================
@@ -662,7 +666,7 @@ must be written again after every ``hresetn``. ``rst_n`` alone keeps it.
 -----------
 
 Both revisions of the speed grade passed sign-off in run
-``release51-record`` (final DEFs ``0fbcced4a4b6`` and ``acb196914d0a``).
-Their timing models differ from sign-off by up to 21.1 ps in setup, more
-than the 15 ps that the project's views check allows, so the views check
-of both revisions fails. The measured figures are in the README.
+``release52-record`` (final DEFs ``4b62cf608454`` and ``e39003b5c7b1``),
+with every own check passed. Their timing models differ from sign-off by
+at most 4.4 ps in setup and 2.0 ps in hold. The measured figures are in
+the README.

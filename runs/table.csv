@@ -159,3 +159,5 @@ release51-record,2026-12-23,6adda16,sign-off,0.040,0,0.063,0,0,633516,32458,make
 fast-views52,2026-12-23,42e0790,route,0.175,0,,0,,,,npdfe_fast laid out again from the clock-tree stage with the port buffer at scan_in[7] (THREADS=5 as each block of the release); signoff --only parasitics and make views views_check (func): largest difference 4.3 ps setup 2.0 ps hold (tolerance 15 and 10); npdfe from the clock-tree stage with a port buffer at hresetn: route WNS +0.825 ns
 rst-taps52,2026-12-23,0def8dc,testbench,,,,,,,,rst_taps with the read sweep one hclk period longer: passes on npdfe (21 rounds) npdfe_long (21) and npdfe_fast (28)
 long51-rerun,2026-12-23,6adda16,sign-off,0.426,0,0.063,0,0,696494,35924,make signoff TOP=npdfe_long THREADS=5 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record alone in the clean clone of release51-record on its layouts (DEFs 122238ccd9e5 58bcb65d27de): SIGNOFF PASS npdfe_long (29) and npdfe_long_auto (30; hold +0.083); every own check passed; views check within 6.6 ps setup 3.3 ps hold; 4511 s
+release52-record,2026-12-23,cb58acc,sign-off,0.041,0,0.063,0,0,635359,31986,make signoff_blocks THREADS=15 SIGNOFF_FLAGS=--record from a clean clone (sign-off runs three at a time): SIGNOFF PASS on all six revisions and every own check passed; DEFs 31356d8bf7f8 f6e7538821d3 122238ccd9e5 58bcb65d27de 4b62cf608454 e39003b5c7b1; views within 6.6 ps setup 3.4 ps hold (speed grade 4.4 and 2.0); 11307 s
+ci52,2026-12-23,cee241a,CI,,,,,,,,.ci/run on a clean clone with an empty home folder beside the release run: 27 passed 0 failed; 1124 s
