@@ -76,8 +76,22 @@ of the sign-off runs::
     SIGNOFF PASS npdfe_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS npdfe_fast_auto: 30 passed; not applicable: rebuilt, levels, faults, record
 
-4 Not run
+4 Release bars
+==============
+
+Run ``release52-bars``: ``signoff run signoff/<revision>.toml --release
+-j 5`` in the same clone after the release run, each into a folder of its
+own, the three automotive revisions side by side and then the three
+consumer ones. The verdict lines::
+
+    SIGNOFF PASS npdfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS npdfe_auto: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS npdfe_long: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS npdfe_long_auto: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS npdfe_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS npdfe_fast_auto: 31 passed; not applicable: rebuilt, levels, faults
+
+5 Not run
 =========
 
-* ``signoff run --release`` was not run on these layouts.
-* The spare-cell trial was not run on them.
+* The spare-cell trial was not run on these layouts.

@@ -161,3 +161,4 @@ rst-taps52,2026-12-23,0def8dc,testbench,,,,,,,,rst_taps with the read sweep one 
 long51-rerun,2026-12-23,6adda16,sign-off,0.426,0,0.063,0,0,696494,35924,make signoff TOP=npdfe_long THREADS=5 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record alone in the clean clone of release51-record on its layouts (DEFs 122238ccd9e5 58bcb65d27de): SIGNOFF PASS npdfe_long (29) and npdfe_long_auto (30; hold +0.083); every own check passed; views check within 6.6 ps setup 3.3 ps hold; 4511 s
 release52-record,2026-12-23,cb58acc,sign-off,0.041,0,0.063,0,0,635359,31986,make signoff_blocks THREADS=15 SIGNOFF_FLAGS=--record from a clean clone (sign-off runs three at a time): SIGNOFF PASS on all six revisions and every own check passed; DEFs 31356d8bf7f8 f6e7538821d3 122238ccd9e5 58bcb65d27de 4b62cf608454 e39003b5c7b1; views within 6.6 ps setup 3.4 ps hold (speed grade 4.4 and 2.0); 11307 s
 ci52,2026-12-23,cee241a,CI,,,,,,,,.ci/run on a clean clone with an empty home folder beside the release run: 27 passed 0 failed; 1124 s
+release52-bars,2026-12-23,cb58acc,sign-off,0.041,0,0.063,0,0,,,signoff run --release -j 5 on each of the six revisions in the clone of release52-record after that run (three at a time; own output folders): SIGNOFF PASS on all six (30 consumer and 31 automotive checks passed; recorded figures compared)
