@@ -707,15 +707,17 @@ or run that covers it. Test names are runs of the top-level testbench
        from the pin behind the port buffer and a crossing buffer, and the
        path misses by 0.474 ns.
      - high
-     - Fixed in the constraints (specification, section 13.1). The input is
-       launched at the mean ``hclk`` arrival, which its input delay holds, so
-       the bound adds that arrival to the 6.25 ns, up to the 1.0 ns that the
+     - Fixed in the consumer constraints and in the layout (specification,
+       section 13.1). The input is launched at the mean ``hclk`` arrival,
+       which its input delay holds, so the consumer revision's bound adds
+       that arrival to the 6.25 ns, up to the 1.0 ns that the
        specification's limits allow a crossing that starts at a port. The
-       layout keeps what three attempts had brought: the synchronizer beside
-       the pin, fed by an ``sg13g2_buf_1`` of its own on the port net, its
-       first stage on ``sg13g2_sdfbbp_1`` for a lower D setup, ``u_rst_xh`` off
-       the ``hclk`` tree and a root buffer at the pin. The RTL does not
-       change.
+       automotive revision keeps the bound of 6.25 ns, which its layout
+       meets. The layout keeps what three attempts had brought: the
+       synchronizer beside the pin, fed by an ``sg13g2_buf_1`` of its own on
+       the port net, its first stage on ``sg13g2_sdfbbp_1`` for a lower D
+       setup, ``u_rst_xh`` off the ``hclk`` tree and a root buffer at the
+       pin. The RTL does not change.
      - sign-off timing at the slow corner (setup of the speed grade, both
        revisions); ``rst_h`` at 6.25 ns
    * - F-2

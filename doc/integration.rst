@@ -6,24 +6,27 @@ npdfe integration notes
 ========
 
 ``npdfe`` is a hard block of 1,776 x 1,184 um in IHP SG13G2, built flat
-with six of the kit's SRAM macros and clocked at 133 MHz. It is delivered
-in two revisions with the same outline, pins, supplies and function. This
-is release 3.0, a new stepping with every mask new, which adds a built-in
-self-test of the six memories (section 7) and takes 68.49 mW at full load
-(section 11). The consumer
-layout is built from the RTL, and the automotive revision is an ECO of hold
-and slew cells on it to tighter hold and transition limits (section 9).
-Both passed sign-off in run ``release30b-record`` (run record of the
-release 3.0 sign-off; final DEFs ``6f069055e1e9`` and ``68eb81c91b08``),
-and again with the same DEFs in run ``release40-record`` of release 4.0,
-which adds the long-echo derivative ``npdfe_long`` (section 13). Release
-5.0 adds the 160 MHz speed grade ``npdfe_fast`` of the same block, which is
-not signed off in that release (section 14). Release 5.1 holds ``MU_P`` for
-the predictor's slot in every block and rebuilds all six layouts. Release
-5.2 puts a buffer at each input pin whose one buffer stood far from it,
-which gives ``npdfe`` and the speed grade new layouts, and all six
-revisions passed sign-off in run ``release52-record``. Figures below name
-the run that made them, as recorded in ``runs/``.
+with six of the kit's SRAM macros, a built-in self-test of them (section 7)
+and clocked at 133 MHz. It is delivered in two revisions with the same
+outline, pins, supplies and function. The consumer layout is built from
+the RTL, and the automotive revision is an ECO of hold and slew cells on it
+to tighter hold and transition limits (section 9). The long-echo
+derivative ``npdfe_long`` (section 13) and the 160 MHz speed grade
+``npdfe_fast`` (section 14) are delivered in the same two revisions.
+
+This is release 5.2. All six revisions passed sign-off in run
+``release52-record`` on commit ``cb58acc`` (run record of the release 5.2
+sign-off), with the final DEFs below.
+
+==============  ================  ================
+Block           Consumer          Automotive
+==============  ================  ================
+``npdfe``       ``31356d8bf7f8``  ``f6e7538821d3``
+``npdfe_long``  ``122238ccd9e5``  ``58bcb65d27de``
+``npdfe_fast``  ``4b62cf608454``  ``e39003b5c7b1``
+==============  ================  ================
+
+Figures below name the run that made them, as recorded in ``runs/``.
 
 2 Hand-off views
 ================
@@ -537,19 +540,18 @@ because their units and package share names. Software tells the blocks
 apart by a read of 0x5E0 with ``STATUS.CLK_READY`` at 1 and
 ``MBIST_STATUS.BUSY`` at 0 (OKAY on ``npdfe_long``, ERROR on ``npdfe``).
 
-Both revisions were signed off in run ``release40-record`` (final DEFs
-``d0b4315773ef`` and ``5f9cdd113617``). The figures of both are given in
-the table below.
+Both revisions passed sign-off in the current release (section 1). The
+figures of both from run ``release52-record`` are given in the table below.
 
 =============================  ==================  ==================
 Figure                         Consumer            Automotive
 =============================  ==================  ==================
-Power at full load             73.49 mW            73.50 mW
-Setup slack, slow corner       +0.792 ns           +0.792 ns
-Hold slack, fast corner        +0.069 ns at 40 ps  +0.078 ns at 60 ps
-Clock insertion, skew          1.970, 0.274 ns     1.970, 0.274 ns
-Static IR drop                 0.12 %              0.12 %
-ECO cells                      --                  11 (0.03 %)
+Power at full load             74.06 mW            74.06 mW
+Setup slack, slow corner       +0.426 ns           +0.426 ns
+Hold slack, fast corner        +0.063 ns at 40 ps  +0.083 ns at 60 ps
+Clock insertion, skew          1.949, 0.346 ns     1.949, 0.346 ns
+Static IR drop                 0.11 %              0.11 %
+ECO cells                      --                  15 (0.03 %)
 =============================  ==================  ==================
 
 14 160 MHz speed grade
@@ -612,9 +614,11 @@ registers, so at 160 MHz the chip's side of each port keeps the same time
 and the block's side has less. The reset rules of section 5 hold, and one
 ``hclk`` cycle of ``hresetn`` is still enough.
 
-The block bounds its crossings and the releases of ``rst_n`` and
-``hresetn`` into the other domain's synchronizers to 6.25 ns, one period of
-its ``clk``, where section 8 gives 7.5 ns. In the timing models these
+The block bounds its crossings and the release of ``rst_n`` into its
+synchronizers to 6.25 ns, one period of its ``clk``, where section 8 gives
+7.5 ns. The release of ``hresetn`` into the ``clk`` synchronizer is bounded
+to 6.25 ns plus the mean ``hclk`` arrival (at most 1.0 ns) in the consumer
+revision and to 6.25 ns in the automotive one. In the timing models these
 releases show as ordinary setup and hold checks against the other clock,
 which the chip's declaration of ``clk`` and ``hclk`` as asynchronous
 removes, as section 8 describes.
@@ -630,8 +634,9 @@ to those of sections 3 to 8.
 * ``clk`` and ``hclk`` are declared asynchronous to each other.
 * ``hresetn`` is released on an ``hclk`` edge within the 5.0 ns bus budget,
   counted from the mean ``hclk`` arrival as for ``npdfe``. Its path into the
-  ``clk`` synchronizer is bounded by 6.25 ns plus that arrival
-  (specification, section 13.1).
+  ``clk`` synchronizer is bounded by 6.25 ns plus that arrival in the
+  consumer revision and by 6.25 ns in the automotive one (specification,
+  section 13.1).
 * Software that must keep lock through one missed field sync writes
   ``WDOG`` after every ``hresetn``, as section 14.4 gives.
 * The scan shift runs at 25 MHz, as for ``npdfe``. The eight chains hold
@@ -665,8 +670,7 @@ must be written again after every ``hresetn``. ``rst_n`` alone keeps it.
 14.5 Status
 -----------
 
-Both revisions of the speed grade passed sign-off in run
-``release52-record`` (final DEFs ``4b62cf608454`` and ``e39003b5c7b1``),
-with every own check passed. Their timing models differ from sign-off by
-at most 4.4 ps in setup and 2.0 ps in hold. The measured figures are in
+Both revisions of the speed grade passed sign-off in the current release
+(section 1), with every own check passed. Their timing models differ from
+sign-off by at most 4.4 ps in setup and 2.0 ps in hold. The measured figures are in
 the README.

@@ -997,10 +997,11 @@ renames the cell in each of them, so that one library can hold both blocks.
 13.1 Clocks and constraints
 ---------------------------
 
-The constraints of the speed grade set the ``clk`` period to 6.25 ns and
-then read those of ``npdfe``, so the bounds that follow the period change
-with it and nothing else does. The table compares both blocks in mode
-``func``.
+The constraints of each revision of the speed grade set the ``clk`` period
+to 6.25 ns and then read those of the same revision of ``npdfe``, so the
+bounds that follow the period change with it. Apart from that, only the
+consumer revision's ``hresetn`` bound changes, as given below the table.
+The table compares both blocks in mode ``func``.
 
 ==================================  ==========================  ==========================
 Item                                ``npdfe``                   ``npdfe_fast``
@@ -1018,7 +1019,7 @@ AHB-Lite ports, on ``hclk``         5.0 ns outside              5.0 ns outside
                                     7.5 ns bound                6.25 ns bound
 ``hresetn`` crossing                7.5 ns bound                6.25 ns bound and the mean
                                                                 ``hclk`` arrival (at most
-                                                                1.0 ns)
+                                                                1.0 ns), automotive 6.25 ns
 Crossings in both directions        7.5 ns bound                6.25 ns bound
 Scan shift, both clocks             40 ns (25 MHz)              40 ns (25 MHz)
 ==================================  ==========================  ==========================
@@ -1026,9 +1027,11 @@ Scan shift, both clocks             40 ns (25 MHz)              40 ns (25 MHz)
 The port budgets are given in ns, so the block keeps less of the period
 inside: 3.25 ns after the samples and 2.85 ns before the soft symbols.
 ``hresetn`` is the only crossing that starts at a port. Its input is
-launched at the mean ``hclk`` arrival, which its input delay holds, so its
-bound adds that arrival to the 6.25 ns, up to the 1.0 ns that the
-specification's limits allow for such a crossing (7.25 ns at most).
+launched at the mean ``hclk`` arrival, which its input delay holds, so the
+consumer revision's bound adds that arrival to the 6.25 ns, up to the
+1.0 ns that the specification's limits allow for such a crossing (7.25 ns
+at most). The automotive revision bounds it to 6.25 ns, as its other
+crossings.
 
 13.2 Figures that follow the clock
 ----------------------------------
@@ -1096,7 +1099,8 @@ Soft symbol outputs               3.4 ns outside, 2.85 ns inside
                                   (about 1.7 ns) and 0.2 ns of recovery leave
                                   about 0.95 ns of the 6.25 ns bound for the wire
 ``hresetn`` to its synchronizer   5.0 ns outside from the mean ``hclk`` arrival
-                                  leaves 1.25 ns of the bound for a buffer, the
+                                  leaves 1.25 ns of the bound, about 0.4 ns in
+                                  the automotive revision, for a buffer, the
                                   wire and the first stage's setup
 Crossing data                     6.25 ns from the launching register
 ================================  ================================================
@@ -1151,10 +1155,12 @@ rest. Both stages of ``u_hresetn_sync`` stand beside ``hresetn`` for the
 same reason.
 
 The ``hresetn`` crossing. The bus budget counts from the mean ``hclk``
-arrival, and the bound adds that arrival back, so 1.25 ns are left for a
-buffer, the wire and the first stage's setup. The first stage is ``sg13g2_sdfbbp_1`` with
-its set tied inactive, because its D setup is 0.21 ns at the slow corner
-against 0.32 ns for ``sg13g2_sdfrbpq_1``. It takes ``hresetn`` through an
+arrival. The consumer revision's bound adds that arrival back, so 1.25 ns
+are left for a buffer, the wire and the first stage's setup; the automotive
+revision's bound of 6.25 ns does not, so about 0.4 ns are left. The first
+stage is ``sg13g2_sdfbbp_1`` with its set tied inactive, because its D
+setup is 0.21 ns at the slow corner against 0.32 ns for
+``sg13g2_sdfrbpq_1``. It takes ``hresetn`` through an
 ``sg13g2_buf_1`` of its own on the port net, beside the port buffer, so the
 port buffer's delay is not in the path. The flop is still a scan flop on a
 ``clk`` chain.
